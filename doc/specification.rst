@@ -1,0 +1,240 @@
+Landler-IRC specification
+=========================
+
+Landler-IRC computes interference-rejection combining weights for one 100 MHz
+carrier of a 32T32R radio. For each group of two PRBs it takes 12 residual
+vectors and 8 layer channel columns, each a 32-port vector of 16-bit I/Q. It
+forms the Hermitian covariance of the residuals, adds the group's noise term on
+the diagonal, factors the result by blocked complex Cholesky, and solves
+forward and back against the channel columns. The 32x8 complex weights leave
+on a stream to the equalizer.
+
+The block is one top level, ``irc_top``, that holds eight copies of the
+hardened tile ``irc_tile``, eight bank SRAMs and two channel buffer SRAMs.
+Ports, beat formats and registers are given in the interface document
+(Landler-IRC interface).
+
+Number formats
+--------------
+
+Every stored value is a complex pair of 16-bit two's complement integers, the
+real part in bits [15:0] and the imaginary part in bits [31:16]. A stored
+integer ``m`` stands for ``m * 2^-15`` (Q1.15), scaled where noted by a power
+of two held beside it.
+
+The following operators define every narrowing. Integers are unbounded in the
+definitions; the widths in the RTL are chosen so that no intermediate value
+wraps.
+
+``rshr(v, n)``
+   For ``n >= 1``, ``floor((v + 2^(n-1)) / 2^n)``: a right shift that rounds
+   half up (towards plus infinity at a tie). For ``n = 0``, ``v``. For
+   ``n < 0``, ``v * 2^-n``.
+
+``sat16(v)``
+   ``v`` clamped to [-32768, 32767].
+
+``narrow(v, n)``
+   ``sat16(rshr(v, n))``, applied to the real and imaginary parts apart.
+
+``mag(v)``
+   ``v`` for ``v >= 0`` and ``-v - 1`` otherwise (one's complement
+   magnitude). ``bitlen(x)`` is the number of bits of ``x``, 0 for ``x = 0``.
+
+Complex products are exact: ``(a + jb)(c + jd) = (ac - bd) + j(ad + bc)`` and
+``(a + jb) conj(c + jd) = (ac + bd) + j(bc - ad)``.
+
+Group exponents
+---------------
+
+Let ``x(p, s)`` be the residual sample of port ``p`` (0 to 31) in snapshot
+``s`` (0 to 11), ``h(p, l)`` the channel sample of port ``p`` in layer column
+``l`` (0 to 7), and ``noise`` the group's 32-bit unsigned noise term, whose
+unit is ``2^-30`` (the square of a sample's LSB).
+
+The residual exponent ``er`` is the smaller of two shifts:
+
+* ``epeak``, the largest ``e`` in 0 to 15 with
+  ``bitlen(max mag) + e <= 15``, the maximum taken over the real and imaginary
+  parts of every residual sample of the group (15 for an all-zero group);
+* ``enoise``, the largest ``e`` in 0 to 15 with ``noise * 4^e < 2^32``
+  (15 for a zero noise term).
+
+Taking the noise term into the exponent keeps the scaled diagonal below 1.0
+after the fixed covariance shift: the residual part is at most 24, the scaled
+noise below 4, and 28/32 < 1.
+
+The channel exponent ``eh`` is ``epeak`` computed over every channel sample of
+the group. The normalized samples are ``xn = x * 2^er`` and ``hn = h * 2^eh``;
+both fit 16 bits exactly, so normalization needs no rounding.
+
+Covariance
+----------
+
+For every entry of the lower triangle (``i >= c``)::
+
+   acc(i, c) = sum over s of xn(i, s) * conj(xn(c, s))
+   acc(c, c) = acc(c, c) + noise * 4^er          (real part)
+   A(i, c)   = narrow(acc(i, c), 20)
+
+The shift of 20 is 15 for the Q2.30 product and the fixed 5-bit shift. The
+imaginary part of a diagonal entry is zero. ``|acc|`` stays below ``2^35``.
+
+Factorization
+-------------
+
+Block column ``J`` (0 to 7) holds columns ``4J`` to ``4J+3`` and rows ``4J``
+to 31 of the lower triangle. Tile ``J`` owns it.
+
+Pivot block updates. For ``K = 0`` to ``J-1`` in this order, every entry of
+block column ``J`` (row ``i``, column ``c``, ``i >= c``) becomes::
+
+   A(i, c) = narrow(A(i, c) * 2^15 - sum over m = 4K..4K+3 of L(i, m) * conj(L(c, m)), 15)
+
+Diagonal block. Then, for ``c = 4J`` to ``4J+3`` in this order:
+
+#. ``d = re A(c, c)``. If ``d < 16``, ``d = 16`` and the group's clamp flag
+   is set.
+#. ``(rm, rs) = rsqrt(d)`` (below).
+#. ``L(c, c) = narrow(d * rm, 14 - rs)`` with a zero imaginary part, and
+   ``L(i, c) = narrow(A(i, c) * rm, 14 - rs)`` for ``i`` from ``c+1`` to 31.
+#. For every later column ``c'`` of the block (``c < c' <= 4J+3``) and row
+   ``i >= c'``: ``A(i, c') = narrow(A(i, c') * 2^15 - L(i, c) * conj(L(c', c)), 15)``.
+
+Reciprocal square root. ``d`` lies in [16, 32767]. Let ``q`` be the smallest
+integer with ``dn = d * 4^q >= 2^13``, so that ``dn`` lies in
+[2^13, 2^15) and ``q`` in 0 to 5. The table has 64 entries of 16 bits,
+indexed by ``k = floor(dn / 512)``; entries 16 to 63 are used::
+
+   T(k) = floor(2^14 / sqrt((512 k + 256) / 2^15) + 1/2)
+
+One Newton step follows, all integer::
+
+   y0 = T(k)
+   t  = rshr(dn * y0 * y0, 28)
+   y1 = rshr(y0 * (3 * 2^15 - t), 16)
+
+The result is ``rm = y1`` (unsigned, at most 17 bits) and ``rs = q``. It
+stands for ``1 / sqrt(d * 2^-15) = rm * 2^(rs - 14)``.
+
+Solve blocks
+------------
+
+The right-hand side and the results are handled as 4x8 blocks: rows ``4J`` to
+``4J+3`` and all 8 layer columns. A block is 32 complex mantissas ``M(r, l)``
+with one signed exponent ``E``; it stands for ``M * 2^(E - 15)``.
+
+Every block operation first forms a wide value ``acc(r, l)`` for all 32
+entries, in units of ``2^(X - 30)`` for an exponent ``X`` given by the
+operation, and then renormalizes:
+
+* ``mx`` is the maximum of ``mag`` over the 64 real and imaginary parts of
+  ``acc``; ``b = bitlen(mx)``;
+* ``g = 0`` if ``mx = 0``, else ``g = max(b - 30, -15)``;
+* ``M'(r, l) = narrow(acc(r, l), 15 + g)`` and ``E' = X + g``.
+
+The operations:
+
+Chain update with a block ``(My, Ey)`` and a 4x4 block ``P`` of ``L``
+   ``X = max(E, Ey)``, and
+   ``acc(r, l) = rshr(M(r, l) * 2^15, X - E) - rshr(sum over m of P(r, m) * My(m, l), X - Ey)``.
+
+Row scale of row ``c`` by ``(rm, rs)``
+   ``X = E + rs + 1``, ``acc(c, l) = M(c, l) * rm`` and, for the other rows,
+   ``acc(r, l) = rshr(M(r, l) * 2^15, rs + 1)``.
+
+Row elimination from row ``c`` with factors ``f(r)``
+   ``X = E``, ``acc(r, l) = M(r, l) * 2^15 - f(r) * M(c, l)`` for the rows
+   being eliminated, ``acc(r, l) = M(r, l) * 2^15`` for the rest.
+
+Forward solve. Tile ``J`` starts with its channel rows, ``M = hn`` and
+``E = 0``. For ``K = 0`` to ``J-1`` it applies a chain update with ``y(K)``
+and ``P = L(J, K)`` (rows ``4J..4J+3``, columns ``4K..4K+3``). It then solves
+with its diagonal block: for ``c = 0`` to 3, a row scale of row ``c`` by the
+reciprocal square root of column ``4J+c``, then a row elimination of rows
+``r > c`` with ``f(r) = L(4J+r, 4J+c)``. The result is ``y(J)``.
+
+Back solve. Tile ``J`` starts from ``y(J)``. For ``I = 7`` down to ``J+1`` it
+applies a chain update with ``w(I)`` and ``P = L(I, J)^H``, that is
+``P(r, m) = conj(L(4I+m, 4J+r))``. It then solves with the conjugate
+transpose of its diagonal block: for ``c = 3`` down to 0, a row scale of row
+``c``, then a row elimination of rows ``r < c`` with
+``f(r) = conj(L(4J+c, 4J+r))``. The result is ``w(J)``.
+
+Output exponent. The weights of the group are
+``W = R^-1 H`` with ``R`` the covariance of the raw samples plus
+``noise * 2^-30`` on the diagonal. Block ``w(J) = (M, E)`` leaves with
+``wgt_exponent = E + 2 er - eh - 5``, so that a weight is
+``M * 2^(wgt_exponent - 15)``.
+
+Size
+----
+
+Each tile has ``N = 2`` complex MAC cells. Each cell has 16 accumulators of
+40 bits for the real part and 40 for the imaginary part, so that the two cells
+together hold one whole 4x8 solve block during its renormalization.
+
+Tile interface
+--------------
+
+Every tile input and output is registered at the tile boundary, except
+``scan_en``. ``tile_index[2:0]`` is tied at the top to ``J``.
+
+Feed bus (top to every tile)
+   ``feed_valid``, ``feed_tag[8:0]``, ``feed_data[63:0]`` in, ``feed_credit``
+   out. The tag is ``{slot, kind[2:0], index[4:0]}``. Every tile takes every
+   word into an input buffer of 8 words and pulses ``feed_credit`` for one
+   cycle for each word it removes, including words addressed to other tiles.
+   The sequencer starts with 8 credits for each tile and sends a word only
+   while every tile has a credit. Words of one group come in this order:
+
+   ========  ====  ===========  =====================================================
+   kind      code  index        words
+   ========  ====  ===========  =====================================================
+   NOISE     1     0            1: ``noise * 4^er`` in bits [31:0]
+   SNAP      2     port ``i``   6 for each port, ports 0 to 31 in order: word ``w``
+                                holds ``xn(i, 2w)`` in [31:0] and ``xn(i, 2w+1)`` in [63:32]
+   CHAN      3     tile ``J``   16 for each tile, tiles 0 to 7 in order: word ``w``
+                                holds ``hn(4J+2h, l)`` in [31:0] and ``hn(4J+2h+1, l)``
+                                in [63:32], with ``l = w / 2`` and ``h = w mod 2``
+   START     4     0            1: the tiles may start the factorization
+   WBLK      5     block ``I``  17 for each block ``I`` from 7 down to 1: the first holds
+                                ``E`` in [7:0], then 16 words laid out as CHAN
+   ========  ====  ===========  =====================================================
+
+   ``slot`` selects the bank region of the group (0 or 1). The WBLK words of a
+   group come after its START, and the next group's NOISE after the last WBLK.
+
+Bank port (tile to its own bank wrapper)
+   ``bank_ce``, ``bank_we``, ``bank_addr[7:0]``, ``bank_wdata[63:0]`` out,
+   ``bank_rdata[63:0]`` and ``bank_yield`` in. A read driven at the tile's
+   outputs in cycle ``t`` returns its word at ``bank_rdata`` in cycle
+   ``t + 2``. The tile uses addresses 0 to 207 (slot 0 from 0, slot 1 from
+   104). Addresses 208 to 255 hold the feeder's staged residual samples. While
+   ``bank_yield`` is high the tile leaves at least one cycle in every four
+   consecutive cycles without ``bank_ce``; the wrapper serves a waiting feeder
+   request only in a cycle that the tile leaves idle, so no tile access is
+   ever delayed or lost.
+
+Result port (tile to the weight output)
+   ``sol_valid``, ``sol_data[127:0]``, ``sol_exponent[7:0]``, ``sol_last``,
+   ``sol_clamp`` out, ``sol_credit`` in. Block ``w(J)`` leaves as 8 beats, beat
+   ``l`` holding rows ``4J`` to ``4J+3`` of column ``l`` (row ``4J+k`` in bits
+   [32k+31:32k]). ``sol_exponent`` is ``E`` on every beat, ``sol_last`` marks
+   beat 7, and ``sol_clamp`` is the clamp flag of the pivots that the tile
+   factored for this group. The tile starts with 8 credits, and the weight
+   output returns one for each beat that it takes.
+
+Pivot chain (tile ``J`` to tile ``J+1``)
+   ``piv_out_valid``, ``piv_out_tag[15:0]``, ``piv_out_data[127:0]`` out and
+   ``piv_out_credit`` in; ``piv_in_valid``, ``piv_in_tag[15:0]``,
+   ``piv_in_data[127:0]`` in and ``piv_in_credit`` out. A beat carries one row
+   of a pivot column (four complex values) or one column of a ``y`` block. A
+   tile forwards every beat from its input register to its output register in
+   the next cycle, and is never stalled by its neighbour. Credits reserve a
+   slot at every tile downstream: a tile returns a credit upstream only for a
+   slot that it holds free in its own receive buffer and for which it holds a
+   credit from downstream, and it spends credits from downstream on its own
+   beats only. The top inserts one register stage, in both directions, on the
+   hop from tile 3 to tile 4. Tile 0's input is tied idle and tile 7, known
+   from ``tile_index``, needs no credit from downstream.
