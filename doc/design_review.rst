@@ -1,0 +1,202 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it, and again once the first RTL existed. Each
+row gives the failing case, its severity, the fix that the design carries, and
+the test or run that covers it. A bench run is named by its plusargs.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - In the forward solve tile 7 needs ``L(7,k) y(k)`` for every ``k < 7``,
+       but each ``L(7,k)`` is resident only while pivot column ``k`` passes
+       and no bank keeps it, so no weight can be formed.
+     - high
+     - The forward solve runs inside the factorization pass. Tile ``k``
+       sends ``y(k)`` right behind its pivot column and tile ``j`` applies
+       ``L(j,k) y(k)`` while the block is still resident. Channel rows reach
+       every bank before pivot column 0.
+     - Model against a double-precision solve (``model/accuracy.py``); bench
+       runs ``test=smoke``, ``test=random``.
+   * - R2
+     - A noise-only group has ``R(i,i)`` near 24 before narrowing, and its
+       weights need norms of 14 to 105 (7 to 10 more bits with a 20 dB
+       interferer). Every ``y`` and ``w`` saturates, yet matches a model that
+       clips alike.
+     - high
+     - Fixed 5-bit covariance shift with the noise term scaled alike,
+       reciprocal square root as mantissa and exponent, one exponent for
+       every 4x8 block of ``y`` and ``w``, ``wgt_exponent`` per block.
+     - Model error for noise-only and 20 dB interferer groups (specification,
+       Accuracy); bench ``test=random``, ``test=edges``.
+   * - R3
+     - An all-zero group, a zero noise term (rank 12) or rounding gives a
+       pivot of zero or below, with no defined reciprocal square root.
+     - medium
+     - The pivot is clamped to 16 LSB before the table, and the clamp sets
+       ``STATUS.clamp`` and counts in ``CLAMPS``.
+     - Bench ``test=edges`` (all-zero group, zero noise term, full-scale
+       noise term, full-scale single interferer, saturating inputs).
+   * - R4
+     - A fixed every-other-cycle bank split starves the row updates, which
+       read and write two words for 16 MACs.
+     - high
+     - The tile has priority at its bank. Feeder requests queue and take
+       cycles that the tile leaves idle.
+     - Bench ``test=workload`` (interval); ``test=inflight``.
+   * - R5
+     - Without flow control a tile receiving a ``w`` block and pivot rows
+       together drops one.
+     - high
+     - Credits on every pivot hop that reserve a slot at every tile
+       downstream, per-tile feed credits at the sequencer, and one group on
+       the pivot chain at a time.
+     - RTL assertions on every receive buffer; bench ``test=inflight`` with
+       random ``wgt_ready`` stalls.
+   * - R6
+     - The triangular solves are latency bound with one accumulator per MAC
+       cell.
+     - medium
+     - Sixteen accumulators per MAC cell, so a whole 4x8 block is formed
+       before it is renormalized.
+     - Bench ``test=workload``.
+   * - R7
+     - A clock-gated register whose enable logic is in reset sees no edge and
+       keeps its power-up value.
+     - medium
+     - The clock-gate wrapper opens while its domain's reset is asserted.
+     - Four-state simulation after reset; gate simulation from all ones;
+       bench ``test=reset_clk``.
+   * - R8
+     - With one domain in reset a register read shows an old value, or an
+       access hangs or is accepted by logic in reset.
+     - medium
+     - Registers used by the compute logic live in the ``clk`` domain. Each
+       access crosses as one handshake, and while that domain is in reset an
+       access completes at once with a defined answer and
+       ``PORT_STATUS.reset_error``.
+     - Bench ``test=reset_clk``, ``test=reset_reg``, ``test=reset_both``,
+       ``test=regs``.
+   * - R9
+     - A synchronously reset ready output stays high for the edge after the
+       reset asserts, so a beat is counted by the sender and lost.
+     - medium
+     - Handshake outputs are low while their domain is in reset, and the
+       interface states which beats are discarded. See also S4 below.
+     - Bench assertion that no transfer completes while a domain is in
+       reset; ``test=reset_clk``, ``test=reset_both``.
+   * - R10
+     - Ten SRAMs put about 1.8 W/mm2 into the spine, so the top's share of
+       the drop is used up with 50 um bumps.
+     - high
+     - Bumps on a 40 um pitch per rail, drop fed on the M9 straps under each
+       pad, wider M8 and M9 over the spine, 1.7% for the top and 0.3% for a
+       tile.
+     - Sign-off ir at both levels.
+   * - R11
+     - An RVT clock tree is about 1.25 times slower at SS and breaks the
+       600 ps insertion cap.
+     - medium
+     - Clock tree cells are LVT and stay out of Vt recovery. The port
+       driver's 25 ps is counted.
+     - Own insertion and skew script; Vt mix script.
+   * - R12
+     - A tile sized from synthesized area at 58% lands at 63 to 72% after
+       routing.
+     - medium
+     - The outline is sized from a trial run through the clock tree and
+       repair.
+     - Utilization script on the routed tile.
+   * - R13
+     - A registered ``scan_en`` at the tile boundary breaks shift, and tile
+       budgets cannot wait for flat timing.
+     - low
+     - ``scan_en`` enters the tile unregistered. Tile budgets are set from
+       the floorplan and confirmed by flat timing.
+     - Scan shift simulation; flat timing script.
+
+Second review
+-------------
+
+The second review read the plan and the first contract for cases that the
+plan review had not worked through.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A tile drives ``bank_ce`` in four consecutive cycles while a staging
+       write waits. A wrapper that guarantees the feeder one cycle in four
+       takes the fourth, and the tile's access is lost without notice.
+     - high
+     - ``bank_yield`` tells the tile that a feeder request waits. The tile
+       then leaves one cycle in four idle, and the wrapper serves the feeder
+       only in idle cycles, so no tile access is ever displaced.
+     - RTL assertion in the bank wrapper; bench ``test=workload`` and
+       ``test=inflight``, where input traffic meets dense row updates.
+   * - S2
+     - Pivot columns of two groups in flight interleave on the chain, and the
+       second group's block replaces the resident block of the first, or
+       fills the receive buffer and deadlocks the chain.
+     - high
+     - The sequencer sends a group's words only after the last weight block
+       of the group before, so only one group is on the pivot chain at a
+       time. Tiles still start the next group's covariance as soon as they
+       are free.
+     - RTL assertion that a pivot beat belongs to the tile's current group;
+       bench ``test=inflight``.
+   * - S3
+     - Hop-by-hop credits let a source send into a tile whose downstream
+       neighbour has no room, so the beat is lost or the hop limit breaks.
+     - high
+     - A credit reserves a slot at every tile downstream. A tile returns a
+       credit upstream only for a slot that it holds free and that it holds
+       a downstream credit for, and spends downstream credits on its own
+       beats only.
+     - RTL assertions that no receive buffer overflows; bench
+       ``test=inflight``.
+   * - S4
+     - A reset asserted asynchronously pulls ``res_ready``, ``wgt_valid`` or
+       ``reg_ack`` low inside a neighbour's setup window, corrupting the
+       estimator, the equalizer or the register master.
+     - medium
+     - Reset assertion is synchronized as well as release, and the port gates
+       use the synchronized reset, so every handshake output is driven by a
+       flop. Beats taken in the two cycles before the domain enters reset
+       are discarded.
+     - Sign-off slack on the handshake outputs; bench ``test=reset_clk``,
+       ``test=reset_both``.
+   * - S5
+     - A register read whose acknowledge is already in the synchronizer
+       finds its held data cleared by a compute reset, and returns zero as
+       good data.
+     - medium
+     - The crossing's held read data has no reset and sits behind a clock
+       gate that reset does not open.
+     - Bench ``test=reset_both``, which asserts the reset in each cycle of a
+       crossing.
+   * - S6
+     - A muted group's exponent comes from the residuals alone, so a small
+       noise term scales past 1.0 and saturates the diagonal, and the weights
+       come out about twice too large.
+     - medium
+     - The residual exponent is the smaller of the peak's and the noise
+       term's, which keeps the scaled diagonal below 1.0.
+     - Bench ``test=muted``; model case ``muted``.
