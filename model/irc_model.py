@@ -38,6 +38,10 @@ def rshr_complex(value, shift):
     return (rshr(value[0], shift), rshr(value[1], shift))
 
 
+def sat8(value):
+    return max(-128, min(127, value))
+
+
 def mag(value):
     return value if value >= 0 else -value - 1
 
@@ -267,7 +271,9 @@ def renormalize(acc, exponent):
     else:
         g = max(bitlen(peak) - 30, -15)
     mantissas = [[narrow(value, 15 + g) for value in row] for row in acc]
-    return mantissas, exponent + g
+
+    # Saturate to the 8-bit exponent field, since a zero block raises E by X - E on every step
+    return mantissas, sat8(exponent + g)
 
 
 def chain_update(block, other, pivot_block):
@@ -403,7 +409,8 @@ def run_group(res_beats, noise, chn_beats, trace=None):
     exponents = []
     for j in range(BLOCKS - 1, -1, -1):
         mantissas, exponent = ws[j]
-        exponents.append(exponent + 2 * er - eh - 5)
+        # Saturate to the 8 bits of wgt_exponent, which the text leaves unbounded
+        exponents.append(sat8(exponent + 2 * er - eh - 5))
         for l in range(LAYERS):
             beats.append(pack_beat([mantissas[r][l] for r in range(4)]))
     for index, beat in enumerate(beats):
