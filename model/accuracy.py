@@ -1,13 +1,10 @@
 # Model accuracy against a double-precision solve
 
-import os
-import sys
 
 import numpy as np
 
-sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-import gen_cases  # noqa: E402
-import irc_model  # noqa: E402
+import gen_cases
+import irc_model
 
 GROUPS = 50
 KINDS = [

@@ -2,12 +2,10 @@
 
 import argparse
 import os
-import sys
 
 import numpy as np
 
-sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-import irc_model  # noqa: E402
+import irc_model
 
 PORTS = irc_model.PORTS
 SNAPSHOTS = irc_model.SNAPSHOTS
