@@ -1,6 +1,5 @@
 # Model accuracy against a double-precision solve
 
-
 import numpy as np
 
 import gen_cases
