@@ -271,7 +271,7 @@ def renormalize(acc, exponent):
         g = max(bitlen(peak) - 30, -15)
     mantissas = [[narrow(value, 15 + g) for value in row] for row in acc]
 
-    # Saturate to the 8-bit exponent field, since a zero block raises E by X - E on every step
+    # Saturate to the 8-bit exponent field, since a zero block keeps E' = X and climbs on every step
     return mantissas, sat8(exponent + g)
 
 
