@@ -95,7 +95,7 @@ Address  Name            Access  Fields
                                  [2] ``chn_framing``; sticky, write 1 to clear
 0x03     ``GROUPS``      RO      [15:0] groups whose last weight beat was taken, wraps
 0x04     ``CLAMPS``      RO      [15:0] groups with a clamped pivot, wraps
-0x05     ``EXPONENTS``   RO      [3:0] ``er`` and [11:8] ``eh`` of the last admitted group
+0x05     ``EXPONENTS``   RO      [3:0] ``er``, [11:8] ``eh`` and [20:16] ``cs`` of the last admitted group
 0x06     ``SCRATCH``     RW      [31:0] no function, reset 0
 0x07     ``PORT_STATUS`` RW1C    [0] ``reset_error``; lives in the ``reg_clk`` domain
 =======  ==============  ======  ====================================================

@@ -75,10 +75,20 @@ For every entry of the lower triangle (``i >= c``)::
 
    acc(i, c) = sum over s of xn(i, s) * conj(xn(c, s))
    acc(c, c) = acc(c, c) + noise * 4^er          (real part)
-   A(i, c)   = narrow(acc(i, c), 20)
 
-The shift of 20 is 15 for the Q2.30 product and the fixed 5-bit shift. The
-imaginary part of a diagonal entry is zero. ``|acc|`` stays below ``2^35``.
+The imaginary part of a diagonal entry is zero, and ``|acc|`` stays below
+``2^35``. A positive semidefinite matrix has its largest entry on the
+diagonal, so one shift taken from the largest diagonal entry brings every
+entry into 16 bits::
+
+   cs      = max(0, bitlen(max over c of re acc(c, c)) - 15)
+   A(i, c) = narrow(acc(i, c), cs)
+
+``cs`` lies in 0 to 20. The residual feeder computes it from the diagonal
+sums of the raw samples while the group arrives, and sends it to the tiles
+with the noise term. A fixed shift, sized for the worst case of 24, would
+leave a typical group's diagonal near 1,500 LSB and clamp the pivots of any
+group with a strong interferer.
 
 Factorization
 -------------
@@ -130,8 +140,13 @@ operation, and then renormalizes:
 
 * ``mx`` is the maximum of ``mag`` over the 64 real and imaginary parts of
   ``acc``; ``b = bitlen(mx)``;
-* ``g = 0`` if ``mx = 0``, else ``g = max(b - 30, -15)``;
-* ``M'(r, l) = narrow(acc(r, l), 15 + g)`` and ``E' = X + g``.
+* if ``mx = 0`` the block is zero, ``M' = 0`` and ``E' = -128``;
+* otherwise ``g = max(b - 30, -15)``, ``M'(r, l) = narrow(acc(r, l), 15 + g)``
+  and ``E' = X + g``, saturated to [-128, 127].
+
+A zero block takes the lowest exponent so that it never shifts a nonzero
+operand away in a later chain update. ``E`` saturates only in groups whose
+pivots were clamped.
 
 The operations:
 
@@ -161,11 +176,12 @@ transpose of its diagonal block: for ``c = 3`` down to 0, a row scale of row
 ``c``, then a row elimination of rows ``r < c`` with
 ``f(r) = conj(L(4J+c, 4J+r))``. The result is ``w(J)``.
 
-Output exponent. The weights of the group are
-``W = R^-1 H`` with ``R`` the covariance of the raw samples plus
-``noise * 2^-30`` on the diagonal. Block ``w(J) = (M, E)`` leaves with
-``wgt_exponent = E + 2 er - eh - 5``, so that a weight is
-``M * 2^(wgt_exponent - 15)``.
+Output exponent. The weights of the group are ``W = R^-1 H``, where ``R`` is
+the sum of the 12 snapshot outer products plus ``noise * 2^-30`` on the
+diagonal. The estimator therefore gives twelve times its noise power per
+sample. Block ``w(J) = (M, E)`` leaves with
+``wgt_exponent = E + 2 er - eh - cs + 15``, saturated to [-128, 127], so that
+a weight is ``M * 2^(wgt_exponent - 15)``.
 
 Size
 ----
@@ -191,7 +207,7 @@ Feed bus (top to every tile)
    ========  ====  ===========  =====================================================
    kind      code  index        words
    ========  ====  ===========  =====================================================
-   NOISE     1     0            1: ``noise * 4^er`` in bits [31:0]
+   NOISE     1     0            1: ``noise * 4^er`` in bits [31:0], ``cs`` in [36:32]
    SNAP      2     port ``i``   6 for each port, ports 0 to 31 in order: word ``w``
                                 holds ``xn(i, 2w)`` in [31:0] and ``xn(i, 2w+1)`` in [63:32]
    CHAN      3     tile ``J``   16 for each tile, tiles 0 to 7 in order: word ``w``

@@ -14,8 +14,8 @@ import irc_model
 CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 
 # Error bounds against the double-precision solve
-DOMINANT_BOUND = 0.02
-NOISE_ONLY_BOUND = 0.15
+DOMINANT_BOUND = 0.002
+NOISE_ONLY_BOUND = 0.002
 
 
 class Checker:
@@ -152,7 +152,7 @@ def check_cases(checker):
         infos = irc_model.read_hex_lines(stem + ".info")
         for index, (res, noise, chn) in enumerate(groups):
             result = irc_model.run_group(res, noise, chn)
-            info = result["er"] | (result["eh"] << 8) | (int(result["clamp"]) << 16)
+            info = result["er"] | (result["eh"] << 8) | (int(result["clamp"]) << 16) | (result["shift"] << 24)
             same = (result["beats"] == weights[64 * index:64 * (index + 1)]
                     and [e & 0xFF for e in result["exponents"]] == exponents[8 * index:8 * (index + 1)]
                     and info == infos[index])

@@ -45,7 +45,8 @@ def traffic_residuals(rng, interferers_db, rms_fraction=None):
         rms_fraction = rng.uniform(0.08, 0.2)
     power = 1 + sum(10 ** (inr_db / 10) for inr_db in interferers_db)
     scale = rms_fraction * FULL_SCALE * np.sqrt(2) / np.sqrt(power)
-    noise_term = int(round(scale * scale))
+    # Give the noise term of the summed covariance, twelve snapshots of noise power
+    noise_term = int(round(SNAPSHOTS * scale * scale))
     return quantize(total * scale), noise_term
 
 
@@ -96,7 +97,7 @@ def group_full_scale_interferer(rng):
     interferer *= FULL_SCALE / peak
     noise_rms = np.sqrt(np.mean(np.abs(interferer) ** 2)) / 100
     total = interferer + gaussian(rng, (PORTS, SNAPSHOTS)) * noise_rms
-    noise_term = int(round(noise_rms * noise_rms))
+    noise_term = int(round(SNAPSHOTS * noise_rms * noise_rms))
     return quantize(total), noise_term, random_channel(rng)
 
 
@@ -163,7 +164,7 @@ def write_case(directory, name, seed, kinds):
         files["chn"] += [f"{beat:032x}" for beat in chn]
         files["wgt"] += [f"{beat:032x}" for beat in result["beats"]]
         files["wexp"] += [f"{exponent & 0xFF:02x}" for exponent in result["exponents"]]
-        info = result["er"] | (result["eh"] << 8) | (int(result["clamp"]) << 16)
+        info = result["er"] | (result["eh"] << 8) | (int(result["clamp"]) << 16) | (result["shift"] << 24)
         files["info"].append(f"{info:08x}")
         print(f"{name} group {index}: {kind.__name__[6:]}, er {result['er']}, eh {result['eh']}, "
               f"clamp {int(result['clamp'])}, wgt_exponent {result['exponents']}")

@@ -12,7 +12,7 @@ BLOCKS = 8
 RESIDUAL_BEATS = 96
 CHANNEL_BEATS = 64
 PIVOT_FLOOR = 16
-COVARIANCE_SHIFT = 20
+ZERO_BLOCK_EXPONENT = -128
 
 
 # Narrowing operators
@@ -189,7 +189,7 @@ class NoTrace:
 # Covariance
 
 def covariance(xn, noise_scaled, trace):
-    a = [[None] * PORTS for _ in range(PORTS)]
+    sums = {}
     for c in range(PORTS):
         for i in range(c, PORTS):
             acc_real = 0
@@ -200,11 +200,20 @@ def covariance(xn, noise_scaled, trace):
                 acc_imag += product[1]
             if i == c:
                 acc_real += noise_scaled
-            a[i][c] = narrow((acc_real, acc_imag), COVARIANCE_SHIFT)
+            sums[(i, c)] = (acc_real, acc_imag)
+
+    # Pick the shift that brings the largest diagonal entry into 16 bits
+    peak = max(sums[(c, c)][0] for c in range(PORTS))
+    shift = max(0, bitlen(peak) - 15)
+    trace.value("cov.shift", shift)
+
+    a = [[None] * PORTS for _ in range(PORTS)]
+    for (i, c), acc in sums.items():
+        a[i][c] = narrow(acc, shift)
     for c in range(PORTS):
         for i in range(c, PORTS):
             trace.pair(f"cov.A[{i}][{c}]", a[i][c])
-    return a
+    return a, shift
 
 
 # Factorization
@@ -266,13 +275,16 @@ def renormalize(acc, exponent):
         for value in row:
             peak = max(peak, mag(value[0]), mag(value[1]))
     if peak == 0:
-        g = 0
-    else:
-        g = max(bitlen(peak) - 30, -15)
+        return mantissas_zero(), ZERO_BLOCK_EXPONENT
+    g = max(bitlen(peak) - 30, -15)
     mantissas = [[narrow(value, 15 + g) for value in row] for row in acc]
 
-    # Saturate to the 8-bit exponent field, since a zero block keeps E' = X and climbs on every step
+    # Saturate to the 8-bit exponent field
     return mantissas, sat8(exponent + g)
+
+
+def mantissas_zero():
+    return [[(0, 0)] * LAYERS for _ in range(4)]
 
 
 def chain_update(block, other, pivot_block):
@@ -392,7 +404,7 @@ def run_group(res_beats, noise, chn_beats, trace=None):
         for l in range(LAYERS):
             trace.pair(f"norm.hn[{p}][{l}]", hn[p][l])
 
-    a = covariance(xn, noise_scaled, trace)
+    a, shift = covariance(xn, noise_scaled, trace)
     low, pivots, clamps = factor(a, trace)
 
     # Solve forward down the chain and back up it
@@ -409,7 +421,7 @@ def run_group(res_beats, noise, chn_beats, trace=None):
     for j in range(BLOCKS - 1, -1, -1):
         mantissas, exponent = ws[j]
         # Saturate to the 8 bits of wgt_exponent, which the text leaves unbounded
-        exponents.append(sat8(exponent + 2 * er - eh - 5))
+        exponents.append(sat8(exponent + 2 * er - eh - shift + 15))
         for l in range(LAYERS):
             beats.append(pack_beat([mantissas[r][l] for r in range(4)]))
     for index, beat in enumerate(beats):
@@ -423,6 +435,7 @@ def run_group(res_beats, noise, chn_beats, trace=None):
         "exponents": exponents,
         "er": er,
         "eh": eh,
+        "shift": shift,
         "clamp": clamp,
         "tile_clamps": clamps,
         "blocks": ws,
