@@ -1,0 +1,1324 @@
+// Block-column engine: sequencing, operand stores and narrowing
+
+module irc_tile_engine (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         test_enable,
+  input  logic [2:0]   tile_index,
+  input  logic         feed_available,
+  input  logic [8:0]   feed_tag,
+  input  logic [63:0]  feed_data,
+  output logic         feed_pop,
+  input  logic         beat_available,
+  input  logic [15:0]  beat_tag,
+  input  logic [127:0] beat_data,
+  output logic         beat_pop,
+  output logic         own_valid,
+  output logic [15:0]  own_tag,
+  output logic [127:0] own_data,
+  input  logic         own_ready,
+  output logic         stream_start,
+  output logic [7:0]   stream_address,
+  output logic [6:0]   stream_words,
+  input  logic         row_valid,
+  input  logic [127:0] row_data,
+  output logic         row_pop,
+  output logic         write_push,
+  output logic [7:0]   write_address,
+  output logic [63:0]  write_data,
+  output logic         write_last,
+  input  logic         row_written,
+  output logic         sol_valid,
+  output logic [127:0] sol_data,
+  output logic [7:0]   sol_exponent,
+  output logic         sol_last,
+  output logic         sol_clamp,
+  input  logic         sol_credit
+);
+
+  // Feed word kinds
+  localparam logic [2:0] KIND_NOISE = 3'd1;
+  localparam logic [2:0] KIND_SNAP  = 3'd2;
+  localparam logic [2:0] KIND_CHAN  = 3'd3;
+  localparam logic [2:0] KIND_START = 3'd4;
+  localparam logic [2:0] KIND_WBLK  = 3'd5;
+
+  // Real -32768, so that a subtracted product adds the operand times 2^15
+  localparam logic [31:0] MINUS_ONE = 32'h0000_8000;
+
+  // Rows of a job in flight before a new row waits
+  localparam logic [3:0] ROW_LIMIT = 4'd4;
+
+  typedef enum logic [4:0] {
+    FEED,
+    COVARIANCE,
+    START_DRAIN,
+    CHAIN,
+    ROW_UPDATE,
+    CHAIN_UPDATE,
+    PIVOT_READ,
+    PIVOT_ROOT,
+    COLUMN_SCALE,
+    COLUMN_UPDATE,
+    PASS_DRAIN,
+    ROW_SCALE,
+    ROW_ELIMINATE,
+    RENORM_DRAIN,
+    RENORM_RUN,
+    SEND_WAIT,
+    BLOCK_LOAD,
+    BACK_UPDATE,
+    RESULT
+  } state_t;
+
+  typedef enum logic [1:0] {
+    AFTER_CHAIN,
+    AFTER_SOLVE,
+    AFTER_BACK
+  } context_t;
+
+  typedef enum logic [2:0] {
+    POST_IDLE,
+    POST_SCAN,
+    POST_SCAN_WAIT,
+    POST_NARROW,
+    POST_NARROW_WAIT
+  } post_state_t;
+
+  typedef enum logic [1:0] {
+    SEND_IDLE,
+    SEND_ROWS,
+    SEND_WAIT_Y,
+    SEND_Y
+  } send_state_t;
+
+  // Lane output kinds
+  localparam logic [1:0] TAG_NONE   = 2'd0;
+  localparam logic [1:0] TAG_FIRST  = 2'd1;
+  localparam logic [1:0] TAG_SECOND = 2'd2;
+  localparam logic [1:0] TAG_NARROW = 2'd3;
+
+  // Narrowing job of one row: valid, row, shift, capture into the resident block
+  typedef struct packed {
+    logic       valid;
+    logic [4:0] row;
+    logic [4:0] shift;
+    logic       capture;
+  } job_t;
+
+  // Lane result tag: kind, accumulator index, row, capture
+  typedef struct packed {
+    logic [1:0] kind;
+    logic [3:0] index;
+    logic [4:0] row;
+    logic       capture;
+  } tag_t;
+
+  state_t      state;
+  context_t    renorm_context;
+  post_state_t post_state;
+  send_state_t send_state;
+
+  // Group and sequencing registers
+  logic        slot;
+  logic        clamp;
+  logic [5:0]  count;
+  logic [2:0]  snap_word;
+  logic [3:0]  chan_word;
+  logic [4:0]  wblk_word;
+  logic [2:0]  wblk_block;
+  logic [4:0]  current_row;
+  logic [2:0]  current_word_index;
+  logic [2:0]  current_column;
+  logic        current_half;
+  logic [7:0]  beat_exponent;
+  logic [2:0]  beat_column;
+  logic [2:0]  pivot_block;
+  logic [1:0]  factor_column;
+  logic        from_resident;
+  logic        pass_update;
+  logic [14:0] pivot;
+  logic [7:0]  exponent;
+  logic [2:0]  solve_step;
+  logic        solve_back;
+  logic        stream_issued;
+  logic [1:0]  load_count;
+  logic        load_back;
+  logic [3:0]  pending_rows;
+  logic [3:0]  sol_credits;
+  logic [2:0]  sol_beat;
+  logic [4:0]  send_row;
+  logic [2:0]  send_column;
+  logic        send_done;
+
+  // Renormalization parameters
+  logic        renorm_fixup;
+  logic        renorm_accumulator;
+  logic [5:0]  renorm_shift;
+  logic [9:0]  renorm_target;
+  logic [4:0]  post_count;
+  logic [39:0] magnitude_or;
+  logic [4:0]  block_shift;
+  logic [7:0]  block_exponent;
+  logic [2:0]  scan_pipe;
+  logic        renorm_start;
+  logic        renorm_done;
+
+  // Stores
+  logic [24*64-1:0] column_store;
+  logic [23:0]      column_enable;
+  logic [32*32-1:0] staging;
+  logic [31:0]      staging_enable;
+  logic [32*32-1:0] staging_next;
+  logic [16*32-1:0] resident;
+  logic [15:0]      resident_enable;
+  logic [16*32-1:0] resident_next;
+  logic [4*19-1:0]  roots;
+  logic [3:0]       root_enable;
+  logic [31:0]      noise;
+  logic [63:0]      current_word;
+  logic [127:0]     current_beat;
+  logic             noise_enable;
+  logic             word_enable;
+  logic             beat_enable;
+
+  // Issue to the cells
+  logic [1:0]       issue_valid;
+  logic [3:0]       issue_index [2];
+  logic [1:0]       issue_load;
+  logic [1:0]       issue_subtract;
+  logic [1:0]       issue_conjugate;
+  logic [1:0]       issue_preset;
+  logic [31:0]      operand_a [2];
+  logic [31:0]      operand_b [2];
+  logic [1:0]       cell_busy;
+  logic [79:0]      cell_value [2];
+  logic [3:0]       read_index;
+  logic             issuing;
+  logic             row_ready;
+  logic             drained;
+  logic             job_push;
+  logic [4:0]       job_shift;
+  logic             job_capture;
+  logic             row_pop_engine;
+  logic             row_pop_send;
+
+  // Narrowing lanes
+  job_t             job_line [5];
+  job_t             job_second;
+  tag_t             tag_line [6];
+  tag_t             tag_in;
+  logic             lane_fixup;
+  logic [4:0]       lane_shift;
+  logic [31:0]      lane_entry [2];
+  logic [39:0]      lane_magnitude [2];
+  logic [31:0]      lane_result [2];
+  logic [31:0]      hold_first [2];
+  logic [31:0]      hold_second [2];
+  logic             second_pending;
+  logic [4:0]       second_row;
+
+  // Rsqrt unit
+  logic             root_start;
+  logic             root_done;
+  logic [15:0]      root_mantissa;
+  logic [2:0]       root_shift;
+  logic [14:0]      pivot_clamped;
+  logic             pivot_low;
+
+  // Derived values
+  logic [4:0]  base_row;
+  logic [7:0]  slot_base;
+  logic [4:0]  row_offset;
+  logic [1:0]  solve_column;
+  logic [15:0] column_mantissa;
+  logic [2:0]  column_root_shift;
+  logic [15:0] column_power;
+  logic [15:0] solve_mantissa;
+  logic [2:0]  solve_root_shift;
+  logic [15:0] solve_power;
+  logic        feed_kind_snap;
+  logic [2:0]  feed_kind;
+  logic [4:0]  feed_index;
+  logic [9:0]  exponent_wide;
+  logic [9:0]  beat_exponent_wide;
+  logic [9:0]  chain_target;
+  logic [9:0]  chain_block_shift;
+  logic [9:0]  chain_solve_shift;
+  logic [5:0]  bit_length;
+  logic [9:0]  block_gain;
+  logic [4:0]  pivot_row;
+
+  assign base_row   = {tile_index, 2'b00};
+  assign slot_base  = slot ? 8'd104 : 8'd0;
+  assign row_offset = current_row - base_row;
+  assign feed_kind  = feed_tag[7:5];
+  assign feed_index = feed_tag[4:0];
+  assign feed_kind_snap = (feed_kind == KIND_SNAP);
+  assign pivot_row  = base_row + {3'b0, factor_column};
+
+  // Read one complex entry of a store
+  function automatic logic [31:0] entry128(input logic [127:0] vector, input logic [1:0] position);
+    entry128 = vector[position*32 +: 32];
+  endfunction
+
+  function automatic logic [31:0] resident_entry(input logic [16*32-1:0] block, input logic [1:0] row, input logic [1:0] column);
+    resident_entry = block[{row, column}*32 +: 32];
+  endfunction
+
+  function automatic logic [31:0] staging_entry(input logic [32*32-1:0] block, input logic [1:0] row, input logic [2:0] column);
+    staging_entry = block[{row, column}*32 +: 32];
+  endfunction
+
+  // Locate a word of the column store
+  function automatic logic [4:0] store_slot(input logic [1:0] port, input logic [2:0] word);
+    store_slot = {port, 2'b00} + {2'b00, port, 1'b0} + {2'b00, word};
+  endfunction
+
+  // Select the root of the factored column and of the solve column
+  assign solve_column      = solve_back ? ~solve_step[2:1] : solve_step[2:1];
+  assign column_mantissa   = roots[factor_column*19 +: 16];
+  assign column_root_shift = roots[factor_column*19 + 16 +: 3];
+  assign column_power      = 16'd1 << (4'd14 - {1'b0, column_root_shift});
+  assign solve_mantissa    = roots[solve_column*19 +: 16];
+  assign solve_root_shift  = roots[solve_column*19 + 16 +: 3];
+  assign solve_power       = 16'd1 << (4'd14 - {1'b0, solve_root_shift});
+
+  // Clamp the pivot
+  assign pivot_low     = row_data[factor_column*32 + 15] || (row_data[factor_column*32 +: 16] < 16'd16);
+  assign pivot_clamped = pivot_low ? 15'd16 : row_data[factor_column*32 +: 15];
+
+  // Row of a job waits for bank data and a free row slot
+  assign row_ready = row_valid && (pending_rows < ROW_LIMIT);
+  assign drained   = (cell_busy == 2'b00) && (pending_rows == 4'd0) && (post_state == POST_IDLE);
+
+  always_comb begin
+    case (state)
+      ROW_UPDATE,
+      COLUMN_SCALE,
+      COLUMN_UPDATE: issuing = (count != 6'd0) || row_ready;
+      COVARIANCE,
+      CHAIN_UPDATE,
+      ROW_SCALE,
+      ROW_ELIMINATE,
+      BACK_UPDATE:   issuing = 1'b1;
+      default:       issuing = 1'b0;
+    endcase
+  end
+
+  // Choose operands for both cells
+  always_comb begin
+    job_push       = 1'b0;
+    job_shift      = 5'd15;
+    job_capture    = 1'b0;
+    row_pop_engine = 1'b0;
+    for (int unit = 0; unit < 2; unit++) begin
+      issue_valid[unit]     = 1'b0;
+      issue_index[unit]     = 4'd0;
+      issue_load[unit]      = 1'b0;
+      issue_subtract[unit]  = 1'b0;
+      issue_conjugate[unit] = 1'b0;
+      issue_preset[unit]    = 1'b0;
+      operand_a[unit]       = 32'd0;
+      operand_b[unit]       = 32'd0;
+    end
+    for (int unit = 0; unit < 2; unit++) begin
+      logic [1:0] column;
+      logic [1:0] row;
+      logic [1:0] product_row;
+      logic       eliminate;
+      column      = {unit[0], count[0]};
+      row         = {unit[0], count[0]};
+      product_row = 2'd0;
+      eliminate   = 1'b0;
+      case (state)
+        COVARIANCE: begin
+          // Two samples per word, two columns per cell
+          issue_valid[unit]     = 1'b1;
+          issue_index[unit]     = {current_row[2:0], count[0]};
+          issue_load[unit]      = (current_word_index == 3'd0) && !count[1];
+          issue_conjugate[unit] = 1'b1;
+          issue_preset[unit]    = (current_row[4:2] == tile_index) && (current_row[1:0] == column);
+          operand_a[unit]       = count[1] ? current_word[63:32] : current_word[31:0];
+          operand_b[unit]       = count[1] ? column_store[store_slot(column, current_word_index)*64 + 32 +: 32]
+                                           : column_store[store_slot(column, current_word_index)*64 +: 32];
+        end
+        ROW_UPDATE: begin
+          issue_valid[unit]    = issuing;
+          issue_index[unit]    = {current_row[2:0], count[0]};
+          issue_subtract[unit] = 1'b1;
+          if (count < 6'd8) begin
+            // Subtract L(i,m) conj(L(c,m)) over the pivot block
+            issue_load[unit]      = (count[2:1] == 2'd0);
+            issue_conjugate[unit] = 1'b1;
+            operand_a[unit]       = from_resident ? resident_entry(resident, row_offset[1:0], count[2:1])
+                                                  : entry128(current_beat, count[2:1]);
+            operand_b[unit]       = resident_entry(resident, column, count[2:1]);
+          end else begin
+            // Add A(i,c) times 2^15
+            operand_a[unit] = entry128(row_data, column);
+            operand_b[unit] = MINUS_ONE;
+          end
+        end
+        CHAIN_UPDATE: begin
+          // P(r,m) y(m,l) with P = L(J,K)
+          row                = {unit[0], count[2]};
+          issue_valid[unit]  = 1'b1;
+          issue_index[unit]  = {count[2], beat_column};
+          issue_load[unit]   = (count[1:0] == 2'd0);
+          operand_a[unit]    = entry128(current_beat, count[1:0]);
+          operand_b[unit]    = resident_entry(resident, row, count[1:0]);
+        end
+        BACK_UPDATE: begin
+          // conj(L(4I+m, 4J+r)) w(m,l), two rows m per word
+          row                   = {unit[0], count[0]};
+          product_row           = {current_half, count[1]};
+          issue_valid[unit]     = 1'b1;
+          issue_index[unit]     = {count[0], current_column};
+          issue_load[unit]      = !current_half && !count[1];
+          issue_conjugate[unit] = 1'b1;
+          operand_a[unit]       = count[1] ? current_word[63:32] : current_word[31:0];
+          operand_b[unit]       = resident_entry(resident, product_row, row);
+        end
+        COLUMN_SCALE: begin
+          // L(i,c) = A(i,c) rm, the other entries pass through at the same shift
+          issue_valid[unit] = issuing;
+          issue_index[unit] = {current_row[2:0], count[0]};
+          issue_load[unit]  = 1'b1;
+          if ((current_row == pivot_row) && (column == factor_column))
+            operand_a[unit] = {17'd0, pivot};
+          else
+            operand_a[unit] = entry128(row_data, column);
+          operand_b[unit] = (column == factor_column) ? {16'd0, column_mantissa} : {16'd0, column_power};
+        end
+        COLUMN_UPDATE: begin
+          issue_valid[unit]    = issuing;
+          issue_index[unit]    = {current_row[2:0], count[0]};
+          issue_subtract[unit] = 1'b1;
+          if (count < 6'd2) begin
+            // Subtract L(i,c) conj(L(c',c)) for the later columns
+            issue_load[unit]      = 1'b1;
+            issue_conjugate[unit] = 1'b1;
+            operand_a[unit]       = entry128(row_data, factor_column);
+            operand_b[unit]       = (column > factor_column) ? resident_entry(resident, column, factor_column) : 32'd0;
+          end else begin
+            operand_a[unit] = entry128(row_data, column);
+            operand_b[unit] = MINUS_ONE;
+          end
+        end
+        ROW_SCALE: begin
+          row               = {unit[0], count[3]};
+          issue_valid[unit] = 1'b1;
+          issue_index[unit] = count[3:0];
+          issue_load[unit]  = 1'b1;
+          operand_a[unit]   = staging_entry(staging, row, count[2:0]);
+          operand_b[unit]   = (row == solve_column) ? {16'd0, solve_mantissa} : {16'd0, solve_power};
+        end
+        ROW_ELIMINATE: begin
+          row                  = {unit[0], count[4]};
+          eliminate            = solve_back ? (row < solve_column) : (row > solve_column);
+          issue_valid[unit]    = 1'b1;
+          issue_index[unit]    = count[4:1];
+          issue_subtract[unit] = 1'b1;
+          if (!count[0]) begin
+            // Start from M(r,l) times 2^15
+            issue_load[unit] = 1'b1;
+            operand_a[unit]  = staging_entry(staging, row, count[3:1]);
+            operand_b[unit]  = MINUS_ONE;
+          end else begin
+            // Subtract f(r) M(c,l)
+            issue_conjugate[unit] = solve_back;
+            operand_a[unit]       = staging_entry(staging, solve_column, count[3:1]);
+            if (!eliminate)
+              operand_b[unit] = 32'd0;
+            else if (solve_back)
+              operand_b[unit] = resident_entry(resident, solve_column, row);
+            else
+              operand_b[unit] = resident_entry(resident, row, solve_column);
+          end
+        end
+        default: begin
+          issue_valid[unit] = 1'b0;
+        end
+      endcase
+    end
+
+    // Close a row: free its bank data and queue its narrowing
+    case (state)
+      COVARIANCE: begin
+        job_push  = (count == 6'd3) && (current_word_index == 3'd5);
+        job_shift = 5'd20;
+      end
+      ROW_UPDATE: begin
+        job_push       = (count == 6'd9);
+        row_pop_engine = (count == 6'd9);
+      end
+      COLUMN_SCALE: begin
+        job_push       = (count == 6'd1);
+        row_pop_engine = (count == 6'd1);
+        job_shift      = 5'd14 - {2'b0, column_root_shift};
+        job_capture    = (row_offset < 5'd4);
+      end
+      COLUMN_UPDATE: begin
+        job_push       = (count == 6'd3);
+        row_pop_engine = (count == 6'd3);
+      end
+      PIVOT_READ: begin
+        row_pop_engine = stream_issued && row_valid;
+      end
+      BLOCK_LOAD: begin
+        row_pop_engine = stream_issued && row_valid;
+      end
+      default: begin
+        job_push = 1'b0;
+      end
+    endcase
+  end
+
+  assign root_start = (state == PIVOT_READ) && stream_issued && row_valid;
+
+  // Multiply-accumulate cells
+  for (genvar unit = 0; unit < 2; unit++) begin : g_cell
+    irc_tile_mac_cell u_cell (
+      .clk             (clk),
+      .reset           (reset),
+      .test_enable     (test_enable),
+      .issue_valid     (issue_valid[unit]),
+      .issue_index     (issue_index[unit]),
+      .issue_load      (issue_load[unit]),
+      .issue_subtract  (issue_subtract[unit]),
+      .issue_conjugate (issue_conjugate[unit]),
+      .issue_preset    (issue_preset[unit]),
+      .operand_a       (operand_a[unit]),
+      .operand_b       (operand_b[unit]),
+      .preset_value    (noise),
+      .read_index      (read_index),
+      .read_value      (cell_value[unit]),
+      .busy            (cell_busy[unit])
+    );
+  end
+
+  // Reciprocal square root
+  irc_tile_rsqrt u_rsqrt (
+    .clk      (clk),
+    .reset    (reset),
+    .start    (root_start),
+    .pivot    (pivot_clamped),
+    .done     (root_done),
+    .mantissa (root_mantissa),
+    .shift    (root_shift)
+  );
+
+  // Exponents of the chain update
+  assign exponent_wide      = {{2{exponent[7]}}, exponent};
+  assign beat_exponent_wide = {{2{beat_exponent[7]}}, beat_exponent};
+  assign chain_target       = (signed'(exponent_wide) > signed'(beat_exponent_wide)) ? exponent_wide : beat_exponent_wide;
+  assign chain_block_shift  = chain_target - beat_exponent_wide;
+  assign chain_solve_shift  = chain_target - exponent_wide;
+
+  // Main sequence
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      state              <= FEED;
+      renorm_context     <= AFTER_CHAIN;
+      slot               <= 1'b0;
+      clamp              <= 1'b0;
+      count              <= '0;
+      snap_word          <= '0;
+      chan_word          <= '0;
+      wblk_word          <= '0;
+      wblk_block         <= '0;
+      current_row        <= '0;
+      current_word_index <= '0;
+      current_column     <= '0;
+      current_half       <= 1'b0;
+      beat_exponent      <= '0;
+      beat_column        <= '0;
+      pivot_block        <= '0;
+      factor_column      <= '0;
+      from_resident      <= 1'b0;
+      pass_update        <= 1'b0;
+      pivot              <= '0;
+      exponent           <= '0;
+      solve_step         <= '0;
+      solve_back         <= 1'b0;
+      stream_issued      <= 1'b0;
+      load_count         <= '0;
+      load_back          <= 1'b0;
+      sol_beat           <= '0;
+      renorm_fixup       <= 1'b0;
+      renorm_accumulator <= 1'b0;
+      renorm_shift       <= '0;
+      renorm_target      <= '0;
+    end else begin
+      if (issuing)
+        count <= count + 6'd1;
+      if (renorm_done)
+        exponent <= block_exponent;
+
+      case (state)
+        FEED: begin
+          if (feed_available) begin
+            case (feed_kind)
+              KIND_NOISE: begin
+                slot      <= feed_tag[8];
+                clamp     <= 1'b0;
+                snap_word <= '0;
+                chan_word <= '0;
+                wblk_word <= '0;
+              end
+              KIND_SNAP: begin
+                snap_word <= (snap_word == 3'd5) ? 3'd0 : snap_word + 3'd1;
+                if (feed_index >= base_row) begin
+                  current_row        <= feed_index;
+                  current_word_index <= snap_word;
+                  count              <= '0;
+                  state              <= COVARIANCE;
+                end
+              end
+              KIND_CHAN: begin
+                chan_word <= chan_word + 4'd1;
+                if (feed_index == {2'b0, tile_index})
+                  exponent <= '0;
+              end
+              KIND_START: begin
+                state <= START_DRAIN;
+              end
+              KIND_WBLK: begin
+                wblk_word <= (wblk_word == 5'd16) ? 5'd0 : wblk_word + 5'd1;
+                if (feed_index[2:0] > tile_index) begin
+                  if (wblk_word == 5'd0) begin
+                    wblk_block    <= feed_index[2:0];
+                    beat_exponent <= feed_data[7:0];
+                    current_row   <= {feed_index[2:0], 2'b00};
+                    load_back     <= 1'b0;
+                    stream_issued <= 1'b0;
+                    state         <= BLOCK_LOAD;
+                  end else begin
+                    current_column <= 3'((wblk_word - 5'd1) >> 1);
+                    current_half   <= !wblk_word[0];
+                    count          <= '0;
+                    state          <= BACK_UPDATE;
+                  end
+                end
+              end
+              default: begin
+                state <= FEED;
+              end
+            endcase
+          end
+        end
+
+        COVARIANCE: begin
+          if (count == 6'd3)
+            state <= FEED;
+        end
+
+        START_DRAIN: begin
+          if (drained) begin
+            pivot_block <= '0;
+            if (tile_index == 3'd0) begin
+              factor_column <= '0;
+              stream_issued <= 1'b0;
+              state         <= PIVOT_READ;
+            end else begin
+              state <= CHAIN;
+            end
+          end
+        end
+
+        CHAIN: begin
+          if (beat_available) begin
+            if (!beat_tag[15]) begin
+              if (beat_tag[4:2] == tile_index) begin
+                if (beat_tag[1:0] == 2'd3) begin
+                  from_resident <= 1'b1;
+                  current_row   <= base_row;
+                  count         <= '0;
+                  state         <= ROW_UPDATE;
+                end
+              end else if (beat_tag[4:0] > base_row) begin
+                from_resident <= 1'b0;
+                current_row   <= beat_tag[4:0];
+                count         <= '0;
+                state         <= ROW_UPDATE;
+              end
+            end else begin
+              beat_exponent <= beat_tag[7:0];
+              beat_column   <= beat_tag[10:8];
+              count         <= '0;
+              state         <= CHAIN_UPDATE;
+            end
+          end
+        end
+
+        ROW_UPDATE: begin
+          if (count == 6'd9) begin
+            count <= '0;
+            if (from_resident && (current_row[1:0] != 2'd3))
+              current_row <= current_row + 5'd1;
+            else begin
+              from_resident <= 1'b0;
+              state         <= CHAIN;
+            end
+          end
+        end
+
+        CHAIN_UPDATE: begin
+          if (count == 6'd7) begin
+            if (beat_column == 3'd7) begin
+              renorm_context     <= AFTER_CHAIN;
+              renorm_fixup       <= 1'b1;
+              renorm_accumulator <= (chain_block_shift != 10'd0);
+              renorm_shift       <= clamp_shift((chain_block_shift != 10'd0) ? chain_block_shift : chain_solve_shift);
+              renorm_target      <= chain_target;
+              state              <= RENORM_DRAIN;
+            end else begin
+              state <= CHAIN;
+            end
+          end
+        end
+
+        RENORM_DRAIN: begin
+          if (drained)
+            state <= RENORM_RUN;
+        end
+
+        RENORM_RUN: begin
+          if (renorm_done) begin
+            case (renorm_context)
+              AFTER_CHAIN: begin
+                pivot_block <= pivot_block + 3'd1;
+                if (pivot_block + 3'd1 == tile_index) begin
+                  factor_column <= '0;
+                  stream_issued <= 1'b0;
+                  state         <= PIVOT_READ;
+                end else begin
+                  state <= CHAIN;
+                end
+              end
+              AFTER_SOLVE: begin
+                solve_step <= solve_step + 3'd1;
+                count      <= '0;
+                if (solve_step == 3'd7) begin
+                  if (solve_back)
+                    state <= RESULT;
+                  else if (tile_index == 3'd7) begin
+                    current_row   <= base_row;
+                    load_back     <= 1'b1;
+                    stream_issued <= 1'b0;
+                    state         <= BLOCK_LOAD;
+                  end else
+                    state <= SEND_WAIT;
+                end else if (!solve_step[0])
+                  state <= ROW_ELIMINATE;
+                else
+                  state <= ROW_SCALE;
+              end
+              default: begin
+                if (wblk_block == tile_index + 3'd1) begin
+                  current_row   <= base_row;
+                  load_back     <= 1'b1;
+                  stream_issued <= 1'b0;
+                  state         <= BLOCK_LOAD;
+                end else
+                  state <= FEED;
+              end
+            endcase
+          end
+        end
+
+        PIVOT_READ: begin
+          if (!stream_issued)
+            stream_issued <= 1'b1;
+          else if (row_valid) begin
+            stream_issued <= 1'b0;
+            pivot         <= pivot_clamped;
+            if (pivot_low)
+              clamp <= 1'b1;
+            state <= PIVOT_ROOT;
+          end
+        end
+
+        PIVOT_ROOT: begin
+          if (root_done) begin
+            current_row <= pivot_row;
+            pass_update <= 1'b0;
+            count       <= '0;
+            state       <= COLUMN_SCALE;
+          end
+        end
+
+        COLUMN_SCALE: begin
+          if (count == 6'd1) begin
+            count <= '0;
+            if (current_row == 5'd31)
+              state <= PASS_DRAIN;
+            else
+              current_row <= current_row + 5'd1;
+          end
+        end
+
+        COLUMN_UPDATE: begin
+          if (count == 6'd3) begin
+            count <= '0;
+            if (current_row == 5'd31)
+              state <= PASS_DRAIN;
+            else
+              current_row <= current_row + 5'd1;
+          end
+        end
+
+        PASS_DRAIN: begin
+          if (drained) begin
+            count <= '0;
+            if (pass_update) begin
+              factor_column <= factor_column + 2'd1;
+              stream_issued <= 1'b0;
+              state         <= PIVOT_READ;
+            end else if (factor_column != 2'd3) begin
+              current_row <= pivot_row + 5'd1;
+              pass_update <= 1'b1;
+              state       <= COLUMN_UPDATE;
+            end else begin
+              solve_step <= '0;
+              solve_back <= 1'b0;
+              state      <= ROW_SCALE;
+            end
+          end
+        end
+
+        ROW_SCALE: begin
+          if (count == 6'd15) begin
+            renorm_context     <= AFTER_SOLVE;
+            renorm_fixup       <= 1'b0;
+            renorm_accumulator <= 1'b0;
+            renorm_shift       <= '0;
+            renorm_target      <= exponent_wide + {7'd0, solve_root_shift} + 10'd1;
+            state              <= RENORM_DRAIN;
+          end
+        end
+
+        ROW_ELIMINATE: begin
+          if (count == 6'd31) begin
+            renorm_context     <= AFTER_SOLVE;
+            renorm_fixup       <= 1'b0;
+            renorm_accumulator <= 1'b0;
+            renorm_shift       <= '0;
+            renorm_target      <= exponent_wide;
+            state              <= RENORM_DRAIN;
+          end
+        end
+
+        SEND_WAIT: begin
+          if (send_done)
+            state <= FEED;
+        end
+
+        BLOCK_LOAD: begin
+          if (!stream_issued) begin
+            stream_issued <= 1'b1;
+            load_count    <= '0;
+          end else if (row_valid) begin
+            load_count <= load_count + 2'd1;
+            if (load_count == 2'd3) begin
+              stream_issued <= 1'b0;
+              if (load_back) begin
+                solve_step <= '0;
+                solve_back <= 1'b1;
+                count      <= '0;
+                state      <= ROW_SCALE;
+              end else
+                state <= FEED;
+            end
+          end
+        end
+
+        BACK_UPDATE: begin
+          if (count == 6'd3) begin
+            if ((current_column == 3'd7) && current_half) begin
+              renorm_context     <= AFTER_BACK;
+              renorm_fixup       <= 1'b1;
+              renorm_accumulator <= (chain_block_shift != 10'd0);
+              renorm_shift       <= clamp_shift((chain_block_shift != 10'd0) ? chain_block_shift : chain_solve_shift);
+              renorm_target      <= chain_target;
+              state              <= RENORM_DRAIN;
+            end else
+              state <= FEED;
+          end
+        end
+
+        RESULT: begin
+          if (sol_valid) begin
+            sol_beat <= sol_beat + 3'd1;
+            if (sol_beat == 3'd7)
+              state <= FEED;
+          end
+        end
+
+        default: begin
+          state <= FEED;
+        end
+      endcase
+    end
+  end
+
+  // Limit a fix-up shift where every operand rounds to zero
+  function automatic logic [5:0] clamp_shift(input logic [9:0] amount);
+    clamp_shift = (amount > 10'd41) ? 6'd41 : amount[5:0];
+  endfunction
+
+  // Pop feed words and beats
+  assign feed_pop = (state == FEED) && feed_available;
+  assign beat_pop = (state == CHAIN) && beat_available;
+
+  // Start bank streams
+  always_comb begin
+    stream_start   = 1'b0;
+    stream_address = slot_base;
+    stream_words   = 7'd0;
+    case (state)
+      START_DRAIN: begin
+        stream_start = drained && (tile_index != 3'd0);
+        stream_words = {7'd64 - {1'b0, tile_index, 3'b000}};
+      end
+      RENORM_RUN: begin
+        stream_start = renorm_done && (renorm_context == AFTER_CHAIN) && (pivot_block + 3'd1 != tile_index);
+        stream_words = {7'd64 - {1'b0, tile_index, 3'b000}};
+      end
+      PIVOT_READ: begin
+        stream_start   = !stream_issued;
+        stream_address = slot_base + {5'd0, factor_column, 1'b0};
+        stream_words   = 7'd2;
+      end
+      PIVOT_ROOT: begin
+        stream_start   = root_done;
+        stream_address = slot_base + {5'd0, factor_column, 1'b0};
+        stream_words   = 7'd64 - {1'b0, tile_index, 3'b000} - {4'd0, factor_column, 1'b0};
+      end
+      PASS_DRAIN: begin
+        stream_start = drained && !pass_update;
+        if (factor_column != 2'd3) begin
+          stream_address = slot_base + {5'd0, factor_column, 1'b0} + 8'd2;
+          stream_words   = 7'd62 - {1'b0, tile_index, 3'b000} - {4'd0, factor_column, 1'b0};
+        end else begin
+          stream_start   = drained && !pass_update && (tile_index != 3'd7);
+          stream_address = slot_base + 8'd8;
+          stream_words   = 7'd56 - {1'b0, tile_index, 3'b000};
+        end
+      end
+      BLOCK_LOAD: begin
+        stream_start   = !stream_issued;
+        stream_address = slot_base + {2'd0, row_offset, 1'b0};
+        stream_words   = 7'd8;
+      end
+      default: begin
+        stream_start = 1'b0;
+      end
+    endcase
+  end
+
+  // Write the stores
+  always_comb begin
+    column_enable = '0;
+    noise_enable  = (state == FEED) && feed_available && (feed_kind == KIND_NOISE);
+    word_enable   = (state == FEED) && feed_available && (feed_kind_snap || (feed_kind == KIND_WBLK));
+    beat_enable   = (state == CHAIN) && beat_available;
+    if ((state == FEED) && feed_available && feed_kind_snap && (feed_index[4:2] == tile_index))
+      column_enable[store_slot(feed_index[1:0], snap_word)] = 1'b1;
+  end
+
+  always_comb begin
+    staging_enable = '0;
+    staging_next   = '0;
+    if ((state == FEED) && feed_available && (feed_kind == KIND_CHAN) && (feed_index == {2'b0, tile_index})) begin
+      staging_enable[{chan_word[0], 1'b0, chan_word[3:1]}] = 1'b1;
+      staging_enable[{chan_word[0], 1'b1, chan_word[3:1]}] = 1'b1;
+      staging_next[{chan_word[0], 1'b0, chan_word[3:1]}*32 +: 32] = feed_data[31:0];
+      staging_next[{chan_word[0], 1'b1, chan_word[3:1]}*32 +: 32] = feed_data[63:32];
+    end
+    if (tag_line[5].kind == TAG_NARROW) begin
+      staging_enable[{1'b0, tag_line[5].index}] = 1'b1;
+      staging_enable[{1'b1, tag_line[5].index}] = 1'b1;
+      staging_next[{1'b0, tag_line[5].index}*32 +: 32] = lane_result[0];
+      staging_next[{1'b1, tag_line[5].index}*32 +: 32] = lane_result[1];
+    end
+  end
+
+  always_comb begin
+    resident_enable = '0;
+    resident_next   = '0;
+    if ((state == CHAIN) && beat_available && !beat_tag[15] && (beat_tag[4:2] == tile_index)) begin
+      resident_enable[{beat_tag[1:0], 2'b00} +: 4] = 4'b1111;
+      resident_next[{beat_tag[1:0], 2'b00}*32 +: 128] = beat_data;
+    end
+    if ((state == BLOCK_LOAD) && stream_issued && row_valid) begin
+      resident_enable[{load_count, 2'b00} +: 4] = 4'b1111;
+      resident_next[{load_count, 2'b00}*32 +: 128] = row_data;
+    end
+    if (tag_line[5].capture && (tag_line[5].kind == (factor_column[0] ? TAG_SECOND : TAG_FIRST))) begin
+      resident_enable[{tag_line[5].row[1:0], factor_column}] = 1'b1;
+      resident_next[{tag_line[5].row[1:0], factor_column}*32 +: 32] = lane_result[factor_column[1]];
+    end
+  end
+
+  irc_tile_gated_array #(
+    .ENTRIES (24),
+    .WIDTH   (64)
+  ) u_column_store (
+    .clk          (clk),
+    .reset        (reset),
+    .test_enable  (test_enable),
+    .write_enable (column_enable),
+    .write_data   ({24{feed_data}}),
+    .read_data    (column_store)
+  );
+
+  irc_tile_gated_array #(
+    .ENTRIES (32),
+    .WIDTH   (32)
+  ) u_staging (
+    .clk          (clk),
+    .reset        (reset),
+    .test_enable  (test_enable),
+    .write_enable (staging_enable),
+    .write_data   (staging_next),
+    .read_data    (staging)
+  );
+
+  irc_tile_gated_array #(
+    .ENTRIES (16),
+    .WIDTH   (32)
+  ) u_resident (
+    .clk          (clk),
+    .reset        (reset),
+    .test_enable  (test_enable),
+    .write_enable (resident_enable),
+    .write_data   (resident_next),
+    .read_data    (resident)
+  );
+
+  always_comb begin
+    root_enable = '0;
+    root_enable[factor_column] = (state == PIVOT_ROOT) && root_done;
+  end
+
+  irc_tile_gated_array #(
+    .ENTRIES (4),
+    .WIDTH   (19)
+  ) u_roots (
+    .clk          (clk),
+    .reset        (reset),
+    .test_enable  (test_enable),
+    .write_enable (root_enable),
+    .write_data   ({4{root_shift, root_mantissa}}),
+    .read_data    (roots)
+  );
+
+  irc_tile_gated_array #(
+    .ENTRIES (1),
+    .WIDTH   (32)
+  ) u_noise (
+    .clk          (clk),
+    .reset        (reset),
+    .test_enable  (test_enable),
+    .write_enable (noise_enable),
+    .write_data   (feed_data[31:0]),
+    .read_data    (noise)
+  );
+
+  irc_tile_gated_array #(
+    .ENTRIES (1),
+    .WIDTH   (64)
+  ) u_current_word (
+    .clk          (clk),
+    .reset        (reset),
+    .test_enable  (test_enable),
+    .write_enable (word_enable),
+    .write_data   (feed_data),
+    .read_data    (current_word)
+  );
+
+  irc_tile_gated_array #(
+    .ENTRIES (1),
+    .WIDTH   (128)
+  ) u_current_beat (
+    .clk          (clk),
+    .reset        (reset),
+    .test_enable  (test_enable),
+    .write_enable (beat_enable),
+    .write_data   (beat_data),
+    .read_data    (current_beat)
+  );
+
+  // Count rows whose narrowing or write is outstanding
+  always_ff @(posedge clk) begin
+    if (reset)
+      pending_rows <= '0;
+    else
+      pending_rows <= pending_rows + {3'b0, job_push} - {3'b0, row_written};
+  end
+
+  // Delay each row job until its accumulators are final
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int stage = 0; stage < 5; stage++)
+        job_line[stage] <= '0;
+      job_second <= '0;
+    end else begin
+      job_line[0].valid   <= job_push;
+      job_line[0].row     <= current_row;
+      job_line[0].shift   <= job_shift;
+      job_line[0].capture <= job_capture;
+      for (int stage = 1; stage < 5; stage++)
+        job_line[stage] <= job_line[stage-1];
+      job_second <= job_line[4];
+    end
+  end
+
+  // Drive the lanes
+  always_comb begin
+    tag_in      = '0;
+    tag_in.kind = TAG_NONE;
+    lane_fixup  = 1'b0;
+    lane_shift = block_shift;
+    read_index = post_count[3:0];
+    if (job_line[4].valid) begin
+      read_index     = {job_line[4].row[2:0], 1'b0};
+      lane_shift     = job_line[4].shift;
+      tag_in.kind    = TAG_FIRST;
+      tag_in.index   = read_index;
+      tag_in.row     = job_line[4].row;
+      tag_in.capture = job_line[4].capture;
+    end else if (job_second.valid) begin
+      read_index     = {job_second.row[2:0], 1'b1};
+      lane_shift     = job_second.shift;
+      tag_in.kind    = TAG_SECOND;
+      tag_in.index   = read_index;
+      tag_in.row     = job_second.row;
+      tag_in.capture = job_second.capture;
+    end else if (post_state == POST_SCAN) begin
+      lane_fixup = renorm_fixup;
+    end else if (post_state == POST_NARROW) begin
+      lane_fixup   = renorm_fixup;
+      tag_in.kind  = TAG_NARROW;
+      tag_in.index = read_index;
+    end
+  end
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    assign lane_entry[lane] = staging[{lane[0], read_index}*32 +: 32];
+
+    irc_tile_post_lane u_lane (
+      .clk               (clk),
+      .reset             (reset),
+      .value             (cell_value[lane]),
+      .solve_entry       (lane_entry[lane]),
+      .fixup             (lane_fixup),
+      .fixup_accumulator (renorm_accumulator),
+      .fixup_shift       (renorm_shift),
+      .narrow_shift      (lane_shift),
+      .magnitude         (lane_magnitude[lane]),
+      .result            (lane_result[lane])
+    );
+  end
+
+  // Follow the lane results
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int stage = 0; stage < 6; stage++)
+        tag_line[stage] <= '0;
+      scan_pipe <= '0;
+    end else begin
+      tag_line[0] <= tag_in;
+      for (int stage = 1; stage < 6; stage++)
+        tag_line[stage] <= tag_line[stage-1];
+      scan_pipe <= {scan_pipe[1:0], (post_state == POST_SCAN)};
+    end
+  end
+
+  // Find the block shift from the largest magnitude
+  always_comb begin
+    bit_length = 6'd0;
+    for (int bit_index = 0; bit_index < 40; bit_index++) begin
+      if (magnitude_or[bit_index])
+        bit_length = 6'(bit_index + 1);
+    end
+    if (magnitude_or == '0)
+      block_gain = 10'd0;
+    else if (bit_length < 6'd15)
+      block_gain = -10'd15;
+    else
+      block_gain = {4'd0, bit_length} - 10'd30;
+  end
+
+  // Renormalize the solve block in two scans
+  assign renorm_start = (state == RENORM_DRAIN) && drained;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      post_state     <= POST_IDLE;
+      post_count     <= '0;
+      magnitude_or   <= '0;
+      block_shift    <= '0;
+      block_exponent <= '0;
+      renorm_done    <= 1'b0;
+    end else begin
+      renorm_done <= 1'b0;
+      if (scan_pipe[2])
+        magnitude_or <= magnitude_or | lane_magnitude[0] | lane_magnitude[1];
+      case (post_state)
+        POST_IDLE: begin
+          if (renorm_start) begin
+            post_count   <= '0;
+            magnitude_or <= '0;
+            post_state   <= POST_SCAN;
+          end
+        end
+        POST_SCAN: begin
+          post_count <= post_count + 5'd1;
+          if (post_count == 5'd15)
+            post_state <= POST_SCAN_WAIT;
+        end
+        POST_SCAN_WAIT: begin
+          if (scan_pipe == 3'd0) begin
+            block_shift    <= 5'(10'd15 + block_gain);
+            block_exponent <= 8'(renorm_target + block_gain);
+            post_count     <= '0;
+            post_state     <= POST_NARROW;
+          end
+        end
+        POST_NARROW: begin
+          post_count <= post_count + 5'd1;
+          if (post_count == 5'd15)
+            post_state <= POST_NARROW_WAIT;
+        end
+        default: begin
+          if ((tag_line[0].kind != TAG_NARROW) && (tag_line[1].kind != TAG_NARROW) && (tag_line[2].kind != TAG_NARROW)
+              && (tag_line[3].kind != TAG_NARROW) && (tag_line[4].kind != TAG_NARROW) && (tag_line[5].kind != TAG_NARROW)) begin
+            renorm_done <= 1'b1;
+            post_state  <= POST_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Collect row results into bank words
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        hold_first[lane]  <= '0;
+        hold_second[lane] <= '0;
+      end
+      second_pending <= 1'b0;
+      second_row     <= '0;
+    end else begin
+      for (int lane = 0; lane < 2; lane++) begin
+        hold_first[lane]  <= lane_result[lane];
+        hold_second[lane] <= hold_first[lane];
+      end
+      second_pending <= (tag_line[5].kind == TAG_SECOND);
+      second_row     <= tag_line[5].row;
+    end
+  end
+
+  always_comb begin
+    logic [4:0] write_offset;
+    write_push   = 1'b0;
+    write_last   = 1'b0;
+    write_data   = {lane_result[0], hold_first[0]};
+    write_offset = tag_line[5].row - base_row;
+    if (second_pending) begin
+      write_push   = 1'b1;
+      write_last   = 1'b1;
+      write_data   = {hold_first[1], hold_second[1]};
+      write_offset = second_row - base_row;
+    end else if (tag_line[5].kind == TAG_SECOND) begin
+      write_push = 1'b1;
+    end
+    write_address = slot_base + {2'b0, write_offset, second_pending};
+  end
+
+  // Send the column and y on the chain
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      send_state  <= SEND_IDLE;
+      send_row    <= '0;
+      send_column <= '0;
+      send_done   <= 1'b0;
+    end else begin
+      send_done <= 1'b0;
+      case (send_state)
+        SEND_IDLE: begin
+          if ((state == PASS_DRAIN) && stream_start && (factor_column == 2'd3)) begin
+            send_row   <= base_row + 5'd4;
+            send_state <= SEND_ROWS;
+          end
+        end
+        SEND_ROWS: begin
+          if (own_ready) begin
+            send_row <= send_row + 5'd1;
+            if (send_row == 5'd31)
+              send_state <= SEND_WAIT_Y;
+          end
+        end
+        SEND_WAIT_Y: begin
+          send_column <= '0;
+          if (state == SEND_WAIT)
+            send_state <= SEND_Y;
+        end
+        default: begin
+          if (own_ready) begin
+            send_column <= send_column + 3'd1;
+            if (send_column == 3'd7) begin
+              send_done  <= 1'b1;
+              send_state <= SEND_IDLE;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  always_comb begin
+    own_valid    = 1'b0;
+    own_tag      = {1'b0, slot, tile_index, 6'd0, send_row};
+    own_data     = row_data;
+    if (send_state == SEND_ROWS) begin
+      own_valid = row_valid;
+    end else if (send_state == SEND_Y) begin
+      own_valid = 1'b1;
+      own_tag   = {1'b1, slot, tile_index, send_column, exponent};
+      own_data  = {staging_entry(staging, 2'd3, send_column), staging_entry(staging, 2'd2, send_column),
+                   staging_entry(staging, 2'd1, send_column), staging_entry(staging, 2'd0, send_column)};
+    end
+  end
+
+  assign row_pop_send = (send_state == SEND_ROWS) && own_ready;
+  assign row_pop      = row_pop_engine || row_pop_send;
+
+  // Deliver w on the result port
+  assign sol_valid    = (state == RESULT) && (sol_credits != 4'd0);
+  assign sol_data     = {staging_entry(staging, 2'd3, sol_beat), staging_entry(staging, 2'd2, sol_beat),
+                         staging_entry(staging, 2'd1, sol_beat), staging_entry(staging, 2'd0, sol_beat)};
+  assign sol_exponent = exponent;
+  assign sol_last     = (sol_beat == 3'd7);
+  assign sol_clamp    = clamp;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      sol_credits <= 4'd8;
+    else
+      sol_credits <= sol_credits + {3'b0, sol_credit} - {3'b0, sol_valid};
+  end
+
+  // Check that beats come from the expected group and pivot block
+  beat_in_order: assert property (@(posedge clk) disable iff (reset)
+    ((state == CHAIN) && beat_available) |-> ((beat_tag[14] == slot) && (beat_tag[13:11] == pivot_block)));
+
+  // Check the result credits
+  sol_credits_bounded: assert property (@(posedge clk) disable iff (reset) sol_credits <= 4'd8);
+  sol_credit_available: assert property (@(posedge clk) disable iff (reset) !(sol_valid && (sol_credits == 4'd0)));
+
+endmodule

@@ -1,0 +1,68 @@
+// Gated first-in first-out buffer
+
+module irc_tile_fifo #(
+  parameter int DEPTH         = 8,
+  parameter int POINTER_WIDTH = 3,
+  parameter int WIDTH         = 73
+) (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic             test_enable,
+  input  logic             push,
+  input  logic [WIDTH-1:0] push_data,
+  input  logic             pop,
+  output logic             empty,
+  output logic [WIDTH-1:0] head
+);
+
+  localparam logic [POINTER_WIDTH:0] CAPACITY = (POINTER_WIDTH + 1)'(DEPTH);
+
+  logic [POINTER_WIDTH-1:0] write_pointer;
+  logic [POINTER_WIDTH-1:0] read_pointer;
+  logic [POINTER_WIDTH:0]   count;
+  logic [DEPTH-1:0]         write_enable;
+  logic [DEPTH*WIDTH-1:0]   storage;
+  logic                     full;
+
+  // Decode the write slot
+  always_comb begin
+    write_enable = '0;
+    write_enable[write_pointer] = push;
+  end
+
+  irc_tile_gated_array #(
+    .ENTRIES (DEPTH),
+    .WIDTH   (WIDTH)
+  ) u_storage (
+    .clk          (clk),
+    .reset        (reset),
+    .test_enable  (test_enable),
+    .write_enable (write_enable),
+    .write_data   ({DEPTH{push_data}}),
+    .read_data    (storage)
+  );
+
+  // Advance pointers and count
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      count         <= '0;
+    end else begin
+      if (push)
+        write_pointer <= write_pointer + 1'b1;
+      if (pop)
+        read_pointer <= read_pointer + 1'b1;
+      count <= count + {{POINTER_WIDTH{1'b0}}, push} - {{POINTER_WIDTH{1'b0}}, pop};
+    end
+  end
+
+  assign empty = (count == '0);
+  assign full  = (count == CAPACITY);
+  assign head  = storage[read_pointer*WIDTH +: WIDTH];
+
+  // Check flow control
+  no_overflow: assert property (@(posedge clk) disable iff (reset) !(push && full));
+  no_underflow: assert property (@(posedge clk) disable iff (reset) !(pop && empty));
+
+endmodule
