@@ -10,6 +10,7 @@ module irc_group_sequencer (
   input  logic [1:0]       residual_staged,
   input  logic [1:0][3:0]  residual_exponent,
   input  logic [1:0][31:0] residual_noise,
+  input  logic [1:0][4:0]  residual_shift,
   output logic             residual_start,
   output logic             residual_region,
   output logic             residual_permit,
@@ -41,6 +42,7 @@ module irc_group_sequencer (
   output logic             admitted,
   output logic [3:0]       admitted_residual_exponent,
   output logic [3:0]       admitted_channel_exponent,
+  output logic [4:0]       admitted_shift,
 
   input  logic [7:0]       feed_credit,
   output logic             feed_valid,
@@ -68,6 +70,7 @@ module irc_group_sequencer (
   logic            slot;
   logic [3:0]      group_residual_exponent;
   logic [3:0]      group_channel_exponent;
+  logic [4:0]      group_shift;
   logic [7:0][3:0] credits;
   logic            credit_ok;
   logic            spend;
@@ -185,15 +188,18 @@ module irc_group_sequencer (
       slot                    <= 1'b0;
       group_residual_exponent <= 4'd0;
       group_channel_exponent  <= 4'd0;
+      group_shift             <= 5'd0;
     end else begin
       slot                    <= next_parity;
       group_residual_exponent <= residual_exponent[next_parity];
       group_channel_exponent  <= channel_exponent[next_parity];
+      group_shift             <= residual_shift[next_parity];
     end
   end
 
   assign admitted_residual_exponent = group_residual_exponent;
   assign admitted_channel_exponent  = group_channel_exponent;
+  assign admitted_shift             = group_shift;
 
   // Keep the output exponent offset of each slot
   for (genvar region = 0; region < 2; region++) begin : g_offset
@@ -212,7 +218,7 @@ module irc_group_sequencer (
       if (reset) begin
         offset_value <= 8'd0;
       end else begin
-        offset_value <= {3'd0, residual_exponent[region], 1'b0} - {4'd0, channel_exponent[region]} - 8'd5;
+        offset_value <= {3'd0, residual_exponent[region], 1'b0} - {4'd0, channel_exponent[region]} - {3'd0, residual_shift[region]} + 8'd15;
       end
     end
 
@@ -229,7 +235,7 @@ module irc_group_sequencer (
     word_data  = 64'd0;
     if (noise_issue) begin
       word_tag  = {slot, KIND_NOISE, 5'd0};
-      word_data = {32'd0, noise_word};
+      word_data = {27'd0, group_shift, noise_word};
     end else if (residual_word_valid) begin
       word_tag  = {slot, KIND_SNAP, residual_word_port};
       word_data = lane_shift(residual_word_data, group_residual_exponent);

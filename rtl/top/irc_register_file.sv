@@ -20,7 +20,8 @@ module irc_register_file (
   input  logic        group_clamp,
   input  logic        admitted,
   input  logic [3:0]  residual_exponent,
-  input  logic [3:0]  channel_exponent
+  input  logic [3:0]  channel_exponent,
+  input  logic [4:0]  covariance_shift
 );
 
   localparam logic [31:0] IDENTITY = 32'h4952_0802;
@@ -41,6 +42,7 @@ module irc_register_file (
   logic [15:0] clamps;
   logic [3:0]  last_residual_exponent;
   logic [3:0]  last_channel_exponent;
+  logic [4:0]  last_covariance_shift;
   logic [31:0] scratch;
   logic [31:0] read_value;
   logic        groups_clock;
@@ -144,9 +146,11 @@ module irc_register_file (
     if (reset) begin
       last_residual_exponent <= 4'd0;
       last_channel_exponent  <= 4'd0;
+      last_covariance_shift  <= 5'd0;
     end else begin
       last_residual_exponent <= residual_exponent;
       last_channel_exponent  <= channel_exponent;
+      last_covariance_shift  <= covariance_shift;
     end
   end
 
@@ -175,7 +179,7 @@ module irc_register_file (
       ADDRESS_STATUS:    read_value = {29'd0, status};
       ADDRESS_GROUPS:    read_value = {16'd0, groups};
       ADDRESS_CLAMPS:    read_value = {16'd0, clamps};
-      ADDRESS_EXPONENTS: read_value = {20'd0, last_channel_exponent, 4'd0, last_residual_exponent};
+      ADDRESS_EXPONENTS: read_value = {11'd0, last_covariance_shift, 4'd0, last_channel_exponent, 4'd0, last_residual_exponent};
       ADDRESS_SCRATCH:   read_value = scratch;
       default:           read_value = 32'd0;
     endcase

@@ -21,6 +21,7 @@ module irc_residual_feeder (
 
   output logic [1:0]       staged,
   output logic [1:0][3:0]  exponent,
+  output logic [1:0][4:0]  shift,
   output logic [1:0][31:0] noise,
 
   input  logic             send_start,
@@ -49,6 +50,36 @@ module irc_residual_feeder (
   logic [14:0]        group_magnitude;
   logic               finish;
   logic               finish_region;
+  logic               square_valid;
+  logic               square_region;
+  logic [2:0]         square_bank;
+  logic               square_first;
+  logic               square_last;
+  logic [127:0]       square_data;
+  logic               product_valid;
+  logic               product_region;
+  logic [2:0]         product_bank;
+  logic               product_first;
+  logic               product_last;
+  logic [7:0][14:0]   high_square;
+  logic [7:0][16:0]   cross_product;
+  logic [7:0][15:0]   low_square;
+  logic               power_valid;
+  logic               power_region;
+  logic [2:0]         power_bank;
+  logic               power_first;
+  logic               power_last;
+  logic [3:0][31:0]   power;
+  logic [3:0][34:0]   diagonal_sum;
+  logic [7:0][3:0][34:0] diagonal;
+  logic [34:0]        diagonal_peak;
+  logic               diagonal_finish;
+  logic               diagonal_region;
+  logic [4:0]         finish_shift;
+  logic               square_clock;
+  logic               product_clock;
+  logic               power_clock;
+  logic               peak_clock;
   logic [1:0]         full;
   logic [3:0]         finish_exponent;
   logic [7:0]         pending;
@@ -94,6 +125,16 @@ module irc_residual_feeder (
     end
   endfunction
 
+  // Bit length of a diagonal sum
+  function automatic logic [5:0] bit_length35(input logic [34:0] value);
+    bit_length35 = 6'd0;
+    for (int bit_index = 0; bit_index < 35; bit_index++) begin
+      if (value[bit_index]) begin
+        bit_length35 = 6'(bit_index + 1);
+      end
+    end
+  endfunction
+
   // Staging address of one port word, regions at 208 and 232
   function automatic logic [7:0] staging_address(input logic region, input logic [1:0] port, input logic [2:0] pair);
     staging_address = (region ? 8'd232 : 8'd208) + {5'd0, port, 1'b0} + {4'd0, port, 2'b0} + {5'd0, pair};
@@ -111,7 +152,7 @@ module irc_residual_feeder (
   assign next_region = (take & last_beat) ? ~receive_region : receive_region;
 
   // Offer a beat only when its row buffer entry and region are free
-  assign ready_next = ~pending[next_bank] & ~full[next_region] & ~(finish & (finish_region == next_region));
+  assign ready_next = ~pending[next_bank] & ~full[next_region];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -220,13 +261,197 @@ module irc_residual_feeder (
     assign exponent[region] = exponent_value;
   end
 
+  // Register each beat for the diagonal sums
+  irc_clock_gate u_square_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .reset       (reset),
+    .gated_clk   (square_clock)
+  );
+
+  always_ff @(posedge square_clock) begin
+    if (reset) begin
+      square_region <= 1'b0;
+      square_bank   <= 3'd0;
+      square_first  <= 1'b0;
+      square_last   <= 1'b0;
+      square_data   <= 128'd0;
+    end else begin
+      square_region <= receive_region;
+      square_bank   <= beat_bank;
+      square_first  <= (snapshot == 4'd0);
+      square_last   <= (snapshot == 4'd11);
+      square_data   <= res_data;
+    end
+  end
+
+  // Square every part as bytes, high byte signed
+  // Splitting the 16x16 square into byte products keeps each stage within one cycle.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      square_valid    <= 1'b0;
+      product_valid   <= 1'b0;
+      power_valid     <= 1'b0;
+      diagonal_finish <= 1'b0;
+    end else begin
+      square_valid    <= take;
+      product_valid   <= square_valid;
+      power_valid     <= product_valid;
+      diagonal_finish <= power_valid & power_last & (power_bank == 3'd7);
+    end
+  end
+
+  irc_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (square_valid),
+    .test_enable (scan_en),
+    .reset       (reset),
+    .gated_clk   (product_clock)
+  );
+
+  always_ff @(posedge product_clock) begin
+    if (reset) begin
+      product_region <= 1'b0;
+      product_bank   <= 3'd0;
+      product_first  <= 1'b0;
+      product_last   <= 1'b0;
+      high_square    <= '0;
+      cross_product  <= '0;
+      low_square     <= '0;
+    end else begin
+      product_region <= square_region;
+      product_bank   <= square_bank;
+      product_first  <= square_first;
+      product_last   <= square_last;
+      for (int part = 0; part < 8; part++) begin
+        high_square[part]   <= 15'($signed(square_data[16 * part + 8 +: 8]) * $signed(square_data[16 * part + 8 +: 8]));
+        cross_product[part] <= 17'($signed(square_data[16 * part + 8 +: 8]) * $signed({1'b0, square_data[16 * part +: 8]}));
+        low_square[part]    <= square_data[16 * part +: 8] * square_data[16 * part +: 8];
+      end
+    end
+  end
+
+  // Add the squares of the real and imaginary parts
+  irc_clock_gate u_power_gate (
+    .clk         (clk),
+    .enable      (product_valid),
+    .test_enable (scan_en),
+    .reset       (reset),
+    .gated_clk   (power_clock)
+  );
+
+  always_ff @(posedge power_clock) begin
+    if (reset) begin
+      power_region <= 1'b0;
+      power_bank   <= 3'd0;
+      power_first  <= 1'b0;
+      power_last   <= 1'b0;
+      power        <= '0;
+    end else begin
+      power_region <= product_region;
+      power_bank   <= product_bank;
+      power_first  <= product_first;
+      power_last   <= product_last;
+      for (int sample = 0; sample < 4; sample++) begin
+        power[sample] <= 32'({3'd0, high_square[2 * sample], 16'd0}
+                             + {3'd0, high_square[2 * sample + 1], 16'd0}
+                             + {{8{cross_product[2 * sample][16]}}, cross_product[2 * sample], 9'd0}
+                             + {{8{cross_product[2 * sample + 1][16]}}, cross_product[2 * sample + 1], 9'd0}
+                             + {18'd0, low_square[2 * sample]}
+                             + {18'd0, low_square[2 * sample + 1]});
+      end
+    end
+  end
+
+  // Sum each port's power over the snapshots, the noise term included
+  for (genvar sample = 0; sample < 4; sample++) begin : g_diagonal_sum
+    assign diagonal_sum[sample] = (power_first ? {3'd0, noise[power_region]} : diagonal[power_bank][sample]) + {3'd0, power[sample]};
+  end
+
+  for (genvar bank = 0; bank < 8; bank++) begin : g_diagonal
+    logic                  diagonal_clock;
+    logic [3:0][34:0]      diagonal_value;
+
+    irc_clock_gate u_diagonal_gate (
+      .clk         (clk),
+      .enable      (power_valid & (power_bank == bank[2:0])),
+      .test_enable (scan_en),
+      .reset       (reset),
+      .gated_clk   (diagonal_clock)
+    );
+
+    always_ff @(posedge diagonal_clock) begin
+      if (reset) begin
+        diagonal_value <= '0;
+      end else begin
+        diagonal_value <= diagonal_sum;
+      end
+    end
+
+    assign diagonal[bank] = diagonal_value;
+  end
+
+  // Collect the bits of the finished diagonal sums
+  irc_clock_gate u_peak_gate (
+    .clk         (clk),
+    .enable      (power_valid & ((power_first & (power_bank == 3'd0)) | power_last)),
+    .test_enable (scan_en),
+    .reset       (reset),
+    .gated_clk   (peak_clock)
+  );
+
+  always_ff @(posedge peak_clock) begin
+    if (reset) begin
+      diagonal_peak   <= 35'd0;
+      diagonal_region <= 1'b0;
+    end else begin
+      diagonal_peak   <= power_last ? diagonal_peak | diagonal_sum[0] | diagonal_sum[1] | diagonal_sum[2] | diagonal_sum[3] : 35'd0;
+      diagonal_region <= power_region;
+    end
+  end
+
+  // Pick the covariance shift of a finished group
+  always_comb begin
+    logic [6:0] length;
+    length = {1'b0, bit_length35(diagonal_peak)} + {2'd0, exponent[diagonal_region], 1'b0};
+    if (diagonal_peak == 35'd0 || length < 7'd15) begin
+      finish_shift = 5'd0;
+    end else begin
+      finish_shift = 5'(length - 7'd15);
+    end
+  end
+
+  for (genvar region = 0; region < 2; region++) begin : g_shift
+    logic       shift_clock;
+    logic [4:0] shift_value;
+
+    irc_clock_gate u_shift_gate (
+      .clk         (clk),
+      .enable      (diagonal_finish & (diagonal_region == region[0])),
+      .test_enable (scan_en),
+      .reset       (reset),
+      .gated_clk   (shift_clock)
+    );
+
+    always_ff @(posedge shift_clock) begin
+      if (reset) begin
+        shift_value <= 5'd0;
+      end else begin
+        shift_value <= finish_shift;
+      end
+    end
+
+    assign shift[region] = shift_value;
+  end
+
   // Mark regions full until their group has been sent
   always_ff @(posedge clk) begin
     if (reset) begin
       full <= 2'b00;
     end else begin
       for (int region = 0; region < 2; region++) begin
-        if (finish && finish_region == region[0]) begin
+        if (diagonal_finish && diagonal_region == region[0]) begin
           full[region] <= 1'b1;
         end else if (send_done && send_slot == region[0]) begin
           full[region] <= 1'b0;

@@ -95,6 +95,7 @@ module irc_top (
   logic [1:0]        residual_staged;
   logic [1:0][3:0]   residual_exponent;
   logic [1:0][31:0]  residual_noise;
+  logic [1:0][4:0]   residual_shift;
   logic              residual_start;
   logic              residual_region;
   logic              residual_permit;
@@ -132,6 +133,7 @@ module irc_top (
   logic              admitted;
   logic [3:0]        admitted_residual_exponent;
   logic [3:0]        admitted_channel_exponent;
+  logic [4:0]        admitted_shift;
 
   logic              cross_request;
   logic              cross_write;
@@ -178,6 +180,7 @@ module irc_top (
     .response_data  (bank_rdata),
     .staged         (residual_staged),
     .exponent       (residual_exponent),
+    .shift          (residual_shift),
     .noise          (residual_noise),
     .send_start     (residual_start),
     .send_region    (residual_region),
@@ -248,6 +251,7 @@ module irc_top (
     .residual_staged            (residual_staged),
     .residual_exponent          (residual_exponent),
     .residual_noise             (residual_noise),
+    .residual_shift             (residual_shift),
     .residual_start             (residual_start),
     .residual_region            (residual_region),
     .residual_permit            (residual_permit),
@@ -276,6 +280,7 @@ module irc_top (
     .admitted                   (admitted),
     .admitted_residual_exponent (admitted_residual_exponent),
     .admitted_channel_exponent  (admitted_channel_exponent),
+    .admitted_shift             (admitted_shift),
     .feed_credit                (returned_credit),
     .feed_valid                 (root_valid),
     .feed_tag                   (root_tag),
@@ -385,7 +390,8 @@ module irc_top (
     .group_clamp       (group_clamp),
     .admitted          (admitted),
     .residual_exponent (admitted_residual_exponent),
-    .channel_exponent  (admitted_channel_exponent)
+    .channel_exponent  (admitted_channel_exponent),
+    .covariance_shift  (admitted_shift)
   );
 
   // Chain the pivot links, one spine register on the hop from tile 3 to tile 4

@@ -44,6 +44,7 @@ module irc_weight_output (
   logic              block_done;
   logic              emit;
   logic [127:0]      emit_data;
+  logic [8:0]        exponent_sum;
   logic [7:0]        emit_exponent;
   logic              emit_last;
   logic              skid_valid;
@@ -106,10 +107,11 @@ module irc_weight_output (
     end
   end
 
-  // Emit beats in order into the skid buffer
+  // Emit beats in order into the skid buffer, the exponent saturated to 8 bits
   assign emit          = (emitted < received) & ~skid_valid;
   assign emit_data     = beat_data[emitted[2:0]];
-  assign emit_exponent = block_exponent + offset[slot];
+  assign exponent_sum  = {block_exponent[7], block_exponent} + {offset[slot][7], offset[slot]};
+  assign emit_exponent = (exponent_sum[8] != exponent_sum[7]) ? {exponent_sum[8], {7{~exponent_sum[8]}}} : exponent_sum[7:0];
   assign emit_last     = (expected_tile == 3'd0) & (emitted == 4'd7);
 
   // Relay blocks 7 to 1 on the feed bus, exponent word first
