@@ -1,0 +1,763 @@
+// Landler-IRC top-level testbench
+
+module irc_bench;
+
+  import irc_bench_pkg::*;
+
+  // Sweep kinds
+  localparam int SWEEP_CLK = 0;
+  localparam int SWEEP_REG = 1;
+  localparam int SWEEP_BOTH = 2;
+
+  // Clocks and resets
+  logic clk;
+  logic reg_clk;
+  logic rst_n;
+  logic reg_rst_n;
+
+  // Design ports
+  logic         res_valid;
+  logic         res_ready;
+  logic [127:0] res_data;
+  logic         res_last;
+  logic [31:0]  res_noise;
+  logic         chn_valid;
+  logic         chn_ready;
+  logic [127:0] chn_data;
+  logic         chn_last;
+  logic         wgt_valid;
+  logic         wgt_ready;
+  logic [127:0] wgt_data;
+  logic         wgt_last;
+  logic [7:0]   wgt_exponent;
+  logic         reg_req;
+  logic         reg_ack;
+  logic         reg_write;
+  logic [5:0]   reg_addr;
+  logic [31:0]  reg_wdata;
+  logic [31:0]  reg_rdata;
+  logic [35:0]  scan_out;
+
+  // Bench sources
+  logic         driven_res_valid;
+  logic [127:0] driven_res_data;
+  logic         driven_res_last;
+  logic [31:0]  driven_res_noise;
+  logic         driven_chn_valid;
+  logic [127:0] driven_chn_data;
+  logic         driven_chn_last;
+  logic [31:0]  unused_chn_noise;
+  logic         driven_wgt_ready;
+  logic         driven_reg_req;
+  logic         driven_reg_write;
+  logic [5:0]   driven_reg_addr;
+  logic [31:0]  driven_reg_wdata;
+
+  // Domain state as the interface defines it
+  logic clk_domain_reset;
+  logic reg_domain_reset;
+  logic clk_armed;
+  logic reg_armed;
+
+  // Random inputs before the first reset
+  bit scramble = 1'b0;
+  logic [511:0] scramble_bits;
+
+  assign res_valid = scramble ? scramble_bits[0] : driven_res_valid;
+  assign res_last = scramble ? scramble_bits[1] : driven_res_last;
+  assign chn_valid = scramble ? scramble_bits[2] : driven_chn_valid;
+  assign chn_last = scramble ? scramble_bits[3] : driven_chn_last;
+  assign wgt_ready = scramble ? scramble_bits[4] : driven_wgt_ready;
+  assign reg_req = scramble ? scramble_bits[5] : driven_reg_req;
+  assign reg_write = scramble ? scramble_bits[6] : driven_reg_write;
+  assign reg_addr = scramble ? scramble_bits[13:8] : driven_reg_addr;
+  assign res_noise = scramble ? scramble_bits[63:32] : driven_res_noise;
+  assign reg_wdata = scramble ? scramble_bits[95:64] : driven_reg_wdata;
+  assign res_data = scramble ? scramble_bits[223:96] : driven_res_data;
+  assign chn_data = scramble ? scramble_bits[351:224] : driven_chn_data;
+
+  // Clocks and reset pins
+  irc_bench_clocks u_clocks (
+    .clk       (clk),
+    .reg_clk   (reg_clk),
+    .rst_n     (rst_n),
+    .reg_rst_n (reg_rst_n)
+  );
+
+  // Residual stream
+  irc_bench_stream_driver #(
+    .RESIDUAL (1'b1)
+  ) u_residual (
+    .clk          (clk),
+    .domain_reset (clk_domain_reset),
+    .ready        (res_ready),
+    .valid        (driven_res_valid),
+    .data         (driven_res_data),
+    .last         (driven_res_last),
+    .noise        (driven_res_noise)
+  );
+
+  // Channel stream
+  irc_bench_stream_driver #(
+    .RESIDUAL (1'b0)
+  ) u_channel (
+    .clk          (clk),
+    .domain_reset (clk_domain_reset),
+    .ready        (chn_ready),
+    .valid        (driven_chn_valid),
+    .data         (driven_chn_data),
+    .last         (driven_chn_last),
+    .noise        (unused_chn_noise)
+  );
+
+  // Weight stream
+  irc_bench_weight_sink u_sink (
+    .clk       (clk),
+    .wgt_ready (driven_wgt_ready)
+  );
+
+  irc_bench_scoreboard u_scoreboard (
+    .clk          (clk),
+    .domain_reset (clk_domain_reset),
+    .armed        (clk_armed),
+    .wgt_valid    (wgt_valid),
+    .wgt_ready    (wgt_ready),
+    .wgt_data     (wgt_data),
+    .wgt_last     (wgt_last),
+    .wgt_exponent (wgt_exponent)
+  );
+
+  // Register port
+  irc_bench_register_master u_master (
+    .reg_clk      (reg_clk),
+    .domain_reset (reg_domain_reset),
+    .reg_req      (driven_reg_req),
+    .reg_write    (driven_reg_write),
+    .reg_addr     (driven_reg_addr),
+    .reg_wdata    (driven_reg_wdata),
+    .reg_ack      (reg_ack),
+    .reg_rdata    (reg_rdata)
+  );
+
+  // Protocol and reset checks
+  irc_bench_port_monitor u_monitor (
+    .clk              (clk),
+    .reg_clk          (reg_clk),
+    .rst_n            (rst_n),
+    .reg_rst_n        (reg_rst_n),
+    .res_valid        (res_valid),
+    .res_ready        (res_ready),
+    .chn_valid        (chn_valid),
+    .chn_ready        (chn_ready),
+    .wgt_valid        (wgt_valid),
+    .wgt_ready        (wgt_ready),
+    .wgt_data         (wgt_data),
+    .wgt_last         (wgt_last),
+    .wgt_exponent     (wgt_exponent),
+    .reg_req          (reg_req),
+    .reg_ack          (reg_ack),
+    .clk_domain_reset (clk_domain_reset),
+    .reg_domain_reset (reg_domain_reset),
+    .clk_armed        (clk_armed),
+    .reg_armed        (reg_armed)
+  );
+
+  // Design
+  irc_top dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .reg_clk      (reg_clk),
+    .reg_rst_n    (reg_rst_n),
+    .res_valid    (res_valid),
+    .res_ready    (res_ready),
+    .res_data     (res_data),
+    .res_last     (res_last),
+    .res_noise    (res_noise),
+    .chn_valid    (chn_valid),
+    .chn_ready    (chn_ready),
+    .chn_data     (chn_data),
+    .chn_last     (chn_last),
+    .wgt_valid    (wgt_valid),
+    .wgt_ready    (wgt_ready),
+    .wgt_data     (wgt_data),
+    .wgt_last     (wgt_last),
+    .wgt_exponent (wgt_exponent),
+    .reg_req      (reg_req),
+    .reg_ack      (reg_ack),
+    .reg_write    (reg_write),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_rdata    (reg_rdata),
+    .scan_en      (1'b0),
+    .scan_mode    (1'b0),
+    .scan_in      (36'h0),
+    .scan_out     (scan_out)
+  );
+
+  // Refresh the random inputs every clk cycle
+  initial begin
+    forever begin
+      @(posedge clk);
+      #(CLK_DRIVE_DELAY_PS * 1ps);
+      if (scramble) begin
+        for (int word = 0; word < 16; word++)
+          scramble_bits[word * 32 +: 32] = $urandom;
+      end
+    end
+  end
+
+  // Watchdog
+  longint watchdog_cycles = 400000;
+
+  initial begin
+    forever begin
+      @(posedge clk);
+      if (clk_cycles > watchdog_cycles) begin
+        fail($sformatf("watchdog: run still going after %0d clk cycles", watchdog_cycles));
+        $finish;
+      end
+    end
+  end
+
+  // Register helpers
+
+  task automatic read_register(logic [5:0] address, output logic [31:0] data);
+    u_master.read(address, data);
+  endtask
+
+  task automatic write_register(logic [5:0] address, logic [31:0] data);
+    u_master.write(address, data);
+  endtask
+
+  task automatic expect_register(logic [5:0] address, logic [31:0] mask, logic [31:0] value, string what);
+    logic [31:0] data;
+    u_master.read(address, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("%s: address %h read %h, expected %h under mask %h", what, address, data, value & mask, mask));
+  endtask
+
+  // Stream helpers
+
+  function automatic void send_groups(int first, int count);
+    for (int group = first; group < first + count; group++) begin
+      u_residual.queue_group(group % group_count);
+      u_channel.queue_group(group % group_count);
+      u_scoreboard.expect_group(group % group_count);
+    end
+  endfunction
+
+  task automatic wait_groups(int count);
+    u_scoreboard.wait_groups(count);
+  endtask
+
+  // Check GROUPS, CLAMPS and STATUS.clamp against the groups taken since the last reset
+  task automatic check_counters(string when);
+    int done;
+    int clamps;
+    done = u_scoreboard.groups_done;
+    clamps = u_scoreboard.clamps_done;
+    expect_register(ADDRESS_GROUPS, 32'hFFFF, 32'(done), {"GROUPS ", when});
+    expect_register(ADDRESS_CLAMPS, 32'hFFFF, 32'(clamps), {"CLAMPS ", when});
+    expect_register(ADDRESS_STATUS, 32'h1, 32'(clamps > 0), {"STATUS.clamp ", when});
+    note($sformatf("GROUPS %0d and CLAMPS %0d match %s", done, clamps, when));
+  endtask
+
+  // Reset helpers
+
+  task automatic wait_out_of_reset();
+    wait (clk_armed && reg_armed && !clk_domain_reset && !reg_domain_reset);
+  endtask
+
+  // Hold both resets from time 0, then release them at random phases
+  task automatic start_domains();
+    u_clocks.drive_resets(1'b0, 1'b0);
+    fork
+      begin
+        repeat (CLK_RESET_CYCLES + 4) @(posedge clk);
+        u_clocks.random_clk_phase();
+        u_clocks.set_rst_n(1'b1);
+      end
+      begin
+        repeat (REG_RESET_CYCLES + 2) @(posedge reg_clk);
+        #(random_range(200, REG_PERIOD_PS - 200) * 1ps);
+        u_clocks.set_reg_rst_n(1'b1);
+      end
+    join
+    wait_out_of_reset();
+    note("both domains out of reset");
+  endtask
+
+  // Read ID in the first reg_clk cycle after the clk domain leaves reset
+  task automatic first_access_after_clk_reset();
+    logic [31:0] data;
+    logic [31:0] status;
+    bit completed;
+    wait (!clk_domain_reset);
+    u_master.access(1'b0, ADDRESS_ID, 32'h0, data, completed);
+    if (!completed)
+      fail("first access after rst_n did not complete");
+    read_register(ADDRESS_PORT_STATUS, status);
+    if (data == ID_VALUE && status[0])
+      fail("first access after rst_n returned ID but set PORT_STATUS.reset_error");
+    else if (data == 32'h0 && !status[0])
+      fail("first access after rst_n read zero without PORT_STATUS.reset_error");
+    else if (data != ID_VALUE && data != 32'h0)
+      fail($sformatf("first access after rst_n read ID as %h", data));
+    note($sformatf("first access after rst_n read %h, reset_error %b", data, status[0]));
+    if (status[0])
+      write_register(ADDRESS_PORT_STATUS, 32'h1);
+  endtask
+
+  // Pulse rst_n alone at its minimum length, offer groups from the first cycle after it and access the port
+  task automatic clk_reset_and_resume(int first, int count);
+    u_clocks.pulse_clk_reset(CLK_RESET_CYCLES);
+    send_groups(first, count);
+    first_access_after_clk_reset();
+  endtask
+
+  // Sweep a reset over every clk cycle of one register access
+  task automatic sweep_access(int kind);
+    logic [31:0] data;
+    logic [31:0] swept_data;
+    logic [31:0] previous;
+    logic [31:0] in_flight;
+    logic [31:0] fresh;
+    bit completed;
+    bit swept_completed;
+    bit swept_write;
+    int points;
+    int next_group;
+    string kind_name;
+
+    kind_name = kind == SWEEP_CLK ? "rst_n" : kind == SWEEP_REG ? "reg_rst_n" : "both resets";
+
+    // Measure one access in clk cycles
+    write_register(ADDRESS_SCRATCH, 32'h1234_5678);
+    read_register(ADDRESS_SCRATCH, data);
+    points = int'(u_master.finish_cycle - u_master.request_cycle) + 4;
+    note($sformatf("sweeping %s over %0d clk cycles of a register access", kind_name, points));
+
+    next_group = 0;
+    for (int offset = 0; offset < points; offset++) begin
+      previous = random_nonzero();
+      in_flight = random_nonzero();
+      swept_write = kind == SWEEP_REG || (kind == SWEEP_BOTH && offset % 2 == 1);
+      write_register(ADDRESS_SCRATCH, previous);
+
+      // Start the access and assert the reset at the offset
+      fork
+        u_master.access(swept_write, ADDRESS_SCRATCH, in_flight, swept_data, swept_completed);
+        begin
+          while (!u_master.requesting)
+            @(posedge clk);
+          @(posedge clk);
+          repeat (offset) @(posedge clk);
+          #(random_range(60, u_clocks.clk_period_ps - 60) * 1ps);
+          if (kind == SWEEP_CLK)
+            u_clocks.hold_clk_reset(CLK_RESET_CYCLES);
+          else if (kind == SWEEP_REG)
+            u_clocks.hold_reg_reset(REG_RESET_CYCLES);
+          else
+            u_clocks.hold_both_resets(CLK_RESET_CYCLES, REG_RESET_CYCLES);
+        end
+        if (kind != SWEEP_REG) begin
+          wait (!rst_n);
+          wait (rst_n);
+          send_groups(next_group, 1);
+          next_group++;
+        end
+      join
+
+      // Access in the first cycle after the reset
+      wait_out_of_reset();
+      if (kind == SWEEP_CLK)
+        u_master.access(1'b0, ADDRESS_SCRATCH, 32'h0, data, completed);
+      else
+        u_master.access_now(1'b0, ADDRESS_SCRATCH, 32'h0, data, completed);
+      if (!completed)
+        fail($sformatf("first access after %s at offset %0d did not complete", kind_name, offset));
+
+      // Judge the swept access and the first one
+      if (kind == SWEEP_CLK) begin
+        if (!swept_completed)
+          fail($sformatf("access cut by rst_n alone at offset %0d", offset));
+        else if (swept_data != previous && swept_data != 32'h0)
+          fail($sformatf("read across rst_n at offset %0d returned %h, expected %h or zero",
+                         offset, swept_data, previous));
+        if (data != 32'h0)
+          fail($sformatf("SCRATCH read %h after rst_n at offset %0d, expected zero", data, offset));
+      end else if (kind == SWEEP_REG) begin
+        if (swept_completed && data != in_flight)
+          fail($sformatf("SCRATCH read %h after a write of %h completed before reg_rst_n at offset %0d",
+                         data, in_flight, offset));
+        else if (data != previous && data != in_flight)
+          fail($sformatf("SCRATCH read %h after reg_rst_n at offset %0d, expected %h or %h",
+                         data, offset, previous, in_flight));
+        expect_register(ADDRESS_PORT_STATUS, 32'h1, 32'h0, "PORT_STATUS after reg_rst_n");
+      end else begin
+        if (swept_completed && !swept_write && swept_data != previous && swept_data != 32'h0)
+          fail($sformatf("read across both resets at offset %0d returned %h, expected %h or zero",
+                         offset, swept_data, previous));
+        if (data != 32'h0)
+          fail($sformatf("SCRATCH read %h after both resets at offset %0d, expected zero", data, offset));
+      end
+
+      // Prove the port again
+      write_register(ADDRESS_PORT_STATUS, 32'h1);
+      fresh = random_nonzero();
+      write_register(ADDRESS_SCRATCH, fresh);
+      expect_register(ADDRESS_SCRATCH, 32'hFFFF_FFFF, fresh, $sformatf("SCRATCH after %s at offset %0d", kind_name, offset));
+    end
+    note($sformatf("sweep of %s done", kind_name));
+  endtask
+
+  // Runs
+
+  // Send every group of the case back to back
+  task automatic run_stream(int gaps, int stall_percent, int stall_longest);
+    start_domains();
+    expect_register(ADDRESS_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    u_residual.configure(gaps, 1'b0);
+    u_channel.configure(gaps, 1'b0);
+    u_sink.configure(stall_percent, stall_longest);
+    send_groups(0, group_count);
+    wait_groups(group_count);
+    check_counters("after every group");
+  endtask
+
+  // Sustained stream, wgt_ready always high
+  task automatic run_workload();
+    int half;
+    longint interval;
+    logic [31:0] id;
+    start_domains();
+    u_sink.configure(0, 1);
+    send_groups(0, group_count);
+    wait_groups(group_count);
+    if (group_count < 4) begin
+      fail("the workload case needs at least four groups");
+      return;
+    end
+    for (int group = 1; group < group_count; group++)
+      note($sformatf("interval between groups %0d and %0d: %0d cycles", group - 1, group,
+                     u_scoreboard.completion_cycles[group] - u_scoreboard.completion_cycles[group - 1]));
+
+    // Average the second half, where two groups are always in flight
+    half = group_count / 2;
+    interval = u_scoreboard.completion_cycles[group_count - 1] - u_scoreboard.completion_cycles[half - 1];
+    interval = (interval + 64'((group_count - half) / 2)) / 64'(group_count - half);
+    check_counters("after the workload");
+    read_register(ADDRESS_ID, id);
+    $display("FIGURE group_cycles %0d", interval);
+    $display("FIGURE mac_cells %0d", id[7:0]);
+  endtask
+
+  // Every register's outcome
+  task automatic run_regs();
+    logic [31:0] data;
+    logic [31:0] patterns [5];
+    logic [31:0] status;
+    logic [31:0] scratch;
+    bit completed;
+    longint start;
+    int latency;
+    int clamps;
+
+    start_domains();
+
+    // Reset values
+    expect_register(ADDRESS_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    expect_register(ADDRESS_CONTROL, 32'h1, 32'h0, "CONTROL after reset");
+    expect_register(ADDRESS_STATUS, 32'h7, 32'h0, "STATUS after reset");
+    expect_register(ADDRESS_GROUPS, 32'hFFFF, 32'h0, "GROUPS after reset");
+    expect_register(ADDRESS_CLAMPS, 32'hFFFF, 32'h0, "CLAMPS after reset");
+    expect_register(ADDRESS_SCRATCH, 32'hFFFF_FFFF, 32'h0, "SCRATCH after reset");
+    expect_register(ADDRESS_PORT_STATUS, 32'h1, 32'h0, "PORT_STATUS after reset");
+    note("reset values match");
+
+    // SCRATCH holds what was written
+    patterns = '{32'hA5A5_5A5A, 32'h5A5A_A5A5, 32'hFFFF_FFFF, 32'h0000_0000, random_nonzero()};
+    foreach (patterns[i]) begin
+      write_register(ADDRESS_SCRATCH, patterns[i]);
+      expect_register(ADDRESS_SCRATCH, 32'hFFFF_FFFF, patterns[i], "SCRATCH");
+    end
+
+    // CONTROL.pause reads back
+    write_register(ADDRESS_CONTROL, 32'h1);
+    expect_register(ADDRESS_CONTROL, 32'h1, 32'h1, "CONTROL.pause set");
+    write_register(ADDRESS_CONTROL, 32'h0);
+    expect_register(ADDRESS_CONTROL, 32'h1, 32'h0, "CONTROL.pause clear");
+
+    // ID ignores writes
+    write_register(ADDRESS_ID, ~ID_VALUE);
+    expect_register(ADDRESS_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
+
+    // Unmapped addresses read zero and ignore writes
+    scratch = random_nonzero();
+    write_register(ADDRESS_SCRATCH, scratch);
+    for (int address = 8; address < 64; address++) begin
+      write_register(6'(address), 32'hFFFF_FFFF);
+      expect_register(6'(address), 32'hFFFF_FFFF, 32'h0, "unmapped address");
+    end
+    expect_register(ADDRESS_SCRATCH, 32'hFFFF_FFFF, scratch, "SCRATCH after unmapped writes");
+    expect_register(ADDRESS_CONTROL, 32'h1, 32'h0, "CONTROL after unmapped writes");
+    expect_register(ADDRESS_STATUS, 32'h7, 32'h0, "STATUS after unmapped writes");
+    note("unmapped addresses read zero");
+
+    // Access during rst_n: dropped, reads zero, sets reset_error; rst_n clears the clk registers
+    write_register(ADDRESS_CONTROL, 32'h1);
+    fork
+      u_clocks.pulse_clk_reset(4 * CLK_RESET_CYCLES + 100);
+      begin
+        wait (clk_domain_reset);
+        repeat (4) @(posedge reg_clk);
+        u_master.access(1'b0, ADDRESS_ID, 32'h0, data, completed);
+        if (!completed || data != 32'h0)
+          fail($sformatf("read during rst_n: completed %b data %h, expected zero", completed, data));
+        u_master.access(1'b1, ADDRESS_SCRATCH, 32'hDEAD_BEEF, data, completed);
+        if (!completed)
+          fail("write during rst_n did not complete");
+      end
+    join
+    wait_out_of_reset();
+    repeat (4) @(posedge reg_clk);
+    expect_register(ADDRESS_PORT_STATUS, 32'h1, 32'h1, "PORT_STATUS.reset_error after an access during rst_n");
+    expect_register(ADDRESS_SCRATCH, 32'hFFFF_FFFF, 32'h0, "SCRATCH after rst_n");
+    expect_register(ADDRESS_CONTROL, 32'h1, 32'h0, "CONTROL after rst_n");
+    write_register(ADDRESS_PORT_STATUS, 32'h0);
+    expect_register(ADDRESS_PORT_STATUS, 32'h1, 32'h1, "PORT_STATUS after writing zero");
+    write_register(ADDRESS_PORT_STATUS, 32'h1);
+    expect_register(ADDRESS_PORT_STATUS, 32'h1, 32'h0, "PORT_STATUS after writing one");
+    note("reset_error set by an access during rst_n and cleared by a write of one");
+
+    // Groups one at a time: counts, exponents and the sticky clamp bit
+    latency = 0;
+    clamps = 0;
+    for (int group = 0; group < 3; group++) begin
+      start = clk_cycles;
+      send_groups(group, 1);
+      wait_groups(group + 1);
+      if (int'(clk_cycles - start) > latency)
+        latency = int'(clk_cycles - start);
+      clamps += int'(group_clamp(group));
+      expect_register(ADDRESS_GROUPS, 32'hFFFF, 32'(group + 1), "GROUPS");
+      expect_register(ADDRESS_CLAMPS, 32'hFFFF, 32'(clamps), "CLAMPS");
+      expect_register(ADDRESS_EXPONENTS, EXPONENTS_MASK, group_exponents(group), "EXPONENTS");
+      expect_register(ADDRESS_STATUS, 32'h7, 32'(group_clamp(group)), "STATUS after one group");
+      write_register(ADDRESS_STATUS, 32'h0);
+      expect_register(ADDRESS_STATUS, 32'h7, 32'(group_clamp(group)), "STATUS after writing zero");
+      write_register(ADDRESS_STATUS, 32'h1);
+      expect_register(ADDRESS_STATUS, 32'h7, 32'h0, "STATUS after writing one");
+    end
+    note($sformatf("serial groups checked, longest latency %0d cycles", latency));
+
+    // CONTROL.pause holds admission
+    write_register(ADDRESS_CONTROL, 32'h1);
+    send_groups(3, 1);
+    repeat (3 * latency) @(posedge clk);
+    if (u_scoreboard.beats_done != 3 * WEIGHT_BEATS)
+      fail($sformatf("%0d weight beats while paused", u_scoreboard.beats_done - 3 * WEIGHT_BEATS));
+    expect_register(ADDRESS_GROUPS, 32'hFFFF, 32'd3, "GROUPS while paused");
+    expect_register(ADDRESS_EXPONENTS, EXPONENTS_MASK, group_exponents(2), "EXPONENTS while paused");
+    write_register(ADDRESS_CONTROL, 32'h0);
+    wait_groups(4);
+    clamps += int'(group_clamp(3));
+    expect_register(ADDRESS_GROUPS, 32'hFFFF, 32'd4, "GROUPS after pause");
+    expect_register(ADDRESS_EXPONENTS, EXPONENTS_MASK, group_exponents(3), "EXPONENTS after pause");
+    note("pause held the group until cleared");
+
+    // Framing: res_last on beat 40 only, then chn_last missing
+    write_register(ADDRESS_STATUS, 32'h7);
+    u_residual.misplace_last(4, 40);
+    u_channel.misplace_last(5, -1);
+    send_groups(4, 1);
+    wait_groups(5);
+    clamps += int'(group_clamp(4));
+    expect_register(ADDRESS_STATUS, 32'h7, {30'h0, 1'b1, group_clamp(4)}, "STATUS after a residual framing fault");
+    expect_register(ADDRESS_EXPONENTS, EXPONENTS_MASK, group_exponents(4), "EXPONENTS");
+    send_groups(5, 1);
+    wait_groups(6);
+    clamps += int'(group_clamp(5));
+    status = {29'h0, 1'b1, 1'b1, group_clamp(4) | group_clamp(5)};
+    expect_register(ADDRESS_STATUS, 32'h7, status, "STATUS after a channel framing fault");
+    expect_register(ADDRESS_EXPONENTS, EXPONENTS_MASK, group_exponents(5), "EXPONENTS");
+    write_register(ADDRESS_STATUS, 32'h2);
+    expect_register(ADDRESS_STATUS, 32'h7, status & 32'h5, "STATUS after clearing res_framing");
+    write_register(ADDRESS_STATUS, 32'h5);
+    expect_register(ADDRESS_STATUS, 32'h7, 32'h0, "STATUS after clearing the rest");
+    note("framing bits set and cleared one at a time");
+
+    // Counters ignore writes
+    expect_register(ADDRESS_GROUPS, 32'hFFFF, 32'd6, "GROUPS");
+    expect_register(ADDRESS_CLAMPS, 32'hFFFF, 32'(clamps), "CLAMPS");
+    write_register(ADDRESS_GROUPS, 32'h0);
+    write_register(ADDRESS_CLAMPS, 32'h0);
+    write_register(ADDRESS_EXPONENTS, 32'h0);
+    expect_register(ADDRESS_GROUPS, 32'hFFFF, 32'd6, "GROUPS after a write");
+    expect_register(ADDRESS_CLAMPS, 32'hFFFF, 32'(clamps), "CLAMPS after a write");
+    expect_register(ADDRESS_EXPONENTS, EXPONENTS_MASK, group_exponents(5), "EXPONENTS after a write");
+    note("read-only registers ignore writes");
+  endtask
+
+  // rst_n alone in mid-traffic, then a register crossing swept
+  task automatic run_reset_clk();
+    start_domains();
+    u_residual.configure(0, 1'b1);
+    u_channel.configure(0, 1'b1);
+    u_sink.configure(20, 8);
+    write_register(ADDRESS_SCRATCH, 32'h5EED_0001);
+
+    // Reset while group 0 leaves, with two more in flight
+    send_groups(0, 3);
+    while (u_scoreboard.beats_done < 20)
+      @(posedge clk);
+    note("rst_n during the weights of group 0");
+    clk_reset_and_resume(3, 2);
+    expect_register(ADDRESS_SCRATCH, 32'hFFFF_FFFF, 32'h0, "SCRATCH after rst_n");
+
+    // Reset while the residual stream is mid-group
+    wait_groups(2);
+    send_groups(5, 1);
+    while (u_residual.groups_queued() != 1 || u_residual.beat < 50)
+      @(posedge clk);
+    note("rst_n in the middle of a residual group");
+    clk_reset_and_resume(0, 1);
+
+    // Reset while the weight stream is stalled
+    u_sink.hold(1'b1);
+    wait (wgt_valid);
+    repeat (16) @(posedge clk);
+    note("rst_n while wgt_valid waits for wgt_ready");
+    clk_reset_and_resume(1, 2);
+    u_sink.hold(1'b0);
+    wait_groups(2);
+    check_counters("after rst_n");
+
+    // Sweep rst_n over a register crossing
+    u_sink.configure(0, 1);
+    sweep_access(SWEEP_CLK);
+    wait_groups(1);
+    check_counters("after the sweep");
+  endtask
+
+  // reg_rst_n alone during register traffic, with groups running
+  task automatic run_reset_reg();
+    logic [31:0] data;
+    bit completed;
+    start_domains();
+
+    // Set reset_error so that reg_rst_n is seen to clear it
+    fork
+      u_clocks.pulse_clk_reset(4 * CLK_RESET_CYCLES);
+      begin
+        wait (clk_domain_reset);
+        repeat (4) @(posedge reg_clk);
+        u_master.access(1'b0, ADDRESS_SCRATCH, 32'h0, data, completed);
+      end
+    join
+    wait_out_of_reset();
+    repeat (4) @(posedge reg_clk);
+    expect_register(ADDRESS_PORT_STATUS, 32'h1, 32'h1, "PORT_STATUS.reset_error before reg_rst_n");
+
+    // Groups run through every reg_rst_n
+    u_sink.configure(10, 4);
+    send_groups(0, 4);
+    sweep_access(SWEEP_REG);
+    wait_groups(4);
+    check_counters("after reg_rst_n");
+  endtask
+
+  // Both resets from a random start, then swept over a register crossing
+  task automatic run_reset_both();
+    logic [31:0] data;
+    bit completed;
+
+    // Random inputs with both resets released
+    u_clocks.drive_resets(1'b1, 1'b1);
+    scramble = 1'b1;
+    repeat (random_range(20, 200)) @(posedge clk);
+    note("random start state");
+
+    // Both resets at their minimum length from a random phase
+    u_residual.configure(0, 1'b1);
+    u_channel.configure(0, 1'b1);
+    u_clocks.random_clk_phase();
+    scramble = 1'b0;
+    fork
+      u_clocks.hold_both_resets(CLK_RESET_CYCLES, REG_RESET_CYCLES);
+      begin
+        wait (!rst_n);
+        wait (rst_n);
+        send_groups(0, 2);
+      end
+    join
+    wait_out_of_reset();
+    u_master.access_now(1'b0, ADDRESS_ID, 32'h0, data, completed);
+    if (!completed || (data != ID_VALUE && data != 32'h0))
+      fail($sformatf("first access after both resets: completed %b, ID %h", completed, data));
+    note($sformatf("first access after both resets read %h", data));
+    write_register(ADDRESS_PORT_STATUS, 32'h1);
+    wait_groups(2);
+    check_counters("after both resets");
+
+    // Sweep both resets over a register crossing
+    sweep_access(SWEEP_BOTH);
+    wait_groups(1);
+    send_groups(2, 2);
+    wait_groups(3);
+    check_counters("after the sweep");
+  endtask
+
+  // Pick the run
+  initial begin
+    string name;
+    string case_name;
+    int seed;
+
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    if (!$value$plusargs("test=%s", name))
+      name = "";
+    test_name = name;
+    case (name)
+      "smoke": case_name = "smoke";
+      "random": case_name = "random";
+      "inflight": case_name = "inflight";
+      "edges": case_name = "edges";
+      "muted": case_name = "muted";
+      "workload": case_name = "workload";
+      "regs": case_name = "edges";
+      "reset_clk", "reset_reg", "reset_both": case_name = "resets";
+      default: case_name = "";
+    endcase
+    $display("[%s] Landler-IRC bench, case %s", name, case_name);
+
+    if (case_name == "")
+      fail($sformatf("unknown test '%s'", name));
+    else if (load_case(case_name)) begin
+      case (name)
+        "smoke": run_stream(0, 0, 1);
+        "random": run_stream(0, 10, 4);
+        "inflight": run_stream(30, 40, 16);
+        "edges": run_stream(0, 0, 1);
+        "muted": run_stream(0, 0, 1);
+        "workload": run_workload();
+        "regs": run_regs();
+        "reset_clk": run_reset_clk();
+        "reset_reg": run_reset_reg();
+        "reset_both": run_reset_both();
+        default: ;
+      endcase
+    end
+
+    // Verdict
+    if (u_scoreboard.groups_pending() != 0)
+      fail($sformatf("%0d groups still expected at the end", u_scoreboard.groups_pending()));
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d failures", failures);
+    $finish;
+  end
+
+endmodule
