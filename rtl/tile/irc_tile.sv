@@ -58,6 +58,7 @@ module irc_tile (
   logic [15:0]  own_tag;
   logic [127:0] own_data;
   logic         own_ready;
+  logic         group_start;
   logic         chain_credit;
   logic         chain_valid;
   logic [15:0]  chain_tag;
@@ -143,8 +144,8 @@ module irc_tile (
     .clk            (clk),
     .reset          (reset),
     .test_enable    (scan_en),
-    .first_tile     (index_register == 3'd0),
-    .last_tile      (index_register == 3'd7),
+    .tile_index     (index_register),
+    .group_start    (group_start),
     .in_valid       (piv_in_valid_register),
     .in_tag         (piv_in_tag_register),
     .in_data        (piv_in_data_register),
@@ -205,6 +206,7 @@ module irc_tile (
     .own_tag        (own_tag),
     .own_data       (own_data),
     .own_ready      (own_ready),
+    .group_start    (group_start),
     .stream_start   (stream_start),
     .stream_address (stream_address),
     .stream_words   (stream_words),

@@ -4,8 +4,8 @@ module irc_tile_chain (
   input  logic         clk,
   input  logic         reset,
   input  logic         test_enable,
-  input  logic         first_tile,
-  input  logic         last_tile,
+  input  logic [2:0]   tile_index,
+  input  logic         group_start,
   input  logic         in_valid,
   input  logic [15:0]  in_tag,
   input  logic [127:0] in_data,
@@ -24,12 +24,31 @@ module irc_tile_chain (
   input  logic         beat_pop
 );
 
+  logic       last_tile;
+  logic [7:0] allowance;
+  logic [7:0] group_beats;
   logic [3:0] downstream;
   logic [3:0] free_slots;
   logic       downstream_open;
   logic       own_credit;
   logic       return_credit;
   logic       buffer_empty;
+
+  assign last_tile = (tile_index == 3'd7);
+
+  // Count the beats that the upstream tiles send in one group, 36 - 4K from tile K
+  always_comb begin
+    case (tile_index)
+      3'd1:    group_beats = 8'd36;
+      3'd2:    group_beats = 8'd68;
+      3'd3:    group_beats = 8'd96;
+      3'd4:    group_beats = 8'd120;
+      3'd5:    group_beats = 8'd140;
+      3'd6:    group_beats = 8'd156;
+      3'd7:    group_beats = 8'd168;
+      default: group_beats = 8'd0;
+    endcase
+  end
 
   // Forward every arriving beat, own beats only in idle cycles
   assign own_credit = last_tile || (downstream != 4'd0);
@@ -39,9 +58,10 @@ module irc_tile_chain (
   assign out_data   = in_valid ? in_data : own_data;
 
   // Pass a credit up only for a free slot here and a reserved one downstream.
-  // Tile 0 has no upstream, so it keeps every credit for its own beats.
+  // Return exactly as many per group as beats will come from upstream: credits
+  // left with an upstream tile would hold slots that this tile's own column needs.
   assign downstream_open = last_tile || (downstream > {3'b0, own_ready});
-  assign return_credit   = !first_tile && (free_slots != 4'd0) && downstream_open;
+  assign return_credit   = (allowance != 8'd0) && (free_slots != 4'd0) && downstream_open;
   assign in_credit       = return_credit;
 
   always_ff @(posedge clk) begin
@@ -53,6 +73,16 @@ module irc_tile_chain (
         downstream <= downstream + {3'b0, out_credit} - {3'b0, own_ready} - {3'b0, return_credit};
       free_slots <= free_slots + {3'b0, beat_pop} - {3'b0, return_credit};
     end
+  end
+
+  // Open the allowance when the tile takes the group's START
+  always_ff @(posedge clk) begin
+    if (reset)
+      allowance <= '0;
+    else if (group_start)
+      allowance <= group_beats;
+    else if (return_credit)
+      allowance <= allowance - 8'd1;
   end
 
   // Hold every beat for the engine, which drops those it does not need

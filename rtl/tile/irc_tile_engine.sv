@@ -17,6 +17,7 @@ module irc_tile_engine (
   output logic [15:0]  own_tag,
   output logic [127:0] own_data,
   input  logic         own_ready,
+  output logic         group_start,
   output logic         stream_start,
   output logic [7:0]   stream_address,
   output logic [6:0]   stream_words,
@@ -121,6 +122,7 @@ module irc_tile_engine (
 
   // Group and sequencing registers
   logic        slot;
+  logic [4:0]  covariance_shift;
   logic        clamp;
   logic [5:0]  count;
   logic [2:0]  snap_word;
@@ -447,7 +449,7 @@ module irc_tile_engine (
     case (state)
       COVARIANCE: begin
         job_push  = (count == 6'd3) && (current_word_index == 3'd5);
-        job_shift = 5'd20;
+        job_shift = covariance_shift;
       end
       ROW_UPDATE: begin
         job_push       = (count == 6'd9);
@@ -522,6 +524,7 @@ module irc_tile_engine (
       state              <= FEED;
       renorm_context     <= AFTER_CHAIN;
       slot               <= 1'b0;
+      covariance_shift   <= '0;
       clamp              <= 1'b0;
       count              <= '0;
       snap_word          <= '0;
@@ -561,7 +564,8 @@ module irc_tile_engine (
           if (feed_available) begin
             case (feed_kind)
               KIND_NOISE: begin
-                slot      <= feed_tag[8];
+                slot             <= feed_tag[8];
+                covariance_shift <= feed_data[36:32];
                 clamp     <= 1'b0;
                 snap_word <= '0;
                 chan_word <= '0;
@@ -700,7 +704,7 @@ module irc_tile_engine (
               AFTER_SOLVE: begin
                 solve_step <= solve_step + 3'd1;
                 count      <= '0;
-                if (solve_step == 3'd7) begin
+                if (solve_step == 3'd6) begin
                   if (solve_back)
                     state <= RESULT;
                   else if (tile_index == 3'd7) begin
@@ -867,6 +871,9 @@ module irc_tile_engine (
   function automatic logic [5:0] clamp_shift(input logic [9:0] amount);
     clamp_shift = (amount > 10'd41) ? 6'd41 : amount[5:0];
   endfunction
+
+  // Open the chain credits for the group
+  assign group_start = (state == FEED) && feed_available && (feed_kind == KIND_START);
 
   // Pop feed words and beats
   assign feed_pop = (state == FEED) && feed_available;
@@ -1152,6 +1159,16 @@ module irc_tile_engine (
       block_gain = {4'd0, bit_length} - 10'd30;
   end
 
+  // Saturate a block exponent to 8 bits
+  function automatic logic [7:0] saturate_exponent(input logic [9:0] wide);
+    if (!wide[9] && (wide[8:7] != 2'b00))
+      saturate_exponent = 8'h7f;
+    else if (wide[9] && (wide[8:7] != 2'b11))
+      saturate_exponent = 8'h80;
+    else
+      saturate_exponent = wide[7:0];
+  endfunction
+
   // Renormalize the solve block in two scans
   assign renorm_start = (state == RENORM_DRAIN) && drained;
 
@@ -1183,7 +1200,7 @@ module irc_tile_engine (
         POST_SCAN_WAIT: begin
           if (scan_pipe == 3'd0) begin
             block_shift    <= 5'(10'd15 + block_gain);
-            block_exponent <= 8'(renorm_target + block_gain);
+            block_exponent <= (magnitude_or == '0) ? 8'h80 : saturate_exponent(renorm_target + block_gain);
             post_count     <= '0;
             post_state     <= POST_NARROW;
           end
