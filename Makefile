@@ -25,3 +25,16 @@ function:
 # Run what continuous integration runs
 ci:
 	scripts/ci.sh
+
+# Hold the placed tile to its floorplan and scan targets, then show that a planted fault fails
+TARGET_CHECK_TILE = $(PYTHON) scripts/check_targets.py --level tile --def $(TILE_PLACED_DEF) \
+  --config flow/irc_tile/config.mk --chains $(TILE_SCAN_CHAINS)
+
+.PHONY: check-targets
+check-targets: tile-place
+	$(TARGET_CHECK_TILE)
+	@for fault in pin-side flop; do \
+	  if $(TARGET_CHECK_TILE) --inject $$fault > build/irc_tile/checks/targets_$$fault.log 2>&1; then \
+	    echo "check-targets: the planted fault $$fault passed"; exit 1; \
+	  else echo "check-targets: the planted fault $$fault fails as it must"; fi; \
+	done
