@@ -44,9 +44,6 @@ module irc_tile_engine (
   localparam logic [2:0] KIND_START = 3'd4;
   localparam logic [2:0] KIND_WBLK  = 3'd5;
 
-  // Real -32768, so that a subtracted product adds the operand times 2^15
-  localparam logic [31:0] MINUS_ONE = 32'h0000_8000;
-
   // Rows of a job in flight before a new row waits
   localparam logic [3:0] ROW_LIMIT = 4'd4;
 
@@ -191,8 +188,13 @@ module irc_tile_engine (
   logic [1:0]       issue_subtract;
   logic [1:0]       issue_conjugate;
   logic [1:0]       issue_preset;
+  logic [1:0]       issue_base;
+  logic [1:0]       issue_final;
   logic [31:0]      operand_a [2];
   logic [31:0]      operand_b [2];
+  logic [31:0]      operand_base [2];
+  logic [39:0]      cell_magnitude [2];
+  logic             clear_magnitude;
   logic [1:0]       cell_busy;
   logic [79:0]      cell_value [2];
   logic [3:0]       read_index;
@@ -204,6 +206,7 @@ module irc_tile_engine (
   logic             job_capture;
   logic             row_pop_engine;
   logic             row_pop_send;
+  logic             feed_dispatch;
 
   // Narrowing lanes
   job_t             job_line [5];
@@ -290,6 +293,9 @@ module irc_tile_engine (
   assign pivot_low     = row_data[factor_column*32 + 15] || (row_data[factor_column*32 +: 16] < 16'd16);
   assign pivot_clamped = pivot_low ? 15'd16 : row_data[factor_column*32 +: 15];
 
+  // Take feed words in FEED and back to back with covariance words
+  assign feed_dispatch = feed_available && ((state == FEED) || ((state == COVARIANCE) && (count == 6'd3)));
+
   // Row of a job waits for bank data and a free row slot
   assign row_ready = row_valid && (pending_rows < ROW_LIMIT);
   assign drained   = (cell_busy == 2'b00) && (pending_rows == 4'd0) && (post_state == POST_IDLE);
@@ -321,8 +327,11 @@ module irc_tile_engine (
       issue_subtract[unit]  = 1'b0;
       issue_conjugate[unit] = 1'b0;
       issue_preset[unit]    = 1'b0;
+      issue_base[unit]      = 1'b0;
+      issue_final[unit]     = 1'b0;
       operand_a[unit]       = 32'd0;
       operand_b[unit]       = 32'd0;
+      operand_base[unit]    = 32'd0;
     end
     for (int unit = 0; unit < 2; unit++) begin
       logic [1:0] column;
@@ -348,19 +357,15 @@ module irc_tile_engine (
         ROW_UPDATE: begin
           issue_valid[unit]    = issuing;
           issue_index[unit]    = {current_row[2:0], count[0]};
-          issue_subtract[unit] = 1'b1;
-          if (count < 6'd8) begin
-            // Subtract L(i,m) conj(L(c,m)) over the pivot block
-            issue_load[unit]      = (count[2:1] == 2'd0);
-            issue_conjugate[unit] = 1'b1;
-            operand_a[unit]       = from_resident ? resident_entry(resident, row_offset[1:0], count[2:1])
-                                                  : entry128(current_beat, count[2:1]);
-            operand_b[unit]       = resident_entry(resident, column, count[2:1]);
-          end else begin
-            // Add A(i,c) times 2^15
-            operand_a[unit] = entry128(row_data, column);
-            operand_b[unit] = MINUS_ONE;
-          end
+          // Start from A(i,c) times 2^15 and subtract L(i,m) conj(L(c,m)) over the pivot block
+          issue_subtract[unit]  = 1'b1;
+          issue_load[unit]      = (count[2:1] == 2'd0);
+          issue_base[unit]      = 1'b1;
+          issue_conjugate[unit] = 1'b1;
+          operand_a[unit]       = from_resident ? resident_entry(resident, row_offset[1:0], count[2:1])
+                                                : entry128(current_beat, count[2:1]);
+          operand_b[unit]       = resident_entry(resident, column, count[2:1]);
+          operand_base[unit]    = entry128(row_data, column);
         end
         CHAIN_UPDATE: begin
           // P(r,m) y(m,l) with P = L(J,K)
@@ -396,48 +401,43 @@ module irc_tile_engine (
         COLUMN_UPDATE: begin
           issue_valid[unit]    = issuing;
           issue_index[unit]    = {current_row[2:0], count[0]};
-          issue_subtract[unit] = 1'b1;
-          if (count < 6'd2) begin
-            // Subtract L(i,c) conj(L(c',c)) for the later columns
-            issue_load[unit]      = 1'b1;
-            issue_conjugate[unit] = 1'b1;
-            operand_a[unit]       = entry128(row_data, factor_column);
-            operand_b[unit]       = (column > factor_column) ? resident_entry(resident, column, factor_column) : 32'd0;
-          end else begin
-            operand_a[unit] = entry128(row_data, column);
-            operand_b[unit] = MINUS_ONE;
-          end
+          // Subtract L(i,c) conj(L(c',c)) from A(i,c') times 2^15 for the later columns
+          issue_subtract[unit]  = 1'b1;
+          issue_load[unit]      = 1'b1;
+          issue_base[unit]      = 1'b1;
+          issue_conjugate[unit] = 1'b1;
+          operand_a[unit]       = entry128(row_data, factor_column);
+          operand_b[unit]       = (column > factor_column) ? resident_entry(resident, column, factor_column) : 32'd0;
+          operand_base[unit]    = entry128(row_data, column);
         end
         ROW_SCALE: begin
           row               = {unit[0], count[3]};
           issue_valid[unit] = 1'b1;
           issue_index[unit] = count[3:0];
           issue_load[unit]  = 1'b1;
+          issue_final[unit] = 1'b1;
           operand_a[unit]   = staging_entry(staging, row, count[2:0]);
           operand_b[unit]   = (row == solve_column) ? {16'd0, solve_mantissa} : {16'd0, solve_power};
         end
         ROW_ELIMINATE: begin
-          row                  = {unit[0], count[4]};
-          eliminate            = solve_back ? (row < solve_column) : (row > solve_column);
-          issue_valid[unit]    = 1'b1;
-          issue_index[unit]    = count[4:1];
-          issue_subtract[unit] = 1'b1;
-          if (!count[0]) begin
-            // Start from M(r,l) times 2^15
-            issue_load[unit] = 1'b1;
-            operand_a[unit]  = staging_entry(staging, row, count[3:1]);
-            operand_b[unit]  = MINUS_ONE;
-          end else begin
-            // Subtract f(r) M(c,l)
-            issue_conjugate[unit] = solve_back;
-            operand_a[unit]       = staging_entry(staging, solve_column, count[3:1]);
-            if (!eliminate)
-              operand_b[unit] = 32'd0;
-            else if (solve_back)
-              operand_b[unit] = resident_entry(resident, solve_column, row);
-            else
-              operand_b[unit] = resident_entry(resident, row, solve_column);
-          end
+          // Subtract f(r) M(c,l) from M(r,l) times 2^15
+          row                   = {unit[0], count[3]};
+          eliminate             = solve_back ? (row < solve_column) : (row > solve_column);
+          issue_valid[unit]     = 1'b1;
+          issue_index[unit]     = count[3:0];
+          issue_subtract[unit]  = 1'b1;
+          issue_load[unit]      = 1'b1;
+          issue_base[unit]      = 1'b1;
+          issue_final[unit]     = 1'b1;
+          issue_conjugate[unit] = solve_back;
+          operand_a[unit]       = staging_entry(staging, solve_column, count[2:0]);
+          operand_base[unit]    = staging_entry(staging, row, count[2:0]);
+          if (!eliminate)
+            operand_b[unit] = 32'd0;
+          else if (solve_back)
+            operand_b[unit] = resident_entry(resident, solve_column, row);
+          else
+            operand_b[unit] = resident_entry(resident, row, solve_column);
         end
         default: begin
           issue_valid[unit] = 1'b0;
@@ -452,8 +452,8 @@ module irc_tile_engine (
         job_shift = covariance_shift;
       end
       ROW_UPDATE: begin
-        job_push       = (count == 6'd9);
-        row_pop_engine = (count == 6'd9);
+        job_push       = (count == 6'd7);
+        row_pop_engine = (count == 6'd7);
       end
       COLUMN_SCALE: begin
         job_push       = (count == 6'd1);
@@ -462,8 +462,8 @@ module irc_tile_engine (
         job_capture    = (row_offset < 5'd4);
       end
       COLUMN_UPDATE: begin
-        job_push       = (count == 6'd3);
-        row_pop_engine = (count == 6'd3);
+        job_push       = (count == 6'd1);
+        row_pop_engine = (count == 6'd1);
       end
       PIVOT_READ: begin
         row_pop_engine = stream_issued && row_valid;
@@ -479,6 +479,9 @@ module irc_tile_engine (
 
   assign root_start = (state == PIVOT_READ) && stream_issued && row_valid;
 
+  // Clear the gathered magnitudes when a solve operation starts
+  assign clear_magnitude = ((state == ROW_SCALE) || (state == ROW_ELIMINATE)) && (count == 6'd0);
+
   // Multiply-accumulate cells
   for (genvar unit = 0; unit < 2; unit++) begin : g_cell
     irc_tile_mac_cell u_cell (
@@ -491,11 +494,16 @@ module irc_tile_engine (
       .issue_subtract  (issue_subtract[unit]),
       .issue_conjugate (issue_conjugate[unit]),
       .issue_preset    (issue_preset[unit]),
+      .issue_base      (issue_base[unit]),
+      .issue_final     (issue_final[unit]),
       .operand_a       (operand_a[unit]),
       .operand_b       (operand_b[unit]),
+      .operand_base    (operand_base[unit]),
       .preset_value    (noise),
+      .clear_magnitude (clear_magnitude),
       .read_index      (read_index),
       .read_value      (cell_value[unit]),
+      .magnitude       (cell_magnitude[unit]),
       .busy            (cell_busy[unit])
     );
   end
@@ -561,56 +569,7 @@ module irc_tile_engine (
 
       case (state)
         FEED: begin
-          if (feed_available) begin
-            case (feed_kind)
-              KIND_NOISE: begin
-                slot             <= feed_tag[8];
-                covariance_shift <= feed_data[36:32];
-                clamp     <= 1'b0;
-                snap_word <= '0;
-                chan_word <= '0;
-                wblk_word <= '0;
-              end
-              KIND_SNAP: begin
-                snap_word <= (snap_word == 3'd5) ? 3'd0 : snap_word + 3'd1;
-                if (feed_index >= base_row) begin
-                  current_row        <= feed_index;
-                  current_word_index <= snap_word;
-                  count              <= '0;
-                  state              <= COVARIANCE;
-                end
-              end
-              KIND_CHAN: begin
-                chan_word <= chan_word + 4'd1;
-                if (feed_index == {2'b0, tile_index})
-                  exponent <= '0;
-              end
-              KIND_START: begin
-                state <= START_DRAIN;
-              end
-              KIND_WBLK: begin
-                wblk_word <= (wblk_word == 5'd16) ? 5'd0 : wblk_word + 5'd1;
-                if (feed_index[2:0] > tile_index) begin
-                  if (wblk_word == 5'd0) begin
-                    wblk_block    <= feed_index[2:0];
-                    beat_exponent <= feed_data[7:0];
-                    current_row   <= {feed_index[2:0], 2'b00};
-                    load_back     <= 1'b0;
-                    stream_issued <= 1'b0;
-                    state         <= BLOCK_LOAD;
-                  end else begin
-                    current_column <= 3'((wblk_word - 5'd1) >> 1);
-                    current_half   <= !wblk_word[0];
-                    count          <= '0;
-                    state          <= BACK_UPDATE;
-                  end
-                end
-              end
-              default: begin
-                state <= FEED;
-              end
-            endcase
-          end
+          state <= FEED;
         end
 
         COVARIANCE: begin
@@ -657,7 +616,7 @@ module irc_tile_engine (
         end
 
         ROW_UPDATE: begin
-          if (count == 6'd9) begin
+          if (count == 6'd7) begin
             count <= '0;
             if (from_resident && (current_row[1:0] != 2'd3))
               current_row <= current_row + 5'd1;
@@ -764,7 +723,7 @@ module irc_tile_engine (
         end
 
         COLUMN_UPDATE: begin
-          if (count == 6'd3) begin
+          if (count == 6'd1) begin
             count <= '0;
             if (current_row == 5'd31)
               state <= PASS_DRAIN;
@@ -804,7 +763,7 @@ module irc_tile_engine (
         end
 
         ROW_ELIMINATE: begin
-          if (count == 6'd31) begin
+          if (count == 6'd15) begin
             renorm_context     <= AFTER_SOLVE;
             renorm_fixup       <= 1'b0;
             renorm_accumulator <= 1'b0;
@@ -864,6 +823,59 @@ module irc_tile_engine (
           state <= FEED;
         end
       endcase
+
+      // Take the next feed word, also in the last cycle of a covariance word
+      if (feed_dispatch) begin
+        state <= FEED;
+        case (feed_kind)
+          KIND_NOISE: begin
+            slot             <= feed_tag[8];
+            covariance_shift <= feed_data[36:32];
+            clamp            <= 1'b0;
+            snap_word        <= '0;
+            chan_word        <= '0;
+            wblk_word        <= '0;
+          end
+          KIND_SNAP: begin
+            snap_word <= (snap_word == 3'd5) ? 3'd0 : snap_word + 3'd1;
+            if (feed_index >= base_row) begin
+              current_row        <= feed_index;
+              current_word_index <= snap_word;
+              count              <= '0;
+              state              <= COVARIANCE;
+            end
+          end
+          KIND_CHAN: begin
+            chan_word <= chan_word + 4'd1;
+            if (feed_index == {2'b0, tile_index})
+              exponent <= '0;
+          end
+          KIND_START: begin
+            state <= START_DRAIN;
+          end
+          KIND_WBLK: begin
+            wblk_word <= (wblk_word == 5'd16) ? 5'd0 : wblk_word + 5'd1;
+            if (feed_index[2:0] > tile_index) begin
+              if (wblk_word == 5'd0) begin
+                wblk_block    <= feed_index[2:0];
+                beat_exponent <= feed_data[7:0];
+                current_row   <= {feed_index[2:0], 2'b00};
+                load_back     <= 1'b0;
+                stream_issued <= 1'b0;
+                state         <= BLOCK_LOAD;
+              end else begin
+                current_column <= 3'((wblk_word - 5'd1) >> 1);
+                current_half   <= !wblk_word[0];
+                count          <= '0;
+                state          <= BACK_UPDATE;
+              end
+            end
+          end
+          default: begin
+            state <= FEED;
+          end
+        endcase
+      end
     end
   end
 
@@ -873,10 +885,10 @@ module irc_tile_engine (
   endfunction
 
   // Open the chain credits for the group
-  assign group_start = (state == FEED) && feed_available && (feed_kind == KIND_START);
+  assign group_start = feed_dispatch && (feed_kind == KIND_START);
 
   // Pop feed words and beats
-  assign feed_pop = (state == FEED) && feed_available;
+  assign feed_pop = feed_dispatch;
   assign beat_pop = (state == CHAIN) && beat_available;
 
   // Start bank streams
@@ -928,17 +940,17 @@ module irc_tile_engine (
   // Write the stores
   always_comb begin
     column_enable = '0;
-    noise_enable  = (state == FEED) && feed_available && (feed_kind == KIND_NOISE);
-    word_enable   = (state == FEED) && feed_available && (feed_kind_snap || (feed_kind == KIND_WBLK));
+    noise_enable  = feed_dispatch && (feed_kind == KIND_NOISE);
+    word_enable   = feed_dispatch && (feed_kind_snap || (feed_kind == KIND_WBLK));
     beat_enable   = (state == CHAIN) && beat_available;
-    if ((state == FEED) && feed_available && feed_kind_snap && (feed_index[4:2] == tile_index))
+    if (feed_dispatch && feed_kind_snap && (feed_index[4:2] == tile_index))
       column_enable[store_slot(feed_index[1:0], snap_word)] = 1'b1;
   end
 
   always_comb begin
     staging_enable = '0;
     staging_next   = '0;
-    if ((state == FEED) && feed_available && (feed_kind == KIND_CHAN) && (feed_index == {2'b0, tile_index})) begin
+    if (feed_dispatch && (feed_kind == KIND_CHAN) && (feed_index == {2'b0, tile_index})) begin
       staging_enable[{chan_word[0], 1'b0, chan_word[3:1]}] = 1'b1;
       staging_enable[{chan_word[0], 1'b1, chan_word[3:1]}] = 1'b1;
       staging_next[{chan_word[0], 1'b0, chan_word[3:1]}*32 +: 32] = feed_data[31:0];
@@ -1186,10 +1198,11 @@ module irc_tile_engine (
         magnitude_or <= magnitude_or | lane_magnitude[0] | lane_magnitude[1];
       case (post_state)
         POST_IDLE: begin
+          // Only a chain update needs a scan, the cells gather the rest as they accumulate
           if (renorm_start) begin
             post_count   <= '0;
-            magnitude_or <= '0;
-            post_state   <= POST_SCAN;
+            magnitude_or <= renorm_fixup ? 40'b0 : (cell_magnitude[0] | cell_magnitude[1]);
+            post_state   <= renorm_fixup ? POST_SCAN : POST_SCAN_WAIT;
           end
         end
         POST_SCAN: begin

@@ -10,30 +10,42 @@ module irc_tile_mac_cell (
   input  logic        issue_subtract,
   input  logic        issue_conjugate,
   input  logic        issue_preset,
+  input  logic        issue_base,
+  input  logic        issue_final,
   input  logic [31:0] operand_a,
   input  logic [31:0] operand_b,
+  input  logic [31:0] operand_base,
   input  logic [31:0] preset_value,
+  input  logic        clear_magnitude,
   input  logic [3:0]  read_index,
   output logic [79:0] read_value,
+  output logic [39:0] magnitude,
   output logic        busy
 );
 
-  // Control travels beside the products: valid, index, load, subtract, conjugate, preset
+  // Control travels beside the products: valid, index, load, subtract, conjugate,
+  // preset, base, final, and the base operand that a load adds times 2^15
   typedef struct packed {
-    logic       valid;
-    logic [3:0] index;
-    logic       load;
-    logic       subtract;
-    logic       conjugate;
-    logic       preset;
+    logic        valid;
+    logic [3:0]  index;
+    logic        load;
+    logic        subtract;
+    logic        conjugate;
+    logic        preset;
+    logic        base;
+    logic        final_value;
+    logic [31:0] base_operand;
   } control_t;
 
-  // Control of the accumulate: valid, index, load, preset
+  // Control of the accumulate: valid, index, load, preset, base, final, base operand
   typedef struct packed {
-    logic       valid;
-    logic [3:0] index;
-    logic       load;
-    logic       preset;
+    logic        valid;
+    logic [3:0]  index;
+    logic        load;
+    logic        preset;
+    logic        base;
+    logic        final_value;
+    logic [31:0] base_operand;
   } accumulate_t;
 
   control_t    operand_control;
@@ -60,6 +72,8 @@ module irc_tile_mac_cell (
   logic [39:0]      base_imaginary;
   logic [79:0]      sum;
   logic [15:0]      write_enable;
+  logic             magnitude_enable;
+  logic [39:0]      magnitude_next;
 
   // Register the operands
   always_ff @(posedge clk) begin
@@ -68,12 +82,15 @@ module irc_tile_mac_cell (
       operand_a_register <= '0;
       operand_b_register <= '0;
     end else begin
-      operand_control.valid     <= issue_valid;
-      operand_control.index     <= issue_index;
-      operand_control.load      <= issue_load;
-      operand_control.subtract  <= issue_subtract;
-      operand_control.conjugate <= issue_conjugate;
-      operand_control.preset    <= issue_preset;
+      operand_control.valid        <= issue_valid;
+      operand_control.index        <= issue_index;
+      operand_control.load         <= issue_load;
+      operand_control.subtract     <= issue_subtract;
+      operand_control.conjugate    <= issue_conjugate;
+      operand_control.preset       <= issue_preset;
+      operand_control.base         <= issue_base;
+      operand_control.final_value  <= issue_final;
+      operand_control.base_operand <= operand_base;
       operand_a_register        <= operand_a;
       operand_b_register        <= operand_b;
     end
@@ -138,10 +155,13 @@ module irc_tile_mac_cell (
       combined_real      <= '0;
       combined_imaginary <= '0;
     end else begin
-      combine_control.valid  <= product_control.valid;
-      combine_control.index  <= product_control.index;
-      combine_control.load   <= product_control.load;
-      combine_control.preset <= product_control.preset;
+      combine_control.valid        <= product_control.valid;
+      combine_control.index        <= product_control.index;
+      combine_control.load         <= product_control.load;
+      combine_control.preset       <= product_control.preset;
+      combine_control.base         <= product_control.base;
+      combine_control.final_value  <= product_control.final_value;
+      combine_control.base_operand <= product_control.base_operand;
       combined_real      <= term_ac + term_bd;
       combined_imaginary <= term_ad + term_bc;
     end
@@ -151,8 +171,14 @@ module irc_tile_mac_cell (
   assign current = accumulators[combine_control.index*80 +: 80];
 
   always_comb begin
-    if (combine_control.load) begin
-      base_real      = combine_control.preset ? {8'b0, preset_value} : 40'b0;
+    if (combine_control.load && combine_control.preset) begin
+      base_real      = {8'b0, preset_value};
+      base_imaginary = 40'b0;
+    end else if (combine_control.load && combine_control.base) begin
+      base_real      = {{9{combine_control.base_operand[15]}}, combine_control.base_operand[15:0], 15'b0};
+      base_imaginary = {{9{combine_control.base_operand[31]}}, combine_control.base_operand[31:16], 15'b0};
+    end else if (combine_control.load) begin
+      base_real      = 40'b0;
       base_imaginary = 40'b0;
     end else begin
       base_real      = current[39:0];
@@ -179,6 +205,23 @@ module irc_tile_mac_cell (
     .write_enable (write_enable),
     .write_data   ({16{sum}}),
     .read_data    (accumulators)
+  );
+
+  // Gather the magnitude of final values for the block shift
+  assign magnitude_enable = clear_magnitude || (combine_control.valid && combine_control.final_value);
+  assign magnitude_next   = clear_magnitude ? 40'b0
+                                            : (magnitude | (sum[39:0] ^ {40{sum[39]}}) | (sum[79:40] ^ {40{sum[79]}}));
+
+  irc_tile_gated_array #(
+    .ENTRIES (1),
+    .WIDTH   (40)
+  ) u_magnitude (
+    .clk          (clk),
+    .reset        (reset),
+    .test_enable  (test_enable),
+    .write_enable (magnitude_enable),
+    .write_data   (magnitude_next),
+    .read_data    (magnitude)
   );
 
   assign read_value = accumulators[read_index*80 +: 80];
