@@ -219,6 +219,16 @@ module irc_bench;
     end
   end
 
+  // Print stream progress every 10000 cycles
+  initial begin
+    forever begin
+      repeat (10000) @(posedge clk);
+      note($sformatf("residual beats %0d, channel beats %0d, weight beats %0d, groups %0d since reset",
+                     u_residual.beats_taken, u_channel.beats_taken, u_scoreboard.beats_done,
+                     u_scoreboard.groups_done));
+    end
+  end
+
   // Register helpers
 
   task automatic read_register(logic [5:0] address, output logic [31:0] data);
@@ -530,120 +540,114 @@ module irc_bench;
     expect_register(ADDRESS_PORT_STATUS, 32'h1, 32'h0, "PORT_STATUS after writing one");
     note("reset_error set by an access during rst_n and cleared by a write of one");
 
-    // Groups one at a time: counts, exponents and the sticky clamp bit
-    latency = 0;
-    clamps = 0;
-    for (int group = 0; group < 3; group++) begin
-      start = clk_cycles;
-      send_groups(group, 1);
-      wait_groups(group + 1);
-      if (int'(clk_cycles - start) > latency)
-        latency = int'(clk_cycles - start);
-      clamps += int'(group_clamp(group));
-      expect_register(ADDRESS_GROUPS, 32'hFFFF, 32'(group + 1), "GROUPS");
-      expect_register(ADDRESS_CLAMPS, 32'hFFFF, 32'(clamps), "CLAMPS");
-      expect_register(ADDRESS_EXPONENTS, EXPONENTS_MASK, group_exponents(group), "EXPONENTS");
-      expect_register(ADDRESS_STATUS, 32'h7, 32'(group_clamp(group)), "STATUS after one group");
-      write_register(ADDRESS_STATUS, 32'h0);
-      expect_register(ADDRESS_STATUS, 32'h7, 32'(group_clamp(group)), "STATUS after writing zero");
-      write_register(ADDRESS_STATUS, 32'h1);
-      expect_register(ADDRESS_STATUS, 32'h7, 32'h0, "STATUS after writing one");
-    end
-    note($sformatf("serial groups checked, longest latency %0d cycles", latency));
+    // One group: counts, exponents and the sticky clamp bit
+    start = clk_cycles;
+    send_groups(0, 1);
+    wait_groups(1);
+    latency = int'(clk_cycles - start);
+    note($sformatf("group 0 took %0d cycles from its first beat", latency));
+    expect_register(ADDRESS_GROUPS, 32'hFFFF, 32'd1, "GROUPS");
+    expect_register(ADDRESS_CLAMPS, 32'hFFFF, 32'(group_clamp(0)), "CLAMPS");
+    expect_register(ADDRESS_EXPONENTS, EXPONENTS_MASK, group_exponents(0), "EXPONENTS");
+    expect_register(ADDRESS_STATUS, 32'h7, 32'(group_clamp(0)), "STATUS after group 0");
+    write_register(ADDRESS_STATUS, 32'h0);
+    expect_register(ADDRESS_STATUS, 32'h7, 32'(group_clamp(0)), "STATUS after writing zero");
+    write_register(ADDRESS_STATUS, 32'h1);
+    expect_register(ADDRESS_STATUS, 32'h7, 32'h0, "STATUS after writing one");
 
-    // CONTROL.pause holds admission
+    // A group with res_last on beat 40 only
+    u_residual.misplace_last(2, 40);
+    send_groups(2, 1);
+    wait_groups(2);
+    clamps = int'(group_clamp(0)) + int'(group_clamp(2));
+    expect_register(ADDRESS_GROUPS, 32'hFFFF, 32'd2, "GROUPS");
+    expect_register(ADDRESS_CLAMPS, 32'hFFFF, 32'(clamps), "CLAMPS");
+    expect_register(ADDRESS_EXPONENTS, EXPONENTS_MASK, group_exponents(2), "EXPONENTS");
+    status = {30'h0, 1'b1, group_clamp(2)};
+    expect_register(ADDRESS_STATUS, 32'h7, status, "STATUS after a residual framing fault");
+    write_register(ADDRESS_STATUS, 32'h5);
+    expect_register(ADDRESS_STATUS, 32'h7, 32'h2, "STATUS after clearing all but res_framing");
+    write_register(ADDRESS_STATUS, 32'h2);
+    expect_register(ADDRESS_STATUS, 32'h7, 32'h0, "STATUS after clearing res_framing");
+    note("residual framing bit set and cleared");
+
+    // CONTROL.pause holds a group with chn_last missing until cleared
+    u_channel.misplace_last(1, -1);
     write_register(ADDRESS_CONTROL, 32'h1);
-    send_groups(3, 1);
-    repeat (3 * latency) @(posedge clk);
-    if (u_scoreboard.beats_done != 3 * WEIGHT_BEATS)
-      fail($sformatf("%0d weight beats while paused", u_scoreboard.beats_done - 3 * WEIGHT_BEATS));
-    expect_register(ADDRESS_GROUPS, 32'hFFFF, 32'd3, "GROUPS while paused");
+    send_groups(1, 1);
+    u_scoreboard.progress_limit += 64'(latency);
+    repeat (latency + latency / 4) @(posedge clk);
+    if (u_scoreboard.beats_done != 2 * WEIGHT_BEATS)
+      fail($sformatf("%0d weight beats while paused", u_scoreboard.beats_done - 2 * WEIGHT_BEATS));
+    expect_register(ADDRESS_GROUPS, 32'hFFFF, 32'd2, "GROUPS while paused");
     expect_register(ADDRESS_EXPONENTS, EXPONENTS_MASK, group_exponents(2), "EXPONENTS while paused");
     write_register(ADDRESS_CONTROL, 32'h0);
-    wait_groups(4);
-    clamps += int'(group_clamp(3));
-    expect_register(ADDRESS_GROUPS, 32'hFFFF, 32'd4, "GROUPS after pause");
-    expect_register(ADDRESS_EXPONENTS, EXPONENTS_MASK, group_exponents(3), "EXPONENTS after pause");
+    wait_groups(3);
+    u_scoreboard.progress_limit -= 64'(latency);
+    clamps += int'(group_clamp(1));
+    expect_register(ADDRESS_GROUPS, 32'hFFFF, 32'd3, "GROUPS after pause");
+    expect_register(ADDRESS_CLAMPS, 32'hFFFF, 32'(clamps), "CLAMPS after pause");
+    expect_register(ADDRESS_EXPONENTS, EXPONENTS_MASK, group_exponents(1), "EXPONENTS after pause");
     note("pause held the group until cleared");
-
-    // Framing: res_last on beat 40 only, then chn_last missing
-    write_register(ADDRESS_STATUS, 32'h7);
-    u_residual.misplace_last(4, 40);
-    u_channel.misplace_last(5, -1);
-    send_groups(4, 1);
-    wait_groups(5);
-    clamps += int'(group_clamp(4));
-    expect_register(ADDRESS_STATUS, 32'h7, {30'h0, 1'b1, group_clamp(4)}, "STATUS after a residual framing fault");
-    expect_register(ADDRESS_EXPONENTS, EXPONENTS_MASK, group_exponents(4), "EXPONENTS");
-    send_groups(5, 1);
-    wait_groups(6);
-    clamps += int'(group_clamp(5));
-    status = {29'h0, 1'b1, 1'b1, group_clamp(4) | group_clamp(5)};
+    status = {29'h0, 1'b1, 1'b0, group_clamp(1)};
     expect_register(ADDRESS_STATUS, 32'h7, status, "STATUS after a channel framing fault");
-    expect_register(ADDRESS_EXPONENTS, EXPONENTS_MASK, group_exponents(5), "EXPONENTS");
-    write_register(ADDRESS_STATUS, 32'h2);
-    expect_register(ADDRESS_STATUS, 32'h7, status & 32'h5, "STATUS after clearing res_framing");
-    write_register(ADDRESS_STATUS, 32'h5);
-    expect_register(ADDRESS_STATUS, 32'h7, 32'h0, "STATUS after clearing the rest");
-    note("framing bits set and cleared one at a time");
+    write_register(ADDRESS_STATUS, 32'h4);
+    expect_register(ADDRESS_STATUS, 32'h7, status & 32'h1, "STATUS after clearing chn_framing");
+    write_register(ADDRESS_STATUS, 32'h1);
+    expect_register(ADDRESS_STATUS, 32'h7, 32'h0, "STATUS after clearing clamp");
+    note("channel framing bit set and cleared");
 
     // Counters ignore writes
-    expect_register(ADDRESS_GROUPS, 32'hFFFF, 32'd6, "GROUPS");
-    expect_register(ADDRESS_CLAMPS, 32'hFFFF, 32'(clamps), "CLAMPS");
     write_register(ADDRESS_GROUPS, 32'h0);
     write_register(ADDRESS_CLAMPS, 32'h0);
     write_register(ADDRESS_EXPONENTS, 32'h0);
-    expect_register(ADDRESS_GROUPS, 32'hFFFF, 32'd6, "GROUPS after a write");
+    expect_register(ADDRESS_GROUPS, 32'hFFFF, 32'd3, "GROUPS after a write");
     expect_register(ADDRESS_CLAMPS, 32'hFFFF, 32'(clamps), "CLAMPS after a write");
-    expect_register(ADDRESS_EXPONENTS, EXPONENTS_MASK, group_exponents(5), "EXPONENTS after a write");
+    expect_register(ADDRESS_EXPONENTS, EXPONENTS_MASK, group_exponents(1), "EXPONENTS after a write");
     note("read-only registers ignore writes");
   endtask
 
-  // rst_n alone in mid-traffic, then a register crossing swept
+  // rst_n alone over a register crossing and in mid-traffic
   task automatic run_reset_clk();
     start_domains();
     u_residual.configure(0, 1'b1);
     u_channel.configure(0, 1'b1);
     u_sink.configure(20, 8);
-    write_register(ADDRESS_SCRATCH, 32'h5EED_0001);
 
-    // Reset while group 0 leaves, with two more in flight
-    send_groups(0, 3);
+    // Sweep rst_n over a register crossing; each reset drops the group offered after the one before
+    sweep_access(SWEEP_CLK);
+
+    // Reset while the surviving group leaves
     while (u_scoreboard.beats_done < 20)
       @(posedge clk);
-    note("rst_n during the weights of group 0");
-    clk_reset_and_resume(3, 2);
+    note("rst_n during the weights of a group");
+    clk_reset_and_resume(3, 1);
     expect_register(ADDRESS_SCRATCH, 32'hFFFF_FFFF, 32'h0, "SCRATCH after rst_n");
 
-    // Reset while the residual stream is mid-group
-    wait_groups(2);
-    send_groups(5, 1);
+    // Reset while the next residual group arrives behind one in flight
+    send_groups(4, 1);
     while (u_residual.groups_queued() != 1 || u_residual.beat < 50)
       @(posedge clk);
     note("rst_n in the middle of a residual group");
-    clk_reset_and_resume(0, 1);
+    clk_reset_and_resume(5, 1);
 
     // Reset while the weight stream is stalled
     u_sink.hold(1'b1);
     wait (wgt_valid);
     repeat (16) @(posedge clk);
     note("rst_n while wgt_valid waits for wgt_ready");
-    clk_reset_and_resume(1, 2);
+    clk_reset_and_resume(0, 1);
     u_sink.hold(1'b0);
-    wait_groups(2);
-    check_counters("after rst_n");
-
-    // Sweep rst_n over a register crossing
-    u_sink.configure(0, 1);
-    sweep_access(SWEEP_CLK);
     wait_groups(1);
-    check_counters("after the sweep");
+    check_counters("after rst_n");
   endtask
 
   // reg_rst_n alone during register traffic, with groups running
   task automatic run_reset_reg();
     logic [31:0] data;
     bit completed;
+    bit sweep_done;
+    int sent;
     start_domains();
 
     // Set reset_error so that reg_rst_n is seen to clear it
@@ -659,11 +663,24 @@ module irc_bench;
     repeat (4) @(posedge reg_clk);
     expect_register(ADDRESS_PORT_STATUS, 32'h1, 32'h1, "PORT_STATUS.reset_error before reg_rst_n");
 
-    // Groups run through every reg_rst_n
+    // Keep two groups going through every reg_rst_n
     u_sink.configure(10, 4);
-    send_groups(0, 4);
-    sweep_access(SWEEP_REG);
-    wait_groups(4);
+    sent = 0;
+    sweep_done = 1'b0;
+    fork
+      begin
+        sweep_access(SWEEP_REG);
+        sweep_done = 1'b1;
+      end
+      while (!sweep_done) begin
+        if (u_scoreboard.groups_pending() < 2) begin
+          send_groups(sent, 1);
+          sent++;
+        end
+        @(posedge clk);
+      end
+    join
+    wait_groups(sent);
     check_counters("after reg_rst_n");
   endtask
 
@@ -688,7 +705,7 @@ module irc_bench;
       begin
         wait (!rst_n);
         wait (rst_n);
-        send_groups(0, 2);
+        send_groups(0, 1);
       end
     join
     wait_out_of_reset();
@@ -697,14 +714,12 @@ module irc_bench;
       fail($sformatf("first access after both resets: completed %b, ID %h", completed, data));
     note($sformatf("first access after both resets read %h", data));
     write_register(ADDRESS_PORT_STATUS, 32'h1);
-    wait_groups(2);
+    wait_groups(1);
     check_counters("after both resets");
 
-    // Sweep both resets over a register crossing
+    // Sweep both resets over a register crossing; the group offered after the last one must pass
     sweep_access(SWEEP_BOTH);
     wait_groups(1);
-    send_groups(2, 2);
-    wait_groups(3);
     check_counters("after the sweep");
   endtask
 

@@ -79,8 +79,9 @@ module irc_bench_port_monitor (
       if (!wgt_valid)
         fail("wgt_valid fell before the beat was taken");
       else if ({wgt_data, wgt_last, wgt_exponent} != weight_offered)
-        fail($sformatf("weight beat changed while stalled: %h last %b exponent %h, offered %h",
-                       wgt_data, wgt_last, wgt_exponent, weight_offered));
+        fail($sformatf("weight beat changed while stalled: %h last %b exponent %h, offered %h last %b exponent %h",
+                       wgt_data, wgt_last, wgt_exponent, weight_offered[136:9], weight_offered[8],
+                       weight_offered[7:0]));
     end
     weight_waiting <= wgt_valid && !wgt_ready;
     weight_offered <= {wgt_data, wgt_last, wgt_exponent};
