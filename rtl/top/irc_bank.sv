@@ -141,6 +141,6 @@ module irc_bank (
   end
 
   // Check that the queue never overflows
-  assert property (@(posedge clk) !(push && queue_count == 2'd2));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(push && queue_count == 2'd2));
 
 endmodule

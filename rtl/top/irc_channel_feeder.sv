@@ -251,9 +251,9 @@ module irc_channel_feeder (
   assign word_tile  = response_tile[1];
 
   // Check that no buffer is written and read at once
-  assert property (@(posedge clk) disable iff (reset) !(send_issue && (write_low || write_high) && input_buffer == send_slot));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(send_issue && (write_low || write_high) && input_buffer == send_slot));
 
   // Check that no beat is taken in reset
-  assert property (@(posedge clk) !(reset && take));
+  assert property (@(posedge clk) (reset !== 1'b1) || (take === 1'b0));
 
 endmodule

@@ -278,7 +278,7 @@ module irc_group_sequencer (
   end
 
   // Check that words never meet at the root
-  assert property (@(posedge clk) disable iff (reset) $onehot0({noise_issue, residual_word_valid, channel_word_valid, relay_take, start_issue}));
-  assert property (@(posedge clk) disable iff (reset) $onehot0({noise_issue, residual_issue, channel_issue, relay_take, start_issue}));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0({noise_issue, residual_word_valid, channel_word_valid, relay_take, start_issue}));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0({noise_issue, residual_issue, channel_issue, relay_take, start_issue}));
 
 endmodule

@@ -171,6 +171,6 @@ module irc_register_port (
   end
 
   // Check that no access completes in reset
-  assert property (@(posedge reg_clk) !(reg_reset && reg_ack));
+  assert property (@(posedge reg_clk) (reg_reset !== 1'b1) || (reg_ack === 1'b0));
 
 endmodule

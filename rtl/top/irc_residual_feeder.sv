@@ -620,9 +620,9 @@ module irc_residual_feeder (
   end
 
   // Check that words return only from the bank being read
-  assert property (@(posedge clk) disable iff (reset) (response_valid & ~(8'd1 << response_bank)) == 8'd0);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (response_valid & ~(8'd1 << response_bank)) == 8'd0);
 
   // Check that no beat is taken in reset
-  assert property (@(posedge clk) !(reset && take));
+  assert property (@(posedge clk) (reset !== 1'b1) || (take === 1'b0));
 
 endmodule

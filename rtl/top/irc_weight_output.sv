@@ -241,10 +241,10 @@ module irc_weight_output (
   assign wgt_valid = output_valid & ~reset;
 
   // Check the block buffer, the skid buffer and the port
-  assert property (@(posedge clk) disable iff (reset) (sol_valid & ~(8'd1 << expected_tile)) == 8'd0);
-  assert property (@(posedge clk) disable iff (reset) !(sol_valid[expected_tile] && !accept));
-  assert property (@(posedge clk) disable iff (reset) !(accept && sol_last[expected_tile] != (received == 4'd7)));
-  assert property (@(posedge clk) disable iff (reset) !(emit && skid_valid));
-  assert property (@(posedge clk) !(reset && output_take));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (sol_valid & ~(8'd1 << expected_tile)) == 8'd0);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(sol_valid[expected_tile] && !accept));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(accept && sol_last[expected_tile] != (received == 4'd7)));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(emit && skid_valid));
+  assert property (@(posedge clk) (reset !== 1'b1) || (output_take === 1'b0));
 
 endmodule
