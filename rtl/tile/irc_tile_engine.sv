@@ -155,6 +155,10 @@ module irc_tile_engine (
   logic        renorm_accumulator;
   logic [5:0]  renorm_shift;
   logic [9:0]  renorm_target;
+  logic        renorm_chain;
+  logic [2:0]  renorm_offset;
+  logic        renorm_order;
+  logic        renorm_lead;
   logic [4:0]  post_count;
   logic [39:0] magnitude_or;
   logic [4:0]  block_shift;
@@ -236,6 +240,7 @@ module irc_tile_engine (
   logic [7:0]  slot_base;
   logic [4:0]  row_offset;
   logic [1:0]  solve_column;
+  logic [3:0]  solve_index;
   logic [15:0] column_mantissa;
   logic [2:0]  column_root_shift;
   logic [15:0] column_power;
@@ -282,6 +287,10 @@ module irc_tile_engine (
 
   // Select the root of the factored column and of the solve column
   assign solve_column      = solve_back ? ~solve_step[2:1] : solve_step[2:1];
+
+  // Visit the pivot row's half of the block first, so that an elimination can follow
+  // the narrowing of the row scale seven cycles behind it
+  assign solve_index = count[3:0] ^ {solve_column[0], 3'b000};
   assign column_mantissa   = roots[factor_column*19 +: 16];
   assign column_root_shift = roots[factor_column*19 + 16 +: 3];
   assign column_power      = 16'd1 << (4'd14 - {1'b0, column_root_shift});
@@ -293,8 +302,9 @@ module irc_tile_engine (
   assign pivot_low     = row_data[factor_column*32 + 15] || (row_data[factor_column*32 +: 16] < 16'd16);
   assign pivot_clamped = pivot_low ? 15'd16 : row_data[factor_column*32 +: 15];
 
-  // Take feed words in FEED and back to back with covariance words
-  assign feed_dispatch = feed_available && ((state == FEED) || ((state == COVARIANCE) && (count == 6'd3)));
+  // Take feed words in FEED and back to back with covariance and w words
+  assign feed_dispatch = feed_available && ((state == FEED) || ((state == COVARIANCE) && (count == 6'd3))
+                                            || ((state == BACK_UPDATE) && (count == 6'd3) && !((current_column == 3'd7) && current_half)));
 
   // Row of a job waits for bank data and a free row slot
   assign row_ready = row_valid && (pending_rows < ROW_LIMIT);
@@ -411,27 +421,27 @@ module irc_tile_engine (
           operand_base[unit]    = entry128(row_data, column);
         end
         ROW_SCALE: begin
-          row               = {unit[0], count[3]};
+          row               = {unit[0], solve_index[3]};
           issue_valid[unit] = 1'b1;
-          issue_index[unit] = count[3:0];
+          issue_index[unit] = solve_index;
           issue_load[unit]  = 1'b1;
           issue_final[unit] = 1'b1;
-          operand_a[unit]   = staging_entry(staging, row, count[2:0]);
+          operand_a[unit]   = staging_entry(staging, row, solve_index[2:0]);
           operand_b[unit]   = (row == solve_column) ? {16'd0, solve_mantissa} : {16'd0, solve_power};
         end
         ROW_ELIMINATE: begin
           // Subtract f(r) M(c,l) from M(r,l) times 2^15
-          row                   = {unit[0], count[3]};
+          row                   = {unit[0], solve_index[3]};
           eliminate             = solve_back ? (row < solve_column) : (row > solve_column);
           issue_valid[unit]     = 1'b1;
-          issue_index[unit]     = count[3:0];
+          issue_index[unit]     = solve_index;
           issue_subtract[unit]  = 1'b1;
           issue_load[unit]      = 1'b1;
           issue_base[unit]      = 1'b1;
           issue_final[unit]     = 1'b1;
           issue_conjugate[unit] = solve_back;
-          operand_a[unit]       = staging_entry(staging, solve_column, count[2:0]);
-          operand_base[unit]    = staging_entry(staging, row, count[2:0]);
+          operand_a[unit]       = staging_entry(staging, solve_column, solve_index[2:0]);
+          operand_base[unit]    = staging_entry(staging, row, solve_index[2:0]);
           if (!eliminate)
             operand_b[unit] = 32'd0;
           else if (solve_back)
@@ -561,6 +571,9 @@ module irc_tile_engine (
       renorm_accumulator <= 1'b0;
       renorm_shift       <= '0;
       renorm_target      <= '0;
+      renorm_chain       <= 1'b0;
+      renorm_offset      <= '0;
+      renorm_order       <= 1'b0;
     end else begin
       if (issuing)
         count <= count + 6'd1;
@@ -634,7 +647,8 @@ module irc_tile_engine (
               renorm_fixup       <= 1'b1;
               renorm_accumulator <= (chain_block_shift != 10'd0);
               renorm_shift       <= clamp_shift((chain_block_shift != 10'd0) ? chain_block_shift : chain_solve_shift);
-              renorm_target      <= chain_target;
+              renorm_chain       <= 1'b1;
+              renorm_order       <= 1'b0;
               state              <= RENORM_DRAIN;
             end else begin
               state <= CHAIN;
@@ -643,11 +657,20 @@ module irc_tile_engine (
         end
 
         RENORM_DRAIN: begin
-          if (drained)
-            state <= RENORM_RUN;
+          // Take the exponent only now, since the previous solve operation may have just closed
+          if (renorm_start) begin
+            renorm_target <= renorm_chain ? chain_target : (exponent_wide + {7'd0, renorm_offset});
+            state         <= RENORM_RUN;
+          end
         end
 
         RENORM_RUN: begin
+          // Start the next solve operation while this one narrows, except after the last
+          if (renorm_lead && (renorm_context == AFTER_SOLVE) && (solve_step != 3'd6)) begin
+            solve_step <= solve_step + 3'd1;
+            count      <= '0;
+            state      <= solve_step[0] ? ROW_SCALE : ROW_ELIMINATE;
+          end
           if (renorm_done) begin
             case (renorm_context)
               AFTER_CHAIN: begin
@@ -661,22 +684,16 @@ module irc_tile_engine (
                 end
               end
               AFTER_SOLVE: begin
-                solve_step <= solve_step + 3'd1;
-                count      <= '0;
-                if (solve_step == 3'd6) begin
-                  if (solve_back)
-                    state <= RESULT;
-                  else if (tile_index == 3'd7) begin
-                    current_row   <= base_row;
-                    load_back     <= 1'b1;
-                    stream_issued <= 1'b0;
-                    state         <= BLOCK_LOAD;
-                  end else
-                    state <= SEND_WAIT;
-                end else if (!solve_step[0])
-                  state <= ROW_ELIMINATE;
-                else
-                  state <= ROW_SCALE;
+                count <= '0;
+                if (solve_back)
+                  state <= RESULT;
+                else if (tile_index == 3'd7) begin
+                  current_row   <= base_row;
+                  load_back     <= 1'b1;
+                  stream_issued <= 1'b0;
+                  state         <= BLOCK_LOAD;
+                end else
+                  state <= SEND_WAIT;
               end
               default: begin
                 if (wblk_block == tile_index + 3'd1) begin
@@ -757,7 +774,9 @@ module irc_tile_engine (
             renorm_fixup       <= 1'b0;
             renorm_accumulator <= 1'b0;
             renorm_shift       <= '0;
-            renorm_target      <= exponent_wide + {7'd0, solve_root_shift} + 10'd1;
+            renorm_chain       <= 1'b0;
+            renorm_offset      <= solve_root_shift + 3'd1;
+            renorm_order       <= solve_column[0];
             state              <= RENORM_DRAIN;
           end
         end
@@ -768,7 +787,9 @@ module irc_tile_engine (
             renorm_fixup       <= 1'b0;
             renorm_accumulator <= 1'b0;
             renorm_shift       <= '0;
-            renorm_target      <= exponent_wide;
+            renorm_chain       <= 1'b0;
+            renorm_offset      <= '0;
+            renorm_order       <= !solve_column[0];
             state              <= RENORM_DRAIN;
           end
         end
@@ -804,7 +825,8 @@ module irc_tile_engine (
               renorm_fixup       <= 1'b1;
               renorm_accumulator <= (chain_block_shift != 10'd0);
               renorm_shift       <= clamp_shift((chain_block_shift != 10'd0) ? chain_block_shift : chain_solve_shift);
-              renorm_target      <= chain_target;
+              renorm_chain       <= 1'b1;
+              renorm_order       <= 1'b0;
               state              <= RENORM_DRAIN;
             end else
               state <= FEED;
@@ -1119,6 +1141,7 @@ module irc_tile_engine (
     end else if (post_state == POST_SCAN) begin
       lane_fixup = renorm_fixup;
     end else if (post_state == POST_NARROW) begin
+      read_index   = post_count[3:0] ^ {renorm_order, 3'b000};
       lane_fixup   = renorm_fixup;
       tag_in.kind  = TAG_NARROW;
       tag_in.index = read_index;
@@ -1182,7 +1205,8 @@ module irc_tile_engine (
   endfunction
 
   // Renormalize the solve block in two scans
-  assign renorm_start = (state == RENORM_DRAIN) && drained;
+  assign renorm_start = (state == RENORM_DRAIN) && drained && !renorm_done;
+  assign renorm_lead  = (post_state == POST_NARROW) && (post_count == 5'd7);
 
   always_ff @(posedge clk) begin
     if (reset) begin
