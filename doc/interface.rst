@@ -127,3 +127,70 @@ Reset          Minimum length                     Clears
 =============  =================================  =============================
 
 ``scan_mode`` holds both synchronized resets released.
+
+Resets at the ports
+~~~~~~~~~~~~~~~~~~~
+
+The table gives what you see at each port while one reset or both are
+asserted, and what follows once they end.
+
+=====================  ==================================  ==================================  ======================
+Port                   ``rst_n`` alone                     ``reg_rst_n`` alone                 Both
+=====================  ==================================  ==================================  ======================
+``res_ready``,         Low. The group being received and   No effect.                          As ``rst_n`` alone.
+``chn_ready``          every group not yet sent are
+                       discarded. After the reset the
+                       next beat taken is the first beat
+                       of a new group.
+``wgt_valid``          Low. A beat on offer is withdrawn   No effect.                          As ``rst_n`` alone.
+                       and the rest of its group is lost.
+                       The next beat after the reset is
+                       block 7 of the first group
+                       admitted after it.
+``reg_ack``            An access that has not crossed      Low. An access in progress is       Low, as ``reg_rst_n``
+                       completes at once with zero read    abandoned. A write in it may or     alone.
+                       data and sets ``reset_error``.      may not take effect. Start a new
+                       ``PORT_STATUS`` works as usual.     access after the reset ends.
+``reg_rdata``          Zero after an access dropped in     Zero.                               Zero.
+                       reset.
+Registers              ``CONTROL``, ``STATUS``,            ``PORT_STATUS`` is cleared.         Every register returns
+                       ``GROUPS``, ``CLAMPS``,                                                 to its reset value.
+                       ``EXPONENTS`` and ``SCRATCH``
+                       return to their reset values.
+=====================  ==================================  ==================================  ======================
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+A register access that meets ``rst_n`` has one of two outcomes, and which one
+depends on how far its handshake has gone. If the acknowledge from the ``clk``
+domain has already reached the register port's synchronizer, the access
+completes normally. A read returns the value held for it, and a write has
+taken effect before the reset cleared the register. Otherwise the access
+completes as during reset, with zero read data and ``reset_error`` set. An
+access dropped in this way never takes effect later.
+
+The register port sees the ``clk`` domain leave reset up to three cycles of
+``reg_clk`` after it has done so, and an access in that window also completes
+as during reset. Start accesses to the ``clk`` registers at least four
+``reg_clk`` cycles after ``rst_n`` rises. ``PORT_STATUS`` never crosses, so it
+can be read and cleared at any time while ``reg_rst_n`` is high.
+
+While ``wgt_ready`` is low the beat on ``wgt_data`` is held unchanged, and the
+block behind it stops relaying weight blocks to the tiles, so the back solve
+stalls and no beat is dropped. At most one block of 8 beats waits inside the
+block.
+
+``res_ready`` is low while both staging regions hold groups that have not yet
+been sent to the tiles, and for a few cycles while the beat's row buffer entry
+waits for its bank. ``chn_ready`` is high in at most every other cycle,
+because a channel beat is written as two words, and is low while both channel
+buffers hold groups not yet sent. ``CONTROL.pause`` stops admission only, so
+the streams go on until both regions or both buffers are full.
+
+A status event in the same cycle as a write of 1 to its ``STATUS`` bit leaves
+the bit set. ``STATUS.clamp`` is set when a block with a clamped pivot reaches
+the weight output. ``GROUPS`` and ``CLAMPS`` count when the last beat of a
+group is taken, and ``EXPONENTS`` changes when a group is admitted. A
+``res_last`` or ``chn_last`` in the wrong place sets its framing bit and does
+not change how beats are grouped.
