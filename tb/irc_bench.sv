@@ -207,7 +207,7 @@ module irc_bench;
   end
 
   // Watchdog
-  longint watchdog_cycles = 400000;
+  longint watchdog_cycles = 300000;
 
   initial begin
     forever begin
@@ -512,6 +512,7 @@ module irc_bench;
     expect_register(ADDRESS_SCRATCH, 32'hFFFF_FFFF, scratch, "SCRATCH after unmapped writes");
     expect_register(ADDRESS_CONTROL, 32'h1, 32'h0, "CONTROL after unmapped writes");
     expect_register(ADDRESS_STATUS, 32'h7, 32'h0, "STATUS after unmapped writes");
+    expect_register(ADDRESS_PORT_STATUS, 32'h1, 32'h0, "PORT_STATUS after unmapped writes");
     note("unmapped addresses read zero");
 
     // Access during rst_n: dropped, reads zero, sets reset_error; rst_n clears the clk registers
@@ -576,6 +577,8 @@ module irc_bench;
     write_register(ADDRESS_CONTROL, 32'h1);
     send_groups(1, 1);
     u_scoreboard.progress_limit += 64'(latency);
+    u_residual.stall_limit += latency;
+    u_channel.stall_limit += latency;
     repeat (latency + latency / 4) @(posedge clk);
     if (u_scoreboard.beats_done != 2 * WEIGHT_BEATS)
       fail($sformatf("%0d weight beats while paused", u_scoreboard.beats_done - 2 * WEIGHT_BEATS));
@@ -584,6 +587,8 @@ module irc_bench;
     write_register(ADDRESS_CONTROL, 32'h0);
     wait_groups(3);
     u_scoreboard.progress_limit -= 64'(latency);
+    u_residual.stall_limit -= latency;
+    u_channel.stall_limit -= latency;
     clamps += int'(group_clamp(1));
     expect_register(ADDRESS_GROUPS, 32'hFFFF, 32'd3, "GROUPS after pause");
     expect_register(ADDRESS_CLAMPS, 32'hFFFF, 32'(clamps), "CLAMPS after pause");

@@ -32,6 +32,10 @@ module irc_bench_stream_driver #(
   bit offering_junk = 1'b0;
   bit reset_seen = 1'b0;
 
+  // Stall watchdog
+  int stall_limit = 40000;
+  int stalled = 0;
+
   function automatic void queue_group(int group);
     groups.push_back(group);
   endfunction
@@ -98,6 +102,14 @@ module irc_bench_stream_driver #(
         gap_left = 0;
       end
       reset_seen = domain_reset;
+
+      // Fail a beat that is never taken
+      if (valid && !taken && !domain_reset && !offering_junk)
+        stalled++;
+      else
+        stalled = 0;
+      if (stalled == stall_limit)
+        fail($sformatf("%s beat %0d offered for %0d cycles without being taken", NAME, beat, stall_limit));
 
       // Count a taken beat
       if (taken && !offering_junk) begin
