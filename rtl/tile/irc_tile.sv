@@ -66,6 +66,8 @@ module irc_tile (
   logic         stream_start;
   logic [7:0]   stream_address;
   logic [6:0]   stream_words;
+  logic         stream_stride;
+  logic         row_single;
   logic         row_valid;
   logic [127:0] row_data;
   logic         row_pop;
@@ -173,9 +175,11 @@ module irc_tile (
     .stream_start   (stream_start),
     .stream_address (stream_address),
     .stream_words   (stream_words),
+    .stream_stride  (stream_stride),
     .row_valid      (row_valid),
     .row_data       (row_data),
     .row_pop        (row_pop),
+    .row_single     (row_single),
     .write_push     (write_push),
     .write_address  (write_address),
     .write_data     (write_data),
@@ -210,9 +214,11 @@ module irc_tile (
     .stream_start   (stream_start),
     .stream_address (stream_address),
     .stream_words   (stream_words),
+    .stream_stride  (stream_stride),
     .row_valid      (row_valid),
     .row_data       (row_data),
     .row_pop        (row_pop),
+    .row_single     (row_single),
     .write_push     (write_push),
     .write_address  (write_address),
     .write_data     (write_data),

@@ -8,9 +8,11 @@ module irc_tile_bank_port (
   input  logic         stream_start,
   input  logic [7:0]   stream_address,
   input  logic [6:0]   stream_words,
+  input  logic         stream_stride,
   output logic         row_valid,
   output logic [127:0] row_data,
   input  logic         row_pop,
+  input  logic         row_single,
   input  logic         write_push,
   input  logic [7:0]   write_address,
   input  logic [63:0]  write_data,
@@ -39,7 +41,9 @@ module irc_tile_bank_port (
   logic [2:0]              buffered;
   logic [1:0]              fill_pointer;
   logic                    drain_row;
-  logic                    drain_pointer;
+  logic [1:0]              drain_pointer;
+  logic [1:0]              drain_next;
+  logic                    stride;
   logic [3:0]              buffer_enable;
   logic [4*64-1:0]         buffer;
 
@@ -79,16 +83,18 @@ module irc_tile_bank_port (
   assign bank_addr  = issue_write ? write_head[71:64] : read_address;
   assign bank_wdata = write_head[63:0];
 
-  // Walk the stream addresses
+  // Walk the stream addresses, every word or every other word
   always_ff @(posedge clk) begin
     if (reset) begin
       read_address   <= '0;
       read_remaining <= '0;
+      stride         <= 1'b0;
     end else if (stream_start) begin
       read_address   <= stream_address;
       read_remaining <= stream_words;
+      stride         <= stream_stride;
     end else if (issue_read) begin
-      read_address   <= read_address + 8'd1;
+      read_address   <= read_address + {6'd0, stride, !stride};
       read_remaining <= read_remaining - 7'd1;
     end
   end
@@ -104,7 +110,7 @@ module irc_tile_bank_port (
     end
   end
 
-  // Collect returned words two to a row
+  // Collect returned words, two to a row or one where a pass needs a single word
   assign drain_row = row_pop && row_valid;
 
   always_comb begin
@@ -131,19 +137,20 @@ module irc_tile_bank_port (
     end else begin
       if (read_pending[READ_LATENCY-1])
         fill_pointer <= fill_pointer + 2'd1;
-      buffered <= buffered + {2'b0, read_pending[READ_LATENCY-1]} - (drain_row ? 3'd2 : 3'd0);
+      buffered <= buffered + {2'b0, read_pending[READ_LATENCY-1]} - (drain_row ? (row_single ? 3'd1 : 3'd2) : 3'd0);
     end
   end
 
   // Present the oldest row
   always_ff @(posedge clk) begin
     if (reset)
-      drain_pointer <= 1'b0;
+      drain_pointer <= '0;
     else if (drain_row)
-      drain_pointer <= !drain_pointer;
+      drain_pointer <= drain_pointer + (row_single ? 2'd1 : 2'd2);
   end
 
-  assign row_valid = (buffered >= 3'd2);
-  assign row_data  = drain_pointer ? buffer[255:128] : buffer[127:0];
+  assign row_valid = row_single ? (buffered != 3'd0) : (buffered >= 3'd2);
+  assign drain_next = drain_pointer + 2'd1;
+  assign row_data   = {buffer[drain_next*64 +: 64], buffer[drain_pointer*64 +: 64]};
 
 endmodule

@@ -21,9 +21,11 @@ module irc_tile_engine (
   output logic         stream_start,
   output logic [7:0]   stream_address,
   output logic [6:0]   stream_words,
+  output logic         stream_stride,
   input  logic         row_valid,
   input  logic [127:0] row_data,
   output logic         row_pop,
+  output logic         row_single,
   output logic         write_push,
   output logic [7:0]   write_address,
   output logic [63:0]  write_data,
@@ -96,20 +98,25 @@ module irc_tile_engine (
   localparam logic [1:0] TAG_SECOND = 2'd2;
   localparam logic [1:0] TAG_NARROW = 2'd3;
 
-  // Narrowing job of one row: valid, row, shift, capture into the resident block
+  // Narrowing job of one row: valid, row, shift, capture into the resident block,
+  // and for a job of one bank word, the word
   typedef struct packed {
     logic       valid;
     logic [4:0] row;
     logic [4:0] shift;
     logic       capture;
+    logic       single;
+    logic       word;
   } job_t;
 
-  // Lane result tag: kind, accumulator index, row, capture
+  // Lane result tag: kind, accumulator index, row, capture, single word, word
   typedef struct packed {
     logic [1:0] kind;
     logic [3:0] index;
     logic [4:0] row;
     logic       capture;
+    logic       single;
+    logic       word;
   } tag_t;
 
   state_t      state;
@@ -208,6 +215,9 @@ module irc_tile_engine (
   logic             job_push;
   logic [4:0]       job_shift;
   logic             job_capture;
+  logic             job_single;
+  logic             job_word;
+  logic             single_pass;
   logic             row_pop_engine;
   logic             row_pop_send;
   logic             feed_dispatch;
@@ -306,6 +316,10 @@ module irc_tile_engine (
   assign feed_dispatch = feed_available && ((state == FEED) || ((state == COVARIANCE) && (count == 6'd3))
                                             || ((state == BACK_UPDATE) && (count == 6'd3) && !((current_column == 3'd7) && current_half)));
 
+  // Read one word per row in the column scale passes and in the update after column 2
+  assign single_pass = (state == COLUMN_SCALE) || ((state == COLUMN_UPDATE) && (factor_column == 2'd2));
+  assign row_single  = single_pass;
+
   // Row of a job waits for bank data and a free row slot
   assign row_ready = row_valid && (pending_rows < ROW_LIMIT);
   assign drained   = (cell_busy == 2'b00) && (pending_rows == 4'd0) && (post_state == POST_IDLE);
@@ -329,6 +343,8 @@ module irc_tile_engine (
     job_push       = 1'b0;
     job_shift      = 5'd15;
     job_capture    = 1'b0;
+    job_single     = 1'b0;
+    job_word       = 1'b0;
     row_pop_engine = 1'b0;
     for (int unit = 0; unit < 2; unit++) begin
       issue_valid[unit]     = 1'b0;
@@ -398,27 +414,36 @@ module irc_tile_engine (
           operand_b[unit]       = resident_entry(resident, product_row, row);
         end
         COLUMN_SCALE: begin
-          // L(i,c) = A(i,c) rm, the other entries pass through at the same shift
+          // L(i,c) = A(i,c) rm on the word that holds column c; its other entry passes through
+          column            = {factor_column[1], unit[0]};
           issue_valid[unit] = issuing;
-          issue_index[unit] = {current_row[2:0], count[0]};
+          issue_index[unit] = {current_row[2:0], 1'b0};
           issue_load[unit]  = 1'b1;
           if ((current_row == pivot_row) && (column == factor_column))
             operand_a[unit] = {17'd0, pivot};
           else
-            operand_a[unit] = entry128(row_data, column);
+            operand_a[unit] = row_data[unit*32 +: 32];
           operand_b[unit] = (column == factor_column) ? {16'd0, column_mantissa} : {16'd0, column_power};
         end
         COLUMN_UPDATE: begin
-          issue_valid[unit]    = issuing;
-          issue_index[unit]    = {current_row[2:0], count[0]};
-          // Subtract L(i,c) conj(L(c',c)) from A(i,c') times 2^15 for the later columns
+          // Subtract L(i,c) conj(L(c',c)) from A(i,c') times 2^15 for the later columns. After
+          // column 0 only word 1 changes, and after column 2 only word 1 is read.
+          if (factor_column != 2'd0)
+            column = {1'b1, unit[0]};
+          issue_valid[unit]     = issuing;
+          issue_index[unit]     = {current_row[2:0], (factor_column == 2'd0) && count[0]};
           issue_subtract[unit]  = 1'b1;
           issue_load[unit]      = 1'b1;
           issue_base[unit]      = 1'b1;
           issue_conjugate[unit] = 1'b1;
-          operand_a[unit]       = entry128(row_data, factor_column);
           operand_b[unit]       = (column > factor_column) ? resident_entry(resident, column, factor_column) : 32'd0;
-          operand_base[unit]    = entry128(row_data, column);
+          if (single_pass) begin
+            operand_a[unit]    = row_data[31:0];
+            operand_base[unit] = row_data[unit*32 +: 32];
+          end else begin
+            operand_a[unit]    = entry128(row_data, factor_column);
+            operand_base[unit] = entry128(row_data, column);
+          end
         end
         ROW_SCALE: begin
           row               = {unit[0], solve_index[3]};
@@ -466,14 +491,18 @@ module irc_tile_engine (
         row_pop_engine = (count == 6'd7);
       end
       COLUMN_SCALE: begin
-        job_push       = (count == 6'd1);
-        row_pop_engine = (count == 6'd1);
+        job_push       = issuing;
+        row_pop_engine = issuing;
         job_shift      = 5'd14 - {2'b0, column_root_shift};
         job_capture    = (row_offset < 5'd4);
+        job_single     = 1'b1;
+        job_word       = factor_column[1];
       end
       COLUMN_UPDATE: begin
-        job_push       = (count == 6'd1);
-        row_pop_engine = (count == 6'd1);
+        job_push       = (factor_column == 2'd0) ? (count == 6'd1) : issuing;
+        row_pop_engine = job_push;
+        job_single     = (factor_column != 2'd0);
+        job_word       = 1'b1;
       end
       PIVOT_READ: begin
         row_pop_engine = stream_issued && row_valid;
@@ -730,7 +759,7 @@ module irc_tile_engine (
         end
 
         COLUMN_SCALE: begin
-          if (count == 6'd1) begin
+          if (issuing) begin
             count <= '0;
             if (current_row == 5'd31)
               state <= PASS_DRAIN;
@@ -740,7 +769,7 @@ module irc_tile_engine (
         end
 
         COLUMN_UPDATE: begin
-          if (count == 6'd1) begin
+          if (job_push) begin
             count <= '0;
             if (current_row == 5'd31)
               state <= PASS_DRAIN;
@@ -916,6 +945,7 @@ module irc_tile_engine (
   // Start bank streams
   always_comb begin
     stream_start   = 1'b0;
+    stream_stride  = 1'b0;
     stream_address = slot_base;
     stream_words   = 7'd0;
     case (state)
@@ -934,12 +964,17 @@ module irc_tile_engine (
       end
       PIVOT_ROOT: begin
         stream_start   = root_done;
-        stream_address = slot_base + {5'd0, factor_column, 1'b0};
-        stream_words   = 7'd64 - {1'b0, tile_index, 3'b000} - {4'd0, factor_column, 1'b0};
+        stream_stride  = 1'b1;
+        stream_address = slot_base + {5'd0, factor_column, factor_column[1]};
+        stream_words   = 7'd32 - {2'b0, tile_index, 2'b00} - {5'd0, factor_column};
       end
       PASS_DRAIN: begin
         stream_start = drained && !pass_update;
-        if (factor_column != 2'd3) begin
+        if (factor_column == 2'd2) begin
+          stream_stride  = 1'b1;
+          stream_address = slot_base + 8'd7;
+          stream_words   = 7'd29 - {2'b0, tile_index, 2'b00};
+        end else if (factor_column != 2'd3) begin
           stream_address = slot_base + {5'd0, factor_column, 1'b0} + 8'd2;
           stream_words   = 7'd62 - {1'b0, tile_index, 3'b000} - {4'd0, factor_column, 1'b0};
         end else begin
@@ -997,9 +1032,9 @@ module irc_tile_engine (
       resident_enable[{load_count, 2'b00} +: 4] = 4'b1111;
       resident_next[{load_count, 2'b00}*32 +: 128] = row_data;
     end
-    if (tag_line[5].capture && (tag_line[5].kind == (factor_column[0] ? TAG_SECOND : TAG_FIRST))) begin
+    if (tag_line[5].capture && (tag_line[5].kind == TAG_FIRST)) begin
       resident_enable[{tag_line[5].row[1:0], factor_column}] = 1'b1;
-      resident_next[{tag_line[5].row[1:0], factor_column}*32 +: 32] = lane_result[factor_column[1]];
+      resident_next[{tag_line[5].row[1:0], factor_column}*32 +: 32] = lane_result[factor_column[0]];
     end
   end
 
@@ -1111,9 +1146,12 @@ module irc_tile_engine (
       job_line[0].row     <= current_row;
       job_line[0].shift   <= job_shift;
       job_line[0].capture <= job_capture;
+      job_line[0].single  <= job_single;
+      job_line[0].word    <= job_word;
       for (int stage = 1; stage < 5; stage++)
         job_line[stage] <= job_line[stage-1];
-      job_second <= job_line[4];
+      job_second       <= job_line[4];
+      job_second.valid <= job_line[4].valid && !job_line[4].single;
     end
   end
 
@@ -1131,6 +1169,8 @@ module irc_tile_engine (
       tag_in.index   = read_index;
       tag_in.row     = job_line[4].row;
       tag_in.capture = job_line[4].capture;
+      tag_in.single  = job_line[4].single;
+      tag_in.word    = job_line[4].word;
     end else if (job_second.valid) begin
       read_index     = {job_second.row[2:0], 1'b1};
       lane_shift     = job_second.shift;
@@ -1138,6 +1178,8 @@ module irc_tile_engine (
       tag_in.index   = read_index;
       tag_in.row     = job_second.row;
       tag_in.capture = job_second.capture;
+      tag_in.single  = job_second.single;
+      tag_in.word    = job_second.word;
     end else if (post_state == POST_SCAN) begin
       lane_fixup = renorm_fixup;
     end else if (post_state == POST_NARROW) begin
@@ -1283,15 +1325,20 @@ module irc_tile_engine (
     write_last   = 1'b0;
     write_data   = {lane_result[0], hold_first[0]};
     write_offset = tag_line[5].row - base_row;
+    write_address = slot_base + {2'b0, write_offset, 1'b0};
     if (second_pending) begin
-      write_push   = 1'b1;
-      write_last   = 1'b1;
-      write_data   = {hold_first[1], hold_second[1]};
-      write_offset = second_row - base_row;
+      write_push    = 1'b1;
+      write_last    = 1'b1;
+      write_data    = {hold_first[1], hold_second[1]};
+      write_address = slot_base + {2'b0, second_row - base_row, 1'b1};
     end else if (tag_line[5].kind == TAG_SECOND) begin
       write_push = 1'b1;
+    end else if ((tag_line[5].kind == TAG_FIRST) && tag_line[5].single) begin
+      write_push    = 1'b1;
+      write_last    = 1'b1;
+      write_data    = {lane_result[1], lane_result[0]};
+      write_address = slot_base + {2'b0, write_offset, tag_line[5].word};
     end
-    write_address = slot_base + {2'b0, write_offset, second_pending};
   end
 
   // Send the column and y on the chain
