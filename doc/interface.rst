@@ -86,19 +86,19 @@ returns zero, and both set ``PORT_STATUS.reset_error``. An access whose
 handshake had already crossed when ``rst_n`` was asserted returns the value
 held for it, which is never cleared by reset.
 
-=======  ==============  ======  ====================================================
-Address  Name            Access  Fields
-=======  ==============  ======  ====================================================
-0x00     ``ID``          RO      [31:16] 0x4952, [15:8] tiles (8), [7:0] MAC cells per tile (2)
-0x01     ``CONTROL``     RW      [0] ``pause``: no new group is admitted while set (reset 0)
-0x02     ``STATUS``      RW1C    [0] ``clamp``: a pivot was clamped, [1] ``res_framing``,
-                                 [2] ``chn_framing``; sticky, write 1 to clear
-0x03     ``GROUPS``      RO      [15:0] groups whose last weight beat was taken, wraps
-0x04     ``CLAMPS``      RO      [15:0] groups with a clamped pivot, wraps
-0x05     ``EXPONENTS``   RO      [3:0] ``er``, [11:8] ``eh`` and [20:16] ``cs`` of the last admitted group
-0x06     ``SCRATCH``     RW      [31:0] no function, reset 0
-0x07     ``PORT_STATUS`` RW1C    [0] ``reset_error``; lives in the ``reg_clk`` domain
-=======  ==============  ======  ====================================================
+=======  ================  ======  ====================================================
+Address  Name              Access  Fields
+=======  ================  ======  ====================================================
+0x00     ``ID``            RO      [31:16] 0x4952, [15:8] tiles (8), [7:0] MAC cells per tile (2)
+0x01     ``CONTROL``       RW      [0] ``pause``: no new group is admitted while set (reset 0)
+0x02     ``STATUS``        RW1C    [0] ``clamp``: a pivot was clamped, [1] ``res_framing``,
+                                   [2] ``chn_framing``; sticky, write 1 to clear
+0x03     ``GROUPS``        RO      [15:0] groups whose last weight beat was taken, wraps
+0x04     ``CLAMPS``        RO      [15:0] groups with a clamped pivot, wraps
+0x05     ``EXPONENTS``     RO      [3:0] ``er``, [11:8] ``eh`` and [20:16] ``cs`` of the last admitted group
+0x06     ``SCRATCH``       RW      [31:0] no function, reset 0
+0x07     ``PORT_STATUS`  ` RW1C    [0] ``reset_error``; lives in the ``reg_clk`` domain
+=======  ================  ======  ====================================================
 
 Other addresses read zero and ignore writes. A write to a read-only register
 is ignored. A write and a later read of one register return the written value,
