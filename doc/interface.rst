@@ -97,7 +97,7 @@ Address  Name              Access  Fields
 0x04     ``CLAMPS``        RO      [15:0] groups with a clamped pivot, wraps
 0x05     ``EXPONENTS``     RO      [3:0] ``er``, [11:8] ``eh`` and [20:16] ``cs`` of the last admitted group
 0x06     ``SCRATCH``       RW      [31:0] no function, reset 0
-0x07     ``PORT_STATUS`  ` RW1C    [0] ``reset_error``; lives in the ``reg_clk`` domain
+0x07     ``PORT_STATUS``   RW1C    [0] ``reset_error``; lives in the ``reg_clk`` domain
 =======  ================  ======  ====================================================
 
 Other addresses read zero and ignore writes. A write to a read-only register
