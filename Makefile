@@ -4,7 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_JOBS ?= 4
 
-include flow/Makefile.flow
+include flow/Makefile.top
 
 .PHONY: all cases model-check function ci
 
