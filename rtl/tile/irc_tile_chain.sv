@@ -57,9 +57,9 @@ module irc_tile_chain (
   assign out_tag    = in_valid ? in_tag : own_tag;
   assign out_data   = in_valid ? in_data : own_data;
 
-  // Pass a credit up only for a free slot here and a reserved one downstream.
-  // Return exactly as many per group as beats will come from upstream: credits
-  // left with an upstream tile would hold slots that this tile's own column needs.
+  // Pass a credit up only for a free slot here and a reserved one downstream. Return
+  // exactly as many per group as beats will come from upstream, because credits left
+  // with an upstream tile would hold the slots that this tile's own column needs.
   assign downstream_open = last_tile || (downstream > {3'b0, own_ready});
   assign return_credit   = (allowance != 8'd0) && (free_slots != 4'd0) && downstream_open;
   assign in_credit       = return_credit;
@@ -85,7 +85,9 @@ module irc_tile_chain (
       allowance <= allowance - 8'd1;
   end
 
-  // Hold every beat for the engine, which drops those it does not need
+  // Hold every beat for the engine, which drops those it does not need. One buffer, and
+  // one resident block in the engine, serve every group because the sequencer sends the
+  // next group's words only after the last WBLK, so one group at a time uses the chain.
   irc_tile_fifo #(
     .DEPTH         (8),
     .POINTER_WIDTH (3),

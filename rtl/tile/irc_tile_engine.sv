@@ -1236,7 +1236,8 @@ module irc_tile_engine (
       block_gain = {4'd0, bit_length} - 10'd30;
   end
 
-  // Saturate a block exponent to 8 bits
+  // Saturate a block exponent to 8 bits. A zero block takes -128, so that it never
+  // shifts a nonzero operand away in a later chain update.
   function automatic logic [7:0] saturate_exponent(input logic [9:0] wide);
     if (!wide[9] && (wide[8:7] != 2'b00))
       saturate_exponent = 8'h7f;
@@ -1341,7 +1342,12 @@ module irc_tile_engine (
     end
   end
 
-  // Send the column and y on the chain
+  // Send the column and y on the chain. A beat's tag holds:
+  //   [15]    kind, 0 for a row of L and 1 for a column of y
+  //   [14]    slot of the group
+  //   [13:11] source block K
+  //   [10:8]  column l of a y beat, zero for a row of L
+  //   [7:0]   exponent E of a y beat; for a row of L the row index in [4:0], zero above
   always_ff @(posedge clk) begin
     if (reset) begin
       send_state  <= SEND_IDLE;
