@@ -56,8 +56,7 @@ module irc_tile_engine (
     CHAIN,
     ROW_UPDATE,
     CHAIN_UPDATE,
-    PIVOT_READ,
-    PIVOT_ROOT,
+    PIVOT_WAIT,
     COLUMN_SCALE,
     COLUMN_UPDATE,
     PASS_DRAIN,
@@ -99,7 +98,7 @@ module irc_tile_engine (
   localparam logic [1:0] TAG_NARROW = 2'd3;
 
   // Narrowing job of one row: valid, row, shift, capture into the resident block,
-  // and for a job of one bank word, the word
+  // for a job of one bank word the word, and whether the row holds the next pivot
   typedef struct packed {
     logic       valid;
     logic [4:0] row;
@@ -107,9 +106,11 @@ module irc_tile_engine (
     logic       capture;
     logic       single;
     logic       word;
+    logic       pivot;
+    logic [1:0] pivot_entry;
   } job_t;
 
-  // Lane result tag: kind, accumulator index, row, capture, single word, word
+  // Lane result tag: kind, accumulator index, row, capture, single word, word, pivot
   typedef struct packed {
     logic [1:0] kind;
     logic [3:0] index;
@@ -117,6 +118,8 @@ module irc_tile_engine (
     logic       capture;
     logic       single;
     logic       word;
+    logic       pivot;
+    logic [1:0] pivot_entry;
   } tag_t;
 
   state_t      state;
@@ -217,6 +220,8 @@ module irc_tile_engine (
   logic             job_capture;
   logic             job_single;
   logic             job_word;
+  logic             job_pivot;
+  logic [1:0]       job_pivot_entry;
   logic             single_pass;
   logic             row_pop_engine;
   logic             row_pop_send;
@@ -244,6 +249,10 @@ module irc_tile_engine (
   logic [2:0]       root_shift;
   logic [14:0]      pivot_clamped;
   logic             pivot_low;
+  logic             pivot_capture;
+  logic [15:0]      pivot_value;
+  logic [1:0]       root_column;
+  logic             root_ready;
 
   // Derived values
   logic [4:0]  base_row;
@@ -309,8 +318,21 @@ module irc_tile_engine (
   assign solve_power       = 16'd1 << (4'd14 - {1'b0, solve_root_shift});
 
   // Clamp the pivot
-  assign pivot_low     = row_data[factor_column*32 + 15] || (row_data[factor_column*32 +: 16] < 16'd16);
-  assign pivot_clamped = pivot_low ? 15'd16 : row_data[factor_column*32 +: 15];
+  // Take the next pivot as its row leaves the lanes, so that the rsqrt runs ahead
+  always_comb begin
+    logic [1:0] entry;
+    entry = tag_line[5].pivot_entry;
+    if (tag_line[5].single) begin
+      pivot_capture = tag_line[5].pivot && (tag_line[5].kind == TAG_FIRST);
+      pivot_value   = lane_result[entry[0]][15:0];
+    end else begin
+      pivot_capture = tag_line[5].pivot && (tag_line[5].kind == (entry[0] ? TAG_SECOND : TAG_FIRST));
+      pivot_value   = lane_result[entry[1]][15:0];
+    end
+  end
+
+  assign pivot_low     = pivot_value[15] || (pivot_value < 16'd16);
+  assign pivot_clamped = pivot_low ? 15'd16 : pivot_value[14:0];
 
   // Take feed words in FEED and back to back with covariance and w words
   assign feed_dispatch = feed_available && ((state == FEED) || ((state == COVARIANCE) && (count == 6'd3))
@@ -343,9 +365,11 @@ module irc_tile_engine (
     job_push       = 1'b0;
     job_shift      = 5'd15;
     job_capture    = 1'b0;
-    job_single     = 1'b0;
-    job_word       = 1'b0;
-    row_pop_engine = 1'b0;
+    job_single      = 1'b0;
+    job_word        = 1'b0;
+    job_pivot       = 1'b0;
+    job_pivot_entry = 2'd0;
+    row_pop_engine  = 1'b0;
     for (int unit = 0; unit < 2; unit++) begin
       issue_valid[unit]     = 1'b0;
       issue_index[unit]     = 4'd0;
@@ -485,10 +509,12 @@ module irc_tile_engine (
       COVARIANCE: begin
         job_push  = (count == 6'd3) && (current_word_index == 3'd5);
         job_shift = covariance_shift;
+        job_pivot = (tile_index == 3'd0) && (current_row == 5'd0);
       end
       ROW_UPDATE: begin
         job_push       = (count == 6'd7);
         row_pop_engine = (count == 6'd7);
+        job_pivot      = (current_row == base_row) && (pivot_block + 3'd1 == tile_index);
       end
       COLUMN_SCALE: begin
         job_push       = issuing;
@@ -501,11 +527,10 @@ module irc_tile_engine (
       COLUMN_UPDATE: begin
         job_push       = (factor_column == 2'd0) ? (count == 6'd1) : issuing;
         row_pop_engine = job_push;
-        job_single     = (factor_column != 2'd0);
-        job_word       = 1'b1;
-      end
-      PIVOT_READ: begin
-        row_pop_engine = stream_issued && row_valid;
+        job_single      = (factor_column != 2'd0);
+        job_word        = 1'b1;
+        job_pivot       = (current_row == pivot_row + 5'd1);
+        job_pivot_entry = factor_column + 2'd1;
       end
       BLOCK_LOAD: begin
         row_pop_engine = stream_issued && row_valid;
@@ -516,7 +541,7 @@ module irc_tile_engine (
     endcase
   end
 
-  assign root_start = (state == PIVOT_READ) && stream_issued && row_valid;
+  assign root_start = pivot_capture;
 
   // Clear the gathered magnitudes when a solve operation starts
   assign clear_magnitude = ((state == ROW_SCALE) || (state == ROW_ELIMINATE)) && (count == 6'd0);
@@ -589,6 +614,8 @@ module irc_tile_engine (
       from_resident      <= 1'b0;
       pass_update        <= 1'b0;
       pivot              <= '0;
+      root_column        <= '0;
+      root_ready         <= 1'b0;
       exponent           <= '0;
       solve_step         <= '0;
       solve_back         <= 1'b0;
@@ -608,6 +635,14 @@ module irc_tile_engine (
         count <= count + 6'd1;
       if (renorm_done)
         exponent <= block_exponent;
+      if (pivot_capture) begin
+        pivot       <= pivot_clamped;
+        root_column <= tag_line[5].pivot_entry;
+        if (pivot_low)
+          clamp <= 1'b1;
+      end
+      if (root_done)
+        root_ready <= 1'b1;
 
       case (state)
         FEED: begin
@@ -624,8 +659,7 @@ module irc_tile_engine (
             pivot_block <= '0;
             if (tile_index == 3'd0) begin
               factor_column <= '0;
-              stream_issued <= 1'b0;
-              state         <= PIVOT_READ;
+              state         <= PIVOT_WAIT;
             end else begin
               state <= CHAIN;
             end
@@ -706,8 +740,7 @@ module irc_tile_engine (
                 pivot_block <= pivot_block + 3'd1;
                 if (pivot_block + 3'd1 == tile_index) begin
                   factor_column <= '0;
-                  stream_issued <= 1'b0;
-                  state         <= PIVOT_READ;
+                  state         <= PIVOT_WAIT;
                 end else begin
                   state <= CHAIN;
                 end
@@ -737,20 +770,9 @@ module irc_tile_engine (
           end
         end
 
-        PIVOT_READ: begin
-          if (!stream_issued)
-            stream_issued <= 1'b1;
-          else if (row_valid) begin
-            stream_issued <= 1'b0;
-            pivot         <= pivot_clamped;
-            if (pivot_low)
-              clamp <= 1'b1;
-            state <= PIVOT_ROOT;
-          end
-        end
-
-        PIVOT_ROOT: begin
-          if (root_done) begin
+        PIVOT_WAIT: begin
+          if (root_ready) begin
+            root_ready  <= 1'b0;
             current_row <= pivot_row;
             pass_update <= 1'b0;
             count       <= '0;
@@ -783,8 +805,7 @@ module irc_tile_engine (
             count <= '0;
             if (pass_update) begin
               factor_column <= factor_column + 2'd1;
-              stream_issued <= 1'b0;
-              state         <= PIVOT_READ;
+              state         <= PIVOT_WAIT;
             end else if (factor_column != 2'd3) begin
               current_row <= pivot_row + 5'd1;
               pass_update <= 1'b1;
@@ -957,13 +978,8 @@ module irc_tile_engine (
         stream_start = renorm_done && (renorm_context == AFTER_CHAIN) && (pivot_block + 3'd1 != tile_index);
         stream_words = {7'd64 - {1'b0, tile_index, 3'b000}};
       end
-      PIVOT_READ: begin
-        stream_start   = !stream_issued;
-        stream_address = slot_base + {5'd0, factor_column, 1'b0};
-        stream_words   = 7'd2;
-      end
-      PIVOT_ROOT: begin
-        stream_start   = root_done;
+      PIVOT_WAIT: begin
+        stream_start   = root_ready;
         stream_stride  = 1'b1;
         stream_address = slot_base + {5'd0, factor_column, factor_column[1]};
         stream_words   = 7'd32 - {2'b0, tile_index, 2'b00} - {5'd0, factor_column};
@@ -1076,7 +1092,7 @@ module irc_tile_engine (
 
   always_comb begin
     root_enable = '0;
-    root_enable[factor_column] = (state == PIVOT_ROOT) && root_done;
+    root_enable[root_column] = root_done;
   end
 
   irc_tile_gated_array #(
@@ -1146,8 +1162,10 @@ module irc_tile_engine (
       job_line[0].row     <= current_row;
       job_line[0].shift   <= job_shift;
       job_line[0].capture <= job_capture;
-      job_line[0].single  <= job_single;
-      job_line[0].word    <= job_word;
+      job_line[0].single      <= job_single;
+      job_line[0].word        <= job_word;
+      job_line[0].pivot       <= job_pivot;
+      job_line[0].pivot_entry <= job_pivot_entry;
       for (int stage = 1; stage < 5; stage++)
         job_line[stage] <= job_line[stage-1];
       job_second       <= job_line[4];
@@ -1169,8 +1187,10 @@ module irc_tile_engine (
       tag_in.index   = read_index;
       tag_in.row     = job_line[4].row;
       tag_in.capture = job_line[4].capture;
-      tag_in.single  = job_line[4].single;
-      tag_in.word    = job_line[4].word;
+      tag_in.single      = job_line[4].single;
+      tag_in.word        = job_line[4].word;
+      tag_in.pivot       = job_line[4].pivot;
+      tag_in.pivot_entry = job_line[4].pivot_entry;
     end else if (job_second.valid) begin
       read_index     = {job_second.row[2:0], 1'b1};
       lane_shift     = job_second.shift;
@@ -1178,8 +1198,10 @@ module irc_tile_engine (
       tag_in.index   = read_index;
       tag_in.row     = job_second.row;
       tag_in.capture = job_second.capture;
-      tag_in.single  = job_second.single;
-      tag_in.word    = job_second.word;
+      tag_in.single      = job_second.single;
+      tag_in.word        = job_second.word;
+      tag_in.pivot       = job_second.pivot;
+      tag_in.pivot_entry = job_second.pivot_entry;
     end else if (post_state == POST_SCAN) begin
       lane_fixup = renorm_fixup;
     end else if (post_state == POST_NARROW) begin
