@@ -629,7 +629,10 @@ module irc_bench;
     clk_reset_and_resume(3, 1);
     expect_register(ADDRESS_SCRATCH, 32'hFFFF_FFFF, 32'h0, "SCRATCH after rst_n");
 
-    // Reset while the next residual group arrives behind one in flight
+    // Reset while a group is mid-solve and the next residual group arrives
+    while (u_residual.groups_queued() != 0)
+      @(posedge clk);
+    repeat (random_range(1000, 5000)) @(posedge clk);
     send_groups(4, 1);
     while (u_residual.groups_queued() != 1 || u_residual.beat < 50)
       @(posedge clk);
