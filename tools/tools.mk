@@ -33,10 +33,12 @@ SYNTH_LEAK_PRICE ?= 0.15
 SYNTH_SETTINGS = $(TOOL_VERSIONS) $(FLOW_SLOW_LIBERTY) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE)
 
 # Equivalence of a placed netlist with its RTL
-# Arguments: top, sources, netlist without scan outputs, synthesis stages, work folder.
+# Arguments: top, sources, netlist without scan outputs, synthesis stages, work folder, reset.
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real
 # folder with its inputs one level below. The reference loses the scan outputs, and scan_en is held
-# low, so that the stitched chains drop out of the comparison.
+# low, so that the stitched chains drop out of the comparison. The run starts from a reset held for
+# EQUIVALENCE_RESET_CYCLES clocks. Where the reference holds an x (a read past the end of an array,
+# say), that x may take any value.
 define run_equivalence
 set -e; \
 work=$$(realpath -m $(5)); \
@@ -46,6 +48,12 @@ $(SYNTHESIS_EXE) ref --top $(1) $(foreach library,$(FLOW_SLOW_LIBERTY),--lib $(l
   --remove-port scan_out --findings $$work/inputs/reference.found \
   -o $$work/inputs/reference.v $(2) > $$work/reference.log 2>&1 || { tail -20 $$work/reference.log; exit 1; }; \
 touch $$work/inputs/reference.v.boxes; \
+unknowns=free; \
+if grep -q -E '^(x|undriven|full_case|parallel_case) ' $$work/inputs/reference.found; then \
+  unknowns=dont_care; \
+  echo "equivalence: the reference holds unknown values:"; \
+  grep -E '^(x|undriven|full_case|parallel_case) ' $$work/inputs/reference.found | sed 's/^/  /'; \
+fi; \
 cp $(3) $$work/inputs/netlist.v; \
 cp -r $(4) $$work/inputs/stages; \
 { \
@@ -56,10 +64,12 @@ cp -r $(4) $$work/inputs/stages; \
   echo "verilog_design2_top: '$(1)'"; \
   echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach library,$(FLOW_SLOW_LIBERTY),'$(library)'))]"; \
   echo "mode: replace"; \
-  echo "golden_x: free"; \
+  echo "golden_x: $$unknowns"; \
   echo "coarse_cells: true"; \
   echo "clock: ['clk']"; \
   echo "constants: {scan_en: 0}"; \
+  echo "reset: {$(6)}"; \
+  echo "reset_cycles: $(EQUIVALENCE_RESET_CYCLES)"; \
   echo "hints: ['inputs/stages']"; \
   echo "threads: $(FLOW_THREADS)"; \
   echo "budget_wall_s: 3600"; \
@@ -72,6 +82,8 @@ tail -5 run.log; \
 if [ $$status -ne 0 ]; then echo "equivalence: FAIL (exit $$status), see $$work"; exit 1; fi; \
 echo "equivalence: PASS"
 endef
+
+EQUIVALENCE_RESET_CYCLES ?= 4
 
 empty :=
 space := $(empty) $(empty)
