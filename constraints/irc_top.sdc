@@ -116,6 +116,12 @@ port_budget $outside_clk $test_delay \
   [get_ports [lmap chain $clk_chains { string cat "scan_in\[$chain\]" }]] \
   [get_ports [lmap chain $clk_chains { string cat "scan_out\[$chain\]" }]]
 port_budget $outside_reg $test_delay [get_ports {scan_in[35]}] [get_ports {scan_out[35]}]
+if {$mode ne "shift"} {
+  # Cut the scan pins outside shift mode: they carry data only while scan_en shifts the chains,
+  # and the tiles' timing views time their scan ports whatever scan_en holds.
+  set_false_path -from [get_ports {scan_in[*]}]
+  set_false_path -to [get_ports {scan_out[*]}]
+}
 
 # Test mode pins
 port_budget $outside_clk $test_delay [get_ports scan_mode] {}
