@@ -15,18 +15,18 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # Outline
-# A trial placed at 50% reached 8,482 um2 of cells and taps after the clock tree and its repair,
-# 22.8% over the 6,908 um2 of synthesis. With 2% more for repair and diodes during routing, the
-# routed tile holds 8,650 um2, which is 58% of a 14,918 um2 core: 431 rows (116.37 um) by 2,374
-# sites (128.196 um), 1.10 to 1. The die adds 1.08 um on each side, which keeps the M5 straps
-# clear of the pins on the edges. TILE_TRIAL=1 runs the trial again after the RTL grows.
+# A run through the clock tree and its repair reached 8,652 um2 of cells and taps, 22% over the
+# 7,074 um2 of synthesis. With 2% more for repair and diodes during routing, the routed tile holds
+# 8,825 um2, which is 58% of a 15,218 um2 core: 436 rows (117.72 um) by 2,394 sites (129.276 um),
+# 1.10 to 1. The die adds 1.08 um on each side, which keeps the M5 straps clear of the pins on the
+# edges. TILE_TRIAL=1 places the tile at 50% instead, for the trial after the RTL grows.
 ifeq ($(TILE_TRIAL),1)
 export CORE_UTILIZATION = 50
 export CORE_ASPECT_RATIO = 0.9
 export CORE_MARGIN = 1.08
 else
-export DIE_AREA = 0 0 130.356 118.53
-export CORE_AREA = 1.08 1.08 129.276 117.45
+export DIE_AREA = 0 0 131.436 119.88
+export CORE_AREA = 1.08 1.08 130.356 118.8
 endif
 
 # Layers
@@ -44,6 +44,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_TCL = $(IRC_ROOT)/flow/irc_tile/place.tcl
+export POST_DETAIL_PLACE_TCL = $(IRC_ROOT)/flow/common/repair_placed.tcl
 
 # Clock tree
 # LVT buffers keep the tile's share of the insertion near 220 ps at the slow corner.
