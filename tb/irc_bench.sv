@@ -438,6 +438,7 @@ module irc_bench;
   // Sustained stream, wgt_ready always high
   task automatic run_workload();
     int half;
+    longint later;
     longint interval;
     logic [31:0] id;
     start_domains();
@@ -455,7 +456,8 @@ module irc_bench;
     // Average the second half, where two groups are always in flight
     half = group_count / 2;
     interval = u_scoreboard.completion_cycles[group_count - 1] - u_scoreboard.completion_cycles[half - 1];
-    interval = (interval + 64'((group_count - half) / 2)) / 64'(group_count - half);
+    later = 64'(group_count) - 64'(half);
+    interval = (interval + later / 2) / later;
     check_counters("after the workload");
     read_register(ADDRESS_ID, id);
     $display("FIGURE group_cycles %0d", interval);

@@ -28,7 +28,6 @@ module irc_bench_stream_driver #(
   int beat = 0;
   int gap_left = 0;
   int beats_taken = 0;
-  int groups_sent = 0;
   bit offering_junk = 1'b0;
   bit reset_seen = 1'b0;
 
@@ -120,7 +119,6 @@ module irc_bench_stream_driver #(
         if (beat == BEATS) begin
           beat = 0;
           void'(groups.pop_front());
-          groups_sent++;
         end
       end
 
