@@ -453,7 +453,7 @@ module irc_bench;
       note($sformatf("interval between groups %0d and %0d: %0d cycles", group - 1, group,
                      u_scoreboard.completion_cycles[group] - u_scoreboard.completion_cycles[group - 1]));
 
-    // Average the second half, where two groups are always in flight
+    // Average the intervals of the second half, in steady state
     half = group_count / 2;
     interval = u_scoreboard.completion_cycles[group_count - 1] - u_scoreboard.completion_cycles[half - 1];
     later = 64'(group_count) - 64'(half);
