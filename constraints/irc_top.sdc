@@ -117,10 +117,10 @@ port_budget $outside_clk $test_delay \
   [get_ports [lmap chain $clk_chains { string cat "scan_out\[$chain\]" }]]
 port_budget $outside_reg $test_delay [get_ports {scan_in[35]}] [get_ports {scan_out[35]}]
 if {$mode ne "shift"} {
-  # Cut the scan pins outside shift mode: they carry data only while scan_en shifts the chains,
-  # and the tiles' timing views time their scan ports whatever scan_en holds.
-  set_false_path -from [get_ports {scan_in[*]}]
-  set_false_path -to [get_ports {scan_out[*]}]
+  # Drop the scan pins' setup outside shift mode: they carry data only while scan_en shifts the
+  # chains, and the tiles' timing views time their scan ports whatever scan_en holds.
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+  set_false_path -setup -to [get_ports {scan_out[*]}]
 }
 
 # Test mode pins
@@ -137,6 +137,12 @@ if {$mode eq "flow"} {
 }
 set_input_delay {*}$outside_clk -max $enable_delay [get_ports scan_en]
 set_input_delay {*}$outside_clk -min 0.0 [get_ports scan_en]
+if {$mode eq "flow"} {
+  # Give scan_en two cycles in the flow: its tree must reach all eight tiles, each of which uses
+  # most of a period inside, and the tester holds it for many cycles around each change.
+  set_multicycle_path -setup 2 -from [get_ports scan_en]
+  set_multicycle_path -hold 1 -from [get_ports scan_en]
+}
 
 # Resets
 # rst_n and reg_rst_n are asynchronous and reach only the first stage of their domain's reset
