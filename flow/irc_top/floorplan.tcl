@@ -1,0 +1,57 @@
+# Top floorplan hook
+
+source $::env(IRC_ROOT)/flow/common/pins.tcl
+source $::env(IRC_ROOT)/flow/irc_top/scan.tcl
+source $::env(IRC_ROOT)/flow/irc_top/outline.tcl
+set outline [outline::derive $::env(IRC_ROOT)/build/irc_tile/views/irc_tile.lef]
+
+# Spread pins evenly over a stretch of one die edge
+# The names go in list order, south to north or west to east, between low and high in um.
+proc place_span_pins {edge layer names low high} {
+  set die [[ord::get_db_block] getDieArea]
+  set unit [[ord::get_db_block] getDbUnitsPerMicron]
+  set step [expr {($high - $low) / [llength $names]}]
+  puts "pins: [llength $names] on the $edge edge ($layer) from $low to $high um, [format %.3f $step] um apart"
+  set index 0
+  foreach name $names {
+    set along [expr {$low + ($index + 0.5) * $step}]
+    switch $edge {
+      bottom { set location [list $along [expr {[$die yMin] / double($unit)}]] }
+      left { set location [list [expr {[$die xMin] / double($unit)}] $along] }
+      right { set location [list [expr {[$die xMax] / double($unit)}] $along] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+    incr index
+  }
+}
+
+# Keep the stream pins within the spine, clear of the tile rows
+set spine_low [expr {[dict get $outline spine_low] + 2.0}]
+set spine_high [expr {[dict get $outline spine_high] - 2.0}]
+set spine_middle [expr {($spine_low + $spine_high) / 2}]
+
+# Place the input streams on the west edge, channels south of residuals
+place_span_pins left M4 [port_names {chn_*}] $spine_low $spine_middle
+place_span_pins left M4 [port_names {res_*}] $spine_middle $spine_high
+
+# Place the weight stream on the east edge
+place_span_pins right M4 [port_names {wgt_*}] $spine_low $spine_high
+
+# Place the clocks, resets, register port and scan pins around the middle channel of the south edge
+# The clocks sit at the centre, and the rest fans out to both sides under the tiles next to the
+# channel, whence the south edge channel leads it into the middle channel.
+set south_side [concat \
+  [port_names {reg_req reg_ack reg_write reg_addr*}] \
+  [port_names {reg_wdata*}] \
+  [port_names {reg_rdata*}] \
+  [port_names {rst_n reg_rst_n}] \
+  [port_names {clk reg_clk}] \
+  [port_names {scan_en scan_mode}] \
+  [port_names {scan_in* scan_out*}]]
+set south_half [expr {[llength $south_side] * 0.32 / 2}]
+place_span_pins bottom M5 $south_side \
+  [expr {[dict get $outline middle] - $south_half}] [expr {[dict get $outline middle] + $south_half}]
+check_pins_placed
+
+# Swap in scan flops
+swap_scan_flops scan_en
