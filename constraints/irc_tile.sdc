@@ -84,13 +84,13 @@ set_output_delay {*}$outside -max $port_delay [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # Scan enable
-# scan_en is the one unregistered input and fans out to every flop and clock gate. It changes only
-# between shift and capture, so the flow times it from the clock edge, which gives it a buffer tree
-# with most of the period to spare.
-if {$mode eq "shift"} {
-  set enable_delay $port_delay
-} else {
+# scan_en is the one unregistered input and fans out to every flop and clock gate. The flow leaves
+# it free and times it from the clock edge, which gives it a buffer tree with most of the period to
+# spare. In both modes it is held, so its budget there is that of the other ports.
+if {$mode eq "flow"} {
   set enable_delay 0.0
+} else {
+  set enable_delay $port_delay
 }
 set_input_delay {*}$outside -max $enable_delay [get_ports scan_en]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
