@@ -1,6 +1,8 @@
 // Block-column tile
 
-module irc_tile (
+module irc_tile #(
+  parameter int CELLS = 2
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -193,7 +195,9 @@ module irc_tile (
   );
 
   // Engine
-  irc_tile_engine u_engine (
+  irc_tile_engine #(
+    .CELLS (CELLS)
+  ) u_engine (
     .clk            (clk),
     .reset          (reset),
     .test_enable    (scan_en),

@@ -1,6 +1,8 @@
 // Block-column engine: sequencing, operand stores and narrowing
 
-module irc_tile_engine (
+module irc_tile_engine #(
+  parameter int CELLS = 2
+) (
   input  logic         clk,
   input  logic         reset,
   input  logic         test_enable,
@@ -48,6 +50,22 @@ module irc_tile_engine (
 
   // Rows of a job in flight before a new row waits
   localparam logic [3:0] ROW_LIMIT = 4'd4;
+
+  // Entry e of the 32 accumulators lives in cell e mod CELLS at index e / CELLS
+  localparam int ENTRIES     = (32 + CELLS - 1) / CELLS;
+  localparam int INDEX_WIDTH = (CELLS == 1) ? 5 : 4;
+
+  // Steps of each operation: four entries take GROUPS steps per term, and two entries
+  // take PAIR_STEPS
+  localparam int GROUPS     = (4 + CELLS - 1) / CELLS;
+  localparam int PAIR_STEPS = (CELLS == 1) ? 2 : 1;
+
+  localparam logic [5:0] GROUP_LAST      = 6'(GROUPS - 1);
+  localparam logic [5:0] PAIR_LAST       = 6'(PAIR_STEPS - 1);
+  localparam logic [5:0] COVARIANCE_LAST = 6'(2 * GROUPS - 1);
+  localparam logic [5:0] ROW_LAST        = 6'(4 * GROUPS - 1);
+  localparam logic [5:0] BACK_LAST       = 6'(2 * GROUPS - 1);
+  localparam logic [5:0] SOLVE_LAST      = 6'(16 * PAIR_STEPS - 1);
 
   typedef enum logic [4:0] {
     FEED,
@@ -195,23 +213,40 @@ module irc_tile_engine (
   logic             word_enable;
   logic             beat_enable;
 
-  // Issue to the cells
-  logic [1:0]       issue_valid;
-  logic [3:0]       issue_index [2];
-  logic [1:0]       issue_load;
-  logic [1:0]       issue_subtract;
-  logic [1:0]       issue_conjugate;
-  logic [1:0]       issue_preset;
-  logic [1:0]       issue_base;
-  logic [1:0]       issue_final;
-  logic [31:0]      operand_a [2];
-  logic [31:0]      operand_b [2];
-  logic [31:0]      operand_base [2];
-  logic [39:0]      cell_magnitude [2];
-  logic             clear_magnitude;
-  logic [1:0]       cell_busy;
-  logic [79:0]      cell_value [2];
-  logic [3:0]       read_index;
+  // Issue slots and cells
+  logic [CELLS-1:0]       slot_valid;
+  logic [4:0]             slot_entry [CELLS];
+  logic [CELLS-1:0]       slot_load;
+  logic [CELLS-1:0]       slot_subtract;
+  logic [CELLS-1:0]       slot_conjugate;
+  logic [CELLS-1:0]       slot_preset;
+  logic [CELLS-1:0]       slot_scaled;
+  logic [CELLS-1:0]       slot_final;
+  logic [31:0]            slot_a [CELLS];
+  logic [31:0]            slot_b [CELLS];
+  logic [31:0]            slot_operand [CELLS];
+  logic [CELLS-1:0]       issue_valid;
+  logic [INDEX_WIDTH-1:0] issue_index [CELLS];
+  logic [CELLS-1:0]       issue_load;
+  logic [CELLS-1:0]       issue_subtract;
+  logic [CELLS-1:0]       issue_conjugate;
+  logic [CELLS-1:0]       issue_preset;
+  logic [CELLS-1:0]       issue_base;
+  logic [CELLS-1:0]       issue_final;
+  logic [31:0]            operand_a [CELLS];
+  logic [31:0]            operand_b [CELLS];
+  logic [31:0]            operand_base [CELLS];
+  logic [39:0]            cell_magnitude [CELLS];
+  logic [39:0]            cells_magnitude;
+  logic                   clear_magnitude;
+  logic [CELLS-1:0]       cell_busy;
+  logic                   cells_busy;
+  logic [1:0][79:0]       cell_value [CELLS];
+  logic [3:0]             read_index;
+  logic                   read_block;
+  logic [4:0]             lane_entry_index [2];
+  logic [1:0][INDEX_WIDTH-1:0] lane_index;
+  logic [79:0]            lane_value [2];
   logic             issuing;
   logic             row_ready;
   logic             drained;
@@ -237,10 +272,6 @@ module irc_tile_engine (
   logic [31:0]      lane_entry [2];
   logic [39:0]      lane_magnitude [2];
   logic [31:0]      lane_result [2];
-  logic [31:0]      hold_first [2];
-  logic [31:0]      hold_second [2];
-  logic             second_pending;
-  logic [4:0]       second_row;
 
   // Rsqrt unit
   logic             root_start;
@@ -259,7 +290,7 @@ module irc_tile_engine (
   logic [7:0]  slot_base;
   logic [4:0]  row_offset;
   logic [1:0]  solve_column;
-  logic [3:0]  solve_index;
+  logic [1:0]  next_column;
   logic [15:0] column_mantissa;
   logic [2:0]  column_root_shift;
   logic [15:0] column_power;
@@ -299,6 +330,15 @@ module irc_tile_engine (
     staging_entry = block[{row, column}*32 +: 32];
   endfunction
 
+  // Locate an accumulator entry
+  function automatic int entry_cell(input logic [4:0] entry);
+    entry_cell = int'(entry) % CELLS;
+  endfunction
+
+  function automatic logic [INDEX_WIDTH-1:0] entry_index(input logic [4:0] entry);
+    entry_index = INDEX_WIDTH'(int'(entry) / CELLS);
+  endfunction
+
   // Locate a word of the column store
   function automatic logic [4:0] store_slot(input logic [1:0] port, input logic [2:0] word);
     store_slot = {port, 2'b00} + {2'b00, port, 1'b0} + {2'b00, word};
@@ -306,10 +346,11 @@ module irc_tile_engine (
 
   // Select the root of the factored column and of the solve column
   assign solve_column      = solve_back ? ~solve_step[2:1] : solve_step[2:1];
+  assign next_column       = solve_back ? solve_column - 2'd1 : solve_column + 2'd1;
 
-  // Visit the pivot row's half of the block first, so that an elimination can follow
-  // the narrowing of the row scale seven cycles behind it
-  assign solve_index = count[3:0] ^ {solve_column[0], 3'b000};
+  // Visit the pivot row's half of the block (rows 0 and 1, or 2 and 3) first, so that an
+  // elimination can follow the narrowing of the row scale seven cycles behind it
+
   assign column_mantissa   = roots[factor_column*19 +: 16];
   assign column_root_shift = roots[factor_column*19 + 16 +: 3];
   assign column_power      = 16'd1 << (4'd14 - {1'b0, column_root_shift});
@@ -322,21 +363,19 @@ module irc_tile_engine (
   always_comb begin
     logic [1:0] entry;
     entry = tag_line[5].pivot_entry;
-    if (tag_line[5].single) begin
+    pivot_value = lane_result[entry[0]][15:0];
+    if (tag_line[5].single)
       pivot_capture = tag_line[5].pivot && (tag_line[5].kind == TAG_FIRST);
-      pivot_value   = lane_result[entry[0]][15:0];
-    end else begin
-      pivot_capture = tag_line[5].pivot && (tag_line[5].kind == (entry[0] ? TAG_SECOND : TAG_FIRST));
-      pivot_value   = lane_result[entry[1]][15:0];
-    end
+    else
+      pivot_capture = tag_line[5].pivot && (tag_line[5].kind == (entry[1] ? TAG_SECOND : TAG_FIRST));
   end
 
   assign pivot_low     = pivot_value[15] || (pivot_value < 16'd16);
   assign pivot_clamped = pivot_low ? 15'd16 : pivot_value[14:0];
 
   // Take feed words in FEED and back to back with covariance and w words
-  assign feed_dispatch = feed_available && ((state == FEED) || ((state == COVARIANCE) && (count == 6'd3))
-                                            || ((state == BACK_UPDATE) && (count == 6'd3) && !((current_column == 3'd7) && current_half)));
+  assign feed_dispatch = feed_available && ((state == FEED) || ((state == COVARIANCE) && (count == COVARIANCE_LAST))
+                                            || ((state == BACK_UPDATE) && (count == BACK_LAST) && !((current_column == 3'd7) && current_half)));
 
   // Read one word per row in the column scale passes and in the update after column 2
   assign single_pass = (state == COLUMN_SCALE) || ((state == COLUMN_UPDATE) && (factor_column == 2'd2));
@@ -344,7 +383,7 @@ module irc_tile_engine (
 
   // Row of a job waits for bank data and a free row slot
   assign row_ready = row_valid && (pending_rows < ROW_LIMIT);
-  assign drained   = (cell_busy == 2'b00) && (pending_rows == 4'd0) && (post_state == POST_IDLE);
+  assign drained   = !cells_busy && (pending_rows == 4'd0) && (post_state == POST_IDLE);
 
   always_comb begin
     case (state)
@@ -360,19 +399,167 @@ module irc_tile_engine (
     endcase
   end
 
-  // Choose operands for both cells
+  // Choose the operation of each issue slot
   always_comb begin
-    job_push       = 1'b0;
-    job_shift      = 5'd15;
-    job_capture    = 1'b0;
-    job_single      = 1'b0;
-    job_word        = 1'b0;
-    job_pivot       = 1'b0;
-    job_pivot_entry = 2'd0;
-    row_pop_engine  = 1'b0;
-    for (int unit = 0; unit < 2; unit++) begin
+    for (int place = 0; place < CELLS; place++) begin
+      logic [2:0] group;
+      logic [1:0] term;
+      logic [2:0] position;
+      logic [1:0] column;
+      logic [1:0] row;
+      logic [1:0] product_row;
+      logic       lane;
+      logic       eliminate;
+      logic [3:0] step;
+      logic [3:0] solve_index;
+      group       = 3'(count % GROUPS);
+      term        = 2'(count / GROUPS);
+      position    = 3'(group * CELLS + place);
+      column      = position[1:0];
+      row         = position[1:0];
+      product_row = 2'd0;
+      lane        = (CELLS == 1) ? count[0] : place[0];
+      eliminate   = 1'b0;
+      step        = (CELLS == 1) ? count[4:1] : count[3:0];
+      solve_index = step ^ {solve_column[1], 3'b000};
+      slot_valid[place]     = 1'b0;
+      slot_entry[place]     = 5'd0;
+      slot_load[place]      = 1'b0;
+      slot_subtract[place]  = 1'b0;
+      slot_conjugate[place] = 1'b0;
+      slot_preset[place]    = 1'b0;
+      slot_scaled[place]      = 1'b0;
+      slot_final[place]     = 1'b0;
+      slot_a[place]         = 32'd0;
+      slot_b[place]         = 32'd0;
+      slot_operand[place]   = 32'd0;
+      case (state)
+        COVARIANCE: begin
+          // Two samples per word, one column per slot
+          slot_valid[place]     = (position < 3'd4);
+          slot_entry[place]     = {current_row[2:0], column};
+          slot_load[place]      = (current_word_index == 3'd0) && (term == 2'd0);
+          slot_conjugate[place] = 1'b1;
+          slot_preset[place]    = (current_row[4:2] == tile_index) && (current_row[1:0] == column);
+          slot_a[place]         = term[0] ? current_word[63:32] : current_word[31:0];
+          slot_b[place]         = term[0] ? column_store[store_slot(column, current_word_index)*64 + 32 +: 32]
+                                         : column_store[store_slot(column, current_word_index)*64 +: 32];
+        end
+        ROW_UPDATE: begin
+          // Start from A(i,c) times 2^15 and subtract L(i,m) conj(L(c,m)) over the pivot block
+          slot_valid[place]     = issuing && (position < 3'd4);
+          slot_entry[place]     = {current_row[2:0], column};
+          slot_subtract[place]  = 1'b1;
+          slot_load[place]      = (term == 2'd0);
+          slot_scaled[place]      = 1'b1;
+          slot_conjugate[place] = 1'b1;
+          slot_a[place]         = from_resident ? resident_entry(resident, row_offset[1:0], term)
+                                               : entry128(current_beat, term);
+          slot_b[place]         = resident_entry(resident, column, term);
+          slot_operand[place]   = entry128(row_data, column);
+        end
+        CHAIN_UPDATE: begin
+          // P(r,m) y(m,l) with P = L(J,K), the terms m innermost
+          group            = 3'(count / 4);
+          term             = count[1:0];
+          position         = 3'(group * CELLS + place);
+          row              = position[1:0];
+          slot_valid[place] = (position < 3'd4);
+          slot_entry[place] = {beat_column, row};
+          slot_load[place]  = (term == 2'd0);
+          slot_a[place]     = entry128(current_beat, term);
+          slot_b[place]     = resident_entry(resident, row, term);
+        end
+        BACK_UPDATE: begin
+          // conj(L(4I+m, 4J+r)) w(m,l), two rows m per word
+          product_row          = {current_half, term[0]};
+          slot_valid[place]     = (position < 3'd4);
+          slot_entry[place]     = {current_column, row};
+          slot_load[place]      = !current_half && (term == 2'd0);
+          slot_conjugate[place] = 1'b1;
+          slot_a[place]         = term[0] ? current_word[63:32] : current_word[31:0];
+          slot_b[place]         = resident_entry(resident, product_row, row);
+        end
+        COLUMN_SCALE: begin
+          // L(i,c) = A(i,c) rm on the word that holds column c; its other entry passes through
+          column           = {factor_column[1], lane};
+          slot_valid[place] = issuing && (place < 2);
+          slot_entry[place] = {current_row[2:0], 1'b0, lane};
+          slot_load[place]  = 1'b1;
+          if ((current_row == pivot_row) && (column == factor_column))
+            slot_a[place] = {17'd0, pivot};
+          else
+            slot_a[place] = lane ? row_data[63:32] : row_data[31:0];
+          slot_b[place] = (column == factor_column) ? {16'd0, column_mantissa} : {16'd0, column_power};
+        end
+        COLUMN_UPDATE: begin
+          // Subtract L(i,c) conj(L(c',c)) from A(i,c') times 2^15 for the later columns. After
+          // column 0 only word 1 changes, and after column 2 only word 1 is read.
+          if (factor_column == 2'd0) begin
+            slot_valid[place]   = issuing && (position < 3'd4);
+            slot_entry[place]   = {current_row[2:0], column};
+            slot_a[place]       = entry128(row_data, factor_column);
+            slot_operand[place] = entry128(row_data, column);
+          end else begin
+            column           = {1'b1, lane};
+            slot_valid[place] = issuing && (place < 2);
+            slot_entry[place] = {current_row[2:0], 1'b0, lane};
+            if (single_pass) begin
+              slot_a[place]       = row_data[31:0];
+              slot_operand[place] = lane ? row_data[63:32] : row_data[31:0];
+            end else begin
+              slot_a[place]       = entry128(row_data, factor_column);
+              slot_operand[place] = entry128(row_data, column);
+            end
+          end
+          slot_subtract[place]  = 1'b1;
+          slot_load[place]      = 1'b1;
+          slot_scaled[place]      = 1'b1;
+          slot_conjugate[place] = 1'b1;
+          slot_b[place]         = (column > factor_column) ? resident_entry(resident, column, factor_column) : 32'd0;
+        end
+        ROW_SCALE: begin
+          row              = {solve_index[3], lane};
+          slot_valid[place] = (place < 2);
+          slot_entry[place] = {solve_index[2:0], row};
+          slot_load[place]  = 1'b1;
+          slot_final[place] = 1'b1;
+          slot_a[place]     = staging_entry(staging, row, solve_index[2:0]);
+          slot_b[place]     = (row == solve_column) ? {16'd0, solve_mantissa} : {16'd0, solve_power};
+        end
+        ROW_ELIMINATE: begin
+          // Subtract f(r) M(c,l) from M(r,l) times 2^15
+          row                  = {solve_index[3], lane};
+          eliminate            = solve_back ? (row < solve_column) : (row > solve_column);
+          slot_valid[place]     = (place < 2);
+          slot_entry[place]     = {solve_index[2:0], row};
+          slot_subtract[place]  = 1'b1;
+          slot_load[place]      = 1'b1;
+          slot_scaled[place]      = 1'b1;
+          slot_final[place]     = 1'b1;
+          slot_conjugate[place] = solve_back;
+          slot_a[place]         = staging_entry(staging, solve_column, solve_index[2:0]);
+          slot_operand[place]   = staging_entry(staging, row, solve_index[2:0]);
+          if (!eliminate)
+            slot_b[place] = 32'd0;
+          else if (solve_back)
+            slot_b[place] = resident_entry(resident, solve_column, row);
+          else
+            slot_b[place] = resident_entry(resident, row, solve_column);
+        end
+        default: begin
+          slot_valid[place] = 1'b0;
+        end
+      endcase
+    end
+  end
+
+  // Route each slot to the cell that holds its entry
+  // Entries of one step are consecutive, so no two slots meet in one cell.
+  always_comb begin
+    for (int unit = 0; unit < CELLS; unit++) begin
       issue_valid[unit]     = 1'b0;
-      issue_index[unit]     = 4'd0;
+      issue_index[unit]     = '0;
       issue_load[unit]      = 1'b0;
       issue_subtract[unit]  = 1'b0;
       issue_conjugate[unit] = 1'b0;
@@ -382,151 +569,56 @@ module irc_tile_engine (
       operand_a[unit]       = 32'd0;
       operand_b[unit]       = 32'd0;
       operand_base[unit]    = 32'd0;
+      for (int place = 0; place < CELLS; place++) begin
+        if (slot_valid[place] && (entry_cell(slot_entry[place]) == unit)) begin
+          issue_valid[unit]     = 1'b1;
+          issue_index[unit]     = entry_index(slot_entry[place]);
+          issue_load[unit]      = slot_load[place];
+          issue_subtract[unit]  = slot_subtract[place];
+          issue_conjugate[unit] = slot_conjugate[place];
+          issue_preset[unit]    = slot_preset[place];
+          issue_base[unit]      = slot_scaled[place];
+          issue_final[unit]     = slot_final[place];
+          operand_a[unit]       = slot_a[place];
+          operand_b[unit]       = slot_b[place];
+          operand_base[unit]    = slot_operand[place];
+        end
+      end
     end
-    for (int unit = 0; unit < 2; unit++) begin
-      logic [1:0] column;
-      logic [1:0] row;
-      logic [1:0] product_row;
-      logic       eliminate;
-      column      = {unit[0], count[0]};
-      row         = {unit[0], count[0]};
-      product_row = 2'd0;
-      eliminate   = 1'b0;
-      case (state)
-        COVARIANCE: begin
-          // Two samples per word, two columns per cell
-          issue_valid[unit]     = 1'b1;
-          issue_index[unit]     = {current_row[2:0], count[0]};
-          issue_load[unit]      = (current_word_index == 3'd0) && !count[1];
-          issue_conjugate[unit] = 1'b1;
-          issue_preset[unit]    = (current_row[4:2] == tile_index) && (current_row[1:0] == column);
-          operand_a[unit]       = count[1] ? current_word[63:32] : current_word[31:0];
-          operand_b[unit]       = count[1] ? column_store[store_slot(column, current_word_index)*64 + 32 +: 32]
-                                           : column_store[store_slot(column, current_word_index)*64 +: 32];
-        end
-        ROW_UPDATE: begin
-          issue_valid[unit]    = issuing;
-          issue_index[unit]    = {current_row[2:0], count[0]};
-          // Start from A(i,c) times 2^15 and subtract L(i,m) conj(L(c,m)) over the pivot block
-          issue_subtract[unit]  = 1'b1;
-          issue_load[unit]      = (count[2:1] == 2'd0);
-          issue_base[unit]      = 1'b1;
-          issue_conjugate[unit] = 1'b1;
-          operand_a[unit]       = from_resident ? resident_entry(resident, row_offset[1:0], count[2:1])
-                                                : entry128(current_beat, count[2:1]);
-          operand_b[unit]       = resident_entry(resident, column, count[2:1]);
-          operand_base[unit]    = entry128(row_data, column);
-        end
-        CHAIN_UPDATE: begin
-          // P(r,m) y(m,l) with P = L(J,K)
-          row                = {unit[0], count[2]};
-          issue_valid[unit]  = 1'b1;
-          issue_index[unit]  = {count[2], beat_column};
-          issue_load[unit]   = (count[1:0] == 2'd0);
-          operand_a[unit]    = entry128(current_beat, count[1:0]);
-          operand_b[unit]    = resident_entry(resident, row, count[1:0]);
-        end
-        BACK_UPDATE: begin
-          // conj(L(4I+m, 4J+r)) w(m,l), two rows m per word
-          row                   = {unit[0], count[0]};
-          product_row           = {current_half, count[1]};
-          issue_valid[unit]     = 1'b1;
-          issue_index[unit]     = {count[0], current_column};
-          issue_load[unit]      = !current_half && !count[1];
-          issue_conjugate[unit] = 1'b1;
-          operand_a[unit]       = count[1] ? current_word[63:32] : current_word[31:0];
-          operand_b[unit]       = resident_entry(resident, product_row, row);
-        end
-        COLUMN_SCALE: begin
-          // L(i,c) = A(i,c) rm on the word that holds column c; its other entry passes through
-          column            = {factor_column[1], unit[0]};
-          issue_valid[unit] = issuing;
-          issue_index[unit] = {current_row[2:0], 1'b0};
-          issue_load[unit]  = 1'b1;
-          if ((current_row == pivot_row) && (column == factor_column))
-            operand_a[unit] = {17'd0, pivot};
-          else
-            operand_a[unit] = row_data[unit*32 +: 32];
-          operand_b[unit] = (column == factor_column) ? {16'd0, column_mantissa} : {16'd0, column_power};
-        end
-        COLUMN_UPDATE: begin
-          // Subtract L(i,c) conj(L(c',c)) from A(i,c') times 2^15 for the later columns. After
-          // column 0 only word 1 changes, and after column 2 only word 1 is read.
-          if (factor_column != 2'd0)
-            column = {1'b1, unit[0]};
-          issue_valid[unit]     = issuing;
-          issue_index[unit]     = {current_row[2:0], (factor_column == 2'd0) && count[0]};
-          issue_subtract[unit]  = 1'b1;
-          issue_load[unit]      = 1'b1;
-          issue_base[unit]      = 1'b1;
-          issue_conjugate[unit] = 1'b1;
-          operand_b[unit]       = (column > factor_column) ? resident_entry(resident, column, factor_column) : 32'd0;
-          if (single_pass) begin
-            operand_a[unit]    = row_data[31:0];
-            operand_base[unit] = row_data[unit*32 +: 32];
-          end else begin
-            operand_a[unit]    = entry128(row_data, factor_column);
-            operand_base[unit] = entry128(row_data, column);
-          end
-        end
-        ROW_SCALE: begin
-          row               = {unit[0], solve_index[3]};
-          issue_valid[unit] = 1'b1;
-          issue_index[unit] = solve_index;
-          issue_load[unit]  = 1'b1;
-          issue_final[unit] = 1'b1;
-          operand_a[unit]   = staging_entry(staging, row, solve_index[2:0]);
-          operand_b[unit]   = (row == solve_column) ? {16'd0, solve_mantissa} : {16'd0, solve_power};
-        end
-        ROW_ELIMINATE: begin
-          // Subtract f(r) M(c,l) from M(r,l) times 2^15
-          row                   = {unit[0], solve_index[3]};
-          eliminate             = solve_back ? (row < solve_column) : (row > solve_column);
-          issue_valid[unit]     = 1'b1;
-          issue_index[unit]     = solve_index;
-          issue_subtract[unit]  = 1'b1;
-          issue_load[unit]      = 1'b1;
-          issue_base[unit]      = 1'b1;
-          issue_final[unit]     = 1'b1;
-          issue_conjugate[unit] = solve_back;
-          operand_a[unit]       = staging_entry(staging, solve_column, solve_index[2:0]);
-          operand_base[unit]    = staging_entry(staging, row, solve_index[2:0]);
-          if (!eliminate)
-            operand_b[unit] = 32'd0;
-          else if (solve_back)
-            operand_b[unit] = resident_entry(resident, solve_column, row);
-          else
-            operand_b[unit] = resident_entry(resident, row, solve_column);
-        end
-        default: begin
-          issue_valid[unit] = 1'b0;
-        end
-      endcase
-    end
+  end
 
-    // Close a row: free its bank data and queue its narrowing
+  // Close a row: free its bank data and queue its narrowing
+  always_comb begin
+    job_push        = 1'b0;
+    job_shift       = 5'd15;
+    job_capture     = 1'b0;
+    job_single      = 1'b0;
+    job_word        = 1'b0;
+    job_pivot       = 1'b0;
+    job_pivot_entry = 2'd0;
+    row_pop_engine  = 1'b0;
     case (state)
       COVARIANCE: begin
-        job_push  = (count == 6'd3) && (current_word_index == 3'd5);
+        job_push  = (count == COVARIANCE_LAST) && (current_word_index == 3'd5);
         job_shift = covariance_shift;
         job_pivot = (tile_index == 3'd0) && (current_row == 5'd0);
       end
       ROW_UPDATE: begin
-        job_push       = (count == 6'd7);
-        row_pop_engine = (count == 6'd7);
+        job_push       = (count == ROW_LAST);
+        row_pop_engine = (count == ROW_LAST);
         job_pivot      = (current_row == base_row) && (pivot_block + 3'd1 == tile_index);
       end
       COLUMN_SCALE: begin
-        job_push       = issuing;
-        row_pop_engine = issuing;
+        job_push       = issuing && (count == PAIR_LAST);
+        row_pop_engine = job_push;
         job_shift      = 5'd14 - {2'b0, column_root_shift};
         job_capture    = (row_offset < 5'd4);
         job_single     = 1'b1;
         job_word       = factor_column[1];
       end
       COLUMN_UPDATE: begin
-        job_push       = (factor_column == 2'd0) ? (count == 6'd1) : issuing;
-        row_pop_engine = job_push;
+        job_push        = issuing && (count == ((factor_column == 2'd0) ? GROUP_LAST : PAIR_LAST));
+        row_pop_engine  = job_push;
         job_single      = (factor_column != 2'd0);
         job_word        = 1'b1;
         job_pivot       = (current_row == pivot_row + 5'd1);
@@ -547,8 +639,11 @@ module irc_tile_engine (
   assign clear_magnitude = ((state == ROW_SCALE) || (state == ROW_ELIMINATE)) && (count == 6'd0);
 
   // Multiply-accumulate cells
-  for (genvar unit = 0; unit < 2; unit++) begin : g_cell
-    irc_tile_mac_cell u_cell (
+  for (genvar unit = 0; unit < CELLS; unit++) begin : g_cell
+    irc_tile_mac_cell #(
+      .ENTRIES     (ENTRIES),
+      .INDEX_WIDTH (INDEX_WIDTH)
+    ) u_cell (
       .clk             (clk),
       .reset           (reset),
       .test_enable     (test_enable),
@@ -565,12 +660,21 @@ module irc_tile_engine (
       .operand_base    (operand_base[unit]),
       .preset_value    (noise),
       .clear_magnitude (clear_magnitude),
-      .read_index      (read_index),
+      .read_index      (lane_index),
       .read_value      (cell_value[unit]),
       .magnitude       (cell_magnitude[unit]),
       .busy            (cell_busy[unit])
     );
   end
+
+  // Gather magnitudes and activity of every cell
+  always_comb begin
+    cells_magnitude = '0;
+    for (int unit = 0; unit < CELLS; unit++)
+      cells_magnitude = cells_magnitude | cell_magnitude[unit];
+  end
+
+  assign cells_busy = |cell_busy;
 
   // Reciprocal square root
   irc_tile_rsqrt u_rsqrt (
@@ -650,7 +754,7 @@ module irc_tile_engine (
         end
 
         COVARIANCE: begin
-          if (count == 6'd3)
+          if (count == COVARIANCE_LAST)
             state <= FEED;
         end
 
@@ -692,7 +796,7 @@ module irc_tile_engine (
         end
 
         ROW_UPDATE: begin
-          if (count == 6'd7) begin
+          if (count == ROW_LAST) begin
             count <= '0;
             if (from_resident && (current_row[1:0] != 2'd3))
               current_row <= current_row + 5'd1;
@@ -704,7 +808,7 @@ module irc_tile_engine (
         end
 
         CHAIN_UPDATE: begin
-          if (count == 6'd7) begin
+          if (count == ROW_LAST) begin
             if (beat_column == 3'd7) begin
               renorm_context     <= AFTER_CHAIN;
               renorm_fixup       <= 1'b1;
@@ -781,7 +885,7 @@ module irc_tile_engine (
         end
 
         COLUMN_SCALE: begin
-          if (issuing) begin
+          if (job_push) begin
             count <= '0;
             if (current_row == 5'd31)
               state <= PASS_DRAIN;
@@ -819,27 +923,27 @@ module irc_tile_engine (
         end
 
         ROW_SCALE: begin
-          if (count == 6'd15) begin
+          if (count == SOLVE_LAST) begin
             renorm_context     <= AFTER_SOLVE;
             renorm_fixup       <= 1'b0;
             renorm_accumulator <= 1'b0;
             renorm_shift       <= '0;
             renorm_chain       <= 1'b0;
             renorm_offset      <= solve_root_shift + 3'd1;
-            renorm_order       <= solve_column[0];
+            renorm_order       <= solve_column[1];
             state              <= RENORM_DRAIN;
           end
         end
 
         ROW_ELIMINATE: begin
-          if (count == 6'd15) begin
+          if (count == SOLVE_LAST) begin
             renorm_context     <= AFTER_SOLVE;
             renorm_fixup       <= 1'b0;
             renorm_accumulator <= 1'b0;
             renorm_shift       <= '0;
             renorm_chain       <= 1'b0;
             renorm_offset      <= '0;
-            renorm_order       <= !solve_column[0];
+            renorm_order       <= next_column[1];
             state              <= RENORM_DRAIN;
           end
         end
@@ -869,7 +973,7 @@ module irc_tile_engine (
         end
 
         BACK_UPDATE: begin
-          if (count == 6'd3) begin
+          if (count == BACK_LAST) begin
             if ((current_column == 3'd7) && current_half) begin
               renorm_context     <= AFTER_BACK;
               renorm_fixup       <= 1'b1;
@@ -1030,10 +1134,10 @@ module irc_tile_engine (
       staging_next[{chan_word[0], 1'b1, chan_word[3:1]}*32 +: 32] = feed_data[63:32];
     end
     if (tag_line[5].kind == TAG_NARROW) begin
-      staging_enable[{1'b0, tag_line[5].index}] = 1'b1;
-      staging_enable[{1'b1, tag_line[5].index}] = 1'b1;
-      staging_next[{1'b0, tag_line[5].index}*32 +: 32] = lane_result[0];
-      staging_next[{1'b1, tag_line[5].index}*32 +: 32] = lane_result[1];
+      staging_enable[{tag_line[5].index[3], 1'b0, tag_line[5].index[2:0]}] = 1'b1;
+      staging_enable[{tag_line[5].index[3], 1'b1, tag_line[5].index[2:0]}] = 1'b1;
+      staging_next[{tag_line[5].index[3], 1'b0, tag_line[5].index[2:0]}*32 +: 32] = lane_result[0];
+      staging_next[{tag_line[5].index[3], 1'b1, tag_line[5].index[2:0]}*32 +: 32] = lane_result[1];
     end
   end
 
@@ -1178,9 +1282,11 @@ module irc_tile_engine (
     tag_in      = '0;
     tag_in.kind = TAG_NONE;
     lane_fixup  = 1'b0;
-    lane_shift = block_shift;
-    read_index = post_count[3:0];
+    lane_shift  = block_shift;
+    read_index  = post_count[3:0];
+    read_block  = 1'b1;
     if (job_line[4].valid) begin
+      read_block     = 1'b0;
       read_index     = {job_line[4].row[2:0], 1'b0};
       lane_shift     = job_line[4].shift;
       tag_in.kind    = TAG_FIRST;
@@ -1192,6 +1298,7 @@ module irc_tile_engine (
       tag_in.pivot       = job_line[4].pivot;
       tag_in.pivot_entry = job_line[4].pivot_entry;
     end else if (job_second.valid) begin
+      read_block     = 1'b0;
       read_index     = {job_second.row[2:0], 1'b1};
       lane_shift     = job_second.shift;
       tag_in.kind    = TAG_SECOND;
@@ -1212,13 +1319,18 @@ module irc_tile_engine (
     end
   end
 
+  // Pick each lane's entry. A row job reads its words in turn, the solve block's step k
+  // reads column k[2:0] of rows k[3]*2 and k[3]*2+1.
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-    assign lane_entry[lane] = staging[{lane[0], read_index}*32 +: 32];
+    assign lane_entry_index[lane] = read_block ? {read_index[2:0], read_index[3], lane[0]} : {read_index, lane[0]};
+    assign lane_index[lane]       = entry_index(lane_entry_index[lane]);
+    assign lane_value[lane]       = cell_value[entry_cell(lane_entry_index[lane])][lane];
+    assign lane_entry[lane]       = staging[{read_index[3], lane[0], read_index[2:0]}*32 +: 32];
 
     irc_tile_post_lane u_lane (
       .clk               (clk),
       .reset             (reset),
-      .value             (cell_value[lane]),
+      .value             (lane_value[lane]),
       .solve_entry       (lane_entry[lane]),
       .fixup             (lane_fixup),
       .fixup_accumulator (renorm_accumulator),
@@ -1290,7 +1402,7 @@ module irc_tile_engine (
           // Only a chain update needs a scan, the cells gather the rest as they accumulate
           if (renorm_start) begin
             post_count   <= '0;
-            magnitude_or <= renorm_fixup ? 40'b0 : (cell_magnitude[0] | cell_magnitude[1]);
+            magnitude_or <= renorm_fixup ? 40'b0 : cells_magnitude;
             post_state   <= renorm_fixup ? POST_SCAN : POST_SCAN_WAIT;
           end
         end
@@ -1323,44 +1435,23 @@ module irc_tile_engine (
     end
   end
 
-  // Collect row results into bank words
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      for (int lane = 0; lane < 2; lane++) begin
-        hold_first[lane]  <= '0;
-        hold_second[lane] <= '0;
-      end
-      second_pending <= 1'b0;
-      second_row     <= '0;
-    end else begin
-      for (int lane = 0; lane < 2; lane++) begin
-        hold_first[lane]  <= lane_result[lane];
-        hold_second[lane] <= hold_first[lane];
-      end
-      second_pending <= (tag_line[5].kind == TAG_SECOND);
-      second_row     <= tag_line[5].row;
-    end
-  end
-
+  // Write row results as bank words, the first word of a two-word row from the first read
   always_comb begin
     logic [4:0] write_offset;
-    write_push   = 1'b0;
-    write_last   = 1'b0;
-    write_data   = {lane_result[0], hold_first[0]};
-    write_offset = tag_line[5].row - base_row;
+    write_offset  = tag_line[5].row - base_row;
+    write_push    = 1'b0;
+    write_last    = 1'b0;
+    write_data    = {lane_result[1], lane_result[0]};
     write_address = slot_base + {2'b0, write_offset, 1'b0};
-    if (second_pending) begin
-      write_push    = 1'b1;
-      write_last    = 1'b1;
-      write_data    = {hold_first[1], hold_second[1]};
-      write_address = slot_base + {2'b0, second_row - base_row, 1'b1};
-    end else if (tag_line[5].kind == TAG_SECOND) begin
+    if (tag_line[5].kind == TAG_FIRST) begin
       write_push = 1'b1;
-    end else if ((tag_line[5].kind == TAG_FIRST) && tag_line[5].single) begin
+      write_last = tag_line[5].single;
+      if (tag_line[5].single)
+        write_address = slot_base + {2'b0, write_offset, tag_line[5].word};
+    end else if (tag_line[5].kind == TAG_SECOND) begin
       write_push    = 1'b1;
       write_last    = 1'b1;
-      write_data    = {lane_result[1], lane_result[0]};
-      write_address = slot_base + {2'b0, write_offset, tag_line[5].word};
+      write_address = slot_base + {2'b0, write_offset, 1'b1};
     end
   end
 

@@ -1,11 +1,14 @@
 // Complex multiply-accumulate cell
 
-module irc_tile_mac_cell (
+module irc_tile_mac_cell #(
+  parameter int ENTRIES     = 16,
+  parameter int INDEX_WIDTH = 4
+) (
   input  logic        clk,
   input  logic        reset,
   input  logic        test_enable,
   input  logic        issue_valid,
-  input  logic [3:0]  issue_index,
+  input  logic [INDEX_WIDTH-1:0] issue_index,
   input  logic        issue_load,
   input  logic        issue_subtract,
   input  logic        issue_conjugate,
@@ -17,8 +20,8 @@ module irc_tile_mac_cell (
   input  logic [31:0] operand_base,
   input  logic [31:0] preset_value,
   input  logic        clear_magnitude,
-  input  logic [3:0]  read_index,
-  output logic [79:0] read_value,
+  input  logic [1:0][INDEX_WIDTH-1:0] read_index,
+  output logic [1:0][79:0] read_value,
   output logic [39:0] magnitude,
   output logic        busy
 );
@@ -27,7 +30,7 @@ module irc_tile_mac_cell (
   // preset, base, final, and the base operand that a load adds times 2^15
   typedef struct packed {
     logic        valid;
-    logic [3:0]  index;
+    logic [INDEX_WIDTH-1:0] index;
     logic        load;
     logic        subtract;
     logic        conjugate;
@@ -40,7 +43,7 @@ module irc_tile_mac_cell (
   // Control of the accumulate: valid, index, load, preset, base, final, base operand
   typedef struct packed {
     logic        valid;
-    logic [3:0]  index;
+    logic [INDEX_WIDTH-1:0] index;
     logic        load;
     logic        preset;
     logic        base;
@@ -66,12 +69,12 @@ module irc_tile_mac_cell (
   logic signed [33:0] term_ad;
   logic signed [33:0] term_bc;
 
-  logic [16*80-1:0] accumulators;
+  logic [ENTRIES*80-1:0] accumulators;
   logic [79:0]      current;
   logic [39:0]      base_real;
   logic [39:0]      base_imaginary;
   logic [79:0]      sum;
-  logic [15:0]      write_enable;
+  logic [ENTRIES-1:0] write_enable;
   logic             magnitude_enable;
   logic [39:0]      magnitude_next;
 
@@ -196,14 +199,14 @@ module irc_tile_mac_cell (
   end
 
   irc_tile_gated_array #(
-    .ENTRIES (16),
+    .ENTRIES (ENTRIES),
     .WIDTH   (80)
   ) u_accumulators (
     .clk          (clk),
     .reset        (reset),
     .test_enable  (test_enable),
     .write_enable (write_enable),
-    .write_data   ({16{sum}}),
+    .write_data   ({ENTRIES{sum}}),
     .read_data    (accumulators)
   );
 
@@ -224,7 +227,9 @@ module irc_tile_mac_cell (
     .read_data    (magnitude)
   );
 
-  assign read_value = accumulators[read_index*80 +: 80];
+  // Read one entry for each narrowing lane
+  assign read_value[0] = accumulators[read_index[0]*80 +: 80];
+  assign read_value[1] = accumulators[read_index[1]*80 +: 80];
   assign busy       = operand_control.valid | partial_control.valid | product_control.valid | combine_control.valid;
 
 endmodule

@@ -1,6 +1,8 @@
 // Register file, clk side
 
-module irc_register_file (
+module irc_register_file #(
+  parameter int CELLS = 2
+) (
   input  logic        clk,
   input  logic        reset,
   input  logic        scan_en,
@@ -24,7 +26,7 @@ module irc_register_file (
   input  logic [4:0]  covariance_shift
 );
 
-  localparam logic [31:0] IDENTITY = 32'h4952_0802;
+  localparam logic [31:0] IDENTITY = {16'h4952, 8'd8, 8'(CELLS)};
 
   localparam logic [5:0] ADDRESS_ID        = 6'h00;
   localparam logic [5:0] ADDRESS_CONTROL   = 6'h01;

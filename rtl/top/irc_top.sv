@@ -1,6 +1,8 @@
 // Landler-IRC top level
 
-module irc_top (
+module irc_top #(
+  parameter int CELLS = 2
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         reg_clk,
@@ -372,7 +374,9 @@ module irc_top (
     .cross_rdata       (cross_rdata)
   );
 
-  irc_register_file u_register_file (
+  irc_register_file #(
+    .CELLS (CELLS)
+  ) u_register_file (
     .clk               (clk),
     .reset             (clk_reset),
     .scan_en           (scan_en),
@@ -464,7 +468,9 @@ module irc_top (
     .response_valid (response_valid[0])
   );
 
-  irc_tile u_tile0 (
+  irc_tile #(
+    .CELLS (CELLS)
+  ) u_tile0 (
     .clk            (clk),
     .rst_n          (tile_reset_n),
     .scan_en        (scan_en),
@@ -515,7 +521,9 @@ module irc_top (
     .response_valid (response_valid[1])
   );
 
-  irc_tile u_tile1 (
+  irc_tile #(
+    .CELLS (CELLS)
+  ) u_tile1 (
     .clk            (clk),
     .rst_n          (tile_reset_n),
     .scan_en        (scan_en),
@@ -566,7 +574,9 @@ module irc_top (
     .response_valid (response_valid[2])
   );
 
-  irc_tile u_tile2 (
+  irc_tile #(
+    .CELLS (CELLS)
+  ) u_tile2 (
     .clk            (clk),
     .rst_n          (tile_reset_n),
     .scan_en        (scan_en),
@@ -617,7 +627,9 @@ module irc_top (
     .response_valid (response_valid[3])
   );
 
-  irc_tile u_tile3 (
+  irc_tile #(
+    .CELLS (CELLS)
+  ) u_tile3 (
     .clk            (clk),
     .rst_n          (tile_reset_n),
     .scan_en        (scan_en),
@@ -668,7 +680,9 @@ module irc_top (
     .response_valid (response_valid[4])
   );
 
-  irc_tile u_tile4 (
+  irc_tile #(
+    .CELLS (CELLS)
+  ) u_tile4 (
     .clk            (clk),
     .rst_n          (tile_reset_n),
     .scan_en        (scan_en),
@@ -719,7 +733,9 @@ module irc_top (
     .response_valid (response_valid[5])
   );
 
-  irc_tile u_tile5 (
+  irc_tile #(
+    .CELLS (CELLS)
+  ) u_tile5 (
     .clk            (clk),
     .rst_n          (tile_reset_n),
     .scan_en        (scan_en),
@@ -770,7 +786,9 @@ module irc_top (
     .response_valid (response_valid[6])
   );
 
-  irc_tile u_tile6 (
+  irc_tile #(
+    .CELLS (CELLS)
+  ) u_tile6 (
     .clk            (clk),
     .rst_n          (tile_reset_n),
     .scan_en        (scan_en),
@@ -821,7 +839,9 @@ module irc_top (
     .response_valid (response_valid[7])
   );
 
-  irc_tile u_tile7 (
+  irc_tile #(
+    .CELLS (CELLS)
+  ) u_tile7 (
     .clk            (clk),
     .rst_n          (tile_reset_n),
     .scan_en        (scan_en),
