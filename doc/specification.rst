@@ -245,12 +245,90 @@ Pivot chain (tile ``J`` to tile ``J+1``)
    ``piv_out_valid``, ``piv_out_tag[15:0]``, ``piv_out_data[127:0]`` out and
    ``piv_out_credit`` in; ``piv_in_valid``, ``piv_in_tag[15:0]``,
    ``piv_in_data[127:0]`` in and ``piv_in_credit`` out. A beat carries one row
-   of a pivot column (four complex values) or one column of a ``y`` block. A
-   tile forwards every beat from its input register to its output register in
-   the next cycle, and is never stalled by its neighbour. Credits reserve a
-   slot at every tile downstream: a tile returns a credit upstream only for a
-   slot that it holds free in its own receive buffer and for which it holds a
-   credit from downstream, and it spends credits from downstream on its own
-   beats only. The top inserts one register stage, in both directions, on the
-   hop from tile 3 to tile 4. Tile 0's input is tied idle and tile 7, known
-   from ``tile_index``, needs no credit from downstream.
+   of ``L`` in block column ``K`` (four complex values) or one column of the
+   block ``y(K)``. Tile ``K`` sends rows ``4K+4`` to 31 in order and then the
+   8 columns of ``y(K)``, 36 - 4K beats in all. The tag is laid out as follows:
+
+   =======  ===========================================================
+   Bits     Field
+   =======  ===========================================================
+   [15]     0 for a row of ``L``, 1 for a column of ``y``
+   [14]     slot of the group
+   [13:11]  source block ``K``
+   [10:8]   column ``l`` of a ``y`` beat, zero for a row
+   [7:0]    exponent ``E`` of a ``y`` beat, the row index (in [4:0]) for a row
+   =======  ===========================================================
+
+   A tile forwards every beat from its input register to its output register
+   in the next cycle, is never stalled by its neighbour, and sends a beat of
+   its own only in a cycle without a forwarded beat. It also keeps every
+   arriving beat in a receive buffer of 8 beats, from which its engine takes
+   the beats it needs and drops the rest.
+
+   Credits are returned per group, in a fixed number. When a tile takes the
+   group's START word it opens an allowance of as many credits as beats will
+   reach it from upstream in that group: 0, 36, 68, 96, 120, 140, 156 and 168
+   for tiles 0 to 7. It returns one credit upstream in a cycle where the
+   allowance is not used up, its receive buffer has a free slot that no
+   returned credit holds, and it holds a credit from downstream (tile 7, known
+   from ``tile_index``, needs none). Each returned credit also spends one
+   credit from downstream, so that the beat can pass on. A tile spends credits
+   from downstream on its own beats as well, and starts with none. A rule that
+   passed a credit up whenever a slot and a downstream credit were free would
+   let upstream tiles hold the credits for the slots that a tile's own beats
+   need, and the chain would deadlock, so the allowance stops at the count
+   of upstream beats. The top inserts one register stage, in both directions,
+   on the hop from tile 3 to tile 4, and tile 0's input is tied idle.
+
+Schedule
+--------
+
+A tile leaves reset one cycle after the top, because it registers its reset
+input. The sequencer runs one group at a time in the tiles. It sends the
+group's NOISE word, the 192 SNAP words, the 128 CHAN words and START, and
+then relays each weight block as it returns. The next group's NOISE follows
+the last WBLK word of the group before. Two groups are in flight only in
+this sense: while one group is in the tiles, the next one is received and
+staged in the banks' staging area and in the other channel buffer, and its
+slot bit selects the other bank region. A tile therefore needs one resident
+block, one receive buffer and one set of credits, and the feed words of two
+groups never wait behind each other.
+
+Each tile works through a group in this order:
+
+#. Covariance. For every SNAP word of a port ``i >= 4J`` the tile's cells
+   take the word's two snapshots for the four columns in ``2 ceil(4/N)``
+   cycles (4 at ``N = 2``), and narrow the row into the bank after its sixth
+   word. Words of lower ports are dropped. The tile keeps the SNAP words of
+   its own ports in its column store.
+#. Channel rows. The 16 CHAN words of tile ``J`` are kept in the tile's
+   registers as the solve block ``(hn, 0)``, not in the bank.
+#. Pivot block updates and forward chain updates. For ``K = 0`` to ``J-1``
+   the tile takes the rows of block column ``K`` from the chain. Its own four
+   rows are kept resident, and every later row updates the bank row of the
+   same index. The 8 columns of ``y(K)`` follow and update the solve block.
+#. Diagonal block. Column by column, the tile scales every row from
+   ``4J+c`` to 31 and then updates the later columns of those rows, each pass
+   reading and writing the bank. The next pivot is taken as its row leaves
+   the narrowing, so the reciprocal square root runs ahead of the next pass.
+#. Forward solve and send. The tile solves ``y(J)`` with its diagonal block
+   by seven block operations, each started while the one before is still
+   being narrowed. At the same time it streams rows ``4J+4`` to 31 from the
+   bank onto the chain, and then sends the 8 columns of ``y(J)``.
+#. Back solve. Tile 7 goes on to ``w(7)`` at once. Every other tile waits for
+   WBLK words: for each block ``I > J`` it loads ``L(I,J)`` from its bank at
+   the first word and applies the chain update word by word. After block
+   ``J+1`` it solves ``w(J)`` and sends it on the result port.
+
+Measured on the sustained workload at ``N = 2``, one group takes about 10,560
+cycles and groups do not overlap in the tiles:
+
+==================================  ================================
+Phase                               Cycles
+==================================  ================================
+Covariance, first word to START     about 900
+Forward chain, START to ``y(7)``    about 6,700
+Diagonal block, tile 0 to tile 7    about 820 down to 190 per tile
+Forward solve                       about 230 for each tile
+Back solve                          about 390 for each tile
+==================================  ================================
