@@ -348,9 +348,6 @@ module irc_tile_engine #(
   assign solve_column      = solve_back ? ~solve_step[2:1] : solve_step[2:1];
   assign next_column       = solve_back ? solve_column - 2'd1 : solve_column + 2'd1;
 
-  // Visit the pivot row's half of the block (rows 0 and 1, or 2 and 3) first, so that an
-  // elimination can follow the narrowing of the row scale seven cycles behind it
-
   assign column_mantissa   = roots[factor_column*19 +: 16];
   assign column_root_shift = roots[factor_column*19 + 16 +: 3];
   assign column_power      = 16'd1 << (4'd14 - {1'b0, column_root_shift});
@@ -421,14 +418,19 @@ module irc_tile_engine #(
       lane        = (CELLS == 1) ? count[0] : place[0];
       eliminate   = 1'b0;
       step        = (CELLS == 1) ? count[4:1] : count[3:0];
+
+      // Visit the pivot row's half of the block (rows 0 and 1, or 2 and 3) first, so that
+      // an elimination can follow the narrowing of the row scale seven cycles behind it
       solve_index = step ^ {solve_column[1], 3'b000};
+
+      // Clear the slot
       slot_valid[place]     = 1'b0;
       slot_entry[place]     = 5'd0;
       slot_load[place]      = 1'b0;
       slot_subtract[place]  = 1'b0;
       slot_conjugate[place] = 1'b0;
       slot_preset[place]    = 1'b0;
-      slot_scaled[place]      = 1'b0;
+      slot_scaled[place]    = 1'b0;
       slot_final[place]     = 1'b0;
       slot_a[place]         = 32'd0;
       slot_b[place]         = 32'd0;
@@ -451,7 +453,7 @@ module irc_tile_engine #(
           slot_entry[place]     = {current_row[2:0], column};
           slot_subtract[place]  = 1'b1;
           slot_load[place]      = (term == 2'd0);
-          slot_scaled[place]      = 1'b1;
+          slot_scaled[place]    = 1'b1;
           slot_conjugate[place] = 1'b1;
           slot_a[place]         = from_resident ? resident_entry(resident, row_offset[1:0], term)
                                                : entry128(current_beat, term);
@@ -514,7 +516,7 @@ module irc_tile_engine #(
           end
           slot_subtract[place]  = 1'b1;
           slot_load[place]      = 1'b1;
-          slot_scaled[place]      = 1'b1;
+          slot_scaled[place]    = 1'b1;
           slot_conjugate[place] = 1'b1;
           slot_b[place]         = (column > factor_column) ? resident_entry(resident, column, factor_column) : 32'd0;
         end
@@ -535,7 +537,7 @@ module irc_tile_engine #(
           slot_entry[place]     = {solve_index[2:0], row};
           slot_subtract[place]  = 1'b1;
           slot_load[place]      = 1'b1;
-          slot_scaled[place]      = 1'b1;
+          slot_scaled[place]    = 1'b1;
           slot_final[place]     = 1'b1;
           slot_conjugate[place] = solve_back;
           slot_a[place]         = staging_entry(staging, solve_column, solve_index[2:0]);
