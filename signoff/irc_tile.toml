@@ -13,3 +13,29 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in layout, and the RTL ties the scan outputs low"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/irc_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/irc_tile.sdc"]
+
+# Port budgets from the floorplan: 60% of the period outside the tile, the rest for the neighbour's own stage and the channel
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.5646]
+output_ns = [0.0, 0.5646]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
