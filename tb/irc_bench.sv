@@ -246,6 +246,14 @@ module irc_bench;
       fail($sformatf("%s: address %h read %h, expected %h under mask %h", what, address, data, value & mask, mask));
   endtask
 
+  // Read ID and check its fixed fields and the MAC cell count
+  task automatic expect_id(string what, output logic [31:0] id);
+    u_master.read(ADDRESS_ID, id);
+    if (!id_valid(id))
+      fail($sformatf("%s: read %h, expected %h with MAC cells %0d to %0d in [7:0]", what, id, ID_FIXED,
+                     MAC_CELLS_LOW, MAC_CELLS_HIGH));
+  endtask
+
   // Stream helpers
 
   function automatic void send_groups(int first, int count);
@@ -307,11 +315,11 @@ module irc_bench;
     if (!completed)
       fail("first access after rst_n did not complete");
     read_register(ADDRESS_PORT_STATUS, status);
-    if (data == ID_VALUE && status[0])
+    if (id_valid(data) && status[0])
       fail("first access after rst_n returned ID but set PORT_STATUS.reset_error");
     else if (data == 32'h0 && !status[0])
       fail("first access after rst_n read zero without PORT_STATUS.reset_error");
-    else if (data != ID_VALUE && data != 32'h0)
+    else if (!id_valid(data) && data != 32'h0)
       fail($sformatf("first access after rst_n read ID as %h", data));
     note($sformatf("first access after rst_n read %h, reset_error %b", data, status[0]));
     if (status[0])
@@ -425,8 +433,9 @@ module irc_bench;
 
   // Send every group of the case back to back
   task automatic run_stream(int gaps, int stall_percent, int stall_longest);
+    logic [31:0] id;
     start_domains();
-    expect_register(ADDRESS_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    expect_id("ID", id);
     u_residual.configure(gaps, 1'b0);
     u_channel.configure(gaps, 1'b0);
     u_sink.configure(stall_percent, stall_longest);
@@ -459,7 +468,7 @@ module irc_bench;
     later = 64'(group_count) - 64'(half);
     interval = (interval + later / 2) / later;
     check_counters("after the workload");
-    read_register(ADDRESS_ID, id);
+    expect_id("ID", id);
     $display("FIGURE group_cycles %0d", interval);
     $display("FIGURE mac_cells %0d", id[7:0]);
   endtask
@@ -474,11 +483,12 @@ module irc_bench;
     longint start;
     int latency;
     int clamps;
+    logic [31:0] id;
 
     start_domains();
 
     // Reset values
-    expect_register(ADDRESS_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    expect_id("ID", id);
     expect_register(ADDRESS_CONTROL, 32'h1, 32'h0, "CONTROL after reset");
     expect_register(ADDRESS_STATUS, 32'h7, 32'h0, "STATUS after reset");
     expect_register(ADDRESS_GROUPS, 32'hFFFF, 32'h0, "GROUPS after reset");
@@ -501,8 +511,8 @@ module irc_bench;
     expect_register(ADDRESS_CONTROL, 32'h1, 32'h0, "CONTROL.pause clear");
 
     // ID ignores writes
-    write_register(ADDRESS_ID, ~ID_VALUE);
-    expect_register(ADDRESS_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
+    write_register(ADDRESS_ID, ~id);
+    expect_register(ADDRESS_ID, 32'hFFFF_FFFF, id, "ID after a write");
 
     // Unmapped addresses read zero and ignore writes
     scratch = random_nonzero();
@@ -720,7 +730,7 @@ module irc_bench;
     join
     wait_out_of_reset();
     u_master.access_now(1'b0, ADDRESS_ID, 32'h0, data, completed);
-    if (!completed || (data != ID_VALUE && data != 32'h0))
+    if (!completed || (!id_valid(data) && data != 32'h0))
       fail($sformatf("first access after both resets: completed %b, ID %h", completed, data));
     note($sformatf("first access after both resets read %h", data));
     write_register(ADDRESS_PORT_STATUS, 32'h1);

@@ -18,7 +18,11 @@ package irc_bench_pkg;
   localparam logic [5:0] ADDRESS_EXPONENTS = 6'h05;
   localparam logic [5:0] ADDRESS_SCRATCH = 6'h06;
   localparam logic [5:0] ADDRESS_PORT_STATUS = 6'h07;
-  localparam logic [31:0] ID_VALUE = 32'h4952_0802;
+
+  // ID: fixed part above the MAC cell count, which the specification accepts from 1 to 3
+  localparam logic [23:0] ID_FIXED = 24'h4952_08;
+  localparam int MAC_CELLS_LOW = 1;
+  localparam int MAC_CELLS_HIGH = 3;
 
   // Reset lengths and timing
   localparam int CLK_RESET_CYCLES = 32;
@@ -105,6 +109,11 @@ package irc_bench_pkg;
 
   function automatic logic [31:0] group_exponents(int group);
     return {11'h0, group_info[group][28:24], 4'h0, group_info[group][11:8], 4'h0, group_info[group][3:0]};
+  endfunction
+
+  // Check an ID read
+  function automatic bit id_valid(logic [31:0] value);
+    return value[31:8] === ID_FIXED && int'(value[7:0]) >= MAC_CELLS_LOW && int'(value[7:0]) <= MAC_CELLS_HIGH;
   endfunction
 
   // Random helpers
