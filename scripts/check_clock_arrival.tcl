@@ -24,8 +24,10 @@ if {[info exists ::env(CHECK_FAULT)] && $::env(CHECK_FAULT) eq "late-spine"} {
   puts "flat: fault planted: 700 ps of source latency on every clock"
 }
 if {[info exists ::env(CHECK_FAULT)] && $::env(CHECK_FAULT) eq "slow-leaf"} {
-  set pin [lindex [all_registers -edge_triggered -clock_pins] 0]
-  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $driver]} break
+  }
   set cell [get_cells -of_objects $driver]
   set_timing_derate -cell_delay -late 20.0 $cell
   puts "flat: fault planted: cell [get_full_name $cell] ahead of [get_full_name $pin] 20 times slower"

@@ -116,7 +116,7 @@ def run_template(template, fields, log_path, timeout, echo=None):
 # Each fault runs this same script again with --fault, in a folder of its own, and must end in a
 # closing line with a failure. A crash or a pass leaves the check unproven.
 
-def run_planted(tally, faults, work, timeout):
+def run_planted(tally, faults, work, timeout, extra=()):
     arguments = []
     skip = False
     for word in sys.argv[1:]:
@@ -134,7 +134,7 @@ def run_planted(tally, faults, work, timeout):
         os.makedirs(folder, exist_ok=True)
         log = os.path.join(folder, "check.log")
         print(f"planted fault {fault}: running, log in {log}", flush=True)
-        command = [sys.executable, sys.argv[0]] + arguments + ["--fault", fault, "--work", folder]
+        command = [sys.executable, sys.argv[0]] + arguments + list(extra) + ["--fault", fault, "--work", folder]
         with open(log, "w") as handle:
             try:
                 status = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout).returncode

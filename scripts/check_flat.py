@@ -86,9 +86,9 @@ def main():
     tally = Tally()
     os.makedirs(args.work, exist_ok=True)
 
-    # Plant the faults first
+    # Plant the faults first, in the first mode alone
     if args.planted:
-        run_planted(tally, args.planted.split(","), args.work, args.timeout)
+        run_planted(tally, args.planted.split(","), args.work, args.timeout, ["--modes", args.modes.split(",")[0]])
 
     # Gather the levels
     with_top = bool(args.top_design or args.top_netlist)
