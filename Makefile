@@ -5,6 +5,7 @@ PYTHON ?= python3
 SIGNOFF_JOBS ?= 4
 
 include flow/Makefile.top
+include scripts/Makefile.checks
 
 .PHONY: all cases model-check function ci
 
