@@ -1,6 +1,7 @@
 {
   "top": "irc_tile",
   "files": [
+    "rtl/common/irc_config_pkg.sv",
     "rtl/common/irc_clock_gate.sv",
     "rtl/common/irc_reset_synchronizer.sv",
     "rtl/common/irc_synchronizer.sv",
@@ -31,6 +32,7 @@
   "bench": {
     "top": "irc_bench",
     "files": [
+      "rtl/common/irc_config_pkg.sv",
       "rtl/common/irc_clock_gate.sv",
       "rtl/common/irc_reset_synchronizer.sv",
       "rtl/common/irc_synchronizer.sv",

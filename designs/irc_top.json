@@ -1,6 +1,7 @@
 {
   "top": "irc_top",
   "files": [
+    "rtl/common/irc_config_pkg.sv",
     "rtl/common/irc_clock_gate.sv",
     "rtl/common/irc_reset_synchronizer.sv",
     "rtl/common/irc_synchronizer.sv",

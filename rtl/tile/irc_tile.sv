@@ -1,7 +1,7 @@
 // Block-column tile
 
 module irc_tile #(
-  parameter int CELLS = 2
+  parameter int CELLS = irc_config::MAC_CELLS
 ) (
   input  logic         clk,
   input  logic         rst_n,

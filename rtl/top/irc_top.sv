@@ -1,8 +1,6 @@
 // Landler-IRC top level
 
-module irc_top #(
-  parameter int CELLS = 2
-) (
+module irc_top (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         reg_clk,
@@ -375,7 +373,7 @@ module irc_top #(
   );
 
   irc_register_file #(
-    .CELLS (CELLS)
+    .CELLS (irc_config::MAC_CELLS)
   ) u_register_file (
     .clk               (clk),
     .reset             (clk_reset),
@@ -468,9 +466,7 @@ module irc_top #(
     .response_valid (response_valid[0])
   );
 
-  irc_tile #(
-    .CELLS (CELLS)
-  ) u_tile0 (
+  irc_tile u_tile0 (
     .clk            (clk),
     .rst_n          (tile_reset_n),
     .scan_en        (scan_en),
@@ -521,9 +517,7 @@ module irc_top #(
     .response_valid (response_valid[1])
   );
 
-  irc_tile #(
-    .CELLS (CELLS)
-  ) u_tile1 (
+  irc_tile u_tile1 (
     .clk            (clk),
     .rst_n          (tile_reset_n),
     .scan_en        (scan_en),
@@ -574,9 +568,7 @@ module irc_top #(
     .response_valid (response_valid[2])
   );
 
-  irc_tile #(
-    .CELLS (CELLS)
-  ) u_tile2 (
+  irc_tile u_tile2 (
     .clk            (clk),
     .rst_n          (tile_reset_n),
     .scan_en        (scan_en),
@@ -627,9 +619,7 @@ module irc_top #(
     .response_valid (response_valid[3])
   );
 
-  irc_tile #(
-    .CELLS (CELLS)
-  ) u_tile3 (
+  irc_tile u_tile3 (
     .clk            (clk),
     .rst_n          (tile_reset_n),
     .scan_en        (scan_en),
@@ -680,9 +670,7 @@ module irc_top #(
     .response_valid (response_valid[4])
   );
 
-  irc_tile #(
-    .CELLS (CELLS)
-  ) u_tile4 (
+  irc_tile u_tile4 (
     .clk            (clk),
     .rst_n          (tile_reset_n),
     .scan_en        (scan_en),
@@ -733,9 +721,7 @@ module irc_top #(
     .response_valid (response_valid[5])
   );
 
-  irc_tile #(
-    .CELLS (CELLS)
-  ) u_tile5 (
+  irc_tile u_tile5 (
     .clk            (clk),
     .rst_n          (tile_reset_n),
     .scan_en        (scan_en),
@@ -786,9 +772,7 @@ module irc_top #(
     .response_valid (response_valid[6])
   );
 
-  irc_tile #(
-    .CELLS (CELLS)
-  ) u_tile6 (
+  irc_tile u_tile6 (
     .clk            (clk),
     .rst_n          (tile_reset_n),
     .scan_en        (scan_en),
@@ -839,9 +823,7 @@ module irc_top #(
     .response_valid (response_valid[7])
   );
 
-  irc_tile #(
-    .CELLS (CELLS)
-  ) u_tile7 (
+  irc_tile u_tile7 (
     .clk            (clk),
     .rst_n          (tile_reset_n),
     .scan_en        (scan_en),
