@@ -39,3 +39,8 @@ check-targets: tile-place
 	    echo "check-targets: the planted fault $$fault passed"; exit 1; \
 	  else echo "check-targets: the planted fault $$fault fails as it must"; fi; \
 	done
+
+# Copy the drop feed points that the top's floorplan wrote into the sign-off configuration
+.PHONY: power-sources
+power-sources: top-floorplan
+	cp $(TOP_POWER_SOURCES) signoff/irc_top.power.toml

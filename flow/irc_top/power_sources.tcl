@@ -57,6 +57,7 @@ foreach {net_name shift} [list VDD 0.0 VSS [expr {$bump_pitch / 2}]] {
 
 # Write the points as sign-off's [power] sources
 set file [open $::env(POWER_SOURCES_FILE) w]
+puts $file "# Drop feed points under the bumps, written by flow/irc_top/power_sources.tcl; do not edit"
 puts $file "\[power\]"
 foreach net_name {VDD VSS} {
   puts $file "sources.$net_name = \["
