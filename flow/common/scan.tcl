@@ -88,8 +88,20 @@ proc scan_buffer {from to port bterm} {
 # Drive an output port from a net through one buffer
 # The port is tied low until now, by a tie cell or by a port buffer behind one.
 proc scan_drive_output {port net} {
-  set bterm [[ord::get_db_block] findBTerm $port]
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
   set port_net [$bterm getNet]
+
+  # Give the port a net of its own
+  # Synthesis ties every constant output to one net, so driving that net would join all the
+  # scan outputs to this chain's end.
+  if {[llength [$port_net getBTerms]] > 1} {
+    $bterm disconnect
+    set own [odb::dbNet_create $block "[regsub -all {[][]} $port _]port"]
+    $bterm connect $own
+    scan_buffer $net $own $port $bterm
+    return
+  }
   lassign $::env(SCAN_BUFFER) buffer_cell input output
   set driver ""
   foreach iterm [$port_net getITerms] {
