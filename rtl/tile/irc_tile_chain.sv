@@ -106,6 +106,6 @@ module irc_tile_chain (
   assign beat_available = !buffer_empty;
 
   // Check the credit counts
-  credits_bounded: assert property (@(posedge clk) disable iff (reset) (downstream <= 4'd8) && (free_slots <= 4'd8));
+  credits_bounded: assert property (@(posedge clk) disable iff (reset !== 1'b0) (downstream <= 4'd8) && (free_slots <= 4'd8));
 
 endmodule

@@ -62,7 +62,7 @@ module irc_tile_fifo #(
   assign head  = storage[read_pointer*WIDTH +: WIDTH];
 
   // Check flow control
-  no_overflow: assert property (@(posedge clk) disable iff (reset) !(push && full));
-  no_underflow: assert property (@(posedge clk) disable iff (reset) !(pop && empty));
+  no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(push && full));
+  no_underflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(pop && empty));
 
 endmodule
