@@ -332,3 +332,75 @@ Diagonal block, tile 0 to tile 7    about 820 down to 190 per tile
 Forward solve                       about 230 for each tile
 Back solve                          about 390 for each tile
 ==================================  ================================
+
+Floorplan
+---------
+
+The die is a 1.6:1 rectangle, wide in x. A spine runs through its middle from
+the west edge to the east edge, with four tiles above it and four below.
+Tiles 0 to 3 stand above the spine from west to east in orientation N, and
+tiles 4 to 7 below it from east to west in orientation S, so the pivot chain
+runs east along the top row, crosses the spine at the east end and runs west
+along the bottom row. Each tile turns its feeder port (``feed_``, ``bank_``,
+``sol_``, clock, reset, scan) to the spine, its ``piv_in_`` pins to the west
+short edge and its ``piv_out_`` pins to the east short edge, in its own
+coordinates.
+
+The spine holds bank ``J`` across from tile ``J``, within the tile's span and
+with its pins facing the tile's bank port, the two channel buffers at the
+centre with their pins facing each other, and the top's own logic. Residual
+and channel pins lie on the west edge, weight pins on the east edge, and the
+clocks, resets, register port and scan pins at the middle of the south edge,
+from where they reach the spine through the channel between tiles 5 and 6.
+
+The outline is derived from the tile's outline (``flow/irc_top/outline.tcl``)::
+
+   width  = 2 x 11.88 (edge channels) + 4 x tile width + 2 x 6.0 + 11.88 (middle)
+   height = width / 1.6, snapped to whole rows of 0.27 um
+   spine  = height - 2 x tile height - 2 x 6.0 (north and south channels)
+
+The edge channels carry the hop from tile 3 to tile 4, and the middle channel
+the clock, reset, register and scan wiring, so these three take nearly the
+specification's widest channel of 12 um.
+
+The tile's core is sized from a run through the clock tree and its repair, so
+that the routed tile lands at 58% utilization. With the tile's 8,650 um2 of
+cells and taps after that run and 2% more for routing repair, the core is
+129.276 x 117.72 um and the die 131.436 x 119.88 um (1.10:1, long edge facing
+the spine). The top's die is then 573.372 x 358.29 um and its spine 106.53 um
+tall. These figures follow the tile's RTL at ``N = 2``; the flow derives them
+again from every new tile outline.
+
+Clocking
+--------
+
+``clk`` enters at the middle of the south edge and runs up the middle channel
+to the spine centre, from where the tree taps each tile's clock pin and the
+spine's own registers. The SRAM clock pins hang on the register tree, so that
+they arrive with the flops that launch and capture their data. Clock tree
+cells are LVT. ``reg_clk`` has its own small tree beside the register port.
+
+The insertion limit of 600 ps to any flop is shared as about 25 ps for the
+port's driver, 300 ps for the top's trunk to a tile's clock pin and 220 ps for
+the tile's own tree, with the 5% derate. Skew across the whole block must stay
+within 100 ps.
+
+Every register group that holds its value is clock gated through
+``irc_clock_gate``, whose test enable is ``scan_en``. The gate opens while its
+domain is in reset.
+
+Ports inside the block are timed against the tile's port budgets: 60% of the
+period outside the tile for every input and output, which leaves 40% for the
+tile's own boundary stage and 20% of a hop for the channel and the skew
+between neighbours.
+
+Power
+-----
+
+A tile's grid has M1 and M2 rails and M5 and M6 straps, with its supply pins
+on M6. The top adds M7 straps that join the tiles' M6 pins and its own grid,
+and an M8 and M9 mesh that carries power only. The supply comes from VDD and
+VSS bumps of 16 um on a 40 um pitch per rail, the two arrays offset by 20 um
+in x and y. The drop analysis is fed on the M9 straps under each pad and
+nowhere else. The static drop limit of 2% per rail is shared as 1.7% for the
+top and 0.3% for a tile, with 4 mW for every SRAM.
