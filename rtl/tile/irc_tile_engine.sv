@@ -49,7 +49,7 @@ module irc_tile_engine #(
   localparam logic [2:0] KIND_WBLK  = 3'd5;
 
   // Rows of a job in flight before a new row waits
-  localparam logic [3:0] ROW_LIMIT = 4'd4;
+  localparam logic [3:0] ROW_LIMIT = 4'd8;
 
   // Entry e of the 32 accumulators lives in cell e mod CELLS at index e / CELLS
   localparam int ENTRIES     = (32 + CELLS - 1) / CELLS;
@@ -1536,11 +1536,11 @@ module irc_tile_engine #(
   end
 
   // Check that beats come from the expected group and pivot block
-  beat_in_order: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  beat_in_order: assert property (@(posedge clk) disable iff (reset)
     ((state == CHAIN) && beat_available) |-> ((beat_tag[14] == slot) && (beat_tag[13:11] == pivot_block)));
 
   // Check the result credits
-  sol_credits_bounded: assert property (@(posedge clk) disable iff (reset !== 1'b0) sol_credits <= 4'd8);
-  sol_credit_available: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(sol_valid && (sol_credits == 4'd0)));
+  sol_credits_bounded: assert property (@(posedge clk) disable iff (reset) sol_credits <= 4'd8);
+  sol_credit_available: assert property (@(posedge clk) disable iff (reset) !(sol_valid && (sol_credits == 4'd0)));
 
 endmodule
