@@ -1536,11 +1536,11 @@ module irc_tile_engine #(
   end
 
   // Check that beats come from the expected group and pivot block
-  beat_in_order: assert property (@(posedge clk) disable iff (reset)
+  beat_in_order: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     ((state == CHAIN) && beat_available) |-> ((beat_tag[14] == slot) && (beat_tag[13:11] == pivot_block)));
 
   // Check the result credits
-  sol_credits_bounded: assert property (@(posedge clk) disable iff (reset) sol_credits <= 4'd8);
-  sol_credit_available: assert property (@(posedge clk) disable iff (reset) !(sol_valid && (sol_credits == 4'd0)));
+  sol_credits_bounded: assert property (@(posedge clk) disable iff (reset !== 1'b0) sol_credits <= 4'd8);
+  sol_credit_available: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(sol_valid && (sol_credits == 4'd0)));
 
 endmodule
