@@ -268,6 +268,16 @@ module irc_bench;
     u_scoreboard.wait_groups(count);
   endtask
 
+  // Hold wgt_ready low from the first beat of a group's block 0, while the next group is staged and fed
+  task automatic stall_block_zero(int group, int cycles);
+    while (u_scoreboard.groups_done != group || u_scoreboard.beat != WEIGHT_BEATS - 8 || !wgt_valid)
+      @(posedge clk);
+    note($sformatf("wgt_ready held low for %0d cycles at block 0 of group %0d", cycles, group));
+    u_sink.hold(1'b1);
+    repeat (cycles) @(posedge clk);
+    u_sink.hold(1'b0);
+  endtask
+
   // Check GROUPS, CLAMPS and STATUS.clamp against the groups taken since the last reset
   task automatic check_counters(string when);
     int done;
@@ -432,7 +442,7 @@ module irc_bench;
   // Runs
 
   // Send every group of the case back to back
-  task automatic run_stream(int gaps, int stall_percent, int stall_longest);
+  task automatic run_stream(int gaps, int stall_percent, int stall_longest, int block_stall);
     logic [31:0] id;
     start_domains();
     expect_id("ID", id);
@@ -440,6 +450,10 @@ module irc_bench;
     u_channel.configure(gaps, 1'b0);
     u_sink.configure(stall_percent, stall_longest);
     send_groups(0, group_count);
+
+    // Stall the last block of the first group long enough for the next group's START to wait
+    if (block_stall > 0 && group_count > 1)
+      stall_block_zero(0, block_stall);
     wait_groups(group_count);
     check_counters("after every group");
   endtask
@@ -771,11 +785,11 @@ module irc_bench;
       fail($sformatf("unknown test '%s'", name));
     else if (load_case(case_name)) begin
       case (name)
-        "smoke": run_stream(0, 0, 1);
-        "random": run_stream(0, 10, 4);
-        "inflight": run_stream(30, 40, 16);
-        "edges": run_stream(0, 0, 1);
-        "muted": run_stream(0, 0, 1);
+        "smoke": run_stream(0, 0, 1, 0);
+        "random": run_stream(0, 10, 4, 0);
+        "inflight": run_stream(30, 40, 16, 3000);
+        "edges": run_stream(0, 0, 1, 0);
+        "muted": run_stream(0, 0, 1, 0);
         "workload": run_workload();
         "regs": run_regs();
         "reset_clk": run_reset_clk();
