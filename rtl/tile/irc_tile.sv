@@ -69,6 +69,8 @@ module irc_tile #(
   logic [7:0]   stream_address;
   logic [6:0]   stream_words;
   logic         stream_stride;
+  logic         read_hold;
+  logic [7:0]   read_limit;
   logic         row_single;
   logic         row_valid;
   logic [127:0] row_data;
@@ -178,6 +180,8 @@ module irc_tile #(
     .stream_address (stream_address),
     .stream_words   (stream_words),
     .stream_stride  (stream_stride),
+    .read_hold      (read_hold),
+    .read_limit     (read_limit),
     .row_valid      (row_valid),
     .row_data       (row_data),
     .row_pop        (row_pop),
@@ -219,6 +223,8 @@ module irc_tile #(
     .stream_address (stream_address),
     .stream_words   (stream_words),
     .stream_stride  (stream_stride),
+    .read_hold      (read_hold),
+    .read_limit     (read_limit),
     .row_valid      (row_valid),
     .row_data       (row_data),
     .row_pop        (row_pop),

@@ -9,6 +9,8 @@ module irc_tile_bank_port (
   input  logic [7:0]   stream_address,
   input  logic [6:0]   stream_words,
   input  logic         stream_stride,
+  input  logic         read_hold,
+  input  logic [7:0]   read_limit,
   output logic         row_valid,
   output logic [127:0] row_data,
   input  logic         row_pop,
@@ -73,9 +75,12 @@ module irc_tile_bank_port (
     .head        (write_head)
   );
 
-  // Give writes the bank first, then reads while the row buffer has room
+  // Give writes the bank first, then reads while the row buffer has room. While the
+  // engine holds reads, only addresses below the limit are read, because the words
+  // above it still wait for the previous pass's writes.
   assign issue_write = !blocked && !write_empty;
-  assign issue_read  = !blocked && write_empty && (read_remaining != '0) && ((in_flight + buffered) < 3'd4);
+  assign issue_read  = !blocked && write_empty && (read_remaining != '0) && ((in_flight + buffered) < 3'd4)
+                       && (!read_hold || (read_address < read_limit));
   assign row_written = issue_write && write_head[72];
 
   assign bank_ce    = issue_write || issue_read;

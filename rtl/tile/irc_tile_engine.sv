@@ -24,6 +24,8 @@ module irc_tile_engine #(
   output logic [7:0]   stream_address,
   output logic [6:0]   stream_words,
   output logic         stream_stride,
+  output logic         read_hold,
+  output logic [7:0]   read_limit,
   input  logic         row_valid,
   input  logic [127:0] row_data,
   output logic         row_pop,
@@ -172,6 +174,10 @@ module irc_tile_engine #(
   logic [1:0]  load_count;
   logic        load_back;
   logic [3:0]  pending_rows;
+  logic [3:0]  older_rows;
+  logic        pass_switch;
+  logic        older_clear;
+  logic [5:0]  older_first;
   logic [3:0]  sol_credits;
   logic [2:0]  sol_beat;
   logic [4:0]  send_row;
@@ -378,8 +384,17 @@ module irc_tile_engine #(
   assign single_pass = (state == COLUMN_SCALE) || ((state == COLUMN_UPDATE) && (factor_column == 2'd2));
   assign row_single  = single_pass;
 
+  // Start the next column pass while the rows of the previous one still narrow. Those
+  // rows are the last rows before 32, so a new row waits while it shares an accumulator
+  // row with one of them, and an update pass waits for the diagonal rows it reads.
+  assign pass_switch = (state == PASS_DRAIN) && (pass_update || (factor_column != 2'd3));
+  assign older_first = 6'd32 - {2'b0, older_rows};
+  assign older_clear = (older_rows == 4'd0)
+                       || (({1'b0, current_row[2:0]} < (4'd8 - older_rows))
+                           && ((state != COLUMN_UPDATE) || ({1'b0, base_row} + 6'd3 < older_first)));
+
   // Row of a job waits for bank data and a free row slot
-  assign row_ready = row_valid && (pending_rows < ROW_LIMIT);
+  assign row_ready = row_valid && (pending_rows < ROW_LIMIT) && older_clear;
   assign drained   = !cells_busy && (pending_rows == 4'd0) && (post_state == POST_IDLE);
 
   always_comb begin
@@ -907,7 +922,7 @@ module irc_tile_engine #(
         end
 
         PASS_DRAIN: begin
-          if (drained) begin
+          if (pass_switch || drained) begin
             count <= '0;
             if (pass_update) begin
               factor_column <= factor_column + 2'd1;
@@ -1091,7 +1106,7 @@ module irc_tile_engine #(
         stream_words   = 7'd32 - {2'b0, tile_index, 2'b00} - {5'd0, factor_column};
       end
       PASS_DRAIN: begin
-        stream_start = drained && !pass_update;
+        stream_start = !pass_update;
         if (factor_column == 2'd2) begin
           stream_stride  = 1'b1;
           stream_address = slot_base + 8'd7;
@@ -1100,7 +1115,7 @@ module irc_tile_engine #(
           stream_address = slot_base + {5'd0, factor_column, 1'b0} + 8'd2;
           stream_words   = 7'd62 - {1'b0, tile_index, 3'b000} - {4'd0, factor_column, 1'b0};
         end else begin
-          stream_start   = drained && !pass_update && (tile_index != 3'd7);
+          stream_start   = drained && (tile_index != 3'd7);
           stream_address = slot_base + 8'd8;
           stream_words   = 7'd56 - {1'b0, tile_index, 3'b000};
         end
@@ -1256,6 +1271,20 @@ module irc_tile_engine #(
     else
       pending_rows <= pending_rows + {3'b0, job_push} - {3'b0, row_written};
   end
+
+  // Count the previous pass's rows still to be written
+  always_ff @(posedge clk) begin
+    if (reset)
+      older_rows <= '0;
+    else if (pass_switch)
+      older_rows <= pending_rows - {3'b0, row_written};
+    else if (row_written && (older_rows != 4'd0))
+      older_rows <= older_rows - 4'd1;
+  end
+
+  // Hold bank reads below the first row that the previous pass has not written
+  assign read_hold  = (older_rows != 4'd0);
+  assign read_limit = slot_base + {1'b0, older_first - {1'b0, base_row}, 1'b0};
 
   // Delay each row job until its accumulators are final
   always_ff @(posedge clk) begin
