@@ -309,8 +309,15 @@ Each tile works through a group in this order:
    same index. The 8 columns of ``y(K)`` follow and update the solve block.
 #. Diagonal block. Column by column, the tile scales every row from
    ``4J+c`` to 31 and then updates the later columns of those rows, each pass
-   reading and writing the bank. The next pivot is taken as its row leaves
-   the narrowing, so the reciprocal square root runs ahead of the next pass.
+   reading and writing the bank. Up to eight rows wait for narrowing at a
+   time, one for each row of accumulators. The next pivot is taken as its
+   row leaves the narrowing, so the reciprocal square root runs ahead of the
+   next pass. A pass starts while the last rows of the pass before it are
+   still being narrowed, which are always the rows just below 32. Until they
+   are written, the bank port reads no word of those rows, a new row waits
+   while it would share an accumulator row with one of them, and an update
+   pass also waits until the diagonal rows it reads are written. Only the
+   last scale pass waits for every row before the forward solve starts.
 #. Forward solve and send. The tile solves ``y(J)`` with its diagonal block
    by seven block operations, each started while the one before is still
    being narrowed. At the same time it streams rows ``4J+4`` to 31 from the
@@ -320,18 +327,25 @@ Each tile works through a group in this order:
    the first word and applies the chain update word by word. After block
    ``J+1`` it solves ``w(J)`` and sends it on the result port.
 
-Measured on the sustained workload at ``N = 2``, one group takes about 10,560
-cycles and groups do not overlap in the tiles:
+Measured on the sustained workload at ``N = 2``, one group takes 9,497
+cycles (13,454 at ``N = 1``, 9,497 at ``N = 3``) and groups do not overlap in
+the tiles:
 
 ==================================  ================================
 Phase                               Cycles
 ==================================  ================================
-Covariance, first word to START     about 900
-Forward chain, START to ``y(7)``    about 6,700
-Diagonal block, tile 0 to tile 7    about 820 down to 190 per tile
+Covariance, first word to START     about 910
+Forward chain, START to ``y(7)``    about 5,670
+Diagonal block, tile 0 to tile 7    about 610 down to 180 per tile
 Forward solve                       about 230 for each tile
-Back solve                          about 390 for each tile
+Back solve                          about 380 for each tile
 ==================================  ================================
+
+The diagonal block passes are limited by the bank: a scale pass reads and
+writes one word per row, and an update pass up to two of each. The forward
+chain is sequential from tile to tile, because a tile sends its rows only
+after its whole diagonal block is factored, and the back solve is
+sequential through the weight output and the feed bus.
 
 Floorplan
 ---------
