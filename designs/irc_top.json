@@ -87,7 +87,8 @@
   "model": "model/irc_model.py",
   "macros": [
     "fakeram_256x64",
-    "fakeram7_128x64"
+    "fakeram7_128x64",
+    "irc_tile"
   ],
   "platform": "asap7",
   "flow": {

@@ -8,6 +8,15 @@ synth = "build/irc_tile/synthesis/irc_tile.v"
 def = "build/irc_tile/irc_tile_final.def"
 gds = "build/irc_tile/irc_tile_final.gds"
 
+# SRAM models for the top-level bench, which tests the tile where it stands
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/macros/fakeram7_128x64.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
