@@ -156,6 +156,7 @@ module irc_bench;
     .wgt_exponent     (wgt_exponent),
     .reg_req          (reg_req),
     .reg_ack          (reg_ack),
+    .reg_rdata        (reg_rdata),
     .clk_domain_reset (clk_domain_reset),
     .reg_domain_reset (reg_domain_reset),
     .clk_armed        (clk_armed),

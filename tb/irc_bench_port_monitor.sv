@@ -16,6 +16,7 @@ module irc_bench_port_monitor (
   input  logic [7:0]   wgt_exponent,
   input  logic         reg_req,
   input  logic         reg_ack,
+  input  logic [31:0]  reg_rdata,
   output logic         clk_domain_reset,
   output logic         reg_domain_reset,
   output logic         clk_armed,
@@ -35,6 +36,7 @@ module irc_bench_port_monitor (
   logic [136:0] weight_offered = '0;
   logic ack_previous = 1'b0;
   logic req_previous = 1'b0;
+  logic reg_reset_previous = 1'b0;
 
   // Checks start once each domain has been seen in reset
   logic clk_seen_reset = 1'b0;
@@ -73,6 +75,18 @@ module irc_bench_port_monitor (
     end
   end
 
+  // Check that the clk handshake outputs stay low in reset
+  always @(posedge clk) begin
+    if (clk_armed && clk_domain_reset) begin
+      if (res_ready)
+        fail("res_ready high while the clk domain is in reset");
+      if (chn_ready)
+        fail("chn_ready high while the clk domain is in reset");
+      if (wgt_valid)
+        fail("wgt_valid high while the clk domain is in reset");
+    end
+  end
+
   // Check that an offered weight beat holds until taken
   always @(posedge clk) begin
     if (clk_armed && weight_waiting && rst_n && !clk_domain_reset) begin
@@ -97,8 +111,13 @@ module irc_bench_port_monitor (
       if (ack_previous && req_previous && !reg_ack && reg_rst_n && !reg_domain_reset)
         fail("reg_ack fell before reg_req fell");
     end
+
+    // Check that reg_rdata reads zero from the second cycle of reset on
+    if (reg_armed && reg_domain_reset && reg_reset_previous && reg_rdata !== 32'h0)
+      fail($sformatf("reg_rdata %h while the reg_clk domain is in reset, expected zero", reg_rdata));
     ack_previous <= reg_ack;
     req_previous <= reg_req;
+    reg_reset_previous <= reg_domain_reset;
   end
 
 endmodule
