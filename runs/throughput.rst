@@ -1,0 +1,38 @@
+Group interval
+==============
+
+The sustained workload (bench run ``test=workload``, eight groups sent back
+to back with ``wgt_ready`` held high) measures the interval between the last
+weight beats of consecutive groups. The specification's goal is an interval
+times N of at most 3,600.
+
+Cause
+-----
+
+The first complete RTL took 17,062 cycles per group at N = 2. Its tiles work
+one group at a time, and every tile's diagonal factorization, forward solve
+and back solve lies on one dependency chain through all eight tiles, so the
+interval equals the latency of a group. The covariance phase is bound by the
+MAC cells, the factorization passes by the tile's bank (about 17 bank cycles a
+row), and the solves by the latency of the block operations.
+
+Attempts
+--------
+
+==============================================  ============  ============  ==========
+Change                                          Commit        N = 2         N = 1
+==============================================  ============  ============  ==========
+First complete RTL                              78f94ef       17,062
+Fused preload, magnitudes during accumulation,  2fffa81       10,500
+overlapped solve steps, one bank word a row
+N made a parameter                              c8c0a4c       10,558        14,714
+Eight rows waiting for narrowing                c2e023e       9,791         13,879
+Column passes overlapped with the narrowing     ca969dd       9,497         13,454
+==============================================  ============  ============  ==========
+
+N = 1 is the design's setting (see runs/tile-size.rst), so the goal figure is
+13,454 against 3,600. What is left is structural: each tile sends its pivot
+rows only after its whole diagonal block is factored, and the next group may
+enter the tiles only after the last weight block of the one before. A tile
+that streams its rows as each is finished, and tiles that hold two groups,
+are the two changes that remain.
