@@ -11,6 +11,9 @@ PNR_RUN = $(PNR_EXE) -no_init -threads $(FLOW_THREADS) -exit
 # Lines that a check session of the layout tool may print
 PNR_KNOWN_LINES := tools/known_log_lines.txt
 
+# Overflow verdict of a global route log
+PNR_ROUTE_OVERFLOW := tools/global_route_overflow.sh
+
 # Versions, hashed into each stage's settings
 TOOL_VERSIONS := $(shell $(SYNTHESIS_EXE) --version 2>/dev/null) $(shell $(PNR_EXE) -version 2>/dev/null)
 
