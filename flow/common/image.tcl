@@ -17,7 +17,7 @@ proc draw_picture {} {
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Misc/Instances/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -width 1600 $::env(IMAGE_FILE)
+  save_image -width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1600}] $::env(IMAGE_FILE)
 }
 
 # Draw in an unseen window, which the picture needs

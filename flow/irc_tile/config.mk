@@ -15,18 +15,19 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # Outline
-# A run through the clock tree and its repair reached 8,652 um2 of cells and taps, 22% over the
-# 7,074 um2 of synthesis. With 2% more for repair and diodes during routing, the routed tile holds
-# 8,825 um2, which is 58% of a 15,218 um2 core: 436 rows (117.72 um) by 2,394 sites (129.276 um),
-# 1.10 to 1. The die adds 1.08 um on each side, which keeps the M5 straps clear of the pins on the
-# edges. TILE_TRIAL=1 places the tile at 50% instead, for the trial after the RTL grows.
+# make tile-outline sizes the core from a trial at 50% through the clock tree and its repair, and
+# writes the two lines below. The trial reached 7,610 um2 of cells; with 2% more for routing repair
+# and the taps' share, the routed tile holds 7,763 um2 of cells, which is 58% of a 13,468 um2 core:
+# 410 rows (110.7 um) by 2,253 sites (121.662 um), 1.10 to 1. The die adds 1.08 um on each side,
+# which keeps the M5 straps clear of the pins on the edges. TILE_TRIAL=1 places the tile at 50%
+# for that trial.
 ifeq ($(TILE_TRIAL),1)
 export CORE_UTILIZATION = 50
 export CORE_ASPECT_RATIO = 0.9
 export CORE_MARGIN = 1.08
 else
-export DIE_AREA = 0 0 131.436 119.88
-export CORE_AREA = 1.08 1.08 130.356 118.8
+export DIE_AREA = 0 0 123.822 112.860
+export CORE_AREA = 1.080 1.080 122.742 111.780
 endif
 
 # Layers

@@ -1,0 +1,99 @@
+# Tile timing ECO
+
+# Read both corners and the routed tile
+define_corners slow fast
+foreach library $::env(ECO_SLOW_LIBERTY) {
+  read_liberty -corner slow $library
+}
+foreach library $::env(ECO_FAST_LIBERTY) {
+  read_liberty -corner fast $library
+}
+foreach lef $::env(ECO_LEF) {
+  read_lef $lef
+}
+read_db $::env(ECO_DESIGN)
+set block [ord::get_db_block]
+file mkdir $::env(ECO_WORK)
+
+# Extract the wires and time the tile
+proc time_routed {name} {
+  extract_parasitics -ext_model_file $::env(ECO_RULES)
+  write_spef $::env(ECO_WORK)/$name.spef
+  read_spef $::env(ECO_WORK)/$name.spef
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  puts "eco: $name setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
+  return [list $setup $hold]
+}
+source $::env(ECO_RC)
+extract_parasitics -ext_model_file $::env(ECO_RULES)
+write_spef $::env(ECO_WORK)/before.spef
+read_spef $::env(ECO_WORK)/before.spef
+
+# Read the constraints of the flow's mode behind the tree
+# The flow's mode leaves scan_en free, so it holds the functional paths and the shift paths together.
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+puts "eco: before setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
+
+# Keep the routed tile when it meets timing
+if {$setup >= 0 && $hold >= 0} {
+  write_db $::env(ECO_RESULT)
+  puts "eco: no violation, routed tile kept"
+  exit
+}
+
+# Note each net's pins and places
+# A net whose pins change or move loses its detailed wires, so that the router lays them again.
+proc net_shapes {} {
+  set shapes {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]
+    }
+    dict set shapes [$net getName] [lsort $pins]
+  }
+  return $shapes
+}
+set before [net_shapes]
+
+# Repair setup, then hold, on the extracted wires
+# Hold keeps 6 ps in hand, which flat timing at the top takes from a tile's registers.
+remove_fillers
+set_dont_use $::env(ECO_DONT_USE)
+global_route -start_incremental
+if {$setup < 0} {
+  repair_timing -setup -setup_margin 5
+}
+repair_timing -hold -hold_margin 6
+detailed_placement
+global_route -end_incremental
+
+# Clear the wires of every changed net
+set after [net_shapes]
+set cleared 0
+dict for {name pins} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr cleared
+}
+puts "eco: $cleared nets changed"
+
+# Route the changed nets, then fill the rows again
+detailed_route -output_drc $::env(ECO_WORK)/route_drc.rpt -verbose 0
+filler_placement $::env(ECO_FILL_CELLS)
+global_connect
+check_placement
+
+# Time the repaired tile and keep it
+time_routed after
+write_db $::env(ECO_RESULT)
+puts "eco: wrote $::env(ECO_RESULT)"
