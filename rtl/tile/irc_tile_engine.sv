@@ -206,10 +206,10 @@ module irc_tile_engine #(
   logic [23:0]      column_enable;
   logic [32*32-1:0] staging;
   logic [31:0]      staging_enable;
-  logic [32*32-1:0] staging_next;
+  logic [31:0][31:0] staging_next;
   logic [16*32-1:0] resident;
-  logic [15:0]      resident_enable;
-  logic [16*32-1:0] resident_next;
+  logic [3:0][3:0]  resident_enable;
+  logic [3:0][3:0][31:0] resident_next;
   logic [4*19-1:0]  roots;
   logic [3:0]       root_enable;
   logic [31:0]      noise;
@@ -1141,20 +1141,22 @@ module irc_tile_engine #(
       column_enable[store_slot(feed_index[1:0], snap_word)] = 1'b1;
   end
 
+  // Write the stores by element. A part-select at a variable offset on the left reads back
+  // wrong in the mutant check, whose Yosys netlist Verilator simulates.
   always_comb begin
     staging_enable = '0;
     staging_next   = '0;
     if (feed_dispatch && (feed_kind == KIND_CHAN) && (feed_index == {2'b0, tile_index})) begin
       staging_enable[{chan_word[0], 1'b0, chan_word[3:1]}] = 1'b1;
       staging_enable[{chan_word[0], 1'b1, chan_word[3:1]}] = 1'b1;
-      staging_next[{chan_word[0], 1'b0, chan_word[3:1]}*32 +: 32] = feed_data[31:0];
-      staging_next[{chan_word[0], 1'b1, chan_word[3:1]}*32 +: 32] = feed_data[63:32];
+      staging_next[{chan_word[0], 1'b0, chan_word[3:1]}] = feed_data[31:0];
+      staging_next[{chan_word[0], 1'b1, chan_word[3:1]}] = feed_data[63:32];
     end
     if (tag_line[5].kind == TAG_NARROW) begin
       staging_enable[{tag_line[5].index[3], 1'b0, tag_line[5].index[2:0]}] = 1'b1;
       staging_enable[{tag_line[5].index[3], 1'b1, tag_line[5].index[2:0]}] = 1'b1;
-      staging_next[{tag_line[5].index[3], 1'b0, tag_line[5].index[2:0]}*32 +: 32] = lane_result[0];
-      staging_next[{tag_line[5].index[3], 1'b1, tag_line[5].index[2:0]}*32 +: 32] = lane_result[1];
+      staging_next[{tag_line[5].index[3], 1'b0, tag_line[5].index[2:0]}] = lane_result[0];
+      staging_next[{tag_line[5].index[3], 1'b1, tag_line[5].index[2:0]}] = lane_result[1];
     end
   end
 
@@ -1162,16 +1164,16 @@ module irc_tile_engine #(
     resident_enable = '0;
     resident_next   = '0;
     if ((state == CHAIN) && beat_available && !beat_tag[15] && (beat_tag[4:2] == tile_index)) begin
-      resident_enable[{beat_tag[1:0], 2'b00} +: 4] = 4'b1111;
-      resident_next[{beat_tag[1:0], 2'b00}*32 +: 128] = beat_data;
+      resident_enable[beat_tag[1:0]] = 4'b1111;
+      resident_next[beat_tag[1:0]]   = beat_data;
     end
     if ((state == BLOCK_LOAD) && stream_issued && row_valid) begin
-      resident_enable[{load_count, 2'b00} +: 4] = 4'b1111;
-      resident_next[{load_count, 2'b00}*32 +: 128] = row_data;
+      resident_enable[load_count] = 4'b1111;
+      resident_next[load_count]   = row_data;
     end
     if (tag_line[5].capture && (tag_line[5].kind == TAG_FIRST)) begin
-      resident_enable[{tag_line[5].row[1:0], factor_column}] = 1'b1;
-      resident_next[{tag_line[5].row[1:0], factor_column}*32 +: 32] = lane_result[factor_column[0]];
+      resident_enable[tag_line[5].row[1:0]][factor_column] = 1'b1;
+      resident_next[tag_line[5].row[1:0]][factor_column]   = lane_result[factor_column[0]];
     end
   end
 
