@@ -3,7 +3,7 @@
 source $::env(IRC_ROOT)/flow/common/pins.tcl
 source $::env(IRC_ROOT)/flow/irc_top/scan.tcl
 source $::env(IRC_ROOT)/flow/irc_top/outline.tcl
-set outline [outline::derive $::env(IRC_ROOT)/build/irc_tile/views/irc_tile.lef]
+set outline [outline::derive $::env(TOP_TILE_LEF)]
 
 # Spread pins evenly over a stretch of one die edge
 # The names go in list order, south to north or west to east, between low and high in um.
@@ -52,6 +52,10 @@ set south_half [expr {[llength $south_side] * 0.32 / 2}]
 place_span_pins bottom M5 $south_side \
   [expr {[dict get $outline middle] - $south_half}] [expr {[dict get $outline middle] + $south_half}]
 check_pins_placed
+
+# Leave out the cures of nets that neighbours throw, for every later step
+source $::env(IRC_ROOT)/tools/layout_top.tcl
+leave_out_noise_cures
 
 # Swap in scan flops
 swap_scan_flops scan_en

@@ -6,8 +6,9 @@ foreach lef $::env(IMAGE_LEF) {
 read_def $::env(IMAGE_DEF)
 
 # Draw macros and cells with their names, without the supply mesh and tracks
-# At the width of the die a cell is about one pixel, so the picture is drawn wide.
-save_image -width 3000 \
+# At the width of the die a cell is about one pixel, so the placed picture is drawn wide.
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 3000}]
+save_image -width $width \
   -display_option {{Nets/Power} false} \
   -display_option {{Nets/Ground} false} \
   -display_option {{Instances/Physical/*} false} \

@@ -1,7 +1,7 @@
 # Top macro placement
 
 source $::env(IRC_ROOT)/flow/irc_top/outline.tcl
-set outline [outline::derive $::env(IRC_ROOT)/build/irc_tile/views/irc_tile.lef]
+set outline [outline::derive $::env(TOP_TILE_LEF)]
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
 set columns [dict get $outline columns]

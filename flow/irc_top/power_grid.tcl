@@ -1,7 +1,7 @@
 # Top power grid
 
 source $::env(IRC_ROOT)/flow/irc_top/outline.tcl
-set outline [outline::derive $::env(IRC_ROOT)/build/irc_tile/views/irc_tile.lef]
+set outline [outline::derive $::env(TOP_TILE_LEF)]
 
 # Join the supply pins
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power

@@ -62,25 +62,6 @@ proc clock_port {inst} {
   error "scan: no clock port behind [$inst getName]"
 }
 
-# Give an output port a net of its own
-# Synthesis ties every constant to one net, the scan outputs' among them, and the shared drive of
-# a scan output would take that whole net along to the chain's end.
-proc isolate_port {port} {
-  set block [ord::get_db_block]
-  set bterm [$block findBTerm $port]
-  set net [$bterm getNet]
-  set others [expr {[llength [$net getBTerms]] - 1}]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr others
-    }
-  }
-  if {$others > 0} {
-    $bterm disconnect
-    $bterm connect [odb::dbNet_create $block "[regsub -all {[][]} $port _]port"]
-  }
-}
-
 # Stitch one clock's flops into chains by location
 # The flops are split into equal chains by x. Each chain climbs the west half of its strip and
 # comes back down the east half, and no chain ends on a synchronizer's first stage.
@@ -119,7 +100,6 @@ proc stitch_chains {flops first count avoid report} {
       puts $report "  [$inst getName]"
       incr index
     }
-    isolate_port "scan_out\[$number\]"
     scan_drive_output "scan_out\[$number\]" $previous
     puts "scan: chain $number of [llength $order] flops"
   }

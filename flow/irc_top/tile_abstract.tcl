@@ -10,11 +10,19 @@ foreach library $::env(ABSTRACT_LIBERTY) {
 read_db $::env(ABSTRACT_DESIGN)
 puts "abstract: corner $::env(ABSTRACT_CORNER) of [[ord::get_db_block] getName]"
 
-# Time the tile as placed
+# Time the tile as placed, behind its tree once it has one
 # The constraints come without their driving cells, so that no port arc carries a driver's delay.
-read_sdc $::env(ABSTRACT_SDC)
+# With the tree in place, the view carries its insertion delay, which the top's trunk balances.
+set tree_built [expr {[info exists ::env(ABSTRACT_CLOCK_TREE_BUILT)] && $::env(ABSTRACT_CLOCK_TREE_BUILT)}]
+if {$tree_built} {
+  set ::clock_tree_built 1
+}
 source $::env(ABSTRACT_RC)
 estimate_parasitics -placement
+read_sdc $::env(ABSTRACT_SDC)
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+}
 
 # Write the timing view of this corner
 set name [[ord::get_db_block] getName]
