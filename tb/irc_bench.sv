@@ -37,6 +37,7 @@ module irc_bench;
   logic [31:0]  reg_wdata;
   logic [31:0]  reg_rdata;
   logic [35:0]  scan_out;
+  logic         scan_mode = 1'b0;
 
   // Bench sources
   logic         driven_res_valid;
@@ -145,6 +146,7 @@ module irc_bench;
     .reg_clk          (reg_clk),
     .rst_n            (rst_n),
     .reg_rst_n        (reg_rst_n),
+    .scan_mode        (scan_mode),
     .res_valid        (res_valid),
     .res_ready        (res_ready),
     .chn_valid        (chn_valid),
@@ -190,7 +192,7 @@ module irc_bench;
     .reg_wdata    (reg_wdata),
     .reg_rdata    (reg_rdata),
     .scan_en      (1'b0),
-    .scan_mode    (1'b0),
+    .scan_mode    (scan_mode),
     .scan_in      (36'h0),
     .scan_out     (scan_out)
   );
@@ -351,6 +353,7 @@ module irc_bench;
     logic [31:0] previous;
     logic [31:0] in_flight;
     logic [31:0] fresh;
+    logic [31:0] status;
     bit completed;
     bit swept_completed;
     bit swept_write;
@@ -397,10 +400,10 @@ module irc_bench;
         end
       join
 
-      // Access in the first cycle after the reset
+      // Access in the first cycle after the reset; after rst_n alone it reads PORT_STATUS, set only by a dropped access
       wait_out_of_reset();
       if (kind == SWEEP_CLK)
-        u_master.access(1'b0, ADDRESS_SCRATCH, 32'h0, data, completed);
+        u_master.access(1'b0, ADDRESS_PORT_STATUS, 32'h0, status, completed);
       else
         u_master.access_now(1'b0, ADDRESS_SCRATCH, 32'h0, data, completed);
       if (!completed)
@@ -410,11 +413,19 @@ module irc_bench;
       if (kind == SWEEP_CLK) begin
         if (!swept_completed)
           fail($sformatf("access cut by rst_n alone at offset %0d", offset));
+        else if (swept_data == previous && status[0])
+          fail($sformatf("read across rst_n at offset %0d returned its value but set PORT_STATUS.reset_error", offset));
+        else if (swept_data == 32'h0 && !status[0])
+          fail($sformatf("read across rst_n at offset %0d returned zero without PORT_STATUS.reset_error", offset));
         else if (swept_data != previous && swept_data != 32'h0)
           fail($sformatf("read across rst_n at offset %0d returned %h, expected %h or zero",
                          offset, swept_data, previous));
-        if (data != 32'h0)
-          fail($sformatf("SCRATCH read %h after rst_n at offset %0d, expected zero", data, offset));
+
+        // Read SCRATCH at once, in the window where the access may still be dropped
+        u_master.access(1'b0, ADDRESS_SCRATCH, 32'h0, data, completed);
+        if (!completed || data != 32'h0)
+          fail($sformatf("SCRATCH read after rst_n at offset %0d: completed %b, read %h, expected zero",
+                         offset, completed, data));
       end else if (kind == SWEEP_REG) begin
         if (swept_completed && data != in_flight)
           fail($sformatf("SCRATCH read %h after a write of %h completed before reg_rst_n at offset %0d",
@@ -637,6 +648,42 @@ module irc_bench;
     expect_register(ADDRESS_CLAMPS, 32'hFFFF, 32'(clamps), "CLAMPS after a write");
     expect_register(ADDRESS_EXPONENTS, EXPONENTS_MASK, group_exponents(1), "EXPONENTS after a write");
     note("read-only registers ignore writes");
+
+    // Set reset_error again with a read during rst_n, then give the clk registers values of their own
+    fork
+      u_clocks.pulse_clk_reset(4 * CLK_RESET_CYCLES);
+      begin
+        wait (clk_domain_reset);
+        repeat (4) @(posedge reg_clk);
+        u_master.access(1'b0, ADDRESS_SCRATCH, 32'h0, data, completed);
+      end
+    join
+    wait_out_of_reset();
+    repeat (4) @(posedge reg_clk);
+    scratch = random_nonzero();
+    write_register(ADDRESS_SCRATCH, scratch);
+    write_register(ADDRESS_CONTROL, 32'h1);
+    expect_register(ADDRESS_PORT_STATUS, 32'h1, 32'h1, "PORT_STATUS before resets in scan_mode");
+
+    // Pulse both resets with scan_mode high; no register may change
+    u_clocks.random_clk_phase();
+    scan_mode = 1'b1;
+    repeat (4) @(posedge reg_clk);
+    u_clocks.random_clk_phase();
+    u_clocks.hold_both_resets(CLK_RESET_CYCLES, REG_RESET_CYCLES);
+    repeat (4) @(posedge reg_clk);
+    expect_register(ADDRESS_SCRATCH, 32'hFFFF_FFFF, scratch, "SCRATCH after resets in scan_mode");
+    expect_register(ADDRESS_CONTROL, 32'h1, 32'h1, "CONTROL after resets in scan_mode");
+    expect_register(ADDRESS_PORT_STATUS, 32'h1, 32'h1, "PORT_STATUS after resets in scan_mode");
+    u_clocks.random_clk_phase();
+    scan_mode = 1'b0;
+    repeat (4) @(posedge reg_clk);
+    expect_register(ADDRESS_SCRATCH, 32'hFFFF_FFFF, scratch, "SCRATCH after scan_mode falls");
+    expect_register(ADDRESS_CONTROL, 32'h1, 32'h1, "CONTROL after scan_mode falls");
+    expect_register(ADDRESS_PORT_STATUS, 32'h1, 32'h1, "PORT_STATUS after scan_mode falls");
+    note("scan_mode held both domains out of reset");
+    write_register(ADDRESS_PORT_STATUS, 32'h1);
+    write_register(ADDRESS_CONTROL, 32'h0);
   endtask
 
   // rst_n alone over a register crossing and in mid-traffic

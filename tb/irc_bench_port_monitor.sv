@@ -5,6 +5,7 @@ module irc_bench_port_monitor (
   input  logic         reg_clk,
   input  logic         rst_n,
   input  logic         reg_rst_n,
+  input  logic         scan_mode,
   input  logic         res_valid,
   input  logic         res_ready,
   input  logic         chn_valid,
@@ -42,8 +43,9 @@ module irc_bench_port_monitor (
   logic clk_seen_reset = 1'b0;
   logic reg_seen_reset = 1'b0;
 
-  assign clk_domain_reset = !clk_second;
-  assign reg_domain_reset = !reg_second;
+  // scan_mode holds both domains released
+  assign clk_domain_reset = !clk_second && !scan_mode;
+  assign reg_domain_reset = !reg_second && !scan_mode;
   assign clk_armed = clk_seen_reset;
   assign reg_armed = reg_seen_reset;
 
@@ -51,7 +53,7 @@ module irc_bench_port_monitor (
   always @(posedge clk) begin
     clk_first <= rst_n;
     clk_second <= clk_first;
-    if (!clk_second)
+    if (clk_domain_reset)
       clk_seen_reset <= 1'b1;
   end
 
@@ -59,7 +61,7 @@ module irc_bench_port_monitor (
   always @(posedge reg_clk) begin
     reg_first <= reg_rst_n;
     reg_second <= reg_first;
-    if (!reg_second)
+    if (reg_domain_reset)
       reg_seen_reset <= 1'b1;
   end
 
