@@ -92,12 +92,16 @@ proc scan_drive_output {port net} {
   set bterm [$block findBTerm $port]
   set port_net [$bterm getNet]
 
-  # Give the port a net of its own
-  # Synthesis ties every constant output to one net, so driving that net would join all the
-  # scan outputs to this chain's end.
-  if {[llength [$port_net getBTerms]] > 1} {
+  # Give the port a net of its own, named after it
+  # Synthesis ties every constant output to one net, named after one of them, so driving that net
+  # would join all the scan outputs to this chain's end, and a netlist written from the DEF would
+  # give a port's name to another port's driver.
+  if {[llength [$port_net getBTerms]] > 1 || [$port_net getName] ne $port} {
+    if {[$port_net getName] eq $port} {
+      $port_net rename "[regsub -all {[][]} $port _]tie"
+    }
     $bterm disconnect
-    set own [odb::dbNet_create $block "[regsub -all {[][]} $port _]port"]
+    set own [odb::dbNet_create $block $port]
     $bterm connect $own
     scan_buffer $net $own $port $bterm
     return

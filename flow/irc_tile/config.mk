@@ -50,6 +50,7 @@ export POST_DETAIL_PLACE_TCL = $(IRC_ROOT)/flow/common/repair_placed.tcl
 # Clock tree
 # LVT buffers keep the tile's share of the insertion near 220 ps at the slow corner.
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL = $(IRC_ROOT)/flow/irc_tile/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(IRC_ROOT)/flow/common/post_cts.tcl
 export FLOW_SDC = $(SDC_FILE)

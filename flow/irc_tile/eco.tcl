@@ -39,8 +39,10 @@ set setup [worst_slack -max]
 set hold [worst_slack -min]
 puts "eco: before setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
 
-# Keep the routed tile when it meets timing
-if {$setup >= 0 && $hold >= 0} {
+# Keep the routed tile when it meets setup and keeps its hold margin
+# Hold keeps 6 ps in hand, which flat timing at the top takes from a tile's registers.
+set hold_margin 6.0
+if {$setup >= 0 && $hold >= $hold_margin} {
   write_db $::env(ECO_RESULT)
   puts "eco: no violation, routed tile kept"
   exit
@@ -63,14 +65,13 @@ proc net_shapes {} {
 set before [net_shapes]
 
 # Repair setup, then hold, on the extracted wires
-# Hold keeps 6 ps in hand, which flat timing at the top takes from a tile's registers.
 remove_fillers
 set_dont_use $::env(ECO_DONT_USE)
 global_route -start_incremental
 if {$setup < 0} {
   repair_timing -setup -setup_margin 5
 }
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 
@@ -89,6 +90,10 @@ puts "eco: $cleared nets changed"
 
 # Route the changed nets, then fill the rows again
 detailed_route -output_drc $::env(ECO_WORK)/route_drc.rpt -verbose 0
+set violations [llength [regexp -all -inline -line {^violation type:} [read [open $::env(ECO_WORK)/route_drc.rpt]]]]
+if {$violations} {
+  error "eco: $violations router violations in $::env(ECO_WORK)/route_drc.rpt"
+}
 filler_placement $::env(ECO_FILL_CELLS)
 global_connect
 check_placement
