@@ -43,7 +43,7 @@ export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(IRC_ROOT)/flow/irc_top/power_grid.tcl
-export POST_PDN_TCL = $(IRC_ROOT)/flow/irc_top/power_sources.tcl
+export POST_PDN_TCL = $(IRC_ROOT)/flow/irc_top/power_finish.tcl
 export POWER_SOURCES_FILE = $(IRC_ROOT)/build/irc_top/power_sources.toml
 
 # Placement
@@ -85,6 +85,9 @@ export SCAN_BUFFER = BUFx2_ASAP7_75t_R A Y
 # than stopping on it.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 0
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(IRC_ROOT)/flow/irc_top/final_report.tcl
 
 # GDS merge
 # The kit ships no layout of the SRAMs, which stay black boxes in the merged GDS, and the tile's
