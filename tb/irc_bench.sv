@@ -400,7 +400,8 @@ module irc_bench;
         end
       join
 
-      // Access in the first cycle after the reset; after rst_n alone it reads PORT_STATUS, set only by a dropped access
+      // Access in the first cycle after the reset
+      // After rst_n alone this reads PORT_STATUS, because only a dropped access sets reset_error.
       wait_out_of_reset();
       if (kind == SWEEP_CLK)
         u_master.access(1'b0, ADDRESS_PORT_STATUS, 32'h0, status, completed);
@@ -665,7 +666,7 @@ module irc_bench;
     write_register(ADDRESS_CONTROL, 32'h1);
     expect_register(ADDRESS_PORT_STATUS, 32'h1, 32'h1, "PORT_STATUS before resets in scan_mode");
 
-    // Pulse both resets with scan_mode high; no register may change
+    // Pulse both resets with scan_mode high, which must hold every register
     u_clocks.random_clk_phase();
     scan_mode = 1'b1;
     repeat (4) @(posedge reg_clk);

@@ -38,6 +38,7 @@ module irc_bench_port_monitor (
   logic ack_previous = 1'b0;
   logic req_previous = 1'b0;
   logic reg_reset_previous = 1'b0;
+  logic channel_taken_previous = 1'b0;
 
   // Checks start once each domain has been seen in reset
   logic clk_seen_reset = 1'b0;
@@ -87,6 +88,14 @@ module irc_bench_port_monitor (
       if (wgt_valid)
         fail("wgt_valid high while the clk domain is in reset");
     end
+  end
+
+  // Check that channel beats are taken at most every other cycle, since each is written as two words
+  // While no beat is offered chn_ready stays high, so only taken beats are judged.
+  always @(posedge clk) begin
+    if (clk_armed && !clk_domain_reset && chn_valid && chn_ready && channel_taken_previous)
+      fail("channel beats taken in two cycles in a row");
+    channel_taken_previous <= chn_valid && chn_ready && !clk_domain_reset;
   end
 
   // Check that an offered weight beat holds until taken
