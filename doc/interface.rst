@@ -89,7 +89,7 @@ held for it, which is never cleared by reset.
 =======  ================  ======  ====================================================
 Address  Name              Access  Fields
 =======  ================  ======  ====================================================
-0x00     ``ID``            RO      [31:16] 0x4952, [15:8] tiles (8), [7:0] MAC cells per tile (2)
+0x00     ``ID``            RO      [31:16] 0x4952, [15:8] tiles (8), [7:0] MAC cells per tile (1)
 0x01     ``CONTROL``       RW      [0] ``pause``: no new group is admitted while set (reset 0)
 0x02     ``STATUS``        RW1C    [0] ``clamp``: a pivot was clamped, [1] ``res_framing``,
                                    [2] ``chn_framing``; sticky, write 1 to clear
@@ -183,9 +183,10 @@ block.
 
 ``res_ready`` is low while both staging regions hold groups that have not yet
 been sent to the tiles, and for a few cycles while the beat's row buffer entry
-waits for its bank. ``chn_ready`` is high in at most every other cycle,
-because a channel beat is written as two words, and is low while both channel
-buffers hold groups not yet sent. ``CONTROL.pause`` stops admission only, so
+waits for its bank. The channel stream takes at most one beat
+every other cycle, because a channel beat is written as two words, so
+``chn_ready`` is low in the cycle after a beat is taken. It is also low while
+both channel buffers hold groups not yet sent. ``CONTROL.pause`` stops admission only, so
 the streams go on until both regions or both buffers are full.
 
 A status event in the same cycle as a write of 1 to its ``STATUS`` bit leaves
