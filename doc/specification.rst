@@ -186,9 +186,26 @@ a weight is ``M * 2^(wgt_exponent - 15)``.
 Size
 ----
 
-Each tile has ``N = 2`` complex MAC cells. Each cell has 16 accumulators of
-40 bits for the real part and 40 for the imaginary part, so that the two cells
-together hold one whole 4x8 solve block during its renormalization.
+The tile's number of MAC cells ``N`` is set in ``irc_config::MAC_CELLS`` and
+may be 1, 2 or 3. The 32 complex accumulators (40 bits for each part) that
+hold one whole 4x8 solve block during its renormalization are spread over the
+cells, entry ``e`` in cell ``e mod N``. Trial synthesis of the tile at the
+slow corner gave:
+
+=====  ======  ======  =========================
+N      Cells   Flops   Cycles per group
+=====  ======  ======  =========================
+1      35,644  11,856  14,714
+2      40,700  12,518  10,558
+3      47,648  13,264  10,558
+=====  ======  ======  =========================
+
+``N = 1`` comes nearest the planned 28,000 cells and is the design's setting.
+Flops set the tile's size: the accumulators, the covariance column store, the
+feed and pivot buffers and the narrowing lanes hold about 12,000 of them
+whatever ``N`` is. The planned size is therefore corrected to 36,000 cells
+for a tile and 24,000 for the top's own logic (23,505 at synthesis), both
+within the specification's limits.
 
 Tile interface
 --------------
