@@ -37,7 +37,7 @@ verdict() {
 
 step model python3 model/check_model.py
 step top-function verdict build/ci/top-function.out \
-  signoff run signoff/irc_top.toml --only lock,design,bench,mutants -j 4 --out build/ci/signoff/top-function
+  signoff run signoff/irc_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff/top-function
 step tile-function verdict build/ci/tile-function.out \
   signoff run signoff/irc_tile.toml --only lock,design,bench -j 4 --out build/ci/signoff/tile-function
 step tile-place make tile-place
