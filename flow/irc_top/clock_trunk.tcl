@@ -161,7 +161,10 @@ proc tile_tree {liberty slew} {
 
 # Measure the tile flops and the spine's own flops
 # A tile flop is clocked the tile's own tree after its clock pin. Its arrivals spread over about
-# 40 ps below that latest one, so the middle of the tile's flops lies 20 ps before it.
+# 40 ps below that latest one, so the middle of the tile's flops lies 20 ps before it. The spine's
+# middle aims TRUNK_SPINE_LAG later still: extracted, the first routed top's spine flops came 25 ps
+# before the tiles' against the even estimate here, since its trees' estimated wires run slower, and
+# 8 ps more puts the spine's earliest flops past the tiles' earliest.
 proc clock_figures {} {
   set tile_late 0.0
   set tile_slew 0.0
@@ -169,7 +172,7 @@ proc clock_figures {} {
     set tile_late [expr {max($tile_late, [get_property $pin arrival_max_rise])}]
     set tile_slew [expr {max($tile_slew, [get_property $pin slew_max_rise])}]
   }
-  set tile_middle [expr {$tile_late + [tile_tree $::env(TOP_TILE_SLOW_LIBERTY) $tile_slew] - 20.0}]
+  set tile_middle [expr {$tile_late + [tile_tree $::env(TOP_TILE_SLOW_LIBERTY) $tile_slew] - 20.0 + $::env(TRUNK_SPINE_LAG)}]
   set early 1e9
   set late -1e9
   foreach pin $::spine_flops {
@@ -210,6 +213,25 @@ while {$added < $::env(TRUNK_DELAY_LIMIT)} {
   set gap $next
   incr added
 }
+# Size the delay cells for the closest meeting
+# One cell moves the spine by some 40 ps, so each cell in turn takes the size that leaves the
+# middles closest.
+foreach inst [lrange $::trunk_insts end-[expr {$added - 1}] end] {
+  if {!$added} break
+  set best [[$inst getMaster] getName]
+  foreach size $::env(TRUNK_DELAY_SIZES) {
+    replace_cell [$inst getName] $size
+    estimate_parasitics -placement
+    lassign [clock_figures] tile_middle spine_middle spine_early spine_late
+    if {abs($tile_middle - $spine_middle) < abs($gap)} {
+      set gap [expr {$tile_middle - $spine_middle}]
+      set best $size
+    }
+  }
+  replace_cell [$inst getName] $best
+}
+estimate_parasitics -placement
+lassign [clock_figures] tile_middle spine_middle spine_early spine_late
 puts [format "trunk: %d delay cells before the %s, tile flops near %.1f ps, spine flops %.1f to %.1f ps" \
   $added $side $tile_middle $spine_early $spine_late]
 

@@ -64,10 +64,11 @@ export CTS_ARGS = -keep_tree -apply_ndr none
 export TRUNK_CELL = BUFx16f_ASAP7_75t_L
 export TRUNK_TAP_CELL = BUFx12f_ASAP7_75t_L
 export TRUNK_DELAY_CELL = BUFx4_ASAP7_75t_L
-export TRUNK_DELAY_STEP = 14
+export TRUNK_DELAY_SIZES = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+export TRUNK_SPINE_LAG = 33
 export TRUNK_DELAY_LIMIT = 24
 export TRUNK_TREE_CELLS = $(CTS_BUF_LIST)
-export TRUNK_TREE_SKEW = 40
+export TRUNK_TREE_SKEW = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(IRC_ROOT)/flow/irc_top/clock_leaves.tcl
 export FLOW_SDC = $(SDC_FILE)
@@ -81,6 +82,10 @@ export SCAN_AVOID_LAST = *first_stage*
 export SCAN_BUFFER = BUFx2_ASAP7_75t_R A Y
 
 # Global route
+# flow/irc_top/clock_columns.tcl evens out the tile columns' clock on a first route, taking the taps
+# down from the trunk's cell through these sizes.
+export PRE_GLOBAL_ROUTE_TCL = $(IRC_ROOT)/flow/irc_top/clock_columns.tcl
+export TRUNK_TAP_SIZES = BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L
 # Detailed routing starts only from a route without overflow, so the stage reports it rather
 # than stopping on it.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
