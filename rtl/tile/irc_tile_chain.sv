@@ -105,7 +105,13 @@ module irc_tile_chain (
 
   assign beat_available = !buffer_empty;
 
+  // Judge nothing before the first reset, since the state is unknown until then
+  // The first reset is recorded in the action of a check that fails in every reset cycle, so that
+  // synthesis, which reads no assertion, builds nothing for it.
+  bit reset_seen = 1'b0;
+  reset_watch: assert property (@(posedge clk) reset !== 1'b1) else reset_seen = 1'b1;
+
   // Check the credit counts
-  credits_bounded: assert property (@(posedge clk) disable iff (reset !== 1'b0) (downstream <= 4'd8) && (free_slots <= 4'd8));
+  credits_bounded: assert property (@(posedge clk) disable iff ((reset !== 1'b0) || !reset_seen) (downstream <= 4'd8) && (free_slots <= 4'd8));
 
 endmodule

@@ -1566,12 +1566,18 @@ module irc_tile_engine #(
       sol_credits <= sol_credits + {3'b0, sol_credit} - {3'b0, sol_valid};
   end
 
+  // Judge nothing before the first reset, since the state is unknown until then
+  // The first reset is recorded in the action of a check that fails in every reset cycle, so that
+  // synthesis, which reads no assertion, builds nothing for it.
+  bit reset_seen = 1'b0;
+  reset_watch: assert property (@(posedge clk) reset !== 1'b1) else reset_seen = 1'b1;
+
   // Check that beats come from the expected group and pivot block
-  beat_in_order: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  beat_in_order: assert property (@(posedge clk) disable iff ((reset !== 1'b0) || !reset_seen)
     ((state == CHAIN) && beat_available) |-> ((beat_tag[14] == slot) && (beat_tag[13:11] == pivot_block)));
 
   // Check the result credits
-  sol_credits_bounded: assert property (@(posedge clk) disable iff (reset !== 1'b0) sol_credits <= 4'd8);
-  sol_credit_available: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(sol_valid && (sol_credits == 4'd0)));
+  sol_credits_bounded: assert property (@(posedge clk) disable iff ((reset !== 1'b0) || !reset_seen) sol_credits <= 4'd8);
+  sol_credit_available: assert property (@(posedge clk) disable iff ((reset !== 1'b0) || !reset_seen) !(sol_valid && (sol_credits == 4'd0)));
 
 endmodule

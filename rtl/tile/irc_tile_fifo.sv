@@ -61,8 +61,14 @@ module irc_tile_fifo #(
   assign full  = (count == CAPACITY);
   assign head  = storage[read_pointer*WIDTH +: WIDTH];
 
+  // Judge nothing before the first reset, since the state is unknown until then
+  // The first reset is recorded in the action of a check that fails in every reset cycle, so that
+  // synthesis, which reads no assertion, builds nothing for it.
+  bit reset_seen = 1'b0;
+  reset_watch: assert property (@(posedge clk) reset !== 1'b1) else reset_seen = 1'b1;
+
   // Check flow control
-  no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(push && full));
-  no_underflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(pop && empty));
+  no_overflow: assert property (@(posedge clk) disable iff ((reset !== 1'b0) || !reset_seen) !(push && full));
+  no_underflow: assert property (@(posedge clk) disable iff ((reset !== 1'b0) || !reset_seen) !(pop && empty));
 
 endmodule

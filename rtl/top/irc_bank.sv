@@ -140,7 +140,13 @@ module irc_bank (
     end
   end
 
+  // Judge nothing before the first reset, since the state is unknown until then
+  // The first reset is recorded in the action of a check that fails in every reset cycle, so that
+  // synthesis, which reads no assertion, builds nothing for it.
+  bit reset_seen = 1'b0;
+  reset_watch: assert property (@(posedge clk) reset !== 1'b1) else reset_seen = 1'b1;
+
   // Check that the queue never overflows
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(push && queue_count == 2'd2));
+  assert property (@(posedge clk) disable iff ((reset !== 1'b0) || !reset_seen) !(push && queue_count == 2'd2));
 
 endmodule

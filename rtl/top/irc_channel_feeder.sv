@@ -250,8 +250,14 @@ module irc_channel_feeder (
   assign word_data  = buffer_rdata[send_slot];
   assign word_tile  = response_tile[1];
 
+  // Judge nothing before the first reset, since the state is unknown until then
+  // The first reset is recorded in the action of a check that fails in every reset cycle, so that
+  // synthesis, which reads no assertion, builds nothing for it.
+  bit reset_seen = 1'b0;
+  reset_watch: assert property (@(posedge clk) reset !== 1'b1) else reset_seen = 1'b1;
+
   // Check that no buffer is written and read at once
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(send_issue && (write_low || write_high) && input_buffer == send_slot));
+  assert property (@(posedge clk) disable iff ((reset !== 1'b0) || !reset_seen) !(send_issue && (write_low || write_high) && input_buffer == send_slot));
 
   // Check that no beat is taken in reset
   assert property (@(posedge clk) (reset !== 1'b1) || (take === 1'b0));

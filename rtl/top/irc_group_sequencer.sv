@@ -277,8 +277,14 @@ module irc_group_sequencer (
     end
   end
 
+  // Judge nothing before the first reset, since the state is unknown until then
+  // The first reset is recorded in the action of a check that fails in every reset cycle, so that
+  // synthesis, which reads no assertion, builds nothing for it.
+  bit reset_seen = 1'b0;
+  reset_watch: assert property (@(posedge clk) reset !== 1'b1) else reset_seen = 1'b1;
+
   // Check that words never meet at the root
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0({noise_issue, residual_word_valid, channel_word_valid, relay_take, start_issue}));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0({noise_issue, residual_issue, channel_issue, relay_take, start_issue}));
+  assert property (@(posedge clk) disable iff ((reset !== 1'b0) || !reset_seen) $onehot0({noise_issue, residual_word_valid, channel_word_valid, relay_take, start_issue}));
+  assert property (@(posedge clk) disable iff ((reset !== 1'b0) || !reset_seen) $onehot0({noise_issue, residual_issue, channel_issue, relay_take, start_issue}));
 
 endmodule

@@ -619,8 +619,14 @@ module irc_residual_feeder (
     end
   end
 
+  // Judge nothing before the first reset, since the state is unknown until then
+  // The first reset is recorded in the action of a check that fails in every reset cycle, so that
+  // synthesis, which reads no assertion, builds nothing for it.
+  bit reset_seen = 1'b0;
+  reset_watch: assert property (@(posedge clk) reset !== 1'b1) else reset_seen = 1'b1;
+
   // Check that words return only from the bank being read
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) (response_valid & ~(8'd1 << response_bank)) == 8'd0);
+  assert property (@(posedge clk) disable iff ((reset !== 1'b0) || !reset_seen) (response_valid & ~(8'd1 << response_bank)) == 8'd0);
 
   // Check that no beat is taken in reset
   assert property (@(posedge clk) (reset !== 1'b1) || (take === 1'b0));

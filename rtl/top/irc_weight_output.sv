@@ -240,11 +240,17 @@ module irc_weight_output (
 
   assign wgt_valid = output_valid & ~reset;
 
+  // Judge nothing before the first reset, since the state is unknown until then
+  // The first reset is recorded in the action of a check that fails in every reset cycle, so that
+  // synthesis, which reads no assertion, builds nothing for it.
+  bit reset_seen = 1'b0;
+  reset_watch: assert property (@(posedge clk) reset !== 1'b1) else reset_seen = 1'b1;
+
   // Check the block buffer, the skid buffer and the port
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) (sol_valid & ~(8'd1 << expected_tile)) == 8'd0);
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(sol_valid[expected_tile] && !accept));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(accept && sol_last[expected_tile] != (received == 4'd7)));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(emit && skid_valid));
+  assert property (@(posedge clk) disable iff ((reset !== 1'b0) || !reset_seen) (sol_valid & ~(8'd1 << expected_tile)) == 8'd0);
+  assert property (@(posedge clk) disable iff ((reset !== 1'b0) || !reset_seen) !(sol_valid[expected_tile] && !accept));
+  assert property (@(posedge clk) disable iff ((reset !== 1'b0) || !reset_seen) !(accept && sol_last[expected_tile] != (received == 4'd7)));
+  assert property (@(posedge clk) disable iff ((reset !== 1'b0) || !reset_seen) !(emit && skid_valid));
   assert property (@(posedge clk) (reset !== 1'b1) || (output_take === 1'b0));
 
 endmodule
