@@ -18,8 +18,9 @@ model = ["rtl/macros/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "irc_tile"
-lef = "build/irc_tile/views/irc_tile.lef"
-lib = { slow = "build/irc_tile/views/irc_tile_slow.lib", fast = "build/irc_tile/views/irc_tile_fast.lib", typical = "build/irc_tile/views/irc_tile_typical.lib" }
+lef = "build/irc_top/tile/irc_tile.lef"
+gds = "build/irc_top/tile/irc_tile.gds"
+lib = { slow = "build/irc_top/tile/irc_tile_slow.lib", fast = "build/irc_top/tile/irc_tile_fast.lib", typical = "build/irc_top/tile/irc_tile_typical.lib" }
 
 # Modes
 [[mode]]
