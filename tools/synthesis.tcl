@@ -28,11 +28,13 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Read the design
+# Read the design without its assertions
+# An assertion whose action writes a variable (a check that notes the first reset) is otherwise
+# refused; synthesis builds no assertion either way.
 foreach macro $::env(SYNTH_BLACKBOXES) {
   read_rtl -blackbox $macro
 }
-read_rtl -top $top {*}$sources
+read_rtl -ignore_assertions -top $top {*}$sources
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Keep the clock gates

@@ -47,7 +47,7 @@ set -e; \
 work=$$(realpath -m $(5)); \
 rm -rf $$work; mkdir -p $$work/inputs; \
 echo "equivalence: reference of $(1)"; \
-$(SYNTHESIS_EXE) ref --top $(1) $(foreach library,$(FLOW_SLOW_LIBERTY),--lib $(library)) \
+$(SYNTHESIS_EXE) ref --top $(1) --ignore-assertions $(foreach library,$(FLOW_SLOW_LIBERTY),--lib $(library)) \
   --remove-port scan_out --findings $$work/inputs/reference.found \
   -o $$work/inputs/reference.v $(2) > $$work/reference.log 2>&1 || { tail -20 $$work/reference.log; exit 1; }; \
 touch $$work/inputs/reference.v.boxes; \
