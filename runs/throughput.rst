@@ -30,6 +30,17 @@ Eight rows waiting for narrowing                c2e023e       9,791         13,8
 Column passes overlapped with the narrowing     ca969dd       9,497         13,454
 ==============================================  ============  ============  ==========
 
+A third attempt streamed the factorization row by row: each row of the last
+upstream column is updated on arrival, kept in registers through its seven
+factorization steps, written to the bank once and sent on at once, and the
+solves issue products only for the row that changes. On the workload it took
+9,368 cycles at N = 1 and 6,699 at N = 2, bit-exact on every run, but it added
+1,932 flops a tile and 22% of the tile's cells (43,627 at N = 1 against
+35,657), and the goal stayed missed by a factor of 2.6. It was not taken into
+the design, because the tile would then have to be sized, routed and signed
+off again at both levels within the same release. Its commits are kept on the
+branch ``rowstream`` (last passing commit c7a8916).
+
 N = 1 is the design's setting (see runs/tile-size.rst), so the goal figure is
 13,454 against 3,600. What is left is structural: each tile sends its pivot
 rows only after its whole diagonal block is factored, and the next group may
