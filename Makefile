@@ -44,3 +44,72 @@ check-targets: tile-place
 .PHONY: power-sources
 power-sources: top-floorplan
 	cp $(TOP_POWER_SOURCES) signoff/irc_top.power.toml
+
+# Top-level views for chip integration, one session a corner
+TOP_VIEWS := build/irc_top/views
+TOP_VIEW_CORNERS := slow typical fast
+
+.PHONY: top-views
+top-views: top-final
+	@rm -rf $(TOP_VIEWS)
+	@mkdir -p $(TOP_VIEWS)
+	@grep -v set_driving_cell $(TOP_SDC) > $(TOP_VIEWS)/irc_top_views.sdc
+	@for corner in $(TOP_VIEW_CORNERS); do \
+	  echo "top-views: corner $$corner"; \
+	  case $$corner in \
+	    slow) liberty='$(FLOW_SLOW_LIBERTY) $(TOP_SRAM_LIBERTY) $(TOP_TILE_SLOW_LIBERTY)' ;; \
+	    typical) liberty='$(FLOW_TYPICAL_LIBERTY) $(TOP_SRAM_LIBERTY) $(TOP_TILE_TYPICAL_LIBERTY)' ;; \
+	    fast) liberty='$(FLOW_FAST_LIBERTY) $(TOP_SRAM_LIBERTY) $(TOP_TILE_FAST_LIBERTY)' ;; \
+	  esac; \
+	  lef_out=""; \
+	  if [ $$corner = slow ]; then lef_out=VIEW_LEF_OUT=$(TOP_VIEWS)/irc_top.lef; fi; \
+	  env $$lef_out VIEW_LEF='$(TOP_LEF)' VIEW_LIBERTY="$$liberty" VIEW_DESIGN=$(TOP_FINAL_ODB) \
+	    VIEW_SPEF=$(TOP_FINAL_SPEF) VIEW_CORNER=$$corner VIEW_SDC=$(TOP_VIEWS)/irc_top_views.sdc \
+	    VIEW_LIBERTY_OUT=$(TOP_VIEWS)/irc_top_$$corner.lib \
+	    $(PNR_RUN) flow/irc_tile/views.tcl > $(TOP_VIEWS)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(TOP_VIEWS)/views_$$corner.log; exit 1; }; \
+	done
+
+# Hand-off views of both levels
+HANDOFF := build/handoff
+
+.PHONY: handoff
+handoff: tile-views top-views
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)
+	cp $(TOP_FINAL_GDS) $(HANDOFF)/irc_top.gds
+	cp $(TOP_VIEWS)/irc_top.lef $(TOP_VIEWS)/irc_top_*.lib $(HANDOFF)/
+	cp $(TOP_FINAL_NETLIST) $(HANDOFF)/irc_top.v
+	cp $(TOP_FINAL_SPEF) $(HANDOFF)/irc_top.spef
+	cp $(TOP_SDC) $(HANDOFF)/irc_top.sdc
+	cp $(TILE_FINAL_GDS) $(HANDOFF)/irc_tile.gds
+	cp $(TILE_ROUTED_VIEW_LEF) $(TILE_ROUTED_VIEW_LIBERTY) $(HANDOFF)/
+	cp $(TILE_FINAL_NETLIST) $(HANDOFF)/irc_tile.v
+	cp $(TILE_FINAL_SPEF) $(HANDOFF)/irc_tile.spef
+	cp $(TILE_SDC) $(HANDOFF)/irc_tile.sdc
+	@ls -l $(HANDOFF)
+
+# Routed views that the checks beyond sign-off read
+# ASAP7 has one set of extraction rules, so one SPEF serves the slow and the fast corner.
+SIGNOFF_CHECK_INPUTS = CHECK_TILE_NETLIST=$(TILE_FINAL_NETLIST) CHECK_TILE_SPEF_SLOW=$(TILE_FINAL_SPEF) \
+  CHECK_TILE_SPEF_FAST=$(TILE_FINAL_SPEF) CHECK_TOP_NETLIST=$(TOP_FINAL_NETLIST) \
+  CHECK_TOP_SPEF_SLOW=$(TOP_FINAL_SPEF) CHECK_TOP_SPEF_FAST=$(TOP_FINAL_SPEF) \
+  CHECK_TILE_STITCHED=$(TILE_FINAL_NETLIST) CHECK_TOP_STITCHED=$(TOP_FINAL_NETLIST) \
+  CHECK_TILE_LAYOUT=$(TILE_FINAL_DEF) CHECK_TOP_LAYOUT=$(TOP_FINAL_DEF) \
+  CHECK_TILE_DATABASE=$(TILE_FINAL_ODB) CHECK_TOP_DATABASE=$(TOP_FINAL_ODB)
+
+# Rebuild every level to GDS, sign each off, then run the checks beyond sign-off
+# Every step runs even when one before it fails, and the last line counts the failures.
+.PHONY: signoff
+signoff:
+	@failed=0; \
+	for step in "$(MAKE) tile-final tile-views" \
+	            "signoff run signoff/irc_tile.toml -j $(SIGNOFF_JOBS)" \
+	            "$(MAKE) top-final" \
+	            "signoff run signoff/irc_top.toml -j $(SIGNOFF_JOBS)" \
+	            "$(MAKE) checks $(SIGNOFF_CHECK_INPUTS)"; do \
+	  echo "signoff: $$step"; \
+	  $$step || { failed=$$((failed + 1)); echo "signoff: FAILED $$step"; }; \
+	done; \
+	echo "signoff: $$failed steps failed"; \
+	test $$failed -eq 0
