@@ -394,13 +394,13 @@ The edge channels carry the hop from tile 3 to tile 4, and the middle channel
 the clock, reset, register and scan wiring, so these three take nearly the
 specification's widest channel of 12 um.
 
-The tile's core is sized from a run through the clock tree and its repair, so
-that the routed tile lands at 58% utilization. With the tile's 8,650 um2 of
-cells and taps after that run and 2% more for routing repair, the core is
-129.276 x 117.72 um and the die 131.436 x 119.88 um (1.10:1, long edge facing
-the spine). The top's die is then 573.372 x 358.29 um and its spine 106.53 um
-tall. These figures follow the tile's RTL at ``N = 2``; the flow derives them
-again from every new tile outline.
+The tile's core is sized from a trial run through the clock tree and its
+repair (``flow/irc_tile/outline.tcl``): the cells after that run, with 2% more
+for routing repair and diodes, divided by the 58% target, plus the taps'
+fixed share. At ``N = 1`` the core is 121.662 x 110.7 um (13,468 um2) and the
+die 123.822 x 112.86 um (1.10:1, long edge facing the spine), and the routed
+tile lands at 57.5%. The top's die is then 542.916 x 339.12 um. The flow
+derives both outlines again from every new tile.
 
 Clocking
 --------
