@@ -164,7 +164,7 @@ proc tile_tree {liberty slew} {
 # 40 ps below that latest one, so the middle of the tile's flops lies 20 ps before it. The spine's
 # middle aims TRUNK_SPINE_LAG later still: extracted, the first routed top's spine flops came 25 ps
 # before the tiles' against the even estimate here, since its trees' estimated wires run slower, and
-# 8 ps more puts the spine's earliest flops past the tiles' earliest.
+# 16 ps more puts the spine's earliest flops past the tiles' earliest, by the flat arrivals.
 proc clock_figures {} {
   set tile_late 0.0
   set tile_slew 0.0
