@@ -149,4 +149,16 @@ module irc_bank (
   // Check that the queue never overflows
   assert property (@(posedge clk) disable iff ((reset !== 1'b0) || !reset_seen) !(push && queue_count == 2'd2));
 
+  // Check that a waiting feeder request is served within eight cycles
+  // The tile sees bank_yield one cycle late and then leaves one cycle in four idle, so a request
+  // that waits longer means the tile took its bank in every cycle and starved the feeder.
+  logic feeder_waiting;
+
+  assign feeder_waiting = (queue_count != 2'd0) & ~serve;
+
+  feeder_served: assert property (@(posedge clk) disable iff ((reset !== 1'b0) || !reset_seen)
+    !(feeder_waiting && $past(feeder_waiting, 1) && $past(feeder_waiting, 2) && $past(feeder_waiting, 3)
+      && $past(feeder_waiting, 4) && $past(feeder_waiting, 5) && $past(feeder_waiting, 6)
+      && $past(feeder_waiting, 7)));
+
 endmodule
