@@ -59,9 +59,8 @@ Plan review
      - Without flow control a tile receiving a ``w`` block and pivot rows
        together drops one.
      - high
-     - Credits on every pivot hop that reserve a slot at every tile
-       downstream, per-tile feed credits at the sequencer, and one group on
-       the pivot chain at a time.
+     - Credits on every pivot hop, counted per group (see S3), per-tile feed
+       credits at the sequencer, and one group on the pivot chain at a time.
      - RTL assertions on every receive buffer; bench ``test=inflight`` with
        random ``wgt_ready`` stalls.
    * - R6
@@ -149,8 +148,10 @@ plan review had not worked through.
      - ``bank_yield`` tells the tile that a feeder request waits. The tile
        then leaves one cycle in four idle, and the wrapper serves the feeder
        only in idle cycles, so no tile access is ever displaced.
-     - RTL assertion in the bank wrapper; bench ``test=workload`` and
-       ``test=inflight``, where input traffic meets dense row updates.
+     - RTL assertion ``feeder_served`` in every bank wrapper (a waiting
+       request is served within eight cycles; a wrapper that stops serving
+       fails it in every run); bench ``test=workload`` and ``test=inflight``,
+       where input traffic meets the row updates.
    * - S2
      - Pivot columns of two groups in flight interleave on the chain, and the
        second group's block replaces the resident block of the first, or
@@ -166,10 +167,13 @@ plan review had not worked through.
      - Hop-by-hop credits let a source send into a tile whose downstream
        neighbour has no room, so the beat is lost or the hop limit breaks.
      - high
-     - A credit reserves a slot at every tile downstream. A tile returns a
-       credit upstream only for a slot that it holds free and that it holds
-       a downstream credit for, and spends downstream credits on its own
-       beats only.
+     - Each tile returns to its upstream neighbour exactly as many credits
+       per group as beats will come from upstream (0, 36, 68, 96, 120, 140,
+       156 and 168 for tiles 0 to 7), opened when it takes START, and a
+       tile sends its own beats only after every upstream beat of the group
+       has passed. A first rule that passed a credit up whenever a slot and a
+       downstream credit were free let tile 0 hold every slot of the chain,
+       so tile 1 never sent its column.
      - RTL assertions that no receive buffer overflows; bench
        ``test=inflight``.
    * - S4
