@@ -435,3 +435,12 @@ VSS bumps of 16 um on a 40 um pitch per rail, the two arrays offset by 20 um
 in x and y. The drop analysis is fed on the M9 straps under each pad and
 nowhere else. The static drop limit of 2% per rail is shared as 1.7% for the
 top and 0.3% for a tile, with 4 mW for every SRAM.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit bb35ee9. It rests on the bench passing all ten
+runs bit-exact against the model, coverage of 99% of lines and branches, the
+tile's gate simulation from three random starts and from all ones, and both
+levels routed and run through sign-off. From then on an RTL change needs a
+reason from a report, a review or a failing test, written in its commit.
