@@ -113,3 +113,8 @@ signoff:
 	done; \
 	echo "signoff: $$failed steps failed"; \
 	test $$failed -eq 0
+
+# Shrink the routed top's picture for the README
+.PHONY: readme-picture
+readme-picture:
+	convert doc/images/irc_top_routed.png -resize 640x -colors 64 doc/images/irc_top_small.png
