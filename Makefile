@@ -98,6 +98,11 @@ SIGNOFF_CHECK_INPUTS = CHECK_TILE_NETLIST=$(TILE_FINAL_NETLIST) CHECK_TILE_SPEF_
   CHECK_TILE_LAYOUT=$(TILE_FINAL_DEF) CHECK_TOP_LAYOUT=$(TOP_FINAL_DEF) \
   CHECK_TILE_DATABASE=$(TILE_FINAL_ODB) CHECK_TOP_DATABASE=$(TOP_FINAL_ODB)
 
+# Run the checks beyond sign-off on the routed levels
+.PHONY: checks-routed
+checks-routed:
+	$(MAKE) --no-print-directory checks $(SIGNOFF_CHECK_INPUTS)
+
 # Rebuild every level to GDS, sign each off, then run the checks beyond sign-off
 # Every step runs even when one before it fails, and the last line counts the failures.
 .PHONY: signoff
@@ -107,7 +112,7 @@ signoff:
 	            "signoff run signoff/irc_tile.toml -j $(SIGNOFF_JOBS)" \
 	            "$(MAKE) top-final" \
 	            "signoff run signoff/irc_top.toml -j $(SIGNOFF_JOBS)" \
-	            "$(MAKE) checks $(SIGNOFF_CHECK_INPUTS)"; do \
+	            "$(MAKE) checks-routed"; do \
 	  echo "signoff: $$step"; \
 	  $$step || { failed=$$((failed + 1)); echo "signoff: FAILED $$step"; }; \
 	done; \
