@@ -3,7 +3,6 @@
 source $::env(IRC_ROOT)/flow/irc_top/outline.tcl
 set outline [outline::derive $::env(TOP_TILE_LEF)]
 set block [ord::get_db_block]
-set unit [$block getDbUnitsPerMicron]
 set trunk_cell $::env(TRUNK_CELL)
 set middle [dict get $outline middle]
 set spine_centre [expr {([dict get $outline spine_low] + [dict get $outline spine_high]) / 2}]
@@ -67,15 +66,19 @@ set clock_net [[$block findBTerm clk] getNet]
 set south [trunk_buffer $trunk_cell clock_trunk_south $middle 3.0 [$clock_net getName]]
 set root [trunk_buffer $trunk_cell clock_trunk_root $middle $spine_centre [driven_net $south]]
 set root_net [driven_net $root]
+puts [format "trunk: root at %.3f %.3f um" $middle $spine_centre]
+
+# Keep the port's net named after the port
+# The buffer inserted after the port takes over the port's net with its loads.
 set clock_net [[$block findBTerm clk] getNet]
 $clock_net rename clk
-puts [format "trunk: root at %.3f %.3f um" $middle $spine_centre]
 
 # Build the spine's own trees below the root, and the reg_clk tree
 # The trunk above the root stays as built, and the builder balances the gated branches.
 set_dont_touch [get_cells [lmap inst $::trunk_insts { $inst getName }]]
 set_dont_touch [get_nets [list [$clock_net getName] [driven_net $south]]]
 clock_tree_synthesis -buf_list $::env(TRUNK_TREE_CELLS) -apply_ndr none -max_skew $::env(TRUNK_TREE_SKEW)
+
 # Find the flops below a clock net
 # The walk passes buffers, inverters and clock gates.
 proc tree_flops {net} {
@@ -96,6 +99,8 @@ proc tree_flops {net} {
   }
   return $flops
 }
+
+# Collect the spine's flops and the root's loads
 set ::spine_flops [tree_flops [$block findNet $root_net]]
 puts "trunk: the spine's trees clock [llength $::spine_flops] flops"
 set spine_loads {}
@@ -213,6 +218,7 @@ while {$added < $::env(TRUNK_DELAY_LIMIT)} {
   set gap $next
   incr added
 }
+
 # Size the delay cells for the closest meeting
 # One cell moves the spine by some 40 ps, so each cell in turn takes the size that leaves the
 # middles closest.
