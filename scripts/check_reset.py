@@ -2,36 +2,8 @@
 
 import argparse
 import os
-import re
 
 from check_common import Tally, run_main, run_planted, run_template, write_cell_models, write_file_list
-
-
-# Tile netlist that takes the top's parameter overrides
-# The top's RTL passes the tile's parameters to each instance, and a netlist has none. The copy
-# declares them with the RTL's defaults, which synthesis used, so that the top links.
-
-def tile_netlist_with_parameters(netlist, sources, work):
-    header = ""
-    for source in sources:
-        with open(source) as handle:
-            text = handle.read()
-        match = re.search(r"\bmodule\s+irc_tile\s*#\s*\((.*?)\)\s*\(", text, re.S)
-        if match:
-            header = match.group(1)
-    parameters = re.findall(r"parameter\s+(?:\w+\s+)?(\w+)\s*=\s*([^,\n]+)", header)
-    if not parameters:
-        return netlist
-    with open(netlist) as handle:
-        text = handle.read()
-    declarations = "".join(f"  parameter {name} = {value.strip()};\n" for name, value in parameters)
-    text = re.sub(r"(\bmodule\s+irc_tile\b[^;]*;\n)", lambda match: match.group(1) + declarations, text, count=1)
-    copy = os.path.join(work, "irc_tile_netlist.v")
-    with open(copy, "w") as handle:
-        handle.write(text)
-    print(f"reset: the tile netlist declares {', '.join(name for name, _ in parameters)} for the top's overrides",
-          flush=True)
-    return copy
 
 
 def main():
@@ -65,8 +37,6 @@ def main():
 
     # Sources of each view
     tile_netlist = args.tile_netlist
-    if os.path.exists(tile_netlist):
-        tile_netlist = tile_netlist_with_parameters(tile_netlist, args.tile_sources, args.work)
     views = {
         "rtl": args.macro_models + args.top_sources + args.tile_sources,
         "tile": models + args.macro_models + args.top_sources + [tile_netlist],
