@@ -101,6 +101,10 @@ SIGNOFF_CHECK_INPUTS = CHECK_TILE_NETLIST=$(TILE_FINAL_NETLIST) CHECK_TILE_SPEF_
 # Run the checks beyond sign-off on the routed levels
 .PHONY: checks-routed
 checks-routed:
+	$(PYTHON) scripts/check_targets.py --level tile --stage routed --def $(TILE_FINAL_DEF) \
+	  --config flow/irc_tile/config.mk --chains $(TILE_SCAN_CHAINS)
+	$(PYTHON) scripts/check_targets.py --level top --def $(TOP_FINAL_DEF) --config flow/irc_top/config.mk \
+	  --lef $(TOP_TILE_LEF)
 	$(MAKE) --no-print-directory checks $(SIGNOFF_CHECK_INPUTS)
 
 # Rebuild every level to GDS, sign each off, then run the checks beyond sign-off

@@ -1,0 +1,33 @@
+Runs
+====
+
+Each row is a layout run that decided something, with the stage it reached and
+the figures of its last stage. Setup is the worst slack at SS with the 5%
+derate and the uncertainty, hold the worst at FF; TNS was 0 in every row.
+Figures up to routing come from the flow's own timing, the sign-off rows from
+the sign-off command. Overflow counts global-route edges short of tracks.
+
+=====  ========  =====  ==================  ========  =======  ========  ==========  ==========
+Level  Commit    N      Stage               Setup     Hold     Overflow  DRC         Cell area
+=====  ========  =====  ==================  ========  =======  ========  ==========  ==========
+tile   167e391   2      placed              +30 ps    ideal    -         -           -
+tile   c53821a   1      sign-off, whole     +42.3 ps  +8.5 ps  0         0           7,691 um2
+top    c0d23b4   2      placed              +14.9 ps  +1.6 ps  -         -           -
+top    872b272   1      global route        +29.7 ps  +7.0 ps  0         -           -
+top    f7af17a   1      routed, GDS         +38.0 ps  +5.9 ps  0         0 (router)  -
+top    9be0ab9   1      sign-off, whole     +43.0 ps  +5.6 ps  0         0           5,772 um2
+=====  ========  =====  ==================  ========  =======  ========  ==========  ==========
+
+The tile's first placement missed by 72 ps on the multiplier's partial-product
+stage, whose operand register fans out to four multipliers. Setup repair after
+detailed placement took it to +30 ps; no RTL change was needed. The top's
+first routed run carried 18,484 buffers that the layout tool's crosstalk repair
+put on the nets into and over the tiles, which no limit asks for; with that
+repair left out the top routed with no edge short of tracks. The duplicate
+supply vias at the SRAMs' edges gave 344 V6 cut-spacing markers until they were
+removed after the grid was built.
+
+Records of the decisions: ``numerics-accuracy.rst`` (covariance shift and
+noise term), ``tile-size.rst`` (MAC cells per tile), ``throughput.rst`` (group
+interval), ``mutants.rst`` (mutant check). The sign-off excerpts are in
+``signoff/reports``.
