@@ -1,0 +1,65 @@
+Integration notes
+=================
+
+Landler-IRC is delivered as one hardened macro, ``irc_top``, with eight copies
+of the hardened tile ``irc_tile`` inside it. You instantiate ``irc_top`` once
+per carrier, beside the channel estimator (west) and the equalizer (east), on
+the clock spine that the three blocks share.
+
+Views
+-----
+
+``make handoff`` collects the views of both levels into ``build/handoff``:
+
+=================  ===========================  ============================
+View               Top                          Tile
+=================  ===========================  ============================
+GDS                ``irc_top.gds``              ``irc_tile.gds``
+LEF                ``irc_top.lef``              ``irc_tile.lef``
+Liberty            ``irc_top_{slow,typical,     ``irc_tile_{slow,typical,
+                   fast}.lib``                  fast}.lib``
+Netlist            ``irc_top.v``                ``irc_tile.v``
+Parasitics         ``irc_top_{slow,fast}.spef``  ``irc_tile_{slow,fast}.spef``
+Constraints        ``irc_top.sdc``              ``irc_tile.sdc``
+=================  ===========================  ============================
+
+The top's netlist instantiates ``irc_tile`` by name, so a flat netlist needs
+both files. Each Liberty view is written in a session with its own corner
+only, from constraints without driving cells on the clock port.
+
+Clocks and resets
+-----------------
+
+``clk`` (941 ps) and ``reg_clk`` (5 ns) are asynchronous to each other.
+Both enter at the middle of the south edge. The block's insertion delay from
+the ``clk`` pin to any flop is at most 600 ps, including the tiles' own
+trees, and its skew at most 100 ps, so that it can share the spine with the
+estimator and the equalizer. Budget your side of every stream port with the
+figures of the interface document: 376 ps outside the block for the residual
+and channel streams, 470 ps for the weight stream and 2.75 ns for the
+register port, each counted from the mean clock arrival at the block's port
+registers.
+
+``rst_n`` and ``reg_rst_n`` may be driven from any source. Each is
+synchronized inside the block on both edges, so the handshake outputs change
+only on a clock edge of their own domain. Hold each reset for the minimum
+length that the interface gives.
+
+Test
+----
+
+``scan_mode`` holds both internal resets released and must be high for the
+whole of a scan test. ``scan_en`` selects shift at 100 MHz. The block has 36
+chains, each with its own ``scan_in`` and ``scan_out`` pin: chains 0 to 31
+run through the tiles (chain ``4J+k`` is chain ``k`` of tile ``J``), chains
+32 to 34 through the top's ``clk`` flops and chain 35 through its
+``reg_clk`` flops. No chain mixes clock domains. The scan flops of ASAP7 have
+only an inverting output, so a chain of odd length inverts its data.
+
+Power
+-----
+
+The block takes VDD and VSS from bumps of 16 um on a 40 um pitch per rail, the
+two arrays offset by 20 um in x and y, onto its M9 straps. M8 and M9 carry
+power only. The static drop is held to 1.7% for the top's grid and 0.3% for
+each tile's, 2% per rail in all, with 4 mW for every SRAM.

@@ -1,0 +1,76 @@
+# Landler-IRC
+
+Landler-IRC is the uplink interference-rejection weight solver of a massive-MIMO
+baseband SoC, one instance per 100 MHz carrier of a 32T32R radio. For each group of two
+PRBs it forms the Hermitian covariance of 12 residual vectors, adds the group's noise
+term, factors the matrix by blocked complex Cholesky and solves forward and back against
+8 layer channel columns. The 32x8 complex weights leave on a 128-bit stream to the
+equalizer. It is hardened on ASAP7 at 1.0625 GHz (941 ps, SS with 5% OCV) as one top
+level, `irc_top`, with eight copies of the hardened tile `irc_tile`, eight
+`fakeram_256x64` banks and two `fakeram7_128x64` channel buffers.
+
+![The routed top level](doc/images/irc_top_small.png)
+
+**The design is not signed off.** Both levels are routed to GDS and run through sign-off;
+the open items are listed in `signoff/pending` and in the table below.
+
+## Targets and results
+
+Figures from the sign-off runs named in `runs/runs.rst` (tile at commit c53821a, top at
+9be0ab9), from the checks beyond sign-off (`make checks-routed`) and from the bench. The RTL
+is frozen at commit bb35ee9.
+
+| Target | Specification | Tile | Top | Status |
+| --- | --- | --- | --- | --- |
+| Setup at SS, 5% OCV, 941 ps | slack >= 0 | +42.3 ps | +43.0 ps | met |
+| Hold at FF | slack >= 0 | +8.5 ps | +5.6 ps | met |
+| Flat setup and hold across the hierarchy | slack >= 0 | | +27.6 ps, +7.1 ps | met |
+| Clock insertion to any flop, tiles included | <= 600 ps | 206 ps inside the tile | 474.8 ps | met |
+| Clock skew over every flop of the block | <= 100 ps | 26.5 ps | 103.0 ps flat (32.0 ps over the top's own flops) | open |
+| SLVT share of cells | <= 28% | 6.6% | 10.6% | met |
+| RVT share of cells | >= 30% | 78.2% | 79.6% | met |
+| Tile utilization, routed | 58% | 57.5% | | met |
+| Outline | 1.6:1 | 123.822 x 112.86 um | 542.916 x 339.12 um (1.601:1) | met |
+| Channels | <= 12 um | | 11.90 um widest | met |
+| Static IR drop per rail | 0.3% tile, 1.7% top | 0.104% | 0.961% | met |
+| Routing layers | tile M1-M6, top M1-M7 | M2-M6 | M2-M7, M8-M9 power | met |
+| DRC, LVS, router violations | none | 0, pass, 0 | 0, pass, 0 | met |
+| Group interval x N (sustained workload) | <= 3,600 | | 13,454 x 1 | open |
+| Mutants caught, general draw | >= 26 of 30 | 27 of 30 | 22 of 30 | open |
+| Line and branch coverage | >= 90% | 99.3%, 98.7% | 99.4%, 98.9% | met |
+| Cells, synthesized | tile 56,000 limit, top 36,000 | 35,657 | 23,653 own | met |
+| Scan chains | every flop | 4 chains | 36 chains, shift passes on all | met |
+
+Sign-off verdicts: `irc_tile` SIGNOFF PASS; `irc_top` FAIL on its last whole run (crossings,
+which now pass after their entries were added, and the missing record row) with mutants and
+the group interval open. The open items, with their figures and causes, are in
+`signoff/pending`.
+
+## Documents
+
+- `doc/specification.rst`: the function, the arithmetic, the tile interface, the
+  schedule, the floorplan, clocking and power, and the sizes.
+- `doc/interface.rst`: ports, streams, registers and resets, as seen from outside.
+- `doc/integration.rst`: views, clocks, resets, test and power for chip integration.
+- `doc/design_review.rst`: the faults found in the plan and the test or run that covers each.
+- `runs/`: the table of runs and a record of each run that decided something.
+
+## Building and testing
+
+The project needs the installed tools named in `tools/README.rst` (synthesis, place and
+route, simulation and equivalence), the open tools beside them (Verilator, OpenROAD,
+Yosys, KLayout), OpenROAD-flow-scripts with the ASAP7 platform, and the sign-off command
+`signoff`, which judges every level. All that names the four installed tools lives in
+`tools/`.
+
+| Command | What it does |
+| --- | --- |
+| `make ci` | The test command: model check, the bench, coverage and mutants through sign-off at both levels, the tile flow through placement with its checks, equivalence of the placed tile, the early sign-off runs of both levels and the floorplan and scan target check. CI runs it through `.ci/run`. |
+| `make function` | The bench on the RTL through sign-off. |
+| `make tile-final`, `make top-final` | Each level from RTL to GDS. Stages rerun only when their inputs' content changes. |
+| `make signoff` | Every level from a clean checkout to GDS, then the sign-off command on each level and the checks beyond it. |
+| `make checks` | The checks beyond sign-off: four-state reset, scan shift through every chain, Vt mix, insertion and skew over every flop, flat timing across the hierarchy. |
+| `make handoff` | The hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/handoff`. |
+
+`build/` should be a link to a folder outside the checkout, so that a release run starts
+empty.
