@@ -364,6 +364,39 @@ chain is sequential from tile to tile, because a tile sends its rows only
 after its whole diagonal block is factored, and the back solve is
 sequential through the weight output and the feed bus.
 
+Work and bank accesses per group. The reference model's schedule
+(``model/schedule.py``) counts, for every tile, the complex MACs of each phase
+and the words that the tile reads and writes at its bank, and it confirms the
+plan's MAC table:
+
+=====  =====  =====  =====  =====  =====  =====  ==========
+Tile   Cov.   Pivot  Diag.  Fwd.   Back   MACs   Bank words
+=====  =====  =====  =====  =====  =====  =====  ==========
+0      1464   0      300    80     976    2820   481
+1      1272   424    260    208    848    3012   531
+2      1080   720    220    336    720    3076   549
+3      888    888    180    464    592    3012   535
+4      696    928    140    592    464    2820   489
+5      504    840    100    720    336    2500   411
+6      312    624    60     848    208    2052   301
+7      120    280    20     976    80     1476   159
+=====  =====  =====  =====  =====  =====  =====  ==========
+
+The bank words count one read and one write of every stored word that a
+phase changes, as in a design that keeps each solve block in its
+accumulators. The design as built also reads and writes each row of its block
+column in every diagonal pass, so its diagonal phase takes about 17 bank
+cycles a row. The residual feeder adds 24 staging writes and 24 staged reads
+at every bank for each group, in cycles that the tile leaves idle.
+
+Two groups are in flight in this sense: while group A is in the tiles, group
+B is received, its exponents are found, its residual samples are staged in
+the other staging region of the banks (words 208 to 231 or 232 to 255) and
+its channel columns fill the other channel buffer. B's feed words start after
+A's last WBLK word. Every tile takes every feed word, so B's covariance
+overlaps only tile 0's last solve of A, for as long as tile 0's input buffer
+of 8 words has room.
+
 Floorplan
 ---------
 
