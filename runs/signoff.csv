@@ -13,3 +13,19 @@ irc_tile,setup_slack_ns,0.042252
 irc_tile,synth_cells,35657
 irc_tile,timed_endpoints,48448
 irc_tile,wire_length_um,370936
+irc_top,bench_group_cycles,13454
+irc_top,bench_mac_cells,1
+irc_top,cell_area_um2,5771.65
+irc_top,core_area_um2,182213
+irc_top,die_area_um2,184114
+irc_top,excepted_endpoints,498
+irc_top,exceptions,14
+irc_top,group_interval,13454
+irc_top,hold_slack_ns,0.005611
+irc_top,max_delays_ns,32.822
+irc_top,period_ns,0.941
+irc_top,power_mw,136.365
+irc_top,setup_slack_ns,0.043004
+irc_top,synth_cells,23653
+irc_top,timed_endpoints,38721
+irc_top,wire_length_um,899696
