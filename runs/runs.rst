@@ -16,6 +16,7 @@ top    c0d23b4   2      placed              +14.9 ps  +1.6 ps  -         -      
 top    872b272   1      global route        +29.7 ps  +7.0 ps  0         -           -
 top    f7af17a   1      routed, GDS         +38.0 ps  +5.9 ps  0         0 (router)  -
 top    9be0ab9   1      sign-off, whole     +43.0 ps  +5.6 ps  0         0           5,772 um2
+top    de291b2   1      sign-off, no DRC    +43.0 ps  +5.6 ps  0         -           5,772 um2
 =====  ========  =====  ==================  ========  =======  ========  ==========  ==========
 
 The tile's first placement missed by 72 ps on the multiplier's partial-product

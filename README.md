@@ -41,10 +41,13 @@ is frozen at commit bb35ee9.
 | Cells, synthesized | tile 56,000 limit, top 36,000 | 35,657 | 23,653 own | met |
 | Scan chains | every flop | 4 chains | 36 chains, shift passes on all | met |
 
-Sign-off verdicts: `irc_tile` SIGNOFF PASS; `irc_top` FAIL on its last whole run (crossings,
-which now pass after their entries were added, and the missing record row) with mutants and
-the group interval open. The open items, with their figures and causes, are in
-`signoff/pending`.
+Sign-off verdicts: `irc_tile` SIGNOFF PASS on its whole run. `irc_top` ran whole once (83
+minutes, DRC and LVS clean) and failed on crossings that were not yet listed and on the missing
+record row; a second run of every check but DRC on the same layout, with the crossings listed,
+passed 27 checks and left mutants and the group interval open, and it wrote the record. Its
+only failure was the pending record row that the run itself made stale, since removed. The
+open items, with their figures and causes, are in `signoff/pending`; the excerpts are in
+`signoff/reports`.
 
 ## Documents
 
