@@ -49,6 +49,23 @@ only failure was the pending record row that the run itself made stale, since re
 open items, with their figures and causes, are in `signoff/pending`; the excerpts are in
 `signoff/reports`.
 
+## Open items
+
+- The group interval is 13,454 cycles against 3,600/N. Groups do not overlap in the tiles, and
+  each tile's diagonal factorization and solves lie on one chain through all eight tiles.
+  Three attempts are recorded in `runs/throughput.rst`; the third, row-streamed factorization
+  (9,368 cycles at N = 1, 22% more cells), is kept on the branch `rowstream` and not in the
+  design.
+- The mutant check catches 22 of 30 in its general draw against 26. The check's own proofs do
+  not finish at this size; `runs/mutants.rst` gives the survivors and why six of them change
+  no output.
+- The flat clock skew over every flop is 103.0 ps against 100 ps (the own check
+  `checks-clock`, with the 5% derate and no common-path credit). Each tile's own tree spans
+  88 to 90 ps of it.
+- The sign-off command's mutant check reads a write to a part-select at a variable offset as a
+  shift that Verilator places wrongly, so the tile's engine writes its stores by element of
+  packed arrays (`runs/mutants.rst`).
+
 ## Documents
 
 - `doc/specification.rst`: the function, the arithmetic, the tile interface, the
