@@ -54,8 +54,7 @@ open items, with their figures and causes, are in `signoff/pending`; the excerpt
 - The group interval is 13,454 cycles against 3,600/N. Groups do not overlap in the tiles, and
   each tile's diagonal factorization and solves lie on one chain through all eight tiles.
   Three attempts are recorded in `runs/throughput.rst`; the third, row-streamed factorization
-  (9,368 cycles at N = 1, 22% more cells), is kept on the branch `rowstream` and not in the
-  design.
+  (9,368 cycles at N = 1, 22% more cells), was not taken into the design.
 - The mutant check catches 22 of 30 in its general draw against 26. The check's own proofs do
   not finish at this size; `runs/mutants.rst` gives the survivors and why six of them change
   no output.
