@@ -17,6 +17,7 @@ top    872b272   1      global route        +29.7 ps  +7.0 ps  0         -      
 top    f7af17a   1      routed, GDS         +38.0 ps  +5.9 ps  0         0 (router)  -
 top    9be0ab9   1      sign-off, whole     +43.0 ps  +5.6 ps  0         0           5,772 um2
 top    de291b2   1      sign-off, no DRC    +43.0 ps  +5.6 ps  0         -           5,772 um2
+top    9eb42a0   1      rebuilt, timing     +61.0 ps  +7.8 ps  0         -           -
 =====  ========  =====  ==================  ========  =======  ========  ==========  ==========
 
 The tile's first placement missed by 72 ps on the multiplier's partial-product
@@ -27,6 +28,11 @@ put on the nets into and over the tiles, which no limit asks for; with that
 repair left out the top routed with no edge short of tracks. The duplicate
 supply vias at the SRAMs' edges gave 344 V6 cut-spacing markers until they were
 removed after the grid was built.
+
+The last row is the top rebuilt by ``make handoff`` after synthesis stopped
+reading assertions (23,451 cells of the top's own logic), judged by sign-off's
+slack, electrical and clocks checks only: all pass, with 414 ps of clock
+latency and 22.8 ps of skew over the top's own flops. It has no whole run.
 
 Records of the decisions: ``numerics-accuracy.rst`` (covariance shift and
 noise term), ``tile-size.rst`` (MAC cells per tile), ``throughput.rst`` (group
