@@ -41,7 +41,7 @@ step top-function verdict build/ci/top-function.out \
 step tile-function verdict build/ci/tile-function.out \
   signoff run signoff/irc_tile.toml --only lock,design,bench -j 4 --out build/ci/signoff/tile-function
 step tile-place make tile-place
-step tile-equivalence make tile-eqcheck
+step tile-equivalence make tile-equivalence
 step tile-early verdict build/ci/tile-early.out \
   signoff run signoff/irc_tile.toml --early build/irc_tile/irc_tile_placed.def -j 4 --out build/ci/signoff/tile-early
 step top-synth make top-synth
