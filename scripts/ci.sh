@@ -36,8 +36,15 @@ verdict() {
 }
 
 step model python3 model/check_model.py
-step top-function verdict build/ci/top-function.out \
-  signoff run signoff/irc_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff/top-function
+
+# Start the top's function checks beside the layout steps, since they take most of the time
+echo "ci: top-function started in the background"
+top_started=$SECONDS
+verdict build/ci/top-function.out \
+  signoff run signoff/irc_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff/top-function \
+  > build/ci/top-function.log 2>&1 &
+top_pid=$!
+
 step tile-function verdict build/ci/tile-function.out \
   signoff run signoff/irc_tile.toml --only lock,design,bench -j 4 --out build/ci/signoff/tile-function
 step tile-place make tile-place
@@ -48,6 +55,17 @@ step top-synth make top-synth
 step top-early verdict build/ci/top-early.out \
   signoff run signoff/irc_top.toml --early build/irc_top/synthesis/irc_top.v -j 4 --out build/ci/signoff/top-early
 step targets make check-targets
+
+# Collect the top's function checks
+if wait "$top_pid"; then
+  passed=$((passed + 1))
+  echo "ci: top-function passed in $((SECONDS - top_started)) s"
+else
+  failed=$((failed + 1))
+  failures+=(top-function)
+  echo "ci: top-function FAILED in $((SECONDS - top_started)) s, last lines:"
+  tail -25 build/ci/top-function.log | sed 's/^/  /'
+fi
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
