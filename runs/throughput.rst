@@ -39,7 +39,8 @@ solves issue products only for the row that changes. On the workload it took
 35,657), and the goal stayed missed by a factor of 2.6. It was not taken into
 the design, because the tile would then have to be sized, routed and signed
 off again at both levels within the same release. Its last passing commit,
-c7a8916, lies on a side branch outside main.
+c7a8916, was kept on a side branch that is no longer in the repository, so
+its figures stand here only as recorded.
 
 N = 1 is the design's setting (see runs/tile-size.rst), so the goal figure is
 13,454 against 3,600. What is left is structural: each tile sends its pivot
