@@ -20,9 +20,9 @@ def model_weights(result):
     weights = np.zeros((irc_model.PORTS, irc_model.LAYERS), dtype=complex)
     for position, j in enumerate(range(irc_model.BLOCKS - 1, -1, -1)):
         mantissas, _ = result["blocks"][j]
-        scale = 2.0 ** (result["exponents"][position] - 15)
-        for r in range(4):
-            for l in range(irc_model.LAYERS):
+        for l in range(irc_model.LAYERS):
+            scale = 2.0 ** (result["exponents"][irc_model.LAYERS * position + l] - 15)
+            for r in range(4):
                 weights[4 * j + r, l] = complex(*mantissas[r][l]) * scale
     return weights
 

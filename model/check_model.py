@@ -151,10 +151,10 @@ def check_cases(checker):
         exponents = irc_model.read_hex_lines(stem + ".wexp")
         infos = irc_model.read_hex_lines(stem + ".info")
         for index, (res, noise, chn) in enumerate(groups):
-            result = irc_model.run_group(res, noise, chn)
+            result = irc_model.run_group(res, noise, chn, solve_exponent="block")
             info = result["er"] | (result["eh"] << 8) | (int(result["clamp"]) << 16) | (result["shift"] << 24)
             same = (result["beats"] == weights[64 * index:64 * (index + 1)]
-                    and [e & 0xFF for e in result["exponents"]] == exponents[8 * index:8 * (index + 1)]
+                    and [e & 0xFF for e in irc_model.case_exponents(result)] == exponents[8 * index:8 * (index + 1)]
                     and info == infos[index])
             checker.expect(f"case {name} group {index} reproduces", same)
 

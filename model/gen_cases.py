@@ -149,25 +149,26 @@ def write_lines(path, lines):
         handle.write("".join(line + "\n" for line in lines))
 
 
-def write_case(directory, name, seed, kinds):
+def write_case(directory, name, seed, kinds, rule):
     rng = np.random.default_rng(seed)
     files = {suffix: [] for suffix in ("res", "noise", "chn", "wgt", "wexp", "info")}
     for index, kind in enumerate(kinds):
         residuals, noise, channel = kind(rng)
         res = residual_beats(residuals)
         chn = channel_beats(channel)
-        result = irc_model.run_group(res, noise, chn)
+        result = irc_model.run_group(res, noise, chn, solve_exponent=rule)
+        exponents = irc_model.case_exponents(result)
 
         # Collect the stream lines of the group
         files["res"] += [f"{beat:032x}" for beat in res]
         files["noise"].append(f"{noise:08x}")
         files["chn"] += [f"{beat:032x}" for beat in chn]
         files["wgt"] += [f"{beat:032x}" for beat in result["beats"]]
-        files["wexp"] += [f"{exponent & 0xFF:02x}" for exponent in result["exponents"]]
+        files["wexp"] += [f"{exponent & 0xFF:02x}" for exponent in exponents]
         info = result["er"] | (result["eh"] << 8) | (int(result["clamp"]) << 16) | (result["shift"] << 24)
         files["info"].append(f"{info:08x}")
         print(f"{name} group {index}: {kind.__name__[6:]}, er {result['er']}, eh {result['eh']}, "
-              f"clamp {int(result['clamp'])}, wgt_exponent {result['exponents']}")
+              f"clamp {int(result['clamp'])}, wgt_exponent {exponents}")
 
     # Write the case files
     write_lines(os.path.join(directory, f"{name}.groups"), [f"{len(kinds):x}"])
@@ -177,15 +178,25 @@ def write_case(directory, name, seed, kinds):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the bench cases")
-    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
+    parser.add_argument("--out", help="folder for the case files (default tests/cases, block rule only)")
+    parser.add_argument("--solve-exponent", choices=irc_model.SOLVE_RULES, default="block",
+                        help="block: one wgt_exponent per block, as the RTL is built; "
+                             "column: one per beat, written only to a folder given with --out")
     parser.add_argument("--only", nargs="*", help="case names to write")
     arguments = parser.parse_args()
 
+    # Keep column-rule cases out of tests/cases until the bench reads one exponent per beat
+    if arguments.out is None:
+        if arguments.solve_exponent != "block":
+            parser.error("column-rule cases need a folder given with --out")
+        arguments.out = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+
     os.makedirs(arguments.out, exist_ok=True)
+    print(f"writing {arguments.solve_exponent}-rule cases")
     for name, seed, kinds in CASES:
         if arguments.only and name not in arguments.only:
             continue
-        write_case(arguments.out, name, seed, kinds)
+        write_case(arguments.out, name, seed, kinds, arguments.solve_exponent)
     print(f"wrote cases to {os.path.normpath(arguments.out)}")
 
 

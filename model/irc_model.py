@@ -12,7 +12,8 @@ BLOCKS = 8
 RESIDUAL_BEATS = 96
 CHANNEL_BEATS = 64
 PIVOT_FLOOR = 16
-ZERO_BLOCK_EXPONENT = -128
+ZERO_EXPONENT = -128
+SOLVE_RULES = ("column", "block")
 
 
 # Narrowing operators
@@ -167,9 +168,13 @@ class Trace:
     def pair(self, label, value):
         self.lines.append(f"{label} {value[0]} {value[1]}")
 
-    def block(self, label, block):
-        mantissas, exponent = block
-        self.value(f"{label}.E", exponent)
+    def block(self, label, block, rule):
+        mantissas, exponents = block
+        if rule == "block":
+            self.value(f"{label}.E", exponents[0])
+        else:
+            for l in range(LAYERS):
+                self.value(f"{label}.E[{l}]", exponents[l])
         for r in range(4):
             for l in range(LAYERS):
                 self.pair(f"{label}.M[{r}][{l}]", mantissas[r][l])
@@ -182,7 +187,7 @@ class NoTrace:
     def pair(self, label, value):
         pass
 
-    def block(self, label, block):
+    def block(self, label, block, rule):
         pass
 
 
@@ -269,28 +274,37 @@ def factor(a, trace):
 
 # Solve blocks
 
-def renormalize(acc, exponent):
-    peak = 0
-    for row in acc:
-        for value in row:
-            peak = max(peak, mag(value[0]), mag(value[1]))
-    if peak == 0:
-        return mantissas_zero(), ZERO_BLOCK_EXPONENT
-    g = max(bitlen(peak) - 30, -15)
-    mantissas = [[narrow(value, 15 + g) for value in row] for row in acc]
-
-    # Saturate to the 8-bit exponent field
-    return mantissas, sat8(exponent + g)
+def exponent_groups(rule):
+    # Give each 4x1 column its own exponent, or the whole 4x8 block one
+    if rule == "column":
+        return [[l] for l in range(LAYERS)]
+    return [list(range(LAYERS))]
 
 
-def mantissas_zero():
-    return [[(0, 0)] * LAYERS for _ in range(4)]
+def renormalize(acc, exponents, rule):
+    # Leave zero columns at the lowest exponent so that they never shift a nonzero operand away
+    mantissas = [[(0, 0)] * LAYERS for _ in range(4)]
+    renormalized = [ZERO_EXPONENT] * LAYERS
+
+    # Narrow each group of columns by the peak of its parts
+    for columns in exponent_groups(rule):
+        peak = max(max(mag(acc[r][l][0]), mag(acc[r][l][1])) for r in range(4) for l in columns)
+        if peak == 0:
+            continue
+        g = max(bitlen(peak) - 30, -15)
+        for l in columns:
+            for r in range(4):
+                mantissas[r][l] = narrow(acc[r][l], 15 + g)
+
+            # Saturate to the 8-bit exponent field
+            renormalized[l] = sat8(exponents[l] + g)
+    return mantissas, renormalized
 
 
-def chain_update(block, other, pivot_block):
-    mantissas, exponent = block
-    other_mantissas, other_exponent = other
-    x = max(exponent, other_exponent)
+def chain_update(block, other, pivot_block, rule):
+    mantissas, exponents = block
+    other_mantissas, other_exponents = other
+    x = [max(exponents[l], other_exponents[l]) for l in range(LAYERS)]
     acc = []
     for r in range(4):
         row = []
@@ -299,25 +313,25 @@ def chain_update(block, other, pivot_block):
             for m in range(4):
                 product = cmul(pivot_block[r][m], other_mantissas[m][l])
                 total = (total[0] + product[0], total[1] + product[1])
-            own = rshr_complex(cscale(mantissas[r][l], 1 << 15), x - exponent)
-            row.append(csub(own, rshr_complex(total, x - other_exponent)))
+            own = rshr_complex(cscale(mantissas[r][l], 1 << 15), x[l] - exponents[l])
+            row.append(csub(own, rshr_complex(total, x[l] - other_exponents[l])))
         acc.append(row)
-    return renormalize(acc, x)
+    return renormalize(acc, x, rule)
 
 
-def row_scale(block, row_index, rm, rs):
-    mantissas, exponent = block
+def row_scale(block, row_index, rm, rs, rule):
+    mantissas, exponents = block
     acc = []
     for r in range(4):
         if r == row_index:
             acc.append([cscale(value, rm) for value in mantissas[r]])
         else:
             acc.append([rshr_complex(cscale(value, 1 << 15), rs + 1) for value in mantissas[r]])
-    return renormalize(acc, exponent + rs + 1)
+    return renormalize(acc, [exponent + rs + 1 for exponent in exponents], rule)
 
 
-def row_eliminate(block, row_index, factors):
-    mantissas, exponent = block
+def row_eliminate(block, row_index, factors, rule):
+    mantissas, exponents = block
     acc = []
     for r in range(4):
         row = []
@@ -327,57 +341,72 @@ def row_eliminate(block, row_index, factors):
                 value = csub(value, cmul(factors[r], mantissas[row_index][l]))
             row.append(value)
         acc.append(row)
-    return renormalize(acc, exponent)
+    return renormalize(acc, exponents, rule)
 
 
-def forward_solve(j, hn, low, pivots, ys, trace):
-    block = ([[hn[4 * j + r][l] for l in range(LAYERS)] for r in range(4)], 0)
-    trace.block(f"fwd.J{j}.init", block)
+def forward_solve(j, hn, low, pivots, ys, rule, trace):
+    block = ([[hn[4 * j + r][l] for l in range(LAYERS)] for r in range(4)], [0] * LAYERS)
+    trace.block(f"fwd.J{j}.init", block, rule)
 
     # Apply y blocks of earlier tiles
     for k in range(j):
         pivot_block = [[low[4 * j + r][4 * k + m] for m in range(4)] for r in range(4)]
-        block = chain_update(block, ys[k], pivot_block)
-        trace.block(f"fwd.J{j}.chain{k}", block)
+        block = chain_update(block, ys[k], pivot_block, rule)
+        trace.block(f"fwd.J{j}.chain{k}", block, rule)
 
     # Solve with the diagonal block
     for c in range(4):
         _, rm, rs = pivots[4 * j + c]
-        block = row_scale(block, c, rm, rs)
-        trace.block(f"fwd.J{j}.scale{c}", block)
+        block = row_scale(block, c, rm, rs, rule)
+        trace.block(f"fwd.J{j}.scale{c}", block, rule)
         if c < 3:
             factors = {r: low[4 * j + r][4 * j + c] for r in range(c + 1, 4)}
-            block = row_eliminate(block, c, factors)
-            trace.block(f"fwd.J{j}.elim{c}", block)
-    trace.block(f"fwd.J{j}.y", block)
+            block = row_eliminate(block, c, factors, rule)
+            trace.block(f"fwd.J{j}.elim{c}", block, rule)
+    trace.block(f"fwd.J{j}.y", block, rule)
     return block
 
 
-def back_solve(j, y, low, pivots, ws, trace):
+def back_solve(j, y, low, pivots, ws, rule, trace):
     block = y
 
     # Apply w blocks of later tiles
     for i in range(BLOCKS - 1, j, -1):
         pivot_block = [[conj(low[4 * i + m][4 * j + r]) for m in range(4)] for r in range(4)]
-        block = chain_update(block, ws[i], pivot_block)
-        trace.block(f"back.J{j}.chain{i}", block)
+        block = chain_update(block, ws[i], pivot_block, rule)
+        trace.block(f"back.J{j}.chain{i}", block, rule)
 
     # Solve with the conjugate transpose of the diagonal block
     for c in range(3, -1, -1):
         _, rm, rs = pivots[4 * j + c]
-        block = row_scale(block, c, rm, rs)
-        trace.block(f"back.J{j}.scale{c}", block)
+        block = row_scale(block, c, rm, rs, rule)
+        trace.block(f"back.J{j}.scale{c}", block, rule)
         if c > 0:
             factors = {r: conj(low[4 * j + c][4 * j + r]) for r in range(c)}
-            block = row_eliminate(block, c, factors)
-            trace.block(f"back.J{j}.elim{c}", block)
-    trace.block(f"back.J{j}.w", block)
+            block = row_eliminate(block, c, factors, rule)
+            trace.block(f"back.J{j}.elim{c}", block, rule)
+    trace.block(f"back.J{j}.w", block, rule)
     return block
+
+
+def weight_exponent(exponent, er, eh, shift):
+    # Saturate to the 8 bits of wgt_exponent, which the text leaves unbounded
+    return sat8(exponent + 2 * er - eh - shift + 15)
+
+
+def case_exponents(result):
+    # Give one exponent per block under the block rule and one per beat under the column rule
+    if result["rule"] == "block":
+        return result["exponents"][::LAYERS]
+    return result["exponents"]
 
 
 # Whole group
 
-def run_group(res_beats, noise, chn_beats, trace=None):
+def run_group(res_beats, noise, chn_beats, trace=None, solve_exponent="column"):
+    if solve_exponent not in SOLVE_RULES:
+        raise ValueError(f"solve exponent rule {solve_exponent!r} is not one of {SOLVE_RULES}")
+    rule = solve_exponent
     trace = trace or NoTrace()
     x = residual_samples(res_beats)
     h = channel_samples(chn_beats)
@@ -410,27 +439,22 @@ def run_group(res_beats, noise, chn_beats, trace=None):
     # Solve forward down the chain and back up it
     ys = [None] * BLOCKS
     for j in range(BLOCKS):
-        ys[j] = forward_solve(j, hn, low, pivots, ys, trace)
+        ys[j] = forward_solve(j, hn, low, pivots, ys, rule, trace)
     ws = [None] * BLOCKS
     for j in range(BLOCKS - 1, -1, -1):
-        ws[j] = back_solve(j, ys[j], low, pivots, ws, trace)
+        ws[j] = back_solve(j, ys[j], low, pivots, ws, rule, trace)
 
-    # Emit weight beats, block 7 first
+    # Emit weight beats, block 7 first, each with the exponent of its column
     beats = []
     exponents = []
     for j in range(BLOCKS - 1, -1, -1):
-        mantissas, exponent = ws[j]
-        # Saturate to the 8 bits of wgt_exponent, which the text leaves unbounded
-        exponents.append(sat8(exponent + 2 * er - eh - shift + 15))
+        mantissas, block_exponents = ws[j]
         for l in range(LAYERS):
             beats.append(pack_beat([mantissas[r][l] for r in range(4)]))
-    for index, beat in enumerate(beats):
-        trace.value(f"out.wgt[{index}]", f"{beat:032x}")
-    for index, exponent in enumerate(exponents):
-        trace.value(f"out.wexp[{index}]", exponent)
+            exponents.append(weight_exponent(block_exponents[l], er, eh, shift))
     clamp = any(clamps)
-    trace.value("out.clamp", int(clamp))
-    return {
+    result = {
+        "rule": rule,
         "beats": beats,
         "exponents": exponents,
         "er": er,
@@ -438,8 +462,15 @@ def run_group(res_beats, noise, chn_beats, trace=None):
         "shift": shift,
         "clamp": clamp,
         "tile_clamps": clamps,
+        "forward": ys,
         "blocks": ws,
     }
+    for index, beat in enumerate(beats):
+        trace.value(f"out.wgt[{index}]", f"{beat:032x}")
+    for index, exponent in enumerate(case_exponents(result)):
+        trace.value(f"out.wexp[{index}]", exponent)
+    trace.value("out.clamp", int(clamp))
+    return result
 
 
 # Case files
@@ -468,6 +499,8 @@ def main():
     parser.add_argument("--case", required=True, help="case name in the cases folder")
     parser.add_argument("--group", type=int, default=0)
     parser.add_argument("--cases-dir", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
+    parser.add_argument("--solve-exponent", choices=SOLVE_RULES, default="column",
+                        help="one exponent per 4x1 column of a solve block, or one per 4x8 block")
     arguments = parser.parse_args()
 
     groups = read_case(arguments.cases_dir, arguments.case)
@@ -475,7 +508,7 @@ def main():
         sys.exit(f"group {arguments.group} not in case {arguments.case} ({len(groups)} groups)")
     trace = Trace()
     res, noise, chn = groups[arguments.group]
-    run_group(res, noise, chn, trace)
+    run_group(res, noise, chn, trace, arguments.solve_exponent)
     sys.stdout.write("\n".join(trace.lines) + "\n")
 
 
