@@ -28,7 +28,7 @@ Port               Dir    Width  Use
 ``wgt_ready``      in     1      weight beat accepted
 ``wgt_data``       out    128    four weights
 ``wgt_last``       out    1      last beat of a group
-``wgt_exponent``   out    8      signed exponent of the beat's block
+``wgt_exponent``   out    8      signed exponent of the beat
 ``reg_req``        in     1      register request
 ``reg_ack``        out    1      register acknowledge
 ``reg_write``      in     1      1 for a write
@@ -65,8 +65,11 @@ Channel stream
 Weight stream
    A group is 64 beats in eight blocks, block 7 first. Block ``J`` holds ports
    ``4J`` to ``4J+3``, and its beat ``l`` carries column ``l`` of those ports.
-   ``wgt_exponent`` is the same on the 8 beats of a block, and a weight is
-   ``wgt_data * 2^(wgt_exponent - 15)``. ``wgt_last`` marks the last beat of
+   Each beat has its own ``wgt_exponent``, and a weight is
+   ``wgt_data * 2^(wgt_exponent - 15)``. Groups leave in the order in which
+   they were received, whole, with no beat of one group between two beats
+   of another. (The RTL of the first structure gives the 8 beats of a block
+   one exponent, which this rule allows.) ``wgt_last`` marks the last beat of
    the group. Beats never drop: while ``wgt_ready`` is low the solve stalls.
 
 Register port

@@ -131,28 +131,31 @@ Solve blocks
 ------------
 
 The right-hand side and the results are handled as 4x8 blocks: rows ``4J`` to
-``4J+3`` and all 8 layer columns. A block is 32 complex mantissas ``M(r, l)``
-with one signed exponent ``E``; it stands for ``M * 2^(E - 15)``.
+``4J+3`` and all 8 layer columns. Each column ``l`` of a block (the four rows
+of one layer, carried in one stream beat) has its own signed exponent
+``E(l)``. A column is 4 complex mantissas ``M(r, l)`` and stands for
+``M(r, l) * 2^(E(l) - 15)``. Columns are independent, so a column can be
+updated, solved and sent as soon as its operands are there.
 
-Every block operation first forms a wide value ``acc(r, l)`` for all 32
-entries, in units of ``2^(X - 30)`` for an exponent ``X`` given by the
-operation, and then renormalizes:
+Every column operation first forms a wide value ``acc(r, l)`` for the four
+rows ``r`` of column ``l``, in units of ``2^(X - 30)`` for an exponent ``X``
+given by the operation, and then renormalizes the column:
 
-* ``mx`` is the maximum of ``mag`` over the 64 real and imaginary parts of
-  ``acc``; ``b = bitlen(mx)``;
-* if ``mx = 0`` the block is zero, ``M' = 0`` and ``E' = -128``;
+* ``mx`` is the maximum of ``mag`` over the 8 real and imaginary parts of the
+  column; ``b = bitlen(mx)``;
+* if ``mx = 0`` the column is zero, ``M'(r, l) = 0`` and ``E'(l) = -128``;
 * otherwise ``g = max(b - 30, -15)``, ``M'(r, l) = narrow(acc(r, l), 15 + g)``
-  and ``E' = X + g``, saturated to [-128, 127].
+  and ``E'(l) = X + g``, saturated to [-128, 127].
 
-A zero block takes the lowest exponent so that it never shifts a nonzero
+A zero column takes the lowest exponent so that it never shifts a nonzero
 operand away in a later chain update. ``E`` saturates only in groups whose
 pivots were clamped.
 
-The operations:
+The operations on column ``l``, with ``E = E(l)``:
 
-Chain update with a block ``(My, Ey)`` and a 4x4 block ``P`` of ``L``
+Chain update with a column ``(My, Ey)`` and a 4x4 block ``P`` of ``L``
    ``X = max(E, Ey)``, and
-   ``acc(r, l) = rshr(M(r, l) * 2^15, X - E) - rshr(sum over m of P(r, m) * My(m, l), X - Ey)``.
+   ``acc(r, l) = rshr(M(r, l) * 2^15, X - E) - rshr(sum over m of P(r, m) * My(m), X - Ey)``.
 
 Row scale of row ``c`` by ``(rm, rs)``
    ``X = E + rs + 1``, ``acc(c, l) = M(c, l) * rm`` and, for the other rows,
@@ -162,26 +165,35 @@ Row elimination from row ``c`` with factors ``f(r)``
    ``X = E``, ``acc(r, l) = M(r, l) * 2^15 - f(r) * M(c, l)`` for the rows
    being eliminated, ``acc(r, l) = M(r, l) * 2^15`` for the rest.
 
-Forward solve. Tile ``J`` starts with its channel rows, ``M = hn`` and
-``E = 0``. For ``K = 0`` to ``J-1`` it applies a chain update with ``y(K)``
-and ``P = L(J, K)`` (rows ``4J..4J+3``, columns ``4K..4K+3``). It then solves
-with its diagonal block: for ``c = 0`` to 3, a row scale of row ``c`` by the
-reciprocal square root of column ``4J+c``, then a row elimination of rows
-``r > c`` with ``f(r) = L(4J+r, 4J+c)``. The result is ``y(J)``.
+Forward solve. Tile ``J`` starts each column with its channel rows,
+``M = hn`` and ``E = 0``. For ``K = 0`` to ``J-1`` it applies a chain update
+with column ``l`` of ``y(K)`` and ``P = L(J, K)`` (rows ``4J..4J+3``, columns
+``4K..4K+3``). It then solves with its diagonal block: for ``c = 0`` to 3, a
+row scale of row ``c`` by the reciprocal square root of column ``4J+c``, then
+a row elimination of rows ``r > c`` with ``f(r) = L(4J+r, 4J+c)``. The result
+is column ``l`` of ``y(J)``.
 
-Back solve. Tile ``J`` starts from ``y(J)``. For ``I = 7`` down to ``J+1`` it
-applies a chain update with ``w(I)`` and ``P = L(I, J)^H``, that is
-``P(r, m) = conj(L(4I+m, 4J+r))``. It then solves with the conjugate
-transpose of its diagonal block: for ``c = 3`` down to 0, a row scale of row
-``c``, then a row elimination of rows ``r < c`` with
-``f(r) = conj(L(4J+c, 4J+r))``. The result is ``w(J)``.
+Back solve. Tile ``J`` starts each column from ``y(J)``. For ``I = 7`` down
+to ``J+1`` it applies a chain update with column ``l`` of ``w(I)`` and
+``P = L(I, J)^H``, that is ``P(r, m) = conj(L(4I+m, 4J+r))``. It then solves
+with the conjugate transpose of its diagonal block: for ``c = 3`` down to 0, a
+row scale of row ``c``, then a row elimination of rows ``r < c`` with
+``f(r) = conj(L(4J+c, 4J+r))``. The result is column ``l`` of ``w(J)``.
 
 Output exponent. The weights of the group are ``W = R^-1 H``, where ``R`` is
 the sum of the 12 snapshot outer products plus ``noise * 2^-30`` on the
 diagonal. The estimator therefore gives twelve times its noise power per
-sample. Block ``w(J) = (M, E)`` leaves with
-``wgt_exponent = E + 2 er - eh - cs + 15``, saturated to [-128, 127], so that
-a weight is ``M * 2^(wgt_exponent - 15)``.
+sample. Column ``l`` of block ``w(J)`` leaves with
+``wgt_exponent = E(l) + 2 er - eh - cs + 15``, saturated to [-128, 127], so
+that a weight is ``M * 2^(wgt_exponent - 15)``.
+
+The first structure (see First structure) renormalizes the whole 4x8 block
+over its 64 parts with one exponent, by the same rules with the maximum taken
+over the block. A column of a block with one large column then keeps more
+bits under the column rule, and a forward or back hop needs one column's work
+instead of a whole block's. The model (``model/irc_model.py``) gives both
+rules, and runs/numerics-accuracy.rst states their error against double
+precision.
 
 Size
 ----
@@ -209,6 +221,303 @@ within the specification's limits.
 
 Tile interface
 --------------
+
+Every tile input and output is registered at the tile boundary, except
+``scan_en``. ``tile_index[2:0]`` is tied at the top to ``J``. Two groups can
+be in the tiles at once, one in each slot, and every feed word, pivot beat and
+result beat carries the slot bit of its group.
+
+Feed bus (top to every tile)
+   ``feed_valid``, ``feed_tag[8:0]``, ``feed_data[63:0]`` in,
+   ``feed_credit[1:0]`` out. The tag is ``{slot, kind[2:0], index[4:0]}``. A
+   tile's input register drops every word that does not address it, so only
+   addressed words enter its feed buffer. The buffer has 8 words for each
+   slot, and ``feed_credit[s]`` pulses for one cycle for each word of slot
+   ``s`` that the tile removes. The sequencer starts with 8 credits for each
+   tile and slot, and sends a word once every tile that the word addresses
+   has a credit in the word's slot. The words of one group:
+
+   ========  ====  ===========  ==============  ===================================================
+   kind      code  index        addressed       words
+   ========  ====  ===========  ==============  ===================================================
+   NOISE     1     0            every tile      1: ``noise * 4^er`` in bits [31:0], ``cs`` in [36:32]
+   SNAP      2     port ``i``   tiles 0 to      6 for each port, ports 0 to 31 in order: word ``w``
+                                ``i / 4``       holds ``xn(i, 2w)`` in [31:0] and ``xn(i, 2w+1)``
+                                                in [63:32]
+   CHAN      3     tile ``J``   tile ``J``      16 for each tile, tiles 0 to 7 in order: word ``w``
+                                                holds ``hn(4J+2h, l)`` in [31:0] and
+                                                ``hn(4J+2h+1, l)`` in [63:32], with ``l = w / 2``
+                                                and ``h = w mod 2``
+   WBLK      5     block ``I``  tiles 0 to      17 for each block ``I`` from 7 down to 1: the first
+                                ``I - 1``       holds ``E(l)`` of column ``l`` in bits
+                                                [8l+7:8l], then 16 words laid out as CHAN
+   ========  ====  ===========  ==============  ===================================================
+
+   A group's NOISE, SNAP and CHAN words are sent in this order. Its WBLK words
+   come later and may be interleaved, word by word, with the next group's
+   words, which belong to the other slot.
+
+Bank port (tile to its own bank wrapper)
+   ``bank_ce``, ``bank_we``, ``bank_addr[7:0]``, ``bank_wdata[63:0]`` out,
+   ``bank_rdata[63:0]`` and ``bank_yield`` in. A read driven at the tile's
+   outputs in cycle ``t`` returns its word at ``bank_rdata`` in cycle
+   ``t + 2``. The tile uses addresses 0 to 207, 104 for each slot (slot 1 from
+   104). Addresses 208 to 255 hold the feeder's staged residual samples. While
+   ``bank_yield`` is high the tile leaves at least one cycle in every four
+   consecutive cycles without ``bank_ce``; the wrapper serves a waiting feeder
+   request only in a cycle that the tile leaves idle, so no tile access is
+   ever delayed or lost.
+
+   A slot's region holds, from its first word: the row panel, that is rows
+   ``4J`` to 31 of block column ``J`` (two entries a word, ``(32 - 4J) * 2``
+   words) followed by the blocks ``L(J, K)`` for ``K < J`` (8 words each),
+   64 words in all for every tile; then the 16 words of the solve columns
+   (laid out as CHAN). The column exponents and ``L(J, J)`` with its four
+   reciprocal square roots stay in registers, one set for each slot.
+
+Result port (tile to the weight output)
+   ``sol_valid``, ``sol_slot``, ``sol_data[127:0]``, ``sol_exponent[7:0]``,
+   ``sol_last``, ``sol_clamp`` out, ``sol_grant`` and ``sol_grant_slot`` in.
+   Block ``w(J)`` leaves as 8 beats, beat ``l`` holding rows ``4J`` to
+   ``4J+3`` of column ``l`` (row ``4J+k`` in bits [32k+31:32k]) with its
+   exponent ``E(l)`` on ``sol_exponent``. ``sol_last`` marks beat 7, and
+   ``sol_clamp`` is the clamp flag of the pivots that the tile factored for
+   the group. A tile sends nothing on its own: the weight output pulses
+   ``sol_grant`` with the slot of the group whose block ``J`` it expects
+   next, once it has room for the whole block, and the tile then sends that
+   block's 8 beats as its columns are finished. Until the grant the tile keeps
+   the finished columns in its slot's solve columns.
+
+Pivot chain (tile ``J`` to tile ``J+1``)
+   ``piv_out_valid``, ``piv_out_tag[15:0]``, ``piv_out_data[127:0]`` out and
+   ``piv_out_credit[1:0]`` in; ``piv_in_valid``, ``piv_in_tag[15:0]``,
+   ``piv_in_data[127:0]`` in and ``piv_in_credit[1:0]`` out. A beat carries
+   one row of ``L`` in block column ``K`` (four complex values) or one column
+   of ``y(K)``. Tile ``K`` sends each of rows ``4K+4`` to 31 as soon as it is
+   finished, in index order, and each column of ``y(K)`` as soon as it is
+   finished, after the last row, 36 - 4K beats in all. The tag:
+
+   =======  ===========================================================
+   Bits     Field
+   =======  ===========================================================
+   [15]     0 for a row of ``L``, 1 for a column of ``y``
+   [14]     slot of the group
+   [13:11]  source block ``K``
+   [10:8]   column ``l`` of a ``y`` beat, zero for a row
+   [7:0]    exponent ``E(l)`` of a ``y`` beat, the row index (in [4:0]) for
+            a row
+   =======  ===========================================================
+
+   A tile forwards every beat from its input register to its output register
+   in the next cycle, is never stalled by its neighbour, and sends a beat of
+   its own only in a cycle without a forwarded beat. It also keeps every
+   arriving beat in the receive buffer of the beat's slot (8 beats for each
+   slot), from which its engine takes the beats it needs and drops the rest.
+
+   Credits are counted for each slot apart, and returned per group in a fixed
+   number. When a tile takes a group's NOISE word it opens, for that slot, an
+   allowance of as many credits as beats will reach it from upstream in that
+   group: 0, 36, 68, 96, 120, 140, 156 and 168 for tiles 0 to 7. It returns
+   one credit of slot ``s`` upstream in a cycle where the slot's allowance is
+   not used up, the slot's receive buffer has a free place that no returned
+   credit holds, and it holds a credit of slot ``s`` from downstream (tile 7
+   needs none). Each returned credit also spends one credit from downstream,
+   so that the beat can pass on. A tile spends credits from downstream on its
+   own beats as well, and starts with none. A rule that passed a credit up
+   whenever a place and a downstream credit were free would let upstream
+   tiles hold the credits that a tile's own beats need, and the chain would
+   deadlock, so the allowance stops at the count of upstream beats. The top
+   inserts one register stage, in both directions, on the hop from tile 3 to
+   tile 4, and tile 0's input is tied idle.
+
+Schedule
+--------
+
+The sequencer admits a group into a free slot, sends its NOISE, SNAP and CHAN
+words, and relays its weight blocks as they come back. A slot is free again
+once the last beat of its group has left the weight output. Two groups are
+therefore in the tiles at once: while the older one is in its back solve, the
+younger one's covariance and factorization run in the same tiles, and each
+tile's MAC cells fill the cycles that one group leaves with the other's work.
+Groups are admitted, and their weights leave, in order.
+
+Work of one group in a tile
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Tile ``J`` works through a group as its inputs arrive. Rows stream down the
+chain, so row ``i`` of block column ``J`` moves on as soon as port ``i`` has
+passed and the rows of the columns before it have been applied.
+
+#. Covariance. For every SNAP word of a port ``i >= 4J`` the cells take the
+   word's two snapshots for the columns ``4J`` to ``min(i, 4J+3)`` (the upper
+   triangle of the diagonal block is skipped), and the row is narrowed into
+   the row panel after the port's sixth word. The tile keeps the SNAP words of
+   ports ``4J`` to ``4J+3`` in its column store.
+#. Channel rows. The 16 CHAN words of tile ``J`` are written to the solve
+   columns with ``E(l) = 0``.
+#. Row updates. Each row beat of block column ``K`` that reaches the tile is
+   applied at once to the row of the same index, which is read from the row
+   panel, updated with ``L(J, K)`` and written back narrowed. The beats of rows
+   ``4J`` to ``4J+3`` are themselves ``L(J, K)`` and are first written to the
+   row panel. Beats of one row arrive with ``K`` ascending, because column
+   ``K``'s row ``i`` is made only after column ``K-1``'s row ``i`` has passed
+   tile ``K``.
+#. Diagonal block. Once rows ``4J`` to ``4J+3`` have had their update from
+   column ``J-1`` (for tile 0, once they are narrowed), the tile factors its
+   diagonal block and keeps ``L(J, J)`` and the four reciprocal square roots
+   in the slot's registers.
+#. Row elimination. Every later row is scaled and eliminated against
+   ``L(J, J)`` as soon as its update from column ``J-1`` is written, written
+   to the row panel once and sent down the chain at once, in index order.
+#. Forward solve. Each column ``y(K)`` that arrives is applied to the same
+   column of the solve columns with ``L(J, K)`` from the row panel. After the
+   last one, and once the diagonal block is factored, each column is solved
+   with ``L(J, J)`` and sent down the chain.
+#. Back solve. Tile 7 goes on to ``w(7)`` at once. Every other tile applies
+   each WBLK column of ``w(I)`` as it arrives, with ``L(I, J)`` from the row
+   panel, and after block ``J+1`` solves each column with ``L(J, J)^H`` and
+   keeps it until the weight output grants block ``J`` of the group.
+
+Operations and arbitration
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each step above is made of operations on one row or one column: a covariance
+word (up to 8 products), a row update (16 products, fewer for a diagonal
+row), a step of a row elimination or of a column solve (1 to 4 products
+between two narrowings), and a column chain update (16 products). An
+operation starts only when all its operands are in the tile (the beat or word
+in its buffer, the bank words it reads, the results it depends on), so once
+started it finishes in a bounded number of cycles.
+
+The 32 complex accumulators are divided into eight sets of four. Sets 0 and
+1 take covariance rows of either slot, sets 2 to 4 the other operations of
+slot 0 and sets 5 to 7 those of slot 1. An operation holds its set from its
+first product until its narrowed result is written, and a row elimination or
+column solve holds it from its first step to its last. An operation of one
+group therefore never waits for a set that the other group holds.
+
+Each cycle the MAC cells take the next product of an open operation of the
+older group if one is ready, and otherwise one of the younger group's. The
+bank port, the narrowing unit and the chain output are taken in the same
+order. Each slot has its own feed buffer space, receive buffer space, credits
+and bank region, so a full buffer of one group never holds a word of the
+other, and no operation of one group ever waits for the other group to move.
+Because the choice is made every cycle, the older group waits for the
+younger one only for an access already under way, at most the two cycles of
+a bank read.
+
+The sequencer keeps two sources on the feed bus: the weight output's relay of
+the older group's blocks, and the admission stream of the younger group. It
+takes a relay word first, and a word of either source waits only for the
+credits of its own slot at the tiles that it addresses. The weight output
+holds a whole block before it relays it, so that a relay is never split by a
+low ``wgt_ready``. It grants block ``J`` of a group to tile ``J`` only when
+that block is the next one to leave, so the weights leave in group order,
+block 7 first, and a tile that finishes the younger group's block early keeps
+it until then.
+
+Reset
+~~~~~
+
+``rst_n`` discards both groups in the tiles, every staged group and the
+weight stream, and clears every slot's credits, buffers and state, as in the
+interface document (Resets). The tiles leave reset one cycle after the top,
+because they register their reset input, and the first group after it takes
+slot 0.
+
+Floorplan
+---------
+
+The die is a 1.6:1 rectangle, wide in x. A spine runs through its middle from
+the west edge to the east edge, with four tiles above it and four below.
+Tiles 0 to 3 stand above the spine from west to east in orientation N, and
+tiles 4 to 7 below it from east to west in orientation S, so the pivot chain
+runs east along the top row, crosses the spine at the east end and runs west
+along the bottom row. Each tile turns its feeder port (``feed_``, ``bank_``,
+``sol_``, clock, reset, scan) to the spine, its ``piv_in_`` pins to the west
+short edge and its ``piv_out_`` pins to the east short edge, in its own
+coordinates.
+
+The spine holds bank ``J`` across from tile ``J``, within the tile's span and
+with its pins facing the tile's bank port, the two channel buffers at the
+centre with their pins facing each other, and the top's own logic. Residual
+and channel pins lie on the west edge, weight pins on the east edge, and the
+clocks, resets, register port and scan pins at the middle of the south edge,
+from where they reach the spine through the channel between tiles 5 and 6.
+
+The outline is derived from the tile's outline (``flow/irc_top/outline.tcl``)::
+
+   width  = 2 x 11.88 (edge channels) + 4 x tile width + 2 x 6.0 + 11.88 (middle)
+   height = width / 1.6, snapped to whole rows of 0.27 um
+   spine  = height - 2 x tile height - 2 x 6.0 (north and south channels)
+
+The edge channels carry the hop from tile 3 to tile 4, and the middle channel
+the clock, reset, register and scan wiring, so these three take nearly the
+specification's widest channel of 12 um.
+
+The tile's core is sized from a trial run through the clock tree and its
+repair (``flow/irc_tile/outline.tcl``): the cells after that run, with 2% more
+for routing repair and diodes, divided by the 58% target, plus the taps'
+fixed share. At ``N = 1`` the core is 121.662 x 110.7 um (13,468 um2) and the
+die 123.822 x 112.86 um (1.10:1, long edge facing the spine), and the routed
+tile lands at 57.5%. The top's die is then 542.916 x 339.12 um. The flow
+derives both outlines again from every new tile.
+
+Clocking
+--------
+
+``clk`` enters at the middle of the south edge and runs up the middle channel
+to the spine centre, from where the tree taps each tile's clock pin and the
+spine's own registers. The SRAM clock pins hang on the register tree, so that
+they arrive with the flops that launch and capture their data. Clock tree
+cells are LVT. ``reg_clk`` has its own small tree beside the register port.
+
+The insertion limit of 600 ps to any flop is shared as about 25 ps for the
+port's driver, 300 ps for the top's trunk to a tile's clock pin and 220 ps for
+the tile's own tree, with the 5% derate. Skew across the whole block must stay
+within 100 ps.
+
+Every register group that holds its value is clock gated through
+``irc_clock_gate``, whose test enable is ``scan_en``. The gate opens while its
+domain is in reset.
+
+Ports inside the block are timed against the tile's port budgets: 60% of the
+period outside the tile for every input and output, which leaves 40% for the
+tile's own boundary stage and 20% of a hop for the channel and the skew
+between neighbours.
+
+Power
+-----
+
+A tile's grid has M1 and M2 rails and M5 and M6 straps, with its supply pins
+on M6. The top adds M7 straps that join the tiles' M6 pins and its own grid,
+and an M8 and M9 mesh that carries power only. The supply comes from VDD and
+VSS bumps of 16 um on a 40 um pitch per rail, the two arrays offset by 20 um
+in x and y. The drop analysis is fed on the M9 straps under each pad and
+nowhere else. The static drop limit of 2% per rail is shared as 1.7% for the
+top and 0.3% for a tile, with 4 mW for every SRAM.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit bb35ee9. It rests on the bench passing all ten
+runs bit-exact against the model, coverage of 99% of lines and branches, the
+tile's gate simulation from three random starts and from all ones, and both
+levels routed and run through sign-off. From then on an RTL change needs a
+reason from a report, a review or a failing test, written in its commit.
+
+
+First structure
+---------------
+
+The RTL at the freeze (see RTL freeze) still follows the first structure:
+one group at a time in the tiles, one exponent per 4x8 solve block, and
+rows sent only after the whole diagonal block is factored. This section
+gives its tile interface and schedule, against which the testbench checks
+it, until the RTL of the structure above replaces it.
+
+Tile interface
+~~~~~~~~~~~~~~
 
 Every tile input and output is registered at the tile boundary, except
 ``scan_en``. ``tile_index[2:0]`` is tied at the top to ``J``.
@@ -298,7 +607,7 @@ Pivot chain (tile ``J`` to tile ``J+1``)
    on the hop from tile 3 to tile 4, and tile 0's input is tied idle.
 
 Schedule
---------
+~~~~~~~~
 
 A tile leaves reset one cycle after the top, because it registers its reset
 input. The sequencer runs one group at a time in the tiles. It sends the
@@ -396,84 +705,3 @@ its channel columns fill the other channel buffer. B's feed words start after
 A's last WBLK word. Every tile takes every feed word, so B's covariance
 overlaps only tile 0's last solve of A, for as long as tile 0's input buffer
 of 8 words has room.
-
-Floorplan
----------
-
-The die is a 1.6:1 rectangle, wide in x. A spine runs through its middle from
-the west edge to the east edge, with four tiles above it and four below.
-Tiles 0 to 3 stand above the spine from west to east in orientation N, and
-tiles 4 to 7 below it from east to west in orientation S, so the pivot chain
-runs east along the top row, crosses the spine at the east end and runs west
-along the bottom row. Each tile turns its feeder port (``feed_``, ``bank_``,
-``sol_``, clock, reset, scan) to the spine, its ``piv_in_`` pins to the west
-short edge and its ``piv_out_`` pins to the east short edge, in its own
-coordinates.
-
-The spine holds bank ``J`` across from tile ``J``, within the tile's span and
-with its pins facing the tile's bank port, the two channel buffers at the
-centre with their pins facing each other, and the top's own logic. Residual
-and channel pins lie on the west edge, weight pins on the east edge, and the
-clocks, resets, register port and scan pins at the middle of the south edge,
-from where they reach the spine through the channel between tiles 5 and 6.
-
-The outline is derived from the tile's outline (``flow/irc_top/outline.tcl``)::
-
-   width  = 2 x 11.88 (edge channels) + 4 x tile width + 2 x 6.0 + 11.88 (middle)
-   height = width / 1.6, snapped to whole rows of 0.27 um
-   spine  = height - 2 x tile height - 2 x 6.0 (north and south channels)
-
-The edge channels carry the hop from tile 3 to tile 4, and the middle channel
-the clock, reset, register and scan wiring, so these three take nearly the
-specification's widest channel of 12 um.
-
-The tile's core is sized from a trial run through the clock tree and its
-repair (``flow/irc_tile/outline.tcl``): the cells after that run, with 2% more
-for routing repair and diodes, divided by the 58% target, plus the taps'
-fixed share. At ``N = 1`` the core is 121.662 x 110.7 um (13,468 um2) and the
-die 123.822 x 112.86 um (1.10:1, long edge facing the spine), and the routed
-tile lands at 57.5%. The top's die is then 542.916 x 339.12 um. The flow
-derives both outlines again from every new tile.
-
-Clocking
---------
-
-``clk`` enters at the middle of the south edge and runs up the middle channel
-to the spine centre, from where the tree taps each tile's clock pin and the
-spine's own registers. The SRAM clock pins hang on the register tree, so that
-they arrive with the flops that launch and capture their data. Clock tree
-cells are LVT. ``reg_clk`` has its own small tree beside the register port.
-
-The insertion limit of 600 ps to any flop is shared as about 25 ps for the
-port's driver, 300 ps for the top's trunk to a tile's clock pin and 220 ps for
-the tile's own tree, with the 5% derate. Skew across the whole block must stay
-within 100 ps.
-
-Every register group that holds its value is clock gated through
-``irc_clock_gate``, whose test enable is ``scan_en``. The gate opens while its
-domain is in reset.
-
-Ports inside the block are timed against the tile's port budgets: 60% of the
-period outside the tile for every input and output, which leaves 40% for the
-tile's own boundary stage and 20% of a hop for the channel and the skew
-between neighbours.
-
-Power
------
-
-A tile's grid has M1 and M2 rails and M5 and M6 straps, with its supply pins
-on M6. The top adds M7 straps that join the tiles' M6 pins and its own grid,
-and an M8 and M9 mesh that carries power only. The supply comes from VDD and
-VSS bumps of 16 um on a 40 um pitch per rail, the two arrays offset by 20 um
-in x and y. The drop analysis is fed on the M9 straps under each pad and
-nowhere else. The static drop limit of 2% per rail is shared as 1.7% for the
-top and 0.3% for a tile, with 4 mW for every SRAM.
-
-RTL freeze
-----------
-
-The RTL is frozen at commit bb35ee9. It rests on the bench passing all ten
-runs bit-exact against the model, coverage of 99% of lines and branches, the
-tile's gate simulation from three random starts and from all ones, and both
-levels routed and run through sign-off. From then on an RTL change needs a
-reason from a report, a review or a failing test, written in its commit.
