@@ -506,6 +506,12 @@ tile's gate simulation from three random starts and from all ones, and both
 levels routed and run through sign-off. From then on an RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
 
+The freeze is reopened for the second throughput structure alone (Schedule),
+because the sustained workload measures 13,454 cycles per group at ``N = 1``
+against the specification's 3,600. Every RTL commit of that change says so,
+and the freeze is declared again with its commit once both levels are routed
+on the new tile.
+
 
 First structure
 ---------------

@@ -18,7 +18,10 @@ the open items are listed in `signoff/pending` and in the table below.
 
 Figures from the sign-off runs named in `runs/runs.rst` (tile at commit c53821a, top at
 9be0ab9), from the checks beyond sign-off (`make checks-routed`) and from the bench. The RTL
-is frozen at commit bb35ee9.
+was frozen at commit bb35ee9. The freeze is reopened for one change alone, the second
+throughput structure in the specification (two groups in the tiles, rows streamed down the
+chain, one exponent per solve column), because the group interval misses its goal by a factor
+of 3.7. Until that RTL lands, the figures below are those of the first structure.
 
 | Target | Specification | Tile | Top | Status |
 | --- | --- | --- | --- | --- |
