@@ -327,29 +327,39 @@ def check_case_format(checker):
 
 # Committed cases
 
-def check_cases(checker):
+def check_cases(checker, directory):
+    rules = {irc_model.BLOCKS: "block", irc_model.BLOCKS * irc_model.LAYERS: "column"}
     for name, _, _ in gen_cases.CASES:
-        stem = os.path.join(CASES_DIR, name)
+        stem = os.path.join(directory, name)
         if not os.path.exists(stem + ".groups"):
             checker.expect(f"case {name} present", False, "missing")
             continue
-        groups = irc_model.read_case(CASES_DIR, name)
+        groups = irc_model.read_case(directory, name)
         weights = irc_model.read_hex_lines(stem + ".wgt")
         exponents = irc_model.read_hex_lines(stem + ".wexp")
         infos = irc_model.read_hex_lines(stem + ".info")
+
+        # Take the rule from the exponents a group: 8 under the block rule, 64 under the column rule
+        count = len(exponents) // len(groups)
+        if count not in rules or count * len(groups) != len(exponents):
+            checker.expect(f"case {name} holds 8 or 64 exponents a group", False, f"{len(exponents)} lines")
+            continue
+        rule = rules[count]
         for index, (res, noise, chn) in enumerate(groups):
-            result = irc_model.run_group(res, noise, chn, solve_exponent="block")
+            result = irc_model.run_group(res, noise, chn, solve_exponent=rule)
             info = result["er"] | (result["eh"] << 8) | (int(result["clamp"]) << 16) | (result["shift"] << 24)
+            written = exponents[count * index:count * (index + 1)]
             same = (result["beats"] == weights[64 * index:64 * (index + 1)]
-                    and [e & 0xFF for e in irc_model.case_exponents(result)] == exponents[8 * index:8 * (index + 1)]
+                    and [e & 0xFF for e in irc_model.case_exponents(result)] == written
                     and info == infos[index])
-            checker.expect(f"case {name} group {index} reproduces", same)
+            checker.expect(f"case {name} group {index} reproduces under the {rule} rule", same)
 
 
 def main():
     parser = argparse.ArgumentParser(description="Check the reference model")
     parser.add_argument("--flip-rounding", action="store_true",
                         help="round ties down instead of up, to show that the checks catch it")
+    parser.add_argument("--cases-dir", default=CASES_DIR, help="folder of the case files to reproduce")
     arguments = parser.parse_args()
     if arguments.flip_rounding:
         print("rounding flipped: ties go down")
@@ -357,10 +367,12 @@ def main():
 
     checker = Checker()
     steps = (check_narrowing, check_exponents, check_rsqrt, check_beats, check_accuracy, check_column_rule,
-             check_column_operations, check_column_saturation, check_case_format, check_cases)
+             check_column_operations, check_column_saturation, check_case_format)
     for step in steps:
         print(f"-- {step.__name__[6:]}")
         step(checker)
+    print(f"-- cases in {os.path.normpath(arguments.cases_dir)}")
+    check_cases(checker, arguments.cases_dir)
     print(f"{checker.passed} passed, {checker.failed} failed")
     sys.exit(1 if checker.failed else 0)
 
