@@ -189,11 +189,12 @@ that a weight is ``M * 2^(wgt_exponent - 15)``.
 
 The first structure (see First structure) renormalizes the whole 4x8 block
 over its 64 parts with one exponent, by the same rules with the maximum taken
-over the block. A column of a block with one large column then keeps more
-bits under the column rule, and a forward or back hop needs one column's work
-instead of a whole block's. The model (``model/irc_model.py``) gives both
-rules, and runs/numerics-accuracy.rst states their error against double
-precision.
+over the block. Under the column rule a weak layer keeps the bits that a
+strong layer in the same block would take from it, and a forward or back hop
+needs one column's work instead of a whole block's. The reference model gives
+both rules, and the run record Numerics accuracy states their error against
+double precision: the same for equal layers, and for layers that fall from 0
+to 30 dB a worst-layer error of 0.0010 against 0.0050.
 
 Size
 ----
@@ -354,12 +355,15 @@ passed and the rows of the columns before it have been applied.
    the row panel after the port's sixth word. The tile keeps the SNAP words of
    ports ``4J`` to ``4J+3`` in its column store.
 #. Channel rows. The 16 CHAN words of tile ``J`` are written to the solve
-   columns with ``E(l) = 0``.
+   columns with ``E(l) = 0``, or ``E(l) = -128`` for a column whose four
+   rows are all zero, so that a zero column never shifts a nonzero operand
+   away.
 #. Row updates. Each row beat of block column ``K`` that reaches the tile is
    applied at once to the row of the same index, which is read from the row
    panel, updated with ``L(J, K)`` and written back narrowed. The beats of rows
-   ``4J`` to ``4J+3`` are themselves ``L(J, K)`` and are first written to the
-   row panel. Beats of one row arrive with ``K`` ascending, because column
+   ``4J`` to ``4J+3`` are themselves ``L(J, K)``. They are first written to
+   its store at word ``2 (32 - 4J) + 8K`` of the slot's region, and then
+   applied to the diagonal rows. Beats of one row arrive with ``K`` ascending, because column
    ``K``'s row ``i`` is made only after column ``K-1``'s row ``i`` has passed
    tile ``K``.
 #. Diagonal block. Once rows ``4J`` to ``4J+3`` have had their update from
@@ -370,13 +374,20 @@ passed and the rows of the columns before it have been applied.
    ``L(J, J)`` as soon as its update from column ``J-1`` is written, written
    to the row panel once and sent down the chain at once, in index order.
 #. Forward solve. Each column ``y(K)`` that arrives is applied to the same
-   column of the solve columns with ``L(J, K)`` from the row panel. After the
+   column of the solve columns with ``L(J, K)`` from its store. After the
    last one, and once the diagonal block is factored, each column is solved
    with ``L(J, J)`` and sent down the chain.
 #. Back solve. Tile 7 goes on to ``w(7)`` at once. Every other tile applies
    each WBLK column of ``w(I)`` as it arrives, with ``L(I, J)`` from the row
    panel, and after block ``J+1`` solves each column with ``L(J, J)^H`` and
-   keeps it until the weight output grants block ``J`` of the group.
+   keeps it until the weight output grants block ``J`` of the group. The
+   block then leaves column by column, ``l`` from 0 to 7, with the slot's
+   clamp flag on every beat.
+
+A finished row or ``y`` column is written to the bank before it is sent.
+When the chain has no credit for it, it waits in the slot's send queue and
+is read back from the bank once a credit comes, so a finished operation never
+holds its accumulators for the chain.
 
 Operations and arbitration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -387,7 +398,27 @@ row), a step of a row elimination or of a column solve (1 to 4 products
 between two narrowings), and a column chain update (16 products). An
 operation starts only when all its operands are in the tile (the beat or word
 in its buffer, the bank words it reads, the results it depends on), so once
-started it finishes in a bounded number of cycles.
+started it finishes in a bounded number of cycles. Its bank reads are made
+in cycles reserved for it when it starts, so the other group can no longer
+delay it.
+
+Only products take MAC cycles. The term ``M * 2^15`` or ``A * 2^15`` that an
+operation starts from is loaded into the accumulator with its first product,
+and a row with no product in a row scale or elimination is shifted in the
+narrowing lane. A chain update accumulates only the sum of products, and the
+narrowing lane forms ``rshr(M * 2^15, X - E) - rshr(sum, X - Ey)`` from it
+and the column read back from the bank. A shift of 40 or more gives the same
+result as 40, since no accumulator value reaches ``2^39``.
+
+A tile keeps, for each slot: the noise term and ``cs`` taken from the NOISE
+word, the clamp flag (cleared by the slot's NOISE word), the word counters of
+SNAP, CHAN and WBLK words, the exponents of the WBLK block in progress,
+``L(J, J)`` with its four reciprocal square roots, the exponents of the solve
+columns, the chain allowance and credits, and the progress of its rows and
+columns. The slot whose NOISE word was taken last is the younger one. The
+column store is shared: a SNAP word of one slot opens a covariance row only
+once every covariance row of the other slot is written, which costs a few
+cycles at the end of each group's covariance instead of 1,536 flops.
 
 The 32 complex accumulators are divided into eight sets of four. Sets 0 and
 1 take covariance rows of either slot, sets 2 to 4 the other operations of
@@ -397,7 +428,8 @@ column solve holds it from its first step to its last. An operation of one
 group therefore never waits for a set that the other group holds.
 
 Each cycle the MAC cells take the next product of an open operation of the
-older group if one is ready, and otherwise one of the younger group's. The
+older group if one is ready, and otherwise one of the younger group's, and a
+free set is given to the older group's waiting operation first. The
 bank port, the narrowing unit and the chain output are taken in the same
 order. Each slot has its own feed buffer space, receive buffer space, credits
 and bank region, so a full buffer of one group never holds a word of the
@@ -410,8 +442,9 @@ The sequencer keeps two sources on the feed bus: the weight output's relay of
 the older group's blocks, and the admission stream of the younger group. It
 takes a relay word first, and a word of either source waits only for the
 credits of its own slot at the tiles that it addresses. The weight output
-holds a whole block before it relays it, so that a relay is never split by a
-low ``wgt_ready``. It grants block ``J`` of a group to tile ``J`` only when
+holds a whole block, with its column exponents, before it relays it and
+drives it on ``wgt_data``, so that a relay is never split by a low
+``wgt_ready``. It keeps ``er``, ``eh`` and ``cs`` for each slot. It grants block ``J`` of a group to tile ``J`` only when
 that block is the next one to leave, so the weights leave in group order,
 block 7 first, and a tile that finishes the younger group's block early keeps
 it until then.

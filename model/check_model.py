@@ -284,6 +284,31 @@ def check_column_operations(checker):
                        alone)
 
 
+def check_zero_channel_column(checker):
+    # Zero layer 3 of tile 1's channel rows and record the forward solve's first steps
+    rng = np.random.default_rng(7)
+    hn = [[tuple(int(v) for v in rng.integers(-20000, 20000, 2)) for _ in range(irc_model.LAYERS)]
+          for _ in range(irc_model.PORTS)]
+    for r in range(4, 8):
+        hn[r][3] = (0, 0)
+    low = [[tuple(int(v) for v in rng.integers(-3000, 3000, 2)) for _ in range(irc_model.PORTS)]
+           for _ in range(irc_model.PORTS)]
+    pivots = [(0, irc_model.rsqrt(20000)[0], irc_model.rsqrt(20000)[1])] * irc_model.PORTS
+    y0 = ([[tuple(int(v) for v in rng.integers(-32768, 32768, 2)) for _ in range(irc_model.LAYERS)]
+           for _ in range(4)], [-14] * irc_model.LAYERS)
+    trace = irc_model.Trace()
+    irc_model.forward_solve(1, hn, low, pivots, [y0], "column", trace)
+    lines = dict(line.rsplit(" ", 1) for line in trace.lines if ".E[" in line)
+    checker.expect("column rule: a zero channel column starts at exponent -128",
+                   lines.get("fwd.J1.init.E[3]") == "-128" and lines.get("fwd.J1.init.E[2]") == "0")
+
+    # The chain update of that column then keeps the full 15 bits of the product sum
+    chained = int(lines.get("fwd.J1.chain0.E[3]", "0"))
+    mantissas = [line for line in trace.lines if line.startswith("fwd.J1.chain0.M[") and line.split()[0].endswith("[3]")]
+    peak = max(max(abs(int(v)) for v in line.split()[1:]) for line in mantissas)
+    checker.expect("column rule: a chain update into a zero column keeps 15 bits", chained < -14 and peak >= 16384)
+
+
 def check_column_saturation(checker):
     # Fill column 0 near the top, column 1 with one LSB near the bottom, column 2 with zeros
     acc = [[(0, 0)] * irc_model.LAYERS for _ in range(4)]
@@ -367,7 +392,7 @@ def main():
 
     checker = Checker()
     steps = (check_narrowing, check_exponents, check_rsqrt, check_beats, check_accuracy, check_column_rule,
-             check_column_operations, check_column_saturation, check_case_format)
+             check_column_operations, check_zero_channel_column, check_column_saturation, check_case_format)
     for step in steps:
         print(f"-- {step.__name__[6:]}")
         step(checker)

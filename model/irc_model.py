@@ -345,7 +345,15 @@ def row_eliminate(block, row_index, factors, rule):
 
 
 def forward_solve(j, hn, low, pivots, ys, rule, trace):
-    block = ([[hn[4 * j + r][l] for l in range(LAYERS)] for r in range(4)], [0] * LAYERS)
+    mantissas = [[hn[4 * j + r][l] for l in range(LAYERS)] for r in range(4)]
+
+    # Start a zero column at the lowest exponent under the column rule
+    exponents = [0] * LAYERS
+    if rule == "column":
+        for l in range(LAYERS):
+            if all(mantissas[r][l] == (0, 0) for r in range(4)):
+                exponents[l] = -128
+    block = (mantissas, exponents)
     trace.block(f"fwd.J{j}.init", block, rule)
 
     # Apply y blocks of earlier tiles
