@@ -68,10 +68,62 @@ Span of the spine's flops    30.4 ps     22.9 ps     23.1 ps       17.4 ps
 The old figure is reproduced exactly (103.0 ps, insertion 474.8 ps) on the
 first top. ``reg_clk`` spreads 3.8 to 9.4 ps over its 83 flops.
 
-At SS the spread is a tile's own span plus the trunk's offset between tiles:
-tiles 2 to 5 are reached about 10 ps before tiles 0, 1, 6 and 7 (earliest
-flop ``u_tile3/u_bank_port.slot_count[1]``, latest in ``u_tile7``). At FF the
-spine's flops at the SRAM banks come first (``u_bank5.bank_rdata[23]`` on the
-rebuilt top) and the tiles' receive buffers last: from SS to FF the tiles'
-arrivals shrink to about 0.64 of their value and the spine's to about 0.59, so
-the order of the two groups changes with the corner.
+Cause of the spread
+-------------------
+
+The spread at one corner is 40 to 51 ps, half the limit, so no tree was
+changed and no layout trial was run. The arrival data and a session on the
+rebuilt top's trunk show where the spread comes from, should it be needed
+later.
+
+Within a tile (27.6 ps at SS, the same in every tile, since the top reads one
+tile layout), the earliest flops are free-running control flops on the first
+leaves (``u_bank_port.slot_count``, ``u_engine.job_line``) and the latest are
+the gated staging and receive-buffer entries (``u_engine.u_staging.g_entry``),
+one clock gate and one buffer level deeper. Tightening the tile tree's skew
+bound would close part of this at the cost of insertion delay.
+
+Between tiles, tiles 0, 1, 6 and 7 (columns 0 and 1, west of the root) are
+reached 9 to 12 ps after tiles 2 to 5 at SS. Column balance on the first global
+route had left the taps within 1.5 ps of each other (``columns:`` lines of the
+top's global-route log), and the offset comes in with detailed routing. The
+routed ``clock_branch_west_net`` is 147.4 um long against 131.8 um east, with
+15.6 um of M7 jogs, and the root's west run ends with 110.8 ps of slew at the
+west branch against 100.9 ps east. Without derates at SS:
+
+====================  ==========  ==========
+Node                  West        East
+====================  ==========  ==========
+Branch input          127.1 ps    122.8 ps
+Branch output         170.0 ps    163.6 ps
+Tap input             178.9 to    170.3 to
+                      180.6 ps    171.8 ps
+Tile clock pin        227.1 to    216.5 to
+                      229.2 ps    219.7 ps
+====================  ==========  ==========
+
+Between the spine and the tiles, the spine's flops sit in the middle of the
+tiles' range at SS (413.6 to 436.7 ps against 399.5 to 439.9 ps), where the
+trunk's three delay cells ahead of the spine's trees set them. At FF the
+spine's flops move about 22 ps earlier against the tiles, since that delay is
+in cells while the tiles' is largely in the trunk's long wires, and the
+earliest flops of the block become the spine's SRAM read registers
+(``u_bank5.bank_rdata``).
+
+If the spread must come down, the fixes at the cause are, in order of gain:
+
+- pick the trunk delay cells' sizes against the tiles at both SS and FF, for
+  about 10 ps at FF;
+- size the column taps again on the detail-routed, extracted top, in the
+  repair after routing, for about 10 ps at both corners;
+- bound the tile tree's skew, for about 10 ps at the cost of more insertion
+  delay.
+
+Not run
+-------
+
+No layout run was made, since the spread does not call for one. The checks read
+the sign-off views of the routed levels as they stand. The full route and
+sign-off will be run again on a rebuilt tile, and ``make checks-clock`` is to
+be repeated on its views. The derated figure of 100.7 ps is still above 100 ps
+and is now printed for information only.
