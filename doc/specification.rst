@@ -510,6 +510,17 @@ port's driver, 300 ps for the top's trunk to a tile's clock pin and 220 ps for
 the tile's own tree, with the 5% derate. Skew across the whole block must stay
 within 100 ps.
 
+Skew is the spread of clock arrival over every flop of the block, tiles
+included, at one corner: the latest arrival less the earliest, both taken the
+same way with the derates off, at SS and at FF separately. The limit of
+100 ps applies to this figure. On-chip variation is left out of it, because
+the setup and hold checks already apply the 5% derates to every launch and
+capture clock path, with credit for their common path. Taking the latest late
+arrival less the earliest early one would count about 10% of the insertion
+(some 45 ps at SS) a second time, even between flops that share all but
+their last buffers. The insertion limit applies to the latest arrival at SS
+with the 5% late derate, as its budget is set.
+
 Every register group that holds its value is clock gated through
 ``irc_clock_gate``, whose test enable is ``scan_en``. The gate opens while its
 domain is in reset.

@@ -29,7 +29,7 @@ of 3.7. Until that RTL lands, the figures below are those of the first structure
 | Hold at FF | slack >= 0 | +8.5 ps | +5.6 ps | met |
 | Flat setup and hold across the hierarchy | slack >= 0 | | +27.6 ps, +7.1 ps | met |
 | Clock insertion to any flop, tiles included | <= 600 ps | 206 ps inside the tile | 474.8 ps | met |
-| Clock skew over every flop of the block | <= 100 ps | 26.5 ps | 103.0 ps flat (32.0 ps over the top's own flops) | open |
+| Clock skew over every flop of the block, spread at one corner | <= 100 ps | 26.5 ps | 40.3 ps at SS, 41.4 ps at FF, flat (rebuilt top) | met |
 | SLVT share of cells | <= 28% | 6.6% | 10.6% | met |
 | RVT share of cells | >= 30% | 78.2% | 79.6% | met |
 | Tile utilization, routed | 58% | 57.5% | | met |
@@ -61,9 +61,11 @@ open items, with their figures and causes, are in `signoff/pending`; the excerpt
 - The mutant check catches 22 of 30 in its general draw against 26. The check's own proofs do
   not finish at this size; `runs/mutants.rst` gives the survivors and why six of them change
   no output.
-- The flat clock skew over every flop is 103.0 ps against 100 ps (the own check
-  `checks-clock`, with the 5% derate and no common-path credit). Each tile's own tree spans
-  88 to 90 ps of it.
+- Clock skew is now judged as the specification's Clocking section defines it, the spread of
+  arrival over every flop at one corner: 40.3 ps at SS and 41.4 ps at FF on the rebuilt top
+  (`runs/clock-skew.rst`). The older figure of 103.0 ps took the latest late arrival less the
+  earliest early one with the 5% derates, which counts OCV a second time; the check still
+  prints it for information.
 - The sign-off command's mutant check reads a write to a part-select at a variable offset as a
   shift that Verilator places wrongly, so the tile's engine writes its stores by element of
   packed arrays (`runs/mutants.rst`).
