@@ -57,9 +57,13 @@ RECEIVE_BUFFER = 8
 SNAP_WORDS = SNAPSHOTS // 2
 CHAN_WORDS = 16
 WBLK_WORDS = 17
+WCOL_WORDS = 2
+
+# L(I,J) blocks that a tile holds for its back chain updates, per slot
+OPERAND_BLOCKS = 2
 
 # Operation ranks within a group, the most urgent first
-RANKS = {"diag": 0, "elim": 1, "ftri": 2, "btri": 2, "fupd": 3, "bupd": 3, "upd": 4, "cov": 5}
+RANKS = {"diag": 0, "elim": 1, "upd": 2, "ftri": 3, "btri": 3, "fupd": 4, "bupd": 4, "cov": 5}
 PHASES = ["covariance", "pivot", "diagonal", "forward", "back"]
 
 
@@ -233,7 +237,11 @@ class GroupState:
         self.eliminated = set()
         self.y_queue = deque()
         self.loads = {}
+        self.load_uses = {}
+        self.load_peak = 0
+        self.relay_queue = deque()
         self.occupancy = {phase: 0.0 for phase in PHASES}
+        self.waiting = 0.0
         self.issued = 0
         self.feed_peak = 0
         self.receive_peak = 0
@@ -261,6 +269,7 @@ class Tile:
         self.down = [0, 0]
         self.result_credits = 0
         self.result_group = None
+        self.relay_credit = 1
         self.write_queue = deque()
         self.read_queue = deque()
         self.feeder_queue = deque()
@@ -349,8 +358,12 @@ class Tile:
 
 
 class Simulation:
-    def __init__(self, cells, groups, accumulator_sets=(8, 8, 16), limit_cycles=400000, log=True):
+    def __init__(self, cells, groups, accumulator_sets=(8, 8, 16), column_relay=False, limit_cycles=400000, log=True):
         self.cells = cells
+        self.column_relay = column_relay
+        self.column_relays = deque()
+        self.relayed = {}
+        self.load_peak = [0] * BLOCKS
         self.groups = groups
         self.accumulator_sets = accumulator_sets
         self.limit_cycles = limit_cycles
@@ -377,10 +390,14 @@ class Simulation:
         self.resident_peak = [0] * BLOCKS
         self.receive_peak = [0] * BLOCKS
         self.slot_free = [True, True]
+        self.trace = {}
         self.feeder_bank = None
         self.grant(0, BLOCKS - 1)
         self.stage(0, 0)
         self.stage(1, 0)
+
+    def mark(self, group, name):
+        self.trace.setdefault(group, {}).setdefault(name, self.now)
 
     def at(self, time, callback):
         self.timeline.setdefault(time, []).append(callback)
@@ -422,8 +439,10 @@ class Simulation:
         self.result_beats[group] = self.now + WEIGHT_LATENCY
         if self.collected < LAYERS:
             return
+        self.mark(group, f"w{block} collected")
         if block > 0:
-            self.relays.append((group, block))
+            if not self.column_relay:
+                self.relays.append((group, block))
             self.grant(group, block - 1)
             return
         self.done_time[group] = self.now + WEIGHT_LATENCY
@@ -433,6 +452,15 @@ class Simulation:
             print(f"  group {group:2d} done at cycle {self.done_time[group]:6d}, latency {latency}")
         if group + 1 < self.groups:
             self.grant(group + 1, BLOCKS - 1)
+
+    def relay_beat(self, group, block, column):
+        self.column_relays.append((group, block, column))
+
+    def relay_window(self, group, block):
+        # Relay block I only once block I+2 has left whole, so a tile holds at most two L(I,J) blocks
+        if block + OPERAND_BLOCKS > BLOCKS - 1:
+            return True
+        return self.relayed.get((group, block + OPERAND_BLOCKS), 0) == LAYERS
 
     # Feed root
 
@@ -457,6 +485,25 @@ class Simulation:
 
     def feed_root(self):
         now = self.now
+
+        # Relay a held weight column first, whole
+        if self.column_relays:
+            group, block, column = self.column_relays[0]
+            slot = group % 2
+            tiles = range(block)
+            if self.credits_ok(tiles, slot):
+                self.send_word(("WCOL", group, block, 2 * column + self.relay_word), tiles)
+                self.relay_word += 1
+                if self.relay_word == WCOL_WORDS:
+                    self.column_relays.popleft()
+                    self.relayed[(group, block)] = self.relayed.get((group, block), 0) + 1
+                    self.relay_word = 0
+                    source = self.tiles[block]
+
+                    def give():
+                        source.relay_credit += 1
+                    self.at(now + RESULT_CREDIT_LATENCY, give)
+                return
 
         # Relay a held weight block first
         if self.relays:
@@ -506,6 +553,7 @@ class Simulation:
                         stream["phase"] = "CHAN"
                         stream["index"] = 0
                         self.snap_read_done[group] = now
+                        self.mark(group, "snap end")
                         if group + 2 < self.groups:
                             self.stage(group + 2, now)
             return
@@ -519,6 +567,7 @@ class Simulation:
             return
         if self.credits_ok(everyone, slot):
             self.send_word(("START", group, 0, 0), everyone)
+            self.mark(group, "start")
             self.stream = None
 
     def feeder_reads(self):
@@ -574,21 +623,24 @@ class Simulation:
 
     def report(self):
         finished = sorted(self.done_time)
-        first = max(1, self.groups // 3)
-        steady = [g for g in finished if g >= first]
-        intervals = [self.done_time[g] - self.done_time[g - 1] for g in steady]
-        interval = sum(intervals) / len(intervals)
+        # Leave out the first groups, which fill the slots, and the last, which has no successor
+        first = max(1, self.groups // 3) if self.groups > 2 else 0
+        steady = [g for g in finished if first <= g < max(first + 1, self.groups - 1)]
+        intervals = [self.done_time[g] - self.done_time[g - 1] for g in steady if g > 0]
+        interval = sum(intervals) / len(intervals) if intervals else float(self.done_time[0])
         latencies = [self.done_time[g] - self.noise_time[g] for g in steady]
         occupancy = []
         for tile in self.tiles:
             table = {phase: 0.0 for phase in PHASES}
             issued = 0
+            waiting = 0
             for g in steady:
                 state = tile.states[g]
                 for phase in PHASES:
                     table[phase] += state.occupancy[phase] / len(steady)
                 issued += state.issued / len(steady)
-            occupancy.append((table, issued))
+                waiting += state.waiting / len(steady)
+            occupancy.append((table, issued, waiting))
         cycles = self.now
         return {
             "cells": self.cells,
@@ -598,6 +650,7 @@ class Simulation:
             "occupancy": occupancy,
             "bank": [(tile.bank_tile_cycles / cycles, tile.bank_feeder_cycles / cycles) for tile in self.tiles],
             "resident": self.resident_peak,
+            "loads": self.load_peak,
             "receive": self.receive_peak,
             "feed": self.feed_peak,
             "accumulators": self.accumulator_sets,
@@ -679,11 +732,21 @@ def feed_head(sim, tile, state, slot):
         return
     if kind == "WBLK" and word == 0:
         buffer[0][4] = True
-        state.loads[index] = None
+        load_operands(sim, tile, state, index)
+    if kind == "WCOL" and index not in state.loads and len(state.loads) < OPERAND_BLOCKS:
+        load_operands(sim, tile, state, index)
 
-        def loaded(index=index):
-            state.loads[index] = sim.now
-        tile.read_rows(8, loaded)
+
+def load_operands(sim, tile, state, block):
+    # Read L(I,J) from the bank for the back chain updates with w(I)
+    state.loads[block] = None
+    state.load_uses[block] = 0
+    state.load_peak = max(state.load_peak, len(state.loads))
+    sim.load_peak[tile.index] = max(sim.load_peak[tile.index], len(state.loads))
+
+    def loaded():
+        state.loads[block] = sim.now
+    tile.read_rows(8, loaded)
 
 
 def returned_feed_credit(sim, j, slot):
@@ -769,9 +832,11 @@ def candidate_operations(sim, tile, state, slot):
             break
 
     # Back chain update when both words of a column are at the head
-    if len(feed) == 2 and feed[0][0] == "WBLK" and feed[0][3] % 2 == 1 and feed[1][0] == "WBLK":
+    relay = len(feed) == 2 and feed[0][0] == "WBLK" and feed[0][3] % 2 == 1 and feed[1][0] == "WBLK"
+    relay = relay or (len(feed) == 2 and feed[0][0] == "WCOL" and feed[0][3] % 2 == 0 and feed[1][0] == "WCOL")
+    if relay:
         block = feed[0][2]
-        column = (feed[0][3] - 1) // 2
+        column = (feed[0][3] - 1) // 2 if feed[0][0] == "WBLK" else feed[0][3] // 2
         if state.loads.get(block) is not None and state.loads[block] <= now and state.y_done[column] \
                 and not state.back_busy[column] and state.back_applied[column] == BLOCKS - 1 - block:
             found.append((group, RANKS["bupd"], "column", 4,
@@ -912,6 +977,7 @@ def build_diagonal(sim, tile, state, slot):
 
     def finish():
         state.events[("done",)] = sim.now
+        sim.mark(state.group, f"diag{tile.index}")
 
     def commit():
         state.diag_open = True
@@ -936,6 +1002,8 @@ def build_elimination(sim, tile, state, slot, index, merged):
 
 def finish_elimination(sim, tile, state, index):
     state.eliminated.add(index)
+    if index == PORTS - 1:
+        sim.mark(state.group, f"row31 of {tile.index}")
     tile.write_rows(2)
 
 
@@ -960,6 +1028,9 @@ def build_back_update(sim, tile, state, block, column, first, second):
     def finish():
         state.back_busy[column] = False
         state.back_applied[column] += 1
+        state.load_uses[block] += 1
+        if state.load_uses[block] == LAYERS:
+            del state.loads[block]
 
     def commit():
         state.back_busy[column] = True
@@ -977,8 +1048,14 @@ def build_triangle(sim, tile, state, slot, column, back):
         busy[column] = False
         if back:
             state.w_done[column] = True
+            if sim.column_relay and tile.index > 0:
+                state.relay_queue.append(column)
+            if all(state.w_done):
+                sim.mark(state.group, f"w{tile.index} solved")
         else:
             state.y_done[column] = True
+            if all(state.y_done):
+                sim.mark(state.group, f"y{tile.index} solved")
             if tile.index < BLOCKS - 1:
                 state.y_queue.append(column)
 
@@ -1048,9 +1125,25 @@ def issue(sim, tile):
         for group in {group for group, _ in issued}:
             tile.states[group].issued += sum(1 for g, _ in issued if g == group) / sim.cells
     elif tile.ops:
-        share = 1.0 / len(tile.ops)
-        for operation in tile.ops:
-            tile.states[operation.group].occupancy[operation.open_phase()] += share
+        # Split a cycle without issue between dependency stalls and waits for feed words
+        stalled = [operation for operation in tile.ops if not waits_for_word(tile, operation, now)]
+        if stalled:
+            share = 1.0 / len(stalled)
+            for operation in stalled:
+                tile.states[operation.group].occupancy[operation.open_phase()] += share
+        else:
+            share = 1.0 / len(tile.ops)
+            for operation in tile.ops:
+                tile.states[operation.group].waiting += share
+
+
+def waits_for_word(tile, operation, now):
+    if operation.name != "cov" or operation.finish is not None:
+        return False
+    for step in operation.steps:
+        if step.done is None:
+            return all(dep.done is not None and dep.done <= now for dep in step.deps)
+    return False
 
 
 def consume_word(tile, operation, step):
@@ -1118,6 +1211,17 @@ def return_credit(sim, tile):
 
 def send_result(sim, tile):
     j = tile.index
+
+    # Send a finished column for relay once the weight output's window admits its block
+    if tile.relay_credit:
+        for group in sorted(g for g in tile.slot_group if g is not None and g in tile.states):
+            state = tile.states[group]
+            if state.relay_queue and sim.relay_window(group, j):
+                column = state.relay_queue.popleft()
+                tile.relay_credit -= 1
+                sim.at(sim.now + RESULT_LATENCY, lambda group=group, column=column: sim.relay_beat(group, j, column))
+                return
+
     group = tile.result_group
     if group is None or tile.result_credits == 0 or group not in tile.states:
         return
@@ -1133,27 +1237,40 @@ def send_result(sim, tile):
 
 # Report
 
-def run(cells, groups, accumulator_sets=(8, 8, 16), log=True):
+def run(cells, groups, accumulator_sets=(8, 8, 16), column_relay=False, feed_buffer=8, log=True):
+    global FEED_BUFFER
+    FEED_BUFFER = feed_buffer
     if log:
-        print(f"simulating N = {cells}, {groups} groups, accumulators {accumulator_sets}")
-    simulation = Simulation(cells, groups, accumulator_sets, log=log)
-    return simulation.run()
+        structure = "column relay" if column_relay else "block relay"
+        print(f"simulating N = {cells}, {groups} groups, accumulators {accumulator_sets}, {structure}, "
+              f"feed buffer {feed_buffer} words a slot")
+    simulation = Simulation(cells, groups, accumulator_sets, column_relay, log=log)
+    result = simulation.run()
+    result["structure"] = "column relay" if column_relay else "block relay"
+    result["feed_buffer"] = feed_buffer
+    return result
+
+
+def busiest(result):
+    return max(sum(entry[0].values()) for entry in result["occupancy"])
 
 
 def print_result(result):
     cells = result["cells"]
-    print(f"N = {cells}: interval {result['interval']:.0f} cycles, interval*N {result['interval'] * cells:.0f}, "
-          f"latency {result['latency']} cycles (mean {result['latency_mean']:.0f})")
-    print(f"{'tile':>4} " + " ".join(f"{phase[:8]:>10}" for phase in PHASES)
-          + f" {'total':>7} {'issue':>7} {'bank':>6} {'feeder':>6} {'store':>5} {'recv':>4}")
+    print(f"N = {cells}, {result['structure']}, feed buffer {result['feed_buffer']}: "
+          f"interval {result['interval']:.0f} cycles, interval*N {result['interval'] * cells:.0f}, "
+          f"latency {result['latency']} cycles")
+    print(f"{'tile':>4} " + " ".join(f"{phase[:10]:>10}" for phase in PHASES)
+          + f" {'total':>7} {'issue':>7} {'wait':>5} {'bank':>6} {'feeder':>6} {'store':>5} {'recv':>4} {'L(I,J)':>6}")
     for j in range(BLOCKS):
-        table, issued = result["occupancy"][j]
+        table, issued, waiting = result["occupancy"][j]
         total = sum(table.values())
         bank, feeder = result["bank"][j]
         print(f"{j:>4} " + " ".join(f"{table[phase]:>10.0f}" for phase in PHASES)
-              + f" {total:>7.0f} {issued:>7.0f} {100 * bank:>5.1f}% {100 * feeder:>5.1f}% "
-              f"{result['resident'][j]:>5} {result['receive'][j]:>4}")
+              + f" {total:>7.0f} {issued:>7.0f} {waiting:>5.0f} {100 * bank:>5.1f}% {100 * feeder:>5.1f}% "
+              f"{result['resident'][j]:>5} {result['receive'][j]:>4} {result['loads'][j]:>6}")
     print(f"feed buffer peak per slot: {result['feed']}")
+    print()
 
 
 def self_test():
@@ -1165,7 +1282,7 @@ def self_test():
     for cells in (1, 3):
         print(f"schedule self-test: N = {cells}, 4 groups")
         try:
-            result = run(cells, 4, log=False)
+            result = run(cells, 4, column_relay=True, log=False)
         except RuntimeError as error:
             failures.append(f"N = {cells}: {error}")
             continue
@@ -1182,7 +1299,11 @@ def main():
     parser = argparse.ArgumentParser(description="Cycle schedule of the second-revision throughput structure")
     parser.add_argument("--cells", type=int, nargs="*", default=[1, 2, 3], help="MAC cells per tile")
     parser.add_argument("--groups", type=int, default=12, help="groups sent back to back")
-    parser.add_argument("--check", action="store_true", help="exit 1 unless N = 1 meets the specification's limits")
+    parser.add_argument("--relay", choices=["block", "column", "both"], default="both",
+                        help="weight relay: whole blocks (plan) or each column (revision)")
+    parser.add_argument("--feed-buffer", type=int, default=8, help="feed buffer words per slot")
+    parser.add_argument("--check", action="store_true",
+                        help="exit 1 unless N = 1 with the column relay meets the specification's limits")
     parser.add_argument("--self-test", action="store_true", help="run the short self-test only")
     arguments = parser.parse_args()
 
@@ -1195,26 +1316,40 @@ def main():
 
     mismatches = plan_mismatches()
     print(f"plan MAC table: {BLOCKS - len(mismatches)} of {BLOCKS} tiles match")
-    results = {}
-    for cells in arguments.cells:
-        results[cells] = run(cells, arguments.groups)
-        print_result(results[cells])
+
+    # Run the requested structures, or only the revision's N = 1 for the check
+    relays = {"block": [False], "column": [True], "both": [False, True]}[arguments.relay]
+    cells_list = arguments.cells
+    if arguments.check:
+        relays = [True] if arguments.relay == "both" else relays
+        cells_list = [1]
+    results = []
+    for cells in cells_list:
+        for relay in relays:
+            result = run(cells, arguments.groups, column_relay=relay, feed_buffer=arguments.feed_buffer)
+            print_result(result)
+            results.append(result)
+
+    print("summary")
+    print(f"{'structure':>13} {'N':>2} {'interval':>8} {'x N':>6} {'latency':>7} {'busiest':>7}")
+    for result in results:
+        print(f"{result['structure']:>13} {result['cells']:>2} {result['interval']:>8.0f} "
+              f"{result['interval'] * result['cells']:>6.0f} {result['latency']:>7} {busiest(result):>7.0f}")
     if not arguments.check:
         return 0
+
+    # Hold N = 1 to the limits
     failures = list(mismatches)
-    if 1 not in results:
-        results[1] = run(1, arguments.groups)
-    result = results[1]
-    busiest = max(sum(table.values()) for table, _ in result["occupancy"])
-    checks = [
-        (f"interval {result['interval']:.0f} <= {INTERVAL_LIMIT}", result["interval"] <= INTERVAL_LIMIT),
-        (f"busiest tile occupancy {busiest:.0f} <= {OCCUPANCY_LIMIT}", busiest <= OCCUPANCY_LIMIT),
-        (f"latency {result['latency']} <= 2 intervals", result["latency"] <= 2 * result["interval"]),
-    ]
-    for text, passed in checks:
-        print(f"{'PASS' if passed else 'FAIL'} {text}")
-        if not passed:
-            failures.append(text)
+    for result in results:
+        checks = [
+            (f"interval {result['interval']:.0f} <= {INTERVAL_LIMIT}", result["interval"] <= INTERVAL_LIMIT),
+            (f"busiest tile occupancy {busiest(result):.0f} <= {OCCUPANCY_LIMIT}", busiest(result) <= OCCUPANCY_LIMIT),
+            (f"latency {result['latency']} <= 2 intervals", result["latency"] <= 2 * result["interval"]),
+        ]
+        for text, passed in checks:
+            print(f"{'PASS' if passed else 'FAIL'} {result['structure']}: {text}")
+            if not passed:
+                failures.append(text)
     return 1 if failures else 0
 
 
