@@ -49,8 +49,10 @@ RESULT_CREDIT_LATENCY = 2
 # Weight output port register after the beat register (irc_weight_output.sv)
 WEIGHT_LATENCY = 1
 
-# Buffers per slot in every tile
+# Buffers per slot in every tile; the revision deepens the feed buffer
 FEED_BUFFER = 8
+PLAN_FEED_BUFFER = 8
+REVISION_FEED_BUFFER = 16
 RECEIVE_BUFFER = 8
 
 # Words of one group on the feed bus
@@ -124,10 +126,12 @@ class Accumulators:
 
 
 class Step:
-    __slots__ = ("counts", "remaining", "kind", "narrow", "deps", "events", "phase", "done", "publish", "word")
+    __slots__ = ("counts", "entries", "remaining", "kind", "narrow", "deps", "events", "phase", "done", "publish",
+                 "word")
 
-    def __init__(self, counts, kind, narrow, phase, deps=(), events=(), publish=None, word=None):
+    def __init__(self, counts, kind, narrow, phase, deps=(), events=(), publish=None, word=None, entries=None):
         self.counts = list(counts)
+        self.entries = list(entries) if entries is not None else list(range(len(self.counts)))
         self.remaining = sum(self.counts)
         self.kind = kind
         self.narrow = narrow
@@ -167,11 +171,11 @@ def row_elimination_steps(phase, first_deps=()):
     steps = []
     previous = list(first_deps)
     for c in range(4):
-        scale = Step([1], "row", 1, phase, previous, [("rm", c)])
+        scale = Step([1], "row", 1, phase, previous, [("rm", c)], entries=[c])
         steps.append(scale)
         previous = [scale]
         if c < 3:
-            update = Step([1] * (3 - c), "row", 3 - c, phase, previous, [("L", c)])
+            update = Step([1] * (3 - c), "row", 3 - c, phase, previous, [("L", c)], entries=range(c + 1, 4))
             steps.append(update)
             previous = [update]
     return steps
@@ -183,11 +187,12 @@ def triangle_steps(phase, back):
     previous = []
     order = [3, 2, 1, 0] if back else [0, 1, 2, 3]
     for position, c in enumerate(order):
-        scale = Step([1], "column", 4, phase, previous, [("rm", c), ("done",)])
+        scale = Step([1], "column", 4, phase, previous, [("rm", c), ("done",)], entries=[c])
         steps.append(scale)
         previous = [scale]
         if position < 3:
-            update = Step([1] * (3 - position), "column", 4, phase, previous, [("done",)])
+            rows = range(c) if back else range(c + 1, 4)
+            update = Step([1] * (3 - position), "column", 4, phase, previous, [("done",)], entries=rows)
             steps.append(update)
             previous = [update]
     return steps
@@ -1088,6 +1093,7 @@ def step_ready(tile, operation, step, now):
 def issue(sim, tile):
     now = sim.now
     slots = sim.cells
+    busy_cells = set()
     issued = []
     tile.ops.sort(key=lambda op: (op.group, op.rank, op.serial))
     for operation in list(tile.ops):
@@ -1103,11 +1109,14 @@ def issue(sim, tile):
                 continue
             if slots == 0 or not step_ready(tile, operation, step, now):
                 continue
-            for entry, count in enumerate(step.counts):
+            # Issue one product per entry, each in the cell that holds its accumulator
+            for position, count in enumerate(step.counts):
                 if slots == 0:
                     break
-                if count:
-                    step.counts[entry] -= 1
+                cell = (operation.serial + step.entries[position]) % sim.cells
+                if count and cell not in busy_cells:
+                    busy_cells.add(cell)
+                    step.counts[position] -= 1
                     step.remaining -= 1
                     slots -= 1
                     issued.append((operation.group, step.phase))
@@ -1282,7 +1291,7 @@ def self_test():
     for cells in (1, 3):
         print(f"schedule self-test: N = {cells}, 4 groups")
         try:
-            result = run(cells, 4, column_relay=True, log=False)
+            result = run(cells, 4, column_relay=True, feed_buffer=REVISION_FEED_BUFFER, log=False)
         except RuntimeError as error:
             failures.append(f"N = {cells}: {error}")
             continue
@@ -1301,9 +1310,11 @@ def main():
     parser.add_argument("--groups", type=int, default=12, help="groups sent back to back")
     parser.add_argument("--relay", choices=["block", "column", "both"], default="both",
                         help="weight relay: whole blocks (plan) or each column (revision)")
-    parser.add_argument("--feed-buffer", type=int, default=8, help="feed buffer words per slot")
+    parser.add_argument("--feed-buffer", type=int, default=None,
+                        help=f"feed buffer words per slot (default {PLAN_FEED_BUFFER} with the block relay, "
+                             f"{REVISION_FEED_BUFFER} with the column relay)")
     parser.add_argument("--check", action="store_true",
-                        help="exit 1 unless N = 1 with the column relay meets the specification's limits")
+                        help="exit 1 unless N = 1 with the column relay (or --relay) meets the specification's limits")
     parser.add_argument("--self-test", action="store_true", help="run the short self-test only")
     arguments = parser.parse_args()
 
@@ -1326,14 +1337,15 @@ def main():
     results = []
     for cells in cells_list:
         for relay in relays:
-            result = run(cells, arguments.groups, column_relay=relay, feed_buffer=arguments.feed_buffer)
+            depth = arguments.feed_buffer or (REVISION_FEED_BUFFER if relay else PLAN_FEED_BUFFER)
+            result = run(cells, arguments.groups, column_relay=relay, feed_buffer=depth)
             print_result(result)
             results.append(result)
 
     print("summary")
-    print(f"{'structure':>13} {'N':>2} {'interval':>8} {'x N':>6} {'latency':>7} {'busiest':>7}")
+    print(f"{'structure':>13} {'feed':>4} {'N':>2} {'interval':>8} {'x N':>6} {'latency':>7} {'busiest':>7}")
     for result in results:
-        print(f"{result['structure']:>13} {result['cells']:>2} {result['interval']:>8.0f} "
+        print(f"{result['structure']:>13} {result['feed_buffer']:>4} {result['cells']:>2} {result['interval']:>8.0f} "
               f"{result['interval'] * result['cells']:>6.0f} {result['latency']:>7} {busiest(result):>7.0f}")
     if not arguments.check:
         return 0
@@ -1347,7 +1359,7 @@ def main():
             (f"latency {result['latency']} <= 2 intervals", result["latency"] <= 2 * result["interval"]),
         ]
         for text, passed in checks:
-            print(f"{'PASS' if passed else 'FAIL'} {result['structure']}: {text}")
+            print(f"{'PASS' if passed else 'FAIL'} {result['structure']}, feed buffer {result['feed_buffer']}: {text}")
             if not passed:
                 failures.append(text)
     return 1 if failures else 0
