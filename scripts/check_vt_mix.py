@@ -12,27 +12,49 @@ SLVT_LIMIT_PCT = 28.0
 RVT_LIMIT_PCT = 30.0
 
 STANDARD_CELL = re.compile(r"^(\w+)_ASAP7_75t_(R|L|SL)$")
-LEFT_OUT = ("TAPCELL", "FILLER", "DECAP")
+CLOCK_OUTPUTS = ("Y", "GCLK")
+
+# Kinds of cells, by the start of the cell's name
+# Taps, fill and decap cells are physical, and the shares leave them out.
+KIND_PREFIXES = (("TAPCELL", "tap"), ("FILLER", "filler"), ("DECAP", "decap"), ("ICG", "clock gate"),
+                 ("SDF", "flop"), ("DFF", "flop"), ("DHL", "latch"), ("DLL", "latch"), ("HB", "hold buffer"))
+KIND_ORDER = ("logic", "hold buffer", "flop", "latch", "clock gate", "clock tree", "tap", "filler", "decap")
+PHYSICAL_KINDS = ("tap", "filler", "decap")
 FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 
 
 # Cell masters of a DEF or a netlist
+# A DEF also gives the cells that drive a clock net, which a netlist does not tell apart.
 
 def read_def_masters(path):
-    masters = []
-    inside = False
+    masters = {}
+    clock_drivers = set()
+    section = None
+    statement = []
     with open(path) as handle:
         for line in handle:
             words = line.split()
             if not words:
                 continue
-            if words[0] == "COMPONENTS":
-                inside = True
-            elif words[0] == "END" and len(words) > 1 and words[1] == "COMPONENTS":
-                inside = False
-            elif inside and words[0] == "-" and len(words) >= 3:
-                masters.append(words[2])
-    return masters
+            if words[0] in ("COMPONENTS", "NETS"):
+                section = words[0]
+                continue
+            if words[0] == "END" and len(words) > 1 and words[1] in ("COMPONENTS", "NETS"):
+                section = None
+                continue
+            if section == "COMPONENTS" and words[0] == "-" and len(words) >= 3:
+                masters[words[1]] = words[2]
+            elif section == "NETS":
+                statement += words
+                if statement[-1] != ";":
+                    continue
+                if "CLOCK" in statement:
+                    text = " ".join(statement)
+                    for instance, pin in re.findall(r"\( (\S+) (\S+) \)", text):
+                        if pin in CLOCK_OUTPUTS:
+                            clock_drivers.add(instance)
+                statement = []
+    return list(masters.values()), [masters[name] for name in clock_drivers if name in masters]
 
 
 def read_netlist_masters(path):
@@ -43,26 +65,63 @@ def read_netlist_masters(path):
             match = instance.match(line)
             if match and match.group(1) not in ("module", "input", "output", "inout", "wire", "assign"):
                 masters.append(match.group(1))
-    return masters
+    return masters, []
 
 
-# Count by flavour
+# Sort a cell into its kind
 
-def count(masters):
+def kind_of(base):
+    for prefix, kind in KIND_PREFIXES:
+        if base.startswith(prefix):
+            return kind
+    return "logic"
+
+
+# Count by flavour, and by kind and flavour
+
+def count(masters, clock_masters=()):
     counts = {"R": 0, "L": 0, "SL": 0}
     left_out = {}
     others = {}
+    kinds = {}
+    clock_left = {}
+    for master in clock_masters:
+        clock_left[master] = clock_left.get(master, 0) + 1
     for master in masters:
         match = STANDARD_CELL.match(master)
         if not match:
             others[master] = others.get(master, 0) + 1
             continue
-        kind = next((word for word in LEFT_OUT if match.group(1).startswith(word)), None)
-        if kind:
+        kind = kind_of(match.group(1))
+        if kind != "clock gate" and clock_left.get(master, 0):
+            clock_left[master] -= 1
+            kind = "clock tree"
+        kinds.setdefault(kind, {"R": 0, "L": 0, "SL": 0})[match.group(2)] += 1
+        if kind in PHYSICAL_KINDS:
             left_out[kind] = left_out.get(kind, 0) + 1
             continue
         counts[match.group(2)] += 1
-    return counts, left_out, others
+    return counts, left_out, others, kinds
+
+
+# Print the table of kinds
+
+def print_kinds(name, kinds):
+    print(f"level {name}: cells by kind, RVT / LVT / SLVT:")
+    totals = {"R": 0, "L": 0, "SL": 0}
+    for kind in KIND_ORDER:
+        if kind not in kinds:
+            continue
+        row = kinds[kind]
+        number = sum(row.values())
+        print(f"  {kind:<11} {number:>7}: {row['R']:>7} / {row['L']:>6} / {row['SL']:>6}"
+              f"  ({100.0 * row['SL'] / number:.1f}% SLVT)")
+        for flavour in totals:
+            totals[flavour] += row[flavour]
+    number = sum(totals.values())
+    print(f"  {'every cell':<11} {number:>7}: {totals['R']:>7} / {totals['L']:>6} / {totals['SL']:>6}"
+          f"  (RVT {100.0 * totals['R'] / number:.1f}%, LVT {100.0 * totals['L'] / number:.1f}%,"
+          f" SLVT {100.0 * totals['SL'] / number:.1f}%)")
 
 
 def main():
@@ -85,15 +144,15 @@ def main():
 
     if not args.level:
         tally.expect("levels given", False)
-    print(f"counting every standard cell; taps, fill and decap are left out, "
-          f"and so are macros (SRAMs, hardened tiles)")
+    print(f"counting every standard cell by kind; the shares leave out taps, fill and decap, "
+          f"and macros (SRAMs, hardened tiles)")
     for entry in args.level:
         name, _, path = entry.partition("=")
         print(f"level {name}: reading {path}")
         if not path or not os.path.exists(path):
             tally.expect(f"{name}: input present", False, path)
             continue
-        masters = read_def_masters(path) if path.endswith(".def") else read_netlist_masters(path)
+        masters, clock_masters = read_def_masters(path) if path.endswith(".def") else read_netlist_masters(path)
 
         # Plant a fault
         if args.fault == "slvt-heavy":
@@ -103,7 +162,8 @@ def main():
             masters = [re.sub(r"_R$", "_L", master) for master in masters]
             print(f"level {name}: fault planted: every RVT cell swapped to LVT")
 
-        counts, left_out, others = count(masters)
+        counts, left_out, others, kinds = count(masters, clock_masters)
+        print_kinds(name, kinds)
         total = sum(counts.values())
         if total == 0:
             tally.expect(f"{name}: standard cells found", False)
