@@ -1,9 +1,11 @@
 Schedule model of the second revision
 =====================================
 
-Run: ``python3 model/schedule.py`` (and ``--check``, ``--feed-buffer 16``) at
-commit 99d1706, twelve groups back to back with the weight output always
-ready. Figures are steady-state means over groups 4 to 10.
+Run: ``python3 model/schedule.py`` and ``python3 model/schedule.py --check``
+at commit 548db75, sixteen groups back to back with the weight output always
+ready. Figures are means over groups 5 to 14; the latency is the largest of
+those groups. The feed-buffer rows come from ``--cells 1 --relay column
+--feed-buffer 8`` and ``12``, and ``--relay block --feed-buffer 16``.
 
 The model is a cycle-level schedule of the row-streamed structure with two
 groups in the tiles. Every tile has its N MAC cells, its accumulator sets, two
@@ -56,7 +58,9 @@ Structure as modelled
   columns, 16 shared by the pivot updates, eliminations, the diagonal block
   and solve columns beyond their own set (32 in all, as in the present RTL).
   A row or column operation holds 4 from its first product until its
-  narrowed result leaves the lanes; the diagonal block holds 8.
+  narrowed result leaves the lanes; the diagonal block holds 8. Entry e of
+  an operation lives in cell (e + operation number) mod N, and a cell issues
+  one product a cycle.
 * Only a covariance row waits on input once it holds accumulators (the next
   SNAP word). Every other operation starts with all its operands at hand, so
   an open operation of either group always finishes.
@@ -66,83 +70,95 @@ Structure as modelled
   goes on to its elimination in the same accumulators; an earlier one is
   written to the bank and read back. Rows leave in index order, and
   ``y(J)`` follows the last row, as in the specification's beat order.
-* Feed buffer and receive buffer: 8 words and 8 beats per slot. A tile's
-  input register takes only words that address it. The chain allowance of a
-  slot opens at the group's NOISE word, because tile 0 sends rows before
-  START.
+* Feed buffer: 8 words a slot in the plan, 16 in the revision below.
+  Receive buffer: 8 beats a slot. A tile's input register takes only words
+  that address it. The chain allowance of a slot opens at the group's NOISE
+  word, because tile 0 sends rows before START.
 * The result port gets its 8 credits only when the weight output expects that
   block of that group.
 
 Results
 -------
 
-=============  ===  ========  ============  =======  ========================
-Weight relay   N    Interval  Interval x N  Latency  Busiest tile occupancy
-=============  ===  ========  ============  =======  ========================
-block (plan)   1    3,948     3,948         7,686    3,545 (tile 0)
-column         1    3,568     3,568         6,387    3,363 (tile 0)
-block (plan)   2    2,586     5,172         5,007    2,023
-column         2    2,080     4,160         4,094    1,978
-block (plan)   3    2,325     6,974         4,684    1,757
-column         3    1,898     5,693         3,795    1,698
-=============  ===  ========  ============  =======  ========================
+=====================  ===  ========  ============  =======  ========================
+Structure              N    Interval  Interval x N  Latency  Busiest tile occupancy
+=====================  ===  ========  ============  =======  ========================
+plan, block relay      1    3,793     3,793         7,686    3,530 (tile 0)
+revision               1    3,216     3,216         6,551    3,164 (tile 0)
+plan, block relay      2    2,521     5,042         5,057    2,066
+revision               2    1,974     3,947         4,058    1,907
+plan, block relay      3    2,302     6,906         4,605    1,772
+revision               3    1,864     5,590         3,787    1,751
+=====================  ===  ========  ============  =======  ========================
+
+The revision is the column relay with 16 feed words a slot (below). With the
+deeper buffers the schedule is not strictly periodic: at N = 1 the interval
+of single groups ranges from 2,875 to 3,531 cycles and the latency from 5,931
+to 6,551.
 
 Occupancy counts issue cycles and cycles in which an operation holds its
 accumulators stalled on a dependency inside the tile. Cycles in which only
 covariance rows hold accumulators, waiting for the next SNAP word, are
-counted apart as waits (100 to 850 cycles a group). Occupancy per group at
-N = 1 with the column relay:
+counted apart as waits. Occupancy per group at N = 1 in the revision:
 
-====  ==========  =====  ========  =======  =====  =====  ======
-Tile  Covariance  Pivot  Diagonal  Forward  Back   Total  Issued
-====  ==========  =====  ========  =======  =====  =====  ======
-0     1,478       0      707       163      1,015  3,363  2,820
-1     1,284       424    514       214      878    3,314  3,012
-2     1,100       727    352       441      720    3,340  3,076
-3     918         899    257       627      592    3,293  3,012
-4     736         980    179       717      494    3,107  2,820
-5     551         909    100       806      389    2,755  2,500
-6     352         712    70        958      292    2,384  2,052
-7     144         376    30        1,172    163    1,885  1,476
-====  ==========  =====  ========  =======  =====  =====  ======
+====  ==========  =====  ========  =======  =====  =====  ======  =====
+Tile  Covariance  Pivot  Diagonal  Forward  Back   Total  Issued  Waits
+====  ==========  =====  ========  =======  =====  =====  ======  =====
+0     1,509       0      505       126      1,025  3,164  2,820   46
+1     1,278       424    363       208      866    3,139  3,012   1
+2     1,089       729    237       340      720    3,114  3,076   2
+3     910         900    202       487      592    3,091  3,012   17
+4     744         953    236       627      469    3,029  2,820   80
+5     561         910    126       760      362    2,720  2,500   314
+6     353         725    96        929      273    2,376  2,052   448
+7     148         354    66        1,214    163    1,946  1,476   475
+====  ==========  =====  ========  =======  =====  =====  ======  =====
 
-The bank port is busy 3 to 7% of the cycles with the tile's own accesses and
-1.3% with the feeder's. The resident store peaks at J blocks ``L(J,K)`` in
-tile J (6 in tile 6, 5 in tile 7), because every column's row 31 arrives at
-the end of the covariance, and the back chain updates hold at most two
-``L(I,J)`` blocks. Both buffers reach their 8 entries in every slot.
+The bank port is busy 4 to 8% of the cycles with the tile's own accesses and
+1.4% with the feeder's. The resident store peaks at J blocks ``L(J,K)`` in
+tile J (6 in tile 6, 5 in tile 7; 7 is possible in tile 7), because every
+column's row 31 arrives only after the last SNAP port. The back chain updates
+hold at most two ``L(I,J)`` blocks. The receive buffer fills its 8 beats and
+the feed buffer its 16 words in every slot.
 
 What limits the interval
 ------------------------
 
-With the plan's block relay the interval is half the group latency, since a
-group leaves its slot only when its last weight leaves. At N = 1 a group
-spends 3,200 cycles in the covariance broadcast (tile 0 shares its cells with
-the older group's solves), 2,100 in the factorization and forward chain down
-to ``y(7)``, and 2,330 in the back chain: each of its seven hops waits for a
-whole block of ``w`` at the weight output, which the next tile then needs 208
-cycles of products and about 100 of triangle latency to turn into its own.
+In the plan the interval is half the group latency, since a group leaves its
+slot only when its last weight leaves. At N = 1 a group spends 3,200 cycles
+in the covariance broadcast (tile 0 shares its cells with the older group's
+solves), 2,100 in the factorization and forward chain down to ``y(7)``, and
+2,330 in the back chain: each of its seven hops waits for a whole block of
+``w`` at the weight output, which the next tile then needs 208 cycles of
+products and about 100 of triangle latency to turn into its own.
 
-Relaying each finished column at once pipelines the back chain (1,270 cycles
-from ``y(7)`` instead of 2,330), so the latency falls to 6,387 and the
-interval to 3,568. The tiles 0 to 2 are then nearly saturated (issue,
-dependency stalls and waits for SNAP words leave about 80 idle cycles a
-group), so the interval is set by their work, of which 260 to 540 cycles are
-stalls of the row eliminations and the diagonal block.
+Relaying each finished column at once pipelines the back chain (1,160 to
+1,270 cycles from ``y(7)``), which brings the latency to 6,387 and the
+interval to 3,568 with 8 feed words a slot. The covariance broadcast then
+couples the tiles: a SNAP word waits until every addressed tile has room, so
+a tile busy with the older group stalls the younger group's covariance in
+all the others. Deeper feed buffers loosen it:
 
-The covariance broadcast couples the tiles: a SNAP word waits until every
-addressed tile has room, so a tile busy with the older group stalls the
-younger group's covariance in all others. Deeper feed buffers loosen it:
+==================  ===========  ========  =======  =======
+Weight relay        Feed buffer  Interval  Latency  Busiest
+==================  ===========  ========  =======  =======
+block               8            3,793     7,686    3,530
+block               16           3,609     7,343    3,291
+column              8            3,568     6,387    3,363
+column              12           3,304     6,438    3,267
+column              16           3,216     6,551    3,164
+==================  ===========  ========  =======  =======
 
-===========================  ========  =======  =======
-Feed buffer (words a slot)   Interval  Latency  Busiest
-===========================  ========  =======  =======
-8                            3,568     6,387    3,363
-12                           3,304     6,438    3,267
-16                           3,200     6,497    3,149
-===========================  ========  =======  =======
+With 8 words the interval also moves by up to 430 cycles with the division
+of the accumulators (3,402 to 3,832 over eight divisions of 24 to 48), with
+16 words by under 200 (3,132 to 3,328) as long as the covariance set holds
+two rows. A covariance set of one row (4 accumulators) costs about 250
+cycles. In the revision tiles 0 to 3 are saturated: issue, dependency stalls
+and waits leave under 110 idle cycles a group, so their work sets the
+interval, and of it 40 to 340 cycles are stalls of the row eliminations and
+the diagonal block.
 
-At N = 2 and 3 the interval stays half the latency (4,094 and 3,795 cycles),
+At N = 2 and 3 the interval stays half the latency (4,058 and 3,787 cycles),
 which the dependency chains set and more cells do not shorten. Meeting
 3,600/N there would need three and four groups in the tiles. N = 1 is the
 design's setting.
@@ -150,9 +166,10 @@ design's setting.
 Revision
 --------
 
-The structure as planned misses the interval at N = 1 (3,948 against 3,600)
-and the latency limit (7,686 against two intervals of 3,600). The smallest
-revision found that meets both is the column relay:
+The plan misses the interval at N = 1 (3,793 against 3,600), the busiest
+tile's occupancy (3,530 against 3,400) and the latency (7,686 against 7,200),
+and deeper feed buffers alone do not save it. The smallest revision found
+that meets all three:
 
 * A tile offers each finished column of ``w(J)`` to the weight output at
   once, one column in flight per tile, and keeps it for the output.
@@ -162,17 +179,17 @@ revision found that meets both is the column relay:
   Relays go ahead of the younger group's feed words.
 * The output order is unchanged: the weight output grants tile J its 8 result
   credits when it expects block J, and the tile sends the kept columns again.
+* Each tile's feed buffer holds 16 words a slot.
 
-With it, N = 1 passes ``--check``: interval 3,568, busiest tile 3,363 and
-latency 6,387 against 7,136. The margins are 1% on each limit, so 12 to 16
-feed words a slot are advised as well.
+With it, N = 1 passes ``--check``: interval 3,216, busiest tile 3,164 and
+latency 6,551 against 7,200.
 
 What is not modelled
 --------------------
 
-The model does not carry data, so it does not check the numerics. It treats
-the N cells as a pool (any entry of an operation can issue in any cell, one
-product per entry a cycle), which flatters N = 2 and 3. The channel buffer is
-assumed full, the residual input runs at one beat a cycle, and ``wgt_ready``
-stays high. The resident store and the ``L(I,J)`` blocks are counted but not
-limited.
+The model does not carry data, so it does not check the numerics. The
+channel buffer is assumed full, the residual input runs at one beat a cycle,
+and ``wgt_ready`` stays high, so the stall cases of the design review are
+not exercised. The resident store and the ``L(I,J)`` blocks are counted but
+not limited. Issue order and accumulator division are one choice among many,
+and the results move with them by up to 200 cycles in the revision.
