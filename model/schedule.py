@@ -103,7 +103,6 @@ def plan_mismatches():
 class Accumulators:
     def __init__(self, covariance, column, shared):
         self.free = {"covariance": covariance, "column": column, "shared": shared}
-        self.size = dict(self.free)
 
     def take(self, pool, count):
         # Take covariance only from its own set, columns from theirs and then the shared set
@@ -229,7 +228,6 @@ class GroupState:
         self.events = {}
         self.diag_open = False
         self.resident = {}
-        self.resident_peak = 0
         self.chan = [0] * LAYERS
         self.forward_applied = [0] * LAYERS
         self.forward_busy = [False] * LAYERS
@@ -243,14 +241,10 @@ class GroupState:
         self.y_queue = deque()
         self.loads = {}
         self.load_uses = {}
-        self.load_peak = 0
         self.relay_queue = deque()
         self.occupancy = {phase: 0.0 for phase in PHASES}
         self.waiting = 0.0
         self.issued = 0
-        self.feed_peak = 0
-        self.receive_peak = 0
-        self.finished = False
 
     def cols(self, i):
         return min(i - 4 * self.tile.index + 1, 4)
@@ -382,7 +376,6 @@ class Simulation:
         self.stream = None
         self.staged = {}
         self.staging_busy_until = 0
-        self.snap_read_done = {}
         self.feeder_words = deque()
         self.feeder_outstanding = 0
         self.feeder_next = None
@@ -474,15 +467,11 @@ class Simulation:
         for j in tiles:
             self.feed_credits[j][slot] -= 1
 
-        def arrive(j=None):
+        def arrive():
             for k in tiles:
                 buffer = self.tiles[k].feed[slot]
                 buffer.append(list(word) + [False])
-                state = self.tiles[k].states.get(word[1])
-                occupancy = len(buffer)
-                self.feed_peak[slot] = max(self.feed_peak[slot], occupancy)
-                if state:
-                    state.feed_peak = max(state.feed_peak, occupancy)
+                self.feed_peak[slot] = max(self.feed_peak[slot], len(buffer))
         self.at(self.now + FEED_LATENCY, arrive)
 
     def credits_ok(self, tiles, slot):
@@ -557,7 +546,6 @@ class Simulation:
                     if port == PORTS - 1 and word == SNAP_WORDS - 1:
                         stream["phase"] = "CHAN"
                         stream["index"] = 0
-                        self.snap_read_done[group] = now
                         self.mark(group, "snap end")
                         if group + 2 < self.groups:
                             self.stage(group + 2, now)
@@ -647,7 +635,14 @@ class Simulation:
                 waiting += state.waiting / len(steady)
             occupancy.append((table, issued, waiting))
         cycles = self.now
+
+        # Split the latency of the last steady group at the end of its broadcast and at y(7)
+        last = steady[-1]
+        marks = self.trace[last]
+        breakdown = (marks["snap end"] - self.noise_time[last], marks["y7 solved"] - marks["snap end"],
+                     self.done_time[last] - marks["y7 solved"])
         return {
+            "breakdown": breakdown,
             "cells": self.cells,
             "interval": interval,
             "interval_low": min(intervals, default=0),
@@ -682,7 +677,6 @@ def engine_cycle(sim, tile):
         if beat[0] == "row" and 4 * j <= beat[3] < 4 * j + 4:
             held = state.resident.setdefault(beat[2], {"diag": 0, "rows": 0, "y": 0})
             held["diag"] += 1
-            state.resident_peak = max(state.resident_peak, len(state.resident))
             sim.resident_peak[j] = max(sim.resident_peak[j], len(state.resident))
         sim.receive_peak[j] = max(sim.receive_peak[j], len(tile.receive[slot]))
         if j < BLOCKS - 1:
@@ -748,7 +742,6 @@ def load_operands(sim, tile, state, block):
     # Read L(I,J) from the bank for the back chain updates with w(I)
     state.loads[block] = None
     state.load_uses[block] = 0
-    state.load_peak = max(state.load_peak, len(state.loads))
     sim.load_peak[tile.index] = max(sim.load_peak[tile.index], len(state.loads))
 
     def loaded():
@@ -890,7 +883,7 @@ def candidate_operations(sim, tile, state, slot):
                     tile.read_rows(2, fetched)
                 if row["read"] is not None and row["read"] <= now:
                     found.append((group, RANKS["elim"], "shared", 4,
-                                  lambda i=i: build_elimination(sim, tile, state, slot, i, merged=False)))
+                                  lambda i=i: build_elimination(sim, tile, state, slot, i)))
                 break
 
     # Triangles of the solves
@@ -992,7 +985,7 @@ def build_diagonal(sim, tile, state, slot):
     return Operation("diag", state.group, steps, finish), commit
 
 
-def build_elimination(sim, tile, state, slot, index, merged):
+def build_elimination(sim, tile, state, slot, index):
     row = state.rows[index]
     steps = row_elimination_steps("diagonal")
 
@@ -1187,10 +1180,10 @@ def send_own(sim, tile, forwarded):
         state = tile.states[group]
         beat = None
         if state.next_send_row < PORTS and state.next_send_row in state.eliminated:
-            beat = ["row", group, j, state.next_send_row, False]
+            beat = ["row", group, j, state.next_send_row]
             state.next_send_row += 1
         elif state.next_send_row == PORTS and state.y_queue:
-            beat = ["y", group, j, state.y_queue.popleft(), False]
+            beat = ["y", group, j, state.y_queue.popleft()]
         if beat is None:
             continue
         tile.down[slot] -= 1
@@ -1282,6 +1275,9 @@ def print_result(result):
               + f" {total:>7.0f} {issued:>7.0f} {waiting:>5.0f} {100 * bank:>5.1f}% {100 * feeder:>5.1f}% "
               f"{result['resident'][j]:>5} {result['receive'][j]:>4} {result['loads'][j]:>6}")
     print(f"feed buffer peak per slot: {result['feed']}")
+    covariance, factorization, back = result["breakdown"]
+    print(f"latency of one group: covariance broadcast {covariance}, factorization and forward to y(7) "
+          f"{factorization}, back chain {back}")
     print()
 
 
