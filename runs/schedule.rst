@@ -2,7 +2,7 @@ Schedule model of the second revision
 =====================================
 
 Run: ``python3 model/schedule.py`` and ``python3 model/schedule.py --check``
-at commit 548db75, sixteen groups back to back with the weight output always
+at commit 2d8857c, sixteen groups back to back with the weight output always
 ready. Figures are means over groups 5 to 14; the latency is the largest of
 those groups. The feed-buffer rows come from ``--cells 1 --relay column
 --feed-buffer 8`` and ``12``, and ``--relay block --feed-buffer 16``.
@@ -125,15 +125,16 @@ What limits the interval
 ------------------------
 
 In the plan the interval is half the group latency, since a group leaves its
-slot only when its last weight leaves. At N = 1 a group spends 3,200 cycles
-in the covariance broadcast (tile 0 shares its cells with the older group's
-solves), 2,100 in the factorization and forward chain down to ``y(7)``, and
-2,330 in the back chain: each of its seven hops waits for a whole block of
+slot only when its last weight leaves. The model prints the split of one
+steady group's latency. At N = 1 it spends 3,086 cycles in the covariance
+broadcast (tile 0 shares its cells with the older group's solves), 1,989 in
+the factorization and forward chain down to ``y(7)``, and 2,334 in the back
+chain: each of its seven hops waits for a whole block of
 ``w`` at the weight output, which the next tile then needs 208 cycles of
 products and about 100 of triangle latency to turn into its own.
 
-Relaying each finished column at once pipelines the back chain (1,160 to
-1,270 cycles from ``y(7)``), which brings the latency to 6,387 and the
+Relaying each finished column at once pipelines the back chain (1,242 cycles
+from ``y(7)`` in the revision), which brings the latency to 6,387 and the
 interval to 3,568 with 8 feed words a slot. The covariance broadcast then
 couples the tiles: a SNAP word waits until every addressed tile has room, so
 a tile busy with the older group stalls the younger group's covariance in
