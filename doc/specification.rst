@@ -220,6 +220,14 @@ whatever ``N`` is. The planned size is therefore corrected to 36,000 cells
 for a tile and 24,000 for the top's own logic (23,505 at synthesis), both
 within the specification's limits.
 
+These counts are those of the first structure. The second structure adds,
+per tile, a second slot of feed buffer (16 words a slot), receive buffer,
+``L(J, J)`` with its reciprocal square roots, column exponents and the send
+queue, about 3,000 to 4,000 flops, so the tile is expected near 45,000 cells
+at ``N = 1``, within the specification's ceiling of 56,000. ``N`` and the
+outline of both levels are set again from the new synthesis and a trial run
+through the clock tree.
+
 Tile interface
 --------------
 
@@ -229,14 +237,16 @@ be in the tiles at once, one in each slot, and every feed word, pivot beat and
 result beat carries the slot bit of its group.
 
 Feed bus (top to every tile)
-   ``feed_valid``, ``feed_tag[8:0]``, ``feed_data[63:0]`` in,
-   ``feed_credit[1:0]`` out. The tag is ``{slot, kind[2:0], index[4:0]}``. A
-   tile's input register drops every word that does not address it, so only
-   addressed words enter its feed buffer. The buffer has 8 words for each
-   slot, and ``feed_credit[s]`` pulses for one cycle for each word of slot
-   ``s`` that the tile removes. The sequencer starts with 8 credits for each
-   tile and slot, and sends a word once every tile that the word addresses
-   has a credit in the word's slot. The words of one group:
+   ``feed_valid``, ``feed_tag[18:0]``, ``feed_data[63:0]`` in,
+   ``feed_credit[1:0]`` out. The tag is
+   ``{slot, kind[2:0], index[6:0], exponent[7:0]}``, the exponent field zero
+   except in WBLK words. A tile's input register drops every word that does
+   not address it, so only addressed words enter its feed buffer. The buffer
+   has 16 words for each slot, and ``feed_credit[s]`` pulses for one cycle
+   for each word of slot ``s`` that the tile removes. The sequencer starts
+   with 16 credits for each tile and slot, and sends a word once every tile
+   that the word addresses has a credit in the word's slot. The words of one
+   group:
 
    ========  ====  ===========  ==============  ===================================================
    kind      code  index        addressed       words
@@ -249,14 +259,16 @@ Feed bus (top to every tile)
                                                 holds ``hn(4J+2h, l)`` in [31:0] and
                                                 ``hn(4J+2h+1, l)`` in [63:32], with ``l = w / 2``
                                                 and ``h = w mod 2``
-   WBLK      5     block ``I``  tiles 0 to      17 for each block ``I`` from 7 down to 1: the first
-                                ``I - 1``       holds ``E(l)`` of column ``l`` in bits
-                                                [8l+7:8l], then 16 words laid out as CHAN
+   WBLK      5     ``I, l, h``  tiles 0 to      2 for each column ``l`` of each block ``I`` from 7
+                                ``I - 1``       down to 1: word ``h`` holds rows ``4I+2h`` and
+                                                ``4I+2h+1`` of column ``l`` of ``w(I)``, as CHAN,
+                                                and the tag's exponent field holds ``E(l)``
    ========  ====  ===========  ==============  ===================================================
 
-   A group's NOISE, SNAP and CHAN words are sent in this order. Its WBLK words
-   come later and may be interleaved, word by word, with the next group's
-   words, which belong to the other slot.
+   The WBLK index is ``{I[2:0], l[2:0], h}``. A group's NOISE, SNAP and CHAN
+   words are sent in this order. Its WBLK words come later, as the columns of
+   ``w`` are finished, two words of one column back to back, and they may be
+   interleaved with the next group's words, which belong to the other slot.
 
 Bank port (tile to its own bank wrapper)
    ``bank_ce``, ``bank_we``, ``bank_addr[7:0]``, ``bank_wdata[63:0]`` out,
@@ -277,17 +289,26 @@ Bank port (tile to its own bank wrapper)
    reciprocal square roots stay in registers, one set for each slot.
 
 Result port (tile to the weight output)
-   ``sol_valid``, ``sol_slot``, ``sol_data[127:0]``, ``sol_exponent[7:0]``,
-   ``sol_last``, ``sol_clamp`` out, ``sol_grant`` and ``sol_grant_slot`` in.
-   Block ``w(J)`` leaves as 8 beats, beat ``l`` holding rows ``4J`` to
-   ``4J+3`` of column ``l`` (row ``4J+k`` in bits [32k+31:32k]) with its
-   exponent ``E(l)`` on ``sol_exponent``. ``sol_last`` marks beat 7, and
-   ``sol_clamp`` is the clamp flag of the pivots that the tile factored for
-   the group. A tile sends nothing on its own: the weight output pulses
-   ``sol_grant`` with the slot of the group whose block ``J`` it expects
-   next, once it has room for the whole block, and the tile then sends that
-   block's 8 beats as its columns are finished. Until the grant the tile keeps
-   the finished columns in its slot's solve columns.
+   ``sol_valid``, ``sol_output``, ``sol_slot``, ``sol_column[2:0]``,
+   ``sol_data[127:0]``, ``sol_exponent[7:0]``, ``sol_last``, ``sol_clamp``
+   out; ``sol_relay_credit``, ``sol_grant`` and ``sol_grant_slot`` in. A beat
+   holds rows ``4J`` to ``4J+3`` of column ``sol_column`` of ``w(J)`` (row
+   ``4J+k`` in bits [32k+31:32k]) with its exponent ``E(l)``. Each column
+   crosses twice:
+
+   * as a relay offer (``sol_output`` low) as soon as it is finished, for the
+     tiles below. A tile has one offer in flight: it starts with one relay
+     credit and gets it back when the weight output has taken the column.
+     Tile 0 makes no offers.
+   * as an output beat (``sol_output`` high). The weight output pulses
+     ``sol_grant`` with the slot of the group whose block ``J`` it expects
+     next, and the tile then sends that block's 8 columns in order, ``l``
+     from 0 to 7, as they are finished, ``sol_last`` on the eighth.
+     ``sol_clamp`` is the clamp flag of the pivots that the tile factored
+     for the group.
+
+   Until the grant the tile keeps the finished columns in its slot's solve
+   columns.
 
 Pivot chain (tile ``J`` to tile ``J+1``)
    ``piv_out_valid``, ``piv_out_tag[15:0]``, ``piv_out_data[127:0]`` out and
@@ -379,8 +400,9 @@ passed and the rows of the columns before it have been applied.
    with ``L(J, J)`` and sent down the chain.
 #. Back solve. Tile 7 goes on to ``w(7)`` at once. Every other tile applies
    each WBLK column of ``w(I)`` as it arrives, with ``L(I, J)`` from the row
-   panel, and after block ``J+1`` solves each column with ``L(J, J)^H`` and
-   keeps it until the weight output grants block ``J`` of the group. The
+   panel. Once column ``l`` of ``w(J+1)`` has been applied it solves column
+   ``l`` with ``L(J, J)^H``, offers it for relay at once and keeps it until
+   the weight output grants block ``J`` of the group. The
    block then leaves column by column, ``l`` from 0 to 7, with the slot's
    clamp flag on every beat.
 
@@ -420,12 +442,16 @@ column store is shared: a SNAP word of one slot opens a covariance row only
 once every covariance row of the other slot is written, which costs a few
 cycles at the end of each group's covariance instead of 1,536 flops.
 
-The 32 complex accumulators are divided into eight sets of four. Sets 0 and
-1 take covariance rows of either slot, sets 2 to 4 the other operations of
-slot 0 and sets 5 to 7 those of slot 1. An operation holds its set from its
-first product until its narrowed result is written, and a row elimination or
-column solve holds it from its first step to its last. An operation of one
-group therefore never waits for a set that the other group holds.
+The 32 complex accumulators are divided into eight sets of four. Sets 0
+and 1 take covariance rows, sets 2 and 3 solve columns, and sets 4 to 7 any
+operation, each of either slot. An operation holds its set from its first
+product until its narrowed result leaves the narrowing lanes, a row
+elimination or column solve from its first step to its last, and the
+diagonal block two sets. A covariance row is the only operation that waits
+for input while it holds a set (its port's next SNAP word), and that word
+needs only its own slot's credits. Every other operation starts with all its
+operands at hand, so a held set is always given back and neither group can
+keep the other from a set for longer than one operation.
 
 Each cycle the MAC cells take the next product of an open operation of the
 older group if one is ready, and otherwise one of the younger group's, and a
@@ -439,15 +465,50 @@ younger one only for an access already under way, at most the two cycles of
 a bank read.
 
 The sequencer keeps two sources on the feed bus: the weight output's relay of
-the older group's blocks, and the admission stream of the younger group. It
-takes a relay word first, and a word of either source waits only for the
-credits of its own slot at the tiles that it addresses. The weight output
-holds a whole block, with its column exponents, before it relays it and
-drives it on ``wgt_data``, so that a relay is never split by a low
-``wgt_ready``. It keeps ``er``, ``eh`` and ``cs`` for each slot. It grants block ``J`` of a group to tile ``J`` only when
-that block is the next one to leave, so the weights leave in group order,
-block 7 first, and a tile that finishes the younger group's block early keeps
-it until then.
+finished columns, and the admission stream of the next group. It takes a
+relay word first, and a word of either source waits only for the credits of
+its own slot at the tiles that it addresses. The weight output relays a
+column whole, as two words back to back, and relays a column of block ``I``
+only after every column of block ``I+2`` has gone, so the back chain updates
+of one tile work on at most two blocks ``L(I, J)`` at a time. A low
+``wgt_ready`` never holds a relay, because the relay takes columns from the
+tiles' offers, not from the output.
+
+The weight output keeps ``er``, ``eh`` and ``cs`` for each slot. It grants
+block ``J`` of a group to tile ``J`` only when that block is the next one to
+leave, so the weights leave in group order, block 7 first, and a tile that
+finishes the younger group's block early keeps it until then.
+
+Figures
+~~~~~~~
+
+The schedule model (run record Schedule model of the second revision) runs
+this structure cycle by cycle, with the latencies of the present RTL's MAC
+cell (5 cycles), narrowing lanes (6), reciprocal square root (15), bank read
+(4), feed bus (3) and chain hop (1, and 2 from tile 3 to tile 4). On sixteen
+groups back to back with ``wgt_ready`` high it gives:
+
+=====  ========  =============  ========================
+N      Interval  Group latency  Busiest tile occupancy
+=====  ========  =============  ========================
+1      3,216     6,551          3,164 (tile 0)
+2      1,974     4,058          1,907
+3      1,864     3,787          1,751
+=====  ========  =============  ========================
+
+At ``N = 1`` the interval, the occupancy and the latency are within the
+specification's 3,600, 3,400 and two intervals. At ``N = 2`` and 3 the
+interval is half the latency, which the dependency chains set, so those
+settings would need three and four groups in the tiles. Tiles 0 to 3 are
+nearly saturated at ``N = 1``: issue, dependency stalls and waits leave
+under 110 idle cycles a group. The same model with a whole block held at the
+weight output before its relay, and 8 feed words a slot, gives 3,793 cycles
+and a latency of 7,686, which is why columns are relayed as they finish and
+the feed buffer holds 16 words a slot.
+
+Within a group a tile's cells take the diagonal block first, then row
+eliminations, row updates, column solves, chain updates and covariance
+words, which shortens the chain that the next tile waits on.
 
 Reset
 ~~~~~

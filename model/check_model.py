@@ -11,6 +11,7 @@ import numpy as np
 import accuracy
 import gen_cases
 import irc_model
+import schedule
 
 CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 
@@ -352,6 +353,14 @@ def check_case_format(checker):
 
 # Committed cases
 
+def check_schedule(checker):
+    # Run the schedule model's own short workload and MAC table check
+    failures = schedule.self_test()
+    for failure in failures:
+        print(f"  {failure}")
+    checker.expect("schedule model: MAC table, products issued and a short workload at N = 1 and 3", not failures)
+
+
 def check_cases(checker, directory):
     rules = {irc_model.BLOCKS: "block", irc_model.BLOCKS * irc_model.LAYERS: "column"}
     for name, _, _ in gen_cases.CASES:
@@ -392,7 +401,8 @@ def main():
 
     checker = Checker()
     steps = (check_narrowing, check_exponents, check_rsqrt, check_beats, check_accuracy, check_column_rule,
-             check_column_operations, check_zero_channel_column, check_column_saturation, check_case_format)
+             check_column_operations, check_zero_channel_column, check_column_saturation, check_case_format,
+             check_schedule)
     for step in steps:
         print(f"-- {step.__name__[6:]}")
         step(checker)
