@@ -204,3 +204,139 @@ plan review had not worked through.
      - The residual exponent is the smaller of the peak's and the noise
        term's, which keeps the scaled diagonal below 1.0.
      - Bench ``test=muted``; model case ``muted``.
+
+Throughput review
+-----------------
+
+The second throughput structure (specification, Schedule) was reviewed
+before its RTL, by reading the requirements, the plan's revision and the
+revised specification for faults in the same three kinds. Rows T1 to T6 were
+found in the plan's revision, rows U1 to U8 by a reviewer with no part in it
+who read the requirements and the revised specification. Until the RTL of the
+second structure exists, the tests named below are planned for its bench, and
+only the model checks and the schedule model have been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The forward chain ``y(0)`` to ``y(7)`` and the back chain ``w(7)`` to
+       ``w(0)`` stay serial, each hop a whole 4x8 block (208 products and
+       eight renormalizations), so one group alone needs at least 5,749
+       cycles at ``N = 1`` and two slots give at least 4,684 a group.
+     - high
+     - One exponent per 4x1 column, so a hop costs one column's update and
+       triangle and columns leave as they finish; columns of ``w`` are
+       relayed one at a time.
+     - Schedule model at ``N = 1, 2, 3`` (3,216 cycles, latency 6,551 at
+       ``N = 1``); model checks of the column rule. Planned: bench
+       ``test=workload`` held within 5% of the model.
+   * - T2
+     - A relay split by a low ``wgt_ready`` leaves the older group's last
+       word behind the younger group's SNAP words, which fill tile 0's
+       buffer while the older group holds every accumulator.
+     - high
+     - Feed buffer space and credits per slot; relays take columns from the
+       tiles' offers, not from the output, so ``wgt_ready`` never holds
+       them; accumulator sets divided by kind.
+     - Planned: bench run with ``wgt_ready`` low for thousands of cycles
+       while two groups are in the tiles; assertion that every relayed
+       column reaches every addressed tile.
+   * - T3
+     - Tile 7 finishes the younger group's ``w(7)`` while the weight output
+       waits behind a low ``wgt_ready`` for the older group's ``w(0)``, sends
+       its beats on credits it already holds, and they are lost.
+     - high
+     - Slot bit on ``sol_``; the weight output grants a block only when it
+       is the next to leave; the tile keeps finished columns until then.
+     - Planned: bench run with a ``wgt_ready`` pause timed to the younger
+       group's ``w(7)``; assertion that only the granted tile and slot
+       drives an output beat.
+   * - T4
+     - Tile 2 needs about 3,387 cycles at ``N = 1`` with block operations
+       that hold every accumulator, leaving almost nothing of 3,400.
+     - medium
+     - Occupancy counted as issue and held cycles; covariance skips the
+       diagonal block's upper triangle; column operations hold four
+       accumulators.
+     - Schedule model's occupancy per tile and phase (busiest 3,164).
+   * - T5
+     - Every tile takes every feed word, so tile 0, busy on a back triangle,
+       overflows on 16 CHAN words for tile 3 and loses the next SNAP words.
+     - medium
+     - A tile's input register drops words that do not address it; credits
+       are checked only at the addressed tiles.
+     - Planned: assertion that no feed buffer overflows; bench run with a
+       busy tile 0 while CHAN words for other tiles pass.
+   * - T6
+     - Beats of several columns interleave at a tile, each needing its own
+       ``L(J,K)``, so one resident block is applied to the wrong beat.
+     - medium
+     - Every ``L(J,K)`` is kept in the slot's bank region at a fixed word
+       for as long as its column passes (up to seven blocks at tile 7).
+     - Planned: assertion that every pivot beat is applied with the block
+       of its own column and slot; bench runs bit-exact.
+   * - U1
+     - The interface document gave one ``wgt_exponent`` per block, so a
+       testbench written from it rejects per-column exponents.
+     - high
+     - ``wgt_exponent`` is given per beat in the interface document.
+     - Planned: bench run with layers of very different power, checking
+       every beat's exponent.
+   * - U2
+     - One clamp flag for both slots: a clamp in the younger group marks the
+       older group's last block, or clearing it loses the older group's.
+     - medium
+     - One clamp flag per slot, cleared by that slot's NOISE word.
+     - Planned: bench run with a clean group followed by a clamped one,
+       checking ``CLAMPS`` and each block's flag.
+   * - U3
+     - The younger group's NOISE word can reach tile 7 while the older
+       group's row 31 is still open, which is then narrowed with the wrong
+       ``cs`` and noise term.
+     - medium
+     - The noise term and ``cs`` are kept per slot.
+     - Planned: bench groups back to back with different ``cs``.
+   * - U4
+     - A shared column store is overwritten by the younger group's first
+       ports while the older group's last covariance row still reads it.
+     - medium
+     - A SNAP word opens a covariance row only once every covariance row of
+       the other slot is written.
+     - Planned: directed bench case that delays the older group's last
+       SNAP words at tile 0.
+   * - U5
+     - Accumulator loads and the chain update's second rounded term, if
+       they took MAC cycles, would put tile 2 at 3,994 cycles.
+     - medium
+     - Starting terms are loaded with the first product, and the second
+       term is combined in the narrowing lane, at no MAC cycle.
+     - Schedule model counts products alone as issue cycles; planned bench
+       ``test=workload`` interval.
+   * - U6
+     - The Size section and the outlines still describe the first
+       structure, while the revision adds 2,300 to 3,800 flops a tile.
+     - medium
+     - The specification estimates the revised tile and sets ``N`` and the
+       outlines again from its synthesis and a trial run.
+     - Planned: trial synthesis and the outline script on the revised
+       tile.
+   * - U7
+     - ``L(J,K)`` was said to go to the row panel, over ``A(J,J)``.
+     - low
+     - ``L(J,K)`` has its own store at word ``2 (32 - 4J) + 8K`` of the
+       slot's region.
+     - Planned: bench runs bit-exact.
+   * - U8
+     - A zero channel column starts at exponent 0, so the first chain update
+       keeps 10 bits instead of 15.
+     - low
+     - Under the column rule a zero channel column starts at -128.
+     - Model checks ``a zero channel column starts at exponent -128`` and
+       ``a chain update into a zero column keeps 15 bits``.
