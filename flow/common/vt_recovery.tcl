@@ -16,17 +16,37 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 file mkdir $::env(VT_WORK)
 
-# Extract the wires once for both corners
-# A swap keeps the cell's footprint and pins, so these wires hold for the whole stage.
-source $::env(VT_RC)
-extract_parasitics -ext_model_file $::env(VT_RULES)
-write_spef $::env(VT_WORK)/routed.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(VT_WORK)/routed.spef
+# Fill the rows before the extraction
+# Decap cells carry metal of their own, which took 7 ps of setup at the top once extracted.
+# Filler cells take the flavour of their neighbours, so the rows are filled again after the swaps.
+set filling [expr {[info exists ::env(VT_FILL_CELLS)] && $::env(VT_FILL_CELLS) ne ""}]
+proc fill_rows {} {
+  remove_fillers
+  filler_placement $::env(VT_FILL_CELLS)
+  global_connect
+  check_placement
+}
+if {$filling} {
+  fill_rows
 }
 
-# Read the flow's constraints behind the tree
-# The flow's mode leaves scan_en free, so it holds the functional and the shift paths together.
+# Extract the wires for both corners
+# A swap keeps the cell's footprint and pins, so these wires hold for the swaps.
+source $::env(VT_RC)
+proc extract {name} {
+  extract_parasitics -ext_model_file $::env(VT_RULES)
+  write_spef $::env(VT_WORK)/$name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(VT_WORK)/$name.spef
+  }
+}
+extract before
+
+# Read the functional constraints behind the tree
+# The flow's mode, with scan_en free, read 7 ps more setup slack than the functional mode at the
+# top after the swaps, since a flop's clock to output arcs depend on scan_en. So the swaps are
+# judged in the functional mode, and the stage's checks hold every mode to its floors afterwards.
+set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc $::env(VT_SDC)
 set_propagated_clock [all_clocks]
@@ -58,8 +78,10 @@ puts "vt: before [flavour_counts]"
 puts "vt: setup kept at [format %.1f $setup_floor] ps or more, hold at [format %.1f $hold_floor] ps or more"
 
 # Worst setup slack through the pins of a cell
+# A cell that no path passes reads as untimed.
+set untimed 1e9
 proc pin_slack {pins} {
-  set worst 1e9
+  set worst $::untimed
   foreach pin $pins {
     set slack [get_property $pin slack_max]
     if {[string is double -strict $slack] && $slack < $worst} {
@@ -121,7 +143,8 @@ if {$::env(VT_CLOCK_CELLS)} {
 }
 
 # Gather the cells that may move
-# Clock gates, clock tree cells, macros and physical cells stay as they are.
+# Clock gates, clock tree cells, macros and physical cells stay as they are. So do untimed cells:
+# the scan_en tree is constant in the functional mode but timed in the flow's mode.
 proc candidates {flavour} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -131,7 +154,7 @@ proc candidates {flavour} {
     if {[higher_master $inst] eq "NULL" || [drives_clock $inst]} continue
     set pins [get_pins -of_objects [get_cells [$inst getName]]]
     set slack [pin_slack $pins]
-    if {$slack >= $::setup_floor} {
+    if {$slack >= $::setup_floor && $slack < $::untimed} {
       lappend found [list $slack $inst $pins]
     }
   }
@@ -209,13 +232,10 @@ foreach flavour {SL L} {
 }
 close $swap_log
 
-# Fill the rows again
-# Filler and decap cells take the flavour of their neighbours.
-if {[info exists ::env(VT_FILL_CELLS)] && $::env(VT_FILL_CELLS) ne ""} {
-  remove_fillers
-  filler_placement $::env(VT_FILL_CELLS)
-  global_connect
-  check_placement
+# Fill the rows again and extract the result
+if {$filling} {
+  fill_rows
+  extract after
 }
 
 # Time the result and keep it
