@@ -74,6 +74,7 @@ set caps_before [sta::max_capacitance_violation_count]
 set setup_floor [expr {min($setup_before, $::env(VT_SETUP_MARGIN))}]
 set hold_floor [expr {min($hold_before, $::env(VT_HOLD_MARGIN))}]
 puts "vt: before setup [format %.1f $setup_before] ps, hold [format %.1f $hold_before] ps, $slews_before slew and $caps_before capacitance violations"
+puts "vt: before setup at the slow corner [format %.1f [worst_slack -max -corner slow]] ps, hold at the fast corner [format %.1f [worst_slack -min -corner fast]] ps"
 puts "vt: before [flavour_counts]"
 puts "vt: setup kept at [format %.1f $setup_floor] ps or more, hold at [format %.1f $hold_floor] ps or more"
 
@@ -242,6 +243,7 @@ if {$filling} {
 set setup_after [worst_slack -max]
 set hold_after [worst_slack -min]
 puts "vt: after setup [format %.1f $setup_after] ps, hold [format %.1f $hold_after] ps, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+puts "vt: after setup at the slow corner [format %.1f [worst_slack -max -corner slow]] ps, hold at the fast corner [format %.1f [worst_slack -min -corner fast]] ps"
 puts "vt: after [flavour_counts]"
 if {$setup_after < $setup_floor - 0.01 || $hold_after < $hold_floor - 0.01} {
   error "vt: timing fell below its floors"
