@@ -212,7 +212,9 @@ The second throughput structure (specification, Schedule) was reviewed
 before its RTL, by reading the requirements, the plan's revision and the
 revised specification for faults in the same three kinds. Rows T1 to T6 were
 found in the plan's revision, rows U1 to U8 by a reviewer with no part in it
-who read the requirements and the revised specification. Until the RTL of the
+who read the requirements and the revised specification, and rows V1 to V8
+by a second such reviewer who read the specification again after the
+schedule model had changed the weight relay. Until the RTL of the
 second structure exists, the tests named below are planned for its bench, and
 only the model checks and the schedule model have been run.
 
@@ -340,3 +342,70 @@ only the model checks and the schedule model have been run.
      - Under the column rule a zero channel column starts at -128.
      - Model checks ``a zero channel column starts at exponent -128`` and
        ``a chain update into a zero column keeps 15 bits``.
+   * - V1
+     - Tiles offer columns at once and the weight output relays them in
+       arrival order under a rule that holds block ``I`` until block
+       ``I+2`` has gone; a held column of block 5 blocks block 7's column 6
+       behind it, tile 7 has no relay credit for its column 7, and group 0
+       deadlocks (shown in a copy of the schedule model).
+     - high
+     - One offer register per tile at the weight output, which returns the
+       relay credit at once; no column waits for another (older group
+       first, then highest block); the two-block rule is dropped, since
+       back chain updates read ``L(I,J)`` from the bank.
+     - Schedule model with the relay as specified, including idle gaps and a
+       stalled output. Planned: bench run with tile 7's last column
+       delayed; assertion that a held column is relayed within a bound.
+   * - V2
+     - A grant pulse can reach a tile before the group's NOISE word (first
+       group after reset, pause or an idle gap); a tile that clears its
+       state at NOISE loses it and the block never leaves.
+     - high
+     - Each tile keeps a pending grant per slot, cleared only by the block
+       leaving and by ``rst_n``.
+     - Schedule model with idle gaps. Planned: bench groups with gaps of 0
+       to 10,000 cycles, pause and resume, reset followed at once by a
+       group; assertion that no grant is dropped.
+   * - V3
+     - The interface document still said that a low ``wgt_ready`` stalls the
+       solve and that at most one block waits inside.
+     - medium
+     - The interface document gives the second structure's behaviour (both
+       groups finish, up to 128 beats wait, inputs stop once both slots and
+       both staging regions are full) and names the first structure's.
+     - Planned: bench run with ``wgt_ready`` low for 20,000 cycles with two
+       groups in the tiles.
+   * - V4
+     - With bank reads reserved at an operation's start, the older group can
+       wait about 12 cycles for a younger group's update, not the two
+       cycles stated.
+     - medium
+     - The bound is stated as one started operation's reads, 13 cycles.
+     - Schedule model reports the worst older-group wait.
+   * - V5
+     - The schedule model left out the ``L(J,K)`` reads and the solve
+       columns' reads and writes, so its bank figures were not those of the
+       specified structure.
+     - medium
+     - The model carries all specified bank traffic, and the specification
+       quotes its figures.
+     - Schedule model (run record Schedule model of the second revision).
+   * - V6
+     - A two-block store of ``L(I,J)`` is not kept safe by the relay rule,
+       and its 2,048 flops were missing from the size estimate.
+     - medium
+     - No such store: back chain updates read ``L(I,J)`` from the bank for
+       every column; the size estimate is restated.
+     - Planned: trial synthesis of the revised tile; bench runs bit-exact.
+   * - V7
+     - The Solve blocks section started every channel column at exponent 0,
+       against the model's -128 for a zero column.
+     - low
+     - The section now states the zero column's start.
+     - Model checks of the zero channel column.
+   * - V8
+     - A relay's two words can be split by the other slot's words when the
+       first finds one credit left.
+     - low
+     - A relay's first word waits for two credits at every addressed tile.
+     - Planned: feed bus assertion that a relay's words are back to back.

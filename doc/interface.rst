@@ -70,7 +70,7 @@ Weight stream
    they were received, whole, with no beat of one group between two beats
    of another. (The RTL of the first structure gives the 8 beats of a block
    one exponent, which this rule allows.) ``wgt_last`` marks the last beat of
-   the group. Beats never drop: while ``wgt_ready`` is low the solve stalls.
+   the group. Beats never drop.
 
 Register port
 -------------
@@ -179,10 +179,13 @@ as during reset. Start accesses to the ``clk`` registers at least four
 ``reg_clk`` cycles after ``rst_n`` rises. ``PORT_STATUS`` never crosses, so it
 can be read and cleared at any time while ``reg_rst_n`` is high.
 
-While ``wgt_ready`` is low the beat on ``wgt_data`` is held unchanged, and the
-block behind it stops relaying weight blocks to the tiles, so the back solve
-stalls and no beat is dropped. At most one block of 8 beats waits inside the
-block.
+While ``wgt_ready`` is low the beat on ``wgt_data`` is held unchanged and no
+beat is dropped. The two groups in the tiles still finish their solves, and
+up to 128 finished beats wait inside the block. Once both groups in the tiles
+are finished and both staging regions hold groups, ``res_ready`` and
+``chn_ready`` go low until weights leave again. In the first structure, which
+the RTL at the freeze implements, a low ``wgt_ready`` stalls the back solve
+instead, and at most one block of 8 beats waits inside the block.
 
 ``res_ready`` is low while both staging regions hold groups that have not yet
 been sent to the tiles, and for a few cycles while the beat's row buffer entry

@@ -166,7 +166,8 @@ Row elimination from row ``c`` with factors ``f(r)``
    being eliminated, ``acc(r, l) = M(r, l) * 2^15`` for the rest.
 
 Forward solve. Tile ``J`` starts each column with its channel rows,
-``M = hn`` and ``E = 0``. For ``K = 0`` to ``J-1`` it applies a chain update
+``M = hn`` and ``E = 0``, or ``E = -128`` under the column rule for a column
+whose four rows are all zero. For ``K = 0`` to ``J-1`` it applies a chain update
 with column ``l`` of ``y(K)`` and ``P = L(J, K)`` (rows ``4J..4J+3``, columns
 ``4K..4K+3``). It then solves with its diagonal block: for ``c = 0`` to 3, a
 row scale of row ``c`` by the reciprocal square root of column ``4J+c``, then
@@ -221,10 +222,12 @@ for a tile and 24,000 for the top's own logic (23,505 at synthesis), both
 within the specification's limits.
 
 These counts are those of the first structure. The second structure adds,
-per tile, a second slot of feed buffer (16 words a slot), receive buffer,
-``L(J, J)`` with its reciprocal square roots, column exponents and the send
-queue, about 3,000 to 4,000 flops, so the tile is expected near 45,000 cells
-at ``N = 1``, within the specification's ceiling of 56,000. ``N`` and the
+per tile, a feed buffer of 16 words a slot, a second receive buffer,
+``L(J, J)`` with its reciprocal square roots, column exponents, pending
+grants and the send queue, about 3,000 to 4,000 flops, so the tile is
+expected at 45,000 to 48,000 cells at ``N = 1``, within the specification's
+ceiling of 56,000. The top adds an offer register for each tile and the
+per-slot credit counts, about 1,200 flops. ``N`` and the
 outline of both levels are set again from the new synthesis and a trial run
 through the clock tree.
 
@@ -430,7 +433,8 @@ and a row with no product in a row scale or elimination is shifted in the
 narrowing lane. A chain update accumulates only the sum of products, and the
 narrowing lane forms ``rshr(M * 2^15, X - E) - rshr(sum, X - Ey)`` from it
 and the column read back from the bank. A shift of 40 or more gives the same
-result as 40, since no accumulator value reaches ``2^39``.
+result as 40, since no accumulator value reaches ``2^39``. The exponent ``X``
+before saturation lies in -128 to 133, so it is carried in 9 bits.
 
 A tile keeps, for each slot: the noise term and ``cs`` taken from the NOISE
 word, the clamp flag (cleared by the slot's NOISE word), the word counters of
@@ -439,12 +443,15 @@ SNAP, CHAN and WBLK words, the exponents of the WBLK block in progress,
 columns, the chain allowance and credits, and the progress of its rows and
 columns. The slot whose NOISE word was taken last is the younger one. The
 column store is shared: a SNAP word of one slot opens a covariance row only
-once every covariance row of the other slot is written, which costs a few
-cycles at the end of each group's covariance instead of 1,536 flops.
+once every covariance row of the other slot is written (at once when the
+other slot holds no group), which costs a few cycles at the end of each
+group's covariance instead of 1,536 flops. A SNAP word of ports ``4J`` to
+``4J+3`` enters the column store when its row opens.
 
 The 32 complex accumulators are divided into eight sets of four. Sets 0
 and 1 take covariance rows, sets 2 and 3 solve columns, and sets 4 to 7 any
-operation, each of either slot. An operation holds its set from its first
+operation but a covariance row, each of either slot, so a row waiting for a
+SNAP word never holds a shared set. An operation holds its set from its first
 product until its narrowed result leaves the narrowing lanes, a row
 elimination or column solve from its first step to its last, and the
 diagonal block two sets. A covariance row is the only operation that waits
@@ -460,24 +467,39 @@ bank port, the narrowing unit and the chain output are taken in the same
 order. Each slot has its own feed buffer space, receive buffer space, credits
 and bank region, so a full buffer of one group never holds a word of the
 other, and no operation of one group ever waits for the other group to move.
-Because the choice is made every cycle, the older group waits for the
-younger one only for an access already under way, at most the two cycles of
-a bank read.
+Because the choice is made every cycle and an operation's bank reads are
+reserved when it starts, the older group waits for the younger one at most
+for the reads of one operation already started: ten reads, 13 cycles while
+``bank_yield`` takes every fourth cycle.
 
 The sequencer keeps two sources on the feed bus: the weight output's relay of
 finished columns, and the admission stream of the next group. It takes a
 relay word first, and a word of either source waits only for the credits of
-its own slot at the tiles that it addresses. The weight output relays a
-column whole, as two words back to back, and relays a column of block ``I``
-only after every column of block ``I+2`` has gone, so the back chain updates
-of one tile work on at most two blocks ``L(I, J)`` at a time. A low
-``wgt_ready`` never holds a relay, because the relay takes columns from the
-tiles' offers, not from the output.
+its own slot at the tiles that it addresses. A relay's first word waits until
+every addressed tile has two credits in its slot, so its two words go back
+to back.
+
+The weight output has one offer register for each tile. It takes a tile's
+offer into that register and returns the tile's relay credit at once, so the
+tile can finish and offer its next column. Of the held columns, the older
+group's are relayed first and then the highest block's. No held column waits
+for another, so the relay always moves, and a low ``wgt_ready`` never holds
+it, because the relay takes columns from the offers, not from the output.
+
+A back chain update reads ``L(I, J)`` from the row panel for every column, as
+a forward chain update reads ``L(J, K)``, so columns of any number of blocks
+can be applied in any order and the tile keeps no operand block for them.
+The bank port then carries up to 12 accesses in 16 cycles during row and
+chain updates, within the three in four that ``bank_yield`` leaves.
 
 The weight output keeps ``er``, ``eh`` and ``cs`` for each slot. It grants
 block ``J`` of a group to tile ``J`` only when that block is the next one to
 leave, so the weights leave in group order, block 7 first, and a tile that
-finishes the younger group's block early keeps it until then.
+finishes the younger group's block early keeps it until then. A grant can
+reach a tile before the group's NOISE word (the first group after a reset or
+an idle period), so the tile keeps a pending grant for each slot, which only
+the grant's block leaving and ``rst_n`` clear. When an offer and an output
+beat are both ready, the tile sends the offer first.
 
 Figures
 ~~~~~~~
@@ -514,8 +536,11 @@ Reset
 ~~~~~
 
 ``rst_n`` discards both groups in the tiles, every staged group and the
-weight stream, and clears every slot's credits, buffers and state, as in the
-interface document (Resets). The tiles leave reset one cycle after the top,
+weight stream, and clears every slot's credits, buffers, pending grants and
+state, as in the interface document (Resets). A tile's ``feed_credit``,
+``piv_in_credit`` and ``sol_valid`` are low from the cycle its registered
+reset asserts, and the top ignores them for the cycle of skew at each edge,
+since its own counts restart from their reset values. The tiles leave reset one cycle after the top,
 because they register their reset input, and the first group after it takes
 slot 0.
 
