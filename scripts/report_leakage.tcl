@@ -34,3 +34,13 @@ report_power
 lassign [sta::design_power [sta::cmd_scene]] internal switching leakage total
 puts [format "power: %s: leakage %.2f uW, total %.3f mW (internal %.3f, switching %.3f)" $::env(POWER_LABEL) \
   [expr {$leakage * 1e6}] [expr {$total * 1e3}] [expr {$internal * 1e3}] [expr {$switching * 1e3}]]
+
+# Report the standard cells' leakage apart from the macros'
+set macro_leakage 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set macro_leakage [expr {$macro_leakage + [lindex [sta::instance_power [get_cells [$inst getName]] [sta::cmd_scene]] 2]}]
+  }
+}
+puts [format "power: %s: standard cell leakage %.2f uW, macro leakage %.2f uW" $::env(POWER_LABEL) \
+  [expr {($leakage - $macro_leakage) * 1e6}] [expr {$macro_leakage * 1e6}]]
