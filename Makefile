@@ -70,6 +70,12 @@ top-views: top-final
 	    || { tail -20 $(TOP_VIEWS)/views_$$corner.log; exit 1; }; \
 	done
 
+# Typical leakage of both levels before and after the Vt recovery, and the Vt mix by kind of cell
+.PHONY: vt-report
+vt-report: tile-vt-report top-vt-report tile-final top-final
+	$(PYTHON) scripts/check_vt_mix.py --level tile=$(TILE_FINAL_DEF) --level top=$(TOP_FINAL_DEF) \
+	  --work build/checks/vt_mix
+
 # Hand-off views of both levels
 HANDOFF := build/handoff
 
