@@ -49,20 +49,28 @@ RESULT_CREDIT_LATENCY = 2
 # Weight output port register after the beat register (irc_weight_output.sv)
 WEIGHT_LATENCY = 1
 
-# Buffers per slot in every tile; the revision deepens the feed buffer
-FEED_BUFFER = 8
-PLAN_FEED_BUFFER = 8
-REVISION_FEED_BUFFER = 16
+# Buffers per slot in every tile
+FEED_BUFFER = 16
 RECEIVE_BUFFER = 8
 
 # Words of one group on the feed bus
 SNAP_WORDS = SNAPSHOTS // 2
 CHAN_WORDS = 16
-WBLK_WORDS = 17
 WCOL_WORDS = 2
 
-# L(I,J) blocks that a tile holds for its back chain updates, per slot
-OPERAND_BLOCKS = 2
+# Bank words of one row, one solve column and one block L(J,K)
+ROW_WORDS = 2
+COLUMN_WORDS = 2
+BLOCK_WORDS = 8
+
+# A finished row or column stays in the lanes' output this many cycles before it must be read back
+HOLD_CYCLES = 1
+
+# Cycles without any move that count as a deadlock while a group is in the tiles
+NO_PROGRESS_CYCLES = 3000
+
+# Stall of the weight output starts this long after the chosen group's NOISE word
+STALL_DELAY = 500
 
 # Operation ranks within a group, the most urgent first
 RANKS = {"diag": 0, "elim": 1, "upd": 2, "ftri": 3, "btri": 3, "fupd": 4, "bupd": 4, "cov": 5}
@@ -105,7 +113,7 @@ class Accumulators:
         self.free = {"covariance": covariance, "column": column, "shared": shared}
 
     def take(self, pool, count):
-        # Take covariance only from its own set, columns from theirs and then the shared set
+        # Take covariance only from its own sets, columns from theirs and then the shared sets
         if pool == "covariance":
             if self.free["covariance"] >= count:
                 self.free["covariance"] -= count
@@ -119,6 +127,11 @@ class Accumulators:
             return [("shared", count)]
         return None
 
+    def can_take(self, pool, count):
+        if pool == "covariance":
+            return self.free["covariance"] >= count
+        return self.free["shared"] >= count or pool == "column" and self.free["column"] >= count
+
     def give(self, parts):
         for pool, count in parts:
             self.free[pool] += count
@@ -126,7 +139,7 @@ class Accumulators:
 
 class Step:
     __slots__ = ("counts", "entries", "remaining", "kind", "narrow", "deps", "events", "phase", "done", "publish",
-                 "word")
+                 "word", "after", "ready", "floor")
 
     def __init__(self, counts, kind, narrow, phase, deps=(), events=(), publish=None, word=None, entries=None):
         self.counts = list(counts)
@@ -140,6 +153,9 @@ class Step:
         self.done = None
         self.publish = publish
         self.word = word
+        self.after = 0
+        self.ready = None
+        self.floor = 0
 
 
 class Operation:
@@ -223,24 +239,25 @@ class GroupState:
         self.tile = tile
         self.rows = {}
         for i in range(4 * j, PORTS):
-            self.rows[i] = {"cov": False, "applied": 0, "busy": False, "bank": None, "read": None,
-                            "reading": False, "final": False}
+            self.rows[i] = {"cov": False, "applied": 0, "busy": False, "bank": None, "final": False}
         self.events = {}
         self.diag_open = False
-        self.resident = {}
+        self.store = {}
         self.chan = [0] * LAYERS
+        self.column_bank = [None] * LAYERS
         self.forward_applied = [0] * LAYERS
         self.forward_busy = [False] * LAYERS
         self.y_done = [False] * LAYERS
         self.back_applied = [0] * LAYERS
         self.back_busy = [False] * LAYERS
         self.w_done = [False] * LAYERS
+        self.w_finish = [None] * LAYERS
+        self.fetched = {}
         self.next_result = 0
         self.next_send_row = 4 * j + 4
-        self.eliminated = set()
+        self.row_out = {}
         self.y_queue = deque()
-        self.loads = {}
-        self.load_uses = {}
+        self.send_queue = deque()
         self.relay_queue = deque()
         self.occupancy = {phase: 0.0 for phase in PHASES}
         self.waiting = 0.0
@@ -248,6 +265,11 @@ class GroupState:
 
     def cols(self, i):
         return min(i - 4 * self.tile.index + 1, 4)
+
+    def stored(self, block, rows, now):
+        # Rows of L(J,K) written to the slot's store by now
+        times = self.store.get(block, [])
+        return len(times) >= rows and all(time <= now for time in times[:rows])
 
 
 class Tile:
@@ -266,16 +288,20 @@ class Tile:
         self.allowance = [0, 0]
         self.free_slots = [RECEIVE_BUFFER, RECEIVE_BUFFER]
         self.down = [0, 0]
-        self.result_credits = 0
-        self.result_group = None
+        self.grant = [None, None]
         self.relay_credit = 1
-        self.write_queue = deque()
-        self.read_queue = deque()
+        self.reserved = {}
+        self.queue = []
+        self.access_serial = 0
         self.feeder_queue = deque()
+        self.feeder_backlog = deque()
         self.yield_seen = False
         self.bank_tile_cycles = 0
         self.bank_feeder_cycles = 0
         self.in_register = {}
+
+    def live_groups(self):
+        return sorted(group for group in self.slot_group if group is not None and group in self.states)
 
     # Lanes and the rsqrt unit
 
@@ -293,13 +319,15 @@ class Tile:
 
     def step_done_time(self, step, last_issue):
         if step.kind == "none":
-            return last_issue + 1
-        if step.kind == "row":
-            return self.reserve_lanes(last_issue + MAC_LATENCY, step.narrow) + NARROW_LATENCY
-        if step.kind == "column":
-            return self.reserve_lanes(last_issue + MAC_LATENCY + SHIFT_PICK, step.narrow) + NARROW_LATENCY
-        scanned = self.reserve_lanes(last_issue + MAC_LATENCY, step.narrow) + SCAN_DEPTH + SHIFT_PICK
-        return self.reserve_lanes(scanned, step.narrow) + NARROW_LATENCY
+            done = last_issue + 1
+        elif step.kind == "row":
+            done = self.reserve_lanes(last_issue + MAC_LATENCY, step.narrow) + NARROW_LATENCY
+        elif step.kind == "column":
+            done = self.reserve_lanes(last_issue + MAC_LATENCY + SHIFT_PICK, step.narrow) + NARROW_LATENCY
+        else:
+            scanned = self.reserve_lanes(last_issue + MAC_LATENCY, step.narrow) + SCAN_DEPTH + SHIFT_PICK
+            done = self.reserve_lanes(scanned, step.narrow) + NARROW_LATENCY
+        return max(done, step.floor)
 
     # Opening and closing operations
 
@@ -318,37 +346,64 @@ class Tile:
         self.ops.remove(operation)
         operation.on_finish()
 
-    # Bank requests
+    # Bank port
 
-    def read_rows(self, words, callback):
-        self.read_queue.append([words, callback])
+    def reserve_reads(self, group, words):
+        # Find where the reads would end if the younger group had reserved nothing
+        now = self.sim.now
+        count = sum(1 for cycle, owner in self.reserved.items() if cycle > now and owner <= group) + words
+        cycle = now
+        while count:
+            cycle += 1
+            if cycle % 4 != 3:
+                count -= 1
+        alone = cycle
 
-    def write_rows(self, words, callback=None):
-        self.write_queue.append([words, callback])
+        # Take the earliest free cycles but never the fourth of four, which a waiting feeder request may need
+        times = []
+        cycle = now + 1
+        while len(times) < words:
+            if cycle % 4 != 3 and cycle not in self.reserved:
+                self.reserved[cycle] = group
+                times.append(cycle + BANK_READ_LATENCY)
+            cycle += 1
+        self.sim.note_wait("reserved", times[-1] - BANK_READ_LATENCY - alone)
+        return times
+
+    def access(self, group, kind, words, callback=None):
+        # Queue an access that takes free cycles, the older group's first
+        self.access_serial += 1
+        self.queue.append({"group": group, "serial": self.access_serial, "kind": kind, "words": words,
+                           "callback": callback, "wait": 0})
 
     def bank_cycle(self, now):
+        owner = self.reserved.pop(now, None)
         blocked = self.yield_seen and now % 4 == 3
-        used = False
-        if not blocked and self.write_queue:
-            entry = self.write_queue[0]
-            entry[0] -= 1
+        used = owner is not None
+        if used:
+            for entry in self.queue:
+                if entry["group"] < owner:
+                    entry["wait"] += 1
+        elif not blocked and self.queue:
+            entry = min(self.queue, key=lambda item: (item["group"], item["serial"]))
+            for other in self.queue:
+                if other["group"] < entry["group"]:
+                    other["wait"] += 1
+            entry["words"] -= 1
             used = True
-            if entry[0] == 0:
-                self.write_queue.popleft()
-                if entry[1]:
-                    entry[1](now + 1)
-        elif not blocked and self.read_queue:
-            entry = self.read_queue[0]
-            entry[0] -= 1
-            used = True
-            if entry[0] == 0:
-                self.read_queue.popleft()
-                self.sim.at(now + BANK_READ_LATENCY, entry[1])
+            if entry["words"] == 0:
+                self.queue.remove(entry)
+                self.sim.note_wait("queued", entry["wait"])
+                if entry["callback"]:
+                    latency = BANK_READ_LATENCY if entry["kind"] == "read" else 1
+                    entry["callback"](now + latency)
         if used:
             self.bank_tile_cycles += 1
+            self.sim.progress = now
         elif self.feeder_queue:
             request = self.feeder_queue.popleft()
             self.bank_feeder_cycles += 1
+            self.sim.progress = now
             if request[0] == "read":
                 self.sim.at(now + FEEDER_READ_LATENCY - 1, request[1])
             else:
@@ -357,17 +412,20 @@ class Tile:
 
 
 class Simulation:
-    def __init__(self, cells, groups, accumulator_sets=(8, 8, 16), column_relay=False, limit_cycles=400000, log=True):
+    def __init__(self, cells, groups, accumulator_sets=(8, 8, 16), gap=0, stall=None, offer_credit="take",
+                 one_younger=True, log=True):
         self.cells = cells
-        self.column_relay = column_relay
-        self.column_relays = deque()
-        self.relayed = {}
-        self.load_peak = [0] * BLOCKS
+        self.one_younger = one_younger
         self.groups = groups
         self.accumulator_sets = accumulator_sets
-        self.limit_cycles = limit_cycles
+        self.gap = gap
+        self.stall = stall
+        self.stall_window = None
+        self.offer_credit = offer_credit
+        self.limit_cycles = 60000 + groups * (8000 + gap) + (stall[1] if stall else 0)
         self.log = log
         self.now = 0
+        self.progress = 0
         self.timeline = {}
         self.tiles = [Tile(self, j) for j in range(BLOCKS)]
         self.feed_credits = [[FEED_BUFFER, FEED_BUFFER] for _ in range(BLOCKS)]
@@ -379,17 +437,20 @@ class Simulation:
         self.feeder_words = deque()
         self.feeder_outstanding = 0
         self.feeder_next = None
-        self.relays = deque()
-        self.expected = (0, BLOCKS - 1)
+        self.feeder_bank = None
+        self.offers = [deque() for _ in range(BLOCKS)]
+        self.offer_peak = 0
+        self.relay = None
+        self.expected = None
         self.collected = 0
+        self.out_buffer = deque()
+        self.out_peak = 0
         self.noise_time = {}
         self.done_time = {}
-        self.result_beats = {}
-        self.resident_peak = [0] * BLOCKS
         self.receive_peak = [0] * BLOCKS
         self.slot_free = [True, True]
         self.trace = {}
-        self.feeder_bank = None
+        self.waits = {"reserved": 0, "queued": 0}
         self.grant(0, BLOCKS - 1)
         self.stage(0, 0)
         self.stage(1, 0)
@@ -400,9 +461,19 @@ class Simulation:
     def at(self, time, callback):
         self.timeline.setdefault(time, []).append(callback)
 
+    def note_wait(self, kind, cycles):
+        self.waits[kind] = max(self.waits[kind], cycles)
+
+    def stalled(self):
+        window = self.stall_window
+        return window is not None and window[0] <= self.now < window[1]
+
     # Residual staging of a group in every bank
 
     def stage(self, group, start):
+        # Space the inputs of successive groups by the idle gap
+        if group > 0:
+            start = max(start, self.staging_busy_until + self.gap)
         start = max(start, self.staging_busy_until)
         self.staging_busy_until = start + 16 * SNAP_WORDS
         pending = {"count": BLOCKS * 4 * SNAP_WORDS}
@@ -413,10 +484,10 @@ class Simulation:
                 self.staged[group] = self.now
 
         for pair in range(SNAP_WORDS):
-            def push(pair=pair):
+            def push():
                 for tile in self.tiles:
                     for _ in range(4):
-                        tile.feeder_backlog_push(("write", written))
+                        tile.feeder_backlog.append(("write", written))
             self.at(start + 16 * (pair + 1), push)
 
     # Weight output
@@ -426,39 +497,53 @@ class Simulation:
         self.collected = 0
 
         def deliver():
-            tile = self.tiles[block]
-            tile.result_credits = LAYERS
-            tile.result_group = group
+            self.tiles[block].grant[group % 2] = group
         self.at(self.now + RESULT_CREDIT_LATENCY, deliver)
 
     def result_beat(self, group, block, column):
         assert self.expected == (group, block), (self.expected, group, block)
         self.collected += 1
-        self.result_beats[group] = self.now + WEIGHT_LATENCY
-        if self.collected < LAYERS:
-            return
-        self.mark(group, f"w{block} collected")
-        if block > 0:
-            if not self.column_relay:
-                self.relays.append((group, block))
-            self.grant(group, block - 1)
-            return
-        self.done_time[group] = self.now + WEIGHT_LATENCY
-        self.slot_free[group % 2] = True
-        if self.log:
-            latency = self.done_time[group] - self.noise_time[group]
-            print(f"  group {group:2d} done at cycle {self.done_time[group]:6d}, latency {latency}")
-        if group + 1 < self.groups:
-            self.grant(group + 1, BLOCKS - 1)
+        self.out_buffer.append((group, block, column))
+        self.out_peak = max(self.out_peak, len(self.out_buffer))
+        if self.collected == LAYERS:
+            self.mark(group, f"w{block} collected")
+
+    def output_cycle(self):
+        # Send one beat while wgt_ready is high
+        now = self.now
+        if not self.stalled() and self.out_buffer:
+            group, block, column = self.out_buffer.popleft()
+            self.progress = now
+            if block == 0 and column == LAYERS - 1:
+                self.done_time[group] = now + WEIGHT_LATENCY
+                self.slot_free[group % 2] = True
+                if self.log:
+                    latency = self.done_time[group] - self.noise_time[group]
+                    print(f"  group {group:2d} done at cycle {self.done_time[group]:6d}, latency {latency}")
+
+        # Grant the next block once the last one has left the buffer
+        if self.expected is not None and self.collected == LAYERS and not self.out_buffer:
+            group, block = self.expected
+            if block > 0:
+                self.grant(group, block - 1)
+            elif group + 1 < self.groups:
+                self.grant(group + 1, BLOCKS - 1)
+            else:
+                self.expected = None
 
     def relay_beat(self, group, block, column):
-        self.column_relays.append((group, block, column))
+        # Take the offer into the tile's register and return the relay credit at once
+        self.offers[block].append((group, block, column))
+        self.offer_peak = max(self.offer_peak, len(self.offers[block]))
+        if self.offer_credit == "take":
+            self.return_relay_credit(block)
 
-    def relay_window(self, group, block):
-        # Relay block I only once block I+2 has left whole, so a tile holds at most two L(I,J) blocks
-        if block + OPERAND_BLOCKS > BLOCKS - 1:
-            return True
-        return self.relayed.get((group, block + OPERAND_BLOCKS), 0) == LAYERS
+    def return_relay_credit(self, block):
+        source = self.tiles[block]
+
+        def give():
+            source.relay_credit += 1
+        self.at(self.now + RESULT_CREDIT_LATENCY, give)
 
     # Feed root
 
@@ -466,51 +551,38 @@ class Simulation:
         slot = word[1] % 2
         for j in tiles:
             self.feed_credits[j][slot] -= 1
+        self.progress = self.now
 
         def arrive():
             for k in tiles:
                 buffer = self.tiles[k].feed[slot]
-                buffer.append(list(word) + [False])
+                buffer.append(list(word) + [False, False])
                 self.feed_peak[slot] = max(self.feed_peak[slot], len(buffer))
         self.at(self.now + FEED_LATENCY, arrive)
 
-    def credits_ok(self, tiles, slot):
-        return all(self.feed_credits[j][slot] > 0 for j in tiles)
+    def credits_ok(self, tiles, slot, needed=1):
+        return all(self.feed_credits[j][slot] >= needed for j in tiles)
 
     def feed_root(self):
         now = self.now
 
-        # Relay a held weight column first, whole
-        if self.column_relays:
-            group, block, column = self.column_relays[0]
-            slot = group % 2
-            tiles = range(block)
-            if self.credits_ok(tiles, slot):
-                self.send_word(("WCOL", group, block, 2 * column + self.relay_word), tiles)
-                self.relay_word += 1
-                if self.relay_word == WCOL_WORDS:
-                    self.column_relays.popleft()
-                    self.relayed[(group, block)] = self.relayed.get((group, block), 0) + 1
-                    self.relay_word = 0
-                    source = self.tiles[block]
+        # Send the second word of a relay right behind the first
+        if self.relay is not None:
+            group, block, column = self.relay
+            self.send_word(("WCOL", group, block, 2 * column + 1), range(block))
+            self.relay = None
+            if self.offer_credit == "relay":
+                self.return_relay_credit(block)
+            return
 
-                    def give():
-                        source.relay_credit += 1
-                    self.at(now + RESULT_CREDIT_LATENCY, give)
-                return
-
-        # Relay a held weight block first
-        if self.relays:
-            group, block = self.relays[0]
-            slot = group % 2
-            tiles = range(block)
-            if self.credits_ok(tiles, slot):
-                word = self.relay_word
-                self.send_word(("WBLK", group, block, word), tiles)
-                self.relay_word += 1
-                if self.relay_word == WBLK_WORDS:
-                    self.relays.popleft()
-                    self.relay_word = 0
+        # Relay a held column first: the older group's, then the highest block's
+        held = [register[0] for register in self.offers if register]
+        if held:
+            group, block, column = min(held, key=lambda entry: (entry[0], -entry[1]))
+            if self.credits_ok(range(block), group % 2, WCOL_WORDS):
+                self.offers[block].popleft()
+                self.send_word(("WCOL", group, block, 2 * column), range(block))
+                self.relay = (group, block, column)
                 return
 
         # Admit the next group once its slot is free and its samples are staged
@@ -533,6 +605,8 @@ class Simulation:
         if stream["phase"] == "NOISE":
             if self.credits_ok(everyone, slot):
                 self.noise_time[group] = now
+                if self.stall is not None and self.stall[0] == group:
+                    self.stall_window = (now + STALL_DELAY, now + STALL_DELAY + self.stall[1])
                 self.send_word(("NOISE", group, 0, 0), everyone)
                 stream["phase"] = "SNAP"
             return
@@ -556,12 +630,8 @@ class Simulation:
                 self.send_word(("CHAN", group, j, stream["index"] % CHAN_WORDS), [j])
                 stream["index"] += 1
                 if stream["index"] == BLOCKS * CHAN_WORDS:
-                    stream["phase"] = "START"
+                    self.stream = None
             return
-        if self.credits_ok(everyone, slot):
-            self.send_word(("START", group, 0, 0), everyone)
-            self.mark(group, "start")
-            self.stream = None
 
     def feeder_reads(self):
         # Read the staged words port by port, one bank at a time, while the buffer has room
@@ -591,15 +661,21 @@ class Simulation:
 
     # Main loop
 
+    def pending(self):
+        # Work is pending while a group is in the tiles or a staged group waits for its slot
+        if not all(self.slot_free) or self.out_buffer:
+            return True
+        return self.admitted < self.groups and self.admitted in self.staged
+
     def run(self):
-        for tile in self.tiles:
-            tile.feeder_backlog = deque()
-            tile.feeder_backlog_push = tile.feeder_backlog.append
-        self.relay_word = 0
         while len(self.done_time) < self.groups:
             now = self.now
-            if now > self.limit_cycles or now - max(self.done_time.values(), default=0) > 30000:
+            if now > self.limit_cycles:
                 raise RuntimeError(f"no progress: {len(self.done_time)} of {self.groups} groups by cycle {now}")
+            last = max(self.progress, self.stall_window[1] if self.stall_window else 0)
+            if self.pending() and not self.stalled() and now - last > NO_PROGRESS_CYCLES:
+                raise RuntimeError(f"no progress for {NO_PROGRESS_CYCLES} cycles at cycle {now}: "
+                                   f"{len(self.done_time)} of {self.groups} groups done")
             for callback in self.timeline.pop(now, []):
                 callback()
 
@@ -611,6 +687,7 @@ class Simulation:
             self.feed_root()
             for tile in self.tiles:
                 engine_cycle(self, tile)
+            self.output_cycle()
             self.now += 1
         return self.report()
 
@@ -641,6 +718,7 @@ class Simulation:
         marks = self.trace[last]
         breakdown = (marks["snap end"] - self.noise_time[last], marks["y7 solved"] - marks["snap end"],
                      self.done_time[last] - marks["y7 solved"])
+        order = sorted(self.done_time, key=lambda g: self.done_time[g])
         return {
             "breakdown": breakdown,
             "cells": self.cells,
@@ -651,10 +729,14 @@ class Simulation:
             "latency_mean": sum(latencies) / len(latencies),
             "occupancy": occupancy,
             "bank": [(tile.bank_tile_cycles / cycles, tile.bank_feeder_cycles / cycles) for tile in self.tiles],
-            "resident": self.resident_peak,
-            "loads": self.load_peak,
             "receive": self.receive_peak,
             "feed": self.feed_peak,
+            "offers": self.offer_peak,
+            "out": self.out_peak,
+            "waits": dict(self.waits),
+            "in_order": order == sorted(order),
+            "stall": self.stall_window,
+            "done": dict(self.done_time),
             "accumulators": self.accumulator_sets,
             "cycles": cycles,
         }
@@ -670,23 +752,15 @@ def engine_cycle(sim, tile):
     beat = tile.in_register.pop(now, None)
     if beat is not None:
         slot = beat[1] % 2
-        tile.receive[slot].append(beat)
-
-        # Keep L(J,K) in the resident store as its four rows arrive
-        state = tile.states[beat[1]]
-        if beat[0] == "row" and 4 * j <= beat[3] < 4 * j + 4:
-            held = state.resident.setdefault(beat[2], {"diag": 0, "rows": 0, "y": 0})
-            held["diag"] += 1
-            sim.resident_peak[j] = max(sim.resident_peak[j], len(state.resident))
+        tile.receive[slot].append(list(beat))
         sim.receive_peak[j] = max(sim.receive_peak[j], len(tile.receive[slot]))
+        sim.progress = now
         if j < BLOCKS - 1:
             forward_beat(sim, tile, beat, now + 1)
 
-    for slot in (0, 1):
-        group = tile.slot_group[slot]
-        if group is None or group not in tile.states:
-            continue
+    for group in tile.live_groups():
         state = tile.states[group]
+        slot = group % 2
         feed_head(sim, tile, state, slot)
         receive_head(sim, tile, state, slot)
 
@@ -713,7 +787,6 @@ def arrive_beat(sim, tile, beat):
 def feed_head(sim, tile, state, slot):
     buffer = tile.feed[slot]
     j = tile.index
-    group = state.group
 
     # Drop consumed words from the head and return their credits
     while buffer and buffer[0][4]:
@@ -721,32 +794,24 @@ def feed_head(sim, tile, state, slot):
         returned_feed_credit(sim, j, slot)
     if not buffer:
         return
-    kind, _, index, word, _ = buffer[0]
-    if kind in ("NOISE", "START"):
-        buffer[0][4] = True
-        if kind == "NOISE":
-            tile.allowance[slot] = sum(36 - 4 * k for k in range(j))
+    entry = buffer[0]
+    kind, word = entry[0], entry[3]
+    if kind == "NOISE":
+        entry[4] = True
+        tile.allowance[slot] = sum(36 - 4 * k for k in range(j))
         return
-    if kind == "CHAN":
-        buffer[0][4] = True
-        state.chan[word // 2] += 1
-        return
-    if kind == "WBLK" and word == 0:
-        buffer[0][4] = True
-        load_operands(sim, tile, state, index)
-    if kind == "WCOL" and index not in state.loads and len(state.loads) < OPERAND_BLOCKS:
-        load_operands(sim, tile, state, index)
 
+    # Write a CHAN word to the solve columns before it leaves the buffer
+    if kind == "CHAN" and not entry[5]:
+        entry[5] = True
+        column = word // 2
 
-def load_operands(sim, tile, state, block):
-    # Read L(I,J) from the bank for the back chain updates with w(I)
-    state.loads[block] = None
-    state.load_uses[block] = 0
-    sim.load_peak[tile.index] = max(sim.load_peak[tile.index], len(state.loads))
-
-    def loaded():
-        state.loads[block] = sim.now
-    tile.read_rows(8, loaded)
+        def written(time, entry=entry, column=column):
+            entry[4] = True
+            state.chan[column] += 1
+            if state.chan[column] == COLUMN_WORDS:
+                state.column_bank[column] = time
+        tile.access(state.group, "write", 1, written)
 
 
 def returned_feed_credit(sim, j, slot):
@@ -762,26 +827,24 @@ def receive_head(sim, tile, state, slot):
     j = tile.index
     if not buffer:
         return
-    kind, group, source, index = buffer[0][0], buffer[0][1], buffer[0][2], buffer[0][3]
+    beat = buffer[0]
+    kind, source, index = beat[0], beat[2], beat[3]
 
     # Drop rows above this tile's block column
     if kind == "row" and index < 4 * j:
         pop_beat(tile, slot)
         return
 
-    # Prefetch the bank rows of the next two beats
-    for position in range(min(2, len(buffer))):
-        entry = buffer[position]
-        if entry[0] == "row" and entry[3] >= 4 * j + 4:
-            row = state.rows[entry[3]]
-            if row["applied"] == entry[2] and row["cov"] and not row["busy"] and row["bank"] is not None \
-                    and row["bank"] <= sim.now and not row["reading"] and row["read"] is None:
-                row["reading"] = True
+    # Write a row of L(J,K) to its store before applying it
+    if kind == "row" and index < 4 * j + 4 and len(beat) == 4:
+        beat.append(True)
+        times = state.store.setdefault(source, [])
+        times.append(float("inf"))
+        position = len(times) - 1
 
-                def fetched(row=row):
-                    row["read"] = sim.now
-                    row["reading"] = False
-                tile.read_rows(2, fetched)
+        def written(time, times=times, position=position):
+            times[position] = time
+        tile.access(state.group, "write", ROW_WORDS, written)
 
 
 def pop_beat(tile, slot):
@@ -789,31 +852,29 @@ def pop_beat(tile, slot):
     tile.free_slots[slot] += 1
 
 
-def release_resident(state, source, field):
-    held = state.resident[source]
-    held[field] += 1
-    rows_needed = PORTS - 4 * state.tile.index - 4
-    if held["rows"] == rows_needed and held["y"] == LAYERS:
-        del state.resident[source]
-
-
 # Candidate operations
 
 def open_operations(sim, tile):
     candidates = []
-    for slot in (0, 1):
-        group = tile.slot_group[slot]
-        if group is None or group not in tile.states:
-            continue
+    for group in tile.live_groups():
         state = tile.states[group]
-        candidates.extend(candidate_operations(sim, tile, state, slot))
+        candidates.extend(candidate_operations(sim, tile, state, group % 2))
     candidates.sort(key=lambda item: (item[0], item[1]))
-    for _, _, pool, count, build in candidates:
-        if tile.accumulators.free[pool] < count and (pool == "covariance" or tile.accumulators.free["shared"] < count):
+    for group, rank, pool, count, build in candidates:
+        if not tile.accumulators.can_take(pool, count):
+            continue
+
+        # Hold the younger group to one operation's reads at a time, so the older one waits for at most those
+        if sim.one_younger and rank != RANKS["cov"] and younger(sim, tile, group) \
+                and group in tile.reserved.values():
             continue
         operation, commit = build()
         if tile.open(operation, pool, count):
             commit()
+
+
+def younger(sim, tile, group):
+    return any(other < group and other not in sim.done_time for other in tile.live_groups())
 
 
 def candidate_operations(sim, tile, state, slot):
@@ -828,17 +889,19 @@ def candidate_operations(sim, tile, state, slot):
         if entry[0] == "SNAP" and entry[3] == 0:
             port = entry[2]
             if not any(op.name == "cov" and op.group == group and op.port == port for op in tile.ops):
-                found.append((group, RANKS["cov"], "covariance", 4, lambda port=port: build_covariance(sim, tile, state, slot, port)))
+                found.append((group, RANKS["cov"], "covariance", 4,
+                              lambda port=port: build_covariance(sim, tile, state, port)))
             break
 
     # Back chain update when both words of a column are at the head
-    relay = len(feed) == 2 and feed[0][0] == "WBLK" and feed[0][3] % 2 == 1 and feed[1][0] == "WBLK"
-    relay = relay or (len(feed) == 2 and feed[0][0] == "WCOL" and feed[0][3] % 2 == 0 and feed[1][0] == "WCOL")
-    if relay:
+    if len(feed) == 2 and feed[0][0] == "WCOL" and feed[0][3] % 2 == 0 and feed[1][0] == "WCOL":
         block = feed[0][2]
-        column = (feed[0][3] - 1) // 2 if feed[0][0] == "WBLK" else feed[0][3] // 2
-        if state.loads.get(block) is not None and state.loads[block] <= now and state.y_done[column] \
-                and not state.back_busy[column] and state.back_applied[column] == BLOCKS - 1 - block:
+        column = feed[0][3] // 2
+        bank = state.column_bank[column]
+        panel = all(state.rows[i]["bank"] is not None and state.rows[i]["bank"] <= now
+                    for i in range(4 * block, 4 * block + 4))
+        if bank is not None and bank <= now and panel and state.y_done[column] and not state.back_busy[column] \
+                and state.back_applied[column] == BLOCKS - 1 - block:
             found.append((group, RANKS["bupd"], "column", 4,
                           lambda block=block, column=column, first=feed[0], second=feed[1]:
                           build_back_update(sim, tile, state, block, column, first, second)))
@@ -847,65 +910,62 @@ def candidate_operations(sim, tile, state, slot):
     buffer = tile.receive[slot]
     if buffer:
         beat = buffer[0]
-        kind, _, source, index = beat[0], beat[1], beat[2], beat[3]
+        kind, source, index = beat[0], beat[2], beat[3]
         if kind == "row" and index >= 4 * j:
             row = state.rows[index]
-            ready = row["cov"] and not row["busy"] and row["applied"] == source
-            if index >= 4 * j + 4:
-                ready = ready and row["read"] is not None and row["read"] <= now
+            needed = min(index - 4 * j + 1, 4)
+            ready = row["cov"] and not row["busy"] and row["applied"] == source and row["bank"] is not None \
+                and row["bank"] <= now and state.stored(source, needed, now)
             if ready:
                 found.append((group, RANKS["upd"], "shared", 4,
                               lambda source=source, index=index: build_update(sim, tile, state, slot, source, index)))
         if kind == "y":
             column = index
-            held = state.resident.get(source)
-            if state.chan[column] == 2 and not state.forward_busy[column] and state.forward_applied[column] == source \
-                    and held is not None and held["diag"] == 4:
+            bank = state.column_bank[column]
+            if bank is not None and bank <= now and not state.forward_busy[column] \
+                    and state.forward_applied[column] == source and state.stored(source, 4, now):
                 found.append((group, RANKS["fupd"], "column", 4,
-                              lambda source=source, column=column: build_forward_update(sim, tile, state, slot, source, column)))
+                              lambda source=source, column=column:
+                              build_forward_update(sim, tile, state, slot, source, column)))
 
-    # Diagonal block once its four rows are final
-    if not state.diag_open and all(state.rows[i]["final"] and not state.rows[i]["busy"] for i in range(4 * j, 4 * j + 4)):
-        found.append((group, RANKS["diag"], "shared", 8, lambda: build_diagonal(sim, tile, state, slot)))
+    # Diagonal block once its four rows are final and in the row panel
+    if not state.diag_open and all(state.rows[i]["final"] and not state.rows[i]["busy"]
+                                   and state.rows[i]["bank"] is not None and state.rows[i]["bank"] <= now
+                                   for i in range(4 * j, 4 * j + 4)):
+        found.append((group, RANKS["diag"], "shared", 8, lambda: build_diagonal(sim, tile, state)))
 
-    # Row eliminations waiting in the bank
+    # Row eliminations waiting in the bank, in index order
     if ("rm", 0) in state.events and state.events[("rm", 0)] <= now:
         for i in range(4 * j + 4, PORTS):
             row = state.rows[i]
-            if row["final"] and not row["busy"] and i not in state.eliminated and row["bank"] is not None \
+            if row["final"] and not row["busy"] and i not in state.row_out and row["bank"] is not None \
                     and row["bank"] <= now:
-                if row["read"] is None and not row["reading"]:
-                    row["reading"] = True
-
-                    def fetched(row=row):
-                        row["read"] = sim.now
-                        row["reading"] = False
-                    tile.read_rows(2, fetched)
-                if row["read"] is not None and row["read"] <= now:
-                    found.append((group, RANKS["elim"], "shared", 4,
-                                  lambda i=i: build_elimination(sim, tile, state, slot, i)))
+                found.append((group, RANKS["elim"], "shared", 4,
+                              lambda i=i: build_elimination(sim, tile, state, i)))
                 break
 
     # Triangles of the solves
     if ("done",) in state.events and state.events[("done",)] <= now:
         for column in range(LAYERS):
+            bank = state.column_bank[column]
             if not state.forward_busy[column] and not state.y_done[column] and state.forward_applied[column] == j \
-                    and state.chan[column] == 2:
+                    and bank is not None and bank <= now:
                 found.append((group, RANKS["ftri"], "column", 4,
-                              lambda column=column: build_triangle(sim, tile, state, slot, column, back=False)))
+                              lambda column=column: build_triangle(sim, tile, state, column, back=False)))
                 break
         for column in range(LAYERS):
+            bank = state.column_bank[column]
             if state.y_done[column] and not state.back_busy[column] and not state.w_done[column] \
-                    and state.back_applied[column] == BLOCKS - 1 - j:
+                    and state.back_applied[column] == BLOCKS - 1 - j and bank is not None and bank <= now:
                 found.append((group, RANKS["btri"], "column", 4,
-                              lambda column=column: build_triangle(sim, tile, state, slot, column, back=True)))
+                              lambda column=column: build_triangle(sim, tile, state, column, back=True)))
                 break
     return found
 
 
 # Operation builders: each returns the operation and the commit run once it has accumulators
 
-def build_covariance(sim, tile, state, slot, port):
+def build_covariance(sim, tile, state, port):
     j = tile.index
     cols = state.cols(port)
     steps = []
@@ -919,15 +979,12 @@ def build_covariance(sim, tile, state, slot, port):
     def finish():
         row = state.rows[port]
         row["cov"] = True
-        if port < 4 * j + 4:
-            row["final"] = j == 0
-            return
-        if j == 0:
-            row["final"] = True
 
+        # Narrow the row into the row panel
         def written(time):
             row["bank"] = time
-        tile.write_rows(2, written)
+            row["final"] = j == 0
+        tile.access(state.group, "write", ROW_WORDS, written)
 
     operation = Operation("cov", state.group, steps, finish, port)
     return operation, lambda: None
@@ -948,31 +1005,30 @@ def build_update(sim, tile, state, slot, source, index):
     def finish():
         row["busy"] = False
         row["applied"] += 1
-        row["read"] = None
-        if later:
-            release_resident(state, source, "rows")
         if merged:
             finish_elimination(sim, tile, state, index)
             return
-        if not later:
-            row["final"] = last
-            return
         row["bank"] = None
 
+        # Write the updated row back to the row panel
         def written(time):
             row["bank"] = time
             row["final"] = last
-        tile.write_rows(2, written)
+        tile.access(state.group, "write", ROW_WORDS, written)
 
     def commit():
         row["busy"] = True
         pop_beat(tile, slot)
 
+        # Reserve the row and L(J,K); entry c needs the row and row c of L(J,K)
+        times = tile.reserve_reads(state.group, ROW_WORDS + BLOCK_WORDS)
+        update.ready = [times[ROW_WORDS + 2 * c + 1] for c in range(cols)]
+
     operation = Operation("upd", state.group, steps, finish)
     return operation, commit
 
 
-def build_diagonal(sim, tile, state, slot):
+def build_diagonal(sim, tile, state):
     steps = diagonal_steps()
 
     def finish():
@@ -982,65 +1038,101 @@ def build_diagonal(sim, tile, state, slot):
     def commit():
         state.diag_open = True
 
+        # Reserve the four rows: the first pivot needs row 0's first word, the scales all of them
+        times = tile.reserve_reads(state.group, 4 * ROW_WORDS)
+        steps[0].after = times[0]
+        steps[1].after = times[-1]
+
     return Operation("diag", state.group, steps, finish), commit
 
 
-def build_elimination(sim, tile, state, slot, index):
+def build_elimination(sim, tile, state, index):
     row = state.rows[index]
     steps = row_elimination_steps("diagonal")
 
     def finish():
         row["busy"] = False
-        row["read"] = None
         finish_elimination(sim, tile, state, index)
 
     def commit():
         row["busy"] = True
+        times = tile.reserve_reads(state.group, ROW_WORDS)
+        steps[0].after = times[-1]
 
     return Operation("elim", state.group, steps, finish), commit
 
 
 def finish_elimination(sim, tile, state, index):
-    state.eliminated.add(index)
+    # Write the finished row once and queue it for the chain
+    row = state.rows[index]
+    row["bank"] = None
+    item = {"beat": ["row", state.group, tile.index, index], "finish": sim.now, "written": None,
+            "credit": False, "data": None}
+    state.row_out[index] = item
     if index == PORTS - 1:
         sim.mark(state.group, f"row31 of {tile.index}")
-    tile.write_rows(2)
+
+    def written(time):
+        row["bank"] = time
+        item["written"] = time
+    tile.access(state.group, "write", ROW_WORDS, written)
+
+
+def write_column(tile, state, column, then=None):
+    # Write M back to the solve column; the next operation on it waits for the write
+    state.column_bank[column] = None
+
+    def written(time):
+        state.column_bank[column] = time
+        if then:
+            then(time)
+    tile.access(state.group, "write", COLUMN_WORDS, written)
 
 
 def build_forward_update(sim, tile, state, slot, source, column):
-    steps = [Step([4, 4, 4, 4], "chain", 4, "forward")]
+    step = Step([4, 4, 4, 4], "chain", 4, "forward")
 
     def finish():
         state.forward_busy[column] = False
         state.forward_applied[column] += 1
-        release_resident(state, source, "y")
+        write_column(tile, state, column)
 
     def commit():
         state.forward_busy[column] = True
+        state.column_bank[column] = None
         pop_beat(tile, slot)
 
-    return Operation("fupd", state.group, steps, finish), commit
+        # Reserve L(J,K), row r's two words for entry r, then M for the narrowing
+        times = tile.reserve_reads(state.group, BLOCK_WORDS + COLUMN_WORDS)
+        step.ready = [times[2 * r + 1] for r in range(4)]
+        step.floor = times[-1] + NARROW_LATENCY
+
+    return Operation("fupd", state.group, [step], finish), commit
 
 
 def build_back_update(sim, tile, state, block, column, first, second):
-    steps = [Step([4, 4, 4, 4], "chain", 4, "back")]
+    step = Step([4, 4, 4, 4], "chain", 4, "back")
 
     def finish():
         state.back_busy[column] = False
         state.back_applied[column] += 1
-        state.load_uses[block] += 1
-        if state.load_uses[block] == LAYERS:
-            del state.loads[block]
+        write_column(tile, state, column)
 
     def commit():
         state.back_busy[column] = True
+        state.column_bank[column] = None
         first[4] = True
         second[4] = True
 
-    return Operation("bupd", state.group, steps, finish), commit
+        # Reserve L(I,J) from the row panel, first words of its rows for entries 0 and 1, then M
+        times = tile.reserve_reads(state.group, BLOCK_WORDS + COLUMN_WORDS)
+        step.ready = [times[3], times[3], times[7], times[7]]
+        step.floor = times[-1] + NARROW_LATENCY
+
+    return Operation("bupd", state.group, [step], finish), commit
 
 
-def build_triangle(sim, tile, state, slot, column, back):
+def build_triangle(sim, tile, state, column, back):
     steps = triangle_steps("back" if back else "forward", back)
     busy = state.back_busy if back else state.forward_busy
 
@@ -1048,19 +1140,29 @@ def build_triangle(sim, tile, state, slot, column, back):
         busy[column] = False
         if back:
             state.w_done[column] = True
-            if sim.column_relay and tile.index > 0:
+            state.w_finish[column] = sim.now
+            if tile.index > 0:
                 state.relay_queue.append(column)
             if all(state.w_done):
                 sim.mark(state.group, f"w{tile.index} solved")
-        else:
-            state.y_done[column] = True
-            if all(state.y_done):
-                sim.mark(state.group, f"y{tile.index} solved")
-            if tile.index < BLOCKS - 1:
-                state.y_queue.append(column)
+            write_column(tile, state, column)
+            return
+        state.y_done[column] = True
+        if all(state.y_done):
+            sim.mark(state.group, f"y{tile.index} solved")
+        if tile.index == BLOCKS - 1:
+            write_column(tile, state, column)
+            return
+        item = {"beat": ["y", state.group, tile.index, column], "finish": sim.now, "written": None,
+                "credit": False, "data": None}
+        state.y_queue.append(item)
+        write_column(tile, state, column, lambda time: item.__setitem__("written", time))
 
     def commit():
         busy[column] = True
+        state.column_bank[column] = None
+        times = tile.reserve_reads(state.group, COLUMN_WORDS)
+        steps[0].after = times[-1]
 
     return Operation("btri" if back else "ftri", state.group, steps, finish), commit
 
@@ -1069,6 +1171,8 @@ def build_triangle(sim, tile, state, slot, column, back):
 
 def step_ready(tile, operation, step, now):
     if step.done is not None or step.remaining == 0 and step.kind != "rsqrt":
+        return False
+    if step.after > now:
         return False
     for dep in step.deps:
         if dep.done is None or dep.done > now:
@@ -1104,10 +1208,12 @@ def issue(sim, tile):
                 continue
             if slots == 0 or not step_ready(tile, operation, step, now):
                 continue
-            # Issue one product per entry, each in the cell that holds its accumulator
+            # Issue one product per entry whose bank words are in, each in the cell that holds its accumulator
             for position, count in enumerate(step.counts):
                 if slots == 0:
                     break
+                if step.ready is not None and step.ready[position] > now:
+                    continue
                 cell = (operation.serial + step.entries[position]) % sim.cells
                 if count and cell not in busy_cells:
                     busy_cells.add(cell)
@@ -1122,6 +1228,7 @@ def issue(sim, tile):
 
     # Count occupancy: issue cycles, else cycles in which operations hold accumulators
     if issued:
+        sim.progress = now
         share = 1.0 / len(issued)
         for group, phase in issued:
             state = tile.states[group]
@@ -1169,27 +1276,55 @@ def finish_step(tile, operation, step, done):
 
 # Chain sends and credits
 
+def fill_send_queue(state):
+    # Queue finished rows in index order, then the y columns
+    while state.next_send_row < PORTS and state.next_send_row in state.row_out:
+        state.send_queue.append(state.row_out[state.next_send_row])
+        state.next_send_row += 1
+    if state.next_send_row == PORTS:
+        while state.y_queue:
+            state.send_queue.append(state.y_queue.popleft())
+
+
 def send_own(sim, tile, forwarded):
     j = tile.index
-    if j == BLOCKS - 1 or forwarded:
+    if j == BLOCKS - 1:
         return
-    for slot in (0, 1):
-        group = tile.slot_group[slot]
-        if group is None or group not in tile.states or tile.down[slot] == 0:
-            continue
+    now = sim.now
+    sent = forwarded
+    for group in tile.live_groups():
+        slot = group % 2
         state = tile.states[group]
-        beat = None
-        if state.next_send_row < PORTS and state.next_send_row in state.eliminated:
-            beat = ["row", group, j, state.next_send_row]
-            state.next_send_row += 1
-        elif state.next_send_row == PORTS and state.y_queue:
-            beat = ["y", group, j, state.y_queue.popleft()]
-        if beat is None:
+        fill_send_queue(state)
+        queue = state.send_queue
+
+        # Give a credit to the next two items; one that has left the lanes is read back from the bank
+        for item in list(queue)[:2]:
+            if item["credit"]:
+                continue
+            if tile.down[slot] == 0:
+                break
+            if now <= item["finish"] + HOLD_CYCLES:
+                item["credit"] = True
+                item["data"] = now
+            elif item["written"] is not None and item["written"] <= now:
+                item["credit"] = True
+                tile.access(group, "read", ROW_WORDS, lambda time, item=item: item.__setitem__("data", time))
+            else:
+                break
+            tile.down[slot] -= 1
+
+        # Send the head in a cycle without a forwarded beat
+        if sent or not queue:
             continue
-        tile.down[slot] -= 1
-        target = sim.tiles[j + 1]
-        sim.at(sim.now + 1 + CHAIN_HOP[j], lambda beat=beat: arrive_beat(sim, target, beat))
-        return
+        head = queue[0]
+        if head["credit"] and head["data"] is not None and head["data"] <= now:
+            queue.popleft()
+            sent = True
+            target = sim.tiles[j + 1]
+            beat = head["beat"]
+            sim.progress = now
+            sim.at(now + 1 + CHAIN_HOP[j], lambda beat=beat: arrive_beat(sim, target, beat))
 
 
 def return_credit(sim, tile):
@@ -1213,45 +1348,82 @@ def return_credit(sim, tile):
         return
 
 
+def column_data(tile, state, column, kind, now):
+    # A column is at hand in the cycle it leaves the lanes; later it is read back from the bank
+    if now <= state.w_finish[column] + HOLD_CYCLES:
+        return True
+    key = (kind, column)
+    time = state.fetched.get(key)
+    if time is not None:
+        return time <= now
+    bank = state.column_bank[column]
+    if key not in state.fetched and bank is not None and bank <= now:
+        state.fetched[key] = None
+        tile.access(state.group, "read", COLUMN_WORDS, lambda t: state.fetched.__setitem__(key, t))
+    return False
+
+
 def send_result(sim, tile):
     j = tile.index
+    now = sim.now
 
-    # Send a finished column for relay once the weight output's window admits its block
-    if tile.relay_credit:
-        for group in sorted(g for g in tile.slot_group if g is not None and g in tile.states):
+    # Offer the older group's next finished column while the relay credit is here
+    offer = None
+    if j > 0 and tile.relay_credit:
+        for group in tile.live_groups():
             state = tile.states[group]
-            if state.relay_queue and sim.relay_window(group, j):
-                column = state.relay_queue.popleft()
-                tile.relay_credit -= 1
-                sim.at(sim.now + RESULT_LATENCY, lambda group=group, column=column: sim.relay_beat(group, j, column))
-                return
+            if state.relay_queue:
+                column = state.relay_queue[0]
+                if column_data(tile, state, column, "offer", now):
+                    offer = (state, column)
+                break
 
-    group = tile.result_group
-    if group is None or tile.result_credits == 0 or group not in tile.states:
+    # Output beat of a granted block, column by column
+    output = None
+    for slot in (0, 1):
+        group = tile.grant[slot]
+        if group is None or group not in tile.states:
+            continue
+        state = tile.states[group]
+        column = state.next_result
+        if column < LAYERS and state.w_done[column] and column_data(tile, state, column, "output", now):
+            output = (state, column, slot)
+            break
+
+    # Send the offer first when both are ready
+    if offer is not None:
+        state, column = offer
+        state.relay_queue.popleft()
+        tile.relay_credit -= 1
+        group = state.group
+        sim.at(now + RESULT_LATENCY, lambda: sim.relay_beat(group, j, column))
         return
-    state = tile.states[group]
-    column = state.next_result
-    if column < LAYERS and state.w_done[column]:
+    if output is not None:
+        state, column, slot = output
         state.next_result += 1
-        tile.result_credits -= 1
         if state.next_result == LAYERS:
-            tile.result_group = None
-        sim.at(sim.now + RESULT_LATENCY, lambda: sim.result_beat(group, j, column))
+            tile.grant[slot] = None
+        group = state.group
+        sim.at(now + RESULT_LATENCY, lambda: sim.result_beat(group, j, column))
 
 
 # Report
 
-def run(cells, groups, accumulator_sets=(8, 8, 16), column_relay=False, feed_buffer=8, log=True):
+def run(cells, groups, accumulator_sets=(8, 8, 16), feed_buffer=16, gap=0, stall=None, offer_credit="take",
+        one_younger=True, log=True):
     global FEED_BUFFER
     FEED_BUFFER = feed_buffer
     if log:
-        structure = "column relay" if column_relay else "block relay"
-        print(f"simulating N = {cells}, {groups} groups, accumulators {accumulator_sets}, {structure}, "
-              f"feed buffer {feed_buffer} words a slot")
-    simulation = Simulation(cells, groups, accumulator_sets, column_relay, log=log)
+        extra = f", idle gap {gap}" if gap else ""
+        extra += f", output stalled {stall[1]} cycles at group {stall[0]}" if stall else ""
+        print(f"simulating N = {cells}, {groups} groups, accumulators {accumulator_sets}, "
+              f"feed buffer {feed_buffer} words a slot, relay credit on {offer_credit}, "
+              f"{'one' if one_younger else 'any number of'} younger reservations{extra}")
+    simulation = Simulation(cells, groups, accumulator_sets, gap, stall, offer_credit, one_younger, log=log)
     result = simulation.run()
-    result["structure"] = "column relay" if column_relay else "block relay"
     result["feed_buffer"] = feed_buffer
+    result["offer_credit"] = offer_credit
+    result["one_younger"] = one_younger
     return result
 
 
@@ -1261,38 +1433,53 @@ def busiest(result):
 
 def print_result(result):
     cells = result["cells"]
-    print(f"N = {cells}, {result['structure']}, feed buffer {result['feed_buffer']}: "
+    print(f"N = {cells}, feed buffer {result['feed_buffer']}, relay credit on {result['offer_credit']}: "
           f"interval {result['interval']:.0f} cycles (from {result['interval_low']} to {result['interval_high']}), "
           f"interval*N {result['interval'] * cells:.0f}, latency {result['latency']} cycles "
           f"(mean {result['latency_mean']:.0f})")
     print(f"{'tile':>4} " + " ".join(f"{phase[:10]:>10}" for phase in PHASES)
-          + f" {'total':>7} {'issue':>7} {'wait':>5} {'bank':>6} {'feeder':>6} {'store':>5} {'recv':>4} {'L(I,J)':>6}")
+          + f" {'total':>7} {'issue':>7} {'wait':>5} {'bank':>6} {'feeder':>6} {'recv':>4}")
     for j in range(BLOCKS):
         table, issued, waiting = result["occupancy"][j]
         total = sum(table.values())
         bank, feeder = result["bank"][j]
         print(f"{j:>4} " + " ".join(f"{table[phase]:>10.0f}" for phase in PHASES)
               + f" {total:>7.0f} {issued:>7.0f} {waiting:>5.0f} {100 * bank:>5.1f}% {100 * feeder:>5.1f}% "
-              f"{result['resident'][j]:>5} {result['receive'][j]:>4} {result['loads'][j]:>6}")
-    print(f"feed buffer peak per slot: {result['feed']}")
+              f"{result['receive'][j]:>4}")
+    print(f"feed buffer peak per slot: {result['feed']}; offer register peak: {result['offers']}; "
+          f"weight output buffer peak: {result['out']}")
+    print(f"worst wait of an older-group access for the younger group: reserved reads "
+          f"{result['waits']['reserved']} cycles, queued accesses {result['waits']['queued']} cycles")
     covariance, factorization, back = result["breakdown"]
     print(f"latency of one group: covariance broadcast {covariance}, factorization and forward to y(7) "
           f"{factorization}, back chain {back}")
     print()
 
 
+def robustness_failures(cells, groups, gap=0, stall=None, offer_credit="take", log=False):
+    # Run a gapped or stalled workload and check that every group leaves, in order
+    try:
+        result = run(cells, groups, gap=gap, stall=stall, offer_credit=offer_credit, log=log)
+    except RuntimeError as error:
+        return [f"N = {cells}, gap {gap}, stall {stall}: {error}"], None
+    failures = []
+    if not result["in_order"]:
+        failures.append(f"N = {cells}, gap {gap}, stall {stall}: groups left out of order")
+    return failures, result
+
+
 def self_test():
-    # Run a short workload and return the failures found
+    # Run short workloads and return the failures found
     failures = []
     mismatches = plan_mismatches()
     if mismatches:
         failures.append(f"plan MAC table differs at tiles {mismatches}")
-    for cells in (1, 3):
-        print(f"schedule self-test: N = {cells}, 4 groups")
-        try:
-            result = run(cells, 4, column_relay=True, feed_buffer=REVISION_FEED_BUFFER, log=False)
-        except RuntimeError as error:
-            failures.append(f"N = {cells}: {error}")
+    for cells, stall in ((1, None), (3, (1, 2000))):
+        text = f", weight output stalled {stall[1]} cycles from group {stall[0]}" if stall else ""
+        print(f"schedule self-test: N = {cells}, 3 groups{text}")
+        found, result = robustness_failures(cells, 3, stall=stall)
+        failures.extend(found)
+        if result is None:
             continue
         for j in range(BLOCKS):
             issued = result["occupancy"][j][1] * cells
@@ -1300,6 +1487,15 @@ def self_test():
                 failures.append(f"N = {cells}: tile {j} issued {issued:.0f} products, plan {PLAN[j]}")
         if max(result["feed"]) > FEED_BUFFER or max(result["receive"]) > RECEIVE_BUFFER:
             failures.append(f"N = {cells}: a buffer overflowed")
+
+        # Check that the stall held a group back
+        if stall and not any(time >= result["stall"][1] for time in result["done"].values()):
+            failures.append("stalled output: no group waited for the stall to end")
+
+    # Separate the inputs by an idle gap longer than a group, so a grant precedes its NOISE word
+    print("schedule self-test: N = 3, 2 groups, idle gap 5000 cycles")
+    found, _ = robustness_failures(3, 2, gap=5000)
+    failures.extend(found)
     return failures
 
 
@@ -1307,13 +1503,18 @@ def main():
     parser = argparse.ArgumentParser(description="Cycle schedule of the second-revision throughput structure")
     parser.add_argument("--cells", type=int, nargs="*", default=[1, 2, 3], help="MAC cells per tile")
     parser.add_argument("--groups", type=int, default=16, help="groups sent back to back")
-    parser.add_argument("--relay", choices=["block", "column", "both"], default="both",
-                        help="weight relay: whole blocks (plan) or each column (revision)")
-    parser.add_argument("--feed-buffer", type=int, default=None,
-                        help=f"feed buffer words per slot (default {PLAN_FEED_BUFFER} with the block relay, "
-                             f"{REVISION_FEED_BUFFER} with the column relay)")
+    parser.add_argument("--feed-buffer", type=int, default=FEED_BUFFER, help="feed buffer words per slot")
+    parser.add_argument("--offer-credit", choices=["take", "relay"], default="take",
+                        help="the weight output returns a relay credit when it takes the offer or when it relays it")
+    parser.add_argument("--any-younger", action="store_true",
+                        help="let the younger group start operations with reads while its earlier reads are reserved")
+    parser.add_argument("--gap", type=int, default=0, help="idle cycles between the inputs of two groups")
+    parser.add_argument("--stall", type=int, nargs=2, metavar=("GROUP", "CYCLES"), default=None,
+                        help="hold wgt_ready low for CYCLES, from shortly after GROUP's NOISE word")
+    parser.add_argument("--robustness", action="store_true",
+                        help="run idle gaps of 0, 1, 2, 3 and 10000 cycles and a 20000-cycle output stall")
     parser.add_argument("--check", action="store_true",
-                        help="exit 1 unless N = 1 with the column relay (or --relay) meets the specification's limits")
+                        help="exit 1 unless N = 1 meets the specification's limits")
     parser.add_argument("--self-test", action="store_true", help="run the short self-test only")
     arguments = parser.parse_args()
 
@@ -1324,30 +1525,50 @@ def main():
         print(f"schedule self-test: {'PASS' if not failures else 'FAIL'}")
         return 1 if failures else 0
 
+    if arguments.robustness:
+        failures = []
+        for cells in arguments.cells:
+            for gap in (0, 1, 2, 3, 10000):
+                print(f"N = {cells}, 5 groups, idle gap {gap}")
+                found, result = robustness_failures(cells, 5, gap=gap, offer_credit=arguments.offer_credit)
+                failures.extend(found)
+                if result is not None:
+                    print(f"  done at {[result['done'][g] for g in sorted(result['done'])]}, "
+                          f"{'in order' if result['in_order'] else 'OUT OF ORDER'}")
+            print(f"N = {cells}, 6 groups, output stalled 20000 cycles from group 2")
+            found, result = robustness_failures(cells, 6, stall=(2, 20000), offer_credit=arguments.offer_credit)
+            failures.extend(found)
+            if result is not None:
+                print(f"  done at {[result['done'][g] for g in sorted(result['done'])]}, "
+                      f"{'in order' if result['in_order'] else 'OUT OF ORDER'}, "
+                      f"weight output buffer peak {result['out']}")
+        for failure in failures:
+            print(f"FAIL {failure}")
+        print(f"robustness: {'PASS' if not failures else 'FAIL'}")
+        return 1 if failures else 0
+
     mismatches = plan_mismatches()
     print(f"plan MAC table: {BLOCKS - len(mismatches)} of {BLOCKS} tiles match")
 
-    # Run the requested structures, or only the revision's N = 1 for the check
-    relays = {"block": [False], "column": [True], "both": [False, True]}[arguments.relay]
-    cells_list = arguments.cells
-    if arguments.check:
-        relays = [True] if arguments.relay == "both" else relays
-        cells_list = [1]
+    # Run the requested settings, or only N = 1 for the check
+    cells_list = [1] if arguments.check else arguments.cells
     results = []
     for cells in cells_list:
-        for relay in relays:
-            depth = arguments.feed_buffer or (REVISION_FEED_BUFFER if relay else PLAN_FEED_BUFFER)
-            result = run(cells, arguments.groups, column_relay=relay, feed_buffer=depth)
-            print_result(result)
-            results.append(result)
+        result = run(cells, arguments.groups, feed_buffer=arguments.feed_buffer, gap=arguments.gap,
+                     stall=tuple(arguments.stall) if arguments.stall else None,
+                     offer_credit=arguments.offer_credit, one_younger=not arguments.any_younger)
+        print_result(result)
+        results.append(result)
 
     print("summary")
-    print(f"{'structure':>13} {'feed':>4} {'N':>2} {'interval':>8} {'x N':>6} {'latency':>7} {'mean':>5} "
-          f"{'busiest':>7}")
+    print(f"{'N':>2} {'interval':>8} {'x N':>6} {'latency':>7} {'mean':>5} {'busiest':>7} {'bank':>6} "
+          f"{'feeder':>6} {'older wait':>10}")
     for result in results:
-        print(f"{result['structure']:>13} {result['feed_buffer']:>4} {result['cells']:>2} {result['interval']:>8.0f} "
-              f"{result['interval'] * result['cells']:>6.0f} {result['latency']:>7} {result['latency_mean']:>5.0f} "
-              f"{busiest(result):>7.0f}")
+        bank = max(entry[0] for entry in result["bank"])
+        feeder = max(entry[1] for entry in result["bank"])
+        print(f"{result['cells']:>2} {result['interval']:>8.0f} {result['interval'] * result['cells']:>6.0f} "
+              f"{result['latency']:>7} {result['latency_mean']:>5.0f} {busiest(result):>7.0f} "
+              f"{100 * bank:>5.1f}% {100 * feeder:>5.1f}% {result['waits']['reserved']:>10}")
     if not arguments.check:
         return 0
 
@@ -1362,7 +1583,7 @@ def main():
              result["latency"] <= 2 * INTERVAL_LIMIT),
         ]
         for text, passed in checks:
-            print(f"{'PASS' if passed else 'FAIL'} {result['structure']}, feed buffer {result['feed_buffer']}: {text}")
+            print(f"{'PASS' if passed else 'FAIL'} feed buffer {result['feed_buffer']}: {text}")
             if not passed:
                 failures.append(text)
     return 1 if failures else 0
