@@ -1386,6 +1386,10 @@ def send_result(sim, tile):
             continue
         state = tile.states[group]
         column = state.next_result
+
+        # Read the next column back while this one goes
+        if column + 1 < LAYERS and state.w_done[column + 1]:
+            column_data(tile, state, column + 1, "output", now)
         if column < LAYERS and state.w_done[column] and column_data(tile, state, column, "output", now):
             output = (state, column, slot)
             break
