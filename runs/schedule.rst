@@ -1,21 +1,68 @@
 Schedule model of the second revision
 =====================================
 
-Run: ``python3 model/schedule.py`` and ``python3 model/schedule.py --check``
-at commit 2d8857c, sixteen groups back to back with the weight output always
-ready. Figures are means over groups 5 to 14; the latency is the largest of
-those groups. The feed-buffer rows come from ``--cells 1 --relay column
---feed-buffer 8`` and ``12``, and ``--relay block --feed-buffer 16``.
+Run: ``python3 model/schedule.py``, ``python3 model/schedule.py --check``
+and ``python3 model/schedule.py --robustness`` at commit 1add4ac, sixteen
+groups back to back with ``wgt_ready`` high unless a stall is named. Figures
+are means over groups 5 to 14; the latency is the largest of those groups.
+The rows without the read rule (below) come from ``--any-younger``.
 
 The model is a cycle-level schedule of the row-streamed structure with two
 groups in the tiles. Every tile has its N MAC cells, its accumulator sets, two
 narrowing lanes, the reciprocal square root, its bank port with the feeder's
-staging writes and staged reads, the pivot chain with per-slot credits, and
-per-slot feed and receive buffers. The top has the sequencer with per-slot
-credits per tile, the residual feeder reading the banks, the feed bus and the
-weight output. The products that each tile issues per group equal the plan's
-MAC table (2820, 3012, 3076, 3012, 2820, 2500, 2052, 1476) at every N, which
-the self-test checks.
+staging writes and staged reads, the pivot chain with per-slot credits, the
+send queue, and per-slot feed and receive buffers. The top has the sequencer
+with per-slot credits per tile, the residual feeder reading the banks, the
+feed bus, the weight output's offer registers and its output buffer. The
+products that each tile issues per group equal the plan's MAC table (2820,
+3012, 3076, 3012, 2820, 2500, 2052, 1476) at every N, which the self-test
+checks.
+
+Changes since the last record
+-----------------------------
+
+The last record (commit 2d8857c) modelled the plan's revision, which the
+Design review (Throughput review) then revised. The model now follows the
+specification's sections Tile interface and Schedule as they stand:
+
+* Bank traffic (row V5). Every access of the specification is on the bank
+  port: covariance rows written to the row panel; each row update reads its
+  row and ``L(J, K)`` and writes the row (10 reads, 2 writes), and a beat of
+  rows ``4J`` to ``4J+3`` is first written to the ``L(J, K)`` store; the
+  diagonal block reads its four rows; a row elimination reads its row and
+  writes it once; a forward chain update reads ``L(J, K)`` and ``M`` and
+  writes ``M``; a back chain update reads ``L(I, J)`` from the row panel and
+  ``M`` and writes ``M`` (no operand blocks any more, row V6); a column solve
+  reads ``M`` at its first step and writes it after its last; the 16 CHAN
+  words are written before they leave the feed buffer. A row or ``y`` column
+  goes down the chain from the lanes if it has a credit within a cycle of
+  finishing, otherwise it waits in the send queue and is read back from the
+  bank. An offer or output beat is read back the same way unless it is sent
+  as the column leaves the lanes; an output block reads its next column
+  while the current one goes.
+* Reserved reads (row V4). An operation's reads are reserved when it starts,
+  in the earliest free cycles that are not the fourth of four, so a waiting
+  feeder request always finds its idle cycle; writes and read-backs take the
+  remaining cycles, the older group's first, and the feeder takes cycles the
+  tile leaves idle. An operation's products wait for the bank words they
+  use (row ``c`` of ``L`` for entry ``c``).
+* Relay (rows V1 and V8). The weight output has one offer register per tile
+  and returns the relay credit when it takes the offer. Of the held columns
+  the older group's go first, then the highest block's; the rule that held
+  block ``I`` until block ``I+2`` had gone is dropped. A relay's first word
+  waits for two credits at every addressed tile. A tile sends an offer
+  before an output beat when both are ready.
+* Grants (row V2). Block ``J`` is granted when it is next to leave and the
+  output buffer is empty; each tile keeps a pending grant per slot, so the
+  first grant, which precedes the group's NOISE word, is kept. The START
+  word of the old model is gone, as it is not in the feed word table.
+* Accumulators: sets 0 and 1 covariance rows only, sets 2 and 3 solve
+  columns (then sets 4 to 7), sets 4 to 7 any operation but a covariance
+  row; the diagonal block takes two sets. This was already the model's
+  division.
+* ``wgt_ready`` stall windows and idle gaps between group inputs, and a
+  no-progress check: the run raises an error when nothing moves for 3,000
+  cycles while a group is in the tiles and the output is not stalled.
 
 Latencies
 ---------
@@ -47,150 +94,134 @@ Constant                      Value  Taken from
 ``RESULT_CREDIT_LATENCY``     2      weight output's credit register, tile input
 ============================  =====  =============================================
 
-A row elimination therefore takes about 90 cycles at N = 1 (seven dependent
-steps of 11 to 13 cycles), a solve triangle about 95, and the diagonal block
-about 150 (four reciprocal square roots and seven narrowed steps).
-
-Structure as modelled
----------------------
-
-* Accumulators per tile: 8 reserved for covariance rows, 8 reserved for solve
-  columns, 16 shared by the pivot updates, eliminations, the diagonal block
-  and solve columns beyond their own set (32 in all, as in the present RTL).
-  A row or column operation holds 4 from its first product until its
-  narrowed result leaves the lanes; the diagonal block holds 8. Entry e of
-  an operation lives in cell (e + operation number) mod N, and a cell issues
-  one product a cycle.
-* Only a covariance row waits on input once it holds accumulators (the next
-  SNAP word). Every other operation starts with all its operands at hand, so
-  an open operation of either group always finishes.
-* Issue order: the older group first; within a group the diagonal block, row
-  eliminations, pivot updates, triangles, chain updates, covariance.
-* A row whose last upstream update ends after the tile's first pivot is known
-  goes on to its elimination in the same accumulators; an earlier one is
-  written to the bank and read back. Rows leave in index order, and
-  ``y(J)`` follows the last row, as in the specification's beat order.
-* Feed buffer: 8 words a slot in the plan, 16 in the revision below.
-  Receive buffer: 8 beats a slot. A tile's input register takes only words
-  that address it. The chain allowance of a slot opens at the group's NOISE
-  word, because tile 0 sends rows before START.
-* The result port gets its 8 credits only when the weight output expects that
-  block of that group.
-
 Results
 -------
 
-=====================  ===  ========  ============  =======  ========================
-Structure              N    Interval  Interval x N  Latency  Busiest tile occupancy
-=====================  ===  ========  ============  =======  ========================
-plan, block relay      1    3,793     3,793         7,686    3,530 (tile 0)
-revision               1    3,216     3,216         6,551    3,164 (tile 0)
-plan, block relay      2    2,521     5,042         5,057    2,066
-revision               2    1,974     3,947         4,058    1,907
-plan, block relay      3    2,302     6,906         4,605    1,772
-revision               3    1,864     5,590         3,787    1,751
-=====================  ===  ========  ============  =======  ========================
+=====  ========  ============  =======  ============  ========================  =========
+N      Interval  Interval x N  Latency  Mean latency  Busiest tile occupancy    Worst wait
+=====  ========  ============  =======  ============  ========================  =========
+1      3,226     3,226         6,555    6,371         3,213 (tile 0)            14
+2      2,502     5,005         5,323    5,082         2,435 (tile 3)            14
+3      2,515     7,544         5,505    5,088         2,346 (tile 3)            14
+=====  ========  ============  =======  ============  ========================  =========
 
-The revision is the column relay with 16 feed words a slot (below). With the
-deeper buffers the schedule is not strictly periodic: at N = 1 the interval
-of single groups ranges from 2,875 to 3,531 cycles and the latency from 5,931
-to 6,551.
+``--check`` passes at N = 1: interval 3,226 against 3,600, busiest tile
+3,213 against 3,400, latency 6,555 against 7,200. Single intervals at
+N = 1 range from 2,735 to 3,578, so single groups come close to the limit. The worst wait is the largest delay, in
+cycles, that the younger group's reserved reads caused to the end of an
+older-group operation's reads.
 
 Occupancy counts issue cycles and cycles in which an operation holds its
-accumulators stalled on a dependency inside the tile. Cycles in which only
-covariance rows hold accumulators, waiting for the next SNAP word, are
-counted apart as waits. Occupancy per group at N = 1 in the revision:
+accumulators stalled on a dependency or on its bank words. Cycles in which
+only covariance rows hold accumulators, waiting for the next SNAP word, are
+counted apart as waits. Per group at N = 1:
 
-====  ==========  =====  ========  =======  =====  =====  ======  =====
-Tile  Covariance  Pivot  Diagonal  Forward  Back   Total  Issued  Waits
-====  ==========  =====  ========  =======  =====  =====  ======  =====
-0     1,509       0      505       126      1,025  3,164  2,820   46
-1     1,278       424    363       208      866    3,139  3,012   1
-2     1,089       729    237       340      720    3,114  3,076   2
-3     910         900    202       487      592    3,091  3,012   17
-4     744         953    236       627      469    3,029  2,820   80
-5     561         910    126       760      362    2,720  2,500   314
-6     353         725    96        929      273    2,376  2,052   448
-7     148         354    66        1,214    163    1,946  1,476   475
-====  ==========  =====  ========  =======  =====  =====  ======  =====
+====  ==========  =====  ========  =======  =====  =====  ======  =====  ====  ======
+Tile  Covariance  Pivot  Diagonal  Forward  Back   Total  Issued  Waits  Bank  Feeder
+====  ==========  =====  ========  =======  =====  =====  ======  =====  ====  ======
+0     1,513       0      498       131      1,071  3,213  2,820   12     28%   1.4%
+1     1,279       438    336       227      860    3,140  3,012   5      36%   1.4%
+2     1,089       744    243       367      720    3,164  3,076   4      43%   1.4%
+3     907         921    210       503      592    3,133  3,012   26     47%   1.4%
+4     734         1,017  218       656      470    3,095  2,820   56     48%   1.4%
+5     564         1,017  129       790      371    2,871  2,500   219    46%   1.4%
+6     364         853    86        956      285    2,545  2,052   423    42%   1.4%
+7     155         439    47        1,215    194    2,050  1,476   583    34%   1.4%
+====  ==========  =====  ========  =======  =====  =====  ======  =====  ====  ======
 
-The bank port is busy 4 to 8% of the cycles with the tile's own accesses and
-1.4% with the feeder's. The resident store peaks at J blocks ``L(J,K)`` in
-tile J (6 in tile 6, 5 in tile 7; 7 is possible in tile 7), because every
-column's row 31 arrives only after the last SNAP port. The back chain updates
-hold at most two ``L(I,J)`` blocks. The receive buffer fills its 8 beats and
-the feed buffer its 16 words in every slot.
+Bank and Feeder are the shares of all cycles in which the tile's port
+carries the tile's own accesses and the feeder's staging writes and reads.
+At N = 2 the tiles' own share is 36 to 61% and at N = 3 37 to 61%, the
+feeder's 1.8%. At every N the feed buffer fills its 16 words and the
+receive buffer its 8 beats in every slot, an offer register never holds
+more than one column, and a queued write or read-back of the older group
+waits at most 15 cycles (N = 1) to 40 cycles (N = 2 and 3) for the
+younger group's reserved reads.
+
+Latency of one steady group at N = 1: 2,810 cycles of covariance broadcast,
+2,089 of factorization and forward chain down to ``y(7)``, 1,427 of back
+chain.
+
+The older group's wait
+----------------------
+
+If the younger group may start operations with reads while earlier reads
+of its own are still reserved, its reservations pile up ahead of the older
+group's, and the older group waits up to 44 cycles at N = 1, 54 at
+N = 2 and 49 at N = 3, against the specification's bound of one started operation's
+reads. The model therefore starts a younger-group operation that reads the
+bank only when none of that group's reads are still reserved. With this rule
+the worst wait is 14 cycles at every N: ten reads that skip every fourth
+cycle shift a later operation's reads by 13 or 14 cycles, depending on where
+they fall in the four. At N = 1 the rule costs about 20 cycles of interval, within the spread of
+single intervals; at N = 2 and 3 it gains about 200. Without the rule:
+
+=====  ========  =======  =======  ==========
+N      Interval  Latency  Busiest  Worst wait
+=====  ========  =======  =======  ==========
+1      3,204     6,465    3,199    44
+2      2,695     5,790    2,428    54
+3      2,749     5,720    2,365    49
+=====  ========  =======  =======  ==========
+
+Idle gaps and a stalled output
+------------------------------
+
+``--robustness`` runs five groups with 0, 1, 2, 3 and 10,000 idle cycles
+between group inputs, and six groups with ``wgt_ready`` low for 20,000
+cycles from 500 cycles after group 2's NOISE word, when groups 1 and 2 are
+in the tiles, at N = 1, 2 and 3. Every run finishes, every group leaves and
+the groups leave in order. Gaps of 1 to 3 cycles give the same times as 0,
+since the next input is staged only once a staging region is free. With
+10,000 cycles the first grant of every group comes before its NOISE word,
+and the pending grant carries it. At N = 1 the stalled run's groups leave
+at cycles 6,013, 26,766, 27,048, 32,627, 35,577 and 38,889: the stall ends
+at cycle 26,513, when group 1 has long finished its solves and waits whole
+in the tiles and the weight output's buffer (8 beats, the peak), and group
+2, also finished, follows 282 cycles later. A released block takes about
+36 cycles: grant, read-back of the first column, 8 beats, and the buffer
+emptying before the next grant. The self-test runs a 2,000-cycle stall and a 5,000-cycle
+gap.
 
 What limits the interval
 ------------------------
 
-In the plan the interval is half the group latency, since a group leaves its
-slot only when its last weight leaves. The model prints the split of one
-steady group's latency. At N = 1 it spends 3,086 cycles in the covariance
-broadcast (tile 0 shares its cells with the older group's solves), 1,989 in
-the factorization and forward chain down to ``y(7)``, and 2,334 in the back
-chain: each of its seven hops waits for a whole block of
-``w`` at the weight output, which the next tile then needs 208 cycles of
-products and about 100 of triangle latency to turn into its own.
+At N = 1 tiles 0 to 4 are saturated: issue, stalls and waits leave under
+90 idle cycles a group, and the bank traffic adds up to 150 cycles of stalls
+per tile against the last record (3,164 to 3,213 at tile 0), since an
+operation now waits 5 to 17 cycles for its reserved reads before its first
+product. Interval and latency stay within the limits.
 
-Relaying each finished column at once pipelines the back chain (1,242 cycles
-from ``y(7)`` in the revision), which brings the latency to 6,387 and the
-interval to 3,568 with 8 feed words a slot. The covariance broadcast then
-couples the tiles: a SNAP word waits until every addressed tile has room, so
-a tile busy with the older group stalls the younger group's covariance in
-all the others. Deeper feed buffers loosen it:
+At N = 2 and 3 the bank port sets the pace: a row update's ten reads take
+13 cycles while its 16 products take 8 or 6, so the pivot and diagonal
+phases stall (at N = 2 tile 4 spends 855 cycles on pivot updates against
+464 issue cycles), and the interval is 2,502 and 2,515, worse than the last
+record's 1,974 and 1,864. Meeting 3,600/N there would still need three and
+four groups in the tiles, and now also a wider bank path for ``L(J, K)``.
+``N = 1`` is the design's setting.
 
-==================  ===========  ========  =======  =======
-Weight relay        Feed buffer  Interval  Latency  Busiest
-==================  ===========  ========  =======  =======
-block               8            3,793     7,686    3,530
-block               16           3,609     7,343    3,291
-column              8            3,568     6,387    3,363
-column              12           3,304     6,438    3,267
-column              16           3,216     6,551    3,164
-==================  ===========  ========  =======  =======
+Remarks on the specification
+----------------------------
 
-With 8 words the interval also moves by up to 430 cycles with the division
-of the accumulators (3,402 to 3,832 over eight divisions of 24 to 48), with
-16 words by under 200 (3,132 to 3,328) as long as the covariance set holds
-two rows. A covariance set of one row (4 accumulators) costs about 250
-cycles. In the revision tiles 0 to 3 are saturated: issue, dependency stalls
-and waits leave under 110 idle cycles a group, so their work sets the
-interval, and of it 40 to 340 cycles are stalls of the row eliminations and
-the diagonal block.
-
-At N = 2 and 3 the interval stays half the latency (4,058 and 3,787 cycles),
-which the dependency chains set and more cells do not shorten. Meeting
-3,600/N there would need three and four groups in the tiles. N = 1 is the
-design's setting.
-
-Revision
---------
-
-The plan misses the interval at N = 1 (3,793 against 3,600), the busiest
-tile's occupancy (3,530 against 3,400) and the latency (7,686 against 7,200),
-and deeper feed buffers alone do not save it. The smallest revision found
-that meets all three:
-
-* A tile offers each finished column of ``w(J)`` to the weight output at
-  once, one column in flight per tile, and keeps it for the output.
-* The weight output relays a column whole, as two feed words with its
-  exponent in the tag, and relays a column of block I only after every
-  column of block I+2, so that a tile holds at most two ``L(I,J)`` blocks.
-  Relays go ahead of the younger group's feed words.
-* The output order is unchanged: the weight output grants tile J its 8 result
-  credits when it expects block J, and the tile sends the kept columns again.
-* Each tile's feed buffer holds 16 words a slot.
-
-With it, N = 1 passes ``--check``: interval 3,216, busiest tile 3,164 and
-latency 6,551 against 7,200.
+* The bound of the Schedule section, "ten reads, 13 cycles while
+  ``bank_yield`` takes every fourth cycle", holds only if the younger group
+  has the reads of one operation reserved at a time; the section does not
+  say so, and without it the wait reaches 49 cycles. Ten such reads can
+  also shift the older operation by 14 cycles, not 13.
+* With the relay credit returned when the offer register takes the offer,
+  a tile can send its next offer while the register still waits for feed
+  credits; the Schedule section does not say what the register does then.
+  In these runs the register never held a second column, but nothing in the
+  text rules it out. Returning the credit when the column is relayed
+  (``--offer-credit relay``) closes the case.
+* The Figures subsection quotes the last record (3,216, 6,551 and 3,164 at
+  N = 1; 1,974 and 1,864 cycles at N = 2 and 3), not these figures.
 
 What is not modelled
 --------------------
 
 The model does not carry data, so it does not check the numerics. The
-channel buffer is assumed full, the residual input runs at one beat a cycle,
-and ``wgt_ready`` stays high, so the stall cases of the design review are
-not exercised. The resident store and the ``L(I,J)`` blocks are counted but
-not limited. Issue order and accumulator division are one choice among many,
-and the results move with them by up to 200 cycles in the revision.
+channel buffer is assumed full and the residual input runs at one beat a
+cycle. Issue order and accumulator division are one choice among many. A
+row or column in the lanes may wait one cycle for a chain credit or the
+result port before it must be read back from the bank.
