@@ -45,7 +45,7 @@ extract before
 # Read the functional constraints behind the tree
 # The flow's mode, with scan_en free, read 7 ps more setup slack than the functional mode at the
 # top after the swaps, since a flop's clock to output arcs depend on scan_en. So the swaps are
-# judged in the functional mode, and the stage's checks hold every mode to its floors afterwards.
+# judged in the functional mode, and the stage's checks then fail on a violation in any mode.
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc $::env(VT_SDC)
