@@ -98,9 +98,18 @@ SLVT clock gates                                59 of 98         0 of 98
 Standard cell leakage, typical corner           55.4 uW          10.7 uW
 SRAM leakage, typical corner                    1,289 uW         1,289 uW
 Total power, typical corner, activity 0.1       71.08 mW         70.26 mW
+Leakage with the SRAMs, sign-off workload       1,350 uW         1,301 uW
+Total power, sign-off workload                  136.36 mW        136.18 mW
 Worst setup, slow corner (flow)                 +53.7 ps         +10.1 ps
 Worst hold, fast corner (flow)                  +7.7 ps          +7.0 ps
+Worst setup, slow corner (sign-off)             +43.0 ps         +10.6 ps
+Worst hold, fast corner (sign-off)              +5.6 ps          +6.2 ps
 ==============================================  ===============  ===============
+
+The sign-off figures before come from the top's last whole sign-off run, which read a final DEF
+written before the present one. Its setup differs from the flow's by 10.7 ps, so take the figures
+before as close, not exact. Sign-off counts each tile at the 7.961 mW of the tile's own run, which
+is most of the total.
 
 The stage's log at the top:
 
@@ -166,8 +175,8 @@ Slow view, clock to output (median, max)                325.5, 380.4 ps  343.7, 
 What was not checked
 --------------------
 
-* The repeated sign-off of both levels. Only the tile's ``slack`` and ``power`` checks ran on the
-  recovered layout.
+* The repeated sign-off of both levels. Only the ``slack`` and ``power`` checks ran on each
+  recovered layout, with a copy of the level's configuration that names the recovered DEF and GDS.
 * The top on the recovered tile's views. The top's figures above rest on the views from before
   the recovery, whose outputs came up to 40 ps earlier at the slow corner. ``make`` rebuilds the top
   from the new views, and flat timing across the hierarchy must be run on it.
