@@ -467,10 +467,11 @@ bank port, the narrowing unit and the chain output are taken in the same
 order. Each slot has its own feed buffer space, receive buffer space, credits
 and bank region, so a full buffer of one group never holds a word of the
 other, and no operation of one group ever waits for the other group to move.
-Because the choice is made every cycle and an operation's bank reads are
-reserved when it starts, the older group waits for the younger one at most
-for the reads of one operation already started: ten reads, 13 cycles while
-``bank_yield`` takes every fourth cycle.
+An operation's bank reads are reserved when it starts, and an operation of
+the younger group that reads the bank starts only when none of that group's
+reads are still reserved. The older group therefore waits for the younger
+one at most for the reads of one operation already started, ten reads in at
+most 14 cycles while ``bank_yield`` takes every fourth cycle.
 
 The sequencer keeps two sources on the feed bus: the weight output's relay of
 finished columns, and the admission stream of the next group. It takes a
@@ -480,11 +481,13 @@ every addressed tile has two credits in its slot, so its two words go back
 to back.
 
 The weight output has one offer register for each tile. It takes a tile's
-offer into that register and returns the tile's relay credit at once, so the
-tile can finish and offer its next column. Of the held columns, the older
-group's are relayed first and then the highest block's. No held column waits
-for another, so the relay always moves, and a low ``wgt_ready`` never holds
-it, because the relay takes columns from the offers, not from the output.
+offer into that register and returns the tile's relay credit once the column
+has been relayed, so a tile has one column in flight. Of the held columns,
+the older group's are relayed first and then the highest block's. A held
+column waits only for the credits of the tiles it addresses and for columns
+ahead of it, which wait for nothing else, so the relay always moves, and a
+low ``wgt_ready`` never holds it, because the relay takes columns from the
+offers, not from the output.
 
 A back chain update reads ``L(I, J)`` from the row panel for every column, as
 a forward chain update reads ``L(J, K)``, so columns of any number of blocks
@@ -508,20 +511,24 @@ The schedule model (run record Schedule model of the second revision) runs
 this structure cycle by cycle, with the latencies of the present RTL's MAC
 cell (5 cycles), narrowing lanes (6), reciprocal square root (15), bank read
 (4), feed bus (3) and chain hop (1, and 2 from tile 3 to tile 4). On sixteen
-groups back to back with ``wgt_ready`` high it gives:
+groups back to back with ``wgt_ready`` high, with every bank access of
+the operations above, it gives:
 
-=====  ========  =============  ========================
-N      Interval  Group latency  Busiest tile occupancy
-=====  ========  =============  ========================
-1      3,216     6,551          3,164 (tile 0)
-2      1,974     4,058          1,907
-3      1,864     3,787          1,751
-=====  ========  =============  ========================
+=====  ========  =============  ========================  ==========
+N      Interval  Group latency  Busiest tile occupancy    Bank busy
+=====  ========  =============  ========================  ==========
+1      3,237     6,588          3,198 (tile 0)            up to 48%
+2      2,523     5,145          2,435                     up to 61%
+3      2,517     5,316          2,346                     up to 61%
+=====  ========  =============  ========================  ==========
 
 At ``N = 1`` the interval, the occupancy and the latency are within the
-specification's 3,600, 3,400 and two intervals. At ``N = 2`` and 3 the
-interval is half the latency, which the dependency chains set, so those
-settings would need three and four groups in the tiles. Tiles 0 to 3 are
+specification's 3,600, 3,400 and two intervals, and single groups lie
+between 3,100 and 3,477 cycles. At ``N = 2`` and 3 the bank port sets the
+pace, since a row update's ten reads take longer than its products, so
+those settings miss 3,600/N. The same model runs groups with idle gaps of 0
+to 10,000 cycles and a weight output stalled for 20,000 cycles, and every
+group leaves, in order. Tiles 0 to 3 are
 nearly saturated at ``N = 1``: issue, dependency stalls and waits leave
 under 110 idle cycles a group. The same model with a whole block held at the
 weight output before its relay, and 8 feed words a slot, gives 3,793 cycles

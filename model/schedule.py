@@ -412,7 +412,7 @@ class Tile:
 
 
 class Simulation:
-    def __init__(self, cells, groups, accumulator_sets=(8, 8, 16), gap=0, stall=None, offer_credit="take",
+    def __init__(self, cells, groups, accumulator_sets=(8, 8, 16), gap=0, stall=None, offer_credit="relay",
                  one_younger=True, log=True):
         self.cells = cells
         self.one_younger = one_younger
@@ -1413,7 +1413,7 @@ def send_result(sim, tile):
 
 # Report
 
-def run(cells, groups, accumulator_sets=(8, 8, 16), feed_buffer=16, gap=0, stall=None, offer_credit="take",
+def run(cells, groups, accumulator_sets=(8, 8, 16), feed_buffer=16, gap=0, stall=None, offer_credit="relay",
         one_younger=True, log=True):
     global FEED_BUFFER
     FEED_BUFFER = feed_buffer
@@ -1460,7 +1460,7 @@ def print_result(result):
     print()
 
 
-def robustness_failures(cells, groups, gap=0, stall=None, offer_credit="take", log=False):
+def robustness_failures(cells, groups, gap=0, stall=None, offer_credit="relay", log=False):
     # Run a gapped or stalled workload and check that every group leaves, in order
     try:
         result = run(cells, groups, gap=gap, stall=stall, offer_credit=offer_credit, log=log)
@@ -1508,7 +1508,7 @@ def main():
     parser.add_argument("--cells", type=int, nargs="*", default=[1, 2, 3], help="MAC cells per tile")
     parser.add_argument("--groups", type=int, default=16, help="groups sent back to back")
     parser.add_argument("--feed-buffer", type=int, default=FEED_BUFFER, help="feed buffer words per slot")
-    parser.add_argument("--offer-credit", choices=["take", "relay"], default="take",
+    parser.add_argument("--offer-credit", choices=["take", "relay"], default="relay",
                         help="the weight output returns a relay credit when it takes the offer or when it relays it")
     parser.add_argument("--any-younger", action="store_true",
                         help="let the younger group start operations with reads while its earlier reads are reserved")

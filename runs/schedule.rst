@@ -225,3 +225,15 @@ channel buffer is assumed full and the residual input runs at one beat a
 cycle. Issue order and accumulator division are one choice among many. A
 row or column in the lanes may wait one cycle for a chain credit or the
 result port before it must be read back from the bank.
+
+Relay credit on relay
+---------------------
+
+The weight output's RTL returns a tile's relay credit when the held column
+has been relayed, not when it is taken, because one offer register cannot
+take a second column while the first still waits for feed credits. The
+model's default follows it (``--offer-credit relay``, commit named in the
+table of runs). With it, ``python3 model/schedule.py --check`` gives at
+N = 1 an interval of 3,237 cycles (single groups 3,100 to 3,477), a latency
+of 6,588 and a busiest tile of 3,198, and ``--robustness`` passes at
+N = 1, 2 and 3. At N = 2 and 3 the intervals are 2,523 and 2,517.
