@@ -6,14 +6,14 @@ module irc_feed_repeater (
   input  logic        scan_en,
 
   input  logic        in_valid,
-  input  logic [8:0]  in_tag,
+  input  logic [18:0] in_tag,
   input  logic [63:0] in_data,
   output logic        out_valid,
-  output logic [8:0]  out_tag,
+  output logic [18:0] out_tag,
   output logic [63:0] out_data,
 
-  input  logic [3:0]  credit_in,
-  output logic [3:0]  credit_out
+  input  logic [7:0]  credit_in,
+  output logic [7:0]  credit_out
 );
 
   logic word_clock;
@@ -22,7 +22,7 @@ module irc_feed_repeater (
   always_ff @(posedge clk) begin
     if (reset) begin
       out_valid  <= 1'b0;
-      credit_out <= 4'd0;
+      credit_out <= 8'd0;
     end else begin
       out_valid  <= in_valid;
       credit_out <= credit_in;
@@ -40,7 +40,7 @@ module irc_feed_repeater (
 
   always_ff @(posedge word_clock) begin
     if (reset) begin
-      out_tag  <= 9'd0;
+      out_tag  <= 19'd0;
       out_data <= 64'd0;
     end else begin
       out_tag  <= in_tag;

@@ -8,21 +8,21 @@ module irc_pivot_register (
   input  logic         in_valid,
   input  logic [15:0]  in_tag,
   input  logic [127:0] in_data,
-  output logic         in_credit,
+  output logic [1:0]   in_credit,
 
   output logic         out_valid,
   output logic [15:0]  out_tag,
   output logic [127:0] out_data,
-  input  logic         out_credit
+  input  logic [1:0]   out_credit
 );
 
   logic beat_clock;
 
-  // Register the valid bit and the returning credit
+  // Register the valid bit and the returning credits
   always_ff @(posedge clk) begin
     if (reset) begin
       out_valid <= 1'b0;
-      in_credit <= 1'b0;
+      in_credit <= 2'd0;
     end else begin
       out_valid <= in_valid;
       in_credit <= out_credit;
