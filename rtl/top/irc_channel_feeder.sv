@@ -22,6 +22,7 @@ module irc_channel_feeder (
   input  logic             send_start,
   input  logic             send_buffer,
   input  logic             send_permit,
+  output logic [2:0]       send_tile,
   output logic             send_issue,
   output logic             word_valid,
   output logic [63:0]      word_data,
@@ -189,6 +190,7 @@ module irc_channel_feeder (
   end
 
   // Read the rows of tiles 0 to 7 in order
+  assign send_tile  = issue_tile;
   assign send_issue = send_active & ~issue_finished & send_permit;
 
   always_ff @(posedge clk) begin

@@ -27,6 +27,7 @@ module irc_residual_feeder (
   input  logic             send_start,
   input  logic             send_region,
   input  logic             send_permit,
+  output logic [2:0]       send_bank,
   output logic             send_issue,
   output logic             word_valid,
   output logic [63:0]      word_data,
@@ -560,6 +561,7 @@ module irc_residual_feeder (
   assign response_bank = response_port[4:2];
   assign read_address  = staging_address(send_slot, issue_port[1:0], issue_word);
 
+  assign send_bank  = issue_bank;
   assign send_issue = send_active & ~issue_finished & send_permit & request_ready[issue_bank] & ~pending[issue_bank] & (issue_bank == response_bank);
 
   // Drive bank requests, staging writes first
