@@ -14,6 +14,7 @@ module irc_group_sequencer (
   output logic             residual_start,
   output logic             residual_region,
   output logic             residual_permit,
+  input  logic [2:0]       residual_bank,
   input  logic             residual_issue,
   input  logic             residual_word_valid,
   input  logic [63:0]      residual_word_data,
@@ -25,6 +26,7 @@ module irc_group_sequencer (
   output logic             channel_start,
   output logic             channel_buffer,
   output logic             channel_permit,
+  input  logic [2:0]       channel_tile,
   input  logic             channel_issue,
   input  logic             channel_word_valid,
   input  logic [63:0]      channel_word_data,
@@ -32,11 +34,13 @@ module irc_group_sequencer (
   input  logic             channel_done,
 
   input  logic             relay_valid,
+  input  logic             relay_first,
+  input  logic             relay_slot,
+  input  logic [6:0]       relay_index,
+  input  logic [7:0]       relay_exponent,
   input  logic [63:0]      relay_data,
-  input  logic [2:0]       relay_block,
-  input  logic             relay_last,
   output logic             relay_take,
-  input  logic             output_idle,
+  input  logic             group_done,
   output logic [1:0][7:0]  offset,
 
   output logic             admitted,
@@ -44,45 +48,54 @@ module irc_group_sequencer (
   output logic [3:0]       admitted_channel_exponent,
   output logic [4:0]       admitted_shift,
 
-  input  logic [7:0]       feed_credit,
+  input  logic [7:0][1:0]  feed_credit,
   output logic             feed_valid,
-  output logic [8:0]       feed_tag,
+  output logic [18:0]      feed_tag,
   output logic [63:0]      feed_data
 );
 
   localparam logic [2:0] KIND_NOISE = 3'd1;
   localparam logic [2:0] KIND_SNAP  = 3'd2;
   localparam logic [2:0] KIND_CHAN  = 3'd3;
-  localparam logic [2:0] KIND_START = 3'd4;
   localparam logic [2:0] KIND_WBLK  = 3'd5;
+
+  // Last relay word of a group: block 1, column 7, second half
+  localparam logic [6:0] LAST_RELAY = 7'b001_111_1;
 
   typedef enum logic [2:0] {
     PHASE_IDLE,
     PHASE_NOISE,
     PHASE_SNAP,
     PHASE_CHAN,
-    PHASE_START,
-    PHASE_WBLK
+    PHASE_RELAY
   } phase_t;
 
-  phase_t          phase;
-  logic            next_parity;
-  logic            slot;
-  logic [3:0]      group_residual_exponent;
-  logic [3:0]      group_channel_exponent;
-  logic [4:0]      group_shift;
-  logic [7:0][3:0] credits;
-  logic            credit_ok;
-  logic            spend;
-  logic            admit;
-  logic            noise_issue;
-  logic            start_issue;
-  logic            word_valid;
-  logic [8:0]      word_tag;
-  logic [63:0]     word_data;
-  logic [31:0]     noise_word;
-  logic            group_clock;
-  logic            root_clock;
+  phase_t               phase;
+  logic                 next_parity;
+  logic                 slot;
+  logic [1:0]           slot_busy;
+  logic                 leave_slot;
+  logic [3:0]           group_residual_exponent;
+  logic [3:0]           group_channel_exponent;
+  logic [4:0]           group_shift;
+  logic [7:0][1:0][4:0] credits;
+  logic [7:0][1:0]      spend;
+  logic [7:0]           admission_room;
+  logic [7:0]           relay_room;
+  logic                 noise_ok;
+  logic                 residual_ok;
+  logic                 channel_ok;
+  logic                 relay_ok;
+  logic                 relay_ready;
+  logic [3:0]           in_flight;
+  logic                 admit;
+  logic                 noise_issue;
+  logic                 word_valid;
+  logic [18:0]          word_tag;
+  logic [63:0]          word_data;
+  logic [31:0]          noise_word;
+  logic                 group_clock;
+  logic                 root_clock;
 
   // Shift the four 16-bit lanes of each sample pair left
   // Both exponents are chosen so that the shifted value fits, so no bit is lost.
@@ -92,42 +105,116 @@ module irc_group_sequencer (
     end
   endfunction
 
-  // Hold a broadcast until every tile has room
+  // Find room at each tile in the slot of each source
+  // A relay's first word needs two credits, so that its second word follows in the next cycle.
   always_comb begin
-    credit_ok = 1'b1;
     for (int tile = 0; tile < 8; tile++) begin
-      if (credits[tile] == 4'd0) begin
-        credit_ok = 1'b0;
+      admission_room[tile] = credits[tile][slot] != 5'd0;
+      if (relay_first) begin
+        relay_room[tile] = credits[tile][relay_slot][4:1] != 4'd0;
+      end else begin
+        relay_room[tile] = credits[tile][relay_slot] != 5'd0;
       end
     end
   end
 
-  assign admit       = (phase == PHASE_IDLE) & residual_staged[next_parity] & channel_filled[next_parity] & ~pause;
-  assign noise_issue = (phase == PHASE_NOISE) & credit_ok;
-  assign start_issue = (phase == PHASE_START) & credit_ok & output_idle;
+  // Check only the tiles that each word addresses
+  always_comb begin
+    noise_ok    = &admission_room;
+    residual_ok = 1'b1;
+    relay_ok    = 1'b1;
+    for (int tile = 0; tile < 8; tile++) begin
+      if (tile <= int'(residual_bank) && !admission_room[tile]) begin
+        residual_ok = 1'b0;
+      end
+      if (tile < int'(relay_index[6:4]) && !relay_room[tile]) begin
+        relay_ok = 1'b0;
+      end
+    end
+    channel_ok = admission_room[channel_tile];
+  end
+
+  // Give relay words the bus first
+  // A relay word waits until no admitted word is still on its way from a feeder, so the two never meet.
+  assign relay_ready = relay_valid & relay_ok;
+  assign relay_take  = relay_ready & (in_flight == 4'd0);
+
+  assign admit       = (phase == PHASE_IDLE) & residual_staged[next_parity] & channel_filled[next_parity] & ~slot_busy[next_parity] & ~pause;
+  assign noise_issue = (phase == PHASE_NOISE) & noise_ok & ~relay_ready;
 
   assign residual_start  = noise_issue;
   assign residual_region = slot;
-  assign residual_permit = (phase == PHASE_SNAP) & credit_ok;
+  assign residual_permit = (phase == PHASE_SNAP) & residual_ok & ~relay_ready;
   assign channel_start   = (phase == PHASE_SNAP) & residual_done;
   assign channel_buffer  = slot;
-  assign channel_permit  = (phase == PHASE_CHAN) & credit_ok;
-  assign relay_take      = (phase == PHASE_WBLK) & credit_ok & relay_valid;
+  assign channel_permit  = (phase == PHASE_CHAN) & channel_ok & ~relay_ready;
 
-  assign spend = noise_issue | residual_issue | channel_issue | start_issue | relay_take;
+  // Spend one credit at every addressed tile
+  always_comb begin
+    for (int tile = 0; tile < 8; tile++) begin
+      for (int region = 0; region < 2; region++) begin
+        spend[tile][region] = 1'b0;
+        if (region[0] == slot) begin
+          if (noise_issue) begin
+            spend[tile][region] = 1'b1;
+          end
+          if (residual_issue && tile <= int'(residual_bank)) begin
+            spend[tile][region] = 1'b1;
+          end
+          if (channel_issue && tile == int'(channel_tile)) begin
+            spend[tile][region] = 1'b1;
+          end
+        end
+        if (region[0] == relay_slot && relay_take && tile < int'(relay_index[6:4])) begin
+          spend[tile][region] = 1'b1;
+        end
+      end
+    end
+  end
 
-  // Count credits per tile
+  // Count credits per tile and slot
   always_ff @(posedge clk) begin
     if (reset) begin
-      credits <= {8{4'd8}};
+      credits <= {16{5'd16}};
     end else begin
       for (int tile = 0; tile < 8; tile++) begin
-        credits[tile] <= credits[tile] - {3'd0, spend} + {3'd0, feed_credit[tile]};
+        for (int region = 0; region < 2; region++) begin
+          credits[tile][region] <= credits[tile][region] - {4'd0, spend[tile][region]} + {4'd0, feed_credit[tile][region]};
+        end
+      end
+    end
+  end
+
+  // Count feeder words issued but not yet at the root
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      in_flight <= 4'd0;
+    end else begin
+      in_flight <= in_flight + {3'd0, residual_issue | channel_issue} - {3'd0, residual_word_valid | channel_word_valid};
+    end
+  end
+
+  // Hold a slot from admission until its last weight beat has left
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_busy  <= 2'b00;
+      leave_slot <= 1'b0;
+    end else begin
+      if (group_done) begin
+        leave_slot <= ~leave_slot;
+      end
+      for (int region = 0; region < 2; region++) begin
+        if (admit && next_parity == region[0]) begin
+          slot_busy[region] <= 1'b1;
+        end else if (group_done && leave_slot == region[0]) begin
+          slot_busy[region] <= 1'b0;
+        end
       end
     end
   end
 
   // Run the phases of one group
+  // The next group is admitted only after this group's last relay word, so one group is in the tiles at a time.
   always_ff @(posedge clk) begin
     if (reset) begin
       phase       <= PHASE_IDLE;
@@ -154,16 +241,11 @@ module irc_group_sequencer (
         end
         PHASE_CHAN: begin
           if (channel_done) begin
-            phase <= PHASE_START;
+            phase <= PHASE_RELAY;
           end
         end
-        PHASE_START: begin
-          if (start_issue) begin
-            phase <= PHASE_WBLK;
-          end
-        end
-        PHASE_WBLK: begin
-          if (relay_take && relay_last && relay_block == 3'd1) begin
+        PHASE_RELAY: begin
+          if (relay_take && relay_slot == slot && relay_index == LAST_RELAY) begin
             phase <= PHASE_IDLE;
           end
         end
@@ -231,21 +313,18 @@ module irc_group_sequencer (
   // Pick the word for the feed-bus root
   always_comb begin
     word_valid = 1'b1;
-    word_tag   = {slot, KIND_START, 5'd0};
-    word_data  = 64'd0;
+    word_tag   = {relay_slot, KIND_WBLK, relay_index, relay_exponent};
+    word_data  = relay_data;
     if (noise_issue) begin
-      word_tag  = {slot, KIND_NOISE, 5'd0};
+      word_tag  = {slot, KIND_NOISE, 7'd0, 8'd0};
       word_data = {27'd0, group_shift, noise_word};
     end else if (residual_word_valid) begin
-      word_tag  = {slot, KIND_SNAP, residual_word_port};
+      word_tag  = {slot, KIND_SNAP, 2'd0, residual_word_port, 8'd0};
       word_data = lane_shift(residual_word_data, group_residual_exponent);
     end else if (channel_word_valid) begin
-      word_tag  = {slot, KIND_CHAN, 2'd0, channel_word_tile};
+      word_tag  = {slot, KIND_CHAN, 4'd0, channel_word_tile, 8'd0};
       word_data = lane_shift(channel_word_data, group_channel_exponent);
-    end else if (relay_take) begin
-      word_tag  = {slot, KIND_WBLK, 2'd0, relay_block};
-      word_data = relay_data;
-    end else if (!start_issue) begin
+    end else if (!relay_take) begin
       word_valid = 1'b0;
     end
   end
@@ -269,7 +348,7 @@ module irc_group_sequencer (
 
   always_ff @(posedge root_clock) begin
     if (reset) begin
-      feed_tag  <= 9'd0;
+      feed_tag  <= 19'd0;
       feed_data <= 64'd0;
     end else begin
       feed_tag  <= word_tag;
@@ -283,8 +362,16 @@ module irc_group_sequencer (
   bit reset_seen = 1'b0;
   reset_watch: assert property (@(posedge clk) reset !== 1'b1) else reset_seen = 1'b1;
 
-  // Check that words never meet at the root
-  assert property (@(posedge clk) disable iff ((reset !== 1'b0) || !reset_seen) $onehot0({noise_issue, residual_word_valid, channel_word_valid, relay_take, start_issue}));
-  assert property (@(posedge clk) disable iff ((reset !== 1'b0) || !reset_seen) $onehot0({noise_issue, residual_issue, channel_issue, relay_take, start_issue}));
+  // Check that words never meet at the root and that credits never run out
+  assert property (@(posedge clk) disable iff ((reset !== 1'b0) || !reset_seen) $onehot0({noise_issue, residual_word_valid, channel_word_valid, relay_take}));
+  assert property (@(posedge clk) disable iff ((reset !== 1'b0) || !reset_seen) $onehot0({noise_issue, residual_issue, channel_issue, relay_take}));
+  assert property (@(posedge clk) disable iff ((reset !== 1'b0) || !reset_seen) relay_valid && !relay_first |-> relay_take);
+
+  for (genvar tile = 0; tile < 8; tile++) begin : g_credit_check
+    for (genvar region = 0; region < 2; region++) begin : g_slot
+      assert property (@(posedge clk) disable iff ((reset !== 1'b0) || !reset_seen) credits[tile][region] <= 5'd16);
+      assert property (@(posedge clk) disable iff ((reset !== 1'b0) || !reset_seen) !(spend[tile][region] && credits[tile][region] == 5'd0));
+    end
+  end
 
 endmodule
