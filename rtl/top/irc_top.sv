@@ -41,21 +41,21 @@ module irc_top (
   logic              tile_reset_n;
 
   logic [7:0]        feed_valid;
-  logic [7:0][8:0]   feed_tag;
+  logic [7:0][18:0]  feed_tag;
   logic [7:0][63:0]  feed_data;
-  logic [7:0]        feed_credit;
+  logic [7:0][1:0]   feed_credit;
   logic              root_valid;
-  logic [8:0]        root_tag;
+  logic [18:0]       root_tag;
   logic [63:0]       root_data;
   logic              west_valid;
-  logic [8:0]        west_tag;
+  logic [18:0]       west_tag;
   logic [63:0]       west_data;
   logic              east_valid;
-  logic [8:0]        east_tag;
+  logic [18:0]       east_tag;
   logic [63:0]       east_data;
-  logic [3:0]        west_credit;
-  logic [3:0]        east_credit;
-  logic [7:0]        returned_credit;
+  logic [7:0]        west_credit;
+  logic [7:0]        east_credit;
+  logic [7:0][1:0]   returned_credit;
 
   logic [7:0]        bank_ce;
   logic [7:0]        bank_we;
@@ -77,20 +77,25 @@ module irc_top (
   logic [1:0][63:0]  buffer_rdata;
 
   logic [7:0]        sol_valid;
+  logic [7:0]        sol_output;
+  logic [7:0]        sol_slot;
+  logic [7:0][2:0]   sol_column;
   logic [7:0][127:0] sol_data;
   logic [7:0][7:0]   sol_exponent;
   logic [7:0]        sol_last;
   logic [7:0]        sol_clamp;
-  logic [7:0]        sol_credit;
+  logic [7:0]        sol_relay_credit;
+  logic [7:0]        sol_grant;
+  logic [7:0]        sol_grant_slot;
 
   logic [7:0]        piv_out_valid;
   logic [7:0][15:0]  piv_out_tag;
   logic [7:0][127:0] piv_out_data;
-  logic [7:0]        piv_out_credit;
+  logic [7:0][1:0]   piv_out_credit;
   logic [7:0]        piv_in_valid;
   logic [7:0][15:0]  piv_in_tag;
   logic [7:0][127:0] piv_in_data;
-  logic [7:0]        piv_in_credit;
+  logic [7:0][1:0]   piv_in_credit;
 
   logic [1:0]        residual_staged;
   logic [1:0][3:0]   residual_exponent;
@@ -99,6 +104,7 @@ module irc_top (
   logic              residual_start;
   logic              residual_region;
   logic              residual_permit;
+  logic [2:0]        residual_bank;
   logic              residual_issue;
   logic              residual_word_valid;
   logic [63:0]       residual_word_data;
@@ -111,6 +117,7 @@ module irc_top (
   logic              channel_start;
   logic              channel_buffer;
   logic              channel_permit;
+  logic [2:0]        channel_tile;
   logic              channel_issue;
   logic              channel_word_valid;
   logic [63:0]       channel_word_data;
@@ -119,11 +126,12 @@ module irc_top (
   logic              channel_framing;
 
   logic              relay_valid;
+  logic              relay_first;
+  logic              relay_slot;
+  logic [6:0]        relay_index;
+  logic [7:0]        relay_exponent;
   logic [63:0]       relay_data;
-  logic [2:0]        relay_block;
-  logic              relay_last;
   logic              relay_take;
-  logic              output_idle;
   logic [1:0][7:0]   offset;
   logic              clamp_seen;
   logic              group_done;
@@ -185,6 +193,7 @@ module irc_top (
     .send_start     (residual_start),
     .send_region    (residual_region),
     .send_permit    (residual_permit),
+    .send_bank      (residual_bank),
     .send_issue     (residual_issue),
     .word_valid     (residual_word_valid),
     .word_data      (residual_word_data),
@@ -212,6 +221,7 @@ module irc_top (
     .send_start    (channel_start),
     .send_buffer   (channel_buffer),
     .send_permit   (channel_permit),
+    .send_tile     (channel_tile),
     .send_issue    (channel_issue),
     .word_valid    (channel_word_valid),
     .word_data     (channel_word_data),
@@ -255,6 +265,7 @@ module irc_top (
     .residual_start             (residual_start),
     .residual_region            (residual_region),
     .residual_permit            (residual_permit),
+    .residual_bank              (residual_bank),
     .residual_issue             (residual_issue),
     .residual_word_valid        (residual_word_valid),
     .residual_word_data         (residual_word_data),
@@ -265,17 +276,20 @@ module irc_top (
     .channel_start              (channel_start),
     .channel_buffer             (channel_buffer),
     .channel_permit             (channel_permit),
+    .channel_tile               (channel_tile),
     .channel_issue              (channel_issue),
     .channel_word_valid         (channel_word_valid),
     .channel_word_data          (channel_word_data),
     .channel_word_tile          (channel_word_tile),
     .channel_done               (channel_done),
     .relay_valid                (relay_valid),
+    .relay_first                (relay_first),
+    .relay_slot                 (relay_slot),
+    .relay_index                (relay_index),
+    .relay_exponent             (relay_exponent),
     .relay_data                 (relay_data),
-    .relay_block                (relay_block),
-    .relay_last                 (relay_last),
     .relay_take                 (relay_take),
-    .output_idle                (output_idle),
+    .group_done                 (group_done),
     .offset                     (offset),
     .admitted                   (admitted),
     .admitted_residual_exponent (admitted_residual_exponent),
@@ -317,7 +331,7 @@ module irc_top (
     .credit_out (east_credit)
   );
 
-  assign returned_credit = {west_credit[3:2], east_credit, west_credit[1:0]};
+  assign returned_credit = {west_credit[7:4], east_credit, west_credit[3:0]};
 
   // Fan the halves out to the tiles
   assign feed_valid = {west_valid, west_valid, east_valid, east_valid, east_valid, east_valid, west_valid, west_valid};
@@ -329,27 +343,33 @@ module irc_top (
     .clk          (clk),
     .reset        (clk_reset),
     .scan_en      (scan_en),
-    .sol_valid    (sol_valid),
-    .sol_data     (sol_data),
-    .sol_exponent (sol_exponent),
-    .sol_last     (sol_last),
-    .sol_clamp    (sol_clamp),
-    .sol_credit   (sol_credit),
-    .wgt_valid    (wgt_valid),
-    .wgt_ready    (wgt_ready),
-    .wgt_data     (wgt_data),
-    .wgt_last     (wgt_last),
-    .wgt_exponent (wgt_exponent),
-    .offset       (offset),
-    .relay_valid  (relay_valid),
-    .relay_data   (relay_data),
-    .relay_block  (relay_block),
-    .relay_last   (relay_last),
-    .relay_take   (relay_take),
-    .idle         (output_idle),
-    .clamp_seen   (clamp_seen),
-    .group_done   (group_done),
-    .group_clamp  (group_clamp)
+    .sol_valid        (sol_valid),
+    .sol_output       (sol_output),
+    .sol_slot         (sol_slot),
+    .sol_column       (sol_column),
+    .sol_data         (sol_data),
+    .sol_exponent     (sol_exponent),
+    .sol_last         (sol_last),
+    .sol_clamp        (sol_clamp),
+    .sol_relay_credit (sol_relay_credit),
+    .sol_grant        (sol_grant),
+    .sol_grant_slot   (sol_grant_slot),
+    .wgt_valid        (wgt_valid),
+    .wgt_ready        (wgt_ready),
+    .wgt_data         (wgt_data),
+    .wgt_last         (wgt_last),
+    .wgt_exponent     (wgt_exponent),
+    .offset           (offset),
+    .relay_valid      (relay_valid),
+    .relay_first      (relay_first),
+    .relay_slot       (relay_slot),
+    .relay_index      (relay_index),
+    .relay_exponent   (relay_exponent),
+    .relay_data       (relay_data),
+    .relay_take       (relay_take),
+    .clamp_seen       (clamp_seen),
+    .group_done       (group_done),
+    .group_clamp      (group_clamp)
   );
 
   // Cross register accesses between the clocks
@@ -445,7 +465,7 @@ module irc_top (
     .out_credit (piv_in_credit[4])
   );
 
-  assign piv_out_credit[7] = 1'b0;
+  assign piv_out_credit[7] = 2'd0;
 
   // Place the banks and tiles
   irc_bank u_bank0 (
@@ -467,36 +487,41 @@ module irc_top (
   );
 
   irc_tile u_tile0 (
-    .clk            (clk),
-    .rst_n          (tile_reset_n),
-    .scan_en        (scan_en),
-    .scan_in        (scan_in[3:0]),
-    .scan_out       (scan_out[3:0]),
-    .tile_index     (3'd0),
-    .feed_valid     (feed_valid[0]),
-    .feed_tag       (feed_tag[0]),
-    .feed_data      (feed_data[0]),
-    .feed_credit    (feed_credit[0]),
-    .bank_ce        (bank_ce[0]),
-    .bank_we        (bank_we[0]),
-    .bank_addr      (bank_addr[0]),
-    .bank_wdata     (bank_wdata[0]),
-    .bank_rdata     (bank_rdata[0]),
-    .bank_yield     (bank_yield[0]),
-    .sol_valid      (sol_valid[0]),
-    .sol_data       (sol_data[0]),
-    .sol_exponent   (sol_exponent[0]),
-    .sol_last       (sol_last[0]),
-    .sol_clamp      (sol_clamp[0]),
-    .sol_credit     (sol_credit[0]),
-    .piv_in_valid   (piv_in_valid[0]),
-    .piv_in_tag     (piv_in_tag[0]),
-    .piv_in_data    (piv_in_data[0]),
-    .piv_in_credit  (piv_in_credit[0]),
-    .piv_out_valid  (piv_out_valid[0]),
-    .piv_out_tag    (piv_out_tag[0]),
-    .piv_out_data   (piv_out_data[0]),
-    .piv_out_credit (piv_out_credit[0])
+    .clk              (clk),
+    .rst_n            (tile_reset_n),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in[3:0]),
+    .scan_out         (scan_out[3:0]),
+    .tile_index       (3'd0),
+    .feed_valid       (feed_valid[0]),
+    .feed_tag         (feed_tag[0]),
+    .feed_data        (feed_data[0]),
+    .feed_credit      (feed_credit[0]),
+    .bank_ce          (bank_ce[0]),
+    .bank_we          (bank_we[0]),
+    .bank_addr        (bank_addr[0]),
+    .bank_wdata       (bank_wdata[0]),
+    .bank_rdata       (bank_rdata[0]),
+    .bank_yield       (bank_yield[0]),
+    .sol_valid        (sol_valid[0]),
+    .sol_output       (sol_output[0]),
+    .sol_slot         (sol_slot[0]),
+    .sol_column       (sol_column[0]),
+    .sol_data         (sol_data[0]),
+    .sol_exponent     (sol_exponent[0]),
+    .sol_last         (sol_last[0]),
+    .sol_clamp        (sol_clamp[0]),
+    .sol_relay_credit (sol_relay_credit[0]),
+    .sol_grant        (sol_grant[0]),
+    .sol_grant_slot   (sol_grant_slot[0]),
+    .piv_in_valid     (piv_in_valid[0]),
+    .piv_in_tag       (piv_in_tag[0]),
+    .piv_in_data      (piv_in_data[0]),
+    .piv_in_credit    (piv_in_credit[0]),
+    .piv_out_valid    (piv_out_valid[0]),
+    .piv_out_tag      (piv_out_tag[0]),
+    .piv_out_data     (piv_out_data[0]),
+    .piv_out_credit   (piv_out_credit[0])
   );
 
   irc_bank u_bank1 (
@@ -518,36 +543,41 @@ module irc_top (
   );
 
   irc_tile u_tile1 (
-    .clk            (clk),
-    .rst_n          (tile_reset_n),
-    .scan_en        (scan_en),
-    .scan_in        (scan_in[7:4]),
-    .scan_out       (scan_out[7:4]),
-    .tile_index     (3'd1),
-    .feed_valid     (feed_valid[1]),
-    .feed_tag       (feed_tag[1]),
-    .feed_data      (feed_data[1]),
-    .feed_credit    (feed_credit[1]),
-    .bank_ce        (bank_ce[1]),
-    .bank_we        (bank_we[1]),
-    .bank_addr      (bank_addr[1]),
-    .bank_wdata     (bank_wdata[1]),
-    .bank_rdata     (bank_rdata[1]),
-    .bank_yield     (bank_yield[1]),
-    .sol_valid      (sol_valid[1]),
-    .sol_data       (sol_data[1]),
-    .sol_exponent   (sol_exponent[1]),
-    .sol_last       (sol_last[1]),
-    .sol_clamp      (sol_clamp[1]),
-    .sol_credit     (sol_credit[1]),
-    .piv_in_valid   (piv_in_valid[1]),
-    .piv_in_tag     (piv_in_tag[1]),
-    .piv_in_data    (piv_in_data[1]),
-    .piv_in_credit  (piv_in_credit[1]),
-    .piv_out_valid  (piv_out_valid[1]),
-    .piv_out_tag    (piv_out_tag[1]),
-    .piv_out_data   (piv_out_data[1]),
-    .piv_out_credit (piv_out_credit[1])
+    .clk              (clk),
+    .rst_n            (tile_reset_n),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in[7:4]),
+    .scan_out         (scan_out[7:4]),
+    .tile_index       (3'd1),
+    .feed_valid       (feed_valid[1]),
+    .feed_tag         (feed_tag[1]),
+    .feed_data        (feed_data[1]),
+    .feed_credit      (feed_credit[1]),
+    .bank_ce          (bank_ce[1]),
+    .bank_we          (bank_we[1]),
+    .bank_addr        (bank_addr[1]),
+    .bank_wdata       (bank_wdata[1]),
+    .bank_rdata       (bank_rdata[1]),
+    .bank_yield       (bank_yield[1]),
+    .sol_valid        (sol_valid[1]),
+    .sol_output       (sol_output[1]),
+    .sol_slot         (sol_slot[1]),
+    .sol_column       (sol_column[1]),
+    .sol_data         (sol_data[1]),
+    .sol_exponent     (sol_exponent[1]),
+    .sol_last         (sol_last[1]),
+    .sol_clamp        (sol_clamp[1]),
+    .sol_relay_credit (sol_relay_credit[1]),
+    .sol_grant        (sol_grant[1]),
+    .sol_grant_slot   (sol_grant_slot[1]),
+    .piv_in_valid     (piv_in_valid[1]),
+    .piv_in_tag       (piv_in_tag[1]),
+    .piv_in_data      (piv_in_data[1]),
+    .piv_in_credit    (piv_in_credit[1]),
+    .piv_out_valid    (piv_out_valid[1]),
+    .piv_out_tag      (piv_out_tag[1]),
+    .piv_out_data     (piv_out_data[1]),
+    .piv_out_credit   (piv_out_credit[1])
   );
 
   irc_bank u_bank2 (
@@ -569,36 +599,41 @@ module irc_top (
   );
 
   irc_tile u_tile2 (
-    .clk            (clk),
-    .rst_n          (tile_reset_n),
-    .scan_en        (scan_en),
-    .scan_in        (scan_in[11:8]),
-    .scan_out       (scan_out[11:8]),
-    .tile_index     (3'd2),
-    .feed_valid     (feed_valid[2]),
-    .feed_tag       (feed_tag[2]),
-    .feed_data      (feed_data[2]),
-    .feed_credit    (feed_credit[2]),
-    .bank_ce        (bank_ce[2]),
-    .bank_we        (bank_we[2]),
-    .bank_addr      (bank_addr[2]),
-    .bank_wdata     (bank_wdata[2]),
-    .bank_rdata     (bank_rdata[2]),
-    .bank_yield     (bank_yield[2]),
-    .sol_valid      (sol_valid[2]),
-    .sol_data       (sol_data[2]),
-    .sol_exponent   (sol_exponent[2]),
-    .sol_last       (sol_last[2]),
-    .sol_clamp      (sol_clamp[2]),
-    .sol_credit     (sol_credit[2]),
-    .piv_in_valid   (piv_in_valid[2]),
-    .piv_in_tag     (piv_in_tag[2]),
-    .piv_in_data    (piv_in_data[2]),
-    .piv_in_credit  (piv_in_credit[2]),
-    .piv_out_valid  (piv_out_valid[2]),
-    .piv_out_tag    (piv_out_tag[2]),
-    .piv_out_data   (piv_out_data[2]),
-    .piv_out_credit (piv_out_credit[2])
+    .clk              (clk),
+    .rst_n            (tile_reset_n),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in[11:8]),
+    .scan_out         (scan_out[11:8]),
+    .tile_index       (3'd2),
+    .feed_valid       (feed_valid[2]),
+    .feed_tag         (feed_tag[2]),
+    .feed_data        (feed_data[2]),
+    .feed_credit      (feed_credit[2]),
+    .bank_ce          (bank_ce[2]),
+    .bank_we          (bank_we[2]),
+    .bank_addr        (bank_addr[2]),
+    .bank_wdata       (bank_wdata[2]),
+    .bank_rdata       (bank_rdata[2]),
+    .bank_yield       (bank_yield[2]),
+    .sol_valid        (sol_valid[2]),
+    .sol_output       (sol_output[2]),
+    .sol_slot         (sol_slot[2]),
+    .sol_column       (sol_column[2]),
+    .sol_data         (sol_data[2]),
+    .sol_exponent     (sol_exponent[2]),
+    .sol_last         (sol_last[2]),
+    .sol_clamp        (sol_clamp[2]),
+    .sol_relay_credit (sol_relay_credit[2]),
+    .sol_grant        (sol_grant[2]),
+    .sol_grant_slot   (sol_grant_slot[2]),
+    .piv_in_valid     (piv_in_valid[2]),
+    .piv_in_tag       (piv_in_tag[2]),
+    .piv_in_data      (piv_in_data[2]),
+    .piv_in_credit    (piv_in_credit[2]),
+    .piv_out_valid    (piv_out_valid[2]),
+    .piv_out_tag      (piv_out_tag[2]),
+    .piv_out_data     (piv_out_data[2]),
+    .piv_out_credit   (piv_out_credit[2])
   );
 
   irc_bank u_bank3 (
@@ -620,36 +655,41 @@ module irc_top (
   );
 
   irc_tile u_tile3 (
-    .clk            (clk),
-    .rst_n          (tile_reset_n),
-    .scan_en        (scan_en),
-    .scan_in        (scan_in[15:12]),
-    .scan_out       (scan_out[15:12]),
-    .tile_index     (3'd3),
-    .feed_valid     (feed_valid[3]),
-    .feed_tag       (feed_tag[3]),
-    .feed_data      (feed_data[3]),
-    .feed_credit    (feed_credit[3]),
-    .bank_ce        (bank_ce[3]),
-    .bank_we        (bank_we[3]),
-    .bank_addr      (bank_addr[3]),
-    .bank_wdata     (bank_wdata[3]),
-    .bank_rdata     (bank_rdata[3]),
-    .bank_yield     (bank_yield[3]),
-    .sol_valid      (sol_valid[3]),
-    .sol_data       (sol_data[3]),
-    .sol_exponent   (sol_exponent[3]),
-    .sol_last       (sol_last[3]),
-    .sol_clamp      (sol_clamp[3]),
-    .sol_credit     (sol_credit[3]),
-    .piv_in_valid   (piv_in_valid[3]),
-    .piv_in_tag     (piv_in_tag[3]),
-    .piv_in_data    (piv_in_data[3]),
-    .piv_in_credit  (piv_in_credit[3]),
-    .piv_out_valid  (piv_out_valid[3]),
-    .piv_out_tag    (piv_out_tag[3]),
-    .piv_out_data   (piv_out_data[3]),
-    .piv_out_credit (piv_out_credit[3])
+    .clk              (clk),
+    .rst_n            (tile_reset_n),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in[15:12]),
+    .scan_out         (scan_out[15:12]),
+    .tile_index       (3'd3),
+    .feed_valid       (feed_valid[3]),
+    .feed_tag         (feed_tag[3]),
+    .feed_data        (feed_data[3]),
+    .feed_credit      (feed_credit[3]),
+    .bank_ce          (bank_ce[3]),
+    .bank_we          (bank_we[3]),
+    .bank_addr        (bank_addr[3]),
+    .bank_wdata       (bank_wdata[3]),
+    .bank_rdata       (bank_rdata[3]),
+    .bank_yield       (bank_yield[3]),
+    .sol_valid        (sol_valid[3]),
+    .sol_output       (sol_output[3]),
+    .sol_slot         (sol_slot[3]),
+    .sol_column       (sol_column[3]),
+    .sol_data         (sol_data[3]),
+    .sol_exponent     (sol_exponent[3]),
+    .sol_last         (sol_last[3]),
+    .sol_clamp        (sol_clamp[3]),
+    .sol_relay_credit (sol_relay_credit[3]),
+    .sol_grant        (sol_grant[3]),
+    .sol_grant_slot   (sol_grant_slot[3]),
+    .piv_in_valid     (piv_in_valid[3]),
+    .piv_in_tag       (piv_in_tag[3]),
+    .piv_in_data      (piv_in_data[3]),
+    .piv_in_credit    (piv_in_credit[3]),
+    .piv_out_valid    (piv_out_valid[3]),
+    .piv_out_tag      (piv_out_tag[3]),
+    .piv_out_data     (piv_out_data[3]),
+    .piv_out_credit   (piv_out_credit[3])
   );
 
   irc_bank u_bank4 (
@@ -671,36 +711,41 @@ module irc_top (
   );
 
   irc_tile u_tile4 (
-    .clk            (clk),
-    .rst_n          (tile_reset_n),
-    .scan_en        (scan_en),
-    .scan_in        (scan_in[19:16]),
-    .scan_out       (scan_out[19:16]),
-    .tile_index     (3'd4),
-    .feed_valid     (feed_valid[4]),
-    .feed_tag       (feed_tag[4]),
-    .feed_data      (feed_data[4]),
-    .feed_credit    (feed_credit[4]),
-    .bank_ce        (bank_ce[4]),
-    .bank_we        (bank_we[4]),
-    .bank_addr      (bank_addr[4]),
-    .bank_wdata     (bank_wdata[4]),
-    .bank_rdata     (bank_rdata[4]),
-    .bank_yield     (bank_yield[4]),
-    .sol_valid      (sol_valid[4]),
-    .sol_data       (sol_data[4]),
-    .sol_exponent   (sol_exponent[4]),
-    .sol_last       (sol_last[4]),
-    .sol_clamp      (sol_clamp[4]),
-    .sol_credit     (sol_credit[4]),
-    .piv_in_valid   (piv_in_valid[4]),
-    .piv_in_tag     (piv_in_tag[4]),
-    .piv_in_data    (piv_in_data[4]),
-    .piv_in_credit  (piv_in_credit[4]),
-    .piv_out_valid  (piv_out_valid[4]),
-    .piv_out_tag    (piv_out_tag[4]),
-    .piv_out_data   (piv_out_data[4]),
-    .piv_out_credit (piv_out_credit[4])
+    .clk              (clk),
+    .rst_n            (tile_reset_n),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in[19:16]),
+    .scan_out         (scan_out[19:16]),
+    .tile_index       (3'd4),
+    .feed_valid       (feed_valid[4]),
+    .feed_tag         (feed_tag[4]),
+    .feed_data        (feed_data[4]),
+    .feed_credit      (feed_credit[4]),
+    .bank_ce          (bank_ce[4]),
+    .bank_we          (bank_we[4]),
+    .bank_addr        (bank_addr[4]),
+    .bank_wdata       (bank_wdata[4]),
+    .bank_rdata       (bank_rdata[4]),
+    .bank_yield       (bank_yield[4]),
+    .sol_valid        (sol_valid[4]),
+    .sol_output       (sol_output[4]),
+    .sol_slot         (sol_slot[4]),
+    .sol_column       (sol_column[4]),
+    .sol_data         (sol_data[4]),
+    .sol_exponent     (sol_exponent[4]),
+    .sol_last         (sol_last[4]),
+    .sol_clamp        (sol_clamp[4]),
+    .sol_relay_credit (sol_relay_credit[4]),
+    .sol_grant        (sol_grant[4]),
+    .sol_grant_slot   (sol_grant_slot[4]),
+    .piv_in_valid     (piv_in_valid[4]),
+    .piv_in_tag       (piv_in_tag[4]),
+    .piv_in_data      (piv_in_data[4]),
+    .piv_in_credit    (piv_in_credit[4]),
+    .piv_out_valid    (piv_out_valid[4]),
+    .piv_out_tag      (piv_out_tag[4]),
+    .piv_out_data     (piv_out_data[4]),
+    .piv_out_credit   (piv_out_credit[4])
   );
 
   irc_bank u_bank5 (
@@ -722,36 +767,41 @@ module irc_top (
   );
 
   irc_tile u_tile5 (
-    .clk            (clk),
-    .rst_n          (tile_reset_n),
-    .scan_en        (scan_en),
-    .scan_in        (scan_in[23:20]),
-    .scan_out       (scan_out[23:20]),
-    .tile_index     (3'd5),
-    .feed_valid     (feed_valid[5]),
-    .feed_tag       (feed_tag[5]),
-    .feed_data      (feed_data[5]),
-    .feed_credit    (feed_credit[5]),
-    .bank_ce        (bank_ce[5]),
-    .bank_we        (bank_we[5]),
-    .bank_addr      (bank_addr[5]),
-    .bank_wdata     (bank_wdata[5]),
-    .bank_rdata     (bank_rdata[5]),
-    .bank_yield     (bank_yield[5]),
-    .sol_valid      (sol_valid[5]),
-    .sol_data       (sol_data[5]),
-    .sol_exponent   (sol_exponent[5]),
-    .sol_last       (sol_last[5]),
-    .sol_clamp      (sol_clamp[5]),
-    .sol_credit     (sol_credit[5]),
-    .piv_in_valid   (piv_in_valid[5]),
-    .piv_in_tag     (piv_in_tag[5]),
-    .piv_in_data    (piv_in_data[5]),
-    .piv_in_credit  (piv_in_credit[5]),
-    .piv_out_valid  (piv_out_valid[5]),
-    .piv_out_tag    (piv_out_tag[5]),
-    .piv_out_data   (piv_out_data[5]),
-    .piv_out_credit (piv_out_credit[5])
+    .clk              (clk),
+    .rst_n            (tile_reset_n),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in[23:20]),
+    .scan_out         (scan_out[23:20]),
+    .tile_index       (3'd5),
+    .feed_valid       (feed_valid[5]),
+    .feed_tag         (feed_tag[5]),
+    .feed_data        (feed_data[5]),
+    .feed_credit      (feed_credit[5]),
+    .bank_ce          (bank_ce[5]),
+    .bank_we          (bank_we[5]),
+    .bank_addr        (bank_addr[5]),
+    .bank_wdata       (bank_wdata[5]),
+    .bank_rdata       (bank_rdata[5]),
+    .bank_yield       (bank_yield[5]),
+    .sol_valid        (sol_valid[5]),
+    .sol_output       (sol_output[5]),
+    .sol_slot         (sol_slot[5]),
+    .sol_column       (sol_column[5]),
+    .sol_data         (sol_data[5]),
+    .sol_exponent     (sol_exponent[5]),
+    .sol_last         (sol_last[5]),
+    .sol_clamp        (sol_clamp[5]),
+    .sol_relay_credit (sol_relay_credit[5]),
+    .sol_grant        (sol_grant[5]),
+    .sol_grant_slot   (sol_grant_slot[5]),
+    .piv_in_valid     (piv_in_valid[5]),
+    .piv_in_tag       (piv_in_tag[5]),
+    .piv_in_data      (piv_in_data[5]),
+    .piv_in_credit    (piv_in_credit[5]),
+    .piv_out_valid    (piv_out_valid[5]),
+    .piv_out_tag      (piv_out_tag[5]),
+    .piv_out_data     (piv_out_data[5]),
+    .piv_out_credit   (piv_out_credit[5])
   );
 
   irc_bank u_bank6 (
@@ -773,36 +823,41 @@ module irc_top (
   );
 
   irc_tile u_tile6 (
-    .clk            (clk),
-    .rst_n          (tile_reset_n),
-    .scan_en        (scan_en),
-    .scan_in        (scan_in[27:24]),
-    .scan_out       (scan_out[27:24]),
-    .tile_index     (3'd6),
-    .feed_valid     (feed_valid[6]),
-    .feed_tag       (feed_tag[6]),
-    .feed_data      (feed_data[6]),
-    .feed_credit    (feed_credit[6]),
-    .bank_ce        (bank_ce[6]),
-    .bank_we        (bank_we[6]),
-    .bank_addr      (bank_addr[6]),
-    .bank_wdata     (bank_wdata[6]),
-    .bank_rdata     (bank_rdata[6]),
-    .bank_yield     (bank_yield[6]),
-    .sol_valid      (sol_valid[6]),
-    .sol_data       (sol_data[6]),
-    .sol_exponent   (sol_exponent[6]),
-    .sol_last       (sol_last[6]),
-    .sol_clamp      (sol_clamp[6]),
-    .sol_credit     (sol_credit[6]),
-    .piv_in_valid   (piv_in_valid[6]),
-    .piv_in_tag     (piv_in_tag[6]),
-    .piv_in_data    (piv_in_data[6]),
-    .piv_in_credit  (piv_in_credit[6]),
-    .piv_out_valid  (piv_out_valid[6]),
-    .piv_out_tag    (piv_out_tag[6]),
-    .piv_out_data   (piv_out_data[6]),
-    .piv_out_credit (piv_out_credit[6])
+    .clk              (clk),
+    .rst_n            (tile_reset_n),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in[27:24]),
+    .scan_out         (scan_out[27:24]),
+    .tile_index       (3'd6),
+    .feed_valid       (feed_valid[6]),
+    .feed_tag         (feed_tag[6]),
+    .feed_data        (feed_data[6]),
+    .feed_credit      (feed_credit[6]),
+    .bank_ce          (bank_ce[6]),
+    .bank_we          (bank_we[6]),
+    .bank_addr        (bank_addr[6]),
+    .bank_wdata       (bank_wdata[6]),
+    .bank_rdata       (bank_rdata[6]),
+    .bank_yield       (bank_yield[6]),
+    .sol_valid        (sol_valid[6]),
+    .sol_output       (sol_output[6]),
+    .sol_slot         (sol_slot[6]),
+    .sol_column       (sol_column[6]),
+    .sol_data         (sol_data[6]),
+    .sol_exponent     (sol_exponent[6]),
+    .sol_last         (sol_last[6]),
+    .sol_clamp        (sol_clamp[6]),
+    .sol_relay_credit (sol_relay_credit[6]),
+    .sol_grant        (sol_grant[6]),
+    .sol_grant_slot   (sol_grant_slot[6]),
+    .piv_in_valid     (piv_in_valid[6]),
+    .piv_in_tag       (piv_in_tag[6]),
+    .piv_in_data      (piv_in_data[6]),
+    .piv_in_credit    (piv_in_credit[6]),
+    .piv_out_valid    (piv_out_valid[6]),
+    .piv_out_tag      (piv_out_tag[6]),
+    .piv_out_data     (piv_out_data[6]),
+    .piv_out_credit   (piv_out_credit[6])
   );
 
   irc_bank u_bank7 (
@@ -824,36 +879,41 @@ module irc_top (
   );
 
   irc_tile u_tile7 (
-    .clk            (clk),
-    .rst_n          (tile_reset_n),
-    .scan_en        (scan_en),
-    .scan_in        (scan_in[31:28]),
-    .scan_out       (scan_out[31:28]),
-    .tile_index     (3'd7),
-    .feed_valid     (feed_valid[7]),
-    .feed_tag       (feed_tag[7]),
-    .feed_data      (feed_data[7]),
-    .feed_credit    (feed_credit[7]),
-    .bank_ce        (bank_ce[7]),
-    .bank_we        (bank_we[7]),
-    .bank_addr      (bank_addr[7]),
-    .bank_wdata     (bank_wdata[7]),
-    .bank_rdata     (bank_rdata[7]),
-    .bank_yield     (bank_yield[7]),
-    .sol_valid      (sol_valid[7]),
-    .sol_data       (sol_data[7]),
-    .sol_exponent   (sol_exponent[7]),
-    .sol_last       (sol_last[7]),
-    .sol_clamp      (sol_clamp[7]),
-    .sol_credit     (sol_credit[7]),
-    .piv_in_valid   (piv_in_valid[7]),
-    .piv_in_tag     (piv_in_tag[7]),
-    .piv_in_data    (piv_in_data[7]),
-    .piv_in_credit  (piv_in_credit[7]),
-    .piv_out_valid  (piv_out_valid[7]),
-    .piv_out_tag    (piv_out_tag[7]),
-    .piv_out_data   (piv_out_data[7]),
-    .piv_out_credit (piv_out_credit[7])
+    .clk              (clk),
+    .rst_n            (tile_reset_n),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in[31:28]),
+    .scan_out         (scan_out[31:28]),
+    .tile_index       (3'd7),
+    .feed_valid       (feed_valid[7]),
+    .feed_tag         (feed_tag[7]),
+    .feed_data        (feed_data[7]),
+    .feed_credit      (feed_credit[7]),
+    .bank_ce          (bank_ce[7]),
+    .bank_we          (bank_we[7]),
+    .bank_addr        (bank_addr[7]),
+    .bank_wdata       (bank_wdata[7]),
+    .bank_rdata       (bank_rdata[7]),
+    .bank_yield       (bank_yield[7]),
+    .sol_valid        (sol_valid[7]),
+    .sol_output       (sol_output[7]),
+    .sol_slot         (sol_slot[7]),
+    .sol_column       (sol_column[7]),
+    .sol_data         (sol_data[7]),
+    .sol_exponent     (sol_exponent[7]),
+    .sol_last         (sol_last[7]),
+    .sol_clamp        (sol_clamp[7]),
+    .sol_relay_credit (sol_relay_credit[7]),
+    .sol_grant        (sol_grant[7]),
+    .sol_grant_slot   (sol_grant_slot[7]),
+    .piv_in_valid     (piv_in_valid[7]),
+    .piv_in_tag       (piv_in_tag[7]),
+    .piv_in_data      (piv_in_data[7]),
+    .piv_in_credit    (piv_in_credit[7]),
+    .piv_out_valid    (piv_out_valid[7]),
+    .piv_out_tag      (piv_out_tag[7]),
+    .piv_out_data     (piv_out_data[7]),
+    .piv_out_credit   (piv_out_credit[7])
   );
 
   // Leave the top's own chains to layout
