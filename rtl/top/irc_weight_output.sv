@@ -57,6 +57,7 @@ module irc_weight_output (
   logic              choose;
   logic              chosen_valid;
   logic [2:0]        chosen_tile;
+  logic              chosen_slot;
 
   logic [2:0]        expected_tile;
   logic              slot;
@@ -161,18 +162,22 @@ module irc_weight_output (
     end
     chosen_valid = candidate != 8'd0;
     chosen_tile  = 3'd0;
+    chosen_slot  = 1'b0;
     for (int tile = 1; tile < 8; tile++) begin
       if (candidate[tile]) begin
         chosen_tile = tile[2:0];
+        chosen_slot = offer_slot[tile];
       end
     end
   end
 
   // Relay each held column as two words back to back
+  // The relay's slot is kept apart from its offer register, since the sequencer's credit check starts from it.
   always_ff @(posedge clk) begin
     if (reset) begin
       relay_active     <= 1'b0;
       relay_tile       <= 3'd0;
+      relay_slot       <= 1'b0;
       relay_half       <= 1'b0;
       older_slot       <= 1'b0;
       sol_relay_credit <= 8'd0;
@@ -184,6 +189,7 @@ module irc_weight_output (
       if (choose) begin
         relay_active <= chosen_valid;
         relay_tile   <= chosen_tile;
+        relay_slot   <= chosen_slot;
         relay_half   <= 1'b0;
       end else if (relay_take) begin
         relay_half <= 1'b1;
@@ -193,7 +199,6 @@ module irc_weight_output (
 
   assign relay_valid    = relay_active;
   assign relay_first    = ~relay_half;
-  assign relay_slot     = offer_slot[relay_tile];
   assign relay_index    = {relay_tile, offer_column[relay_tile], relay_half};
   assign relay_exponent = offer_exponent[relay_tile];
   assign relay_data     = offer_data[relay_tile][64 * relay_half +: 64];
