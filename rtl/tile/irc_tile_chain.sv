@@ -1,38 +1,44 @@
-// Pivot chain: forwarding, credits and receive buffer
+// Pivot chain: forwarding, credits and receive buffers
 
 module irc_tile_chain (
   input  logic         clk,
   input  logic         reset,
   input  logic         test_enable,
   input  logic [2:0]   tile_index,
-  input  logic         group_start,
+  input  logic [1:0]   group_start,
   input  logic         in_valid,
   input  logic [15:0]  in_tag,
   input  logic [127:0] in_data,
-  output logic         in_credit,
+  output logic [1:0]   in_credit,
   output logic         out_valid,
   output logic [15:0]  out_tag,
   output logic [127:0] out_data,
-  input  logic         out_credit,
+  input  logic [1:0]   out_credit,
   input  logic         own_valid,
   input  logic [15:0]  own_tag,
   input  logic [127:0] own_data,
   output logic         own_ready,
+  input  logic         beat_select,
   output logic         beat_available,
   output logic [15:0]  beat_tag,
   output logic [127:0] beat_data,
   input  logic         beat_pop
 );
 
-  logic       last_tile;
-  logic [7:0] allowance;
-  logic [7:0] group_beats;
-  logic [3:0] downstream;
-  logic [3:0] free_slots;
-  logic       downstream_open;
-  logic       own_credit;
-  logic       return_credit;
-  logic       buffer_empty;
+  logic             last_tile;
+  logic [7:0]       group_beats;
+  logic             own_slot;
+  logic             own_credit;
+  logic [1:0]       own_spend;
+  logic [1:0][7:0]  allowance;
+  logic [1:0][3:0]  downstream;
+  logic [1:0][3:0]  free_places;
+  logic [1:0]       downstream_open;
+  logic [1:0]       return_credit;
+  logic [1:0]       buffer_push;
+  logic [1:0]       buffer_pop;
+  logic [1:0]       buffer_empty;
+  logic [1:0][143:0] buffer_head;
 
   assign last_tile = (tile_index == 3'd7);
 
@@ -51,59 +57,65 @@ module irc_tile_chain (
   end
 
   // Forward every arriving beat, own beats only in idle cycles
-  assign own_credit = last_tile || (downstream != 4'd0);
+  assign own_slot   = own_tag[14];
+  assign own_credit = last_tile || (downstream[own_slot] != 4'd0);
   assign own_ready  = own_valid && !in_valid && own_credit;
   assign out_valid  = in_valid || own_ready;
   assign out_tag    = in_valid ? in_tag : own_tag;
   assign out_data   = in_valid ? in_data : own_data;
 
-  // Pass a credit up only for a free slot here and a reserved one downstream. Return
-  // exactly as many per group as beats will come from upstream, because credits left
-  // with an upstream tile would hold the slots that this tile's own column needs.
-  assign downstream_open = last_tile || (downstream > {3'b0, own_ready});
-  assign return_credit   = (allowance != 8'd0) && (free_slots != 4'd0) && downstream_open;
-  assign in_credit       = return_credit;
+  // Pass a credit up only for a free place here and a reserved one downstream, each slot
+  // apart. Return exactly as many per group as beats will come from upstream, because
+  // credits left with an upstream tile would hold the places that this tile's own beats need.
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    assign own_spend[slot]       = own_ready && (own_slot == slot[0]);
+    assign downstream_open[slot] = last_tile || (downstream[slot] > {3'b0, own_spend[slot]});
+    assign return_credit[slot]   = (allowance[slot] != 8'd0) && (free_places[slot] != 4'd0) && downstream_open[slot];
+    assign buffer_push[slot]     = in_valid && (in_tag[14] == slot[0]);
+    assign buffer_pop[slot]      = beat_pop && (beat_select == slot[0]);
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      downstream <= '0;
-      free_slots <= 4'd8;
-    end else begin
-      if (!last_tile)
-        downstream <= downstream + {3'b0, out_credit} - {3'b0, own_ready} - {3'b0, return_credit};
-      free_slots <= free_slots + {3'b0, beat_pop} - {3'b0, return_credit};
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        downstream[slot]  <= '0;
+        free_places[slot] <= 4'd8;
+      end else begin
+        if (!last_tile)
+          downstream[slot] <= downstream[slot] + {3'b0, out_credit[slot]} - {3'b0, own_spend[slot]} - {3'b0, return_credit[slot]};
+        free_places[slot] <= free_places[slot] + {3'b0, buffer_pop[slot]} - {3'b0, return_credit[slot]};
+      end
     end
+
+    // Open the slot's allowance when the engine takes the group's NOISE word
+    always_ff @(posedge clk) begin
+      if (reset)
+        allowance[slot] <= '0;
+      else if (group_start[slot])
+        allowance[slot] <= group_beats;
+      else if (return_credit[slot])
+        allowance[slot] <= allowance[slot] - 8'd1;
+    end
+
+    // Hold every beat of the slot for the engine, which drops those it does not need
+    irc_tile_fifo #(
+      .DEPTH         (8),
+      .POINTER_WIDTH (3),
+      .WIDTH         (144)
+    ) u_receive_buffer (
+      .clk         (clk),
+      .reset       (reset),
+      .test_enable (test_enable),
+      .push        (buffer_push[slot]),
+      .push_data   ({in_tag, in_data}),
+      .pop         (buffer_pop[slot]),
+      .empty       (buffer_empty[slot]),
+      .head        (buffer_head[slot])
+    );
   end
 
-  // Open the allowance when the tile takes the group's START
-  always_ff @(posedge clk) begin
-    if (reset)
-      allowance <= '0;
-    else if (group_start)
-      allowance <= group_beats;
-    else if (return_credit)
-      allowance <= allowance - 8'd1;
-  end
-
-  // Hold every beat for the engine, which drops those it does not need. One buffer, and
-  // one resident block in the engine, serve every group because the sequencer sends the
-  // next group's words only after the last WBLK, so one group at a time uses the chain.
-  irc_tile_fifo #(
-    .DEPTH         (8),
-    .POINTER_WIDTH (3),
-    .WIDTH         (144)
-  ) u_receive_buffer (
-    .clk         (clk),
-    .reset       (reset),
-    .test_enable (test_enable),
-    .push        (in_valid),
-    .push_data   ({in_tag, in_data}),
-    .pop         (beat_pop),
-    .empty       (buffer_empty),
-    .head        ({beat_tag, beat_data})
-  );
-
-  assign beat_available = !buffer_empty;
+  assign in_credit      = return_credit;
+  assign beat_available = !buffer_empty[beat_select];
+  assign beat_tag       = buffer_head[beat_select][143:128];
+  assign beat_data      = buffer_head[beat_select][127:0];
 
   // Judge nothing before the first reset, since the state is unknown until then
   // The first reset is recorded in the action of a check that fails in every reset cycle, so that
@@ -112,6 +124,7 @@ module irc_tile_chain (
   reset_watch: assert property (@(posedge clk) reset !== 1'b1) else reset_seen = 1'b1;
 
   // Check the credit counts
-  credits_bounded: assert property (@(posedge clk) disable iff ((reset !== 1'b0) || !reset_seen) (downstream <= 4'd8) && (free_slots <= 4'd8));
+  credits_bounded: assert property (@(posedge clk) disable iff ((reset !== 1'b0) || !reset_seen)
+    (downstream[0] <= 4'd8) && (downstream[1] <= 4'd8) && (free_places[0] <= 4'd8) && (free_places[1] <= 4'd8));
 
 endmodule
