@@ -10,9 +10,9 @@ module irc_tile #(
   output logic [3:0]   scan_out,
   input  logic [2:0]   tile_index,
   input  logic         feed_valid,
-  input  logic [8:0]   feed_tag,
+  input  logic [18:0]  feed_tag,
   input  logic [63:0]  feed_data,
-  output logic         feed_credit,
+  output logic [1:0]   feed_credit,
   output logic         bank_ce,
   output logic         bank_we,
   output logic [7:0]   bank_addr,
@@ -20,38 +20,59 @@ module irc_tile #(
   input  logic [63:0]  bank_rdata,
   input  logic         bank_yield,
   output logic         sol_valid,
+  output logic         sol_output,
+  output logic         sol_slot,
+  output logic [2:0]   sol_column,
   output logic [127:0] sol_data,
   output logic [7:0]   sol_exponent,
   output logic         sol_last,
   output logic         sol_clamp,
-  input  logic         sol_credit,
+  input  logic         sol_relay_credit,
+  input  logic         sol_grant,
+  input  logic         sol_grant_slot,
   input  logic         piv_in_valid,
   input  logic [15:0]  piv_in_tag,
   input  logic [127:0] piv_in_data,
-  output logic         piv_in_credit,
+  output logic [1:0]   piv_in_credit,
   output logic         piv_out_valid,
   output logic [15:0]  piv_out_tag,
   output logic [127:0] piv_out_data,
-  input  logic         piv_out_credit
+  input  logic [1:0]   piv_out_credit
 );
+
+  // Feed word kinds
+  localparam logic [2:0] KIND_NOISE = 3'd1;
+  localparam logic [2:0] KIND_SNAP  = 3'd2;
+  localparam logic [2:0] KIND_CHAN  = 3'd3;
+  localparam logic [2:0] KIND_WBLK  = 3'd5;
 
   logic         reset_n_retimed;
   logic         reset;
   logic [2:0]   index_register;
   logic         feed_valid_register;
-  logic [8:0]   feed_tag_register;
+  logic [18:0]  feed_tag_register;
   logic [63:0]  feed_data_register;
   logic [63:0]  bank_rdata_register;
   logic         bank_yield_register;
-  logic         sol_credit_register;
+  logic         relay_credit_register;
+  logic         grant_register;
+  logic         grant_slot_register;
   logic         piv_in_valid_register;
   logic [15:0]  piv_in_tag_register;
   logic [127:0] piv_in_data_register;
-  logic         piv_out_credit_register;
+  logic [1:0]   piv_out_credit_register;
 
-  logic         feed_empty;
-  logic [72:0]  feed_head;
+  logic [2:0]   feed_kind;
+  logic [6:0]   feed_index;
+  logic         feed_addressed;
+  logic [1:0]   feed_push;
+  logic [1:0]   feed_empty;
+  logic [1:0][81:0] feed_head;
+  logic         feed_select;
+  logic [81:0]  feed_selected;
   logic         feed_pop;
+  logic [1:0]   feed_removed;
+  logic         beat_select;
   logic         beat_available;
   logic [15:0]  beat_tag;
   logic [127:0] beat_data;
@@ -60,8 +81,8 @@ module irc_tile #(
   logic [15:0]  own_tag;
   logic [127:0] own_data;
   logic         own_ready;
-  logic         group_start;
-  logic         chain_credit;
+  logic [1:0]   group_start;
+  logic [1:0]   chain_credit;
   logic         chain_valid;
   logic [15:0]  chain_tag;
   logic [127:0] chain_data;
@@ -85,6 +106,9 @@ module irc_tile #(
   logic [7:0]   port_addr;
   logic [63:0]  port_wdata;
   logic         result_valid;
+  logic         result_output;
+  logic         result_slot;
+  logic [2:0]   result_column;
   logic [127:0] result_data;
   logic [7:0]   result_exponent;
   logic         result_last;
@@ -109,11 +133,13 @@ module irc_tile #(
       feed_data_register      <= '0;
       bank_rdata_register     <= '0;
       bank_yield_register     <= 1'b0;
-      sol_credit_register     <= 1'b0;
+      relay_credit_register   <= 1'b0;
+      grant_register          <= 1'b0;
+      grant_slot_register     <= 1'b0;
       piv_in_valid_register   <= 1'b0;
       piv_in_tag_register     <= '0;
       piv_in_data_register    <= '0;
-      piv_out_credit_register <= 1'b0;
+      piv_out_credit_register <= '0;
     end else begin
       index_register          <= tile_index;
       feed_valid_register     <= feed_valid;
@@ -121,7 +147,9 @@ module irc_tile #(
       feed_data_register      <= feed_data;
       bank_rdata_register     <= bank_rdata;
       bank_yield_register     <= bank_yield;
-      sol_credit_register     <= sol_credit;
+      relay_credit_register   <= sol_relay_credit;
+      grant_register          <= sol_grant;
+      grant_slot_register     <= sol_grant_slot;
       piv_in_valid_register   <= piv_in_valid;
       piv_in_tag_register     <= piv_in_tag;
       piv_in_data_register    <= piv_in_data;
@@ -129,21 +157,42 @@ module irc_tile #(
     end
   end
 
-  // Feed input buffer
-  irc_tile_fifo #(
-    .DEPTH         (8),
-    .POINTER_WIDTH (3),
-    .WIDTH         (73)
-  ) u_feed_buffer (
-    .clk         (clk),
-    .reset       (reset),
-    .test_enable (scan_en),
-    .push        (feed_valid_register),
-    .push_data   ({feed_tag_register, feed_data_register}),
-    .pop         (feed_pop),
-    .empty       (feed_empty),
-    .head        (feed_head)
-  );
+  // Keep only the words that address this tile
+  assign feed_kind  = feed_tag_register[17:15];
+  assign feed_index = feed_tag_register[14:8];
+
+  always_comb begin
+    case (feed_kind)
+      KIND_NOISE: feed_addressed = 1'b1;
+      KIND_SNAP:  feed_addressed = (feed_index[4:2] >= index_register);
+      KIND_CHAN:  feed_addressed = (feed_index == {4'd0, index_register});
+      KIND_WBLK:  feed_addressed = (feed_index[6:4] > index_register);
+      default:    feed_addressed = 1'b0;
+    endcase
+  end
+
+  // Feed buffer of each slot
+  for (genvar slot = 0; slot < 2; slot++) begin : g_feed
+    assign feed_push[slot]    = feed_valid_register && feed_addressed && (feed_tag_register[18] == slot[0]);
+    assign feed_removed[slot] = feed_pop && (feed_select == slot[0]);
+
+    irc_tile_fifo #(
+      .DEPTH         (16),
+      .POINTER_WIDTH (4),
+      .WIDTH         (82)
+    ) u_feed_buffer (
+      .clk         (clk),
+      .reset       (reset),
+      .test_enable (scan_en),
+      .push        (feed_push[slot]),
+      .push_data   ({feed_tag_register[17:0], feed_data_register}),
+      .pop         (feed_removed[slot]),
+      .empty       (feed_empty[slot]),
+      .head        (feed_head[slot])
+    );
+  end
+
+  assign feed_selected = feed_head[feed_select];
 
   // Pivot chain
   irc_tile_chain u_chain (
@@ -164,6 +213,7 @@ module irc_tile #(
     .own_tag        (own_tag),
     .own_data       (own_data),
     .own_ready      (own_ready),
+    .beat_select    (beat_select),
     .beat_available (beat_available),
     .beat_tag       (beat_tag),
     .beat_data      (beat_data),
@@ -206,10 +256,12 @@ module irc_tile #(
     .reset          (reset),
     .test_enable    (scan_en),
     .tile_index     (index_register),
-    .feed_available (!feed_empty),
-    .feed_tag       (feed_head[72:64]),
-    .feed_data      (feed_head[63:0]),
+    .feed_waiting   (~feed_empty),
+    .feed_select    (feed_select),
+    .feed_tag       (feed_selected[81:64]),
+    .feed_data      (feed_selected[63:0]),
     .feed_pop       (feed_pop),
+    .beat_select    (beat_select),
     .beat_available (beat_available),
     .beat_tag       (beat_tag),
     .beat_data      (beat_data),
@@ -235,37 +287,48 @@ module irc_tile #(
     .write_last     (write_last),
     .row_written    (row_written),
     .sol_valid      (result_valid),
+    .sol_output     (result_output),
+    .sol_slot       (result_slot),
+    .sol_column     (result_column),
     .sol_data       (result_data),
     .sol_exponent   (result_exponent),
     .sol_last       (result_last),
     .sol_clamp      (result_clamp),
-    .sol_credit     (sol_credit_register)
+    .relay_credit   (relay_credit_register),
+    .grant          (grant_register),
+    .grant_slot     (grant_slot_register)
   );
 
   // Register the outputs
   always_ff @(posedge clk) begin
     if (reset) begin
-      feed_credit   <= 1'b0;
+      feed_credit   <= '0;
       bank_ce       <= 1'b0;
       bank_we       <= 1'b0;
       bank_addr     <= '0;
       bank_wdata    <= '0;
       sol_valid     <= 1'b0;
+      sol_output    <= 1'b0;
+      sol_slot      <= 1'b0;
+      sol_column    <= '0;
       sol_data      <= '0;
       sol_exponent  <= '0;
       sol_last      <= 1'b0;
       sol_clamp     <= 1'b0;
-      piv_in_credit <= 1'b0;
+      piv_in_credit <= '0;
       piv_out_valid <= 1'b0;
       piv_out_tag   <= '0;
       piv_out_data  <= '0;
     end else begin
-      feed_credit   <= feed_pop;
+      feed_credit   <= feed_removed;
       bank_ce       <= port_ce;
       bank_we       <= port_we;
       bank_addr     <= port_addr;
       bank_wdata    <= port_wdata;
       sol_valid     <= result_valid;
+      sol_output    <= result_output;
+      sol_slot      <= result_slot;
+      sol_column    <= result_column;
       sol_data      <= result_data;
       sol_exponent  <= result_exponent;
       sol_last      <= result_last;

@@ -7,10 +7,12 @@ module irc_tile_engine #(
   input  logic         reset,
   input  logic         test_enable,
   input  logic [2:0]   tile_index,
-  input  logic         feed_available,
-  input  logic [8:0]   feed_tag,
+  input  logic [1:0]   feed_waiting,
+  output logic         feed_select,
+  input  logic [17:0]  feed_tag,
   input  logic [63:0]  feed_data,
   output logic         feed_pop,
+  output logic         beat_select,
   input  logic         beat_available,
   input  logic [15:0]  beat_tag,
   input  logic [127:0] beat_data,
@@ -19,7 +21,7 @@ module irc_tile_engine #(
   output logic [15:0]  own_tag,
   output logic [127:0] own_data,
   input  logic         own_ready,
-  output logic         group_start,
+  output logic [1:0]   group_start,
   output logic         stream_start,
   output logic [7:0]   stream_address,
   output logic [6:0]   stream_words,
@@ -36,18 +38,22 @@ module irc_tile_engine #(
   output logic         write_last,
   input  logic         row_written,
   output logic         sol_valid,
+  output logic         sol_output,
+  output logic         sol_slot,
+  output logic [2:0]   sol_column,
   output logic [127:0] sol_data,
   output logic [7:0]   sol_exponent,
   output logic         sol_last,
   output logic         sol_clamp,
-  input  logic         sol_credit
+  input  logic         relay_credit,
+  input  logic         grant,
+  input  logic         grant_slot
 );
 
   // Feed word kinds
   localparam logic [2:0] KIND_NOISE = 3'd1;
   localparam logic [2:0] KIND_SNAP  = 3'd2;
   localparam logic [2:0] KIND_CHAN  = 3'd3;
-  localparam logic [2:0] KIND_START = 3'd4;
   localparam logic [2:0] KIND_WBLK  = 3'd5;
 
   // Rows of a job in flight before a new row waits
@@ -149,12 +155,12 @@ module irc_tile_engine #(
 
   // Group and sequencing registers
   logic        slot;
+  logic        busy;
   logic [4:0]  covariance_shift;
   logic        clamp;
   logic [5:0]  count;
   logic [2:0]  snap_word;
   logic [3:0]  chan_word;
-  logic [4:0]  wblk_word;
   logic [2:0]  wblk_block;
   logic [4:0]  current_row;
   logic [2:0]  current_word_index;
@@ -178,8 +184,13 @@ module irc_tile_engine #(
   logic        pass_switch;
   logic        older_clear;
   logic [5:0]  older_first;
-  logic [3:0]  sol_credits;
-  logic [2:0]  sol_beat;
+  logic        relay_held;
+  logic [1:0]  grant_pending;
+  logic [3:0]  offer_column;
+  logic [3:0]  output_column;
+  logic        offer_ready;
+  logic        output_ready;
+  logic        result_done;
   logic [4:0]  send_row;
   logic [2:0]  send_column;
   logic        send_done;
@@ -305,7 +316,9 @@ module irc_tile_engine #(
   logic [15:0] solve_power;
   logic        feed_kind_snap;
   logic [2:0]  feed_kind;
-  logic [4:0]  feed_index;
+  logic [6:0]  feed_index;
+  logic [7:0]  feed_exponent;
+  logic        feed_available;
   logic [9:0]  exponent_wide;
   logic [9:0]  beat_exponent_wide;
   logic [9:0]  chain_target;
@@ -315,13 +328,14 @@ module irc_tile_engine #(
   logic [9:0]  block_gain;
   logic [4:0]  pivot_row;
 
-  assign base_row   = {tile_index, 2'b00};
-  assign slot_base  = slot ? 8'd104 : 8'd0;
-  assign row_offset = current_row - base_row;
-  assign feed_kind  = feed_tag[7:5];
-  assign feed_index = feed_tag[4:0];
+  assign base_row       = {tile_index, 2'b00};
+  assign slot_base      = slot ? 8'd104 : 8'd0;
+  assign row_offset     = current_row - base_row;
+  assign feed_kind      = feed_tag[17:15];
+  assign feed_index     = feed_tag[14:8];
+  assign feed_exponent  = feed_tag[7:0];
   assign feed_kind_snap = (feed_kind == KIND_SNAP);
-  assign pivot_row  = base_row + {3'b0, factor_column};
+  assign pivot_row      = base_row + {3'b0, factor_column};
 
   // Read one complex entry of a store
   function automatic logic [31:0] entry128(input logic [127:0] vector, input logic [1:0] position);
@@ -375,6 +389,12 @@ module irc_tile_engine #(
 
   assign pivot_low     = pivot_value[15] || (pivot_value < 16'd16);
   assign pivot_clamped = pivot_low ? 15'd16 : pivot_value[14:0];
+
+  // Read the buffer of the group in progress. Between groups take the other slot's NOISE
+  // word first, and the same slot's only when the other buffer is empty.
+  assign feed_select    = busy ? slot : (feed_waiting[!slot] ? !slot : slot);
+  assign feed_available = feed_waiting[feed_select];
+  assign beat_select    = slot;
 
   // Take feed words in FEED and back to back with covariance and w words
   assign feed_dispatch = feed_available && ((state == FEED) || ((state == COVARIANCE) && (count == COVARIANCE_LAST))
@@ -722,7 +742,6 @@ module irc_tile_engine #(
       count              <= '0;
       snap_word          <= '0;
       chan_word          <= '0;
-      wblk_word          <= '0;
       wblk_block         <= '0;
       current_row        <= '0;
       current_word_index <= '0;
@@ -743,7 +762,6 @@ module irc_tile_engine #(
       stream_issued      <= 1'b0;
       load_count         <= '0;
       load_back          <= 1'b0;
-      sol_beat           <= '0;
       renorm_fixup       <= 1'b0;
       renorm_accumulator <= 1'b0;
       renorm_shift       <= '0;
@@ -978,13 +996,13 @@ module irc_tile_engine #(
             load_count <= load_count + 2'd1;
             if (load_count == 2'd3) begin
               stream_issued <= 1'b0;
+              count         <= '0;
               if (load_back) begin
                 solve_step <= '0;
                 solve_back <= 1'b1;
-                count      <= '0;
                 state      <= ROW_SCALE;
               end else
-                state <= FEED;
+                state <= BACK_UPDATE;
             end
           end
         end
@@ -1005,11 +1023,8 @@ module irc_tile_engine #(
         end
 
         RESULT: begin
-          if (sol_valid) begin
-            sol_beat <= sol_beat + 3'd1;
-            if (sol_beat == 3'd7)
-              state <= FEED;
-          end
+          if (result_done)
+            state <= FEED;
         end
 
         default: begin
@@ -1022,46 +1037,40 @@ module irc_tile_engine #(
         state <= FEED;
         case (feed_kind)
           KIND_NOISE: begin
-            slot             <= feed_tag[8];
+            slot             <= feed_select;
             covariance_shift <= feed_data[36:32];
             clamp            <= 1'b0;
             snap_word        <= '0;
             chan_word        <= '0;
-            wblk_word        <= '0;
           end
           KIND_SNAP: begin
-            snap_word <= (snap_word == 3'd5) ? 3'd0 : snap_word + 3'd1;
-            if (feed_index >= base_row) begin
-              current_row        <= feed_index;
-              current_word_index <= snap_word;
-              count              <= '0;
-              state              <= COVARIANCE;
-            end
+            snap_word          <= (snap_word == 3'd5) ? 3'd0 : snap_word + 3'd1;
+            current_row        <= feed_index[4:0];
+            current_word_index <= snap_word;
+            count              <= '0;
+            state              <= COVARIANCE;
           end
           KIND_CHAN: begin
+            // Start the factorization after the sixteenth word, which follows every SNAP word
             chan_word <= chan_word + 4'd1;
-            if (feed_index == {2'b0, tile_index})
-              exponent <= '0;
-          end
-          KIND_START: begin
-            state <= START_DRAIN;
+            exponent  <= '0;
+            if (chan_word == 4'd15)
+              state <= START_DRAIN;
           end
           KIND_WBLK: begin
-            wblk_word <= (wblk_word == 5'd16) ? 5'd0 : wblk_word + 5'd1;
-            if (feed_index[2:0] > tile_index) begin
-              if (wblk_word == 5'd0) begin
-                wblk_block    <= feed_index[2:0];
-                beat_exponent <= feed_data[7:0];
-                current_row   <= {feed_index[2:0], 2'b00};
-                load_back     <= 1'b0;
-                stream_issued <= 1'b0;
-                state         <= BLOCK_LOAD;
-              end else begin
-                current_column <= 3'((wblk_word - 5'd1) >> 1);
-                current_half   <= !wblk_word[0];
-                count          <= '0;
-                state          <= BACK_UPDATE;
-              end
+            // Load L(I,J) at the first word of block I, then apply that word
+            beat_exponent  <= feed_exponent;
+            current_column <= feed_index[3:1];
+            current_half   <= feed_index[0];
+            count          <= '0;
+            if (feed_index[3:0] == 4'd0) begin
+              wblk_block    <= feed_index[6:4];
+              current_row   <= {feed_index[6:4], 2'b00};
+              load_back     <= 1'b0;
+              stream_issued <= 1'b0;
+              state         <= BLOCK_LOAD;
+            end else begin
+              state <= BACK_UPDATE;
             end
           end
           default: begin
@@ -1078,7 +1087,8 @@ module irc_tile_engine #(
   endfunction
 
   // Open the chain credits for the group
-  assign group_start = feed_dispatch && (feed_kind == KIND_START);
+  assign group_start[0] = feed_dispatch && (feed_kind == KIND_NOISE) && !feed_select;
+  assign group_start[1] = feed_dispatch && (feed_kind == KIND_NOISE) && feed_select;
 
   // Pop feed words and beats
   assign feed_pop = feed_dispatch;
@@ -1146,7 +1156,7 @@ module irc_tile_engine #(
   always_comb begin
     staging_enable = '0;
     staging_next   = '0;
-    if (feed_dispatch && (feed_kind == KIND_CHAN) && (feed_index == {2'b0, tile_index})) begin
+    if (feed_dispatch && (feed_kind == KIND_CHAN)) begin
       staging_enable[{chan_word[0], 1'b0, chan_word[3:1]}] = 1'b1;
       staging_enable[{chan_word[0], 1'b1, chan_word[3:1]}] = 1'b1;
       staging_next[{chan_word[0], 1'b0, chan_word[3:1]}] = feed_data[31:0];
@@ -1551,19 +1561,74 @@ module irc_tile_engine #(
   assign row_pop_send = (send_state == SEND_ROWS) && own_ready;
   assign row_pop      = row_pop_engine || row_pop_send;
 
-  // Deliver w on the result port
-  assign sol_valid    = (state == RESULT) && (sol_credits != 4'd0);
-  assign sol_data     = {staging_entry(staging, 2'd3, sol_beat), staging_entry(staging, 2'd2, sol_beat),
-                         staging_entry(staging, 2'd1, sol_beat), staging_entry(staging, 2'd0, sol_beat)};
-  assign sol_exponent = exponent;
-  assign sol_last     = (sol_beat == 3'd7);
-  assign sol_clamp    = clamp;
+  // Offer each column of w for relay and send the block once granted, offers first
+  assign offer_ready   = (state == RESULT) && (tile_index != 3'd0) && !offer_column[3] && relay_held;
+  assign output_ready  = (state == RESULT) && grant_pending[slot] && !output_column[3];
+  assign result_done   = ((tile_index == 3'd0) || offer_column[3]) && output_column[3];
 
+  assign sol_valid     = offer_ready || output_ready;
+  assign sol_output    = !offer_ready;
+  assign sol_slot      = slot;
+  assign sol_column    = offer_ready ? offer_column[2:0] : output_column[2:0];
+  assign sol_data      = {staging_entry(staging, 2'd3, sol_column), staging_entry(staging, 2'd2, sol_column),
+                          staging_entry(staging, 2'd1, sol_column), staging_entry(staging, 2'd0, sol_column)};
+  assign sol_exponent  = exponent;
+  assign sol_last      = !offer_ready && (output_column[2:0] == 3'd7);
+  assign sol_clamp     = clamp;
+
+  // Count the columns offered and sent in the group
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      offer_column  <= '0;
+      output_column <= '0;
+    end else if ((state == RESULT) && result_done) begin
+      offer_column  <= '0;
+      output_column <= '0;
+    end else begin
+      if (offer_ready)
+        offer_column <= offer_column + 4'd1;
+      if (output_ready && !offer_ready)
+        output_column <= output_column + 4'd1;
+    end
+  end
+
+  // Hold the single relay credit until the weight output has taken the offer
   always_ff @(posedge clk) begin
     if (reset)
-      sol_credits <= 4'd8;
-    else
-      sol_credits <= sol_credits + {3'b0, sol_credit} - {3'b0, sol_valid};
+      relay_held <= 1'b1;
+    else if (offer_ready)
+      relay_held <= 1'b0;
+    else if (relay_credit)
+      relay_held <= 1'b1;
+  end
+
+  // Keep a grant for each slot until the granted block has left. A grant may come before
+  // the group's NOISE word, so it is kept apart from the group's own state.
+  for (genvar grant_index = 0; grant_index < 2; grant_index++) begin : g_grant
+    logic grant_set;
+    logic grant_clear;
+
+    assign grant_set   = grant && (grant_slot == grant_index[0]);
+    assign grant_clear = output_ready && !offer_ready && (output_column[2:0] == 3'd7) && (slot == grant_index[0]);
+
+    always_ff @(posedge clk) begin
+      if (reset)
+        grant_pending[grant_index] <= 1'b0;
+      else if (grant_set)
+        grant_pending[grant_index] <= 1'b1;
+      else if (grant_clear)
+        grant_pending[grant_index] <= 1'b0;
+    end
+  end
+
+  // Mark the group in progress from its NOISE word to its last result beat
+  always_ff @(posedge clk) begin
+    if (reset)
+      busy <= 1'b0;
+    else if (feed_dispatch && (feed_kind == KIND_NOISE))
+      busy <= 1'b1;
+    else if ((state == RESULT) && result_done)
+      busy <= 1'b0;
   end
 
   // Judge nothing before the first reset, since the state is unknown until then
@@ -1576,8 +1641,12 @@ module irc_tile_engine #(
   beat_in_order: assert property (@(posedge clk) disable iff ((reset !== 1'b0) || !reset_seen)
     ((state == CHAIN) && beat_available) |-> ((beat_tag[14] == slot) && (beat_tag[13:11] == pivot_block)));
 
-  // Check the result credits
-  sol_credits_bounded: assert property (@(posedge clk) disable iff ((reset !== 1'b0) || !reset_seen) sol_credits <= 4'd8);
-  sol_credit_available: assert property (@(posedge clk) disable iff ((reset !== 1'b0) || !reset_seen) !(sol_valid && (sol_credits == 4'd0)));
+  // Check the relay credit and the grants
+  relay_single: assert property (@(posedge clk) disable iff ((reset !== 1'b0) || !reset_seen) !(relay_credit && relay_held));
+  grant_single: assert property (@(posedge clk) disable iff ((reset !== 1'b0) || !reset_seen) !(grant && grant_pending[grant_slot]));
+
+  // Check that a group opens with its NOISE word
+  group_opens: assert property (@(posedge clk) disable iff ((reset !== 1'b0) || !reset_seen)
+    (feed_dispatch && !busy) |-> (feed_kind == KIND_NOISE));
 
 endmodule
