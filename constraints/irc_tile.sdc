@@ -57,16 +57,16 @@ if {$mode eq "shift"} {
 set port_delay [expr {$port_share * $period}]
 
 # Feeder side: feed bus, bank port, result port
-set feeder_inputs [get_ports {feed_valid feed_tag[*] feed_data[*] bank_rdata[*] bank_yield sol_credit}]
-set feeder_outputs [get_ports {feed_credit bank_ce bank_we bank_addr[*] bank_wdata[*] sol_valid sol_data[*] sol_exponent[*] sol_last sol_clamp}]
+set feeder_inputs [get_ports {feed_valid feed_tag[*] feed_data[*] bank_rdata[*] bank_yield sol_relay_credit sol_grant sol_grant_slot}]
+set feeder_outputs [get_ports {feed_credit[*] bank_ce bank_we bank_addr[*] bank_wdata[*] sol_valid sol_output sol_slot sol_column[*] sol_data[*] sol_exponent[*] sol_last sol_clamp}]
 set_input_delay {*}$outside -max $port_delay $feeder_inputs
 set_input_delay {*}$outside -min 0.0 $feeder_inputs
 set_output_delay {*}$outside -max $port_delay $feeder_outputs
 set_output_delay {*}$outside -min 0.0 $feeder_outputs
 
 # Pivot chain: piv_in_ on the west edge, piv_out_ on the east edge
-set chain_inputs [get_ports {piv_in_valid piv_in_tag[*] piv_in_data[*] piv_out_credit}]
-set chain_outputs [get_ports {piv_out_valid piv_out_tag[*] piv_out_data[*] piv_in_credit}]
+set chain_inputs [get_ports {piv_in_valid piv_in_tag[*] piv_in_data[*] piv_out_credit[*]}]
+set chain_outputs [get_ports {piv_out_valid piv_out_tag[*] piv_out_data[*] piv_in_credit[*]}]
 set_input_delay {*}$outside -max $port_delay $chain_inputs
 set_input_delay {*}$outside -min 0.0 $chain_inputs
 set_output_delay {*}$outside -max $port_delay $chain_outputs

@@ -653,115 +653,30 @@ on the new tile.
 First structure
 ---------------
 
-The RTL at the freeze (see RTL freeze) still follows the first structure:
-one group at a time in the tiles, one exponent per 4x8 solve block, and
-rows sent only after the whole diagonal block is factored. This section
-gives its tile interface and schedule, against which the testbench checks
-it, until the RTL of the structure above replaces it.
-
-Tile interface
-~~~~~~~~~~~~~~
-
-Every tile input and output is registered at the tile boundary, except
-``scan_en``. ``tile_index[2:0]`` is tied at the top to ``J``.
-
-Feed bus (top to every tile)
-   ``feed_valid``, ``feed_tag[8:0]``, ``feed_data[63:0]`` in, ``feed_credit``
-   out. The tag is ``{slot, kind[2:0], index[4:0]}``. Every tile takes every
-   word into an input buffer of 8 words and pulses ``feed_credit`` for one
-   cycle for each word it removes, including words addressed to other tiles.
-   The sequencer starts with 8 credits for each tile and sends a word only
-   while every tile has a credit. Words of one group come in this order:
-
-   ========  ====  ===========  =====================================================
-   kind      code  index        words
-   ========  ====  ===========  =====================================================
-   NOISE     1     0            1: ``noise * 4^er`` in bits [31:0], ``cs`` in [36:32]
-   SNAP      2     port ``i``   6 for each port, ports 0 to 31 in order: word ``w``
-                                holds ``xn(i, 2w)`` in [31:0] and ``xn(i, 2w+1)`` in [63:32]
-   CHAN      3     tile ``J``   16 for each tile, tiles 0 to 7 in order: word ``w``
-                                holds ``hn(4J+2h, l)`` in [31:0] and ``hn(4J+2h+1, l)``
-                                in [63:32], with ``l = w / 2`` and ``h = w mod 2``
-   START     4     0            1: the tiles may start the factorization
-   WBLK      5     block ``I``  17 for each block ``I`` from 7 down to 1: the first holds
-                                ``E`` in [7:0], then 16 words laid out as CHAN
-   ========  ====  ===========  =====================================================
-
-   ``slot`` selects the bank region of the group (0 or 1). The WBLK words of a
-   group come after its START, and the next group's NOISE after the last WBLK.
-
-Bank port (tile to its own bank wrapper)
-   ``bank_ce``, ``bank_we``, ``bank_addr[7:0]``, ``bank_wdata[63:0]`` out,
-   ``bank_rdata[63:0]`` and ``bank_yield`` in. A read driven at the tile's
-   outputs in cycle ``t`` returns its word at ``bank_rdata`` in cycle
-   ``t + 2``. The tile uses addresses 0 to 207 (slot 0 from 0, slot 1 from
-   104). Addresses 208 to 255 hold the feeder's staged residual samples. While
-   ``bank_yield`` is high the tile leaves at least one cycle in every four
-   consecutive cycles without ``bank_ce``; the wrapper serves a waiting feeder
-   request only in a cycle that the tile leaves idle, so no tile access is
-   ever delayed or lost.
-
-Result port (tile to the weight output)
-   ``sol_valid``, ``sol_data[127:0]``, ``sol_exponent[7:0]``, ``sol_last``,
-   ``sol_clamp`` out, ``sol_credit`` in. Block ``w(J)`` leaves as 8 beats, beat
-   ``l`` holding rows ``4J`` to ``4J+3`` of column ``l`` (row ``4J+k`` in bits
-   [32k+31:32k]). ``sol_exponent`` is ``E`` on every beat, ``sol_last`` marks
-   beat 7, and ``sol_clamp`` is the clamp flag of the pivots that the tile
-   factored for this group. The tile starts with 8 credits, and the weight
-   output returns one for each beat that it takes.
-
-Pivot chain (tile ``J`` to tile ``J+1``)
-   ``piv_out_valid``, ``piv_out_tag[15:0]``, ``piv_out_data[127:0]`` out and
-   ``piv_out_credit`` in; ``piv_in_valid``, ``piv_in_tag[15:0]``,
-   ``piv_in_data[127:0]`` in and ``piv_in_credit`` out. A beat carries one row
-   of ``L`` in block column ``K`` (four complex values) or one column of the
-   block ``y(K)``. Tile ``K`` sends rows ``4K+4`` to 31 in order and then the
-   8 columns of ``y(K)``, 36 - 4K beats in all. The tag is laid out as follows:
-
-   =======  ===========================================================
-   Bits     Field
-   =======  ===========================================================
-   [15]     0 for a row of ``L``, 1 for a column of ``y``
-   [14]     slot of the group
-   [13:11]  source block ``K``
-   [10:8]   column ``l`` of a ``y`` beat, zero for a row
-   [7:0]    exponent ``E`` of a ``y`` beat, the row index (in [4:0]) for a row
-   =======  ===========================================================
-
-   A tile forwards every beat from its input register to its output register
-   in the next cycle, is never stalled by its neighbour, and sends a beat of
-   its own only in a cycle without a forwarded beat. It also keeps every
-   arriving beat in a receive buffer of 8 beats, from which its engine takes
-   the beats it needs and drops the rest.
-
-   Credits are returned per group, in a fixed number. When a tile takes the
-   group's START word it opens an allowance of as many credits as beats will
-   reach it from upstream in that group: 0, 36, 68, 96, 120, 140, 156 and 168
-   for tiles 0 to 7. It returns one credit upstream in a cycle where the
-   allowance is not used up, its receive buffer has a free slot that no
-   returned credit holds, and it holds a credit from downstream (tile 7, known
-   from ``tile_index``, needs none). Each returned credit also spends one
-   credit from downstream, so that the beat can pass on. A tile spends credits
-   from downstream on its own beats as well, and starts with none. A rule that
-   passed a credit up whenever a slot and a downstream credit were free would
-   let upstream tiles hold the credits for the slots that a tile's own beats
-   need, and the chain would deadlock, so the allowance stops at the count
-   of upstream beats. The top inserts one register stage, in both directions,
-   on the hop from tile 3 to tile 4, and tile 0's input is tied idle.
+The RTL still follows the first structure inside the tiles: one group at a
+time, one exponent per 4x8 solve block, and rows sent only after the whole
+diagonal block is factored. Its tile interface is the second structure's
+(Tile interface above) since commit a642fd9: words are addressed, credits
+are kept per slot, there is no START word (a tile starts its factorization
+at its sixteenth CHAN word), weight columns are relayed as they are offered
+and blocks leave on grants. Under the block rule the column exponents of a
+block are all equal. A tile takes words only from the feed buffer of the
+group that it is working on, so the next group's words wait in the other
+slot's buffer, and the sequencer admits the next group after the last
+relay word of the one before, once its slot has left the weight output.
+This section gives the first structure's schedule, against which the
+testbench checks the RTL until the second structure's engine replaces it.
 
 Schedule
 ~~~~~~~~
 
 A tile leaves reset one cycle after the top, because it registers its reset
 input. The sequencer runs one group at a time in the tiles. It sends the
-group's NOISE word, the 192 SNAP words, the 128 CHAN words and START, and
-then relays each weight block as it returns. The next group's NOISE follows
-the last WBLK word of the group before. Two groups are in flight only in
-this sense: while one group is in the tiles, the next one is received and
-staged in the banks' staging area and in the other channel buffer, and its
-slot bit selects the other bank region. A tile therefore needs one resident
-block, one receive buffer and one set of credits, and the feed words of two
-groups never wait behind each other.
+group's NOISE word, the 192 SNAP words and the 128 CHAN words, and then
+relays each weight column as it is offered. The next group's NOISE follows
+the last relay word of the group before. While one group is in the tiles,
+the next one is received and staged in the banks' staging area and in the
+other channel buffer, and its slot bit selects the other bank region.
 
 Each tile works through a group in this order:
 
@@ -794,17 +709,19 @@ Each tile works through a group in this order:
 #. Back solve. Tile 7 goes on to ``w(7)`` at once. Every other tile waits for
    WBLK words: for each block ``I > J`` it loads ``L(I,J)`` from its bank at
    the first word and applies the chain update word by word. After block
-   ``J+1`` it solves ``w(J)`` and sends it on the result port.
+   ``J+1`` it solves ``w(J)``, offers its columns for relay and sends it on
+   the result port once granted.
 
-Measured on the sustained workload at ``N = 2``, one group takes 9,497
-cycles (13,454 at ``N = 1``, 9,497 at ``N = 3``) and groups do not overlap in
-the tiles:
+Measured on the sustained workload at ``N = 2`` before the second
+structure's tile interface, one group took 9,497 cycles (13,454 at ``N = 1``,
+9,497 at ``N = 3``), and groups do not overlap in the tiles. With that
+interface the workload takes 13,326 cycles at ``N = 1``. The phases:
 
 ==================================  ================================
 Phase                               Cycles
 ==================================  ================================
-Covariance, first word to START     about 910
-Forward chain, START to ``y(7)``    about 5,670
+Covariance, first word to CHAN      about 910
+Forward chain, to ``y(7)``          about 5,670
 Diagonal block, tile 0 to tile 7    about 610 down to 180 per tile
 Forward solve                       about 230 for each tile
 Back solve                          about 380 for each tile
@@ -845,6 +762,5 @@ Two groups are in flight in this sense: while group A is in the tiles, group
 B is received, its exponents are found, its residual samples are staged in
 the other staging region of the banks (words 208 to 231 or 232 to 255) and
 its channel columns fill the other channel buffer. B's feed words start after
-A's last WBLK word. Every tile takes every feed word, so B's covariance
-overlaps only tile 0's last solve of A, for as long as tile 0's input buffer
-of 8 words has room.
+A's last relay word, and B's covariance overlaps only tile 0's last solve of
+A, for as long as tile 0's feed buffer of B's slot has room.

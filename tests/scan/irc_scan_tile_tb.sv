@@ -23,7 +23,7 @@ module irc_scan_tile_tb;
     .scan_out       (scan_out),
     .tile_index     (3'd0),
     .feed_valid     (1'b0),
-    .feed_tag       (9'd0),
+    .feed_tag       (19'd0),
     .feed_data      (64'd0),
     .feed_credit    (),
     .bank_ce        (),
@@ -33,11 +33,16 @@ module irc_scan_tile_tb;
     .bank_rdata     (64'd0),
     .bank_yield     (1'b0),
     .sol_valid      (),
+    .sol_output     (),
+    .sol_slot       (),
+    .sol_column     (),
     .sol_data       (),
     .sol_exponent   (),
     .sol_last       (),
     .sol_clamp      (),
-    .sol_credit     (1'b0),
+    .sol_relay_credit (1'b0),
+    .sol_grant      (1'b0),
+    .sol_grant_slot (1'b0),
     .piv_in_valid   (1'b0),
     .piv_in_tag     (16'd0),
     .piv_in_data    (128'd0),
@@ -45,7 +50,7 @@ module irc_scan_tile_tb;
     .piv_out_valid  (),
     .piv_out_tag    (),
     .piv_out_data   (),
-    .piv_out_credit (1'b0)
+    .piv_out_credit (2'b00)
   );
 
 endmodule
