@@ -18,6 +18,8 @@ top    f7af17a   1      routed, GDS         +38.0 ps  +5.9 ps  0         0 (rout
 top    9be0ab9   1      sign-off, whole     +43.0 ps  +5.6 ps  0         0           5,772 um2
 top    de291b2   1      sign-off, no DRC    +43.0 ps  +5.6 ps  0         -           5,772 um2
 top    9eb42a0   1      rebuilt, timing     +61.0 ps  +7.8 ps  0         -           -
+tile   97c77bd   1      Vt recovery, slack  +15.9 ps  +8.7 ps  0         -           -
+top    97c77bd   1      Vt recovery, slack  +10.6 ps  +6.2 ps  0         -           -
 =====  ========  =====  ==================  ========  =======  ========  ==========  ==========
 
 The tile's first placement missed by 72 ps on the multiplier's partial-product
@@ -34,7 +36,16 @@ reading assertions (23,451 cells of the top's own logic), judged by sign-off's
 slack, electrical and clocks checks only: all pass, with 414 ps of clock
 latency and 22.8 ps of skew over the top's own flops. It has no whole run.
 
-Records of the decisions: ``numerics-accuracy.rst`` (covariance shift and
-noise term), ``tile-size.rst`` (MAC cells per tile), ``throughput.rst`` (group
-interval), ``mutants.rst`` (mutant check). The sign-off excerpts are in
+The two Vt recovery rows are the routed tile and the older routed top after
+the Vt recovery stage, judged by sign-off's slack and power checks only, on
+copies of their databases; the top still read the tile's views from before
+the stage.
+
+Records of the decisions: ``numerics-accuracy.rst`` (covariance shift, noise
+term, and the block and column exponent rules), ``tile-size.rst`` (MAC cells
+per tile), ``throughput.rst`` (group interval), ``schedule.rst`` (the cycle
+schedule of the second structure), ``mutants.rst`` (mutant check),
+``clock-skew.rst`` (the skew measure at SS and FF), ``vt-recovery.rst`` (Vt
+recovery and leakage before and after) and ``top-added-cells.rst`` (what the
+top's repair adds). The sign-off excerpts are in
 ``signoff/reports``.
