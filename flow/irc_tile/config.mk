@@ -26,8 +26,8 @@ export CORE_UTILIZATION = 50
 export CORE_ASPECT_RATIO = 0.9
 export CORE_MARGIN = 1.08
 else
-export DIE_AREA = 0 0 123.822 112.860
-export CORE_AREA = 1.080 1.080 122.742 111.780
+export DIE_AREA = 0 0 136.296 124.200
+export CORE_AREA = 1.080 1.080 135.216 123.120
 endif
 
 # Layers
