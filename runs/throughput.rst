@@ -48,3 +48,17 @@ rows only after its whole diagonal block is factored, and the next group may
 enter the tiles only after the last weight block of the one before. A tile
 that streams its rows as each is finished, and tiles that hold two groups,
 are the two changes that remain.
+
+Second structure
+----------------
+
+The specification now gives a second structure for the tiles: two groups
+in flight, rows streamed down the chain as each is finished, one exponent
+per solve column, and weight columns relayed as they finish. Its cycle-level
+schedule model (``runs/schedule.rst``) gives 3,237 cycles a group at N = 1.
+The RTL has taken its tile interface first (commit a642fd9): addressed feed
+words, feed buffers and chain credits per slot, column relays and granted
+result blocks. The engine still runs one group at a time, and the bench's
+sustained workload measures 13,326 cycles a group at N = 1 on it, against
+13,454 before, since each weight column is now relayed as soon as it is
+offered.

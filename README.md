@@ -11,8 +11,11 @@ level, `irc_top`, with eight copies of the hardened tile `irc_tile`, eight
 
 ![The routed top level](doc/images/irc_top_small.png)
 
-**The design is not signed off.** Both levels are routed to GDS and run through sign-off;
-the open items are listed in `signoff/pending` and in the table below.
+**The design is not signed off.** The routed layouts and sign-off runs in the table below are
+those of the first structure's RTL (tile at commit c53821a, top at 9be0ab9). The RTL has since
+taken the second structure's tile interface (commit a642fd9), so those layouts no longer match
+it, and both levels must be laid out and signed off again once the second structure's engine
+is in. The open items are listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -21,7 +24,9 @@ Figures from the sign-off runs named in `runs/runs.rst` (tile at commit c53821a,
 was frozen at commit bb35ee9. The freeze is reopened for one change alone, the second
 throughput structure in the specification (two groups in the tiles, rows streamed down the
 chain, one exponent per solve column), because the group interval misses its goal by a factor
-of 3.7. Until that RTL lands, the figures below are those of the first structure.
+of 3.7. The specification, its two reviews and a cycle-level schedule model of the second
+structure are done (3,237 cycles a group at N = 1 in the model, `runs/schedule.rst`), and the
+RTL has its tile interface; the tiles' engine still runs one group at a time.
 
 | Target | Specification | Tile | Top | Status |
 | --- | --- | --- | --- | --- |
@@ -54,10 +59,21 @@ open items, with their figures and causes, are in `signoff/pending`; the excerpt
 
 ## Open items
 
-- The group interval is 13,454 cycles against 3,600/N. Groups do not overlap in the tiles, and
-  each tile's diagonal factorization and solves lie on one chain through all eight tiles.
-  Three attempts are recorded in `runs/throughput.rst`; the third, row-streamed factorization
-  (9,368 cycles at N = 1, 22% more cells), was not taken into the design.
+- The group interval is 13,326 cycles against 3,600/N (bench, sustained workload, on the
+  second structure's tile interface). The tiles' engine still runs one group at a time and
+  sends its rows only after its whole diagonal block. The second structure's engine (two groups
+  in the tiles, rows streamed, one exponent per column, accumulator sets per kind) is specified
+  and modelled but not built. Earlier attempts are in `runs/throughput.rst`.
+- The tile grew to 40,913 cells at synthesis with the per-slot buffers, and its outline was
+  sized again (core 134.136 x 122.04 um); the top's outline follows. Neither level has been
+  routed on it.
+- A Vt recovery stage follows the timing ECO at both levels (`runs/vt-recovery.rst`). On the
+  first structure's layouts it took the tile's SLVT share from 6.6% to 1.0% and its typical
+  leakage from 43.8 to 18.2 uW, and the top's cells from 9.7% to 0.2% and 55.4 to 10.7 uW, at
+  about 10 ps of setup slack left at each level. Only sign-off's slack and power checks have
+  run on those layouts.
+- The top's repair adds about 12,500 cells to its 23,451 (`runs/top-added-cells.rst`); which
+  of the setup repair's 6,734 buffers setup needs is not yet known.
 - The mutant check catches 22 of 30 in its general draw against 26. The check's own proofs do
   not finish at this size; `runs/mutants.rst` gives the survivors and why six of them change
   no output.
