@@ -20,6 +20,9 @@ top    de291b2   1      sign-off, no DRC    +43.0 ps  +5.6 ps  0         -      
 top    9eb42a0   1      rebuilt, timing     +61.0 ps  +7.8 ps  0         -           -
 tile   97c77bd   1      Vt recovery, slack  +15.9 ps  +8.7 ps  0         -           -
 top    97c77bd   1      Vt recovery, slack  +10.6 ps  +6.2 ps  0         -           -
+tile   8b5a136   1      routed, GDS         +18.8 ps  +6.3 ps  0         0 (router)  -
+top    8b5a136   1      global route        +9.8 ps   +10.5 ps 0         -           -
+top    8b5a136   1      detailed route      -         -        0         361         -
 =====  ========  =====  ==================  ========  =======  ========  ==========  ==========
 
 The tile's first placement missed by 72 ps on the multiplier's partial-product
@@ -40,6 +43,19 @@ The two Vt recovery rows are the routed tile and the older routed top after
 the Vt recovery stage, judged by sign-off's slack and power checks only, on
 copies of their databases; the top still read the tile's views from before
 the stage.
+
+The rows of commit 8b5a136 are the RTL with the second structure's tile
+interface, laid out with ``make top-final`` on the resized tile (core
+135.54 x 123.12 um): 40,913 cells at the tile's synthesis, 51,221 after
+routing with taps, 56.4% routed, and 26,038 cells of the top's own logic.
+The first try on a core sized with 2% of growth routed the tile at 58.7%,
+over the specification's 58%, so the outline now allows 4%. The top's
+detailed route stopped with 361 violations, all on M5 at y = 131.41 um, just
+above the top edge of the four lower tiles (131.304 um): metal spacing,
+end-of-line spacing and keep-out and corner spacing between signal wires
+and the ends of the top's vertical M5 supply straps, one group at each
+strap. The earlier tile routed clean at the same place, so the strap ends'
+position against the tiles' new edge is the suspect; it is not yet mended.
 
 Records of the decisions: ``numerics-accuracy.rst`` (covariance shift, noise
 term, and the block and column exponent rules), ``tile-size.rst`` (MAC cells
