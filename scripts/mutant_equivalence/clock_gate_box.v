@@ -1,0 +1,10 @@
+// Clock-gate cell as a black box
+
+(* blackbox *)
+module ICGx1_ASAP7_75t_R (
+  output GCLK,
+  input  CLK,
+  input  ENA,
+  input  SE
+);
+endmodule

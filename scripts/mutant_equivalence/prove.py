@@ -1,0 +1,152 @@
+# Equivalence proofs for mutant survivors
+
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(os.path.dirname(HERE))
+
+COMMON = ["rtl/common/irc_config_pkg.sv", "rtl/common/irc_clock_gate.sv",
+          "rtl/common/irc_reset_synchronizer.sv", "rtl/common/irc_synchronizer.sv"]
+TILE = ["rtl/tile/irc_tile.sv", "rtl/tile/irc_tile_bank_port.sv", "rtl/tile/irc_tile_chain.sv",
+        "rtl/tile/irc_tile_engine.sv", "rtl/tile/irc_tile_fifo.sv", "rtl/tile/irc_tile_gated_array.sv",
+        "rtl/tile/irc_tile_mac_cell.sv", "rtl/tile/irc_tile_multiplier.sv", "rtl/tile/irc_tile_post_lane.sv",
+        "rtl/tile/irc_tile_rsqrt.sv"]
+TOP = ["rtl/macros/fakeram_256x64.sv", "rtl/macros/fakeram7_128x64.sv", "rtl/top/irc_bank.sv",
+       "rtl/top/irc_channel_buffer.sv", "rtl/top/irc_channel_feeder.sv", "rtl/top/irc_feed_repeater.sv",
+       "rtl/top/irc_group_sequencer.sv", "rtl/top/irc_pivot_register.sv", "rtl/top/irc_register_file.sv",
+       "rtl/top/irc_register_port.sv", "rtl/top/irc_residual_feeder.sv", "rtl/top/irc_top.sv",
+       "rtl/top/irc_weight_output.sv"]
+
+# Each proof shows that a survivor's mutated signal equals the original one in every reachable state of
+# the enclosing module, under any inputs from a start of zeros. The mutant then takes the same steps as the
+# original, so no output can differ. The witness is a condition that holds in the first cycle, found only
+# if the property's signal is wired into the proof.
+PROOFS = [
+    {
+        "survivor": 17,
+        "mutant": "rtl/top/irc_channel_feeder.sv: send_active stuck at 1 in send_active & ~issue_finished (send_issue)",
+        "top": "irc_top",
+        "parameters": [],
+        "sources": COMMON + TILE + TOP,
+        "probed": "rtl/top/irc_channel_feeder.sv",
+        "declarations": [],
+        "bad": "~send_active & ~issue_finished & send_permit",
+        "witness": "~send_active",
+        "boxes": ["irc_tile", "fakeram_256x64", "fakeram7_128x64"],
+        "holds": "send_permit never rises while send_active and issue_finished are both low",
+    },
+]
+
+
+def run(command, log, timeout=None):
+    with open(log, "w") as handle:
+        try:
+            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout, cwd=ROOT)
+        except subprocess.TimeoutExpired:
+            return None
+    return result.returncode
+
+
+def probe_source(proof, folder, expression):
+    with open(os.path.join(ROOT, proof["probed"])) as handle:
+        text = handle.read()
+    added = ["", "  // Proof signal"] + ["  (* keep *) " + line if line.startswith("logic") else "  " + line
+                                        for line in proof["declarations"]]
+    added += ["  (* keep *) logic proof_bad;", "  assign proof_bad = %s;" % expression, "", ""]
+    position = text.rfind("endmodule")
+    text = text[:position] + "\n".join(added) + text[position:]
+    path = os.path.join(folder, os.path.basename(proof["probed"]))
+    with open(path, "w") as handle:
+        handle.write(text)
+    return path
+
+
+def build_aiger(proof, folder, name, expression):
+    source = probe_source(proof, folder, expression)
+    files = [source if path == proof["probed"] else os.path.join(ROOT, path) for path in proof["sources"]]
+    options = " ".join("-G %s" % value for value in proof["parameters"])
+    options += " ".join(" --blackboxed-module %s" % box for box in proof["boxes"])
+    cut = " ".join("t:%s" % box for box in proof["boxes"])
+    raw = os.path.join(folder, name + ".raw.il")
+    ungated = os.path.join(folder, name + ".il")
+    aiger = os.path.join(folder, name + ".aig")
+
+    # Read the RTL, flatten it and cut out the black boxes, whose outputs become free inputs
+    script = "read_verilog %s; read_slang --top %s %s --ignore-assertions %s; hierarchy -top %s; proc; flatten; " % (
+        os.path.join(HERE, "clock_gate_box.v"), proof["top"], options, " ".join(files), proof["top"])
+    if cut:
+        script += "delete %s; " % cut
+    script += "memory -nomap; memory_map; opt_clean; write_rtlil %s" % raw
+    if run(["yosys", "-q", "-p", script], os.path.join(folder, name + ".read.log")) != 0:
+        return None
+
+    # Move gated flops onto enables
+    if run([sys.executable, os.path.join(HERE, "ungate.py"), raw, ungated], os.path.join(folder, name + ".ungate.log")) != 0:
+        return None
+
+    # Keep the proof signal as the only output and write the AIGER file
+    script = ("read_rtlil %s; delete ICGx1_ASAP7_75t_R; hierarchy -top %s; select -module %s; delete -output o:*; "
+              "expose w:*proof_bad; select -clear; opt -fast; techmap; opt -fast; dffunmap; aigmap; "
+              "setundef -undriven -expose; setundef -zero; setundef -init -zero; opt_clean; write_aiger -zinit %s"
+              % (ungated, proof["top"], proof["top"], aiger))
+    if run(["yosys", "-q", "-p", script], os.path.join(folder, name + ".aiger.log")) != 0:
+        return None
+    return aiger
+
+
+def check(aiger, log, timeout):
+    status = run(["yosys-abc", "-c", "read_aiger %s; strash; print_stats; pdr" % aiger], log, timeout)
+    if status is None:
+        return "undecided (time limit)"
+    with open(log) as handle:
+        text = handle.read()
+    if "Property proved" in text:
+        return "proved"
+    if re.search(r"was asserted in frame", text):
+        return "reached"
+    return "undecided"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Prove mutant survivors equal to the original RTL")
+    parser.add_argument("--work", default="build/mutants/equivalence")
+    parser.add_argument("--survivors", default="", help="comma-separated survivor numbers, default all")
+    parser.add_argument("--timeout", type=int, default=1200, help="seconds for each proof")
+    args = parser.parse_args()
+
+    chosen = [int(value) for value in args.survivors.split(",") if value]
+    passed = 0
+    failed = 0
+    for proof in PROOFS:
+        if chosen and proof["survivor"] not in chosen:
+            continue
+        folder = os.path.join(ROOT, args.work, "survivor_%d" % proof["survivor"])
+        shutil.rmtree(folder, ignore_errors=True)
+        os.makedirs(folder)
+        print("survivor %d: %s" % (proof["survivor"], proof["mutant"]), flush=True)
+
+        # Check that the proof signal is wired, then prove the property
+        verdicts = {}
+        for name, expression, expected in (("witness", proof["witness"], "reached"), ("proof", proof["bad"], "proved")):
+            print("  %s in %s ..." % (name, proof["top"]), flush=True)
+            aiger = build_aiger(proof, folder, name, expression)
+            verdicts[name] = check(aiger, os.path.join(folder, name + ".abc.log"), args.timeout) if aiger else "not built"
+            print("  %s: %s (expected %s)" % (name, verdicts[name], expected), flush=True)
+        if verdicts["witness"] == "reached" and verdicts["proof"] == "proved":
+            passed += 1
+            print("survivor %d: EQUIVALENT, %s" % (proof["survivor"], proof["holds"]), flush=True)
+        else:
+            failed += 1
+            print("survivor %d: NOT PROVED, see %s" % (proof["survivor"], folder), flush=True)
+
+    print("%d passed, %d failed" % (passed, failed))
+    return 0 if failed == 0 and passed > 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
