@@ -15,7 +15,14 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+
+# Set the M6 straps midway between the spine's edges
+# A strap that straddles a tile's feeder edge ends the M5 straps right where the tile's pins are
+# reached, and the router then leaves end-of-line and spacing faults along the whole edge.
+set strap_base [expr {[dict get $outline spine_low] - [lindex [dict get $outline core] 1] + 1.35}]
+set strap_offset [format %.3f [expr {fmod($strap_base, 2.7)}]]
+puts "power grid: M6 straps at offset $strap_offset um, midway between straps at the south row's edge"
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset $strap_offset
 
 # Straps on M7 over the whole die
 # They cross every tile's M6 supply pins and carry the spine's M6 straps up to the mesh.
