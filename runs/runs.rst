@@ -23,7 +23,7 @@ top    97c77bd   1      Vt recovery, slack  +10.6 ps  +6.2 ps  0         -      
 tile   8b5a136   1      routed, GDS         +18.8 ps  +6.3 ps  0         0 (router)  -
 top    8b5a136   1      global route        +9.8 ps   +10.5 ps 0         -           -
 top    8b5a136   1      detailed route      -         -        0         361         -
-top    (a)       1      detailed route      -4.2 ps   +6.8 ps  0         0 (router)  -
+top    6c89c57   1      detailed route      -4.2 ps   +6.8 ps  0         0 (router)  -
 =====  ========  =====  ==================  ========  =======  ========  ==========  ==========
 
 The tile's first placement missed by 72 ps on the multiplier's partial-product
@@ -59,8 +59,8 @@ strap. An M6 strap of the top's grid, centred at 131.19 um, straddled the
 tiles' edge, so the M5 straps ended at their via right where the router
 reaches the tiles' feeder pins. The earlier tile's edge lay 1.2 um from the
 nearest strap and routed clean. The grid now sets its M6 straps midway
-between two straps at the lower row's edge (offset 1.95 um), and row (a),
-the commit that makes this change, routed with no violation. Its setup at
+between two straps at the lower row's edge (offset 1.95 um), and at commit
+6c89c57 the top routed with no violation. Its setup at
 SS is -4.2 ps after detailed routing (+19.5 ps at global route), and -15.0 ps
 once the Vt stage has filled the rows and extracted them, so the Vt stage's
 check stopped the run. The top has no timing ECO stage after routing yet,
