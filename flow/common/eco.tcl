@@ -1,6 +1,6 @@
-# Tile timing ECO
+# Timing ECO on a routed database
 
-# Read both corners and the routed tile
+# Read both corners and the routed design
 define_corners slow fast
 foreach library $::env(ECO_SLOW_LIBERTY) {
   read_liberty -corner slow $library
@@ -15,7 +15,13 @@ read_db $::env(ECO_DESIGN)
 set block [ord::get_db_block]
 file mkdir $::env(ECO_WORK)
 
-# Extract the wires and time the tile
+# Fill the rows before the first extraction
+# The decap cells' own metal slows the wires beside them, by about 10 ps at the top, so the design is
+# timed as it will be filled.
+remove_fillers
+filler_placement $::env(ECO_FILL_CELLS)
+
+# Extract the wires and time the design
 proc time_routed {name} {
   extract_parasitics -ext_model_file $::env(ECO_RULES)
   write_spef $::env(ECO_WORK)/$name.spef
@@ -39,12 +45,13 @@ set setup [worst_slack -max]
 set hold [worst_slack -min]
 puts "eco: before setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
 
-# Keep the routed tile when it meets setup and keeps its hold margin
-# Hold keeps 6 ps in hand, which flat timing at the top takes from a tile's registers.
-set hold_margin 6.0
+# Keep the routed design when it meets setup and keeps its hold margin
+# Hold keeps ECO_HOLD_MARGIN in hand. On a tile that is the 6 ps which flat timing at the top takes
+# from its registers.
+set hold_margin $::env(ECO_HOLD_MARGIN)
 if {$setup >= 0 && $hold >= $hold_margin} {
   write_db $::env(ECO_RESULT)
-  puts "eco: no violation, routed tile kept"
+  puts "eco: no violation, routed design kept"
   exit
 }
 
@@ -69,7 +76,7 @@ remove_fillers
 set_dont_use $::env(ECO_DONT_USE)
 global_route -start_incremental
 if {$setup < 0} {
-  repair_timing -setup -setup_margin 5
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 }
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -98,7 +105,7 @@ filler_placement $::env(ECO_FILL_CELLS)
 global_connect
 check_placement
 
-# Time the repaired tile and keep it
+# Time the repaired design and keep it
 time_routed after
 write_db $::env(ECO_RESULT)
 puts "eco: wrote $::env(ECO_RESULT)"
