@@ -24,6 +24,7 @@ tile   8b5a136   1      routed, GDS         +18.8 ps  +6.3 ps  0         0 (rout
 top    8b5a136   1      global route        +9.8 ps   +10.5 ps 0         -           -
 top    8b5a136   1      detailed route      -         -        0         361         -
 top    6c89c57   1      detailed route      -4.2 ps   +6.8 ps  0         0 (router)  -
+top    c25e5b3   1      ECO, Vt, GDS        +3.1 ps   +7.3 ps  0         0 (router)  -
 =====  ========  =====  ==================  ========  =======  ========  ==========  ==========
 
 The tile's first placement missed by 72 ps on the multiplier's partial-product
@@ -63,8 +64,15 @@ between two straps at the lower row's edge (offset 1.95 um), and at commit
 6c89c57 the top routed with no violation. Its setup at
 SS is -4.2 ps after detailed routing (+19.5 ps at global route), and -15.0 ps
 once the Vt stage has filled the rows and extracted them, so the Vt stage's
-check stopped the run. The top has no timing ECO stage after routing yet,
-as the tile has; the first structure's top did not need one.
+check stopped the run. The first structure's top had not needed a timing
+ECO after routing, and the top had none. At commit c25e5b3 it has the
+tile's ECO script: on the routed top it changed 1,034 nets and took setup
+from -4.5 to +12.9 ps with no router violation, the Vt stage then moved the
+top's cells from 7.0% SLVT, 13.1% LVT and 80.0% RVT to 0.3%, 6.7% and 93.0%
+(64 clock cells from SLVT to LVT) at its 10 ps floor, and the final stage
+read +3.1 ps of setup and +7.3 ps of hold with 515 ps of clock insertion.
+These are the flow's own figures; no sign-off run has been made on this
+layout.
 
 Records of the decisions: ``numerics-accuracy.rst`` (covariance shift, noise
 term, and the block and column exponent rules), ``tile-size.rst`` (MAC cells
