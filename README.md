@@ -9,7 +9,7 @@ equalizer. It is hardened on ASAP7 at 1.0625 GHz (941 ps, SS with 5% OCV) as one
 level, `irc_top`, with eight copies of the hardened tile `irc_tile`, eight
 `fakeram_256x64` banks and two `fakeram7_128x64` channel buffers.
 
-![The routed top level](doc/images/irc_top_small.png)
+![The routed top level on the resized tile, commit c25e5b3, not signed off](doc/images/irc_top_small.png)
 
 **The design is not signed off.** The routed layouts and sign-off runs in the table below are
 those of the first structure's RTL (tile at commit c53821a, top at 9be0ab9). The RTL has since
