@@ -35,7 +35,8 @@ General survivors
                                               (slot base plus 64 at tile 0), and tile 0
                                               never reads above it. The proof in
                                               ``irc_tile`` with ``tile_index`` tied to 0
-                                              was undecided after 25 minutes.
+                                              was undecided after 25 minutes of ``pdr``
+                                              and 15 of ``dprove``.
 10     ``ce & ~we`` stuck at 1 for            Open. The data register reloads every cycle,
        ``u_chbuf1.read_issued``               but a word is taken only in the cycle after
                                               its read, when both registers hold it. The
