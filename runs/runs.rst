@@ -72,7 +72,18 @@ top's cells from 7.0% SLVT, 13.1% LVT and 80.0% RVT to 0.3%, 6.7% and 93.0%
 (64 clock cells from SLVT to LVT) at its 10 ps floor, and the final stage
 read +3.1 ps of setup and +7.3 ps of hold with 515 ps of clock insertion.
 These are the flow's own figures; no sign-off run has been made on this
-layout.
+layout. The project's own checks on it (``make checks-routed``) pass the
+floorplan targets, the four-state reset, scan shift through every chain,
+the Vt mix (tile 0.7% SLVT and 89.2% RVT, top 0.3% and 93.0%) and the clock
+(insertion 515.3 ps, skew 53.5 ps at SS and 43.4 ps at FF), and fail flat
+setup at -39.2 ps (TNS -552.3 ps), hold +7.0 ps. Every failing path ends at
+an output port (``wgt_*``, ``res_ready``, ``chn_ready``): the weight output's
+flops are clocked at 499.8 ps, behind two delay cells, an ICG and two
+buffer levels of the spine's tree, against 410.9 ps at the tile flop that the
+output budget is taken from. The trunk's delay cells were chosen for the
+first tile's clock latency, and the output registers' branch is now 89 ps
+late. The top's own timing, which reads the tile's timing view, does not see
+it.
 
 Records of the decisions: ``numerics-accuracy.rst`` (covariance shift, noise
 term, and the block and column exponent rules), ``tile-size.rst`` (MAC cells
