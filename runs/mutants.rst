@@ -114,4 +114,9 @@ Left open
 ---------
 
 With 17 proved, 25 of the 30 general mutants are caught or proved, one short
-of the bar. The check stays open in ``signoff/pending``.
+of the bar. The check stays open in ``signoff/pending``: the row for the
+general draw's item starts with ``tool:`` and names survivor 17's proof and
+the four open survivors, and the row for the whole check stays. A repeat of
+the run at commit d12f6e7 (``--out build/mutants/run3``, same RTL and bench,
+1,076 s) drew the same mutants, caught the same 24 and showed the ``tool:``
+row against the general item.
