@@ -74,9 +74,13 @@ open items, with their figures and causes, are in `signoff/pending`; the excerpt
   run on those layouts.
 - The top's repair adds about 12,500 cells to its 23,451 (`runs/top-added-cells.rst`); which
   of the setup repair's 6,734 buffers setup needs is not yet known.
-- The mutant check catches 22 of 30 in its general draw against 26. The check's own proofs do
-  not finish at this size; `runs/mutants.rst` gives the survivors and why six of them change
-  no output.
+- The mutant check catches 24 of 30 in its general draw against 26 on the present RTL. One
+  survivor is proved to change no output by the project's own proof
+  (`make -f scripts/Makefile.checks mutant-equivalence`), since the check's own proof does not
+  run at this size; four have neither a test nor a finished proof, and one only slows the
+  workload (`runs/mutants.rst`).
+- Flat setup across the hierarchy fails at -39.2 ps on the top routed on the resized tile, at
+  the output ports behind a spine branch whose delay cells were chosen for the first tile.
 - Clock skew is now judged as the specification's Clocking section defines it, the spread of
   arrival over every flop at one corner: 40.3 ps at SS and 41.4 ps at FF on the rebuilt top
   (`runs/clock-skew.rst`). The older figure of 103.0 ps took the latest late arrival less the
