@@ -596,7 +596,23 @@ Clocking
 to the spine centre, from where the tree taps each tile's clock pin and the
 spine's own registers. The SRAM clock pins hang on the register tree, so that
 they arrive with the flops that launch and capture their data. Clock tree
-cells are LVT. ``reg_clk`` has its own small tree beside the register port.
+cells and clock gates are LVT. ``reg_clk`` has its own small tree beside the
+register port.
+
+The clock hooks move the clock gates to LVT ahead of the tree. The timing
+repairs after the tree may size a gate up or give it SLVT for its enable path.
+Keeping the gates out of those repairs as fixed cells left the spine's gated
+branches at their placement-time sizes, and the spine's flops then spread
+over 60 ps at SS against 27 ps. The Vt recovery stage therefore moves every
+SLVT clock gate and clock tree cell back to LVT at its size before the final
+stage, judging each move on the whole design, and keeps SLVT only where the
+move would break setup or hold (2 of 79 on the top of the present layout).
+
+The weight stream's output registers, and those behind ``res_ready`` and
+``chn_ready``, are kept in the stretch of the spine beside their pins, within
+the edge channels' width of the die edge. An output's budget leaves the block
+under half the period after its clock, while the registers' own fan-in has
+the whole period, so the long wire belongs before them.
 
 The insertion limit of 600 ps to any flop is shared as about 25 ps for the
 port's driver, 300 ps for the top's trunk to a tile's clock pin and 220 ps for

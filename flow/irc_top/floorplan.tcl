@@ -59,3 +59,60 @@ leave_out_noise_cures
 
 # Swap in scan flops
 swap_scan_flops scan_en
+
+# Find the flops that drive a list of output ports
+# The walk goes back through up to three gates. A reset synchronizer, or a flop whose output
+# reaches more than 16 pins, serves the whole block and stays where its loads pull it.
+proc port_flops {names} {
+  set block [ord::get_db_block]
+  set flops {}
+  foreach name $names {
+    set nets [list [[$block findBTerm $name] getNet] 0]
+    while {[llength $nets]} {
+      set nets [lassign $nets net depth]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        set master_name [[$driver getMaster] getName]
+        if {[regexp {^(SDFH|DFF)} $master_name]} {
+          if {[llength [$net getITerms]] <= 17 && ![string match *synchronizer* [$driver getName]]} {
+            lappend flops $driver
+          }
+        } elseif {$depth < 3 && ![[$driver getMaster] isBlock]} {
+          foreach input [$driver getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+              lappend nets [$input getNet] [expr {$depth + 1}]
+            }
+          }
+        }
+      }
+    }
+  }
+  lsort -unique $flops
+}
+
+# Hold the stream output registers beside their pins
+# An output budget leaves the block under half the period from its clock. The weight output's
+# registers sit where their 128-bit fan-in pulls them, some 150 um from the east edge, and the wire
+# to the pins then takes most of that half. Each side's registers are kept in the edge channel's
+# stretch of the spine, where no bank stands; their fan-in has the whole period.
+set unit [[ord::get_db_block] getDbUnitsPerMicron]
+set edge_width [expr {$outline::edge_channel - $outline::core_margin - 1.0}]
+foreach {side patterns x_low} [list \
+    west {res_ready chn_ready} [expr {$outline::core_margin + 0.5}] \
+    east {wgt_*} [expr {[dict get $outline width] - $outline::edge_channel + 0.5}]] {
+  set flops [port_flops [concat {*}[lmap pattern $patterns { port_names $pattern }]]]
+  set region [odb::dbRegion_create [ord::get_db_block] port_registers_$side]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {int($x_low * $unit)}] [expr {int($spine_low * $unit)}] \
+    [expr {int(($x_low + $edge_width) * $unit)}] [expr {int($spine_high * $unit)}]
+  set group [odb::dbGroup_create $region port_registers_$side]
+  foreach flop $flops {
+    $group addInst $flop
+    if {$side eq "west"} {
+      puts "ports: [$flop getName] kept by the west edge"
+    }
+  }
+  puts [format "ports: %d %s output registers kept within %.1f um of the %s edge" \
+    [llength $flops] $side [expr {$edge_width + 0.5 + $outline::core_margin}] $side]
+}
