@@ -25,6 +25,7 @@ top    8b5a136   1      global route        +9.8 ps   +10.5 ps 0         -      
 top    8b5a136   1      detailed route      -         -        0         361         -
 top    6c89c57   1      detailed route      -4.2 ps   +6.8 ps  0         0 (router)  -
 top    c25e5b3   1      ECO, Vt, GDS        +3.1 ps   +7.3 ps  0         0 (router)  -
+top    00293d4   1      ECO, Vt, GDS        +8.9 ps   +6.9 ps  0         0 (router)  -
 =====  ========  =====  ==================  ========  =======  ========  ==========  ==========
 
 The tile's first placement missed by 72 ps on the multiplier's partial-product
@@ -84,6 +85,25 @@ output budget is taken from. The trunk's delay cells were chosen for the
 first tile's clock latency, and the output registers' branch is now 89 ps
 late. The top's own timing, which reads the tile's timing view, does not see
 it.
+
+At commit 00293d4 the stream output registers are held beside their pins:
+the 138 weight-stream registers in an inclusive region in the east edge
+channel's stretch of the spine, and the two ready registers in the west one.
+The weight output's registers had sat where their 128-bit fan-in pulled them,
+about 150 um from the east pins, and four inverters and the port buffer took
+407 ps from their clock pin to the port of the 471 ps that the output budget
+leaves. The flow's own final setup went from +3.1 to +8.9 ps. Flat timing
+(``make checks-timing`` on the routed views) went from -39.2 ps (TNS
+-552.3 ps) to -20.7 ps (TNS -50.0 ps) at SS in mode func. The worst path now
+runs from the clk reset synchronizer at the spine's centre through the reset
+mask of ``wgt_valid`` to the east pin (341 ps), and hold at FF fails by
+1.6 ps (TNS -4.3 ps) at ``wgt_data`` pins, whose registers are now a short
+path from their pins and are clocked about 40 ps before the tile flop that
+the budget is taken from. Both ends of that skew come from the spine's clock
+running through the trunk's delay cells while the tiles' runs through long
+wires, so the spine is later than the tiles at SS and earlier at FF
+(``runs/clock-skew.rst``). A first try that also kept the clock gates out of
+the repairs spread the spine's flops over 60 ps and was dropped.
 
 Records of the decisions: ``numerics-accuracy.rst`` (covariance shift, noise
 term, and the block and column exponent rules), ``tile-size.rst`` (MAC cells
