@@ -105,6 +105,17 @@ wires, so the spine is later than the tiles at SS and earlier at FF
 (``runs/clock-skew.rst``). A first try that also kept the clock gates out of
 the repairs spread the spine's flops over 60 ps and was dropped.
 
+A trial on the same commit put the spine's trunk delay cell beside the west
+branch buffer instead of at the root, so that the spine's clock would run
+along the trunk and back and keep its place among the tiles' flops at both
+corners. The placement estimate balanced it (spine 454.9 to 484.1 ps against
+the tiles' 467.2 ps), but the routed spine came 60 ps after the tiles at SS
+(mean 518.0 against 458.3 ps) and 45 ps after them at FF, flat setup fell to
+-84.6 ps and skew rose to 114.9 ps, with or without the trunk's wide rule and
+M6 to M7 on the delay cell's nets. The estimate prices that 150 um run far
+below its routed delay, so the trial was dropped and the delay cells stay at
+the root.
+
 Records of the decisions: ``numerics-accuracy.rst`` (covariance shift, noise
 term, and the block and column exponent rules), ``tile-size.rst`` (MAC cells
 per tile), ``throughput.rst`` (group interval), ``schedule.rst`` (the cycle
