@@ -87,12 +87,26 @@ handoff: tile-views top-views
 	cp $(TOP_VIEWS)/irc_top.lef $(TOP_VIEWS)/irc_top_*.lib $(HANDOFF)/
 	cp $(TOP_FINAL_NETLIST) $(HANDOFF)/irc_top.v
 	cp $(TOP_FINAL_SPEF) $(HANDOFF)/irc_top.spef
-	cp $(TOP_SDC) $(HANDOFF)/irc_top.sdc
 	cp $(TILE_FINAL_GDS) $(HANDOFF)/irc_tile.gds
 	cp $(TILE_ROUTED_VIEW_LEF) $(TILE_ROUTED_VIEW_LIBERTY) $(HANDOFF)/
 	cp $(TILE_FINAL_NETLIST) $(HANDOFF)/irc_tile.v
 	cp $(TILE_FINAL_SPEF) $(HANDOFF)/irc_tile.spef
-	cp $(TILE_SDC) $(HANDOFF)/irc_tile.sdc
+	@for level in tile top; do \
+	  for mode in func shift; do \
+	    echo "handoff: constraints of $$level in mode $$mode"; \
+	    if [ $$level = tile ]; then \
+	      design=$(TILE_FINAL_ODB); spef=$(TILE_FINAL_SPEF); sdc=$(TILE_SDC); lef='$(FLOW_LEF)'; liberty='$(FLOW_SLOW_LIBERTY)'; \
+	    else \
+	      design=$(TOP_FINAL_ODB); spef=$(TOP_FINAL_SPEF); sdc=$(TOP_SDC); lef='$(TOP_LEF)'; \
+	      liberty='$(FLOW_SLOW_LIBERTY) $(TOP_SRAM_LIBERTY) $(TOP_TILE_SLOW_LIBERTY)'; \
+	    fi; \
+	    env SIGNOFF_MODE=$$mode VIEW_LEF="$$lef" VIEW_LIBERTY="$$liberty" VIEW_DESIGN=$$design VIEW_SPEF=$$spef \
+	      VIEW_SDC=$$sdc VIEW_SDC_OUT=$(HANDOFF)/irc_$${level}_$$mode.sdc \
+	      $(PNR_RUN) flow/common/write_mode_sdc.tcl > $(HANDOFF)/sdc_$${level}_$$mode.log 2>&1 \
+	      || { tail -20 $(HANDOFF)/sdc_$${level}_$$mode.log; exit 1; }; \
+	  done; \
+	done
+	@rm -f $(HANDOFF)/sdc_*.log
 	@ls -l $(HANDOFF)
 
 # Routed views that the checks beyond sign-off read

@@ -19,13 +19,18 @@ LEF                ``irc_top.lef``              ``irc_tile.lef``
 Liberty            ``irc_top_{slow,typical,     ``irc_tile_{slow,typical,
                    fast}.lib``                  fast}.lib``
 Netlist            ``irc_top.v``                ``irc_tile.v``
-Parasitics         ``irc_top_{slow,fast}.spef``  ``irc_tile_{slow,fast}.spef``
-Constraints        ``irc_top.sdc``              ``irc_tile.sdc``
+Parasitics         ``irc_top.spef``             ``irc_tile.spef``
+Constraints        ``irc_top_{func,shift}.sdc`` ``irc_tile_{func,shift}.sdc``
 =================  ===========================  ============================
 
 The top's netlist instantiates ``irc_tile`` by name, so a flat netlist needs
 both files. Each Liberty view is written in a session with its own corner
-only, from constraints without driving cells on the clock port.
+only, from constraints without driving cells on the clock port. ASAP7 has one
+set of extraction rules, so one SPEF of each level serves every corner. The
+constraints of each mode are written out resolved from the routed design:
+the port budgets name the register clock pin whose arrival is nearest the
+mean, as the committed constraints find it, and need nothing beside the
+file.
 
 Clocks and resets
 -----------------
