@@ -28,7 +28,8 @@ proc time_routed {name} {
   read_spef $::env(ECO_WORK)/$name.spef
   set setup [worst_slack -max]
   set hold [worst_slack -min]
-  puts "eco: $name setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
+  puts "eco: $name setup [format %.1f $setup] ps, hold [format %.1f $hold] ps,\
+    [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
   return [list $setup $hold]
 }
 source $::env(ECO_RC)
@@ -43,13 +44,15 @@ read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 set setup [worst_slack -max]
 set hold [worst_slack -min]
-puts "eco: before setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
+set slews [sta::max_slew_violation_count]
+set capacitances [sta::max_capacitance_violation_count]
+puts "eco: before setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, $slews slew and $capacitances capacitance violations"
 
 # Keep the routed design when it meets setup and keeps its hold margin
 # Hold keeps ECO_HOLD_MARGIN in hand. On a tile that is the 6 ps which flat timing at the top takes
 # from its registers.
 set hold_margin $::env(ECO_HOLD_MARGIN)
-if {$setup >= 0 && $hold >= $hold_margin} {
+if {$setup >= 0 && $hold >= $hold_margin && !$slews && !$capacitances} {
   write_db $::env(ECO_RESULT)
   puts "eco: no violation, routed design kept"
   exit
@@ -71,10 +74,15 @@ proc net_shapes {} {
 }
 set before [net_shapes]
 
-# Repair setup, then hold, on the extracted wires
+# Repair slew and load, then setup, then hold, on the extracted wires
+# The routed wires can leave a long net over its limit, such as a pivot chain hop into a tile's pin,
+# whose limit the tile's timing view sets.
 remove_fillers
 set_dont_use $::env(ECO_DONT_USE)
 global_route -start_incremental
+if {$slews || $capacitances} {
+  repair_design
+}
 if {$setup < 0} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 }
