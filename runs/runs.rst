@@ -116,6 +116,12 @@ M6 to M7 on the delay cell's nets. The estimate prices that 150 um run far
 below its routed delay, so the trial was dropped and the delay cells stay at
 the root.
 
+A second trial gave the flow's output budgets 30 ps in hand at both ends,
+the offset between the spine's mean arrival and the whole block's. Hold
+repair then put a buffer on ``wgt_valid`` for the short path from its
+register, and the same pin's long path from the reset synchronizer missed
+setup by 24.3 ps in the flow's own check, so that trial was dropped too.
+
 Records of the decisions: ``numerics-accuracy.rst`` (covariance shift, noise
 term, and the block and column exponent rules), ``tile-size.rst`` (MAC cells
 per tile), ``throughput.rst`` (group interval), ``schedule.rst`` (the cycle
