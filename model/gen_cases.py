@@ -178,17 +178,13 @@ def write_case(directory, name, seed, kinds, rule):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the bench cases")
-    parser.add_argument("--out", help="folder for the case files (default tests/cases, block rule only)")
-    parser.add_argument("--solve-exponent", choices=irc_model.SOLVE_RULES, default="block",
-                        help="block: one wgt_exponent per block, as the RTL is built; "
-                             "column: one per beat, written only to a folder given with --out")
+    parser.add_argument("--out", help="folder for the case files (default tests/cases)")
+    parser.add_argument("--solve-exponent", choices=irc_model.SOLVE_RULES, default="column",
+                        help="column: one wgt_exponent per beat, as the bench checks; "
+                             "block: one per block, as the first structure's RTL gives")
     parser.add_argument("--only", nargs="*", help="case names to write")
     arguments = parser.parse_args()
-
-    # Keep column-rule cases out of tests/cases until the bench reads one exponent per beat
     if arguments.out is None:
-        if arguments.solve_exponent != "block":
-            parser.error("column-rule cases need a folder given with --out")
         arguments.out = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 
     os.makedirs(arguments.out, exist_ok=True)

@@ -8,6 +8,7 @@ package irc_bench_pkg;
   localparam int CHANNEL_BEATS = 64;
   localparam int WEIGHT_BEATS = 64;
   localparam int WEIGHT_BLOCKS = 8;
+  localparam int WEIGHT_COLUMNS = 8;
 
   // Register map
   localparam logic [5:0] ADDRESS_ID = 6'h00;
@@ -38,7 +39,7 @@ package irc_bench_pkg;
   logic [31:0] noise_terms [MAX_GROUPS];
   logic [127:0] channel_beats [MAX_GROUPS * CHANNEL_BEATS];
   logic [127:0] weight_beats [MAX_GROUPS * WEIGHT_BEATS];
-  logic [7:0] weight_exponents [MAX_GROUPS * WEIGHT_BLOCKS];
+  logic [7:0] weight_exponents [MAX_GROUPS * WEIGHT_BEATS];
   logic [31:0] group_info [MAX_GROUPS];
 
   // Run state
@@ -95,6 +96,12 @@ package irc_bench_pkg;
     $readmemh({stem, ".wgt"}, weight_beats);
     $readmemh({stem, ".wexp"}, weight_exponents);
     $readmemh({stem, ".info"}, group_info);
+
+    // Refuse a case written with one exponent per block
+    if ($isunknown(weight_exponents[group_count * WEIGHT_BEATS - 1])) begin
+      fail($sformatf("case %s holds fewer than %0d exponents a group", name, WEIGHT_BEATS));
+      return 1'b0;
+    end
     note($sformatf("case %s: %0d groups", name, group_count));
     return 1'b1;
   endfunction

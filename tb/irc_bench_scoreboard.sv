@@ -59,13 +59,13 @@ module irc_bench_scoreboard (
     end
     group = expected[0];
     data_expected = weight_beats[group * WEIGHT_BEATS + beat];
-    exponent_expected = weight_exponents[group * WEIGHT_BLOCKS + beat / 8];
+    exponent_expected = weight_exponents[group * WEIGHT_BEATS + beat];
     last_expected = beat == WEIGHT_BEATS - 1;
 
     if (wgt_data !== data_expected || wgt_exponent !== exponent_expected || wgt_last !== last_expected) begin
       mismatches++;
       $display("BENCH FAIL %s cycle %0d: group %0d beat %0d (block %0d column %0d): wgt_data %h expected %h, wgt_exponent %h expected %h, wgt_last %b expected %b",
-               test_name, clk_cycles, group, beat, 7 - beat / 8, beat % 8, wgt_data, data_expected,
+               test_name, clk_cycles, group, beat, 7 - beat / WEIGHT_COLUMNS, beat % WEIGHT_COLUMNS, wgt_data, data_expected,
                wgt_exponent, exponent_expected, wgt_last, last_expected);
       if (mismatches >= MISMATCH_LINES || last_expected)
         fail($sformatf("%0d weight beats differ from the case", mismatches));
