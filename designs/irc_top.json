@@ -62,7 +62,9 @@
       "tb/irc_bench_register_master.sv",
       "tb/irc_bench_scoreboard.sv",
       "tb/irc_bench_stream_driver.sv",
-      "tb/irc_bench_weight_sink.sv"
+      "tb/irc_bench_weight_sink.sv",
+      "tb/irc_bench_tile_monitor.sv",
+      "tb/irc_bench_tile_probe.sv"
     ],
     "inc": [],
     "data": [
@@ -79,7 +81,9 @@
       "+test=reset_reg",
       "+test=reset_both",
       "+test=regs",
-      "+test=workload"
+      "+test=workload",
+      "+test=stall",
+      "+test=gaps"
     ],
     "timescale": "1ns/1ps"
   },

@@ -118,11 +118,18 @@ def group_muted(rng):
     return quantize(real + 1j * imag), 1 << 8, random_channel(rng)
 
 
+def group_layer_spread(rng):
+    # Take the layers from 0 dB down to 30 dB, as the accuracy record does
+    import accuracy
+    return accuracy.group_layer_spread(rng)
+
+
 # Case list
 
 CASES = [
     ("smoke", 101, [group_interferers]),
-    ("random", 202, [group_noise, group_interferers, group_strong, group_traffic, group_traffic, group_interferers]),
+    ("random", 202, [group_noise, group_interferers, group_strong, group_traffic, group_layer_spread,
+                     group_layer_spread]),
     ("inflight", 303, [group_traffic] * 4),
     ("edges", 404, [group_all_zero, group_zero_noise_term, group_full_noise_term, group_full_scale_interferer,
                     group_saturating, group_strong]),
@@ -151,7 +158,7 @@ def write_lines(path, lines):
 
 def write_case(directory, name, seed, kinds, rule):
     rng = np.random.default_rng(seed)
-    files = {suffix: [] for suffix in ("res", "noise", "chn", "wgt", "wexp", "info")}
+    files = {suffix: [] for suffix in ("res", "noise", "chn", "wgt", "wexp", "info", "clamps")}
     for index, kind in enumerate(kinds):
         residuals, noise, channel = kind(rng)
         res = residual_beats(residuals)
@@ -167,6 +174,7 @@ def write_case(directory, name, seed, kinds, rule):
         files["wexp"] += [f"{exponent & 0xFF:02x}" for exponent in exponents]
         info = result["er"] | (result["eh"] << 8) | (int(result["clamp"]) << 16) | (result["shift"] << 24)
         files["info"].append(f"{info:08x}")
+        files["clamps"].append(f"{sum(int(flag) << tile for tile, flag in enumerate(result['tile_clamps'])):02x}")
         print(f"{name} group {index}: {kind.__name__[6:]}, er {result['er']}, eh {result['eh']}, "
               f"clamp {int(result['clamp'])}, wgt_exponent {exponents}")
 

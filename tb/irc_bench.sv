@@ -165,6 +165,46 @@ module irc_bench;
     .reg_armed        (reg_armed)
   );
 
+  // Sample every tile's ports from inside it
+  bind irc_tile irc_bench_tile_probe u_bench_probe (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .tile_index       (tile_index),
+    .feed_valid       (feed_valid),
+    .feed_tag         (feed_tag),
+    .feed_data        (feed_data),
+    .feed_credit      (feed_credit),
+    .bank_ce          (bank_ce),
+    .bank_we          (bank_we),
+    .bank_addr        (bank_addr),
+    .sol_valid        (sol_valid),
+    .sol_output       (sol_output),
+    .sol_slot         (sol_slot),
+    .sol_column       (sol_column),
+    .sol_data         (sol_data),
+    .sol_exponent     (sol_exponent),
+    .sol_last         (sol_last),
+    .sol_clamp        (sol_clamp),
+    .sol_relay_credit (sol_relay_credit),
+    .sol_grant        (sol_grant),
+    .sol_grant_slot   (sol_grant_slot),
+    .piv_in_valid     (piv_in_valid),
+    .piv_in_tag       (piv_in_tag),
+    .piv_in_credit    (piv_in_credit),
+    .piv_out_valid    (piv_out_valid),
+    .piv_out_tag      (piv_out_tag),
+    .piv_out_credit   (piv_out_credit)
+  );
+
+  irc_bench_tile_monitor u_tiles (
+    .clk          (clk),
+    .armed        (clk_armed),
+    .domain_reset (clk_domain_reset),
+    .wgt_valid    (wgt_valid),
+    .wgt_ready    (wgt_ready),
+    .wgt_last     (wgt_last)
+  );
+
   // Design
   irc_top dut (
     .clk          (clk),
@@ -259,12 +299,16 @@ module irc_bench;
 
   // Stream helpers
 
+  function automatic void send_group(int group);
+    u_residual.queue_group(group);
+    u_channel.queue_group(group);
+    u_scoreboard.expect_group(group);
+    u_tiles.expect_group(group);
+  endfunction
+
   function automatic void send_groups(int first, int count);
-    for (int group = first; group < first + count; group++) begin
-      u_residual.queue_group(group % group_count);
-      u_channel.queue_group(group % group_count);
-      u_scoreboard.expect_group(group % group_count);
-    end
+    for (int group = first; group < first + count; group++)
+      send_group(group % group_count);
   endfunction
 
   task automatic wait_groups(int count);
@@ -279,6 +323,19 @@ module irc_bench;
     u_sink.hold(1'b1);
     repeat (cycles) @(posedge clk);
     u_sink.hold(1'b0);
+  endtask
+
+  // Wait until both slots hold a group
+  task automatic wait_two_groups(int limit, output bit reached);
+    int waited;
+    waited = 0;
+    while (!(u_tiles.occupied[0] && u_tiles.occupied[1]) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    reached = u_tiles.occupied[0] && u_tiles.occupied[1];
+    if (!reached)
+      fail($sformatf("two groups were not in the tiles at once within %0d cycles", limit));
   endtask
 
   // Check GROUPS, CLAMPS and STATUS.clamp against the groups taken since the last reset
@@ -455,8 +512,9 @@ module irc_bench;
   // Runs
 
   // Send every group of the case back to back
-  task automatic run_stream(int gaps, int stall_percent, int stall_longest, int block_stall);
+  task automatic run_stream(int gaps, int stall_percent, int stall_longest, int block_stall, bit each_clamp = 1'b0);
     logic [31:0] id;
+    int clamps;
     start_domains();
     expect_id("ID", id);
     u_residual.configure(gaps, 1'b0);
@@ -467,6 +525,16 @@ module irc_bench;
     // Stall the last block of the first group long enough for the next group's START to wait
     if (block_stall > 0 && group_count > 1)
       stall_block_zero(0, block_stall);
+
+    // Read CLAMPS as each group leaves, so that a clamp is seen to count for its own group alone
+    if (each_clamp) begin
+      clamps = 0;
+      for (int group = 0; group < group_count; group++) begin
+        wait_groups(group + 1);
+        clamps += int'(group_clamp(group));
+        expect_register(ADDRESS_CLAMPS, 32'hFFFF, 32'(clamps), $sformatf("CLAMPS after group %0d", group));
+      end
+    end
     wait_groups(group_count);
     check_counters("after every group");
   endtask
@@ -476,7 +544,11 @@ module irc_bench;
     int half;
     longint later;
     longint interval;
+    longint figure;
+    int cells;
+    int shift_changes;
     logic [31:0] id;
+    shift_changes = 0;
     start_domains();
     u_sink.configure(0, 1);
     send_groups(0, group_count);
@@ -498,6 +570,180 @@ module irc_bench;
     expect_id("ID", id);
     $display("FIGURE group_cycles %0d", interval);
     $display("FIGURE mac_cells %0d", id[7:0]);
+
+    // Hold the interval to the schedule model's figure at the configured N
+    cells = int'(id[7:0]);
+    if (cells < MAC_CELLS_LOW || cells > MAC_CELLS_HIGH)
+      fail($sformatf("no schedule figure for %0d MAC cells", cells));
+    else begin
+      figure = SCHEDULE_INTERVAL[cells];
+      if (100 * (interval - figure) > INTERVAL_TOLERANCE_PERCENT * figure
+          || 100 * (figure - interval) > INTERVAL_TOLERANCE_PERCENT * figure)
+        fail($sformatf("interval %0d cycles at N = %0d is not within %0d%% of the schedule model's %0d",
+                       interval, cells, INTERVAL_TOLERANCE_PERCENT, figure));
+      else
+        note($sformatf("interval %0d cycles at N = %0d is within %0d%% of the schedule model's %0d",
+                       interval, cells, INTERVAL_TOLERANCE_PERCENT, figure));
+    end
+
+    // Tile 0 must let CHAN words for other tiles pass while its feed buffer is full
+    if (u_tiles.busy_passes == 0)
+      fail("no CHAN word for another tile passed while tile 0's feed buffer was full");
+    else
+      note($sformatf("%0d CHAN words for other tiles passed while tile 0's feed buffer was full", u_tiles.busy_passes));
+
+    // Count the back-to-back groups whose covariance shifts differ
+    for (int group = 1; group < group_count; group++)
+      shift_changes += int'(group_info[group][28:24] != group_info[group - 1][28:24]);
+    if (shift_changes == 0)
+      fail("no two groups in a row of the workload have different covariance shifts");
+    else
+      note($sformatf("%0d of %0d back-to-back pairs change the covariance shift", shift_changes, group_count - 1));
+  endtask
+
+  // Hold wgt_ready low with two groups in the tiles: from the younger group's admission, from the older
+  // group's block 0 until the younger group's block 7 is relayed, and for 20,000 cycles with more groups offered
+  task automatic run_stall();
+    localparam int LIMIT_CYCLES = 30000;
+    localparam int BACKPRESSURE_CYCLES = 8000;
+    localparam int GRANT_EXTRA_CYCLES = 1000;
+    localparam int LONG_CYCLES = 20000;
+    localparam int QUIET_CYCLES = 1000;
+    bit reached;
+    bit older;
+    int full_before;
+    int waited;
+    int first;
+    int taken_before;
+    int taken;
+    int done;
+    start_domains();
+    u_sink.configure(0, 1);
+
+    // Back the younger group's words up into the feed buffers
+    send_groups(0, 2);
+    wait_two_groups(LIMIT_CYCLES, reached);
+    if (reached) begin
+      older = u_tiles.leaving_slots[0];
+      full_before = u_tiles.full_buffers[!older];
+      note($sformatf("wgt_ready held low for %0d cycles from the admission of the group in slot %0d",
+                     BACKPRESSURE_CYCLES, !older));
+      u_sink.hold(1'b1);
+      repeat (BACKPRESSURE_CYCLES) @(posedge clk);
+      if (u_tiles.full_buffers[!older] == full_before)
+        fail("no feed buffer of the younger group filled while wgt_ready was low");
+      else
+        note($sformatf("feed buffers of slot %0d filled %0d times during the hold", !older,
+                       u_tiles.full_buffers[!older] - full_before));
+      if (u_tiles.relayed[older] != RELAYED_COLUMNS)
+        fail($sformatf("the older group's relay stopped at columns %h while wgt_ready was low",
+                       u_tiles.relayed[older]));
+      u_sink.hold(1'b0);
+    end
+    wait_groups(2);
+
+    // Keep block 0 of the older group waiting until the younger group's block 7 has been relayed
+    send_groups(2, 2);
+    while (u_scoreboard.groups_done != 2 || u_scoreboard.beat != WEIGHT_BEATS - 8 || !wgt_valid)
+      @(posedge clk);
+    older = u_tiles.leaving_slots[0];
+    note("wgt_ready held low at block 0 of the older group");
+    u_sink.hold(1'b1);
+    waited = 0;
+    while (u_tiles.relayed[!older][63:56] != 8'hFF && waited < LIMIT_CYCLES) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (u_tiles.relayed[!older][63:56] != 8'hFF)
+      fail($sformatf("the younger group's block 7 was not finished within %0d cycles while the older group's block 0 waited",
+                     LIMIT_CYCLES));
+    else begin
+      note($sformatf("the younger group's block 7 was relayed %0d cycles into the hold", waited));
+      repeat (GRANT_EXTRA_CYCLES) @(posedge clk);
+    end
+    u_sink.hold(1'b0);
+    wait_groups(4);
+
+    // Hold for 20,000 cycles: both groups finish inside, and the inputs stop with both staging regions full
+    first = 4;
+    taken_before = u_residual.beats_taken;
+    send_groups(first, 5);
+    wait_two_groups(LIMIT_CYCLES, reached);
+    if (reached) begin
+      note($sformatf("wgt_ready held low for %0d cycles with two groups in the tiles", LONG_CYCLES));
+      u_sink.hold(1'b1);
+      repeat (LONG_CYCLES - QUIET_CYCLES) @(posedge clk);
+      taken = u_residual.beats_taken;
+      repeat (QUIET_CYCLES) @(posedge clk);
+      done = u_scoreboard.groups_done - first;
+      if (u_tiles.relayed[0] != RELAYED_COLUMNS || u_tiles.relayed[1] != RELAYED_COLUMNS)
+        fail($sformatf("groups in the tiles did not finish during the hold: columns relayed %h in slot 0, %h in slot 1",
+                       u_tiles.relayed[0], u_tiles.relayed[1]));
+      if (u_residual.beats_taken != taken)
+        fail($sformatf("%0d residual beats taken in the last %0d cycles of the hold", u_residual.beats_taken - taken,
+                       QUIET_CYCLES));
+      if (u_residual.beats_taken - taken_before > (done + 4) * RESIDUAL_BEATS)
+        fail($sformatf("%0d residual beats taken with %0d groups out, more than two slots and two staging regions hold",
+                       u_residual.beats_taken - taken_before, done));
+      note($sformatf("%0d residual beats taken and %0d groups out at the end of the hold",
+                     u_residual.beats_taken - taken_before, done));
+      u_sink.hold(1'b0);
+    end
+    wait_groups(first + 5);
+    check_counters("after the holds");
+  endtask
+
+  // Groups after no gap, an idle period and a pause, each first grant reaching tile 7 before its NOISE word,
+  // then groups timed so that a younger group's first ports reach tiles that are still on the older group's covariance
+  task automatic run_gaps();
+    localparam int IDLE_CYCLES = 10000;
+    localparam int PAUSE_CYCLES = 5000;
+    localparam int LIMIT_CYCLES = 30000;
+    int delays [2] = '{0, 600};
+    int admitted;
+    int next;
+    int waited;
+    start_domains();
+    u_sink.configure(0, 1);
+    send_groups(0, 2);
+    wait_groups(2);
+
+    // Idle period, then a group held by CONTROL.pause
+    note($sformatf("idle for %0d cycles", IDLE_CYCLES));
+    repeat (IDLE_CYCLES) @(posedge clk);
+    u_tiles.check_idle();
+    write_register(ADDRESS_CONTROL, 32'h1);
+    admitted = u_tiles.admitted;
+    send_groups(2, 1);
+    repeat (PAUSE_CYCLES) @(posedge clk);
+    if (u_tiles.admitted != admitted)
+      fail("a group was admitted while CONTROL.pause was set");
+    expect_register(ADDRESS_EXPONENTS, EXPONENTS_MASK, group_exponents(1), "EXPONENTS while paused");
+    write_register(ADDRESS_CONTROL, 32'h0);
+    note("pause released");
+    wait_groups(3);
+
+    // Offer two groups from the first relay of a lone group on, so the third follows the second at once
+    next = 3;
+    foreach (delays[round]) begin
+      send_groups(next, 1);
+      waited = 0;
+      while (u_tiles.relayed[0] == 64'h0 && u_tiles.relayed[1] == 64'h0 && waited < LIMIT_CYCLES) begin
+        @(posedge clk);
+        waited++;
+      end
+      repeat (delays[round]) @(posedge clk);
+      note($sformatf("next two groups offered %0d cycles after the first relay", delays[round]));
+      send_groups(next + 1, 2);
+      next += 3;
+      wait_groups(next);
+    end
+    check_counters("after the gaps");
+    if (u_tiles.store_overlaps == 0)
+      fail("no younger group's first port reached a tile while the older group's row 31 was open there");
+    else
+      note($sformatf("%0d younger first ports reached a tile with the older group's row 31 open",
+                     u_tiles.store_overlaps));
   endtask
 
   // Every register's outcome
@@ -689,6 +935,7 @@ module irc_bench;
 
   // rst_n alone over a register crossing and in mid-traffic
   task automatic run_reset_clk();
+    bit reached;
     start_domains();
     u_residual.configure(0, 1'b1);
     u_channel.configure(0, 1'b1);
@@ -723,6 +970,16 @@ module irc_bench;
     u_sink.hold(1'b0);
     wait_groups(1);
     check_counters("after rst_n");
+
+    // Reset with two groups in the tiles
+    send_groups(1, 2);
+    wait_two_groups(30000, reached);
+    if (reached) begin
+      note("rst_n with two groups in the tiles");
+      clk_reset_and_resume(3, 2);
+    end
+    wait_groups(2);
+    check_counters("after rst_n with two groups in the tiles");
   endtask
 
   // reg_rst_n alone during register traffic, with groups running
@@ -826,6 +1083,8 @@ module irc_bench;
       "workload": case_name = "workload";
       "regs": case_name = "edges";
       "reset_clk", "reset_reg", "reset_both": case_name = "resets";
+      "stall": case_name = "inflight";
+      "gaps": case_name = "random";
       default: case_name = "";
     endcase
     $display("[%s] Landler-IRC bench, case %s", name, case_name);
@@ -837,13 +1096,15 @@ module irc_bench;
         "smoke": run_stream(0, 0, 1, 0);
         "random": run_stream(0, 10, 4, 0);
         "inflight": run_stream(30, 40, 16, 3000);
-        "edges": run_stream(0, 0, 1, 0);
+        "edges": run_stream(0, 0, 1, 0, 1'b1);
         "muted": run_stream(0, 0, 1, 0);
         "workload": run_workload();
         "regs": run_regs();
         "reset_clk": run_reset_clk();
         "reset_reg": run_reset_reg();
         "reset_both": run_reset_both();
+        "stall": run_stall();
+        "gaps": run_gaps();
         default: ;
       endcase
     end
@@ -851,6 +1112,11 @@ module irc_bench;
     // Verdict
     if (u_scoreboard.groups_pending() != 0)
       fail($sformatf("%0d groups still expected at the end", u_scoreboard.groups_pending()));
+    else if (case_name != "") begin
+      repeat (8) @(posedge clk);
+      u_tiles.check_idle();
+    end
+    u_tiles.report();
     if (failures == 0)
       $display("BENCH PASS");
     else

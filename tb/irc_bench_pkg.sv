@@ -41,6 +41,39 @@ package irc_bench_pkg;
   logic [127:0] weight_beats [MAX_GROUPS * WEIGHT_BEATS];
   logic [7:0] weight_exponents [MAX_GROUPS * WEIGHT_BEATS];
   logic [31:0] group_info [MAX_GROUPS];
+  logic [7:0] tile_clamps [MAX_GROUPS];
+
+  // Tile ports, sampled at every rising edge by the checker bound into each tile
+  typedef struct packed {
+    logic         rst_n;
+    logic         feed_valid;
+    logic [18:0]  feed_tag;
+    logic [63:0]  feed_data;
+    logic [1:0]   feed_credit;
+    logic         bank_ce;
+    logic         bank_we;
+    logic [7:0]   bank_addr;
+    logic         sol_valid;
+    logic         sol_output;
+    logic         sol_slot;
+    logic [2:0]   sol_column;
+    logic [127:0] sol_data;
+    logic [7:0]   sol_exponent;
+    logic         sol_last;
+    logic         sol_clamp;
+    logic         sol_relay_credit;
+    logic         sol_grant;
+    logic         sol_grant_slot;
+    logic         piv_in_valid;
+    logic [15:0]  piv_in_tag;
+    logic [1:0]   piv_in_credit;
+    logic         piv_out_valid;
+    logic [15:0]  piv_out_tag;
+    logic [1:0]   piv_out_credit;
+  } tile_sample_t;
+
+  tile_sample_t tile_samples [8];
+  int tile_sample_count [8] = '{default: 0};
 
   // Run state
   string test_name = "none";
@@ -70,7 +103,7 @@ package irc_bench_pkg;
 
   // Load tests/cases/NAME.* from the project root
   function automatic bit load_case(string name);
-    string suffixes [7] = '{"groups", "res", "noise", "chn", "wgt", "wexp", "info"};
+    string suffixes [8] = '{"groups", "res", "noise", "chn", "wgt", "wexp", "info", "clamps"};
     string stem;
     stem = {"tests/cases/", name};
 
@@ -96,6 +129,7 @@ package irc_bench_pkg;
     $readmemh({stem, ".wgt"}, weight_beats);
     $readmemh({stem, ".wexp"}, weight_exponents);
     $readmemh({stem, ".info"}, group_info);
+    $readmemh({stem, ".clamps"}, tile_clamps);
 
     // Refuse a case written with one exponent per block
     if ($isunknown(weight_exponents[group_count * WEIGHT_BEATS - 1])) begin
@@ -111,12 +145,28 @@ package irc_bench_pkg;
     return group_info[group][16];
   endfunction
 
+  // Clamp flag of the pivots that tile J factored
+  function automatic bit block_clamp(int group, int tile);
+    return tile_clamps[group][tile];
+  endfunction
+
   // EXPONENTS layout: er in [3:0], eh in [11:8], cs in [20:16]
   localparam logic [31:0] EXPONENTS_MASK = 32'h001F_0F0F;
 
   function automatic logic [31:0] group_exponents(int group);
     return {11'h0, group_info[group][28:24], 4'h0, group_info[group][11:8], 4'h0, group_info[group][3:0]};
   endfunction
+
+  // Sustained-workload interval of the schedule model at N = 1, 2 and 3 (run record Schedule model,
+  // Relay credit on relay), and the measured interval's allowed departure from it in percent
+  localparam int SCHEDULE_INTERVAL [1:3] = '{3237, 2523, 2517};
+  localparam int INTERVAL_TOLERANCE_PERCENT = 5;
+
+  // Relayed columns of a group, bit 8I + l for column l of block I (blocks 1 to 7)
+  localparam logic [63:0] RELAYED_COLUMNS = 64'hFFFF_FFFF_FFFF_FF00;
+
+  // Chain credits that tile J returns upstream for each group (specification, Tile interface)
+  localparam int CHAIN_ALLOWANCE [8] = '{0, 36, 68, 96, 120, 140, 156, 168};
 
   // Check an ID read
   function automatic bit id_valid(logic [31:0] value);

@@ -1,0 +1,624 @@
+// Tile port checks
+
+module irc_bench_tile_monitor (
+  input  logic clk,
+  input  logic armed,
+  input  logic domain_reset,
+  input  logic wgt_valid,
+  input  logic wgt_ready,
+  input  logic wgt_last
+);
+
+  import irc_bench_pkg::*;
+
+  // Tile ports of the cycle being checked
+  logic              tile_rst_n;
+  logic [7:0]        feed_valid;
+  logic [7:0][18:0]  feed_tag;
+  logic [7:0][63:0]  feed_data;
+  logic [7:0][1:0]   feed_credit;
+  logic [7:0]        bank_ce;
+  logic [7:0]        bank_we;
+  logic [7:0][7:0]   bank_addr;
+  logic [7:0]        sol_valid;
+  logic [7:0]        sol_output;
+  logic [7:0]        sol_slot;
+  logic [7:0][2:0]   sol_column;
+  logic [7:0][127:0] sol_data;
+  logic [7:0][7:0]   sol_exponent;
+  logic [7:0]        sol_last;
+  logic [7:0]        sol_clamp;
+  logic [7:0]        sol_relay_credit;
+  logic [7:0]        sol_grant;
+  logic [7:0]        sol_grant_slot;
+  logic [7:0]        piv_in_valid;
+  logic [7:0][15:0]  piv_in_tag;
+  logic [7:0][1:0]   piv_in_credit;
+  logic [7:0]        piv_out_valid;
+  logic [7:0][15:0]  piv_out_tag;
+  logic [7:0][1:0]   piv_out_credit;
+
+  // Bench signals of the same cycle
+  logic armed_sample;
+  logic domain_reset_sample;
+  logic wgt_taken_last;
+  int samples_seen [8] = '{default: 0};
+  bit rising_seen = 1'b0;
+
+  // Feed word kinds
+  localparam logic [2:0] KIND_NOISE = 3'd1;
+  localparam logic [2:0] KIND_SNAP = 3'd2;
+  localparam logic [2:0] KIND_CHAN = 3'd3;
+  localparam logic [2:0] KIND_WBLK = 3'd5;
+
+  localparam int FEED_BUFFER_WORDS = 16;
+  localparam int SLOT_REGION_WORDS = 104;
+
+  // A held column must be relayed within this many cycles; the specification gives no bound, so this one
+  // is about one group interval, far above a relay that waits only for feed credits
+  longint relay_bound = 4000;
+
+  // Feed words and credits of each tile and slot
+  int feed_held [8][2];
+  int noise_words [8][2];
+  int snap_words [8][2];
+  int chan_words [8][2];
+  int wblk_words [8][2];
+
+  // Chain credits: held by a sender, open at a receiver, and counted over a group
+  int chain_held [8][2];
+  int chain_open [8][2];
+  int chain_returned [8][2];
+  int chain_arrived [8][2];
+  int next_row [8][2];
+  logic [7:0] y_columns [8][2];
+
+  // Relay offers, one register a tile
+  int offers_in_flight [8];
+  bit offer_pending [8];
+  bit offer_slot [8];
+  logic [2:0] offer_column [8];
+  logic [127:0] offer_data [8];
+  logic [7:0] offer_exponent [8];
+  longint offer_cycle [8];
+  bit offer_late [8];
+  logic [63:0] relayed [2];
+  bit relay_open;
+  logic [18:0] relay_tag;
+
+  // Grants and output beats
+  int grant_left [8][2];
+  int next_grant_tile;
+  int output_tile;
+  int output_column;
+
+  // Groups in admission order and the slots that hold them
+  int groups [$];
+  bit output_slots [$];
+  bit leaving_slots [$];
+  bit occupied [2];
+  int admitted = 0;
+  bit row_written [8][2];
+
+  // Figures that the directed runs read
+  int busy_passes = 0;
+  int full_buffers [2];
+  int store_overlaps = 0;
+
+  bit reset_seen = 1'b0;
+  bit tile_reset_before = 1'b1;
+
+  // Report a broken rule
+  function automatic void violation(string text);
+    fail({"tile ports: ", text});
+  endfunction
+
+  function automatic void expect_group(int group);
+    groups.push_back(group);
+  endfunction
+
+  // Clear the state of one slot when its group leaves or the tiles are reset
+  function automatic void clear_slot(int slot);
+    for (int tile = 0; tile < 8; tile++) begin
+      noise_words[tile][slot] = 0;
+      snap_words[tile][slot] = 0;
+      chan_words[tile][slot] = 0;
+      wblk_words[tile][slot] = 0;
+      chain_returned[tile][slot] = 0;
+      chain_arrived[tile][slot] = 0;
+      next_row[tile][slot] = 4 * tile + 4;
+      y_columns[tile][slot] = 8'h00;
+      row_written[tile][slot] = 1'b0;
+    end
+    relayed[slot] = 64'h0;
+    occupied[slot] = 1'b0;
+  endfunction
+
+  function automatic void clear_all();
+    for (int tile = 0; tile < 8; tile++) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        feed_held[tile][slot] = 0;
+        chain_held[tile][slot] = 0;
+        chain_open[tile][slot] = 0;
+        grant_left[tile][slot] = 0;
+      end
+      offers_in_flight[tile] = 0;
+      offer_pending[tile] = 1'b0;
+      offer_late[tile] = 1'b0;
+    end
+    clear_slot(0);
+    clear_slot(1);
+    relay_open = 1'b0;
+    next_grant_tile = 7;
+    output_tile = 7;
+    output_column = 0;
+    output_slots.delete();
+    leaving_slots.delete();
+    admitted = 0;
+  endfunction
+
+  // Tiles that a feed word addresses
+  function automatic logic [7:0] addressed(logic [18:0] tag);
+    logic [2:0] kind;
+    logic [6:0] index;
+    logic [7:0] tiles;
+    kind = tag[17:15];
+    index = tag[14:8];
+    tiles = 8'h00;
+    for (int tile = 0; tile < 8; tile++) begin
+      case (kind)
+        KIND_NOISE: tiles[tile] = 1'b1;
+        KIND_SNAP: tiles[tile] = tile <= int'(index[4:2]);
+        KIND_CHAN: tiles[tile] = tile == int'(index);
+        KIND_WBLK: tiles[tile] = tile < int'(index[6:4]);
+        default: tiles[tile] = 1'b0;
+      endcase
+    end
+    return tiles;
+  endfunction
+
+  // Hold a feed word to the table of kinds
+  function automatic void check_feed_tag(logic [18:0] tag);
+    logic [2:0] kind;
+    logic [6:0] index;
+    kind = tag[17:15];
+    index = tag[14:8];
+    if (kind == KIND_NOISE && index != 7'd0)
+      violation($sformatf("NOISE word with index %0d", index));
+    else if (kind == KIND_SNAP && index > 7'd31)
+      violation($sformatf("SNAP word for port %0d", index));
+    else if (kind == KIND_CHAN && index > 7'd7)
+      violation($sformatf("CHAN word for tile %0d", index));
+    else if (kind == KIND_WBLK && index[6:4] == 3'd0)
+      violation("WBLK word of block 0");
+    else if (kind != KIND_NOISE && kind != KIND_SNAP && kind != KIND_CHAN && kind != KIND_WBLK)
+      violation($sformatf("feed word of kind %0d", kind));
+    if (kind != KIND_WBLK && tag[7:0] != 8'h00)
+      violation($sformatf("feed word of kind %0d with exponent field %h", kind, tag[7:0]));
+  endfunction
+
+  // Admit a group at its NOISE word
+  function automatic void admit(bit slot);
+    if (occupied[slot])
+      violation($sformatf("NOISE word of slot %0d while the slot holds a group", slot));
+    if (admitted == 0 && slot != 1'b0)
+      violation("first group after reset took slot 1");
+    occupied[slot] = 1'b1;
+    output_slots.push_back(slot);
+    leaving_slots.push_back(slot);
+    admitted++;
+  endfunction
+
+  // Feed port of every tile
+  function automatic void watch_feed();
+    logic [7:0] tiles;
+    bit slot;
+    bit other;
+    logic [2:0] kind;
+    logic [6:0] index;
+
+    for (int tile = 0; tile < 8; tile++) begin
+      for (int s = 0; s < 2; s++) begin
+        if (feed_credit[tile][s]) begin
+          feed_held[tile][s]--;
+          if (feed_held[tile][s] < 0)
+            violation($sformatf("tile %0d returned a feed credit of slot %0d with no word held", tile, s));
+        end
+      end
+    end
+
+    // Words on the bus, as tile 0 sees them
+    if (feed_valid[0]) begin
+      check_feed_tag(feed_tag[0]);
+      slot = feed_tag[0][18];
+      kind = feed_tag[0][17:15];
+      index = feed_tag[0][14:8];
+      if (kind == KIND_NOISE)
+        admit(slot);
+      else if (!occupied[slot])
+        violation($sformatf("feed word of kind %0d for slot %0d, which holds no group", kind, slot));
+
+      // Count other tiles' CHAN words that pass a full tile 0
+      if (kind == KIND_CHAN && index != 7'd0 && feed_held[0][slot] == FEED_BUFFER_WORDS)
+        busy_passes++;
+
+      // Count the younger group's column-store ports that arrive while the other slot's last row is open
+      other = !slot;
+      if (kind == KIND_SNAP && occupied[other] && index[1:0] == 2'd0 && !row_written[index[4:2]][other]
+          && snap_words[index[4:2]][slot] == 0)
+        store_overlaps++;
+
+      // Relay words go back to back, word 0 first
+      if (kind == KIND_WBLK) begin
+        if (index[0] == 1'b0) begin
+          if (relay_open)
+            violation("relay word 0 while word 1 of the column before is due");
+          relay_open = 1'b1;
+          relay_tag = feed_tag[0];
+        end else if (!relay_open || feed_tag[0] != {relay_tag[18:9], 1'b1, relay_tag[7:0]})
+          violation($sformatf("relay word 1 %h does not follow its word 0 %h", feed_tag[0], relay_tag));
+        else
+          relay_open = 1'b0;
+        check_relay(feed_tag[0], feed_data[0]);
+      end else if (relay_open)
+        violation("relay word 1 is not in the cycle after word 0");
+    end else if (relay_open)
+      violation("relay word 1 is not in the cycle after word 0");
+
+    // Addressed words at each tile's port
+    for (int tile = 0; tile < 8; tile++) begin
+      if (feed_valid[tile]) begin
+        tiles = addressed(feed_tag[tile]);
+        slot = feed_tag[tile][18];
+        kind = feed_tag[tile][17:15];
+        if (tiles[tile]) begin
+          feed_held[tile][slot]++;
+          if (feed_held[tile][slot] > FEED_BUFFER_WORDS)
+            violation($sformatf("feed buffer overflow: %0d words of slot %0d held at tile %0d",
+                                feed_held[tile][slot], slot, tile));
+          if (feed_held[tile][slot] == FEED_BUFFER_WORDS)
+            full_buffers[slot]++;
+          case (kind)
+            KIND_NOISE: noise_words[tile][slot]++;
+            KIND_SNAP: snap_words[tile][slot]++;
+            KIND_CHAN: chan_words[tile][slot]++;
+            KIND_WBLK: wblk_words[tile][slot]++;
+            default: ;
+          endcase
+        end
+      end
+    end
+  endfunction
+
+  // Match a relay word with the offer that it carries
+  function automatic void check_relay(logic [18:0] tag, logic [63:0] data);
+    int tile;
+    bit slot;
+    bit half;
+    logic [2:0] column;
+    tile = int'(tag[14:12]);
+    column = tag[11:9];
+    half = tag[8];
+    slot = tag[18];
+    if (!offer_pending[tile] || offer_slot[tile] != slot || offer_column[tile] != column) begin
+      violation($sformatf("relay of block %0d column %0d slot %0d, which tile %0d has not offered",
+                          tile, column, slot, tile));
+      return;
+    end
+    if (data != offer_data[tile][64 * half +: 64] || tag[7:0] != offer_exponent[tile])
+      violation($sformatf("relay word %0d of block %0d column %0d carries %h exponent %h, offered %h exponent %h",
+                          half, tile, column, data, tag[7:0], offer_data[tile][64 * half +: 64],
+                          offer_exponent[tile]));
+    if (half) begin
+      if (relayed[slot][8 * tile + int'(column)])
+        violation($sformatf("block %0d column %0d of slot %0d relayed twice", tile, column, slot));
+      relayed[slot][8 * tile + int'(column)] = 1'b1;
+      offer_pending[tile] = 1'b0;
+    end
+  endfunction
+
+  // Result port of every tile
+  function automatic void watch_results();
+    bit slot;
+    int group;
+    for (int tile = 0; tile < 8; tile++) begin
+
+      // Relay credit back to the tile
+      if (sol_relay_credit[tile]) begin
+        offers_in_flight[tile]--;
+        if (offers_in_flight[tile] < 0)
+          violation($sformatf("tile %0d got a relay credit with no offer in flight", tile));
+      end
+
+      // Grant of the next block
+      if (sol_grant[tile]) begin
+        slot = sol_grant_slot[tile];
+        if (tile != next_grant_tile)
+          violation($sformatf("grant to tile %0d while block %0d is next to leave", tile, next_grant_tile));
+        if (grant_left[tile][slot] != 0)
+          violation($sformatf("second grant to tile %0d slot %0d before its block left", tile, slot));
+        grant_left[tile][slot] = WEIGHT_COLUMNS;
+        next_grant_tile = tile == 0 ? 7 : tile - 1;
+      end
+
+      if (!sol_valid[tile])
+        continue;
+      slot = sol_slot[tile];
+
+      // Relay offer: one in flight, none from tile 0
+      if (!sol_output[tile]) begin
+        if (tile == 0)
+          violation("tile 0 made a relay offer");
+        if (offers_in_flight[tile] != 0)
+          violation($sformatf("tile %0d offered a column with its relay credit spent", tile));
+        if (!occupied[slot])
+          violation($sformatf("tile %0d offered a column of slot %0d, which holds no group", tile, slot));
+        offers_in_flight[tile]++;
+        offer_pending[tile] = 1'b1;
+        offer_slot[tile] = slot;
+        offer_column[tile] = sol_column[tile];
+        offer_data[tile] = sol_data[tile];
+        offer_exponent[tile] = sol_exponent[tile];
+        offer_cycle[tile] = clk_cycles;
+        offer_late[tile] = 1'b0;
+        continue;
+      end
+
+      // Output beat: granted, in column order, in group order
+      if (grant_left[tile][slot] == 0) begin
+        violation($sformatf("tile %0d sent an output beat of slot %0d without a grant", tile, slot));
+        continue;
+      end
+      if (int'(sol_column[tile]) != WEIGHT_COLUMNS - grant_left[tile][slot] || sol_last[tile] != (grant_left[tile][slot] == 1))
+        violation($sformatf("tile %0d output beat column %0d last %b, expected column %0d", tile, sol_column[tile],
+                            sol_last[tile], WEIGHT_COLUMNS - grant_left[tile][slot]));
+      grant_left[tile][slot]--;
+      if (output_slots.size() == 0) begin
+        violation($sformatf("tile %0d sent an output beat before its group's NOISE word", tile));
+        continue;
+      end
+      if (tile != output_tile || slot != output_slots[0] || int'(sol_column[tile]) != output_column)
+        violation($sformatf("output beat of tile %0d slot %0d column %0d, expected block %0d slot %0d column %0d",
+                            tile, slot, sol_column[tile], output_tile, output_slots[0], output_column));
+      if (groups.size() > 0) begin
+        group = groups[0];
+        if (sol_clamp[tile] != block_clamp(group, tile))
+          violation($sformatf("block %0d of group %0d has clamp flag %b, the model gives %b", tile, group,
+                              sol_clamp[tile], block_clamp(group, tile)));
+      end
+      output_column++;
+      if (output_column == WEIGHT_COLUMNS) begin
+        output_column = 0;
+        if (output_tile == 0) begin
+          output_tile = 7;
+          void'(output_slots.pop_front());
+          if (groups.size() > 0)
+            void'(groups.pop_front());
+        end else
+          output_tile--;
+      end
+    end
+
+    // Held columns wait only for credits
+    for (int tile = 1; tile < 8; tile++) begin
+      if (offer_pending[tile] && !offer_late[tile] && clk_cycles - offer_cycle[tile] > relay_bound) begin
+        violation($sformatf("column %0d of tile %0d held for %0d cycles without a relay", offer_column[tile],
+                            tile, relay_bound));
+        offer_late[tile] = 1'b1;
+      end
+    end
+  endfunction
+
+  // Pivot chain of every tile
+  function automatic void watch_chain();
+    bit slot;
+    int source;
+    int row;
+    logic [15:0] tag;
+    for (int tile = 0; tile < 8; tile++) begin
+      for (int s = 0; s < 2; s++) begin
+        if (piv_out_credit[tile][s])
+          chain_held[tile][s]++;
+        if (piv_in_credit[tile][s]) begin
+          chain_open[tile][s]++;
+          chain_returned[tile][s]++;
+          if (chain_returned[tile][s] > CHAIN_ALLOWANCE[tile])
+            violation($sformatf("tile %0d returned %0d chain credits of slot %0d, above its allowance of %0d",
+                                tile, chain_returned[tile][s], s, CHAIN_ALLOWANCE[tile]));
+        end
+      end
+
+      // Beats leave only on a credit from downstream; tile 7's output goes nowhere and needs none
+      if (piv_out_valid[tile] && tile < 7) begin
+        slot = piv_out_tag[tile][14];
+        chain_held[tile][slot]--;
+        if (chain_held[tile][slot] < 0)
+          violation($sformatf("tile %0d sent a chain beat of slot %0d without a credit", tile, slot));
+      end
+
+      // Beats arrive only into places that the receiver opened
+      if (!piv_in_valid[tile])
+        continue;
+      tag = piv_in_tag[tile];
+      slot = tag[14];
+      source = int'(tag[13:11]);
+      chain_open[tile][slot]--;
+      chain_arrived[tile][slot]++;
+      if (chain_open[tile][slot] < 0)
+        violation($sformatf("receive buffer overflow: beat of slot %0d reached tile %0d without a returned credit",
+                            slot, tile));
+      if (!occupied[slot])
+        violation($sformatf("pivot beat %h at tile %0d names slot %0d, which holds no group", tag, tile, slot));
+      if (source >= tile)
+        violation($sformatf("pivot beat %h at tile %0d comes from block %0d", tag, tile, source));
+
+      // A source's own beats: rows in index order, then each y column once
+      if (source != tile - 1)
+        continue;
+      if (!tag[15]) begin
+        row = int'(tag[4:0]);
+        if (tag[10:5] != 6'd0 || row != next_row[source][slot])
+          violation($sformatf("row beat %h from tile %0d, expected row %0d", tag, source, next_row[source][slot]));
+        next_row[source][slot] = row + 1;
+      end else begin
+        if (next_row[source][slot] != 32)
+          violation($sformatf("y column beat %h from tile %0d before its last row", tag, source));
+        if (y_columns[source][slot][tag[10:8]])
+          violation($sformatf("y column %0d of tile %0d slot %0d sent twice", tag[10:8], source, slot));
+        y_columns[source][slot][tag[10:8]] = 1'b1;
+      end
+    end
+  endfunction
+
+  // First write of a slot's row 31 marks the end of its covariance
+  function automatic void watch_banks();
+    int word;
+    for (int tile = 0; tile < 8; tile++) begin
+      if (bank_ce[tile] && bank_we[tile]) begin
+        word = 2 * (31 - 4 * tile);
+        for (int s = 0; s < 2; s++) begin
+          if (occupied[s] && int'(bank_addr[tile]) - s * SLOT_REGION_WORDS >= word
+              && int'(bank_addr[tile]) - s * SLOT_REGION_WORDS <= word + 1)
+            row_written[tile][s] = 1'b1;
+        end
+      end
+    end
+  endfunction
+
+  // Hold a leaving group's traffic to its fixed counts
+  function automatic void check_group_end(bit slot);
+    for (int tile = 0; tile < 8; tile++) begin
+      if (noise_words[tile][slot] != 1 || snap_words[tile][slot] != 6 * (32 - 4 * tile)
+          || chan_words[tile][slot] != 16 || wblk_words[tile][slot] != 16 * (7 - tile))
+        violation($sformatf("tile %0d slot %0d took NOISE %0d, SNAP %0d, CHAN %0d, WBLK %0d words, expected 1, %0d, 16, %0d",
+                            tile, slot, noise_words[tile][slot], snap_words[tile][slot], chan_words[tile][slot],
+                            wblk_words[tile][slot], 6 * (32 - 4 * tile), 16 * (7 - tile)));
+      if (feed_held[tile][slot] != 0)
+        violation($sformatf("tile %0d holds %0d feed words of slot %0d after its group left", tile,
+                            feed_held[tile][slot], slot));
+      if (chain_returned[tile][slot] != CHAIN_ALLOWANCE[tile] || chain_arrived[tile][slot] != CHAIN_ALLOWANCE[tile])
+        violation($sformatf("tile %0d slot %0d returned %0d chain credits and took %0d beats, expected %0d each",
+                            tile, slot, chain_returned[tile][slot], chain_arrived[tile][slot], CHAIN_ALLOWANCE[tile]));
+      if (chain_held[tile][slot] != 0)
+        violation($sformatf("tile %0d holds %0d chain credits of slot %0d after its group left", tile,
+                            chain_held[tile][slot], slot));
+      if (tile < 7 && (next_row[tile][slot] != 32 || y_columns[tile][slot] != 8'hFF))
+        violation($sformatf("tile %0d sent rows up to %0d and y columns %b of slot %0d", tile,
+                            next_row[tile][slot] - 1, y_columns[tile][slot], slot));
+      if (grant_left[tile][slot] != 0)
+        violation($sformatf("grant to tile %0d slot %0d dropped with %0d beats left", tile, slot,
+                            grant_left[tile][slot]));
+    end
+    if (relayed[slot] != RELAYED_COLUMNS)
+      violation($sformatf("columns relayed for slot %0d: %h, expected every column of blocks 1 to 7",
+                          slot, relayed[slot]));
+    clear_slot(slot);
+  endfunction
+
+  // Print what the directed runs reached
+  function automatic void report();
+    note($sformatf("tile ports: %0d groups admitted, %0d CHAN words passed a full tile 0, %0d column-store overlaps, feed buffers full %0d and %0d times in slots 0 and 1",
+                   admitted, busy_passes, store_overlaps, full_buffers[0], full_buffers[1]));
+  endfunction
+
+  // Check that nothing is left in flight once every group has left
+  // Tile 7 may already hold the grant of the next group's block, which waits for that group's NOISE word.
+  function automatic void check_idle();
+    bit early_grant;
+    for (int tile = 0; tile < 8; tile++) begin
+      for (int s = 0; s < 2; s++) begin
+        early_grant = tile == 7 && grant_left[tile][s] == WEIGHT_COLUMNS && next_grant_tile == 6;
+        if (feed_held[tile][s] != 0 || chain_held[tile][s] != 0 || chain_open[tile][s] != 0
+            || (grant_left[tile][s] != 0 && !early_grant))
+          violation($sformatf("idle tile %0d slot %0d: feed words %0d, chain credits held %0d and open %0d, grant %0d",
+                              tile, s, feed_held[tile][s], chain_held[tile][s], chain_open[tile][s],
+                              grant_left[tile][s]));
+      end
+      if (offers_in_flight[tile] != 0 || offer_pending[tile])
+        violation($sformatf("idle tile %0d has an offer in flight", tile));
+    end
+    if (occupied[0] || occupied[1])
+      violation($sformatf("slots %b still hold groups with none expected", {occupied[1], occupied[0]}));
+    note($sformatf("tile ports idle: %0d groups admitted since reset", admitted));
+  endfunction
+
+  // Watch every tile port
+  initial begin
+    clear_all();
+    full_buffers = '{0, 0};
+  end
+
+  // Take the bench's own signals with the tiles' samples
+  always @(posedge clk) begin
+    armed_sample = armed;
+    domain_reset_sample = domain_reset;
+    wgt_taken_last = wgt_valid && wgt_ready && wgt_last && !domain_reset;
+    rising_seen = 1'b1;
+  end
+
+  // Gather every tile's ports from its bound sampler
+  function automatic void gather();
+    for (int tile = 0; tile < 8; tile++) begin
+      if (tile_sample_count[tile] != samples_seen[tile] + 1)
+        violation($sformatf("tile %0d was sampled %0d times in one cycle", tile, tile_sample_count[tile] - samples_seen[tile]));
+      samples_seen[tile] = tile_sample_count[tile];
+      feed_valid[tile] = tile_samples[tile].feed_valid;
+      feed_tag[tile] = tile_samples[tile].feed_tag;
+      feed_data[tile] = tile_samples[tile].feed_data;
+      feed_credit[tile] = tile_samples[tile].feed_credit;
+      bank_ce[tile] = tile_samples[tile].bank_ce;
+      bank_we[tile] = tile_samples[tile].bank_we;
+      bank_addr[tile] = tile_samples[tile].bank_addr;
+      sol_valid[tile] = tile_samples[tile].sol_valid;
+      sol_output[tile] = tile_samples[tile].sol_output;
+      sol_slot[tile] = tile_samples[tile].sol_slot;
+      sol_column[tile] = tile_samples[tile].sol_column;
+      sol_data[tile] = tile_samples[tile].sol_data;
+      sol_exponent[tile] = tile_samples[tile].sol_exponent;
+      sol_last[tile] = tile_samples[tile].sol_last;
+      sol_clamp[tile] = tile_samples[tile].sol_clamp;
+      sol_relay_credit[tile] = tile_samples[tile].sol_relay_credit;
+      sol_grant[tile] = tile_samples[tile].sol_grant;
+      sol_grant_slot[tile] = tile_samples[tile].sol_grant_slot;
+      piv_in_valid[tile] = tile_samples[tile].piv_in_valid;
+      piv_in_tag[tile] = tile_samples[tile].piv_in_tag;
+      piv_in_credit[tile] = tile_samples[tile].piv_in_credit;
+      piv_out_valid[tile] = tile_samples[tile].piv_out_valid;
+      piv_out_tag[tile] = tile_samples[tile].piv_out_tag;
+      piv_out_credit[tile] = tile_samples[tile].piv_out_credit;
+    end
+    tile_rst_n = tile_samples[0].rst_n;
+  endfunction
+
+  // Check one cycle
+  function automatic void check_cycle();
+    if (domain_reset_sample && !reset_seen)
+      groups.delete();
+    reset_seen = domain_reset_sample;
+    gather();
+
+    // Tiles ignore their ports from their own reset to one cycle after it
+    if (!armed_sample || tile_rst_n !== 1'b1 || tile_reset_before)
+      clear_all();
+    else begin
+      watch_feed();
+      watch_banks();
+      watch_results();
+      watch_chain();
+      if (wgt_taken_last) begin
+        if (leaving_slots.size() == 0)
+          violation("last weight beat of a group that was never admitted");
+        else
+          check_group_end(leaving_slots.pop_front());
+      end
+    end
+    tile_reset_before = tile_rst_n !== 1'b1;
+  endfunction
+
+  // Check at the falling edge, once every sampler has run
+  always @(negedge clk) begin
+    if (rising_seen)
+      check_cycle();
+  end
+
+endmodule

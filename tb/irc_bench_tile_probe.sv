@@ -1,0 +1,67 @@
+// Tile port sampler
+
+module irc_bench_tile_probe (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [2:0]   tile_index,
+  input  logic         feed_valid,
+  input  logic [18:0]  feed_tag,
+  input  logic [63:0]  feed_data,
+  input  logic [1:0]   feed_credit,
+  input  logic         bank_ce,
+  input  logic         bank_we,
+  input  logic [7:0]   bank_addr,
+  input  logic         sol_valid,
+  input  logic         sol_output,
+  input  logic         sol_slot,
+  input  logic [2:0]   sol_column,
+  input  logic [127:0] sol_data,
+  input  logic [7:0]   sol_exponent,
+  input  logic         sol_last,
+  input  logic         sol_clamp,
+  input  logic         sol_relay_credit,
+  input  logic         sol_grant,
+  input  logic         sol_grant_slot,
+  input  logic         piv_in_valid,
+  input  logic [15:0]  piv_in_tag,
+  input  logic [1:0]   piv_in_credit,
+  input  logic         piv_out_valid,
+  input  logic [15:0]  piv_out_tag,
+  input  logic [1:0]   piv_out_credit
+);
+
+  import irc_bench_pkg::*;
+
+  // Copy the ports as they stood before the edge, for the tile monitor to read at the falling edge
+  always @(posedge clk) begin
+    tile_samples[tile_index] = '{
+      rst_n: rst_n,
+      feed_valid: feed_valid,
+      feed_tag: feed_tag,
+      feed_data: feed_data,
+      feed_credit: feed_credit,
+      bank_ce: bank_ce,
+      bank_we: bank_we,
+      bank_addr: bank_addr,
+      sol_valid: sol_valid,
+      sol_output: sol_output,
+      sol_slot: sol_slot,
+      sol_column: sol_column,
+      sol_data: sol_data,
+      sol_exponent: sol_exponent,
+      sol_last: sol_last,
+      sol_clamp: sol_clamp,
+      sol_relay_credit: sol_relay_credit,
+      sol_grant: sol_grant,
+      sol_grant_slot: sol_grant_slot,
+      piv_in_valid: piv_in_valid,
+      piv_in_tag: piv_in_tag,
+      piv_in_credit: piv_in_credit,
+      piv_out_valid: piv_out_valid,
+      piv_out_tag: piv_out_tag,
+      piv_out_credit: piv_out_credit
+    };
+    tile_sample_count[tile_index]++;
+  end
+
+endmodule
