@@ -237,8 +237,9 @@ only the model checks and the schedule model have been run.
        triangle and columns leave as they finish; columns of ``w`` are
        relayed one at a time.
      - Schedule model at ``N = 1, 2, 3`` (3,216 cycles, latency 6,551 at
-       ``N = 1``); model checks of the column rule. Planned: bench
-       ``test=workload`` held within 5% of the model.
+       ``N = 1``); model checks of the column rule; bench ``test=workload``,
+       whose interval must lie within 5% of the schedule model's at the
+       configured ``N``.
    * - T2
      - A relay split by a low ``wgt_ready`` leaves the older group's last
        word behind the younger group's SNAP words, which fill tile 0's
@@ -247,9 +248,11 @@ only the model checks and the schedule model have been run.
      - Feed buffer space and credits per slot; relays take columns from the
        tiles' offers, not from the output, so ``wgt_ready`` never holds
        them; accumulator sets divided by kind.
-     - Planned: bench run with ``wgt_ready`` low for thousands of cycles
-       while two groups are in the tiles; assertion that every relayed
-       column reaches every addressed tile.
+     - Bench ``test=stall``, with ``wgt_ready`` low for 8,000 cycles from
+       the younger group's admission, which must fill its feed buffers and
+       leave the older group's relay complete; tile port monitor, which
+       matches every relay word to its offer and counts each group's WBLK
+       words at every tile.
    * - T3
      - Tile 7 finishes the younger group's ``w(7)`` while the weight output
        waits behind a low ``wgt_ready`` for the older group's ``w(0)``, sends
@@ -257,9 +260,10 @@ only the model checks and the schedule model have been run.
      - high
      - Slot bit on ``sol_``; the weight output grants a block only when it
        is the next to leave; the tile keeps finished columns until then.
-     - Planned: bench run with a ``wgt_ready`` pause timed to the younger
-       group's ``w(7)``; assertion that only the granted tile and slot
-       drives an output beat.
+     - Bench ``test=stall``, which holds the older group's block 0 until
+       the younger group's block 7 has been relayed; tile port monitor,
+       which takes an output beat only from a tile and slot holding a
+       grant, with grants and beats in group order.
    * - T4
      - Tile 2 needs about 3,387 cycles at ``N = 1`` with block operations
        that hold every accumulator, leaving almost nothing of 3,400.
@@ -274,8 +278,10 @@ only the model checks and the schedule model have been run.
      - medium
      - A tile's input register drops words that do not address it; credits
        are checked only at the addressed tiles.
-     - Planned: assertion that no feed buffer overflows; bench run with a
-       busy tile 0 while CHAN words for other tiles pass.
+     - Tile port monitor, which holds the words of each tile and slot to
+       16 and its credits to its words; bench ``test=workload``, which
+       fails unless CHAN words for other tiles pass while tile 0's feed
+       buffer is full.
    * - T6
      - Beats of several columns interleave at a tile, each needing its own
        ``L(J,K)``, so one resident block is applied to the wrong beat.
@@ -289,37 +295,40 @@ only the model checks and the schedule model have been run.
        testbench written from it rejects per-column exponents.
      - high
      - ``wgt_exponent`` is given per beat in the interface document.
-     - Planned: bench run with layers of very different power, checking
-       every beat's exponent.
+     - Bench ``test=random``, whose last two groups have layers from 0 to
+       30 dB down, checking every beat's exponent.
    * - U2
      - One clamp flag for both slots: a clamp in the younger group marks the
        older group's last block, or clearing it loses the older group's.
      - medium
      - One clamp flag per slot, cleared by that slot's NOISE word.
-     - Planned: bench run with a clean group followed by a clamped one,
-       checking ``CLAMPS`` and each block's flag.
+     - Bench ``test=edges`` (a clean group 2 followed by a clamped group
+       3), which reads ``CLAMPS`` as each group leaves; tile port monitor,
+       which checks each block's ``sol_clamp`` against the model.
    * - U3
      - The younger group's NOISE word can reach tile 7 while the older
        group's row 31 is still open, which is then narrowed with the wrong
        ``cs`` and noise term.
      - medium
      - The noise term and ``cs`` are kept per slot.
-     - Planned: bench groups back to back with different ``cs``.
+     - Bench ``test=workload``, in which five of the seven pairs of
+       groups back to back differ in ``cs``.
    * - U4
      - A shared column store is overwritten by the younger group's first
        ports while the older group's last covariance row still reads it.
      - medium
      - A SNAP word opens a covariance row only once every covariance row of
        the other slot is written.
-     - Planned: directed bench case that delays the older group's last
-       SNAP words at tile 0.
+     - Bench ``test=gaps``, which offers two groups at the first relay of
+       a lone group and fails unless a younger group's first port reaches
+       a tile before the older group's row 31 is written there.
    * - U5
      - Accumulator loads and the chain update's second rounded term, if
        they took MAC cycles, would put tile 2 at 3,994 cycles.
      - medium
      - Starting terms are loaded with the first product, and the second
        term is combined in the narrowing lane, at no MAC cycle.
-     - Schedule model counts products alone as issue cycles; planned bench
+     - Schedule model counts products alone as issue cycles; bench
        ``test=workload`` interval.
    * - U6
      - The Size section and the outlines still describe the first
@@ -334,7 +343,7 @@ only the model checks and the schedule model have been run.
      - low
      - ``L(J,K)`` has its own store at word ``2 (32 - 4J) + 8K`` of the
        slot's region.
-     - Planned: bench runs bit-exact.
+     - Every bench run, bit-exact against cases of the column rule.
    * - U8
      - A zero channel column starts at exponent 0, so the first chain update
        keeps 10 bits instead of 15.
@@ -354,8 +363,10 @@ only the model checks and the schedule model have been run.
        first, then highest block); the two-block rule is dropped, since
        back chain updates read ``L(I,J)`` from the bank.
      - Schedule model with the relay as specified, including idle gaps and a
-       stalled output. Planned: bench run with tile 7's last column
-       delayed; assertion that a held column is relayed within a bound.
+       stalled output; tile port monitor, which fails unless every offered
+       column is relayed within 4,000 cycles and a tile has at most one
+       offer in flight. Tile 7's last column cannot be delayed from the
+       block's ports.
    * - V2
      - A grant pulse can reach a tile before the group's NOISE word (first
        group after reset, pause or an idle gap); a tile that clears its
@@ -363,9 +374,10 @@ only the model checks and the schedule model have been run.
      - high
      - Each tile keeps a pending grant per slot, cleared only by the block
        leaving and by ``rst_n``.
-     - Schedule model with idle gaps. Planned: bench groups with gaps of 0
-       to 10,000 cycles, pause and resume, reset followed at once by a
-       group; assertion that no grant is dropped.
+     - Schedule model with idle gaps; bench ``test=gaps`` (no gap, 10,000
+       idle cycles, a paused group) and ``test=reset_clk`` (a group offered
+       at once after each reset); tile port monitor, in which every grant's
+       block leaves before its group does.
    * - V3
      - The interface document still said that a low ``wgt_ready`` stalls the
        solve and that at most one block waits inside.
@@ -373,8 +385,9 @@ only the model checks and the schedule model have been run.
      - The interface document gives the second structure's behaviour (both
        groups finish, up to 128 beats wait, inputs stop once both slots and
        both staging regions are full) and names the first structure's.
-     - Planned: bench run with ``wgt_ready`` low for 20,000 cycles with two
-       groups in the tiles.
+     - Bench ``test=stall``, with ``wgt_ready`` low for 20,000 cycles and
+       two groups in the tiles, which must both finish their relays while
+       the inputs stop with two groups staged.
    * - V4
      - With bank reads reserved at an operation's start, the older group can
        wait about 12 cycles for a younger group's update, not the two
@@ -396,7 +409,8 @@ only the model checks and the schedule model have been run.
      - medium
      - No such store: back chain updates read ``L(I,J)`` from the bank for
        every column; the size estimate is restated.
-     - Planned: trial synthesis of the revised tile; bench runs bit-exact.
+     - Planned: trial synthesis of the revised tile. Every bench run,
+       bit-exact against cases of the column rule.
    * - V7
      - The Solve blocks section started every channel column at exponent 0,
        against the model's -128 for a zero column.
@@ -408,4 +422,5 @@ only the model checks and the schedule model have been run.
        first finds one credit left.
      - low
      - A relay's first word waits for two credits at every addressed tile.
-     - Planned: feed bus assertion that a relay's words are back to back.
+     - Tile port monitor, in which word 1 of every relay follows its word 0
+       in the next cycle.
