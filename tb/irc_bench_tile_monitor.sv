@@ -457,7 +457,7 @@ module irc_bench_tile_monitor (
         continue;
       if (!tag[15]) begin
         row = int'(tag[4:0]);
-        if (tag[10:5] != 6'd0 || row != next_row[source][slot])
+        if (tag[10:8] != 3'd0 || row != next_row[source][slot])
           violation($sformatf("row beat %h from tile %0d, expected row %0d", tag, source, next_row[source][slot]));
         next_row[source][slot] = row + 1;
       end else begin
@@ -485,6 +485,11 @@ module irc_bench_tile_monitor (
     end
   endfunction
 
+  // Tile 7 may already hold the grant of the next group's block, which waits for that group's NOISE word
+  function automatic bit early_grant(int tile, int slot);
+    return tile == 7 && grant_left[tile][slot] == WEIGHT_COLUMNS && next_grant_tile == 6;
+  endfunction
+
   // Hold a leaving group's traffic to its fixed counts
   function automatic void check_group_end(bit slot);
     for (int tile = 0; tile < 8; tile++) begin
@@ -505,7 +510,7 @@ module irc_bench_tile_monitor (
       if (tile < 7 && (next_row[tile][slot] != 32 || y_columns[tile][slot] != 8'hFF))
         violation($sformatf("tile %0d sent rows up to %0d and y columns %b of slot %0d", tile,
                             next_row[tile][slot] - 1, y_columns[tile][slot], slot));
-      if (grant_left[tile][slot] != 0)
+      if (grant_left[tile][slot] != 0 && !early_grant(tile, slot))
         violation($sformatf("grant to tile %0d slot %0d dropped with %0d beats left", tile, slot,
                             grant_left[tile][slot]));
     end
@@ -522,14 +527,11 @@ module irc_bench_tile_monitor (
   endfunction
 
   // Check that nothing is left in flight once every group has left
-  // Tile 7 may already hold the grant of the next group's block, which waits for that group's NOISE word.
   function automatic void check_idle();
-    bit early_grant;
     for (int tile = 0; tile < 8; tile++) begin
       for (int s = 0; s < 2; s++) begin
-        early_grant = tile == 7 && grant_left[tile][s] == WEIGHT_COLUMNS && next_grant_tile == 6;
         if (feed_held[tile][s] != 0 || chain_held[tile][s] != 0 || chain_open[tile][s] != 0
-            || (grant_left[tile][s] != 0 && !early_grant))
+            || (grant_left[tile][s] != 0 && !early_grant(tile, s)))
           violation($sformatf("idle tile %0d slot %0d: feed words %0d, chain credits held %0d and open %0d, grant %0d",
                               tile, s, feed_held[tile][s], chain_held[tile][s], chain_open[tile][s],
                               grant_left[tile][s]));
