@@ -522,7 +522,7 @@ module irc_bench;
     u_sink.configure(stall_percent, stall_longest);
     send_groups(0, group_count);
 
-    // Stall the last block of the first group long enough for the next group's START to wait
+    // Stall the last block of the first group long enough for the group that takes its slot to wait
     if (block_stall > 0 && group_count > 1)
       stall_block_zero(0, block_stall);
 
