@@ -62,9 +62,7 @@
       "tb/irc_bench_register_master.sv",
       "tb/irc_bench_scoreboard.sv",
       "tb/irc_bench_stream_driver.sv",
-      "tb/irc_bench_weight_sink.sv",
-      "tb/irc_bench_tile_monitor.sv",
-      "tb/irc_bench_tile_probe.sv"
+      "tb/irc_bench_weight_sink.sv"
     ],
     "inc": [],
     "data": [

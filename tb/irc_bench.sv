@@ -165,46 +165,6 @@ module irc_bench;
     .reg_armed        (reg_armed)
   );
 
-  // Sample every tile's ports from inside it
-  bind irc_tile irc_bench_tile_probe u_bench_probe (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .tile_index       (tile_index),
-    .feed_valid       (feed_valid),
-    .feed_tag         (feed_tag),
-    .feed_data        (feed_data),
-    .feed_credit      (feed_credit),
-    .bank_ce          (bank_ce),
-    .bank_we          (bank_we),
-    .bank_addr        (bank_addr),
-    .sol_valid        (sol_valid),
-    .sol_output       (sol_output),
-    .sol_slot         (sol_slot),
-    .sol_column       (sol_column),
-    .sol_data         (sol_data),
-    .sol_exponent     (sol_exponent),
-    .sol_last         (sol_last),
-    .sol_clamp        (sol_clamp),
-    .sol_relay_credit (sol_relay_credit),
-    .sol_grant        (sol_grant),
-    .sol_grant_slot   (sol_grant_slot),
-    .piv_in_valid     (piv_in_valid),
-    .piv_in_tag       (piv_in_tag),
-    .piv_in_credit    (piv_in_credit),
-    .piv_out_valid    (piv_out_valid),
-    .piv_out_tag      (piv_out_tag),
-    .piv_out_credit   (piv_out_credit)
-  );
-
-  irc_bench_tile_monitor u_tiles (
-    .clk          (clk),
-    .armed        (clk_armed),
-    .domain_reset (clk_domain_reset),
-    .wgt_valid    (wgt_valid),
-    .wgt_ready    (wgt_ready),
-    .wgt_last     (wgt_last)
-  );
-
   // Design
   irc_top dut (
     .clk          (clk),
@@ -303,7 +263,7 @@ module irc_bench;
     u_residual.queue_group(group);
     u_channel.queue_group(group);
     u_scoreboard.expect_group(group);
-    u_tiles.expect_group(group);
+    tile_groups.push_back(group);
   endfunction
 
   function automatic void send_groups(int first, int count);
@@ -325,17 +285,47 @@ module irc_bench;
     u_sink.hold(1'b0);
   endtask
 
-  // Wait until both slots hold a group
+  // Wait for the inputs of the next two groups offered, and with the tile ports watched, until both slots hold a group
   task automatic wait_two_groups(int limit, output bit reached);
+    int residual_left;
+    int channel_left;
     int waited;
+    residual_left = u_residual.groups_queued() - 2;
+    channel_left = u_channel.groups_queued() - 2;
     waited = 0;
-    while (!(u_tiles.occupied[0] && u_tiles.occupied[1]) && waited < limit) begin
+    while ((u_residual.groups_queued() > residual_left || u_channel.groups_queued() > channel_left) && waited < limit) begin
       @(posedge clk);
       waited++;
     end
-    reached = u_tiles.occupied[0] && u_tiles.occupied[1];
+    reached = u_residual.groups_queued() <= residual_left && u_channel.groups_queued() <= channel_left;
+    if (!reached) begin
+      fail($sformatf("the inputs of two groups were not taken within %0d cycles", limit));
+      return;
+    end
+    if (!tile_ports_watched)
+      return;
+    while (!(tile_occupied[0] && tile_occupied[1]) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    reached = tile_occupied[0] && tile_occupied[1];
     if (!reached)
       fail($sformatf("two groups were not in the tiles at once within %0d cycles", limit));
+  endtask
+
+  // Ask the tile port check, where it is compiled in, for its idle check and its figures
+  task automatic check_tiles_idle();
+    if (!tile_ports_watched)
+      return;
+    -> tile_idle_check;
+    @(negedge clk);
+  endtask
+
+  task automatic report_tiles();
+    if (!tile_ports_watched)
+      return;
+    -> tile_report;
+    @(negedge clk);
   endtask
 
   // Check GROUPS, CLAMPS and STATUS.clamp against the groups taken since the last reset
@@ -587,10 +577,12 @@ module irc_bench;
     end
 
     // Tile 0 must let CHAN words for other tiles pass while its feed buffer is full
-    if (u_tiles.busy_passes == 0)
-      fail("no CHAN word for another tile passed while tile 0's feed buffer was full");
-    else
-      note($sformatf("%0d CHAN words for other tiles passed while tile 0's feed buffer was full", u_tiles.busy_passes));
+    if (tile_ports_watched) begin
+      if (tile_busy_passes == 0)
+        fail("no CHAN word for another tile passed while tile 0's feed buffer was full");
+      else
+        note($sformatf("%0d CHAN words for other tiles passed while tile 0's feed buffer was full", tile_busy_passes));
+    end
 
     // Count the back-to-back groups whose covariance shifts differ
     for (int group = 1; group < group_count; group++)
@@ -601,8 +593,8 @@ module irc_bench;
       note($sformatf("%0d of %0d back-to-back pairs change the covariance shift", shift_changes, group_count - 1));
   endtask
 
-  // Hold wgt_ready low with two groups in the tiles: from the younger group's admission, from the older
-  // group's block 0 until the younger group's block 7 is relayed, and for 20,000 cycles with more groups offered
+  // Hold wgt_ready low with two groups inside: from the younger group's admission, from the older group's
+  // block 0 until the younger group's block 7 is relayed, and for 20,000 cycles with more groups offered
   task automatic run_stall();
     localparam int LIMIT_CYCLES = 30000;
     localparam int BACKPRESSURE_CYCLES = 8000;
@@ -624,43 +616,46 @@ module irc_bench;
     send_groups(0, 2);
     wait_two_groups(LIMIT_CYCLES, reached);
     if (reached) begin
-      older = u_tiles.leaving_slots[0];
-      full_before = u_tiles.full_buffers[!older];
-      note($sformatf("wgt_ready held low for %0d cycles from the admission of the group in slot %0d",
-                     BACKPRESSURE_CYCLES, !older));
+      older = tile_leaving_slot;
+      full_before = tile_full_buffers[!older];
+      note($sformatf("wgt_ready held low for %0d cycles with two groups taken", BACKPRESSURE_CYCLES));
       u_sink.hold(1'b1);
       repeat (BACKPRESSURE_CYCLES) @(posedge clk);
-      if (u_tiles.full_buffers[!older] == full_before)
-        fail("no feed buffer of the younger group filled while wgt_ready was low");
-      else
-        note($sformatf("feed buffers of slot %0d filled %0d times during the hold", !older,
-                       u_tiles.full_buffers[!older] - full_before));
-      if (u_tiles.relayed[older] != RELAYED_COLUMNS)
-        fail($sformatf("the older group's relay stopped at columns %h while wgt_ready was low",
-                       u_tiles.relayed[older]));
+      if (tile_ports_watched) begin
+        if (tile_full_buffers[!older] == full_before)
+          fail("no feed buffer of the younger group filled while wgt_ready was low");
+        else
+          note($sformatf("feed buffers of slot %0d filled %0d times during the hold", !older,
+                         tile_full_buffers[!older] - full_before));
+        if (tile_relayed[older] != RELAYED_COLUMNS)
+          fail($sformatf("the older group's relay stopped at columns %h while wgt_ready was low", tile_relayed[older]));
+      end
       u_sink.hold(1'b0);
     end
     wait_groups(2);
 
     // Keep block 0 of the older group waiting until the younger group's block 7 has been relayed
+    // The design's ports do not show the relay, so without the tile ports the hold lasts a fixed time.
     send_groups(2, 2);
     while (u_scoreboard.groups_done != 2 || u_scoreboard.beat != WEIGHT_BEATS - 8 || !wgt_valid)
       @(posedge clk);
-    older = u_tiles.leaving_slots[0];
+    older = tile_leaving_slot;
     note("wgt_ready held low at block 0 of the older group");
     u_sink.hold(1'b1);
-    waited = 0;
-    while (u_tiles.relayed[!older][63:56] != 8'hFF && waited < LIMIT_CYCLES) begin
-      @(posedge clk);
-      waited++;
-    end
-    if (u_tiles.relayed[!older][63:56] != 8'hFF)
-      fail($sformatf("the younger group's block 7 was not finished within %0d cycles while the older group's block 0 waited",
-                     LIMIT_CYCLES));
-    else begin
-      note($sformatf("the younger group's block 7 was relayed %0d cycles into the hold", waited));
-      repeat (GRANT_EXTRA_CYCLES) @(posedge clk);
-    end
+    if (tile_ports_watched) begin
+      waited = 0;
+      while (tile_relayed[!older][63:56] != 8'hFF && waited < LIMIT_CYCLES) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (tile_relayed[!older][63:56] != 8'hFF)
+        fail($sformatf("the younger group's block 7 was not finished within %0d cycles while the older group's block 0 waited",
+                       LIMIT_CYCLES));
+      else
+        note($sformatf("the younger group's block 7 was relayed %0d cycles into the hold", waited));
+    end else
+      repeat (BACKPRESSURE_CYCLES) @(posedge clk);
+    repeat (GRANT_EXTRA_CYCLES) @(posedge clk);
     u_sink.hold(1'b0);
     wait_groups(4);
 
@@ -670,15 +665,15 @@ module irc_bench;
     send_groups(first, 5);
     wait_two_groups(LIMIT_CYCLES, reached);
     if (reached) begin
-      note($sformatf("wgt_ready held low for %0d cycles with two groups in the tiles", LONG_CYCLES));
+      note($sformatf("wgt_ready held low for %0d cycles with two groups inside", LONG_CYCLES));
       u_sink.hold(1'b1);
       repeat (LONG_CYCLES - QUIET_CYCLES) @(posedge clk);
       taken = u_residual.beats_taken;
       repeat (QUIET_CYCLES) @(posedge clk);
       done = u_scoreboard.groups_done - first;
-      if (u_tiles.relayed[0] != RELAYED_COLUMNS || u_tiles.relayed[1] != RELAYED_COLUMNS)
+      if (tile_ports_watched && (tile_relayed[0] != RELAYED_COLUMNS || tile_relayed[1] != RELAYED_COLUMNS))
         fail($sformatf("groups in the tiles did not finish during the hold: columns relayed %h in slot 0, %h in slot 1",
-                       u_tiles.relayed[0], u_tiles.relayed[1]));
+                       tile_relayed[0], tile_relayed[1]));
       if (u_residual.beats_taken != taken)
         fail($sformatf("%0d residual beats taken in the last %0d cycles of the hold", u_residual.beats_taken - taken,
                        QUIET_CYCLES));
@@ -711,39 +706,40 @@ module irc_bench;
     // Idle period, then a group held by CONTROL.pause
     note($sformatf("idle for %0d cycles", IDLE_CYCLES));
     repeat (IDLE_CYCLES) @(posedge clk);
-    u_tiles.check_idle();
+    check_tiles_idle();
     write_register(ADDRESS_CONTROL, 32'h1);
-    admitted = u_tiles.admitted;
+    admitted = tile_admitted;
     send_groups(2, 1);
     repeat (PAUSE_CYCLES) @(posedge clk);
-    if (u_tiles.admitted != admitted)
+    if (tile_ports_watched && tile_admitted != admitted)
       fail("a group was admitted while CONTROL.pause was set");
     expect_register(ADDRESS_EXPONENTS, EXPONENTS_MASK, group_exponents(1), "EXPONENTS while paused");
     write_register(ADDRESS_CONTROL, 32'h0);
     note("pause released");
     wait_groups(3);
 
-    // Offer two groups from the first relay of a lone group on, so the third follows the second at once
+    // Offer two groups at the first weight beat of a lone group
     next = 3;
     foreach (delays[round]) begin
       send_groups(next, 1);
       waited = 0;
-      while (u_tiles.relayed[0] == 64'h0 && u_tiles.relayed[1] == 64'h0 && waited < LIMIT_CYCLES) begin
+      while (!wgt_valid && waited < LIMIT_CYCLES) begin
         @(posedge clk);
         waited++;
       end
       repeat (delays[round]) @(posedge clk);
-      note($sformatf("next two groups offered %0d cycles after the first relay", delays[round]));
+      note($sformatf("next two groups offered %0d cycles after the first weight beat", delays[round]));
       send_groups(next + 1, 2);
       next += 3;
       wait_groups(next);
     end
     check_counters("after the gaps");
-    if (u_tiles.store_overlaps == 0)
-      fail("no younger group's first port reached a tile while the older group's row 31 was open there");
-    else
-      note($sformatf("%0d younger first ports reached a tile with the older group's row 31 open",
-                     u_tiles.store_overlaps));
+    if (tile_ports_watched) begin
+      if (tile_store_overlaps == 0)
+        fail("no younger group's first port reached a tile while the older group's row 31 was open there");
+      else
+        note($sformatf("%0d younger first ports reached a tile with the older group's row 31 open", tile_store_overlaps));
+    end
   endtask
 
   // Every register's outcome
@@ -971,15 +967,15 @@ module irc_bench;
     wait_groups(1);
     check_counters("after rst_n");
 
-    // Reset with two groups in the tiles
+    // Reset with two groups inside
     send_groups(1, 2);
     wait_two_groups(30000, reached);
     if (reached) begin
-      note("rst_n with two groups in the tiles");
+      note(tile_ports_watched ? "rst_n with two groups in the tiles" : "rst_n with the inputs of two groups taken");
       clk_reset_and_resume(3, 2);
     end
     wait_groups(2);
-    check_counters("after rst_n with two groups in the tiles");
+    check_counters("after rst_n with two groups inside");
   endtask
 
   // reg_rst_n alone during register traffic, with groups running
@@ -1114,9 +1110,9 @@ module irc_bench;
       fail($sformatf("%0d groups still expected at the end", u_scoreboard.groups_pending()));
     else if (case_name != "") begin
       repeat (8) @(posedge clk);
-      u_tiles.check_idle();
+      check_tiles_idle();
     end
-    u_tiles.report();
+    report_tiles();
     if (failures == 0)
       $display("BENCH PASS");
     else

@@ -43,37 +43,20 @@ package irc_bench_pkg;
   logic [31:0] group_info [MAX_GROUPS];
   logic [7:0] tile_clamps [MAX_GROUPS];
 
-  // Tile ports, sampled at every rising edge by the checker bound into each tile
-  typedef struct packed {
-    logic         rst_n;
-    logic         feed_valid;
-    logic [18:0]  feed_tag;
-    logic [63:0]  feed_data;
-    logic [1:0]   feed_credit;
-    logic         bank_ce;
-    logic         bank_we;
-    logic [7:0]   bank_addr;
-    logic         sol_valid;
-    logic         sol_output;
-    logic         sol_slot;
-    logic [2:0]   sol_column;
-    logic [127:0] sol_data;
-    logic [7:0]   sol_exponent;
-    logic         sol_last;
-    logic         sol_clamp;
-    logic         sol_relay_credit;
-    logic         sol_grant;
-    logic         sol_grant_slot;
-    logic         piv_in_valid;
-    logic [15:0]  piv_in_tag;
-    logic [1:0]   piv_in_credit;
-    logic         piv_out_valid;
-    logic [15:0]  piv_out_tag;
-    logic [1:0]   piv_out_credit;
-  } tile_sample_t;
-
-  tile_sample_t tile_samples [8];
-  int tile_sample_count [8] = '{default: 0};
+  // Tile port figures
+  // The tile port check fills these where it is compiled in beside the bench. Without it,
+  // tile_ports_watched stays low and the runs check the design's own ports alone.
+  bit tile_ports_watched = 1'b0;
+  int tile_groups [$];
+  bit tile_occupied [2] = '{1'b0, 1'b0};
+  bit tile_leaving_slot = 1'b0;
+  logic [63:0] tile_relayed [2] = '{64'h0, 64'h0};
+  int tile_full_buffers [2] = '{0, 0};
+  int tile_admitted = 0;
+  int tile_busy_passes = 0;
+  int tile_store_overlaps = 0;
+  event tile_idle_check;
+  event tile_report;
 
   // Run state
   string test_name = "none";

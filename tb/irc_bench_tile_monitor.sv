@@ -10,6 +10,7 @@ module irc_bench_tile_monitor (
 );
 
   import irc_bench_pkg::*;
+  import irc_bench_tile_pkg::*;
 
   // Tile ports of the cycle being checked
   logic              tile_rst_n;
@@ -92,8 +93,7 @@ module irc_bench_tile_monitor (
   int output_tile;
   int output_column;
 
-  // Groups in admission order and the slots that hold them
-  int groups [$];
+  // Slots of the groups in admission order; the groups themselves are in tile_groups, as the bench offers them
   bit output_slots [$];
   bit leaving_slots [$];
   bit occupied [2];
@@ -111,10 +111,6 @@ module irc_bench_tile_monitor (
   // Report a broken rule
   function automatic void violation(string text);
     fail({"tile ports: ", text});
-  endfunction
-
-  function automatic void expect_group(int group);
-    groups.push_back(group);
   endfunction
 
   // Clear the state of one slot when its group leaves or the tiles are reset
@@ -380,8 +376,8 @@ module irc_bench_tile_monitor (
       if (tile != output_tile || slot != output_slots[0] || int'(sol_column[tile]) != output_column)
         violation($sformatf("output beat of tile %0d slot %0d column %0d, expected block %0d slot %0d column %0d",
                             tile, slot, sol_column[tile], output_tile, output_slots[0], output_column));
-      if (groups.size() > 0) begin
-        group = groups[0];
+      if (tile_groups.size() > 0) begin
+        group = tile_groups[0];
         if (sol_clamp[tile] != block_clamp(group, tile))
           violation($sformatf("block %0d of group %0d has clamp flag %b, the model gives %b", tile, group,
                               sol_clamp[tile], block_clamp(group, tile)));
@@ -392,8 +388,8 @@ module irc_bench_tile_monitor (
         if (output_tile == 0) begin
           output_tile = 7;
           void'(output_slots.pop_front());
-          if (groups.size() > 0)
-            void'(groups.pop_front());
+          if (tile_groups.size() > 0)
+            void'(tile_groups.pop_front());
         end else
           output_tile--;
       end
@@ -544,11 +540,29 @@ module irc_bench_tile_monitor (
     note($sformatf("tile ports idle: %0d groups admitted since reset", admitted));
   endfunction
 
-  // Watch every tile port
+  // Watch every tile port, and answer the bench's requests
   initial begin
     clear_all();
     full_buffers = '{0, 0};
+    tile_ports_watched = 1'b1;
   end
+
+  always @(tile_idle_check)
+    check_idle();
+
+  always @(tile_report)
+    report();
+
+  // Give the bench the figures that its runs read
+  function automatic void publish();
+    tile_occupied = occupied;
+    tile_leaving_slot = leaving_slots.size() > 0 ? leaving_slots[0] : 1'b0;
+    tile_relayed = relayed;
+    tile_full_buffers = full_buffers;
+    tile_admitted = admitted;
+    tile_busy_passes = busy_passes;
+    tile_store_overlaps = store_overlaps;
+  endfunction
 
   // Take the bench's own signals with the tiles' samples
   always @(posedge clk) begin
@@ -595,7 +609,7 @@ module irc_bench_tile_monitor (
   // Check one cycle
   function automatic void check_cycle();
     if (domain_reset_sample && !reset_seen)
-      groups.delete();
+      tile_groups.delete();
     reset_seen = domain_reset_sample;
     gather();
 
@@ -615,6 +629,7 @@ module irc_bench_tile_monitor (
       end
     end
     tile_reset_before = tile_rst_n !== 1'b1;
+    publish();
   endfunction
 
   // Check at the falling edge, once every sampler has run

@@ -1,5 +1,41 @@
 // Tile port sampler
 
+package irc_bench_tile_pkg;
+
+  // Tile ports as each tile's sampler saw them at the last rising edge
+  typedef struct packed {
+    logic         rst_n;
+    logic         feed_valid;
+    logic [18:0]  feed_tag;
+    logic [63:0]  feed_data;
+    logic [1:0]   feed_credit;
+    logic         bank_ce;
+    logic         bank_we;
+    logic [7:0]   bank_addr;
+    logic         sol_valid;
+    logic         sol_output;
+    logic         sol_slot;
+    logic [2:0]   sol_column;
+    logic [127:0] sol_data;
+    logic [7:0]   sol_exponent;
+    logic         sol_last;
+    logic         sol_clamp;
+    logic         sol_relay_credit;
+    logic         sol_grant;
+    logic         sol_grant_slot;
+    logic         piv_in_valid;
+    logic [15:0]  piv_in_tag;
+    logic [1:0]   piv_in_credit;
+    logic         piv_out_valid;
+    logic [15:0]  piv_out_tag;
+    logic [1:0]   piv_out_credit;
+  } tile_sample_t;
+
+  tile_sample_t tile_samples [8];
+  int tile_sample_count [8] = '{default: 0};
+
+endpackage
+
 module irc_bench_tile_probe (
   input  logic         clk,
   input  logic         rst_n,
@@ -30,7 +66,7 @@ module irc_bench_tile_probe (
   input  logic [1:0]   piv_out_credit
 );
 
-  import irc_bench_pkg::*;
+  import irc_bench_tile_pkg::*;
 
   // Copy the ports as they stood before the edge, for the tile monitor to read at the falling edge
   always @(posedge clk) begin

@@ -1,0 +1,42 @@
+// Tile port check wiring
+
+// Sample every tile's ports from inside it
+bind irc_tile irc_bench_tile_probe u_bench_probe (
+  .clk              (clk),
+  .rst_n            (rst_n),
+  .tile_index       (tile_index),
+  .feed_valid       (feed_valid),
+  .feed_tag         (feed_tag),
+  .feed_data        (feed_data),
+  .feed_credit      (feed_credit),
+  .bank_ce          (bank_ce),
+  .bank_we          (bank_we),
+  .bank_addr        (bank_addr),
+  .sol_valid        (sol_valid),
+  .sol_output       (sol_output),
+  .sol_slot         (sol_slot),
+  .sol_column       (sol_column),
+  .sol_data         (sol_data),
+  .sol_exponent     (sol_exponent),
+  .sol_last         (sol_last),
+  .sol_clamp        (sol_clamp),
+  .sol_relay_credit (sol_relay_credit),
+  .sol_grant        (sol_grant),
+  .sol_grant_slot   (sol_grant_slot),
+  .piv_in_valid     (piv_in_valid),
+  .piv_in_tag       (piv_in_tag),
+  .piv_in_credit    (piv_in_credit),
+  .piv_out_valid    (piv_out_valid),
+  .piv_out_tag      (piv_out_tag),
+  .piv_out_credit   (piv_out_credit)
+);
+
+// Check them beside the bench
+bind irc_bench irc_bench_tile_monitor u_tiles (
+  .clk          (clk),
+  .armed        (clk_armed),
+  .domain_reset (clk_domain_reset),
+  .wgt_valid    (wgt_valid),
+  .wgt_ready    (wgt_ready),
+  .wgt_last     (wgt_last)
+);
