@@ -98,7 +98,10 @@ module irc_bench_tile_monitor (
   bit leaving_slots [$];
   bit occupied [2];
   int admitted = 0;
-  bit row_written [8][2];
+  int admission [2];
+
+  // Covariance rows of each tile and slot that have been written to the row panel
+  logic [31:0] panel_rows [8][2];
 
   // Figures that the directed runs read
   int busy_passes = 0;
@@ -124,7 +127,7 @@ module irc_bench_tile_monitor (
       chain_arrived[tile][slot] = 0;
       next_row[tile][slot] = 4 * tile + 4;
       y_columns[tile][slot] = 8'h00;
-      row_written[tile][slot] = 1'b0;
+      panel_rows[tile][slot] = 32'h0;
     end
     relayed[slot] = 64'h0;
     occupied[slot] = 1'b0;
@@ -200,6 +203,7 @@ module irc_bench_tile_monitor (
     if (admitted == 0 && slot != 1'b0)
       violation("first group after reset took slot 1");
     occupied[slot] = 1'b1;
+    admission[slot] = admitted;
     output_slots.push_back(slot);
     leaving_slots.push_back(slot);
     admitted++;
@@ -209,7 +213,6 @@ module irc_bench_tile_monitor (
   function automatic void watch_feed();
     logic [7:0] tiles;
     bit slot;
-    bit other;
     logic [2:0] kind;
     logic [6:0] index;
 
@@ -238,12 +241,6 @@ module irc_bench_tile_monitor (
       if (kind == KIND_CHAN && index != 7'd0 && feed_held[0][slot] == FEED_BUFFER_WORDS)
         busy_passes++;
 
-      // Count the younger group's column-store ports that arrive while the other slot's last row is open
-      other = !slot;
-      if (kind == KIND_SNAP && occupied[other] && index[1:0] == 2'd0 && !row_written[index[4:2]][other]
-          && snap_words[index[4:2]][slot] == 0)
-        store_overlaps++;
-
       // Relay words go back to back, word 0 first
       if (kind == KIND_WBLK) begin
         if (index[0] == 1'b0) begin
@@ -268,6 +265,11 @@ module irc_bench_tile_monitor (
         slot = feed_tag[tile][18];
         kind = feed_tag[tile][17:15];
         if (tiles[tile]) begin
+
+          // Count the younger group's first SNAP words that reach a tile before the older group's covariance there is written
+          if (kind == KIND_SNAP && snap_words[tile][slot] == 0 && older_open(tile, slot))
+            store_overlaps++;
+
           feed_held[tile][slot]++;
           if (feed_held[tile][slot] > FEED_BUFFER_WORDS)
             violation($sformatf("feed buffer overflow: %0d words of slot %0d held at tile %0d",
@@ -466,18 +468,39 @@ module irc_bench_tile_monitor (
     end
   endfunction
 
-  // First write of a slot's row 31 marks the end of its covariance
+  // Rows 4J to 31 of the row panel, all written once the covariance of the slot's group is done there
+  function automatic logic [31:0] panel_mask(int tile);
+    return 32'hFFFF_FFFF << (4 * tile);
+  endfunction
+
+  // Whether the other slot holds an older group whose covariance rows at the tile are not all written
+  function automatic bit older_open(int tile, bit slot);
+    bit other;
+    other = !slot;
+    return occupied[other] && admission[other] < admission[slot]
+           && (panel_rows[tile][other] & panel_mask(tile)) != panel_mask(tile);
+  endfunction
+
+  // A slot's first write of a covariance row must wait for every covariance row of the older group, since the
+  // two slots share the column store
   function automatic void watch_banks();
     int word;
+    int row;
+    bit slot;
     for (int tile = 0; tile < 8; tile++) begin
-      if (bank_ce[tile] && bank_we[tile]) begin
-        word = 2 * (31 - 4 * tile);
-        for (int s = 0; s < 2; s++) begin
-          if (occupied[s] && int'(bank_addr[tile]) - s * SLOT_REGION_WORDS >= word
-              && int'(bank_addr[tile]) - s * SLOT_REGION_WORDS <= word + 1)
-            row_written[tile][s] = 1'b1;
-        end
-      end
+      if (!(bank_ce[tile] && bank_we[tile]) || int'(bank_addr[tile]) >= 2 * SLOT_REGION_WORDS)
+        continue;
+      slot = int'(bank_addr[tile]) >= SLOT_REGION_WORDS;
+      word = int'(bank_addr[tile]) - int'(slot) * SLOT_REGION_WORDS;
+      if (!occupied[slot] || word >= 2 * (32 - 4 * tile))
+        continue;
+      row = 4 * tile + word / 2;
+      if (panel_rows[tile][slot][row])
+        continue;
+      if (older_open(tile, slot))
+        violation($sformatf("tile %0d wrote covariance row %0d of slot %0d while rows %h of the older group in slot %0d were unwritten",
+                            tile, row, slot, panel_mask(tile) & ~panel_rows[tile][!slot], !slot));
+      panel_rows[tile][slot][row] = 1'b1;
     end
   endfunction
 
@@ -518,7 +541,7 @@ module irc_bench_tile_monitor (
 
   // Print what the directed runs reached
   function automatic void report();
-    note($sformatf("tile ports: %0d groups admitted, %0d CHAN words passed a full tile 0, %0d column-store overlaps, feed buffers full %0d and %0d times in slots 0 and 1",
+    note($sformatf("tile ports: %0d groups admitted, %0d CHAN words passed a full tile 0, %0d younger first ports met an open covariance, feed buffers full %0d and %0d times in slots 0 and 1",
                    admitted, busy_passes, store_overlaps, full_buffers[0], full_buffers[1]));
   endfunction
 
