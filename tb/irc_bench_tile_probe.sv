@@ -68,16 +68,47 @@ module irc_bench_tile_probe (
 
   import irc_bench_tile_pkg::*;
 
+  // Planted faults: tile 2 reports its first feed credit of slot 0 a second time, in the next free cycle, or
+  // tile 0 hides every write of its row 31, so that no covariance there seems to end
+  bit extra_credit = 1'b0;
+  bit extra_due = 1'b0;
+  bit hidden_row = 1'b0;
+  bit hidden_seen = 1'b0;
+  logic [1:0] credit;
+  logic write;
+
+  initial begin
+    extra_credit = $test$plusargs("tile_fault=extra_credit");
+    hidden_row = $test$plusargs("tile_fault=hidden_row");
+  end
+
   // Copy the ports as they stood before the edge, for the tile monitor to read at the falling edge
   always @(posedge clk) begin
+    credit = feed_credit;
+    if (extra_credit && tile_index == 3'd2) begin
+      if (extra_due && !credit[0]) begin
+        credit[0] = 1'b1;
+        extra_credit = 1'b0;
+        $display("tile ports: fault planted: tile 2 reports one extra feed credit of slot 0");
+      end
+      extra_due = extra_due || credit[0] === 1'b1;
+    end
+    write = bank_we;
+    if (hidden_row && tile_index == 3'd0 && bank_ce && bank_we === 1'b1 && bank_addr % 8'd104 >= 8'd62
+        && bank_addr % 8'd104 <= 8'd63) begin
+      write = 1'b0;
+      if (!hidden_seen)
+        $display("tile ports: fault planted: tile 0 hides its writes of row 31");
+      hidden_seen = 1'b1;
+    end
     tile_samples[tile_index] = '{
       rst_n: rst_n,
       feed_valid: feed_valid,
       feed_tag: feed_tag,
       feed_data: feed_data,
-      feed_credit: feed_credit,
+      feed_credit: credit,
       bank_ce: bank_ce,
-      bank_we: bank_we,
+      bank_we: write,
       bank_addr: bank_addr,
       sol_valid: sol_valid,
       sol_output: sol_output,
