@@ -36,6 +36,7 @@ verdict() {
 }
 
 step model python3 model/check_model.py
+step ports make checks-ports
 
 # Start the top's function checks beside the layout steps, since they take most of the time
 echo "ci: top-function started in the background"

@@ -113,7 +113,7 @@ Yosys, KLayout), OpenROAD-flow-scripts with the ASAP7 platform, and the sign-off
 | `make function` | The bench on the RTL through sign-off. |
 | `make tile-final`, `make top-final` | Each level from RTL to GDS. Stages rerun only when their inputs' content changes. |
 | `make signoff` | Every level from a clean checkout to GDS, then the sign-off command on each level and the checks beyond it. |
-| `make checks` | The checks beyond sign-off: four-state reset, scan shift through every chain, Vt mix, insertion and skew over every flop, flat timing across the hierarchy. |
+| `make checks` | The checks beyond sign-off: four-state reset, scan shift through every chain, Vt mix, insertion and skew over every flop, flat timing across the hierarchy, and the tile ports in five bench runs (`make checks-ports`). |
 | `make handoff` | The hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/handoff`. |
 
 `build/` should be a link to a folder outside the checkout, so that a release run starts
