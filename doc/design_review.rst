@@ -169,11 +169,14 @@ plan review had not worked through.
      - high
      - Each tile returns to its upstream neighbour exactly as many credits
        per group as beats will come from upstream (0, 36, 68, 96, 120, 140,
-       156 and 168 for tiles 0 to 7), opened when it takes START, and a
-       tile sends its own beats only after every upstream beat of the group
-       has passed. A first rule that passed a credit up whenever a slot and a
-       downstream credit were free let tile 0 hold every slot of the chain,
-       so tile 1 never sent its column.
+       156 and 168 for tiles 0 to 7), opened when it takes the group's NOISE
+       word, and a tile sends its own beats only after every upstream beat of
+       the group has passed. The second structure has no START word. A tile
+       factors its diagonal block once rows ``4J`` to ``4J+3`` have had their
+       update from the row beats of column ``J-1`` on the pivot chain (tile 0
+       once its rows are narrowed). A first rule that passed a credit up
+       whenever a slot and a downstream credit were free let tile 0 hold
+       every slot of the chain, so tile 1 never sent its column.
      - RTL assertions that no receive buffer overflows; bench
        ``test=inflight``.
    * - S4
@@ -214,9 +217,12 @@ revised specification for faults in the same three kinds. Rows T1 to T6 were
 found in the plan's revision, rows U1 to U8 by a reviewer with no part in it
 who read the requirements and the revised specification, and rows V1 to V8
 by a second such reviewer who read the specification again after the
-schedule model had changed the weight relay. Until the RTL of the
-second structure exists, the tests named below are planned for its bench, and
-only the model checks and the schedule model have been run.
+schedule model had changed the weight relay. The bench runs and the tile
+port check (``make checks-ports``) named below are in place and check the
+second structure. They have run only on the first structure's RTL, where
+every case of the column rule fails its weights, so the model checks and the
+schedule model are the only results so far. Rows marked Planned have no test
+yet.
 
 .. list-table::
    :header-rows: 1
@@ -236,7 +242,7 @@ only the model checks and the schedule model have been run.
      - One exponent per 4x1 column, so a hop costs one column's update and
        triangle and columns leave as they finish; columns of ``w`` are
        relayed one at a time.
-     - Schedule model at ``N = 1, 2, 3`` (3,216 cycles, latency 6,551 at
+     - Schedule model at ``N = 1, 2, 3`` (3,237 cycles, latency 6,588 at
        ``N = 1``); model checks of the column rule; bench ``test=workload``,
        whose interval must lie within 5% of the schedule model's at the
        configured ``N``.
@@ -249,9 +255,10 @@ only the model checks and the schedule model have been run.
        tiles' offers, not from the output, so ``wgt_ready`` never holds
        them; accumulator sets divided by kind.
      - Bench ``test=stall``, with ``wgt_ready`` low for 8,000 cycles from
-       the younger group's admission, which must fill its feed buffers and
-       leave the older group's relay complete; tile port monitor, which
-       matches every relay word to its offer and counts each group's WBLK
+       the younger group's admission. In it the tile port check
+       (``make checks-ports``) fails unless the younger group's feed buffers
+       fill and the older group's relay completes. In each of its runs the
+       check matches each relay word to its offer and counts each group's WBLK
        words at every tile.
    * - T3
      - Tile 7 finishes the younger group's ``w(7)`` while the weight output
@@ -261,9 +268,10 @@ only the model checks and the schedule model have been run.
      - Slot bit on ``sol_``; the weight output grants a block only when it
        is the next to leave; the tile keeps finished columns until then.
      - Bench ``test=stall``, which holds the older group's block 0 until
-       the younger group's block 7 has been relayed; tile port monitor,
-       which takes an output beat only from a tile and slot holding a
-       grant, with grants and beats in group order.
+       the younger group's block 7 has been relayed (a fixed 8,000 cycles
+       in sign-off's bench, which cannot see the relay); tile port check
+       (``make checks-ports``), which takes an output beat only from a tile
+       and slot holding a grant, with grants and beats in group order.
    * - T4
      - Tile 2 needs about 3,387 cycles at ``N = 1`` with block operations
        that hold every accumulator, leaving almost nothing of 3,400.
@@ -278,10 +286,10 @@ only the model checks and the schedule model have been run.
      - medium
      - A tile's input register drops words that do not address it; credits
        are checked only at the addressed tiles.
-     - Tile port monitor, which holds the words of each tile and slot to
-       16 and its credits to its words; bench ``test=workload``, which
-       fails unless CHAN words for other tiles pass while tile 0's feed
-       buffer is full.
+     - Tile port check (``make checks-ports``), which holds the words of
+       each tile and slot to 16 and its credits to its words, and in
+       ``test=workload`` fails unless CHAN words for other tiles pass while
+       tile 0's feed buffer is full.
    * - T6
      - Beats of several columns interleave at a tile, each needing its own
        ``L(J,K)``, so one resident block is applied to the wrong beat.
@@ -303,8 +311,9 @@ only the model checks and the schedule model have been run.
      - medium
      - One clamp flag per slot, cleared by that slot's NOISE word.
      - Bench ``test=edges`` (a clean group 2 followed by a clamped group
-       3), which reads ``CLAMPS`` as each group leaves; tile port monitor,
-       which checks each block's ``sol_clamp`` against the model.
+       3), which reads ``CLAMPS`` as each group leaves; tile port check
+       (``make checks-ports``), which checks each block's ``sol_clamp``
+       against the model.
    * - U3
      - The younger group's NOISE word can reach tile 7 while the older
        group's row 31 is still open, which is then narrowed with the wrong
@@ -319,9 +328,13 @@ only the model checks and the schedule model have been run.
      - medium
      - A SNAP word opens a covariance row only once every covariance row of
        the other slot is written.
-     - Bench ``test=gaps``, which offers two groups at the first relay of
-       a lone group and fails unless a younger group's first port reaches
-       a tile before the older group's row 31 is written there.
+     - Tile port check (``make checks-ports``), which fails in any of its
+       runs where a tile writes a covariance row of one slot to its bank before
+       every covariance row of the older group in the other slot. Bench
+       ``test=gaps`` offers two groups at the first weight beat of a lone
+       group and reports how often a younger group's first SNAP word
+       reached a tile with the older group's covariance still open there.
+       No input timing forces that case, so its absence is not a failure.
    * - U5
      - Accumulator loads and the chain update's second rounded term, if
        they took MAC cycles, would put tile 2 at 3,994 cycles.
@@ -363,10 +376,10 @@ only the model checks and the schedule model have been run.
        first, then highest block); the two-block rule is dropped, since
        back chain updates read ``L(I,J)`` from the bank.
      - Schedule model with the relay as specified, including idle gaps and a
-       stalled output; tile port monitor, which fails unless every offered
-       column is relayed within 4,000 cycles and a tile has at most one
-       offer in flight. Tile 7's last column cannot be delayed from the
-       block's ports.
+       stalled output; tile port check (``make checks-ports``), which fails
+       unless every offered column is relayed within 4,000 cycles and a
+       tile has at most one offer in flight. Tile 7's last column cannot be
+       delayed from the block's ports.
    * - V2
      - A grant pulse can reach a tile before the group's NOISE word (first
        group after reset, pause or an idle gap); a tile that clears its
@@ -376,8 +389,8 @@ only the model checks and the schedule model have been run.
        leaving and by ``rst_n``.
      - Schedule model with idle gaps; bench ``test=gaps`` (no gap, 10,000
        idle cycles, a paused group) and ``test=reset_clk`` (a group offered
-       at once after each reset); tile port monitor, in which every grant's
-       block leaves before its group does.
+       at once after each reset); tile port check (``make checks-ports``),
+       in which every grant's block leaves before its group does.
    * - V3
      - The interface document still said that a low ``wgt_ready`` stalls the
        solve and that at most one block waits inside.
@@ -386,8 +399,9 @@ only the model checks and the schedule model have been run.
        groups finish, up to 128 beats wait, inputs stop once both slots and
        both staging regions are full) and names the first structure's.
      - Bench ``test=stall``, with ``wgt_ready`` low for 20,000 cycles and
-       two groups in the tiles, which must both finish their relays while
-       the inputs stop with two groups staged.
+       two groups inside, in which the inputs must stop with two groups
+       staged; tile port check (``make checks-ports``), in which both groups
+       must also finish their relays.
    * - V4
      - With bank reads reserved at an operation's start, the older group can
        wait about 12 cycles for a younger group's update, not the two
@@ -422,5 +436,5 @@ only the model checks and the schedule model have been run.
        first finds one credit left.
      - low
      - A relay's first word waits for two credits at every addressed tile.
-     - Tile port monitor, in which word 1 of every relay follows its word 0
-       in the next cycle.
+     - Tile port check (``make checks-ports``), in which word 1 of every
+       relay follows its word 0 in the next cycle.
