@@ -160,7 +160,9 @@ plan review had not worked through.
      - The sequencer sends a group's words only after the last weight block
        of the group before, so only one group is on the pivot chain at a
        time. Tiles still start the next group's covariance as soon as they
-       are free.
+       are free. This is the first structure's fix. In the second structure
+       two groups share the chain, every beat carries its slot bit and each
+       slot has its own receive buffer and credits (T2, T6).
      - RTL assertion that a pivot beat belongs to the tile's current group;
        bench ``test=inflight``.
    * - S3
@@ -279,7 +281,7 @@ yet.
      - Occupancy counted as issue and held cycles; covariance skips the
        diagonal block's upper triangle; column operations hold four
        accumulators.
-     - Schedule model's occupancy per tile and phase (busiest 3,164).
+     - Schedule model's occupancy per tile and phase (busiest 3,198, tile 0).
    * - T5
      - Every tile takes every feed word, so tile 0, busy on a back triangle,
        overflows on 16 CHAN words for tile 3 and loses the next SNAP words.
@@ -407,7 +409,8 @@ yet.
        wait about 12 cycles for a younger group's update, not the two
        cycles stated.
      - medium
-     - The bound is stated as one started operation's reads, 13 cycles.
+     - The bound is stated as one started operation's reads, ten reads in
+       at most 14 cycles while ``bank_yield`` takes every fourth cycle.
      - Schedule model reports the worst older-group wait.
    * - V5
      - The schedule model left out the ``L(J,K)`` reads and the solve
