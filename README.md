@@ -109,7 +109,7 @@ Yosys, KLayout), OpenROAD-flow-scripts with the ASAP7 platform, and the sign-off
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | The test command: model check, the bench, coverage and mutants through sign-off at both levels, the tile flow through placement with its checks, equivalence of the placed tile, the early sign-off runs of both levels and the floorplan and scan target check. CI runs it through `.ci/run`. |
+| `make ci` | The test command: model check, the bench, coverage and mutants through sign-off at both levels, the tile flow through placement with its checks, equivalence of the placed tile, the early sign-off runs of both levels, the floorplan and scan target check and the tile port check. CI runs it through `.ci/run`. |
 | `make function` | The bench on the RTL through sign-off. |
 | `make tile-final`, `make top-final` | Each level from RTL to GDS. Stages rerun only when their inputs' content changes. |
 | `make signoff` | Every level from a clean checkout to GDS, then the sign-off command on each level and the checks beyond it. |
