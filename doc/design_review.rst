@@ -160,7 +160,9 @@ plan review had not worked through.
      - The sequencer sends a group's words only after the last weight block
        of the group before, so only one group is on the pivot chain at a
        time. Tiles still start the next group's covariance as soon as they
-       are free.
+       are free. This is the first structure's fix. In the second structure
+       two groups share the chain, every beat carries its slot bit and each
+       slot has its own receive buffer and credits (T2, T6).
      - RTL assertion that a pivot beat belongs to the tile's current group;
        bench ``test=inflight``.
    * - S3
@@ -169,11 +171,14 @@ plan review had not worked through.
      - high
      - Each tile returns to its upstream neighbour exactly as many credits
        per group as beats will come from upstream (0, 36, 68, 96, 120, 140,
-       156 and 168 for tiles 0 to 7), opened when it takes START, and a
-       tile sends its own beats only after every upstream beat of the group
-       has passed. A first rule that passed a credit up whenever a slot and a
-       downstream credit were free let tile 0 hold every slot of the chain,
-       so tile 1 never sent its column.
+       156 and 168 for tiles 0 to 7), opened when it takes the group's NOISE
+       word, and a tile sends its own beats only after every upstream beat of
+       the group has passed. The second structure has no START word. A tile
+       factors its diagonal block once rows ``4J`` to ``4J+3`` have had their
+       update from the row beats of column ``J-1`` on the pivot chain (tile 0
+       once its rows are narrowed). A first rule that passed a credit up
+       whenever a slot and a downstream credit were free let tile 0 hold
+       every slot of the chain, so tile 1 never sent its column.
      - RTL assertions that no receive buffer overflows; bench
        ``test=inflight``.
    * - S4
@@ -214,9 +219,12 @@ revised specification for faults in the same three kinds. Rows T1 to T6 were
 found in the plan's revision, rows U1 to U8 by a reviewer with no part in it
 who read the requirements and the revised specification, and rows V1 to V8
 by a second such reviewer who read the specification again after the
-schedule model had changed the weight relay. Until the RTL of the
-second structure exists, the tests named below are planned for its bench, and
-only the model checks and the schedule model have been run.
+schedule model had changed the weight relay. The bench runs and the tile
+port check (``make checks-ports``) named below are in place and check the
+second structure. They have run only on the first structure's RTL, where
+every case of the column rule fails its weights, so the model checks and the
+schedule model are the only results so far. Rows marked Planned have no test
+yet.
 
 .. list-table::
    :header-rows: 1
@@ -236,9 +244,10 @@ only the model checks and the schedule model have been run.
      - One exponent per 4x1 column, so a hop costs one column's update and
        triangle and columns leave as they finish; columns of ``w`` are
        relayed one at a time.
-     - Schedule model at ``N = 1, 2, 3`` (3,216 cycles, latency 6,551 at
-       ``N = 1``); model checks of the column rule. Planned: bench
-       ``test=workload`` held within 5% of the model.
+     - Schedule model at ``N = 1, 2, 3`` (3,237 cycles, latency 6,588 at
+       ``N = 1``); model checks of the column rule; bench ``test=workload``,
+       whose interval must lie within 5% of the schedule model's at the
+       configured ``N``.
    * - T2
      - A relay split by a low ``wgt_ready`` leaves the older group's last
        word behind the younger group's SNAP words, which fill tile 0's
@@ -247,9 +256,12 @@ only the model checks and the schedule model have been run.
      - Feed buffer space and credits per slot; relays take columns from the
        tiles' offers, not from the output, so ``wgt_ready`` never holds
        them; accumulator sets divided by kind.
-     - Planned: bench run with ``wgt_ready`` low for thousands of cycles
-       while two groups are in the tiles; assertion that every relayed
-       column reaches every addressed tile.
+     - Bench ``test=stall``, with ``wgt_ready`` low for 8,000 cycles from
+       the younger group's admission. In it the tile port check
+       (``make checks-ports``) fails unless the younger group's feed buffers
+       fill and the older group's relay completes. In each of its runs the
+       check matches each relay word to its offer and counts each group's WBLK
+       words at every tile.
    * - T3
      - Tile 7 finishes the younger group's ``w(7)`` while the weight output
        waits behind a low ``wgt_ready`` for the older group's ``w(0)``, sends
@@ -257,9 +269,11 @@ only the model checks and the schedule model have been run.
      - high
      - Slot bit on ``sol_``; the weight output grants a block only when it
        is the next to leave; the tile keeps finished columns until then.
-     - Planned: bench run with a ``wgt_ready`` pause timed to the younger
-       group's ``w(7)``; assertion that only the granted tile and slot
-       drives an output beat.
+     - Bench ``test=stall``, which holds the older group's block 0 until
+       the younger group's block 7 has been relayed (a fixed 8,000 cycles
+       in sign-off's bench, which cannot see the relay); tile port check
+       (``make checks-ports``), which takes an output beat only from a tile
+       and slot holding a grant, with grants and beats in group order.
    * - T4
      - Tile 2 needs about 3,387 cycles at ``N = 1`` with block operations
        that hold every accumulator, leaving almost nothing of 3,400.
@@ -267,15 +281,17 @@ only the model checks and the schedule model have been run.
      - Occupancy counted as issue and held cycles; covariance skips the
        diagonal block's upper triangle; column operations hold four
        accumulators.
-     - Schedule model's occupancy per tile and phase (busiest 3,164).
+     - Schedule model's occupancy per tile and phase (busiest 3,198, tile 0).
    * - T5
      - Every tile takes every feed word, so tile 0, busy on a back triangle,
        overflows on 16 CHAN words for tile 3 and loses the next SNAP words.
      - medium
      - A tile's input register drops words that do not address it; credits
        are checked only at the addressed tiles.
-     - Planned: assertion that no feed buffer overflows; bench run with a
-       busy tile 0 while CHAN words for other tiles pass.
+     - Tile port check (``make checks-ports``), which holds the words of
+       each tile and slot to 16 and its credits to its words, and in
+       ``test=workload`` fails unless CHAN words for other tiles pass while
+       tile 0's feed buffer is full.
    * - T6
      - Beats of several columns interleave at a tile, each needing its own
        ``L(J,K)``, so one resident block is applied to the wrong beat.
@@ -289,37 +305,45 @@ only the model checks and the schedule model have been run.
        testbench written from it rejects per-column exponents.
      - high
      - ``wgt_exponent`` is given per beat in the interface document.
-     - Planned: bench run with layers of very different power, checking
-       every beat's exponent.
+     - Bench ``test=random``, whose last two groups have layers from 0 to
+       30 dB down, checking every beat's exponent.
    * - U2
      - One clamp flag for both slots: a clamp in the younger group marks the
        older group's last block, or clearing it loses the older group's.
      - medium
      - One clamp flag per slot, cleared by that slot's NOISE word.
-     - Planned: bench run with a clean group followed by a clamped one,
-       checking ``CLAMPS`` and each block's flag.
+     - Bench ``test=edges`` (a clean group 2 followed by a clamped group
+       3), which reads ``CLAMPS`` as each group leaves; tile port check
+       (``make checks-ports``), which checks each block's ``sol_clamp``
+       against the model.
    * - U3
      - The younger group's NOISE word can reach tile 7 while the older
        group's row 31 is still open, which is then narrowed with the wrong
        ``cs`` and noise term.
      - medium
      - The noise term and ``cs`` are kept per slot.
-     - Planned: bench groups back to back with different ``cs``.
+     - Bench ``test=workload``, in which five of the seven pairs of
+       groups back to back differ in ``cs``.
    * - U4
      - A shared column store is overwritten by the younger group's first
        ports while the older group's last covariance row still reads it.
      - medium
      - A SNAP word opens a covariance row only once every covariance row of
        the other slot is written.
-     - Planned: directed bench case that delays the older group's last
-       SNAP words at tile 0.
+     - Tile port check (``make checks-ports``), which fails in any of its
+       runs where a tile writes a covariance row of one slot to its bank before
+       every covariance row of the older group in the other slot. Bench
+       ``test=gaps`` offers two groups at the first weight beat of a lone
+       group and reports how often a younger group's first SNAP word
+       reached a tile with the older group's covariance still open there.
+       No input timing forces that case, so its absence is not a failure.
    * - U5
      - Accumulator loads and the chain update's second rounded term, if
        they took MAC cycles, would put tile 2 at 3,994 cycles.
      - medium
      - Starting terms are loaded with the first product, and the second
        term is combined in the narrowing lane, at no MAC cycle.
-     - Schedule model counts products alone as issue cycles; planned bench
+     - Schedule model counts products alone as issue cycles; bench
        ``test=workload`` interval.
    * - U6
      - The Size section and the outlines still describe the first
@@ -334,7 +358,7 @@ only the model checks and the schedule model have been run.
      - low
      - ``L(J,K)`` has its own store at word ``2 (32 - 4J) + 8K`` of the
        slot's region.
-     - Planned: bench runs bit-exact.
+     - Every bench run, bit-exact against cases of the column rule.
    * - U8
      - A zero channel column starts at exponent 0, so the first chain update
        keeps 10 bits instead of 15.
@@ -354,8 +378,10 @@ only the model checks and the schedule model have been run.
        first, then highest block); the two-block rule is dropped, since
        back chain updates read ``L(I,J)`` from the bank.
      - Schedule model with the relay as specified, including idle gaps and a
-       stalled output. Planned: bench run with tile 7's last column
-       delayed; assertion that a held column is relayed within a bound.
+       stalled output; tile port check (``make checks-ports``), which fails
+       unless every offered column is relayed within 4,000 cycles and a
+       tile has at most one offer in flight. Tile 7's last column cannot be
+       delayed from the block's ports.
    * - V2
      - A grant pulse can reach a tile before the group's NOISE word (first
        group after reset, pause or an idle gap); a tile that clears its
@@ -363,9 +389,10 @@ only the model checks and the schedule model have been run.
      - high
      - Each tile keeps a pending grant per slot, cleared only by the block
        leaving and by ``rst_n``.
-     - Schedule model with idle gaps. Planned: bench groups with gaps of 0
-       to 10,000 cycles, pause and resume, reset followed at once by a
-       group; assertion that no grant is dropped.
+     - Schedule model with idle gaps; bench ``test=gaps`` (no gap, 10,000
+       idle cycles, a paused group) and ``test=reset_clk`` (a group offered
+       at once after each reset); tile port check (``make checks-ports``),
+       in which every grant's block leaves before its group does.
    * - V3
      - The interface document still said that a low ``wgt_ready`` stalls the
        solve and that at most one block waits inside.
@@ -373,14 +400,17 @@ only the model checks and the schedule model have been run.
      - The interface document gives the second structure's behaviour (both
        groups finish, up to 128 beats wait, inputs stop once both slots and
        both staging regions are full) and names the first structure's.
-     - Planned: bench run with ``wgt_ready`` low for 20,000 cycles with two
-       groups in the tiles.
+     - Bench ``test=stall``, with ``wgt_ready`` low for 20,000 cycles and
+       two groups inside, in which the inputs must stop with two groups
+       staged; tile port check (``make checks-ports``), in which both groups
+       must also finish their relays.
    * - V4
      - With bank reads reserved at an operation's start, the older group can
        wait about 12 cycles for a younger group's update, not the two
        cycles stated.
      - medium
-     - The bound is stated as one started operation's reads, 13 cycles.
+     - The bound is stated as one started operation's reads, ten reads in
+       at most 14 cycles while ``bank_yield`` takes every fourth cycle.
      - Schedule model reports the worst older-group wait.
    * - V5
      - The schedule model left out the ``L(J,K)`` reads and the solve
@@ -396,7 +426,8 @@ only the model checks and the schedule model have been run.
      - medium
      - No such store: back chain updates read ``L(I,J)`` from the bank for
        every column; the size estimate is restated.
-     - Planned: trial synthesis of the revised tile; bench runs bit-exact.
+     - Planned: trial synthesis of the revised tile. Every bench run,
+       bit-exact against cases of the column rule.
    * - V7
      - The Solve blocks section started every channel column at exponent 0,
        against the model's -128 for a zero column.
@@ -408,4 +439,5 @@ only the model checks and the schedule model have been run.
        first finds one credit left.
      - low
      - A relay's first word waits for two credits at every addressed tile.
-     - Planned: feed bus assertion that a relay's words are back to back.
+     - Tile port check (``make checks-ports``), in which word 1 of every
+       relay follows its word 0 in the next cycle.

@@ -118,11 +118,18 @@ def group_muted(rng):
     return quantize(real + 1j * imag), 1 << 8, random_channel(rng)
 
 
+def group_layer_spread(rng):
+    # Take the layers from 0 dB down to 30 dB, as the accuracy record does
+    import accuracy
+    return accuracy.group_layer_spread(rng)
+
+
 # Case list
 
 CASES = [
     ("smoke", 101, [group_interferers]),
-    ("random", 202, [group_noise, group_interferers, group_strong, group_traffic, group_traffic, group_interferers]),
+    ("random", 202, [group_noise, group_interferers, group_strong, group_traffic, group_layer_spread,
+                     group_layer_spread]),
     ("inflight", 303, [group_traffic] * 4),
     ("edges", 404, [group_all_zero, group_zero_noise_term, group_full_noise_term, group_full_scale_interferer,
                     group_saturating, group_strong]),
@@ -151,7 +158,7 @@ def write_lines(path, lines):
 
 def write_case(directory, name, seed, kinds, rule):
     rng = np.random.default_rng(seed)
-    files = {suffix: [] for suffix in ("res", "noise", "chn", "wgt", "wexp", "info")}
+    files = {suffix: [] for suffix in ("res", "noise", "chn", "wgt", "wexp", "info", "clamps")}
     for index, kind in enumerate(kinds):
         residuals, noise, channel = kind(rng)
         res = residual_beats(residuals)
@@ -167,6 +174,7 @@ def write_case(directory, name, seed, kinds, rule):
         files["wexp"] += [f"{exponent & 0xFF:02x}" for exponent in exponents]
         info = result["er"] | (result["eh"] << 8) | (int(result["clamp"]) << 16) | (result["shift"] << 24)
         files["info"].append(f"{info:08x}")
+        files["clamps"].append(f"{sum(int(flag) << tile for tile, flag in enumerate(result['tile_clamps'])):02x}")
         print(f"{name} group {index}: {kind.__name__[6:]}, er {result['er']}, eh {result['eh']}, "
               f"clamp {int(result['clamp'])}, wgt_exponent {exponents}")
 
@@ -178,17 +186,13 @@ def write_case(directory, name, seed, kinds, rule):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the bench cases")
-    parser.add_argument("--out", help="folder for the case files (default tests/cases, block rule only)")
-    parser.add_argument("--solve-exponent", choices=irc_model.SOLVE_RULES, default="block",
-                        help="block: one wgt_exponent per block, as the RTL is built; "
-                             "column: one per beat, written only to a folder given with --out")
+    parser.add_argument("--out", help="folder for the case files (default tests/cases)")
+    parser.add_argument("--solve-exponent", choices=irc_model.SOLVE_RULES, default="column",
+                        help="column: one wgt_exponent per beat, as the bench checks; "
+                             "block: one per block, as the first structure's RTL gives")
     parser.add_argument("--only", nargs="*", help="case names to write")
     arguments = parser.parse_args()
-
-    # Keep column-rule cases out of tests/cases until the bench reads one exponent per beat
     if arguments.out is None:
-        if arguments.solve_exponent != "block":
-            parser.error("column-rule cases need a folder given with --out")
         arguments.out = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 
     os.makedirs(arguments.out, exist_ok=True)

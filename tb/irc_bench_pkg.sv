@@ -8,6 +8,7 @@ package irc_bench_pkg;
   localparam int CHANNEL_BEATS = 64;
   localparam int WEIGHT_BEATS = 64;
   localparam int WEIGHT_BLOCKS = 8;
+  localparam int WEIGHT_COLUMNS = 8;
 
   // Register map
   localparam logic [5:0] ADDRESS_ID = 6'h00;
@@ -38,8 +39,24 @@ package irc_bench_pkg;
   logic [31:0] noise_terms [MAX_GROUPS];
   logic [127:0] channel_beats [MAX_GROUPS * CHANNEL_BEATS];
   logic [127:0] weight_beats [MAX_GROUPS * WEIGHT_BEATS];
-  logic [7:0] weight_exponents [MAX_GROUPS * WEIGHT_BLOCKS];
+  logic [7:0] weight_exponents [MAX_GROUPS * WEIGHT_BEATS];
   logic [31:0] group_info [MAX_GROUPS];
+  logic [7:0] tile_clamps [MAX_GROUPS];
+
+  // Tile port figures
+  // The tile port check fills these where it is compiled in beside the bench. Without it,
+  // tile_ports_watched stays low and the runs check the design's own ports alone.
+  bit tile_ports_watched = 1'b0;
+  int tile_groups [$];
+  bit tile_occupied [2] = '{1'b0, 1'b0};
+  bit tile_leaving_slot = 1'b0;
+  logic [63:0] tile_relayed [2] = '{64'h0, 64'h0};
+  int tile_full_buffers [2] = '{0, 0};
+  int tile_admitted = 0;
+  int tile_busy_passes = 0;
+  int tile_store_overlaps = 0;
+  event tile_idle_check;
+  event tile_report;
 
   // Run state
   string test_name = "none";
@@ -69,7 +86,7 @@ package irc_bench_pkg;
 
   // Load tests/cases/NAME.* from the project root
   function automatic bit load_case(string name);
-    string suffixes [7] = '{"groups", "res", "noise", "chn", "wgt", "wexp", "info"};
+    string suffixes [8] = '{"groups", "res", "noise", "chn", "wgt", "wexp", "info", "clamps"};
     string stem;
     stem = {"tests/cases/", name};
 
@@ -95,6 +112,13 @@ package irc_bench_pkg;
     $readmemh({stem, ".wgt"}, weight_beats);
     $readmemh({stem, ".wexp"}, weight_exponents);
     $readmemh({stem, ".info"}, group_info);
+    $readmemh({stem, ".clamps"}, tile_clamps);
+
+    // Refuse a case written with one exponent per block
+    if ($isunknown(weight_exponents[group_count * WEIGHT_BEATS - 1])) begin
+      fail($sformatf("case %s holds fewer than %0d exponents a group", name, WEIGHT_BEATS));
+      return 1'b0;
+    end
     note($sformatf("case %s: %0d groups", name, group_count));
     return 1'b1;
   endfunction
@@ -104,12 +128,28 @@ package irc_bench_pkg;
     return group_info[group][16];
   endfunction
 
+  // Clamp flag of the pivots that tile J factored
+  function automatic bit block_clamp(int group, int tile);
+    return tile_clamps[group][tile];
+  endfunction
+
   // EXPONENTS layout: er in [3:0], eh in [11:8], cs in [20:16]
   localparam logic [31:0] EXPONENTS_MASK = 32'h001F_0F0F;
 
   function automatic logic [31:0] group_exponents(int group);
     return {11'h0, group_info[group][28:24], 4'h0, group_info[group][11:8], 4'h0, group_info[group][3:0]};
   endfunction
+
+  // Sustained-workload interval of the schedule model at N = 1, 2 and 3 (run record Schedule model,
+  // Relay credit on relay), and the measured interval's allowed departure from it in percent
+  localparam int SCHEDULE_INTERVAL [1:3] = '{3237, 2523, 2517};
+  localparam int INTERVAL_TOLERANCE_PERCENT = 5;
+
+  // Relayed columns of a group, bit 8I + l for column l of block I (blocks 1 to 7)
+  localparam logic [63:0] RELAYED_COLUMNS = 64'hFFFF_FFFF_FFFF_FF00;
+
+  // Chain credits that tile J returns upstream for each group (specification, Tile interface)
+  localparam int CHAIN_ALLOWANCE [8] = '{0, 36, 68, 96, 120, 140, 156, 168};
 
   // Check an ID read
   function automatic bit id_valid(logic [31:0] value);

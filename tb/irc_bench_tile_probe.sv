@@ -1,0 +1,134 @@
+// Tile port sampler
+
+package irc_bench_tile_pkg;
+
+  // Tile ports as each tile's sampler saw them at the last rising edge
+  typedef struct packed {
+    logic         rst_n;
+    logic         feed_valid;
+    logic [18:0]  feed_tag;
+    logic [63:0]  feed_data;
+    logic [1:0]   feed_credit;
+    logic         bank_ce;
+    logic         bank_we;
+    logic [7:0]   bank_addr;
+    logic         sol_valid;
+    logic         sol_output;
+    logic         sol_slot;
+    logic [2:0]   sol_column;
+    logic [127:0] sol_data;
+    logic [7:0]   sol_exponent;
+    logic         sol_last;
+    logic         sol_clamp;
+    logic         sol_relay_credit;
+    logic         sol_grant;
+    logic         sol_grant_slot;
+    logic         piv_in_valid;
+    logic [15:0]  piv_in_tag;
+    logic [1:0]   piv_in_credit;
+    logic         piv_out_valid;
+    logic [15:0]  piv_out_tag;
+    logic [1:0]   piv_out_credit;
+  } tile_sample_t;
+
+  tile_sample_t tile_samples [8];
+  int tile_sample_count [8] = '{default: 0};
+
+endpackage
+
+module irc_bench_tile_probe (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [2:0]   tile_index,
+  input  logic         feed_valid,
+  input  logic [18:0]  feed_tag,
+  input  logic [63:0]  feed_data,
+  input  logic [1:0]   feed_credit,
+  input  logic         bank_ce,
+  input  logic         bank_we,
+  input  logic [7:0]   bank_addr,
+  input  logic         sol_valid,
+  input  logic         sol_output,
+  input  logic         sol_slot,
+  input  logic [2:0]   sol_column,
+  input  logic [127:0] sol_data,
+  input  logic [7:0]   sol_exponent,
+  input  logic         sol_last,
+  input  logic         sol_clamp,
+  input  logic         sol_relay_credit,
+  input  logic         sol_grant,
+  input  logic         sol_grant_slot,
+  input  logic         piv_in_valid,
+  input  logic [15:0]  piv_in_tag,
+  input  logic [1:0]   piv_in_credit,
+  input  logic         piv_out_valid,
+  input  logic [15:0]  piv_out_tag,
+  input  logic [1:0]   piv_out_credit
+);
+
+  import irc_bench_tile_pkg::*;
+
+  // Planted faults: tile 2 reports its first feed credit of slot 0 a second time, in the next free cycle, or
+  // tile 0 hides every write of its row 31, so that no covariance there seems to end
+  bit extra_credit = 1'b0;
+  bit extra_due = 1'b0;
+  bit hidden_row = 1'b0;
+  bit hidden_seen = 1'b0;
+  logic [1:0] credit;
+  logic write;
+
+  initial begin
+    extra_credit = $test$plusargs("tile_fault=extra_credit");
+    hidden_row = $test$plusargs("tile_fault=hidden_row");
+  end
+
+  // Copy the ports as they stood before the edge, for the tile monitor to read at the falling edge
+  always @(posedge clk) begin
+    credit = feed_credit;
+    if (extra_credit && tile_index == 3'd2) begin
+      if (extra_due && !credit[0]) begin
+        credit[0] = 1'b1;
+        extra_credit = 1'b0;
+        $display("tile ports: fault planted: tile 2 reports one extra feed credit of slot 0");
+      end
+      extra_due = extra_due || credit[0] === 1'b1;
+    end
+    write = bank_we;
+    if (hidden_row && tile_index == 3'd0 && bank_ce && bank_we === 1'b1 && bank_addr % 8'd104 >= 8'd62
+        && bank_addr % 8'd104 <= 8'd63) begin
+      write = 1'b0;
+      if (!hidden_seen)
+        $display("tile ports: fault planted: tile 0 hides its writes of row 31");
+      hidden_seen = 1'b1;
+    end
+    tile_samples[tile_index] = '{
+      rst_n: rst_n,
+      feed_valid: feed_valid,
+      feed_tag: feed_tag,
+      feed_data: feed_data,
+      feed_credit: credit,
+      bank_ce: bank_ce,
+      bank_we: write,
+      bank_addr: bank_addr,
+      sol_valid: sol_valid,
+      sol_output: sol_output,
+      sol_slot: sol_slot,
+      sol_column: sol_column,
+      sol_data: sol_data,
+      sol_exponent: sol_exponent,
+      sol_last: sol_last,
+      sol_clamp: sol_clamp,
+      sol_relay_credit: sol_relay_credit,
+      sol_grant: sol_grant,
+      sol_grant_slot: sol_grant_slot,
+      piv_in_valid: piv_in_valid,
+      piv_in_tag: piv_in_tag,
+      piv_in_credit: piv_in_credit,
+      piv_out_valid: piv_out_valid,
+      piv_out_tag: piv_out_tag,
+      piv_out_credit: piv_out_credit
+    };
+    tile_sample_count[tile_index]++;
+  end
+
+endmodule
