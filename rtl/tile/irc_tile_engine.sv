@@ -166,14 +166,14 @@ module irc_tile_engine #(
   logic [2:0]  current_word_index;
   logic [2:0]  current_column;
   logic        current_half;
-  logic [7:0]  beat_exponent;
+  logic [7:0][7:0] operand_exponent;
   logic [2:0]  beat_column;
   logic [2:0]  pivot_block;
   logic [1:0]  factor_column;
   logic        from_resident;
   logic        pass_update;
   logic [14:0] pivot;
-  logic [7:0]  exponent;
+  logic [7:0][7:0] column_exponent;
   logic [2:0]  solve_step;
   logic        solve_back;
   logic        stream_issued;
@@ -197,17 +197,18 @@ module irc_tile_engine #(
 
   // Renormalization parameters
   logic        renorm_fixup;
-  logic        renorm_accumulator;
-  logic [5:0]  renorm_shift;
-  logic [9:0]  renorm_target;
+  logic [7:0]       renorm_accumulator;
+  logic [7:0][5:0]  renorm_shift;
+  logic [7:0][9:0]  renorm_target;
   logic        renorm_chain;
   logic [2:0]  renorm_offset;
   logic        renorm_order;
   logic        renorm_lead;
   logic [4:0]  post_count;
-  logic [39:0] magnitude_or;
-  logic [4:0]  block_shift;
-  logic [7:0]  block_exponent;
+  logic [7:0][39:0] magnitude_or;
+  logic [7:0][4:0]  column_shift;
+  logic [7:0][7:0]  next_exponent;
+  logic [2:0]       scan_column [3];
   logic [2:0]  scan_pipe;
   logic        renorm_start;
   logic        renorm_done;
@@ -250,11 +251,12 @@ module irc_tile_engine #(
   logic [CELLS-1:0]       issue_preset;
   logic [CELLS-1:0]       issue_base;
   logic [CELLS-1:0]       issue_final;
+  logic [2:0]             issue_column [CELLS];
   logic [31:0]            operand_a [CELLS];
   logic [31:0]            operand_b [CELLS];
   logic [31:0]            operand_base [CELLS];
-  logic [39:0]            cell_magnitude [CELLS];
-  logic [39:0]            cells_magnitude;
+  logic [7:0][39:0]       cell_magnitude [CELLS];
+  logic [7:0][39:0]       cells_magnitude;
   logic                   clear_magnitude;
   logic [CELLS-1:0]       cell_busy;
   logic                   cells_busy;
@@ -319,13 +321,15 @@ module irc_tile_engine #(
   logic [6:0]  feed_index;
   logic [7:0]  feed_exponent;
   logic        feed_available;
-  logic [9:0]  exponent_wide;
-  logic [9:0]  beat_exponent_wide;
-  logic [9:0]  chain_target;
-  logic [9:0]  chain_block_shift;
-  logic [9:0]  chain_solve_shift;
-  logic [5:0]  bit_length;
-  logic [9:0]  block_gain;
+  logic [7:0][9:0] exponent_wide;
+  logic [7:0][9:0] operand_exponent_wide;
+  logic [7:0][9:0] chain_target;
+  logic [7:0][9:0] chain_operand_shift;
+  logic [7:0][9:0] chain_solve_shift;
+  logic [7:0][9:0] column_gain;
+  logic [2:0]      lane_column;
+  logic            lane_accumulator;
+  logic [5:0]      lane_fixup_shift;
   logic [4:0]  pivot_row;
 
   assign base_row       = {tile_index, 2'b00};
@@ -603,6 +607,7 @@ module irc_tile_engine #(
       issue_preset[unit]    = 1'b0;
       issue_base[unit]      = 1'b0;
       issue_final[unit]     = 1'b0;
+      issue_column[unit]    = 3'd0;
       operand_a[unit]       = 32'd0;
       operand_b[unit]       = 32'd0;
       operand_base[unit]    = 32'd0;
@@ -616,6 +621,7 @@ module irc_tile_engine #(
           issue_preset[unit]    = slot_preset[place];
           issue_base[unit]      = slot_scaled[place];
           issue_final[unit]     = slot_final[place];
+          issue_column[unit]    = slot_entry[place][4:2];
           operand_a[unit]       = slot_a[place];
           operand_b[unit]       = slot_b[place];
           operand_base[unit]    = slot_operand[place];
@@ -692,6 +698,7 @@ module irc_tile_engine #(
       .issue_preset    (issue_preset[unit]),
       .issue_base      (issue_base[unit]),
       .issue_final     (issue_final[unit]),
+      .issue_column    (issue_column[unit]),
       .operand_a       (operand_a[unit]),
       .operand_b       (operand_b[unit]),
       .operand_base    (operand_base[unit]),
@@ -725,11 +732,18 @@ module irc_tile_engine #(
   );
 
   // Exponents of the chain update
-  assign exponent_wide      = {{2{exponent[7]}}, exponent};
-  assign beat_exponent_wide = {{2{beat_exponent[7]}}, beat_exponent};
-  assign chain_target       = (signed'(exponent_wide) > signed'(beat_exponent_wide)) ? exponent_wide : beat_exponent_wide;
-  assign chain_block_shift  = chain_target - beat_exponent_wide;
-  assign chain_solve_shift  = chain_target - exponent_wide;
+  always_comb begin
+    for (int column = 0; column < 8; column++) begin
+      exponent_wide[column]         = {{2{column_exponent[column][7]}}, column_exponent[column]};
+      operand_exponent_wide[column] = {{2{operand_exponent[column][7]}}, operand_exponent[column]};
+      if (signed'(exponent_wide[column]) > signed'(operand_exponent_wide[column]))
+        chain_target[column] = exponent_wide[column];
+      else
+        chain_target[column] = operand_exponent_wide[column];
+      chain_operand_shift[column] = chain_target[column] - operand_exponent_wide[column];
+      chain_solve_shift[column]   = chain_target[column] - exponent_wide[column];
+    end
+  end
 
   // Main sequence
   always_ff @(posedge clk) begin
@@ -747,7 +761,7 @@ module irc_tile_engine #(
       current_word_index <= '0;
       current_column     <= '0;
       current_half       <= 1'b0;
-      beat_exponent      <= '0;
+      operand_exponent   <= '0;
       beat_column        <= '0;
       pivot_block        <= '0;
       factor_column      <= '0;
@@ -756,14 +770,14 @@ module irc_tile_engine #(
       pivot              <= '0;
       root_column        <= '0;
       root_ready         <= 1'b0;
-      exponent           <= '0;
+      column_exponent    <= '0;
       solve_step         <= '0;
       solve_back         <= 1'b0;
       stream_issued      <= 1'b0;
       load_count         <= '0;
       load_back          <= 1'b0;
       renorm_fixup       <= 1'b0;
-      renorm_accumulator <= 1'b0;
+      renorm_accumulator <= '0;
       renorm_shift       <= '0;
       renorm_target      <= '0;
       renorm_chain       <= 1'b0;
@@ -773,7 +787,7 @@ module irc_tile_engine #(
       if (issuing)
         count <= count + 6'd1;
       if (renorm_done)
-        exponent <= block_exponent;
+        column_exponent <= next_exponent;
       if (pivot_capture) begin
         pivot       <= pivot_clamped;
         root_column <= tag_line[5].pivot_entry;
@@ -822,7 +836,10 @@ module irc_tile_engine #(
                 state         <= ROW_UPDATE;
               end
             end else begin
-              beat_exponent <= beat_tag[7:0];
+              for (int column = 0; column < 8; column++) begin
+                if (beat_tag[10:8] == 3'(column))
+                  operand_exponent[column] <= beat_tag[7:0];
+              end
               beat_column   <= beat_tag[10:8];
               count         <= '0;
               state         <= CHAIN_UPDATE;
@@ -847,8 +864,13 @@ module irc_tile_engine #(
             if (beat_column == 3'd7) begin
               renorm_context     <= AFTER_CHAIN;
               renorm_fixup       <= 1'b1;
-              renorm_accumulator <= (chain_block_shift != 10'd0);
-              renorm_shift       <= clamp_shift((chain_block_shift != 10'd0) ? chain_block_shift : chain_solve_shift);
+              for (int column = 0; column < 8; column++) begin
+                renorm_accumulator[column] <= (chain_operand_shift[column] != 10'd0);
+                if (chain_operand_shift[column] != 10'd0)
+                  renorm_shift[column] <= clamp_shift(chain_operand_shift[column]);
+                else
+                  renorm_shift[column] <= clamp_shift(chain_solve_shift[column]);
+              end
               renorm_chain       <= 1'b1;
               renorm_order       <= 1'b0;
               state              <= RENORM_DRAIN;
@@ -861,7 +883,12 @@ module irc_tile_engine #(
         RENORM_DRAIN: begin
           // Take the exponent only now, since the previous solve operation may have just closed
           if (renorm_start) begin
-            renorm_target <= renorm_chain ? chain_target : (exponent_wide + {7'd0, renorm_offset});
+            for (int column = 0; column < 8; column++) begin
+              if (renorm_chain)
+                renorm_target[column] <= chain_target[column];
+              else
+                renorm_target[column] <= exponent_wide[column] + {7'd0, renorm_offset};
+            end
             state         <= RENORM_RUN;
           end
         end
@@ -961,7 +988,7 @@ module irc_tile_engine #(
           if (count == SOLVE_LAST) begin
             renorm_context     <= AFTER_SOLVE;
             renorm_fixup       <= 1'b0;
-            renorm_accumulator <= 1'b0;
+            renorm_accumulator <= '0;
             renorm_shift       <= '0;
             renorm_chain       <= 1'b0;
             renorm_offset      <= solve_root_shift + 3'd1;
@@ -974,7 +1001,7 @@ module irc_tile_engine #(
           if (count == SOLVE_LAST) begin
             renorm_context     <= AFTER_SOLVE;
             renorm_fixup       <= 1'b0;
-            renorm_accumulator <= 1'b0;
+            renorm_accumulator <= '0;
             renorm_shift       <= '0;
             renorm_chain       <= 1'b0;
             renorm_offset      <= '0;
@@ -1012,8 +1039,13 @@ module irc_tile_engine #(
             if ((current_column == 3'd7) && current_half) begin
               renorm_context     <= AFTER_BACK;
               renorm_fixup       <= 1'b1;
-              renorm_accumulator <= (chain_block_shift != 10'd0);
-              renorm_shift       <= clamp_shift((chain_block_shift != 10'd0) ? chain_block_shift : chain_solve_shift);
+              for (int column = 0; column < 8; column++) begin
+                renorm_accumulator[column] <= (chain_operand_shift[column] != 10'd0);
+                if (chain_operand_shift[column] != 10'd0)
+                  renorm_shift[column] <= clamp_shift(chain_operand_shift[column]);
+                else
+                  renorm_shift[column] <= clamp_shift(chain_solve_shift[column]);
+              end
               renorm_chain       <= 1'b1;
               renorm_order       <= 1'b0;
               state              <= RENORM_DRAIN;
@@ -1052,14 +1084,25 @@ module irc_tile_engine #(
           end
           KIND_CHAN: begin
             // Start the factorization after the sixteenth word, which follows every SNAP word
+            // Start a column at -128 when its four rows are all zero
             chan_word <= chan_word + 4'd1;
-            exponent  <= '0;
+            for (int column = 0; column < 8; column++) begin
+              if (chan_word[3:1] == 3'(column)) begin
+                if (!chan_word[0])
+                  column_exponent[column] <= (feed_data == 64'd0) ? 8'h80 : 8'h00;
+                else if (feed_data != 64'd0)
+                  column_exponent[column] <= 8'h00;
+              end
+            end
             if (chan_word == 4'd15)
               state <= START_DRAIN;
           end
           KIND_WBLK: begin
             // Load L(I,J) at the first word of block I, then apply that word
-            beat_exponent  <= feed_exponent;
+            for (int column = 0; column < 8; column++) begin
+              if (feed_index[3:1] == 3'(column))
+                operand_exponent[column] <= feed_exponent;
+            end
             current_column <= feed_index[3:1];
             current_half   <= feed_index[0];
             count          <= '0;
@@ -1325,7 +1368,7 @@ module irc_tile_engine #(
     tag_in      = '0;
     tag_in.kind = TAG_NONE;
     lane_fixup  = 1'b0;
-    lane_shift  = block_shift;
+    lane_shift  = 5'd0;
     read_index  = post_count[3:0];
     read_block  = 1'b1;
     if (job_line[4].valid) begin
@@ -1357,10 +1400,16 @@ module irc_tile_engine #(
     end else if (post_state == POST_NARROW) begin
       read_index   = post_count[3:0] ^ {renorm_order, 3'b000};
       lane_fixup   = renorm_fixup;
+      lane_shift   = column_shift[read_index[2:0]];
       tag_in.kind  = TAG_NARROW;
       tag_in.index = read_index;
     end
   end
+
+  // Take the fix-up of the column that the lanes read
+  assign lane_column      = read_index[2:0];
+  assign lane_accumulator = renorm_accumulator[lane_column];
+  assign lane_fixup_shift = renorm_shift[lane_column];
 
   // Pick each lane's entry. A row job reads its words in turn, the solve block's step k
   // reads column k[2:0] of rows k[3]*2 and k[3]*2+1.
@@ -1376,8 +1425,8 @@ module irc_tile_engine #(
       .value             (lane_value[lane]),
       .solve_entry       (lane_entry[lane]),
       .fixup             (lane_fixup),
-      .fixup_accumulator (renorm_accumulator),
-      .fixup_shift       (renorm_shift),
+      .fixup_accumulator (lane_accumulator),
+      .fixup_shift       (lane_fixup_shift),
       .narrow_shift      (lane_shift),
       .magnitude         (lane_magnitude[lane]),
       .result            (lane_result[lane])
@@ -1390,30 +1439,38 @@ module irc_tile_engine #(
       for (int stage = 0; stage < 6; stage++)
         tag_line[stage] <= '0;
       scan_pipe <= '0;
+      for (int stage = 0; stage < 3; stage++)
+        scan_column[stage] <= '0;
     end else begin
       tag_line[0] <= tag_in;
       for (int stage = 1; stage < 6; stage++)
         tag_line[stage] <= tag_line[stage-1];
       scan_pipe <= {scan_pipe[1:0], (post_state == POST_SCAN)};
+      scan_column[0] <= post_count[2:0];
+      scan_column[1] <= scan_column[0];
+      scan_column[2] <= scan_column[1];
     end
   end
 
-  // Find the block shift from the largest magnitude
+  // Find each column's shift from its largest magnitude
   always_comb begin
-    bit_length = 6'd0;
-    for (int bit_index = 0; bit_index < 40; bit_index++) begin
-      if (magnitude_or[bit_index])
-        bit_length = 6'(bit_index + 1);
+    for (int column = 0; column < 8; column++) begin
+      logic [5:0] bit_length;
+      bit_length = 6'd0;
+      for (int bit_index = 0; bit_index < 40; bit_index++) begin
+        if (magnitude_or[column][bit_index])
+          bit_length = 6'(bit_index + 1);
+      end
+      if (magnitude_or[column] == '0)
+        column_gain[column] = 10'd0;
+      else if (bit_length < 6'd15)
+        column_gain[column] = -10'd15;
+      else
+        column_gain[column] = {4'd0, bit_length} - 10'd30;
     end
-    if (magnitude_or == '0)
-      block_gain = 10'd0;
-    else if (bit_length < 6'd15)
-      block_gain = -10'd15;
-    else
-      block_gain = {4'd0, bit_length} - 10'd30;
   end
 
-  // Saturate a block exponent to 8 bits. A zero block takes -128, so that it never
+  // Saturate a column exponent to 8 bits. A zero column takes -128, so that it never
   // shifts a nonzero operand away in a later chain update.
   function automatic logic [7:0] saturate_exponent(input logic [9:0] wide);
     if (!wide[9] && (wide[8:7] != 2'b00))
@@ -1433,19 +1490,21 @@ module irc_tile_engine #(
       post_state     <= POST_IDLE;
       post_count     <= '0;
       magnitude_or   <= '0;
-      block_shift    <= '0;
-      block_exponent <= '0;
+      column_shift   <= '0;
+      next_exponent  <= '0;
       renorm_done    <= 1'b0;
     end else begin
       renorm_done <= 1'b0;
-      if (scan_pipe[2])
-        magnitude_or <= magnitude_or | lane_magnitude[0] | lane_magnitude[1];
+      for (int column = 0; column < 8; column++) begin
+        if (scan_pipe[2] && (scan_column[2] == 3'(column)))
+          magnitude_or[column] <= magnitude_or[column] | lane_magnitude[0] | lane_magnitude[1];
+      end
       case (post_state)
         POST_IDLE: begin
           // Only a chain update needs a scan, the cells gather the rest as they accumulate
           if (renorm_start) begin
             post_count   <= '0;
-            magnitude_or <= renorm_fixup ? 40'b0 : cells_magnitude;
+            magnitude_or <= renorm_fixup ? '0 : cells_magnitude;
             post_state   <= renorm_fixup ? POST_SCAN : POST_SCAN_WAIT;
           end
         end
@@ -1456,8 +1515,13 @@ module irc_tile_engine #(
         end
         POST_SCAN_WAIT: begin
           if (scan_pipe == 3'd0) begin
-            block_shift    <= 5'(10'd15 + block_gain);
-            block_exponent <= (magnitude_or == '0) ? 8'h80 : saturate_exponent(renorm_target + block_gain);
+            for (int column = 0; column < 8; column++) begin
+              column_shift[column] <= 5'(10'd15 + column_gain[column]);
+              if (magnitude_or[column] == '0)
+                next_exponent[column] <= 8'h80;
+              else
+                next_exponent[column] <= saturate_exponent(renorm_target[column] + column_gain[column]);
+            end
             post_count     <= '0;
             post_state     <= POST_NARROW;
           end
@@ -1552,7 +1616,7 @@ module irc_tile_engine #(
       own_valid = row_valid;
     end else if (send_state == SEND_Y) begin
       own_valid = 1'b1;
-      own_tag   = {1'b1, slot, tile_index, send_column, exponent};
+      own_tag   = {1'b1, slot, tile_index, send_column, column_exponent[send_column]};
       own_data  = {staging_entry(staging, 2'd3, send_column), staging_entry(staging, 2'd2, send_column),
                    staging_entry(staging, 2'd1, send_column), staging_entry(staging, 2'd0, send_column)};
     end
@@ -1572,7 +1636,7 @@ module irc_tile_engine #(
   assign sol_column    = offer_ready ? offer_column[2:0] : output_column[2:0];
   assign sol_data      = {staging_entry(staging, 2'd3, sol_column), staging_entry(staging, 2'd2, sol_column),
                           staging_entry(staging, 2'd1, sol_column), staging_entry(staging, 2'd0, sol_column)};
-  assign sol_exponent  = exponent;
+  assign sol_exponent  = column_exponent[sol_column];
   assign sol_last      = !offer_ready && (output_column[2:0] == 3'd7);
   assign sol_clamp     = clamp;
 
