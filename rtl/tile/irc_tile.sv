@@ -1,8 +1,6 @@
 // Block-column tile
 
-module irc_tile #(
-  parameter int CELLS = irc_config::MAC_CELLS
-) (
+module irc_tile (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -68,39 +66,40 @@ module irc_tile #(
   logic [1:0]   feed_push;
   logic [1:0]   feed_empty;
   logic [1:0][81:0] feed_head;
-  logic         feed_select;
-  logic [81:0]  feed_selected;
-  logic         feed_pop;
+  logic [1:0][17:0] feed_head_tag;
+  logic [1:0][63:0] feed_head_data;
   logic [1:0]   feed_removed;
-  logic         beat_select;
-  logic         beat_available;
-  logic [15:0]  beat_tag;
-  logic [127:0] beat_data;
-  logic         beat_pop;
+  logic [1:0]         beat_available;
+  logic [1:0][15:0]   beat_tag;
+  logic [1:0][127:0]  beat_data;
+  logic [1:0]         beat_pop;
   logic         own_valid;
   logic [15:0]  own_tag;
   logic [127:0] own_data;
   logic         own_ready;
+  logic [1:0]   own_credit;
   logic [1:0]   group_start;
   logic [1:0]   chain_credit;
   logic         chain_valid;
   logic [15:0]  chain_tag;
   logic [127:0] chain_data;
-  logic         stream_start;
-  logic [7:0]   stream_address;
-  logic [6:0]   stream_words;
-  logic         stream_stride;
-  logic         read_hold;
-  logic [7:0]   read_limit;
-  logic         row_single;
-  logic         row_valid;
-  logic [127:0] row_data;
-  logic         row_pop;
+  logic         store_push;
+  logic [7:0]   store_address;
+  logic [127:0] store_data;
+  logic         store_free;
   logic         write_push;
   logic [7:0]   write_address;
   logic [63:0]  write_data;
-  logic         write_last;
-  logic         row_written;
+  logic [4:0]   write_count;
+  logic         read_push;
+  logic [7:0]   read_first_address;
+  logic [3:0]   read_first_words;
+  logic [7:0]   read_second_address;
+  logic [3:0]   read_second_words;
+  logic         read_room;
+  logic         pair_valid;
+  logic [127:0] pair_data;
+  logic         pair_pop;
   logic         port_ce;
   logic         port_we;
   logic [7:0]   port_addr;
@@ -174,7 +173,8 @@ module irc_tile #(
   // Feed buffer of each slot
   for (genvar slot = 0; slot < 2; slot++) begin : g_feed
     assign feed_push[slot]    = feed_valid_register && feed_addressed && (feed_tag_register[18] == slot[0]);
-    assign feed_removed[slot] = feed_pop && (feed_select == slot[0]);
+    assign feed_head_tag[slot]  = feed_head[slot][81:64];
+    assign feed_head_data[slot] = feed_head[slot][63:0];
 
     irc_tile_fifo #(
       .DEPTH         (16),
@@ -191,8 +191,6 @@ module irc_tile #(
       .head        (feed_head[slot])
     );
   end
-
-  assign feed_selected = feed_head[feed_select];
 
   // Pivot chain
   irc_tile_chain u_chain (
@@ -213,7 +211,7 @@ module irc_tile #(
     .own_tag        (own_tag),
     .own_data       (own_data),
     .own_ready      (own_ready),
-    .beat_select    (beat_select),
+    .own_credit     (own_credit),
     .beat_available (beat_available),
     .beat_tag       (beat_tag),
     .beat_data      (beat_data),
@@ -222,81 +220,82 @@ module irc_tile #(
 
   // Bank access
   irc_tile_bank_port u_bank_port (
-    .clk            (clk),
-    .reset          (reset),
-    .test_enable    (scan_en),
-    .yield          (bank_yield_register),
-    .stream_start   (stream_start),
-    .stream_address (stream_address),
-    .stream_words   (stream_words),
-    .stream_stride  (stream_stride),
-    .read_hold      (read_hold),
-    .read_limit     (read_limit),
-    .row_valid      (row_valid),
-    .row_data       (row_data),
-    .row_pop        (row_pop),
-    .row_single     (row_single),
-    .write_push     (write_push),
-    .write_address  (write_address),
-    .write_data     (write_data),
-    .write_last     (write_last),
-    .row_written    (row_written),
-    .read_data      (bank_rdata_register),
-    .bank_ce        (port_ce),
-    .bank_we        (port_we),
-    .bank_addr      (port_addr),
-    .bank_wdata     (port_wdata)
+    .clk                 (clk),
+    .reset               (reset),
+    .test_enable         (scan_en),
+    .yield               (bank_yield_register),
+    .store_push          (store_push),
+    .store_address       (store_address),
+    .store_data          (store_data),
+    .store_free          (store_free),
+    .write_push          (write_push),
+    .write_address       (write_address),
+    .write_data          (write_data),
+    .write_count         (write_count),
+    .read_push           (read_push),
+    .read_first_address  (read_first_address),
+    .read_first_words    (read_first_words),
+    .read_second_address (read_second_address),
+    .read_second_words   (read_second_words),
+    .read_room           (read_room),
+    .pair_valid          (pair_valid),
+    .pair_data           (pair_data),
+    .pair_pop            (pair_pop),
+    .read_data           (bank_rdata_register),
+    .bank_ce             (port_ce),
+    .bank_we             (port_we),
+    .bank_addr           (port_addr),
+    .bank_wdata          (port_wdata)
   );
 
   // Engine
-  irc_tile_engine #(
-    .CELLS (CELLS)
-  ) u_engine (
-    .clk            (clk),
-    .reset          (reset),
-    .test_enable    (scan_en),
-    .tile_index     (index_register),
-    .feed_waiting   (~feed_empty),
-    .feed_select    (feed_select),
-    .feed_tag       (feed_selected[81:64]),
-    .feed_data      (feed_selected[63:0]),
-    .feed_pop       (feed_pop),
-    .beat_select    (beat_select),
-    .beat_available (beat_available),
-    .beat_tag       (beat_tag),
-    .beat_data      (beat_data),
-    .beat_pop       (beat_pop),
-    .own_valid      (own_valid),
-    .own_tag        (own_tag),
-    .own_data       (own_data),
-    .own_ready      (own_ready),
-    .group_start    (group_start),
-    .stream_start   (stream_start),
-    .stream_address (stream_address),
-    .stream_words   (stream_words),
-    .stream_stride  (stream_stride),
-    .read_hold      (read_hold),
-    .read_limit     (read_limit),
-    .row_valid      (row_valid),
-    .row_data       (row_data),
-    .row_pop        (row_pop),
-    .row_single     (row_single),
-    .write_push     (write_push),
-    .write_address  (write_address),
-    .write_data     (write_data),
-    .write_last     (write_last),
-    .row_written    (row_written),
-    .sol_valid      (result_valid),
-    .sol_output     (result_output),
-    .sol_slot       (result_slot),
-    .sol_column     (result_column),
-    .sol_data       (result_data),
-    .sol_exponent   (result_exponent),
-    .sol_last       (result_last),
-    .sol_clamp      (result_clamp),
-    .relay_credit   (relay_credit_register),
-    .grant          (grant_register),
-    .grant_slot     (grant_slot_register)
+  irc_tile_engine u_engine (
+    .clk                 (clk),
+    .reset               (reset),
+    .test_enable         (scan_en),
+    .tile_index          (index_register),
+    .feed_waiting        (~feed_empty),
+    .feed_tag            (feed_head_tag),
+    .feed_data           (feed_head_data),
+    .feed_pop            (feed_removed),
+    .beat_available      (beat_available),
+    .beat_tag            (beat_tag),
+    .beat_data           (beat_data),
+    .beat_pop            (beat_pop),
+    .own_valid           (own_valid),
+    .own_tag             (own_tag),
+    .own_data            (own_data),
+    .own_ready           (own_ready),
+    .own_credit          (own_credit),
+    .group_start         (group_start),
+    .store_push          (store_push),
+    .store_address       (store_address),
+    .store_data          (store_data),
+    .store_free          (store_free),
+    .write_push          (write_push),
+    .write_address       (write_address),
+    .write_data          (write_data),
+    .write_count         (write_count),
+    .read_push           (read_push),
+    .read_first_address  (read_first_address),
+    .read_first_words    (read_first_words),
+    .read_second_address (read_second_address),
+    .read_second_words   (read_second_words),
+    .read_room           (read_room),
+    .pair_valid          (pair_valid),
+    .pair_data           (pair_data),
+    .pair_pop            (pair_pop),
+    .sol_valid           (result_valid),
+    .sol_output          (result_output),
+    .sol_slot            (result_slot),
+    .sol_column          (result_column),
+    .sol_data            (result_data),
+    .sol_exponent        (result_exponent),
+    .sol_last            (result_last),
+    .sol_clamp           (result_clamp),
+    .relay_credit        (relay_credit_register),
+    .grant               (grant_register),
+    .grant_slot          (grant_slot_register)
   );
 
   // Register the outputs

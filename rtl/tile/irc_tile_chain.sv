@@ -18,17 +18,16 @@ module irc_tile_chain (
   input  logic [15:0]  own_tag,
   input  logic [127:0] own_data,
   output logic         own_ready,
-  input  logic         beat_select,
-  output logic         beat_available,
-  output logic [15:0]  beat_tag,
-  output logic [127:0] beat_data,
-  input  logic         beat_pop
+  output logic [1:0]   own_credit,
+  output logic [1:0]         beat_available,
+  output logic [1:0][15:0]   beat_tag,
+  output logic [1:0][127:0]  beat_data,
+  input  logic [1:0]         beat_pop
 );
 
   logic             last_tile;
   logic [7:0]       group_beats;
   logic             own_slot;
-  logic             own_credit;
   logic [1:0]       own_spend;
   logic [1:0][7:0]  allowance;
   logic [1:0][3:0]  downstream;
@@ -58,8 +57,9 @@ module irc_tile_chain (
 
   // Forward every arriving beat, own beats only in idle cycles
   assign own_slot   = own_tag[14];
-  assign own_credit = last_tile || (downstream[own_slot] != 4'd0);
-  assign own_ready  = own_valid && !in_valid && own_credit;
+  assign own_credit[0] = last_tile || (downstream[0] != 4'd0);
+  assign own_credit[1] = last_tile || (downstream[1] != 4'd0);
+  assign own_ready     = own_valid && !in_valid && own_credit[own_slot];
   assign out_valid  = in_valid || own_ready;
   assign out_tag    = in_valid ? in_tag : own_tag;
   assign out_data   = in_valid ? in_data : own_data;
@@ -72,7 +72,7 @@ module irc_tile_chain (
     assign downstream_open[slot] = last_tile || (downstream[slot] > {3'b0, own_spend[slot]});
     assign return_credit[slot]   = (allowance[slot] != 8'd0) && (free_places[slot] != 4'd0) && downstream_open[slot];
     assign buffer_push[slot]     = in_valid && (in_tag[14] == slot[0]);
-    assign buffer_pop[slot]      = beat_pop && (beat_select == slot[0]);
+    assign buffer_pop[slot]      = beat_pop[slot];
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -112,10 +112,13 @@ module irc_tile_chain (
     );
   end
 
-  assign in_credit      = return_credit;
-  assign beat_available = !buffer_empty[beat_select];
-  assign beat_tag       = buffer_head[beat_select][143:128];
-  assign beat_data      = buffer_head[beat_select][127:0];
+  assign in_credit = return_credit;
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_head
+    assign beat_available[slot] = !buffer_empty[slot];
+    assign beat_tag[slot]       = buffer_head[slot][143:128];
+    assign beat_data[slot]      = buffer_head[slot][127:0];
+  end
 
   // Judge nothing before the first reset, since the state is unknown until then
   // The first reset is recorded in the action of a check that fails in every reset cycle, so that

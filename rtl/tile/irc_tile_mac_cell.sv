@@ -14,21 +14,16 @@ module irc_tile_mac_cell #(
   input  logic        issue_conjugate,
   input  logic        issue_preset,
   input  logic        issue_base,
-  input  logic        issue_final,
-  input  logic [2:0]  issue_column,
   input  logic [31:0] operand_a,
   input  logic [31:0] operand_b,
   input  logic [31:0] operand_base,
-  input  logic [31:0] preset_value,
-  input  logic        clear_magnitude,
   input  logic [1:0][INDEX_WIDTH-1:0] read_index,
-  output logic [1:0][79:0] read_value,
-  output logic [7:0][39:0] magnitude,
-  output logic        busy
+  output logic [1:0][79:0] read_value
 );
 
   // Control travels beside the products: valid, index, load, subtract, conjugate,
-  // preset, base, final, solve column, and the base operand that a load adds times 2^15
+  // preset, base, and the base operand that a load adds times 2^15 or, with a preset,
+  // the noise term that it adds as it is
   typedef struct packed {
     logic        valid;
     logic [INDEX_WIDTH-1:0] index;
@@ -37,20 +32,16 @@ module irc_tile_mac_cell #(
     logic        conjugate;
     logic        preset;
     logic        base;
-    logic        final_value;
-    logic [2:0]  column;
     logic [31:0] base_operand;
   } control_t;
 
-  // Control of the accumulate: valid, index, load, preset, base, final, solve column, base operand
+  // Control of the accumulate: valid, index, load, preset, base, base operand
   typedef struct packed {
     logic        valid;
     logic [INDEX_WIDTH-1:0] index;
     logic        load;
     logic        preset;
     logic        base;
-    logic        final_value;
-    logic [2:0]  column;
     logic [31:0] base_operand;
   } accumulate_t;
 
@@ -78,9 +69,6 @@ module irc_tile_mac_cell #(
   logic [39:0]      base_imaginary;
   logic [79:0]      sum;
   logic [ENTRIES-1:0] write_enable;
-  logic [7:0]       magnitude_enable;
-  logic [7:0][39:0] magnitude_next;
-  logic [39:0]      sum_magnitude;
 
   // Register the operands
   always_ff @(posedge clk) begin
@@ -96,8 +84,6 @@ module irc_tile_mac_cell #(
       operand_control.conjugate    <= issue_conjugate;
       operand_control.preset       <= issue_preset;
       operand_control.base         <= issue_base;
-      operand_control.final_value  <= issue_final;
-      operand_control.column       <= issue_column;
       operand_control.base_operand <= operand_base;
       operand_a_register        <= operand_a;
       operand_b_register        <= operand_b;
@@ -168,8 +154,6 @@ module irc_tile_mac_cell #(
       combine_control.load         <= product_control.load;
       combine_control.preset       <= product_control.preset;
       combine_control.base         <= product_control.base;
-      combine_control.final_value  <= product_control.final_value;
-      combine_control.column       <= product_control.column;
       combine_control.base_operand <= product_control.base_operand;
       combined_real      <= term_ac + term_bd;
       combined_imaginary <= term_ad + term_bc;
@@ -181,7 +165,7 @@ module irc_tile_mac_cell #(
 
   always_comb begin
     if (combine_control.load && combine_control.preset) begin
-      base_real      = {8'b0, preset_value};
+      base_real      = {8'b0, combine_control.base_operand};
       base_imaginary = 40'b0;
     end else if (combine_control.load && combine_control.base) begin
       base_real      = {{9{combine_control.base_operand[15]}}, combine_control.base_operand[15:0], 15'b0};
@@ -216,32 +200,8 @@ module irc_tile_mac_cell #(
     .read_data    (accumulators)
   );
 
-  // Gather the magnitude of final values for each solve column's shift
-  assign sum_magnitude = (sum[39:0] ^ {40{sum[39]}}) | (sum[79:40] ^ {40{sum[79]}});
-
-  always_comb begin
-    for (int column = 0; column < 8; column++) begin
-      magnitude_enable[column] = clear_magnitude
-                                 || (combine_control.valid && combine_control.final_value && (combine_control.column == 3'(column)));
-      magnitude_next[column]   = clear_magnitude ? 40'b0 : (magnitude[column] | sum_magnitude);
-    end
-  end
-
-  irc_tile_gated_array #(
-    .ENTRIES (8),
-    .WIDTH   (40)
-  ) u_magnitude (
-    .clk          (clk),
-    .reset        (reset),
-    .test_enable  (test_enable),
-    .write_enable (magnitude_enable),
-    .write_data   (magnitude_next),
-    .read_data    (magnitude)
-  );
-
   // Read one entry for each narrowing lane
   assign read_value[0] = accumulators[read_index[0]*80 +: 80];
   assign read_value[1] = accumulators[read_index[1]*80 +: 80];
-  assign busy       = operand_control.valid | partial_control.valid | product_control.valid | combine_control.valid;
 
 endmodule
