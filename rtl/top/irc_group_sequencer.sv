@@ -59,15 +59,11 @@ module irc_group_sequencer (
   localparam logic [2:0] KIND_CHAN  = 3'd3;
   localparam logic [2:0] KIND_WBLK  = 3'd5;
 
-  // Last relay word of a group: block 1, column 7, second half
-  localparam logic [6:0] LAST_RELAY = 7'b001_111_1;
-
   typedef enum logic [2:0] {
     PHASE_IDLE,
     PHASE_NOISE,
     PHASE_SNAP,
-    PHASE_CHAN,
-    PHASE_RELAY
+    PHASE_CHAN
   } phase_t;
 
   phase_t               phase;
@@ -213,8 +209,9 @@ module irc_group_sequencer (
     end
   end
 
-  // Run the phases of one group
-  // The next group is admitted only after this group's last relay word, so one group is in the tiles at a time.
+  // Run the admission phases of one group
+  // The next group is admitted into the other slot as soon as this one's words are sent, so two groups are in
+  // the tiles at once; relay words of either group take the bus ahead of them.
   always_ff @(posedge clk) begin
     if (reset) begin
       phase       <= PHASE_IDLE;
@@ -241,11 +238,6 @@ module irc_group_sequencer (
         end
         PHASE_CHAN: begin
           if (channel_done) begin
-            phase <= PHASE_RELAY;
-          end
-        end
-        PHASE_RELAY: begin
-          if (relay_take && relay_slot == slot && relay_index == LAST_RELAY) begin
             phase <= PHASE_IDLE;
           end
         end
