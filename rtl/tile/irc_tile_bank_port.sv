@@ -93,8 +93,8 @@ module irc_tile_bank_port (
 
   // Queue the writes of narrowed results
   irc_tile_fifo #(
-    .DEPTH         (16),
-    .POINTER_WIDTH (4),
+    .DEPTH         (8),
+    .POINTER_WIDTH (3),
     .WIDTH         (72)
   ) u_write_queue (
     .clk         (clk),

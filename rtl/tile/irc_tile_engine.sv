@@ -70,7 +70,7 @@ module irc_tile_engine (
   localparam logic [1:0] STEP_PIVOT  = 2'd2;
 
   // Write queue depth, from the bank port
-  localparam logic [5:0] WRITE_DEPTH = 6'd16;
+  localparam logic [5:0] WRITE_DEPTH = 6'd8;
 
   typedef enum logic [3:0] {
     CTX_IDLE,
@@ -100,25 +100,26 @@ module irc_tile_engine (
   logic [2:0]       ctx_kind [8];
   logic             ctx_slot [8];
   logic [4:0]       ctx_row [8];
+  logic [4:0]       ctx_offset [8];
   logic [2:0]       ctx_column [8];
   logic [2:0]       ctx_block [8];
   logic [2:0]       ctx_step [8];
   logic [1:0]       ctx_entry [8];
   logic [1:0]       ctx_phase [8];
   logic [3:0]       ctx_product [8];
-  logic [1:0]       ctx_timer [8];
+  logic [2:0]       ctx_timer [8];
   logic [3:0]       ctx_ticket [8];
   logic [2:0]       ctx_pairs [8];
   logic             ctx_scan [8];
   logic [7:0]       ctx_operand_exponent [8];
-  logic [39:0]      ctx_magnitude [8];
   logic [4:0]       ctx_shift [8];
   logic [7:0]       ctx_next_exponent [8];
   logic [9:0]       ctx_target [8];
   logic             ctx_accumulator [8];
   logic [5:0]       ctx_fixup_shift [8];
-  logic [3:0][31:0] ctx_values [8];
-  logic [3:0][31:0] ctx_beat [8];
+  logic [3:0][31:0] row_values [4:7];
+  logic [3:0][31:0] beat_values [2:7];
+  logic [3:0]       context_last [8];
 
   // Group state of each slot
   logic [1:0]                 active;
@@ -150,7 +151,7 @@ module irc_tile_engine (
   logic [1:0][3:0]            readers;
   logic [1:0][7:0][3:0][31:0] solve_value;
   logic [1:0][7:0][7:0]       solve_exponent;
-  logic [1:0][3:0][3:0][31:0] lower;
+  logic [1:0][9:0][31:0]      lower;
   logic [1:0][3:0][15:0]      root_mantissa;
   logic [1:0][3:0][2:0]       root_shift;
   logic [3:0][5:0][63:0]      column_store;
@@ -178,9 +179,6 @@ module irc_tile_engine (
   logic [2:0] root_result_shift;
 
   // Lanes
-  logic       lane_second;
-  logic [2:0] lane_second_index;
-  logic       lane_second_scan;
   logic [5:0] writes_in_flight;
   tag_t       tag_line [6];
   tag_t       tag_in;
@@ -190,7 +188,13 @@ module irc_tile_engine (
   logic        relay_held;
 
   assign base_row   = {tile_index, 2'b00};
-  assign first_slot = (active[0] && active[1]) ? !younger : !active[0];
+  // Follow the older group a cycle late; the order of service needs no more
+  always_ff @(posedge clk) begin
+    if (reset)
+      first_slot <= 1'b0;
+    else
+      first_slot <= (active[0] && active[1]) ? !younger : !active[0];
+  end
 
   // Bank word of a row of the panel, of row r of L(J,K), and the slot's region
   function automatic logic [7:0] region_base(input logic slot);
@@ -213,6 +217,22 @@ module irc_tile_engine (
   // Read one complex entry of a pair of words
   function automatic logic [31:0] pair_entry(input logic [127:0] pair, input logic [1:0] position);
     pair_entry = pair[position*32 +: 32];
+  endfunction
+
+  // Read L(4J+r, 4J+c) of the slot, c <= r, kept as the ten entries of the lower triangle
+  function automatic logic [31:0] lower_entry(input logic slot, input logic [1:0] row, input logic [1:0] column);
+    case ({row, column})
+      4'b00_00: lower_entry = lower[slot][0];
+      4'b01_00: lower_entry = lower[slot][1];
+      4'b01_01: lower_entry = lower[slot][2];
+      4'b10_00: lower_entry = lower[slot][3];
+      4'b10_01: lower_entry = lower[slot][4];
+      4'b10_10: lower_entry = lower[slot][5];
+      4'b11_00: lower_entry = lower[slot][6];
+      4'b11_01: lower_entry = lower[slot][7];
+      4'b11_10: lower_entry = lower[slot][8];
+      default:  lower_entry = lower[slot][9];
+    endcase
   endfunction
 
   // Sign-extend an exponent to ten bits
@@ -318,7 +338,7 @@ module irc_tile_engine (
   logic       issue_last;
   logic       issue_pop_pair;
   logic       issue_pop_feed;
-  logic       issue_store_column;
+  logic       store_write;
   logic       mac_load;
   logic       mac_subtract;
   logic       mac_conjugate;
@@ -337,7 +357,7 @@ module irc_tile_engine (
       logic [4:0] offset;
       logic [1:0] entry;
       slot   = ctx_slot[index];
-      offset = ctx_row[index] - base_row;
+      offset = ctx_offset[index];
       entry  = ctx_product[index][3:2];
       context_ready[index] = 1'b0;
       if (ctx_state[index] == CTX_ISSUE) begin
@@ -358,24 +378,88 @@ module irc_tile_engine (
     end
   end
 
-  // Take the older group first, then the operation nearest the chain
+  // Last product of each context's step
   always_comb begin
-    logic [6:0] best;
-    logic [6:0] key;
-    issue_valid   = 1'b0;
-    issue_context = 3'd0;
-    best          = '1;
-    for (int index = 0; index < 8; index++) begin
-      key = {ctx_slot[index] != first_slot, kind_rank(ctx_kind[index]), 3'(index)};
-      if (context_ready[index] && (!issue_valid || (key < best))) begin
-        best          = key;
-        issue_valid   = 1'b1;
-        issue_context = 3'(index);
+    for (int index = 0; index < 8; index++)
+      context_last[index] = last_product(ctx_kind[index], ctx_offset[index], ctx_phase[index], ctx_entry[index], ctx_step[index]);
+  end
+
+  // Take the older group first, then the operation nearest the chain, then the lowest context
+  always_comb begin
+    logic [9:0][7:0] class_ready;
+    logic [7:0]      chosen;
+    for (int order = 0; order < 2; order++) begin
+      for (int rank = 0; rank < 5; rank++) begin
+        for (int index = 0; index < 8; index++) begin
+          class_ready[order*5+rank][index] = context_ready[index] && ((ctx_slot[index] != first_slot) == order[0])
+                                             && (kind_rank(ctx_kind[index]) == 3'(rank));
+        end
       end
+    end
+    chosen = '0;
+    for (int class_index = 9; class_index >= 0; class_index--) begin
+      if (class_ready[class_index] != '0)
+        chosen = class_ready[class_index];
+    end
+    issue_valid   = (chosen != '0);
+    issue_context = 3'd0;
+    for (int index = 7; index >= 0; index--) begin
+      if (chosen[index])
+        issue_context = 3'(index);
     end
   end
 
-  // Form the selected context's product
+  // Settle what the chosen product takes from the buffers: pops, the last product of a step
+  always_comb begin
+    logic [2:0] kind;
+    logic [3:0] product;
+    logic [4:0] offset;
+    kind    = ctx_kind[issue_context];
+    product = ctx_product[issue_context];
+    offset  = ctx_offset[issue_context];
+    issue_last     = (product == context_last[issue_context]);
+    issue_pop_pair = 1'b0;
+    issue_pop_feed = 1'b0;
+    case (kind)
+      OP_COV:  issue_pop_feed = issue_last;
+      OP_RUPD: issue_pop_pair = (product[1:0] == 2'd3) && !((offset < 5'd4) && (product[3:2] == offset[1:0]));
+      OP_FUPD: issue_pop_pair = (product[1:0] == 2'd3);
+      OP_BUPD: issue_pop_pair = (product[1:0] == 2'd3);
+      default: issue_pop_pair = 1'b0;
+    endcase
+  end
+
+  // Register the choice with the words it takes from the feed and read buffers; the operands
+  // are formed in the next cycle
+  logic        held_valid;
+  logic [2:0]  held_context;
+  logic [3:0]  held_product;
+  logic [2:0]  held_step;
+  logic        held_last;
+  logic [63:0] held_head;
+  logic [127:0] held_pair;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      held_valid   <= 1'b0;
+      held_context <= '0;
+      held_product <= '0;
+      held_step    <= '0;
+      held_last    <= 1'b0;
+      held_head    <= '0;
+      held_pair    <= '0;
+    end else begin
+      held_valid   <= issue_valid;
+      held_context <= issue_context;
+      held_product <= ctx_product[issue_context];
+      held_step    <= ctx_step[issue_context];
+      held_last    <= issue_last;
+      held_head    <= feed_data[ctx_slot[issue_context]];
+      held_pair    <= pair_data;
+    end
+  end
+
+  // Form the held product's operands
   always_comb begin
     logic        slot;
     logic [2:0]  kind;
@@ -386,51 +470,46 @@ module irc_tile_engine (
     logic [1:0]  column;
     logic [1:0]  target;
     logic [2:0]  layer;
-    logic [63:0] head;
+    logic [2:0]  step;
     logic [3:0][31:0] values;
     logic [3:0][31:0] beat;
-    slot    = ctx_slot[issue_context];
-    kind    = ctx_kind[issue_context];
-    offset  = ctx_row[issue_context] - base_row;
-    product = ctx_product[issue_context];
-    column  = ctx_entry[issue_context];
-    layer   = ctx_column[issue_context];
-    head    = feed_data[slot];
-    values  = ctx_values[issue_context];
-    beat    = ctx_beat[issue_context];
+    slot    = ctx_slot[held_context];
+    kind    = ctx_kind[held_context];
+    offset  = ctx_offset[held_context];
+    product = held_product;
+    column  = ctx_entry[held_context];
+    layer   = ctx_column[held_context];
+    step    = held_step;
+    values  = row_values[held_context];
+    beat    = beat_values[held_context];
     entry   = 2'd0;
     term    = 2'd0;
     target  = 2'd0;
 
-    issue_last         = (product == last_product(kind, offset, ctx_phase[issue_context], column, ctx_step[issue_context]));
-    issue_pop_pair     = 1'b0;
-    issue_pop_feed     = 1'b0;
-    issue_store_column = 1'b0;
-    mac_load           = 1'b0;
-    mac_subtract       = 1'b0;
-    mac_conjugate      = 1'b0;
-    mac_preset         = 1'b0;
-    mac_base           = 1'b0;
-    mac_a              = 32'd0;
-    mac_b              = 32'd0;
-    mac_base_operand   = 32'd0;
+    store_write      = 1'b0;
+    mac_load         = 1'b0;
+    mac_subtract     = 1'b0;
+    mac_conjugate    = 1'b0;
+    mac_preset       = 1'b0;
+    mac_base         = 1'b0;
+    mac_a            = 32'd0;
+    mac_b            = 32'd0;
+    mac_base_operand = 32'd0;
 
     case (kind)
       OP_COV: begin
         // Two snapshots of the word for each column of the row
-        entry            = product[2:1];
-        mac_a            = product[0] ? head[63:32] : head[31:0];
+        entry = product[2:1];
+        mac_a = product[0] ? held_head[63:32] : held_head[31:0];
         if ((offset < 5'd4) && (entry == offset[1:0]))
           mac_b = mac_a;
         else
-          mac_b = product[0] ? column_store[entry][ctx_step[issue_context]][63:32]
-                             : column_store[entry][ctx_step[issue_context]][31:0];
-        mac_load           = (ctx_step[issue_context] == 3'd0) && !product[0];
-        mac_preset         = mac_load && (offset == {3'd0, entry});
-        mac_conjugate      = 1'b1;
-        mac_base_operand   = noise[slot];
-        issue_pop_feed     = issue_last;
-        issue_store_column = issue_last && (offset < 5'd4);
+          mac_b = product[0] ? column_store[entry][step][63:32] : column_store[entry][step][31:0];
+        mac_load         = (step == 3'd0) && !product[0];
+        mac_preset       = mac_load && (offset == {3'd0, entry});
+        mac_conjugate    = 1'b1;
+        mac_base_operand = noise[slot];
+        store_write      = held_valid && (offset < 5'd4) && held_last;
       end
       OP_RUPD: begin
         // A(i,c) 2^15 - L(i,m) conj(L(c,m)), row c of L(J,K) from the bank or the beat itself
@@ -439,10 +518,8 @@ module irc_tile_engine (
         mac_a = beat[term];
         if ((offset < 5'd4) && (entry == offset[1:0]))
           mac_b = beat[term];
-        else begin
-          mac_b          = pair_entry(pair_data, term);
-          issue_pop_pair = (term == 2'd3);
-        end
+        else
+          mac_b = pair_entry(held_pair, term);
         mac_base_operand = values[entry];
         mac_load         = (term == 2'd0);
         mac_base         = 1'b1;
@@ -450,7 +527,7 @@ module irc_tile_engine (
         mac_conjugate    = 1'b1;
       end
       OP_ELIM: begin
-        case (ctx_phase[issue_context])
+        case (ctx_phase[held_context])
           STEP_SCALE: begin
             entry    = column;
             mac_a    = values[column];
@@ -465,7 +542,7 @@ module irc_tile_engine (
             if ((offset < 5'd4) && (target == offset[1:0]))
               mac_b = values[column];
             else
-              mac_b = lower[slot][target][column];
+              mac_b = lower_entry(slot, target, column);
             mac_base_operand = values[target];
             mac_load         = 1'b1;
             mac_base         = 1'b1;
@@ -482,39 +559,37 @@ module irc_tile_engine (
       end
       OP_FUPD: begin
         // P(r,m) y(m) with P = L(J,K)
-        entry          = product[3:2];
-        term           = product[1:0];
-        mac_a          = beat[term];
-        mac_b          = pair_entry(pair_data, term);
-        mac_load       = (term == 2'd0);
-        issue_pop_pair = (term == 2'd3);
+        entry    = product[3:2];
+        term     = product[1:0];
+        mac_a    = beat[term];
+        mac_b    = pair_entry(held_pair, term);
+        mac_load = (term == 2'd0);
       end
       OP_BUPD: begin
         // conj(L(4I+m, 4J+r)) w(m), row 4I+m of the panel
-        term           = product[3:2];
-        entry          = product[1:0];
-        mac_a          = beat[term];
-        mac_b          = pair_entry(pair_data, entry);
-        mac_conjugate  = 1'b1;
-        mac_load       = (term == 2'd0);
-        issue_pop_pair = (entry == 2'd3);
+        term          = product[3:2];
+        entry         = product[1:0];
+        mac_a         = beat[term];
+        mac_b         = pair_entry(held_pair, entry);
+        mac_conjugate = 1'b1;
+        mac_load      = (term == 2'd0);
       end
       default: begin
         // Column triangle: row scale, or row elimination M(r) 2^15 - f(r) M(c)
-        column = triangle_row(kind, ctx_step[issue_context]);
+        column = triangle_row(kind, step);
         mac_a  = solve_value[slot][layer][column];
-        if (!ctx_step[issue_context][0]) begin
+        if (!step[0]) begin
           entry    = column;
           mac_b    = {16'd0, root_mantissa[slot][column]};
           mac_load = 1'b1;
         end else begin
           if (kind == OP_BTRI) begin
             target        = product[1:0];
-            mac_b         = lower[slot][column][target];
+            mac_b         = lower_entry(slot, column, target);
             mac_conjugate = 1'b1;
           end else begin
             target = column + 2'd1 + product[1:0];
-            mac_b  = lower[slot][target][column];
+            mac_b  = lower_entry(slot, target, column);
           end
           entry            = target;
           mac_base_operand = solve_value[slot][layer][target];
@@ -524,7 +599,7 @@ module irc_tile_engine (
         end
       end
     endcase
-    mac_index = {issue_context, entry};
+    mac_index = {held_context, entry};
   end
 
   // Multiply-accumulate cell
@@ -538,7 +613,7 @@ module irc_tile_engine (
     .clk             (clk),
     .reset           (reset),
     .test_enable     (test_enable),
-    .issue_valid     (issue_valid),
+    .issue_valid     (held_valid),
     .issue_index     (mac_index),
     .issue_load      (mac_load),
     .issue_subtract  (mac_subtract),
@@ -568,7 +643,7 @@ module irc_tile_engine (
   always_comb begin
     for (int index = 0; index < 8; index++) begin
       logic [4:0] offset;
-      offset = ctx_row[index] - base_row;
+      offset = ctx_offset[index];
       lane_writes[index] = !ctx_scan[index]
                            && ((ctx_kind[index] == OP_COV) || (ctx_kind[index] == OP_RUPD)
                                || ((ctx_kind[index] == OP_ELIM) && (offset >= 5'd4)
@@ -579,36 +654,38 @@ module irc_tile_engine (
   end
 
   always_comb begin
-    logic [3:0] best;
-    logic [3:0] key;
-    lane_grant   = 1'b0;
-    lane_context = 3'd0;
-    best         = '1;
+    logic [7:0] older;
+    logic [7:0] other;
+    logic [7:0] chosen;
     for (int index = 0; index < 8; index++) begin
-      key = {ctx_slot[index] != first_slot, 3'(index)};
-      if (!lane_second && lane_request[index] && (!lane_grant || (key < best))) begin
-        best         = key;
-        lane_grant   = 1'b1;
+      older[index] = lane_request[index] && (ctx_slot[index] == first_slot);
+      other[index] = lane_request[index] && (ctx_slot[index] != first_slot);
+    end
+    chosen       = (older != '0) ? older : other;
+    lane_grant   = !(job_valid && !job_pair) && (chosen != '0);
+    lane_context = 3'd0;
+    for (int index = 7; index >= 0; index--) begin
+      if (chosen[index])
         lane_context = 3'(index);
-      end
     end
   end
 
-  // A job takes the lanes for two cycles, entries 0 and 1, then 2 and 3
-  assign job_valid   = lane_second || lane_grant;
-  assign job_context = lane_second ? lane_second_index : lane_context;
-  assign job_pair    = lane_second;
-  assign job_scan    = lane_second ? lane_second_scan : ctx_scan[lane_context];
-
+  // A granted job takes the lanes in the next two cycles, entries 0 and 1, then 2 and 3
   always_ff @(posedge clk) begin
     if (reset) begin
-      lane_second       <= 1'b0;
-      lane_second_index <= '0;
-      lane_second_scan  <= 1'b0;
+      job_valid   <= 1'b0;
+      job_context <= '0;
+      job_pair    <= 1'b0;
+      job_scan    <= 1'b0;
+    end else if (lane_grant) begin
+      job_valid   <= 1'b1;
+      job_context <= lane_context;
+      job_pair    <= 1'b0;
+      job_scan    <= ctx_scan[lane_context];
+    end else if (job_valid && !job_pair) begin
+      job_pair <= 1'b1;
     end else begin
-      lane_second       <= lane_grant;
-      lane_second_index <= lane_context;
-      lane_second_scan  <= ctx_scan[lane_context];
+      job_valid <= 1'b0;
     end
   end
 
@@ -635,7 +712,7 @@ module irc_tile_engine (
       logic [3:0]  mask;
       slot   = ctx_slot[job_context];
       kind   = ctx_kind[job_context];
-      offset = ctx_row[job_context] - base_row;
+      offset = ctx_offset[job_context];
       row    = triangle_row(kind, ctx_step[job_context]);
       mask   = triangle_mask(kind, ctx_step[job_context]);
       lane_value[lane]       = lane_read_value[lane];
@@ -726,12 +803,12 @@ module irc_tile_engine (
   assign result_slot    = ctx_slot[result_context];
   assign result_kind    = ctx_kind[result_context];
   assign result_row     = ctx_row[result_context];
-  assign result_offset  = result_row - base_row;
+  assign result_offset  = ctx_offset[result_context];
   assign result_mask    = elimination_mask(ctx_phase[result_context], ctx_entry[result_context], result_offset);
 
   // Merge a row elimination's changed entries into its row
   always_comb begin
-    result_values = ctx_values[result_context];
+    result_values = row_values[result_context];
     for (int lane = 0; lane < 2; lane++) begin
       if ((result_kind != OP_ELIM) || result_mask[{result_pair, lane[0]}])
         result_values[{result_pair, lane[0]}] = lane_result[lane];
@@ -769,30 +846,56 @@ module irc_tile_engine (
   end
 
   // Gain of a column from its largest magnitude
-  logic [7:0][9:0] context_gain;
-  logic [7:0]      context_zero;
+  logic [39:0] scan_magnitude;
+  logic [9:0]  scan_gain;
+  logic        scan_zero;
+
+  // Gather the magnitudes of a scan; the scans of two jobs never overlap here
+  always_ff @(posedge clk) begin
+    if (reset)
+      scan_magnitude <= '0;
+    else if (tag_line[2].valid && tag_line[2].scan)
+      scan_magnitude <= (tag_line[2].pair ? scan_magnitude : 40'd0) | lane_magnitude[0] | lane_magnitude[1];
+  end
 
   always_comb begin
-    for (int index = 0; index < 8; index++) begin
-      logic [5:0] bit_length;
-      bit_length = 6'd0;
-      for (int bit_index = 0; bit_index < 40; bit_index++) begin
-        if (ctx_magnitude[index][bit_index])
-          bit_length = 6'(bit_index + 1);
-      end
-      context_zero[index] = (ctx_magnitude[index] == '0);
-      if (context_zero[index])
-        context_gain[index] = 10'd0;
-      else if (bit_length < 6'd15)
-        context_gain[index] = -10'd15;
-      else
-        context_gain[index] = {4'd0, bit_length} - 10'd30;
+    logic [5:0] bit_length;
+    bit_length = 6'd0;
+    for (int bit_index = 0; bit_index < 40; bit_index++) begin
+      if (scan_magnitude[bit_index])
+        bit_length = 6'(bit_index + 1);
     end
+    scan_zero = (scan_magnitude == '0);
+    if (scan_zero)
+      scan_gain = 10'd0;
+    else if (bit_length < 6'd15)
+      scan_gain = -10'd15;
+    else
+      scan_gain = {4'd0, bit_length} - 10'd30;
   end
 
   // ---------------------------------------------------------------------------------------
   // Starting operations
 
+  logic       choice_valid;
+  logic [2:0] choice_kind;
+  logic       choice_slot;
+  logic [2:0] choice_context;
+  logic [4:0] choice_row;
+  logic [2:0] choice_column;
+  logic [2:0] choice_block;
+  logic [7:0] choice_exponent;
+  logic [127:0] choice_beat;
+  logic [2:0] choice_pairs;
+  logic       choice_reads;
+  logic       choice_send;
+  logic [7:0] choice_read_first_address;
+  logic [3:0] choice_read_first_words;
+  logic [7:0] choice_read_second_address;
+  logic [3:0] choice_read_second_words;
+  logic [7:0] choice_store_address;
+  logic [127:0] choice_store_data;
+  logic       start_turn;
   logic       start_valid;
   logic [2:0] start_kind;
   logic       start_slot;
@@ -857,25 +960,25 @@ module irc_tile_engine (
   end
 
   always_comb begin
-    start_valid    = 1'b0;
-    start_kind     = OP_COV;
-    start_slot     = 1'b0;
-    start_context  = 3'd0;
-    start_row      = 5'd0;
-    start_column   = 3'd0;
-    start_block    = 3'd0;
-    start_exponent = 8'd0;
-    start_beat     = '0;
-    start_pairs    = 3'd0;
-    start_reads    = 1'b0;
-    start_send     = 1'b0;
+    choice_valid    = 1'b0;
+    choice_kind     = OP_COV;
+    choice_slot     = 1'b0;
+    choice_context  = 3'd0;
+    choice_row      = 5'd0;
+    choice_column   = 3'd0;
+    choice_block    = 3'd0;
+    choice_exponent = 8'd0;
+    choice_beat     = '0;
+    choice_pairs    = 3'd0;
+    choice_reads    = 1'b0;
+    choice_send     = 1'b0;
     beat_drop      = '0;
-    read_first_address  = 8'd0;
-    read_first_words    = 4'd0;
-    read_second_address = 8'd0;
-    read_second_words   = 4'd0;
-    store_address       = 8'd0;
-    store_data          = '0;
+    choice_read_first_address  = 8'd0;
+    choice_read_first_words    = 4'd0;
+    choice_read_second_address = 8'd0;
+    choice_read_second_words   = 4'd0;
+    choice_store_address       = 8'd0;
+    choice_store_data          = '0;
 
     for (int order = 1; order >= 0; order--) begin
       logic       slot;
@@ -901,27 +1004,27 @@ module irc_tile_engine (
       // Send read-back of the next finished row
       if ((tile_index != 3'd7) && !send_full[slot] && !send_reading[slot] && !next_send[slot][5]
           && eliminated[slot][next_send[slot][4:0]] && reader_ok[slot]) begin
-        start_valid         = 1'b1;
-        start_send          = 1'b1;
-        start_slot          = slot;
-        start_reads         = 1'b1;
-        start_pairs         = 3'd1;
-        read_first_address  = panel_address(slot, next_send[slot][4:0], base_row);
-        read_first_words    = 4'd2;
-        read_second_words   = 4'd0;
+        choice_valid         = 1'b1;
+        choice_send          = 1'b1;
+        choice_slot          = slot;
+        choice_reads         = 1'b1;
+        choice_pairs         = 3'd1;
+        choice_read_first_address  = panel_address(slot, next_send[slot][4:0], base_row);
+        choice_read_first_words    = 4'd2;
+        choice_read_second_words   = 4'd0;
       end
 
       // Covariance row at the first word of its port
       if (active[slot] && feed_waiting[slot] && (feed_tag[slot][17:15] == KIND_SNAP) && (snap_word[slot] == 3'd0)
           && !covariance_issuing[slot] && covariance_free
           && ((slot == first_slot) || !active[!slot] || covariance_finished[!slot])) begin
-        start_valid   = 1'b1;
-        start_send    = 1'b0;
-        start_reads   = 1'b0;
-        start_kind    = OP_COV;
-        start_slot    = slot;
-        start_context = covariance_context;
-        start_row     = feed_tag[slot][12:8];
+        choice_valid   = 1'b1;
+        choice_send    = 1'b0;
+        choice_reads   = 1'b0;
+        choice_kind    = OP_COV;
+        choice_slot    = slot;
+        choice_context = covariance_context;
+        choice_row     = feed_tag[slot][12:8];
       end
 
       // Back chain update once both words of a column are here
@@ -929,39 +1032,39 @@ module irc_tile_engine (
           && feed_tag[slot][8] && column_free && reader_ok[slot]
           && y_done[slot][feed_tag[slot][11:9]] && !column_busy[slot][feed_tag[slot][11:9]]
           && (back_applied[slot][feed_tag[slot][11:9]] == 3'd7 - feed_tag[slot][14:12])) begin
-        start_valid         = 1'b1;
-        start_send          = 1'b0;
-        start_reads         = 1'b1;
-        start_kind          = OP_BUPD;
-        start_slot          = slot;
-        start_context       = column_context;
-        start_column        = feed_tag[slot][11:9];
-        start_block         = feed_tag[slot][14:12];
-        start_exponent      = feed_tag[slot][7:0];
-        start_beat          = {feed_data[slot], wblk_word[slot]};
-        start_pairs         = 3'd4;
-        read_first_address  = region_base(slot) + {2'd0, feed_tag[slot][14:12], 3'd0} - {2'd0, tile_index, 3'd0};
-        read_first_words    = 4'd8;
-        read_second_words   = 4'd0;
+        choice_valid         = 1'b1;
+        choice_send          = 1'b0;
+        choice_reads         = 1'b1;
+        choice_kind          = OP_BUPD;
+        choice_slot          = slot;
+        choice_context       = column_context;
+        choice_column        = feed_tag[slot][11:9];
+        choice_block         = feed_tag[slot][14:12];
+        choice_exponent      = feed_tag[slot][7:0];
+        choice_beat          = {feed_data[slot], wblk_word[slot]};
+        choice_pairs         = 3'd4;
+        choice_read_first_address  = region_base(slot) + {2'd0, feed_tag[slot][14:12], 3'd0} - {2'd0, tile_index, 3'd0};
+        choice_read_first_words    = 4'd8;
+        choice_read_second_words   = 4'd0;
       end
 
       // Forward chain update from a y beat
       if (active[slot] && beat_available[slot] && beat_tag[slot][15] && (chan_count[slot] == 5'd16)
           && !column_busy[slot][layer] && (forward_applied[slot][layer] == block) && column_free && reader_ok[slot]) begin
-        start_valid         = 1'b1;
-        start_send          = 1'b0;
-        start_reads         = 1'b1;
-        start_kind          = OP_FUPD;
-        start_slot          = slot;
-        start_context       = column_context;
-        start_column        = layer;
-        start_block         = block;
-        start_exponent      = beat_tag[slot][7:0];
-        start_beat          = beat_data[slot];
-        start_pairs         = 3'd4;
-        read_first_address  = store_base(slot, block, tile_index);
-        read_first_words    = 4'd8;
-        read_second_words   = 4'd0;
+        choice_valid         = 1'b1;
+        choice_send          = 1'b0;
+        choice_reads         = 1'b1;
+        choice_kind          = OP_FUPD;
+        choice_slot          = slot;
+        choice_context       = column_context;
+        choice_column        = layer;
+        choice_block         = block;
+        choice_exponent      = beat_tag[slot][7:0];
+        choice_beat          = beat_data[slot];
+        choice_pairs         = 3'd4;
+        choice_read_first_address  = store_base(slot, block, tile_index);
+        choice_read_first_words    = 4'd8;
+        choice_read_second_words   = 4'd0;
       end
 
       // Column triangles
@@ -983,35 +1086,35 @@ module irc_tile_engine (
         end
       end
       if (active[slot] && found && column_free) begin
-        start_valid   = 1'b1;
-        start_send    = 1'b0;
-        start_reads   = 1'b0;
-        start_kind    = found_back ? OP_BTRI : OP_FTRI;
-        start_slot    = slot;
-        start_context = column_context;
-        start_column  = found_column;
+        choice_valid   = 1'b1;
+        choice_send    = 1'b0;
+        choice_reads   = 1'b0;
+        choice_kind    = found_back ? OP_BTRI : OP_FTRI;
+        choice_slot    = slot;
+        choice_context = column_context;
+        choice_column  = found_column;
       end
 
       // Row update from a row beat of the panel; a row of L(J,K) goes to its store first
       if (active[slot] && beat_available[slot] && !beat_tag[slot][15] && (beat_row >= base_row)
           && covariance_done[slot][beat_row] && !row_busy[slot][beat_row] && (applied[slot][beat_row] == block)
           && shared_free && reader_ok[slot] && ((beat_row - base_row >= 5'd4) || store_free)) begin
-        start_valid         = 1'b1;
-        start_send          = 1'b0;
-        start_reads         = 1'b1;
-        start_kind          = OP_RUPD;
-        start_slot          = slot;
-        start_context       = shared_context;
-        start_row           = beat_row;
-        start_block         = block;
-        start_beat          = beat_data[slot];
-        start_pairs         = 3'd1 + ((beat_row - base_row < 5'd4) ? 3'(beat_row - base_row) : 3'd4);
-        read_first_address  = panel_address(slot, beat_row, base_row);
-        read_first_words    = 4'd2;
-        read_second_address = store_base(slot, block, tile_index);
-        read_second_words   = (beat_row - base_row < 5'd4) ? {(beat_row[1:0] - base_row[1:0]), 1'b0} : 4'd8;
-        store_address       = store_base(slot, block, tile_index) + {5'd0, beat_row[1:0], 1'b0};
-        store_data          = beat_data[slot];
+        choice_valid         = 1'b1;
+        choice_send          = 1'b0;
+        choice_reads         = 1'b1;
+        choice_kind          = OP_RUPD;
+        choice_slot          = slot;
+        choice_context       = shared_context;
+        choice_row           = beat_row;
+        choice_block         = block;
+        choice_beat          = beat_data[slot];
+        choice_pairs         = 3'd1 + ((beat_row - base_row < 5'd4) ? 3'(beat_row - base_row) : 3'd4);
+        choice_read_first_address  = panel_address(slot, beat_row, base_row);
+        choice_read_first_words    = 4'd2;
+        choice_read_second_address = store_base(slot, block, tile_index);
+        choice_read_second_words   = (beat_row - base_row < 5'd4) ? {(beat_row[1:0] - base_row[1:0]), 1'b0} : 4'd8;
+        choice_store_address       = store_base(slot, block, tile_index) + {5'd0, beat_row[1:0], 1'b0};
+        choice_store_data          = beat_data[slot];
       end
 
       // Row elimination of the next row, the diagonal rows first
@@ -1019,18 +1122,64 @@ module irc_tile_engine (
           && (applied[slot][row[4:0]] == tile_index)
           && ((offset < 5'd4) ? (diagonal_count[slot] == offset[2:0]) : (diagonal_count[slot] == 3'd4))
           && shared_free && reader_ok[slot]) begin
-        start_valid         = 1'b1;
-        start_send          = 1'b0;
-        start_reads         = 1'b1;
-        start_kind          = OP_ELIM;
-        start_slot          = slot;
-        start_context       = shared_context;
-        start_row           = row[4:0];
-        start_pairs         = 3'd1;
-        read_first_address  = panel_address(slot, row[4:0], base_row);
-        read_first_words    = 4'd2;
-        read_second_words   = 4'd0;
+        choice_valid         = 1'b1;
+        choice_send          = 1'b0;
+        choice_reads         = 1'b1;
+        choice_kind          = OP_ELIM;
+        choice_slot          = slot;
+        choice_context       = shared_context;
+        choice_row           = row[4:0];
+        choice_pairs         = 3'd1;
+        choice_read_first_address  = panel_address(slot, row[4:0], base_row);
+        choice_read_first_words    = 4'd2;
+        choice_read_second_words   = 4'd0;
       end
+    end
+  end
+
+  // Apply the choice in the next cycle, and choose only every other cycle, so that a choice
+  // always sees the state that the one before has set
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      start_turn          <= 1'b0;
+      start_valid         <= 1'b0;
+      start_kind          <= OP_COV;
+      start_slot          <= 1'b0;
+      start_context       <= '0;
+      start_row           <= '0;
+      start_column        <= '0;
+      start_block         <= '0;
+      start_exponent      <= '0;
+      start_beat          <= '0;
+      start_pairs         <= '0;
+      start_reads         <= 1'b0;
+      start_send          <= 1'b0;
+      read_first_address  <= '0;
+      read_first_words    <= '0;
+      read_second_address <= '0;
+      read_second_words   <= '0;
+      store_address       <= '0;
+      store_data          <= '0;
+    end else begin
+      start_turn          <= !(start_turn && choice_valid);
+      start_valid         <= start_turn && choice_valid;
+      start_kind          <= choice_kind;
+      start_slot          <= choice_slot;
+      start_context       <= choice_context;
+      start_row           <= choice_row;
+      start_column        <= choice_column;
+      start_block         <= choice_block;
+      start_exponent      <= choice_exponent;
+      start_beat          <= choice_beat;
+      start_pairs         <= choice_pairs;
+      start_reads         <= choice_reads;
+      start_send          <= choice_send;
+      read_first_address  <= choice_read_first_address;
+      read_first_words    <= choice_read_first_words;
+      read_second_address <= choice_read_second_address;
+      read_second_words   <= choice_read_second_words;
+      store_address       <= choice_store_address;
+      store_data          <= choice_store_data;
     end
   end
 
@@ -1044,18 +1193,19 @@ module irc_tile_engine (
   logic [2:0] root_context;
 
   always_comb begin
-    logic [3:0] best;
-    logic [3:0] key;
-    root_request = 1'b0;
+    logic [7:0] older;
+    logic [7:0] other;
+    logic [7:0] chosen;
+    for (int index = 0; index < 8; index++) begin
+      older[index] = (index >= 4) && (ctx_state[index] == CTX_ROOT) && (ctx_slot[index] == first_slot);
+      other[index] = (index >= 4) && (ctx_state[index] == CTX_ROOT) && (ctx_slot[index] != first_slot);
+    end
+    chosen       = (older != '0) ? older : other;
+    root_request = !root_busy && (chosen != '0);
     root_context = 3'd4;
-    best         = '1;
-    for (int index = 4; index < 8; index++) begin
-      key = {ctx_slot[index] != first_slot, 3'(index)};
-      if (!root_busy && (ctx_state[index] == CTX_ROOT) && (!root_request || (key < best))) begin
-        best         = key;
-        root_request = 1'b1;
+    for (int index = 7; index >= 4; index--) begin
+      if (chosen[index])
         root_context = 3'(index);
-      end
     end
   end
 
@@ -1063,8 +1213,8 @@ module irc_tile_engine (
   always_comb begin
     logic [4:0]  offset;
     logic [31:0] value;
-    offset     = ctx_row[root_context] - base_row;
-    value      = ctx_values[root_context][offset[1:0]];
+    offset     = ctx_offset[root_context];
+    value      = row_values[root_context][offset[1:0]];
     root_low   = value[15] || (value[15:0] < 16'd16);
     root_pivot = root_low ? 15'd16 : value[14:0];
   end
@@ -1148,6 +1298,7 @@ module irc_tile_engine (
         ctx_kind[index]             <= OP_COV;
         ctx_slot[index]             <= 1'b0;
         ctx_row[index]              <= '0;
+        ctx_offset[index]           <= '0;
         ctx_column[index]           <= '0;
         ctx_block[index]            <= '0;
         ctx_step[index]             <= '0;
@@ -1159,14 +1310,11 @@ module irc_tile_engine (
         ctx_pairs[index]            <= '0;
         ctx_scan[index]             <= 1'b0;
         ctx_operand_exponent[index] <= '0;
-        ctx_magnitude[index]        <= '0;
         ctx_shift[index]            <= '0;
         ctx_next_exponent[index]    <= '0;
         ctx_target[index]           <= '0;
         ctx_accumulator[index]      <= 1'b0;
         ctx_fixup_shift[index]      <= '0;
-        ctx_values[index]           <= '0;
-        ctx_beat[index]             <= '0;
       end
     end else begin
       for (int index = 0; index < 8; index++) begin
@@ -1180,7 +1328,7 @@ module irc_tile_engine (
         logic [9:0]  target;
         slot     = ctx_slot[index];
         kind     = ctx_kind[index];
-        offset   = ctx_row[index] - base_row;
+        offset   = ctx_offset[index];
         width    = row_width(offset);
         layer    = ctx_column[index];
         exponent = widen(solve_exponent[slot][layer]);
@@ -1192,6 +1340,7 @@ module irc_tile_engine (
           ctx_kind[index]             <= start_kind;
           ctx_slot[index]             <= start_slot;
           ctx_row[index]              <= start_row;
+          ctx_offset[index]           <= start_row - base_row;
           ctx_column[index]           <= start_column;
           ctx_block[index]            <= start_block;
           ctx_step[index]             <= '0;
@@ -1202,7 +1351,6 @@ module irc_tile_engine (
           ctx_pairs[index]            <= start_pairs;
           ctx_scan[index]             <= column_kind(start_kind);
           ctx_operand_exponent[index] <= start_exponent;
-          ctx_beat[index]             <= start_beat;
           if ((start_kind == OP_RUPD) || (start_kind == OP_ELIM))
             ctx_state[index] <= CTX_FETCH;
           else
@@ -1213,7 +1361,6 @@ module irc_tile_engine (
           CTX_FETCH: begin
             // Take the row's two words
             if (pair_valid && (serving_ticket == ctx_ticket[index])) begin
-              ctx_values[index] <= pair_data;
               ctx_pairs[index]  <= ctx_pairs[index] - 3'd1;
               if ((kind == OP_ELIM) && (ctx_phase[index] == STEP_PIVOT))
                 ctx_state[index] <= CTX_ROOT;
@@ -1231,7 +1378,7 @@ module irc_tile_engine (
                 if ((kind == OP_COV) && (ctx_step[index] != 3'd5)) begin
                   ctx_step[index] <= ctx_step[index] + 3'd1;
                 end else begin
-                  ctx_timer[index] <= 2'd3;
+                  ctx_timer[index] <= 3'd3;
                   ctx_state[index] <= CTX_DRAIN;
                 end
               end else begin
@@ -1242,10 +1389,10 @@ module irc_tile_engine (
 
           CTX_DRAIN: begin
             // Wait until the last product has reached its accumulator
-            if (ctx_timer[index] == 2'd0)
+            if (ctx_timer[index] == 3'd0)
               ctx_state[index] <= CTX_LANE;
             else
-              ctx_timer[index] <= ctx_timer[index] - 2'd1;
+              ctx_timer[index] <= ctx_timer[index] - 3'd1;
 
             // Set the target exponent and the fix-up of a column operation
             if ((kind == OP_FUPD) || (kind == OP_BUPD)) begin
@@ -1262,9 +1409,8 @@ module irc_tile_engine (
           CTX_LANE: begin
             if (lane_grant && (lane_context == 3'(index))) begin
               if (ctx_scan[index]) begin
-                ctx_magnitude[index] <= '0;
-                ctx_timer[index]     <= 2'd3;
-                ctx_state[index]     <= CTX_SCAN;
+                ctx_timer[index] <= 3'd4;
+                ctx_state[index] <= CTX_SCAN;
               end else begin
                 ctx_state[index] <= CTX_RESULT;
               end
@@ -1272,18 +1418,18 @@ module irc_tile_engine (
           end
 
           CTX_SCAN: begin
-            if (ctx_timer[index] == 2'd0)
+            if (ctx_timer[index] == 3'd0)
               ctx_state[index] <= CTX_GAIN;
             else
-              ctx_timer[index] <= ctx_timer[index] - 2'd1;
+              ctx_timer[index] <= ctx_timer[index] - 3'd1;
           end
 
           CTX_GAIN: begin
-            ctx_shift[index] <= 5'(10'd15 + context_gain[index]);
-            if (context_zero[index])
+            ctx_shift[index] <= 5'(10'd15 + scan_gain);
+            if (scan_zero)
               ctx_next_exponent[index] <= 8'h80;
             else
-              ctx_next_exponent[index] <= saturate_exponent(ctx_target[index] + context_gain[index]);
+              ctx_next_exponent[index] <= saturate_exponent(ctx_target[index] + scan_gain);
             ctx_scan[index]  <= 1'b0;
             ctx_state[index] <= CTX_LANE;
           end
@@ -1291,10 +1437,6 @@ module irc_tile_engine (
           CTX_ROOT: begin
             // Keep the clamped pivot in place of A(c,c), as the operand of L(c,c)
             if (root_request && (root_context == 3'(index))) begin
-              for (int entry = 0; entry < 4; entry++) begin
-                if (offset[1:0] == 2'(entry))
-                  ctx_values[index][entry] <= {17'd0, root_pivot};
-              end
               ctx_state[index] <= CTX_ROOT_WAIT;
             end
           end
@@ -1312,14 +1454,8 @@ module irc_tile_engine (
           end
         endcase
 
-        // Gather the magnitudes of a scan
-        if (tag_line[2].valid && tag_line[2].scan && (tag_line[2].context_index == 3'(index)))
-          ctx_magnitude[index] <= ctx_magnitude[index] | lane_magnitude[0] | lane_magnitude[1];
-
         // Take the narrowed results
         if (result_valid && (result_context == 3'(index))) begin
-          if (kind == OP_ELIM)
-            ctx_values[index] <= result_values;
           if (result_pair) begin
             ctx_product[index] <= '0;
             ctx_scan[index]    <= column_kind(kind);
@@ -1343,6 +1479,33 @@ module irc_tile_engine (
             end
           end
         end
+      end
+    end
+  end
+
+  // Rows of the row operations, and the beats or words of the chain updates
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int index = 4; index < 8; index++)
+        row_values[index] <= '0;
+      for (int index = 2; index < 8; index++)
+        beat_values[index] <= '0;
+    end else begin
+      for (int index = 4; index < 8; index++) begin
+        if ((ctx_state[index] == CTX_FETCH) && pair_valid && (serving_ticket == ctx_ticket[index]))
+          row_values[index] <= pair_data;
+        if ((ctx_state[index] == CTX_ROOT) && root_request && (root_context == 3'(index))) begin
+          for (int entry = 0; entry < 4; entry++) begin
+            if (ctx_offset[index][1:0] == 2'(entry))
+              row_values[index][entry] <= {17'd0, root_pivot};
+          end
+        end
+        if (result_valid && (result_context == 3'(index)) && (ctx_kind[index] == OP_ELIM))
+          row_values[index] <= result_values;
+      end
+      for (int index = 2; index < 8; index++) begin
+        if (start_valid && !start_send && (start_context == 3'(index)))
+          beat_values[index] <= start_beat;
       end
     end
   end
@@ -1536,8 +1699,9 @@ module irc_tile_engine (
         if (ctx_state[index] == CTX_FINISH) begin
           for (int slot = 0; slot < 2; slot++) begin
             for (int row = 0; row < 4; row++) begin
-              if ((ctx_slot[index] == slot[0]) && ((ctx_row[index] - base_row) == 5'(row))) begin
-                lower[slot][row]          <= ctx_values[index];
+              if ((ctx_slot[index] == slot[0]) && ((ctx_offset[index]) == 5'(row))) begin
+                for (int column = 0; column <= row; column++)
+                  lower[slot][row * (row + 1) / 2 + column] <= row_values[index][column];
                 diagonal_count[slot]      <= diagonal_count[slot] + 3'd1;
                 for (int entry = 0; entry < 32; entry++) begin
                   if (ctx_row[index] == 5'(entry))
@@ -1553,7 +1717,7 @@ module irc_tile_engine (
       if (root_done) begin
         for (int slot = 0; slot < 2; slot++) begin
           for (int row = 0; row < 4; row++) begin
-            if ((ctx_slot[root_owner] == slot[0]) && ((ctx_row[root_owner] - base_row) == 5'(row))) begin
+            if ((ctx_slot[root_owner] == slot[0]) && ((ctx_offset[root_owner]) == 5'(row))) begin
               root_mantissa[slot][row] <= root_result_mantissa;
               root_shift[slot][row]    <= root_result_shift;
             end
@@ -1562,11 +1726,11 @@ module irc_tile_engine (
       end
 
       // Keep the SNAP words of the diagonal ports for the later rows
-      if (issue_valid && issue_store_column) begin
+      if (store_write) begin
         for (int port = 0; port < 4; port++) begin
           for (int word = 0; word < 6; word++) begin
-            if (((ctx_row[issue_context] - base_row) == 5'(port)) && (ctx_step[issue_context] == 3'(word)))
-              column_store[port][word] <= feed_data[ctx_slot[issue_context]];
+            if ((ctx_offset[held_context] == 5'(port)) && (held_step == 3'(word)))
+              column_store[port][word] <= held_head;
           end
         end
       end
