@@ -96,7 +96,9 @@ module irc_tile (
   logic [3:0]   read_first_words;
   logic [7:0]   read_second_address;
   logic [3:0]   read_second_words;
+  logic         read_slot;
   logic         read_room;
+  logic [1:0]   read_finish;
   logic         pair_valid;
   logic [127:0] pair_data;
   logic         pair_pop;
@@ -237,7 +239,9 @@ module irc_tile (
     .read_first_words    (read_first_words),
     .read_second_address (read_second_address),
     .read_second_words   (read_second_words),
+    .read_slot           (read_slot),
     .read_room           (read_room),
+    .read_finish         (read_finish),
     .pair_valid          (pair_valid),
     .pair_data           (pair_data),
     .pair_pop            (pair_pop),
@@ -281,7 +285,9 @@ module irc_tile (
     .read_first_words    (read_first_words),
     .read_second_address (read_second_address),
     .read_second_words   (read_second_words),
+    .read_slot           (read_slot),
     .read_room           (read_room),
+    .read_finish         (read_finish),
     .pair_valid          (pair_valid),
     .pair_data           (pair_data),
     .pair_pop            (pair_pop),

@@ -18,7 +18,9 @@ module irc_tile_bank_port (
   input  logic [3:0]   read_first_words,
   input  logic [7:0]   read_second_address,
   input  logic [3:0]   read_second_words,
+  input  logic         read_slot,
   output logic         read_room,
+  output logic [1:0]   read_finish,
   output logic         pair_valid,
   output logic [127:0] pair_data,
   input  logic         pair_pop,
@@ -42,7 +44,7 @@ module irc_tile_bank_port (
   logic [71:0]             write_head;
   logic                    issue_write;
   logic                    read_empty;
-  logic [23:0]             read_head;
+  logic [24:0]             read_head;
   logic [3:0]              read_queued;
   logic                    read_active;
   logic                    read_second;
@@ -120,13 +122,13 @@ module irc_tile_bank_port (
   irc_tile_fifo #(
     .DEPTH         (8),
     .POINTER_WIDTH (3),
-    .WIDTH         (24)
+    .WIDTH         (25)
   ) u_read_queue (
     .clk         (clk),
     .reset       (reset),
     .test_enable (test_enable),
     .push        (read_push),
-    .push_data   ({read_second_words, read_second_address, read_first_words, read_first_address}),
+    .push_data   ({read_slot, read_second_words, read_second_address, read_first_words, read_first_address}),
     .pop         (read_done),
     .empty       (read_empty),
     .head        (read_head)
@@ -140,6 +142,10 @@ module irc_tile_bank_port (
   end
 
   assign read_room = (read_queued < 4'd7);
+
+  // Tell the engine when a slot's entry has issued its last read
+  assign read_finish[0] = read_done && !read_head[24];
+  assign read_finish[1] = read_done && read_head[24];
 
   // Walk the head entry's runs. Writes go first, so a read never passes a queued write.
   assign issue_read = !blocked && store_free && write_empty && read_active && ((in_flight + buffered) < 4'd8);

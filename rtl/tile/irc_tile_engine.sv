@@ -32,7 +32,9 @@ module irc_tile_engine (
   output logic [3:0]         read_first_words,
   output logic [7:0]         read_second_address,
   output logic [3:0]         read_second_words,
+  output logic               read_slot,
   input  logic               read_room,
+  input  logic [1:0]         read_finish,
   input  logic               pair_valid,
   input  logic [127:0]       pair_data,
   output logic               pair_pop,
@@ -952,7 +954,7 @@ module irc_tile_engine (
   end
 
   // The younger group starts an operation that reads the bank only when none of its reads
-  // are still queued, so the older group waits for at most one operation's reads
+  // are still waiting for the bank, so the older group waits for at most one operation's reads
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
       reader_ok[slot] = read_room && (!(active[!slot[0]] && (slot[0] == younger)) || (readers[slot] == 4'd0));
@@ -1184,6 +1186,7 @@ module irc_tile_engine (
   end
 
   assign read_push  = start_valid && start_reads;
+  assign read_slot  = start_slot;
   assign store_push = start_valid && (start_kind == OP_RUPD) && !start_send && (start_row - base_row < 5'd4);
 
   // ---------------------------------------------------------------------------------------
@@ -1661,7 +1664,7 @@ module irc_tile_engine (
           snap_word[slot] <= (snap_word[slot] == 3'd5) ? 3'd0 : snap_word[slot] + 3'd1;
 
         // Count the slot's operations with queued reads
-        readers[slot] <= readers[slot] + {3'd0, ticket_start[slot]} - {3'd0, ticket_finish[slot]};
+        readers[slot] <= readers[slot] + {3'd0, ticket_start[slot]} - {3'd0, read_finish[slot]};
 
         // Rows and columns taken by a starting operation
         if (start_valid && !start_send && (start_slot == slot[0])) begin
@@ -1788,7 +1791,8 @@ module irc_tile_engine (
   end
 
   // ---------------------------------------------------------------------------------------
-  // Chain sends: rows in index order, then the columns of y
+  // Chain sends: rows in index order, then the columns of y. A row that is not sent as it
+  // leaves the lanes is read back from the bank.
 
   logic send_choice;
 
@@ -1838,6 +1842,15 @@ module irc_tile_engine (
           send_is_row[slot]  <= 1'b1;
           send_tag[slot]     <= {1'b0, slot[0], tile_index, 3'd0, 3'd0, next_send[slot][4:0]};
           send_data[slot]    <= pair_data;
+        end
+        // Send a finished row straight from the lanes when it is next and the register is free
+        if (result_valid && result_pair && (result_kind == OP_ELIM) && result_final && (result_offset >= 5'd4)
+            && (result_slot == slot[0]) && (tile_index != 3'd7) && !send_full[slot] && !send_reading[slot]
+            && (next_send[slot] == {1'b0, result_row})) begin
+          send_full[slot]   <= 1'b1;
+          send_is_row[slot] <= 1'b1;
+          send_tag[slot]    <= {1'b0, slot[0], tile_index, 3'd0, 3'd0, result_row};
+          send_data[slot]   <= result_values;
         end
         if (send_y_load[slot]) begin
           send_full[slot]   <= 1'b1;
