@@ -71,6 +71,12 @@ module irc_tile_engine (
   localparam logic [1:0] STEP_UPDATE = 2'd1;
   localparam logic [1:0] STEP_PIVOT  = 2'd2;
 
+  // Read-backs that are not operations: a row or y column to send, an offer, an output block
+  localparam logic [1:0] READ_ROW    = 2'd0;
+  localparam logic [1:0] READ_Y      = 2'd1;
+  localparam logic [1:0] READ_OFFER  = 2'd2;
+  localparam logic [1:0] READ_OUTPUT = 2'd3;
+
   // Write queue depth, from the bank port
   localparam logic [5:0] WRITE_DEPTH = 6'd8;
 
@@ -119,7 +125,7 @@ module irc_tile_engine (
   logic [9:0]       ctx_target [8];
   logic             ctx_accumulator [8];
   logic [5:0]       ctx_fixup_shift [8];
-  logic [3:0][31:0] row_values [4:7];
+  logic [3:0][31:0] row_values [2:7];
   logic [3:0][31:0] beat_values [2:7];
   logic [3:0]       context_last [8];
 
@@ -151,7 +157,6 @@ module irc_tile_engine (
   logic [1:0]                 wblk_held;
   logic [1:0][63:0]           wblk_word;
   logic [1:0][3:0]            readers;
-  logic [1:0][7:0][3:0][31:0] solve_value;
   logic [1:0][7:0][7:0]       solve_exponent;
   logic [1:0][9:0][31:0]      lower;
   logic [1:0][3:0][15:0]      root_mantissa;
@@ -165,6 +170,25 @@ module irc_tile_engine (
   logic [1:0][15:0]  send_tag;
   logic [1:0][127:0] send_data;
   logic [1:0]        send_is_row;
+  logic [1:0]        send_read_y;
+  logic [1:0][2:0]   send_read_column;
+  logic [1:0]        send_direct;
+
+  // Offers and output beats read back from the solve columns
+  logic              offer_full;
+  logic              offer_reading;
+  logic [3:0]        offer_ticket;
+  logic              offer_hold_slot;
+  logic [2:0]        offer_hold_column;
+  logic [127:0]      offer_data;
+  logic              offer_direct;
+  logic              offer_capture;
+  logic              offer_present;
+  logic              output_reading;
+  logic [3:0]        output_ticket;
+  logic              output_hold_slot;
+  logic              output_present;
+  logic              relay_held;
 
   // Bank read order
   logic [3:0] next_ticket;
@@ -187,7 +211,6 @@ module irc_tile_engine (
 
   logic [4:0]  base_row;
   logic        first_slot;
-  logic        relay_held;
 
   assign base_row   = {tile_index, 2'b00};
   // Follow the older group a cycle late; the order of service needs no more
@@ -209,6 +232,11 @@ module irc_tile_engine (
 
   function automatic logic [7:0] store_base(input logic slot, input logic [2:0] block, input logic [2:0] tile);
     store_base = region_base(slot) + 8'd64 - {2'd0, tile, 3'd0} + {2'd0, block, 3'd0};
+  endfunction
+
+  // Bank word of a solve column, laid out as its CHAN words
+  function automatic logic [7:0] column_address(input logic slot, input logic [2:0] column);
+    column_address = region_base(slot) + 8'd64 + {4'd0, column, 1'b0};
   endfunction
 
   // Entries of a row within the block column
@@ -579,7 +607,7 @@ module irc_tile_engine (
       default: begin
         // Column triangle: row scale, or row elimination M(r) 2^15 - f(r) M(c)
         column = triangle_row(kind, step);
-        mac_a  = solve_value[slot][layer][column];
+        mac_a  = values[column];
         if (!step[0]) begin
           entry    = column;
           mac_b    = {16'd0, root_mantissa[slot][column]};
@@ -594,7 +622,7 @@ module irc_tile_engine (
             mac_b  = lower_entry(slot, target, column);
           end
           entry            = target;
-          mac_base_operand = solve_value[slot][layer][target];
+          mac_base_operand = values[target];
           mac_load         = 1'b1;
           mac_base         = 1'b1;
           mac_subtract     = 1'b1;
@@ -648,6 +676,8 @@ module irc_tile_engine (
       offset = ctx_offset[index];
       lane_writes[index] = !ctx_scan[index]
                            && ((ctx_kind[index] == OP_COV) || (ctx_kind[index] == OP_RUPD)
+                               || (ctx_kind[index] == OP_FUPD) || (ctx_kind[index] == OP_BUPD)
+                               || (((ctx_kind[index] == OP_FTRI) || (ctx_kind[index] == OP_BTRI)) && (ctx_step[index] == 3'd6))
                                || ((ctx_kind[index] == OP_ELIM) && (offset >= 5'd4)
                                    && (ctx_phase[index] == STEP_SCALE) && (ctx_entry[index] == 2'd3)));
       lane_request[index] = (ctx_state[index] == CTX_LANE)
@@ -718,7 +748,7 @@ module irc_tile_engine (
       row    = triangle_row(kind, ctx_step[job_context]);
       mask   = triangle_mask(kind, ctx_step[job_context]);
       lane_value[lane]       = lane_read_value[lane];
-      lane_entry[lane]       = solve_value[slot][ctx_column[job_context]][entry];
+      lane_entry[lane]       = row_values[job_context][entry];
       lane_fixup[lane]       = 1'b0;
       lane_accumulator[lane] = 1'b0;
       lane_fixup_shift[lane] = 6'd0;
@@ -833,10 +863,13 @@ module irc_tile_engine (
     end
   end
 
+  // Write finished rows to the panel and finished columns to the solve columns
   assign result_write  = result_valid && ((result_kind == OP_COV) || (result_kind == OP_RUPD)
+                                          || (column_kind(result_kind) && result_final)
                                           || ((result_kind == OP_ELIM) && result_final && (result_offset >= 5'd4)));
   assign write_push    = result_write;
-  assign write_address = panel_address(result_slot, result_row, base_row) + {7'd0, result_pair};
+  assign write_address = (column_kind(result_kind) ? column_address(result_slot, ctx_column[result_context])
+                                                   : panel_address(result_slot, result_row, base_row)) + {7'd0, result_pair};
   assign write_data    = {result_word[1], result_word[0]};
 
   always_ff @(posedge clk) begin
@@ -898,6 +931,12 @@ module irc_tile_engine (
   logic [7:0] choice_store_address;
   logic [127:0] choice_store_data;
   logic       start_turn;
+  logic [1:0] choice_read_kind;
+  logic [1:0] start_read_kind;
+  logic       start_store;
+  logic [7:0] start_store_address;
+  logic [127:0] start_store_data;
+  logic [1:0] chan_store;
   logic       start_valid;
   logic [2:0] start_kind;
   logic       start_slot;
@@ -919,6 +958,16 @@ module irc_tile_engine (
   logic       covariance_free;
   logic [2:0] covariance_context;
   logic [1:0] covariance_issuing;
+
+  // Write a CHAN column's two words to the solve columns once the store buffer is free
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      chan_store[slot] = feed_waiting[slot] && (feed_tag[slot][17:15] == KIND_CHAN) && active[slot]
+                         && chan_count[slot][0] && store_free && !start_store;
+    end
+    if (chan_store[0])
+      chan_store[1] = 1'b0;
+  end
 
   // Free contexts of each pool
   always_comb begin
@@ -974,6 +1023,7 @@ module irc_tile_engine (
     choice_pairs    = 3'd0;
     choice_reads    = 1'b0;
     choice_send     = 1'b0;
+    choice_read_kind = READ_ROW;
     beat_drop      = '0;
     choice_read_first_address  = 8'd0;
     choice_read_first_words    = 4'd0;
@@ -1003,17 +1053,65 @@ module irc_tile_engine (
       if (beat_available[slot] && !beat_tag[slot][15] && (beat_row < base_row))
         beat_drop[slot] = 1'b1;
 
-      // Send read-back of the next finished row
-      if ((tile_index != 3'd7) && !send_full[slot] && !send_reading[slot] && !next_send[slot][5]
-          && eliminated[slot][next_send[slot][4:0]] && reader_ok[slot]) begin
-        choice_valid         = 1'b1;
-        choice_send          = 1'b1;
-        choice_slot          = slot;
-        choice_reads         = 1'b1;
-        choice_pairs         = 3'd1;
-        choice_read_first_address  = panel_address(slot, next_send[slot][4:0], base_row);
+      // Read back the next finished row or y column to send
+      found        = 1'b0;
+      found_column = 3'd0;
+      for (int column = 7; column >= 0; column--) begin
+        if (y_done[slot][column] && !y_sent[slot][column]) begin
+          found        = 1'b1;
+          found_column = 3'(column);
+        end
+      end
+      if ((tile_index != 3'd7) && !send_full[slot] && !send_reading[slot] && !send_direct[slot] && reader_ok[slot]
+          && (next_send[slot][5] ? found : eliminated[slot][next_send[slot][4:0]])) begin
+        choice_valid               = 1'b1;
+        choice_send                = 1'b1;
+        choice_read_kind           = next_send[slot][5] ? READ_Y : READ_ROW;
+        choice_slot                = slot;
+        choice_column              = found_column;
+        choice_reads               = 1'b1;
+        choice_pairs               = 3'd1;
+        choice_read_first_address  = next_send[slot][5] ? column_address(slot, found_column)
+                                                        : panel_address(slot, next_send[slot][4:0], base_row);
         choice_read_first_words    = 4'd2;
         choice_read_second_words   = 4'd0;
+      end
+
+      // Read back a finished w column to offer
+      found        = 1'b0;
+      found_column = 3'd0;
+      for (int column = 7; column >= 0; column--) begin
+        if (w_done[slot][column] && !offered[slot][column]) begin
+          found        = 1'b1;
+          found_column = 3'(column);
+        end
+      end
+      if ((tile_index != 3'd0) && active[slot] && found && relay_held && !offer_full && !offer_reading && reader_ok[slot]) begin
+        choice_valid               = 1'b1;
+        choice_send                = 1'b1;
+        choice_read_kind           = READ_OFFER;
+        choice_slot                = slot;
+        choice_column              = found_column;
+        choice_reads               = 1'b1;
+        choice_pairs               = 3'd1;
+        choice_read_first_address  = column_address(slot, found_column);
+        choice_read_first_words    = 4'd2;
+        choice_read_second_words   = 4'd0;
+      end
+
+      // Read back the granted block, all eight columns in order
+      if (active[slot] && grant_pending[slot] && (w_done[slot] == 8'hff) && (output_column[slot] == 4'd0)
+          && !output_reading && reader_ok[slot]) begin
+        choice_valid               = 1'b1;
+        choice_send                = 1'b1;
+        choice_read_kind           = READ_OUTPUT;
+        choice_slot                = slot;
+        choice_reads               = 1'b1;
+        choice_pairs               = 3'd0;
+        choice_read_first_address  = column_address(slot, 3'd0);
+        choice_read_first_words    = 4'd8;
+        choice_read_second_address = column_address(slot, 3'd4);
+        choice_read_second_words   = 4'd8;
       end
 
       // Covariance row at the first word of its port
@@ -1044,10 +1142,11 @@ module irc_tile_engine (
         choice_block         = feed_tag[slot][14:12];
         choice_exponent      = feed_tag[slot][7:0];
         choice_beat          = {feed_data[slot], wblk_word[slot]};
-        choice_pairs         = 3'd4;
-        choice_read_first_address  = region_base(slot) + {2'd0, feed_tag[slot][14:12], 3'd0} - {2'd0, tile_index, 3'd0};
-        choice_read_first_words    = 4'd8;
-        choice_read_second_words   = 4'd0;
+        choice_pairs         = 3'd5;
+        choice_read_first_address  = column_address(slot, feed_tag[slot][11:9]);
+        choice_read_first_words    = 4'd2;
+        choice_read_second_address = region_base(slot) + {2'd0, feed_tag[slot][14:12], 3'd0} - {2'd0, tile_index, 3'd0};
+        choice_read_second_words   = 4'd8;
       end
 
       // Forward chain update from a y beat
@@ -1063,10 +1162,11 @@ module irc_tile_engine (
         choice_block         = block;
         choice_exponent      = beat_tag[slot][7:0];
         choice_beat          = beat_data[slot];
-        choice_pairs         = 3'd4;
-        choice_read_first_address  = store_base(slot, block, tile_index);
-        choice_read_first_words    = 4'd8;
-        choice_read_second_words   = 4'd0;
+        choice_pairs         = 3'd5;
+        choice_read_first_address  = column_address(slot, layer);
+        choice_read_first_words    = 4'd2;
+        choice_read_second_address = store_base(slot, block, tile_index);
+        choice_read_second_words   = 4'd8;
       end
 
       // Column triangles
@@ -1087,20 +1187,24 @@ module irc_tile_engine (
           end
         end
       end
-      if (active[slot] && found && column_free) begin
-        choice_valid   = 1'b1;
-        choice_send    = 1'b0;
-        choice_reads   = 1'b0;
-        choice_kind    = found_back ? OP_BTRI : OP_FTRI;
-        choice_slot    = slot;
-        choice_context = column_context;
-        choice_column  = found_column;
+      if (active[slot] && found && column_free && reader_ok[slot]) begin
+        choice_valid               = 1'b1;
+        choice_send                = 1'b0;
+        choice_reads               = 1'b1;
+        choice_kind                = found_back ? OP_BTRI : OP_FTRI;
+        choice_slot                = slot;
+        choice_context             = column_context;
+        choice_column              = found_column;
+        choice_pairs               = 3'd1;
+        choice_read_first_address  = column_address(slot, found_column);
+        choice_read_first_words    = 4'd2;
+        choice_read_second_words   = 4'd0;
       end
 
       // Row update from a row beat of the panel; a row of L(J,K) goes to its store first
       if (active[slot] && beat_available[slot] && !beat_tag[slot][15] && (beat_row >= base_row)
           && covariance_done[slot][beat_row] && !row_busy[slot][beat_row] && (applied[slot][beat_row] == block)
-          && shared_free && reader_ok[slot] && ((beat_row - base_row >= 5'd4) || store_free)) begin
+          && shared_free && reader_ok[slot] && ((beat_row - base_row >= 5'd4) || (store_free && (chan_store == '0)))) begin
         choice_valid         = 1'b1;
         choice_send          = 1'b0;
         choice_reads         = 1'b1;
@@ -1156,12 +1260,13 @@ module irc_tile_engine (
       start_pairs         <= '0;
       start_reads         <= 1'b0;
       start_send          <= 1'b0;
+      start_read_kind     <= READ_ROW;
       read_first_address  <= '0;
       read_first_words    <= '0;
       read_second_address <= '0;
       read_second_words   <= '0;
-      store_address       <= '0;
-      store_data          <= '0;
+      start_store_address <= '0;
+      start_store_data    <= '0;
     end else begin
       start_turn          <= !(start_turn && choice_valid);
       start_valid         <= start_turn && choice_valid;
@@ -1176,18 +1281,35 @@ module irc_tile_engine (
       start_pairs         <= choice_pairs;
       start_reads         <= choice_reads;
       start_send          <= choice_send;
+      start_read_kind     <= choice_read_kind;
       read_first_address  <= choice_read_first_address;
       read_first_words    <= choice_read_first_words;
       read_second_address <= choice_read_second_address;
       read_second_words   <= choice_read_second_words;
-      store_address       <= choice_store_address;
-      store_data          <= choice_store_data;
+      start_store_address <= choice_store_address;
+      start_store_data    <= choice_store_data;
     end
   end
 
   assign read_push  = start_valid && start_reads;
   assign read_slot  = start_slot;
-  assign store_push = start_valid && (start_kind == OP_RUPD) && !start_send && (start_row - base_row < 5'd4);
+  // The store buffer takes a row of L(J,K) at a row update's start, or a CHAN column's two
+  // words, the row first
+  assign start_store = start_valid && (start_kind == OP_RUPD) && !start_send && (start_row - base_row < 5'd4);
+  assign store_push  = start_store || (chan_store != '0);
+
+  always_comb begin
+    store_address = start_store_address;
+    store_data    = start_store_data;
+    if (!start_store) begin
+      for (int slot = 1; slot >= 0; slot--) begin
+        if (chan_store[slot]) begin
+          store_address = region_base(slot[0]) + 8'd64 + {3'd0, chan_count[slot][3:1], 1'b0};
+          store_data    = {feed_data[slot], wblk_word[slot]};
+        end
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------------------
   // Reciprocal square root of the pivots
@@ -1247,12 +1369,16 @@ module irc_tile_engine (
     ticket_finish = '0;
     if (issue_valid && issue_pop_pair && (ctx_pairs[issue_context] == 3'd1))
       ticket_finish[ctx_slot[issue_context]] = 1'b1;
-    for (int index = 4; index < 8; index++) begin
+    for (int index = 2; index < 8; index++) begin
       if ((ctx_state[index] == CTX_FETCH) && pair_valid && (serving_ticket == ctx_ticket[index]) && (ctx_pairs[index] == 3'd1))
         ticket_finish[ctx_slot[index]] = 1'b1;
     end
     if (send_capture)
       ticket_finish[send_capture_slot] = 1'b1;
+    if (offer_capture)
+      ticket_finish[offer_hold_slot] = 1'b1;
+    if (output_present && (output_column[output_hold_slot][2:0] == 3'd7))
+      ticket_finish[output_hold_slot] = 1'b1;
     ticket_start = '0;
     if (read_push)
       ticket_start[start_slot] = 1'b1;
@@ -1274,13 +1400,13 @@ module irc_tile_engine (
 
   always_comb begin
     fetch_pop = 1'b0;
-    for (int index = 4; index < 8; index++) begin
+    for (int index = 2; index < 8; index++) begin
       if ((ctx_state[index] == CTX_FETCH) && pair_valid && (serving_ticket == ctx_ticket[index]))
         fetch_pop = 1'b1;
     end
   end
 
-  assign pair_pop = (issue_valid && issue_pop_pair) || fetch_pop || send_capture;
+  assign pair_pop = (issue_valid && issue_pop_pair) || fetch_pop || send_capture || offer_capture || output_present;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -1354,10 +1480,10 @@ module irc_tile_engine (
           ctx_pairs[index]            <= start_pairs;
           ctx_scan[index]             <= column_kind(start_kind);
           ctx_operand_exponent[index] <= start_exponent;
-          if ((start_kind == OP_RUPD) || (start_kind == OP_ELIM))
-            ctx_state[index] <= CTX_FETCH;
-          else
+          if (start_kind == OP_COV)
             ctx_state[index] <= CTX_ISSUE;
+          else
+            ctx_state[index] <= CTX_FETCH;
         end
 
         case (ctx_state[index])
@@ -1489,12 +1615,12 @@ module irc_tile_engine (
   // Rows of the row operations, and the beats or words of the chain updates
   always_ff @(posedge clk) begin
     if (reset) begin
-      for (int index = 4; index < 8; index++)
+      for (int index = 2; index < 8; index++)
         row_values[index] <= '0;
       for (int index = 2; index < 8; index++)
         beat_values[index] <= '0;
     end else begin
-      for (int index = 4; index < 8; index++) begin
+      for (int index = 2; index < 8; index++) begin
         if ((ctx_state[index] == CTX_FETCH) && pair_valid && (serving_ticket == ctx_ticket[index]))
           row_values[index] <= pair_data;
         if ((ctx_state[index] == CTX_ROOT) && root_request && (root_context == 3'(index))) begin
@@ -1503,7 +1629,7 @@ module irc_tile_engine (
               row_values[index][entry] <= {17'd0, root_pivot};
           end
         end
-        if (result_valid && (result_context == 3'(index)) && (ctx_kind[index] == OP_ELIM))
+        if (result_valid && (result_context == 3'(index)) && (ctx_kind[index] != OP_RUPD))
           row_values[index] <= result_values;
       end
       for (int index = 2; index < 8; index++) begin
@@ -1524,7 +1650,8 @@ module irc_tile_engine (
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
       feed_noise[slot] = feed_waiting[slot] && (feed_tag[slot][17:15] == KIND_NOISE) && !active[slot];
-      feed_chan[slot]  = feed_waiting[slot] && (feed_tag[slot][17:15] == KIND_CHAN) && active[slot];
+      feed_chan[slot]  = feed_waiting[slot] && (feed_tag[slot][17:15] == KIND_CHAN) && active[slot]
+                         && (!chan_count[slot][0] || chan_store[slot]);
       feed_hold[slot]  = feed_waiting[slot] && (feed_tag[slot][17:15] == KIND_WBLK) && !feed_tag[slot][8]
                          && !wblk_held[slot] && active[slot];
       feed_pop[slot]   = feed_noise[slot] || feed_chan[slot] || feed_hold[slot]
@@ -1542,13 +1669,6 @@ module irc_tile_engine (
   // Group state
 
   logic [1:0] send_taken;
-  logic [1:0] send_y_load;
-  logic [1:0][2:0] send_y_column;
-  logic       offer_ready;
-  logic       offer_slot;
-  logic [2:0] offer_column;
-  logic       output_ready;
-  logic       output_slot;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -1578,7 +1698,6 @@ module irc_tile_engine (
       wblk_held           <= '0;
       wblk_word           <= '0;
       readers             <= '0;
-      solve_value <= '0;
       solve_exponent      <= '0;
       lower               <= '0;
       root_mantissa       <= '0;
@@ -1635,23 +1754,15 @@ module irc_tile_engine (
         // Channel rows, with -128 for a column whose four rows are zero
         if (feed_chan[slot]) begin
           chan_count[slot] <= chan_count[slot] + 5'd1;
+          if (!chan_count[slot][0])
+            wblk_word[slot] <= feed_data[slot];
           for (int layer = 0; layer < 8; layer++) begin
-            if (chan_count[slot][3:1] == 3'(layer)) begin
-              if (!chan_count[slot][0]) begin
-                solve_value[slot][layer][0] <= feed_data[slot][31:0];
-                solve_value[slot][layer][1] <= feed_data[slot][63:32];
-                solve_exponent[slot][layer] <= (feed_data[slot] == 64'd0) ? 8'h80 : 8'h00;
-              end else begin
-                solve_value[slot][layer][2] <= feed_data[slot][31:0];
-                solve_value[slot][layer][3] <= feed_data[slot][63:32];
-                if (feed_data[slot] != 64'd0)
-                  solve_exponent[slot][layer] <= 8'h00;
-              end
-            end
+            if ((chan_count[slot][3:1] == 3'(layer)) && chan_count[slot][0])
+              solve_exponent[slot][layer] <= ((feed_data[slot] == 64'd0) && (wblk_word[slot] == 64'd0)) ? 8'h80 : 8'h00;
           end
         end
 
-        // Hold the first word of a WBLK column
+        // Hold the first word of a WBLK column; a CHAN column's first word is held in the same place
         if (feed_hold[slot]) begin
           wblk_held[slot] <= 1'b1;
           wblk_word[slot] <= feed_data[slot];
@@ -1684,16 +1795,20 @@ module irc_tile_engine (
         if (send_taken[slot] && send_is_row[slot])
           next_send[slot] <= next_send[slot] + 6'd1;
         for (int layer = 0; layer < 8; layer++) begin
-          if (send_y_load[slot] && (send_y_column[slot] == 3'(layer)))
+          if (start_valid && start_send && (start_read_kind == READ_Y) && (start_slot == slot[0]) && (start_column == 3'(layer)))
+            y_sent[slot][layer] <= 1'b1;
+          if (send_direct[slot] && (result_kind == OP_FTRI) && (ctx_column[result_context] == 3'(layer)))
             y_sent[slot][layer] <= 1'b1;
         end
 
         // Offers and output beats
         for (int layer = 0; layer < 8; layer++) begin
-          if (offer_ready && (offer_slot == slot[0]) && (offer_column == 3'(layer)))
+          if (offer_direct && (result_slot == slot[0]) && (ctx_column[result_context] == 3'(layer)))
+            offered[slot][layer] <= 1'b1;
+          if (start_valid && start_send && (start_read_kind == READ_OFFER) && (start_slot == slot[0]) && (start_column == 3'(layer)))
             offered[slot][layer] <= 1'b1;
         end
-        if (output_ready && !offer_ready && (output_slot == slot[0]))
+        if (output_present && (output_hold_slot == slot[0]))
           output_column[slot] <= output_column[slot] + 4'd1;
       end
 
@@ -1745,12 +1860,6 @@ module irc_tile_engine (
             if (column_kind(result_kind)) begin
               for (int layer = 0; layer < 8; layer++) begin
                 if (ctx_column[result_context] == 3'(layer)) begin
-                  for (int lane = 0; lane < 2; lane++) begin
-                    if (result_pair == lane[0]) begin
-                      solve_value[slot][layer][2*lane]   <= lane_result[0];
-                      solve_value[slot][layer][2*lane+1] <= lane_result[1];
-                    end
-                  end
                   if (result_pair) begin
                     solve_exponent[slot][layer] <= ctx_next_exponent[result_context];
                     if (result_final || (result_kind == OP_FUPD) || (result_kind == OP_BUPD))
@@ -1791,23 +1900,19 @@ module irc_tile_engine (
   end
 
   // ---------------------------------------------------------------------------------------
-  // Chain sends: rows in index order, then the columns of y. A row that is not sent as it
-  // leaves the lanes is read back from the bank.
+  // Chain sends: rows in index order, then the columns of y. A row or column that is not
+  // sent as it leaves the lanes is read back from the bank.
 
   logic send_choice;
 
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
-      send_y_load[slot]   = 1'b0;
-      send_y_column[slot] = 3'd0;
-      if ((tile_index != 3'd7) && !send_full[slot] && !send_reading[slot] && next_send[slot][5]) begin
-        for (int layer = 7; layer >= 0; layer--) begin
-          if (y_done[slot][layer] && !y_sent[slot][layer]) begin
-            send_y_load[slot]   = 1'b1;
-            send_y_column[slot] = 3'(layer);
-          end
-        end
-      end
+      send_direct[slot] = result_valid && result_pair && result_final && (result_slot == slot[0]) && (tile_index != 3'd7)
+                          && !send_full[slot] && !send_reading[slot]
+                          && !(start_valid && start_send && (start_slot == slot[0])
+                               && ((start_read_kind == READ_ROW) || (start_read_kind == READ_Y)))
+                          && (((result_kind == OP_ELIM) && (result_offset >= 5'd4) && (next_send[slot] == {1'b0, result_row}))
+                              || ((result_kind == OP_FTRI) && next_send[slot][5]));
     end
     if (send_full[first_slot] && own_credit[first_slot])
       send_choice = first_slot;
@@ -1824,39 +1929,44 @@ module irc_tile_engine (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      send_full    <= '0;
-      send_reading <= '0;
-      send_ticket  <= '0;
-      send_tag     <= '0;
-      send_data    <= '0;
-      send_is_row  <= '0;
+      send_full        <= '0;
+      send_reading     <= '0;
+      send_ticket      <= '0;
+      send_tag         <= '0;
+      send_data        <= '0;
+      send_is_row      <= '0;
+      send_read_y      <= '0;
+      send_read_column <= '0;
     end else begin
       for (int slot = 0; slot < 2; slot++) begin
-        if (start_valid && start_send && (start_slot == slot[0])) begin
-          send_reading[slot] <= 1'b1;
-          send_ticket[slot]  <= next_ticket;
+        if (start_valid && start_send && (start_slot == slot[0])
+            && ((start_read_kind == READ_ROW) || (start_read_kind == READ_Y))) begin
+          send_reading[slot]     <= 1'b1;
+          send_ticket[slot]      <= next_ticket;
+          send_read_y[slot]      <= (start_read_kind == READ_Y);
+          send_read_column[slot] <= start_column;
         end
         if (send_capture && (send_capture_slot == slot[0])) begin
           send_reading[slot] <= 1'b0;
           send_full[slot]    <= 1'b1;
-          send_is_row[slot]  <= 1'b1;
-          send_tag[slot]     <= {1'b0, slot[0], tile_index, 3'd0, 3'd0, next_send[slot][4:0]};
+          send_is_row[slot]  <= !send_read_y[slot];
           send_data[slot]    <= pair_data;
+          if (send_read_y[slot])
+            send_tag[slot] <= {1'b1, slot[0], tile_index, send_read_column[slot],
+                               solve_exponent[slot][send_read_column[slot]]};
+          else
+            send_tag[slot] <= {1'b0, slot[0], tile_index, 3'd0, 3'd0, next_send[slot][4:0]};
         end
-        // Send a finished row straight from the lanes when it is next and the register is free
-        if (result_valid && result_pair && (result_kind == OP_ELIM) && result_final && (result_offset >= 5'd4)
-            && (result_slot == slot[0]) && (tile_index != 3'd7) && !send_full[slot] && !send_reading[slot]
-            && (next_send[slot] == {1'b0, result_row})) begin
-          send_full[slot]   <= 1'b1;
-          send_is_row[slot] <= 1'b1;
-          send_tag[slot]    <= {1'b0, slot[0], tile_index, 3'd0, 3'd0, result_row};
-          send_data[slot]   <= result_values;
-        end
-        if (send_y_load[slot]) begin
-          send_full[slot]   <= 1'b1;
-          send_is_row[slot] <= 1'b0;
-          send_tag[slot]    <= {1'b1, slot[0], tile_index, send_y_column[slot], solve_exponent[slot][send_y_column[slot]]};
-          send_data[slot]   <= solve_value[slot][send_y_column[slot]];
+        if (send_direct[slot]) begin
+          send_full[slot] <= 1'b1;
+          send_data[slot] <= result_values;
+          if (result_kind == OP_FTRI) begin
+            send_is_row[slot] <= 1'b0;
+            send_tag[slot]    <= {1'b1, slot[0], tile_index, ctx_column[result_context], ctx_next_exponent[result_context]};
+          end else begin
+            send_is_row[slot] <= 1'b1;
+            send_tag[slot]    <= {1'b0, slot[0], tile_index, 3'd0, 3'd0, result_row};
+          end
         end
         if (send_taken[slot])
           send_full[slot] <= 1'b0;
@@ -1865,55 +1975,85 @@ module irc_tile_engine (
   end
 
   // ---------------------------------------------------------------------------------------
-  // Result port: offers for relay, then the granted block
+  // Result port: offers for relay ahead of the granted block. A column is offered as it
+  // leaves the lanes when the relay credit is here, else read back into the offer register.
 
-  always_comb begin
-    offer_ready  = 1'b0;
-    offer_slot   = first_slot;
-    offer_column = 3'd0;
-    for (int order = 1; order >= 0; order--) begin
-      logic slot;
-      slot = order[0] ? !first_slot : first_slot;
-      for (int layer = 7; layer >= 0; layer--) begin
-        if ((tile_index != 3'd0) && relay_held && active[slot] && w_done[slot][layer] && !offered[slot][layer]) begin
-          offer_ready  = 1'b1;
-          offer_slot   = slot;
-          offer_column = 3'(layer);
-        end
+  assign offer_direct   = result_valid && result_pair && result_final && (result_kind == OP_BTRI) && (tile_index != 3'd0)
+                          && relay_held && !offer_full && !offer_reading
+                          && !(start_valid && start_send && (start_read_kind == READ_OFFER));
+  assign offer_capture  = offer_reading && pair_valid && (serving_ticket == offer_ticket);
+  assign offer_present  = offer_full && relay_held;
+  assign output_present = output_reading && pair_valid && (serving_ticket == output_ticket) && !offer_direct && !offer_present;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      offer_full        <= 1'b0;
+      offer_reading     <= 1'b0;
+      offer_ticket      <= '0;
+      offer_hold_slot   <= 1'b0;
+      offer_hold_column <= '0;
+      offer_data        <= '0;
+      output_reading    <= 1'b0;
+      output_ticket     <= '0;
+      output_hold_slot  <= 1'b0;
+    end else begin
+      if (start_valid && start_send && (start_read_kind == READ_OFFER)) begin
+        offer_reading     <= 1'b1;
+        offer_ticket      <= next_ticket;
+        offer_hold_slot   <= start_slot;
+        offer_hold_column <= start_column;
       end
-    end
-
-    output_ready = 1'b0;
-    output_slot  = first_slot;
-    for (int order = 1; order >= 0; order--) begin
-      logic slot;
-      slot = order[0] ? !first_slot : first_slot;
-      if (active[slot] && grant_pending[slot] && !output_column[slot][3] && w_done[slot][output_column[slot][2:0]]) begin
-        output_ready = 1'b1;
-        output_slot  = slot;
+      if (offer_capture) begin
+        offer_reading <= 1'b0;
+        offer_full    <= 1'b1;
+        offer_data    <= pair_data;
       end
-    end
-
-    for (int slot = 0; slot < 2; slot++) begin
-      slot_finish[slot] = active[slot] && output_column[slot][3] && ((tile_index == 3'd0) || (offered[slot] == 8'hff))
-                          && !feed_noise[slot];
+      if (offer_present)
+        offer_full <= 1'b0;
+      if (start_valid && start_send && (start_read_kind == READ_OUTPUT)) begin
+        output_reading   <= 1'b1;
+        output_ticket    <= next_ticket;
+        output_hold_slot <= start_slot;
+      end
+      if (output_present && (output_column[output_hold_slot][2:0] == 3'd7))
+        output_reading <= 1'b0;
     end
   end
 
-  assign sol_valid    = offer_ready || output_ready;
-  assign sol_output   = !offer_ready;
-  assign sol_slot     = offer_ready ? offer_slot : output_slot;
-  assign sol_column   = offer_ready ? offer_column : output_column[output_slot][2:0];
-  assign sol_data     = solve_value[sol_slot][sol_column];
-  assign sol_exponent = solve_exponent[sol_slot][sol_column];
-  assign sol_last     = !offer_ready && (output_column[output_slot][2:0] == 3'd7);
-  assign sol_clamp    = clamp[sol_slot];
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      slot_finish[slot] = active[slot] && output_column[slot][3] && ((tile_index == 3'd0) || (offered[slot] == 8'hff))
+                          && !((offer_full || offer_reading) && (offer_hold_slot == slot[0])) && !feed_noise[slot];
+    end
+  end
+
+  always_comb begin
+    sol_valid    = offer_direct || offer_present || output_present;
+    sol_output   = !offer_direct && !offer_present;
+    sol_slot     = output_hold_slot;
+    sol_column   = output_column[output_hold_slot][2:0];
+    sol_data     = pair_data;
+    sol_exponent = solve_exponent[output_hold_slot][output_column[output_hold_slot][2:0]];
+    sol_last     = !offer_direct && !offer_present && (output_column[output_hold_slot][2:0] == 3'd7);
+    if (offer_direct) begin
+      sol_slot     = result_slot;
+      sol_column   = ctx_column[result_context];
+      sol_data     = result_values;
+      sol_exponent = ctx_next_exponent[result_context];
+    end else if (offer_present) begin
+      sol_slot     = offer_hold_slot;
+      sol_column   = offer_hold_column;
+      sol_data     = offer_data;
+      sol_exponent = solve_exponent[offer_hold_slot][offer_hold_column];
+    end
+    sol_clamp = clamp[sol_slot];
+  end
 
   // Hold the single relay credit until the weight output has relayed the offer
   always_ff @(posedge clk) begin
     if (reset)
       relay_held <= 1'b1;
-    else if (offer_ready)
+    else if (offer_direct || offer_present)
       relay_held <= 1'b0;
     else if (relay_credit)
       relay_held <= 1'b1;
@@ -1926,7 +2066,7 @@ module irc_tile_engine (
     logic grant_clear;
 
     assign grant_set   = grant && (grant_slot == grant_index[0]);
-    assign grant_clear = output_ready && !offer_ready && (output_slot == grant_index[0])
+    assign grant_clear = output_present && (output_hold_slot == grant_index[0])
                          && (output_column[grant_index][2:0] == 3'd7);
 
     always_ff @(posedge clk) begin
@@ -1952,6 +2092,11 @@ module irc_tile_engine (
   // Check that row beats of the panel come in order of their block column
   beat_in_order: assert property (@(posedge clk) disable iff ((reset !== 1'b0) || !reset_seen)
     (start_valid && !start_send && (start_kind == OP_RUPD)) |-> (applied[start_slot][start_row] == start_block));
+
+  // Check that no send or offer register is loaded while it still holds a beat
+  send_single: assert property (@(posedge clk) disable iff ((reset !== 1'b0) || !reset_seen)
+    !((send_capture && send_full[send_capture_slot]) || (send_direct[0] && send_full[0]) || (send_direct[1] && send_full[1])));
+  offer_single: assert property (@(posedge clk) disable iff ((reset !== 1'b0) || !reset_seen) !(offer_capture && offer_full));
 
   // Check that the write queue never overflows
   write_room: assert property (@(posedge clk) disable iff ((reset !== 1'b0) || !reset_seen)
