@@ -159,6 +159,8 @@ module irc_tile_engine (
   logic [1:0][3:0]            readers;
   logic [1:0][7:0][7:0]       solve_exponent;
   logic [1:0][9:0][31:0]      lower;
+  logic [1:0][9:0]            lower_valid;
+  logic [1:0][3:0]            root_valid;
   logic [1:0][3:0][15:0]      root_mantissa;
   logic [1:0][3:0][2:0]       root_shift;
   logic [3:0][5:0][63:0]      column_store;
@@ -262,6 +264,16 @@ module irc_tile_engine (
       4'b11_01: lower_entry = lower[slot][7];
       4'b11_10: lower_entry = lower[slot][8];
       default:  lower_entry = lower[slot][9];
+    endcase
+  endfunction
+
+  // Position of L(4J+r, 4J+c) among the ten entries
+  function automatic logic [3:0] lower_index(input logic [1:0] row, input logic [1:0] column);
+    case (row)
+      2'd0:    lower_index = 4'd0;
+      2'd1:    lower_index = 4'd1 + {2'd0, column};
+      2'd2:    lower_index = 4'd3 + {2'd0, column};
+      default: lower_index = 4'd6 + {2'd0, column};
     endcase
   endfunction
 
@@ -402,6 +414,21 @@ module irc_tile_engine (
           end
           OP_FUPD,
           OP_BUPD: context_ready[index] = pair_valid && (serving_ticket == ctx_ticket[index]);
+          OP_ELIM: begin
+            // A diagonal row waits for the roots and the entries of L(J,J) that the earlier rows make
+            case (ctx_phase[index])
+              STEP_SCALE:  context_ready[index] = root_valid[slot][ctx_entry[index]];
+              STEP_UPDATE: begin
+                context_ready[index] = 1'b1;
+                for (int target = 1; target < 4; target++) begin
+                  if ((target > int'(ctx_entry[index])) && (target < int'(offset))
+                      && !lower_valid[slot][lower_index(2'(target), ctx_entry[index])])
+                    context_ready[index] = 1'b0;
+                end
+              end
+              default:     context_ready[index] = 1'b1;
+            endcase
+          end
           default: context_ready[index] = 1'b1;
         endcase
       end
@@ -674,13 +701,13 @@ module irc_tile_engine (
     for (int index = 0; index < 8; index++) begin
       logic [4:0] offset;
       offset = ctx_offset[index];
-      lane_writes[index] = !ctx_scan[index]
+      lane_writes[index] = (!ctx_scan[index] || (ctx_state[index] == CTX_GAIN))
                            && ((ctx_kind[index] == OP_COV) || (ctx_kind[index] == OP_RUPD)
                                || (ctx_kind[index] == OP_FUPD) || (ctx_kind[index] == OP_BUPD)
                                || (((ctx_kind[index] == OP_FTRI) || (ctx_kind[index] == OP_BTRI)) && (ctx_step[index] == 3'd6))
                                || ((ctx_kind[index] == OP_ELIM) && (offset >= 5'd4)
                                    && (ctx_phase[index] == STEP_SCALE) && (ctx_entry[index] == 2'd3)));
-      lane_request[index] = (ctx_state[index] == CTX_LANE)
+      lane_request[index] = ((ctx_state[index] == CTX_LANE) || (ctx_state[index] == CTX_GAIN))
                             && (!lane_writes[index] || ({1'b0, write_count} + writes_in_flight + 6'd2 <= WRITE_DEPTH));
     end
   end
@@ -713,7 +740,7 @@ module irc_tile_engine (
       job_valid   <= 1'b1;
       job_context <= lane_context;
       job_pair    <= 1'b0;
-      job_scan    <= ctx_scan[lane_context];
+      job_scan    <= ctx_scan[lane_context] && (ctx_state[lane_context] != CTX_GAIN);
     end else if (job_valid && !job_pair) begin
       job_pair <= 1'b1;
     end else begin
@@ -837,6 +864,29 @@ module irc_tile_engine (
   assign result_row     = ctx_row[result_context];
   assign result_offset  = ctx_offset[result_context];
   assign result_mask    = elimination_mask(ctx_phase[result_context], ctx_entry[result_context], result_offset);
+
+  // A column's last chain update goes on into its triangle in the same context, with the
+  // column still in place, and so does tile 7's forward triangle into its back triangle
+  logic       result_chain;
+  logic [2:0] result_chain_kind;
+
+  always_comb begin
+    logic [2:0] layer;
+    layer             = ctx_column[result_context];
+    result_chain      = 1'b0;
+    result_chain_kind = OP_BTRI;
+    if (result_valid && result_pair) begin
+      if ((result_kind == OP_BUPD) && (back_applied[result_slot][layer] + 3'd1 == 3'd7 - tile_index)) begin
+        result_chain = 1'b1;
+      end else if ((result_kind == OP_FUPD) && (forward_applied[result_slot][layer] + 3'd1 == tile_index)
+                   && (diagonal_count[result_slot] == 3'd4)) begin
+        result_chain      = 1'b1;
+        result_chain_kind = OP_FTRI;
+      end else if ((result_kind == OP_FTRI) && result_final && (tile_index == 3'd7)) begin
+        result_chain = 1'b1;
+      end
+    end
+  end
 
   // Merge a row elimination's changed entries into its row
   always_comb begin
@@ -1226,7 +1276,7 @@ module irc_tile_engine (
       // Row elimination of the next row, the diagonal rows first
       if (active[slot] && !row[5] && covariance_done[slot][row[4:0]] && !row_busy[slot][row[4:0]]
           && (applied[slot][row[4:0]] == tile_index)
-          && ((offset < 5'd4) ? (diagonal_count[slot] == offset[2:0]) : (diagonal_count[slot] == 3'd4))
+          && ((offset < 5'd4) || (diagonal_count[slot] == 3'd4))
           && shared_free && reader_ok[slot]) begin
         choice_valid         = 1'b1;
         choice_send          = 1'b0;
@@ -1560,7 +1610,10 @@ module irc_tile_engine (
             else
               ctx_next_exponent[index] <= saturate_exponent(ctx_target[index] + scan_gain);
             ctx_scan[index]  <= 1'b0;
-            ctx_state[index] <= CTX_LANE;
+            if (lane_grant && (lane_context == 3'(index)))
+              ctx_state[index] <= CTX_RESULT;
+            else
+              ctx_state[index] <= CTX_LANE;
           end
 
           CTX_ROOT: begin
@@ -1588,7 +1641,11 @@ module irc_tile_engine (
           if (result_pair) begin
             ctx_product[index] <= '0;
             ctx_scan[index]    <= column_kind(kind);
-            if (result_final) begin
+            if (result_chain) begin
+              ctx_kind[index]  <= result_chain_kind;
+              ctx_step[index]  <= '0;
+              ctx_state[index] <= CTX_ISSUE;
+            end else if (result_final) begin
               ctx_state[index] <= ((kind == OP_ELIM) && (offset < 5'd4)) ? CTX_FINISH : CTX_IDLE;
             end else if (kind == OP_ELIM) begin
               if (ctx_phase[index] == STEP_SCALE) begin
@@ -1700,6 +1757,8 @@ module irc_tile_engine (
       readers             <= '0;
       solve_exponent      <= '0;
       lower               <= '0;
+      lower_valid         <= '0;
+      root_valid          <= '0;
       root_mantissa       <= '0;
       root_shift          <= '0;
       column_store        <= '0;
@@ -1731,6 +1790,8 @@ module irc_tile_engine (
           applied[slot]             <= '0;
           next_elimination[slot]    <= {1'b0, base_row};
           diagonal_count[slot]      <= '0;
+          lower_valid[slot]         <= '0;
+          root_valid[slot]          <= '0;
           column_busy[slot]         <= '0;
           forward_applied[slot]     <= '0;
           back_applied[slot]        <= '0;
@@ -1818,13 +1879,28 @@ module irc_tile_engine (
           for (int slot = 0; slot < 2; slot++) begin
             for (int row = 0; row < 4; row++) begin
               if ((ctx_slot[index] == slot[0]) && ((ctx_offset[index]) == 5'(row))) begin
-                for (int column = 0; column <= row; column++)
-                  lower[slot][row * (row + 1) / 2 + column] <= row_values[index][column];
                 diagonal_count[slot]      <= diagonal_count[slot] + 3'd1;
                 for (int entry = 0; entry < 32; entry++) begin
                   if (ctx_row[index] == 5'(entry))
                     row_busy[slot][entry] <= 1'b0;
                 end
+              end
+            end
+          end
+        end
+      end
+
+      // Keep each entry of L(J,J) as its diagonal row makes it
+      if (result_valid && result_pair && (result_kind == OP_ELIM) && (result_offset < 5'd4)
+          && (ctx_phase[result_context] != STEP_UPDATE)) begin
+        for (int slot = 0; slot < 2; slot++) begin
+          for (int row = 0; row < 4; row++) begin
+            for (int column = 0; column <= row; column++) begin
+              if ((result_slot == slot[0]) && (result_offset == 5'(row))
+                  && (((ctx_phase[result_context] == STEP_SCALE) && (ctx_entry[result_context] == 2'(column)))
+                      || ((ctx_phase[result_context] == STEP_PIVOT) && (column == row)))) begin
+                lower[slot][row * (row + 1) / 2 + column]       <= result_values[column];
+                lower_valid[slot][row * (row + 1) / 2 + column] <= 1'b1;
               end
             end
           end
@@ -1838,6 +1914,7 @@ module irc_tile_engine (
             if ((ctx_slot[root_owner] == slot[0]) && ((ctx_offset[root_owner]) == 5'(row))) begin
               root_mantissa[slot][row] <= root_result_mantissa;
               root_shift[slot][row]    <= root_result_shift;
+              root_valid[slot][row]    <= 1'b1;
             end
           end
         end
@@ -1862,7 +1939,7 @@ module irc_tile_engine (
                 if (ctx_column[result_context] == 3'(layer)) begin
                   if (result_pair) begin
                     solve_exponent[slot][layer] <= ctx_next_exponent[result_context];
-                    if (result_final || (result_kind == OP_FUPD) || (result_kind == OP_BUPD))
+                    if (result_final && !result_chain)
                       column_busy[slot][layer] <= 1'b0;
                     if (result_kind == OP_FUPD)
                       forward_applied[slot][layer] <= forward_applied[slot][layer] + 3'd1;
