@@ -302,6 +302,14 @@ module irc_tile_engine (
     column_kind = (kind == OP_FUPD) || (kind == OP_BUPD) || (kind == OP_FTRI) || (kind == OP_BTRI);
   endfunction
 
+  function automatic logic triangle_kind(input logic [2:0] kind);
+    triangle_kind = (kind == OP_FTRI) || (kind == OP_BTRI);
+  endfunction
+
+  function automatic logic scan_kind(input logic [2:0] kind);
+    scan_kind = (kind == OP_FUPD) || (kind == OP_BUPD);
+  endfunction
+
   function automatic logic [2:0] kind_rank(input logic [2:0] kind);
     case (kind)
       OP_ELIM: kind_rank = 3'd0;
@@ -386,6 +394,8 @@ module irc_tile_engine (
   logic       mac_conjugate;
   logic       mac_preset;
   logic       mac_base;
+  logic       mac_measure;
+  logic       mac_restart;
   logic [4:0] mac_index;
   logic [31:0] mac_a;
   logic [31:0] mac_b;
@@ -549,6 +559,8 @@ module irc_tile_engine (
     mac_conjugate    = 1'b0;
     mac_preset       = 1'b0;
     mac_base         = 1'b0;
+    mac_measure      = 1'b0;
+    mac_restart      = 1'b0;
     mac_a            = 32'd0;
     mac_b            = 32'd0;
     mac_base_operand = 32'd0;
@@ -632,7 +644,10 @@ module irc_tile_engine (
         mac_load      = (term == 2'd0);
       end
       default: begin
-        // Column triangle: row scale, or row elimination M(r) 2^15 - f(r) M(c)
+        // Column triangle: row scale, or row elimination M(r) 2^15 - f(r) M(c). Each row takes
+        // one product, and the cell keeps the magnitude of the step's results.
+        mac_measure = 1'b1;
+        mac_restart = (product == 4'd0);
         column = triangle_row(kind, step);
         mac_a  = values[column];
         if (!step[0]) begin
@@ -661,6 +676,7 @@ module irc_tile_engine (
 
   // Multiply-accumulate cell
   logic [1:0][4:0]  lane_read_index;
+  logic [7:0][39:0] cell_magnitude;
   logic [1:0][79:0] lane_read_value;
 
   irc_tile_mac_cell #(
@@ -677,11 +693,14 @@ module irc_tile_engine (
     .issue_conjugate (mac_conjugate),
     .issue_preset    (mac_preset),
     .issue_base      (mac_base),
+    .issue_measure   (mac_measure),
+    .issue_restart   (mac_restart),
     .operand_a       (mac_a),
     .operand_b       (mac_b),
     .operand_base    (mac_base_operand),
     .read_index      (lane_read_index),
-    .read_value      (lane_read_value)
+    .read_value      (lane_read_value),
+    .magnitude       (cell_magnitude)
   );
 
   // ---------------------------------------------------------------------------------------
@@ -957,6 +976,57 @@ module irc_tile_engine (
       scan_gain = -10'd15;
     else
       scan_gain = {4'd0, bit_length} - 10'd30;
+  end
+
+  // Gain of a triangle step: the cell's magnitude of the rows with a product, and the rows
+  // that the lanes shift, whose magnitude follows from their value, mag(M 2^k) being
+  // mag(M) 2^k with k ones below it when M is negative. Triangle steps reach this state in
+  // distinct cycles, a fixed time after their last product.
+  logic [39:0] measure_magnitude;
+  logic [9:0]  measure_gain;
+  logic        measure_zero;
+
+  always_comb begin
+    logic [2:0]  context_index;
+    logic [2:0]  kind;
+    logic [2:0]  step;
+    logic [3:0]  mask;
+    logic [1:0]  row;
+    logic [3:0]  power;
+    logic [5:0]  bit_length;
+    context_index = 3'd2;
+    for (int index = 7; index >= 2; index--) begin
+      if ((ctx_state[index] == CTX_GAIN) && triangle_kind(ctx_kind[index]))
+        context_index = 3'(index);
+    end
+    kind  = ctx_kind[context_index];
+    step  = ctx_step[context_index];
+    mask  = triangle_mask(kind, step);
+    row   = triangle_row(kind, step);
+    power = step[0] ? 4'd15 : (4'd14 - {1'b0, root_shift[ctx_slot[context_index]][row]});
+    measure_magnitude = cell_magnitude[context_index];
+    for (int entry = 0; entry < 4; entry++) begin
+      for (int part = 0; part < 2; part++) begin
+        logic [15:0] value;
+        logic [39:0] shifted;
+        value   = row_values[context_index][entry][16*part +: 16];
+        shifted = ({24'd0, value ^ {16{value[15]}}} << power) | (value[15] ? ((40'd1 << power) - 40'd1) : 40'd0);
+        if (!mask[entry])
+          measure_magnitude = measure_magnitude | shifted;
+      end
+    end
+    bit_length = 6'd0;
+    for (int bit_index = 0; bit_index < 40; bit_index++) begin
+      if (measure_magnitude[bit_index])
+        bit_length = 6'(bit_index + 1);
+    end
+    measure_zero = (measure_magnitude == '0);
+    if (measure_zero)
+      measure_gain = 10'd0;
+    else if (bit_length < 6'd15)
+      measure_gain = -10'd15;
+    else
+      measure_gain = {4'd0, bit_length} - 10'd30;
   end
 
   // ---------------------------------------------------------------------------------------
@@ -1528,7 +1598,7 @@ module irc_tile_engine (
           ctx_product[index]          <= '0;
           ctx_ticket[index]           <= next_ticket;
           ctx_pairs[index]            <= start_pairs;
-          ctx_scan[index]             <= column_kind(start_kind);
+          ctx_scan[index]             <= scan_kind(start_kind);
           ctx_operand_exponent[index] <= start_exponent;
           if (start_kind == OP_COV)
             ctx_state[index] <= CTX_ISSUE;
@@ -1557,7 +1627,7 @@ module irc_tile_engine (
                 if ((kind == OP_COV) && (ctx_step[index] != 3'd5)) begin
                   ctx_step[index] <= ctx_step[index] + 3'd1;
                 end else begin
-                  ctx_timer[index] <= 3'd3;
+                  ctx_timer[index] <= triangle_kind(kind) ? 3'd4 : 3'd3;
                   ctx_state[index] <= CTX_DRAIN;
                 end
               end else begin
@@ -1567,9 +1637,10 @@ module irc_tile_engine (
           end
 
           CTX_DRAIN: begin
-            // Wait until the last product has reached its accumulator
+            // Wait until the last product has reached its accumulator, and a triangle step
+            // until the cell has its magnitude
             if (ctx_timer[index] == 3'd0)
-              ctx_state[index] <= CTX_LANE;
+              ctx_state[index] <= triangle_kind(kind) ? CTX_GAIN : CTX_LANE;
             else
               ctx_timer[index] <= ctx_timer[index] - 3'd1;
 
@@ -1604,11 +1675,19 @@ module irc_tile_engine (
           end
 
           CTX_GAIN: begin
-            ctx_shift[index] <= 5'(10'd15 + scan_gain);
-            if (scan_zero)
-              ctx_next_exponent[index] <= 8'h80;
-            else
-              ctx_next_exponent[index] <= saturate_exponent(ctx_target[index] + scan_gain);
+            if (triangle_kind(kind)) begin
+              ctx_shift[index] <= 5'(10'd15 + measure_gain);
+              if (measure_zero)
+                ctx_next_exponent[index] <= 8'h80;
+              else
+                ctx_next_exponent[index] <= saturate_exponent(ctx_target[index] + measure_gain);
+            end else begin
+              ctx_shift[index] <= 5'(10'd15 + scan_gain);
+              if (scan_zero)
+                ctx_next_exponent[index] <= 8'h80;
+              else
+                ctx_next_exponent[index] <= saturate_exponent(ctx_target[index] + scan_gain);
+            end
             ctx_scan[index]  <= 1'b0;
             if (lane_grant && (lane_context == 3'(index)))
               ctx_state[index] <= CTX_RESULT;
@@ -1640,7 +1719,7 @@ module irc_tile_engine (
         if (result_valid && (result_context == 3'(index))) begin
           if (result_pair) begin
             ctx_product[index] <= '0;
-            ctx_scan[index]    <= column_kind(kind);
+            ctx_scan[index]    <= scan_kind(result_chain ? result_chain_kind : kind);
             if (result_chain) begin
               ctx_kind[index]  <= result_chain_kind;
               ctx_step[index]  <= '0;
@@ -2174,6 +2253,16 @@ module irc_tile_engine (
   send_single: assert property (@(posedge clk) disable iff ((reset !== 1'b0) || !reset_seen)
     !((send_capture && send_full[send_capture_slot]) || (send_direct[0] && send_full[0]) || (send_direct[1] && send_full[1])));
   offer_single: assert property (@(posedge clk) disable iff ((reset !== 1'b0) || !reset_seen) !(offer_capture && offer_full));
+
+  // Check that no two triangle steps take the measured gain in one cycle
+  logic [7:0] triangle_gain;
+
+  always_comb begin
+    for (int index = 0; index < 8; index++)
+      triangle_gain[index] = (ctx_state[index] == CTX_GAIN) && triangle_kind(ctx_kind[index]);
+  end
+
+  gain_single: assert property (@(posedge clk) disable iff ((reset !== 1'b0) || !reset_seen) $onehot0(triangle_gain));
 
   // Check that the write queue never overflows
   write_room: assert property (@(posedge clk) disable iff ((reset !== 1'b0) || !reset_seen)

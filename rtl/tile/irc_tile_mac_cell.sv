@@ -14,16 +14,19 @@ module irc_tile_mac_cell #(
   input  logic        issue_conjugate,
   input  logic        issue_preset,
   input  logic        issue_base,
+  input  logic        issue_measure,
+  input  logic        issue_restart,
   input  logic [31:0] operand_a,
   input  logic [31:0] operand_b,
   input  logic [31:0] operand_base,
   input  logic [1:0][INDEX_WIDTH-1:0] read_index,
-  output logic [1:0][79:0] read_value
+  output logic [1:0][79:0] read_value,
+  output logic [7:0][39:0] magnitude
 );
 
   // Control travels beside the products: valid, index, load, subtract, conjugate,
-  // preset, base, and the base operand that a load adds times 2^15 or, with a preset,
-  // the noise term that it adds as it is
+  // preset, base, measure, restart, and the base operand that a load adds times 2^15 or,
+  // with a preset, the noise term that it adds as it is
   typedef struct packed {
     logic        valid;
     logic [INDEX_WIDTH-1:0] index;
@@ -32,16 +35,20 @@ module irc_tile_mac_cell #(
     logic        conjugate;
     logic        preset;
     logic        base;
+    logic        measure;
+    logic        restart;
     logic [31:0] base_operand;
   } control_t;
 
-  // Control of the accumulate: valid, index, load, preset, base, base operand
+  // Control of the accumulate: valid, index, load, preset, base, measure, restart, base operand
   typedef struct packed {
     logic        valid;
     logic [INDEX_WIDTH-1:0] index;
     logic        load;
     logic        preset;
     logic        base;
+    logic        measure;
+    logic        restart;
     logic [31:0] base_operand;
   } accumulate_t;
 
@@ -84,6 +91,8 @@ module irc_tile_mac_cell #(
       operand_control.conjugate    <= issue_conjugate;
       operand_control.preset       <= issue_preset;
       operand_control.base         <= issue_base;
+      operand_control.measure      <= issue_measure;
+      operand_control.restart      <= issue_restart;
       operand_control.base_operand <= operand_base;
       operand_a_register        <= operand_a;
       operand_b_register        <= operand_b;
@@ -154,6 +163,8 @@ module irc_tile_mac_cell #(
       combine_control.load         <= product_control.load;
       combine_control.preset       <= product_control.preset;
       combine_control.base         <= product_control.base;
+      combine_control.measure      <= product_control.measure;
+      combine_control.restart      <= product_control.restart;
       combine_control.base_operand <= product_control.base_operand;
       combined_real      <= term_ac + term_bd;
       combined_imaginary <= term_ad + term_bc;
@@ -199,6 +210,36 @@ module irc_tile_mac_cell #(
     .write_data   ({ENTRIES{sum}}),
     .read_data    (accumulators)
   );
+
+  // Gather the magnitude of each set's measured results, starting again at a step's first product
+  logic [39:0] sum_magnitude;
+  logic [7:0]  magnitude_enable;
+  logic [7:0][39:0] magnitude_next;
+
+  assign sum_magnitude = (sum[39:0] ^ {40{sum[39]}}) | (sum[79:40] ^ {40{sum[79]}});
+
+  always_comb begin
+    for (int set = 0; set < 8; set++) begin
+      magnitude_enable[set] = combine_control.valid && combine_control.measure
+                              && (combine_control.index[INDEX_WIDTH-1:2] == (INDEX_WIDTH-2)'(set));
+      magnitude_next[set]   = combine_control.restart ? sum_magnitude : (magnitude[set] | sum_magnitude);
+    end
+  end
+
+  irc_tile_gated_array #(
+    .ENTRIES (6),
+    .WIDTH   (40)
+  ) u_magnitude (
+    .clk          (clk),
+    .reset        (reset),
+    .test_enable  (test_enable),
+    .write_enable (magnitude_enable[7:2]),
+    .write_data   (magnitude_next[7:2]),
+    .read_data    (magnitude[7:2])
+  );
+
+  assign magnitude[0] = 40'd0;
+  assign magnitude[1] = 40'd0;
 
   // Read one entry for each narrowing lane
   assign read_value[0] = accumulators[read_index[0]*80 +: 80];
