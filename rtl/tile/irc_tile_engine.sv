@@ -476,25 +476,36 @@ module irc_tile_engine (
     end
   end
 
-  // Settle what the chosen product takes from the buffers: pops, the last product of a step
+  // Settle, for every context, what its next product takes from the buffers: pops, and
+  // whether it is the last product of a step; the choice then only selects
+  logic [7:0] context_at_last;
+  logic [7:0] context_pop_pair;
+  logic [7:0] context_pop_feed;
+
   always_comb begin
-    logic [2:0] kind;
-    logic [3:0] product;
-    logic [4:0] offset;
-    kind    = ctx_kind[issue_context];
-    product = ctx_product[issue_context];
-    offset  = ctx_offset[issue_context];
-    issue_last     = (product == context_last[issue_context]);
-    issue_pop_pair = 1'b0;
-    issue_pop_feed = 1'b0;
-    case (kind)
-      OP_COV:  issue_pop_feed = issue_last;
-      OP_RUPD: issue_pop_pair = (product[1:0] == 2'd3) && !((offset < 5'd4) && (product[3:2] == offset[1:0]));
-      OP_FUPD: issue_pop_pair = (product[1:0] == 2'd3);
-      OP_BUPD: issue_pop_pair = (product[1:0] == 2'd3);
-      default: issue_pop_pair = 1'b0;
-    endcase
+    for (int index = 0; index < 8; index++) begin
+      logic [2:0] kind;
+      logic [3:0] product;
+      logic [4:0] offset;
+      kind    = ctx_kind[index];
+      product = ctx_product[index];
+      offset  = ctx_offset[index];
+      context_at_last[index]  = (product == context_last[index]);
+      context_pop_pair[index] = 1'b0;
+      context_pop_feed[index] = 1'b0;
+      case (kind)
+        OP_COV:  context_pop_feed[index] = context_at_last[index];
+        OP_RUPD: context_pop_pair[index] = (product[1:0] == 2'd3) && !((offset < 5'd4) && (product[3:2] == offset[1:0]));
+        OP_FUPD: context_pop_pair[index] = (product[1:0] == 2'd3);
+        OP_BUPD: context_pop_pair[index] = (product[1:0] == 2'd3);
+        default: context_pop_pair[index] = 1'b0;
+      endcase
+    end
   end
+
+  assign issue_last     = context_at_last[issue_context];
+  assign issue_pop_pair = context_pop_pair[issue_context];
+  assign issue_pop_feed = context_pop_feed[issue_context];
 
   // Register the choice with the words it takes from the feed and read buffers; the operands
   // are formed in the next cycle
@@ -983,9 +994,12 @@ module irc_tile_engine (
   // mag(M) 2^k with k ones below it when M is negative. Triangle steps reach this state in
   // distinct cycles, a fixed time after their last product.
   logic [39:0] measure_magnitude;
+  logic [39:0] shifted_magnitude;
+  logic [39:0] shifted_held;
   logic [9:0]  measure_gain;
   logic        measure_zero;
 
+  // Find the shifted rows' magnitude in the cycle before the gain
   always_comb begin
     logic [2:0]  context_index;
     logic [2:0]  kind;
@@ -993,10 +1007,9 @@ module irc_tile_engine (
     logic [3:0]  mask;
     logic [1:0]  row;
     logic [3:0]  power;
-    logic [5:0]  bit_length;
     context_index = 3'd2;
     for (int index = 7; index >= 2; index--) begin
-      if ((ctx_state[index] == CTX_GAIN) && triangle_kind(ctx_kind[index]))
+      if ((ctx_state[index] == CTX_DRAIN) && (ctx_timer[index] == 3'd0) && triangle_kind(ctx_kind[index]))
         context_index = 3'(index);
     end
     kind  = ctx_kind[context_index];
@@ -1004,7 +1017,7 @@ module irc_tile_engine (
     mask  = triangle_mask(kind, step);
     row   = triangle_row(kind, step);
     power = step[0] ? 4'd15 : (4'd14 - {1'b0, root_shift[ctx_slot[context_index]][row]});
-    measure_magnitude = cell_magnitude[context_index];
+    shifted_magnitude = '0;
     for (int entry = 0; entry < 4; entry++) begin
       for (int part = 0; part < 2; part++) begin
         logic [15:0] value;
@@ -1012,9 +1025,27 @@ module irc_tile_engine (
         value   = row_values[context_index][entry][16*part +: 16];
         shifted = ({24'd0, value ^ {16{value[15]}}} << power) | (value[15] ? ((40'd1 << power) - 40'd1) : 40'd0);
         if (!mask[entry])
-          measure_magnitude = measure_magnitude | shifted;
+          shifted_magnitude = shifted_magnitude | shifted;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      shifted_held <= '0;
+    else
+      shifted_held <= shifted_magnitude;
+  end
+
+  always_comb begin
+    logic [2:0]  context_index;
+    logic [5:0]  bit_length;
+    context_index = 3'd2;
+    for (int index = 7; index >= 2; index--) begin
+      if ((ctx_state[index] == CTX_GAIN) && triangle_kind(ctx_kind[index]))
+        context_index = 3'(index);
+    end
+    measure_magnitude = cell_magnitude[context_index] | shifted_held;
     bit_length = 6'd0;
     for (int bit_index = 0; bit_index < 40; bit_index++) begin
       if (measure_magnitude[bit_index])
@@ -1620,9 +1651,9 @@ module irc_tile_engine (
 
           CTX_ISSUE: begin
             if (issue_valid && (issue_context == 3'(index))) begin
-              if (issue_pop_pair)
+              if (context_pop_pair[index])
                 ctx_pairs[index] <= ctx_pairs[index] - 3'd1;
-              if (issue_last) begin
+              if (context_at_last[index]) begin
                 ctx_product[index] <= '0;
                 if ((kind == OP_COV) && (ctx_step[index] != 3'd5)) begin
                   ctx_step[index] <= ctx_step[index] + 3'd1;
