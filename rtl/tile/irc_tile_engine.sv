@@ -177,14 +177,11 @@ module irc_tile_engine (
   logic [1:0]        send_direct;
 
   // Offers and output beats read back from the solve columns
-  logic              offer_full;
   logic              offer_reading;
   logic [3:0]        offer_ticket;
   logic              offer_hold_slot;
   logic [2:0]        offer_hold_column;
-  logic [127:0]      offer_data;
   logic              offer_direct;
-  logic              offer_capture;
   logic              offer_present;
   logic              output_reading;
   logic [3:0]        output_ticket;
@@ -1060,6 +1057,58 @@ module irc_tile_engine (
       measure_gain = {4'd0, bit_length} - 10'd30;
   end
 
+  // Shift and exponent of the step in each gain path; each path has at most one step a cycle
+  logic [4:0] scan_shift;
+  logic [7:0] scan_exponent;
+  logic [4:0] measure_shift;
+  logic [7:0] measure_exponent;
+
+  always_comb begin
+    logic [2:0] scan_context;
+    logic [2:0] measure_context;
+    scan_context    = 3'd2;
+    measure_context = 3'd2;
+    for (int index = 7; index >= 2; index--) begin
+      if ((ctx_state[index] == CTX_GAIN) && scan_kind(ctx_kind[index]))
+        scan_context = 3'(index);
+      if ((ctx_state[index] == CTX_GAIN) && triangle_kind(ctx_kind[index]))
+        measure_context = 3'(index);
+    end
+    scan_shift       = 5'(10'd15 + scan_gain);
+    scan_exponent    = scan_zero ? 8'h80 : saturate_exponent(ctx_target[scan_context] + scan_gain);
+    measure_shift    = 5'(10'd15 + measure_gain);
+    measure_exponent = measure_zero ? 8'h80 : saturate_exponent(ctx_target[measure_context] + measure_gain);
+  end
+
+  // Target exponent and fix-up of the column operation whose step's last product is held
+  logic [9:0] drain_target;
+  logic       drain_accumulator;
+  logic [5:0] drain_fixup_shift;
+
+  always_comb begin
+    logic       slot;
+    logic [2:0] kind;
+    logic [9:0] exponent;
+    logic [9:0] operand;
+    logic [9:0] larger;
+    slot     = ctx_slot[held_context];
+    kind     = ctx_kind[held_context];
+    exponent = widen(solve_exponent[slot][ctx_column[held_context]]);
+    operand  = widen(ctx_operand_exponent[held_context]);
+    larger   = (signed'(exponent) > signed'(operand)) ? exponent : operand;
+    drain_accumulator = 1'b0;
+    drain_fixup_shift = 6'd0;
+    if (scan_kind(kind)) begin
+      drain_target      = larger;
+      drain_accumulator = (larger != operand);
+      drain_fixup_shift = (larger != operand) ? clamp_shift(larger - operand) : clamp_shift(larger - exponent);
+    end else if (ctx_step[held_context][0]) begin
+      drain_target = exponent;
+    end else begin
+      drain_target = exponent + {7'd0, root_shift[slot][triangle_row(kind, ctx_step[held_context])]} + 10'd1;
+    end
+  end
+
   // ---------------------------------------------------------------------------------------
   // Starting operations
 
@@ -1071,7 +1120,6 @@ module irc_tile_engine (
   logic [2:0] choice_column;
   logic [2:0] choice_block;
   logic [7:0] choice_exponent;
-  logic [127:0] choice_beat;
   logic [2:0] choice_pairs;
   logic       choice_reads;
   logic       choice_send;
@@ -1080,13 +1128,11 @@ module irc_tile_engine (
   logic [7:0] choice_read_second_address;
   logic [3:0] choice_read_second_words;
   logic [7:0] choice_store_address;
-  logic [127:0] choice_store_data;
   logic       start_turn;
   logic [1:0] choice_read_kind;
   logic [1:0] start_read_kind;
   logic       start_store;
   logic [7:0] start_store_address;
-  logic [127:0] start_store_data;
   logic [1:0] chan_store;
   logic       start_valid;
   logic [2:0] start_kind;
@@ -1097,6 +1143,7 @@ module irc_tile_engine (
   logic [2:0] start_block;
   logic [7:0] start_exponent;
   logic [127:0] start_beat;
+  logic [127:0] start_store_data;
   logic [2:0] start_pairs;
   logic       start_reads;
   logic       start_send;
@@ -1170,7 +1217,6 @@ module irc_tile_engine (
     choice_column   = 3'd0;
     choice_block    = 3'd0;
     choice_exponent = 8'd0;
-    choice_beat     = '0;
     choice_pairs    = 3'd0;
     choice_reads    = 1'b0;
     choice_send     = 1'b0;
@@ -1181,7 +1227,6 @@ module irc_tile_engine (
     choice_read_second_address = 8'd0;
     choice_read_second_words   = 4'd0;
     choice_store_address       = 8'd0;
-    choice_store_data          = '0;
 
     for (int order = 1; order >= 0; order--) begin
       logic       slot;
@@ -1237,7 +1282,7 @@ module irc_tile_engine (
           found_column = 3'(column);
         end
       end
-      if ((tile_index != 3'd0) && active[slot] && found && relay_held && !offer_full && !offer_reading && reader_ok[slot]) begin
+      if ((tile_index != 3'd0) && active[slot] && found && relay_held && !offer_reading && !offer_direct && reader_ok[slot]) begin
         choice_valid               = 1'b1;
         choice_send                = 1'b1;
         choice_read_kind           = READ_OFFER;
@@ -1292,7 +1337,6 @@ module irc_tile_engine (
         choice_column        = feed_tag[slot][11:9];
         choice_block         = feed_tag[slot][14:12];
         choice_exponent      = feed_tag[slot][7:0];
-        choice_beat          = {feed_data[slot], wblk_word[slot]};
         choice_pairs         = 3'd5;
         choice_read_first_address  = column_address(slot, feed_tag[slot][11:9]);
         choice_read_first_words    = 4'd2;
@@ -1312,7 +1356,6 @@ module irc_tile_engine (
         choice_column        = layer;
         choice_block         = block;
         choice_exponent      = beat_tag[slot][7:0];
-        choice_beat          = beat_data[slot];
         choice_pairs         = 3'd5;
         choice_read_first_address  = column_address(slot, layer);
         choice_read_first_words    = 4'd2;
@@ -1364,14 +1407,12 @@ module irc_tile_engine (
         choice_context       = shared_context;
         choice_row           = beat_row;
         choice_block         = block;
-        choice_beat          = beat_data[slot];
         choice_pairs         = 3'd1 + ((beat_row - base_row < 5'd4) ? 3'(beat_row - base_row) : 3'd4);
         choice_read_first_address  = panel_address(slot, beat_row, base_row);
         choice_read_first_words    = 4'd2;
         choice_read_second_address = store_base(slot, block, tile_index);
         choice_read_second_words   = (beat_row - base_row < 5'd4) ? {(beat_row[1:0] - base_row[1:0]), 1'b0} : 4'd8;
         choice_store_address       = store_base(slot, block, tile_index) + {5'd0, beat_row[1:0], 1'b0};
-        choice_store_data          = beat_data[slot];
       end
 
       // Row elimination of the next row, the diagonal rows first
@@ -1394,6 +1435,10 @@ module irc_tile_engine (
     end
   end
 
+  // The heads that a start takes its beat or words from stay in place until it is applied
+  assign start_beat       = (start_kind == OP_BUPD) ? {feed_data[start_slot], wblk_word[start_slot]} : beat_data[start_slot];
+  assign start_store_data = beat_data[start_slot];
+
   // Apply the choice in the next cycle, and choose only every other cycle, so that a choice
   // always sees the state that the one before has set
   always_ff @(posedge clk) begin
@@ -1407,7 +1452,6 @@ module irc_tile_engine (
       start_column        <= '0;
       start_block         <= '0;
       start_exponent      <= '0;
-      start_beat          <= '0;
       start_pairs         <= '0;
       start_reads         <= 1'b0;
       start_send          <= 1'b0;
@@ -1417,7 +1461,6 @@ module irc_tile_engine (
       read_second_address <= '0;
       read_second_words   <= '0;
       start_store_address <= '0;
-      start_store_data    <= '0;
     end else begin
       start_turn          <= !(start_turn && choice_valid);
       start_valid         <= start_turn && choice_valid;
@@ -1428,7 +1471,6 @@ module irc_tile_engine (
       start_column        <= choice_column;
       start_block         <= choice_block;
       start_exponent      <= choice_exponent;
-      start_beat          <= choice_beat;
       start_pairs         <= choice_pairs;
       start_reads         <= choice_reads;
       start_send          <= choice_send;
@@ -1438,7 +1480,6 @@ module irc_tile_engine (
       read_second_address <= choice_read_second_address;
       read_second_words   <= choice_read_second_words;
       start_store_address <= choice_store_address;
-      start_store_data    <= choice_store_data;
     end
   end
 
@@ -1526,7 +1567,7 @@ module irc_tile_engine (
     end
     if (send_capture)
       ticket_finish[send_capture_slot] = 1'b1;
-    if (offer_capture)
+    if (offer_present)
       ticket_finish[offer_hold_slot] = 1'b1;
     if (output_present && (output_column[output_hold_slot][2:0] == 3'd7))
       ticket_finish[output_hold_slot] = 1'b1;
@@ -1557,7 +1598,7 @@ module irc_tile_engine (
     end
   end
 
-  assign pair_pop = (issue_valid && issue_pop_pair) || fetch_pop || send_capture || offer_capture || output_present;
+  assign pair_pop = (issue_valid && issue_pop_pair) || fetch_pop || send_capture || offer_present || output_present;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -1603,17 +1644,11 @@ module irc_tile_engine (
         logic [4:0]  offset;
         logic [2:0]  width;
         logic [2:0]  layer;
-        logic [9:0]  exponent;
-        logic [9:0]  operand;
-        logic [9:0]  target;
         slot     = ctx_slot[index];
         kind     = ctx_kind[index];
         offset   = ctx_offset[index];
         width    = row_width(offset);
         layer    = ctx_column[index];
-        exponent = widen(solve_exponent[slot][layer]);
-        operand  = widen(ctx_operand_exponent[index]);
-        target   = (signed'(exponent) > signed'(operand)) ? exponent : operand;
 
         // Open a new operation
         if (start_valid && !start_send && (start_context == 3'(index))) begin
@@ -1675,15 +1710,11 @@ module irc_tile_engine (
             else
               ctx_timer[index] <= ctx_timer[index] - 3'd1;
 
-            // Set the target exponent and the fix-up of a column operation
-            if ((kind == OP_FUPD) || (kind == OP_BUPD)) begin
-              ctx_target[index]      <= target;
-              ctx_accumulator[index] <= (target != operand);
-              ctx_fixup_shift[index] <= (target != operand) ? clamp_shift(target - operand) : clamp_shift(target - exponent);
-            end else if (ctx_step[index][0]) begin
-              ctx_target[index] <= exponent;
-            end else begin
-              ctx_target[index] <= exponent + {7'd0, root_shift[slot][triangle_row(kind, ctx_step[index])]} + 10'd1;
+            // Set the target exponent and the fix-up of a column operation as its last product is formed
+            if (held_valid && held_last && (held_context == 3'(index))) begin
+              ctx_target[index]      <= drain_target;
+              ctx_accumulator[index] <= drain_accumulator;
+              ctx_fixup_shift[index] <= drain_fixup_shift;
             end
           end
 
@@ -1707,17 +1738,11 @@ module irc_tile_engine (
 
           CTX_GAIN: begin
             if (triangle_kind(kind)) begin
-              ctx_shift[index] <= 5'(10'd15 + measure_gain);
-              if (measure_zero)
-                ctx_next_exponent[index] <= 8'h80;
-              else
-                ctx_next_exponent[index] <= saturate_exponent(ctx_target[index] + measure_gain);
+              ctx_shift[index]         <= measure_shift;
+              ctx_next_exponent[index] <= measure_exponent;
             end else begin
-              ctx_shift[index] <= 5'(10'd15 + scan_gain);
-              if (scan_zero)
-                ctx_next_exponent[index] <= 8'h80;
-              else
-                ctx_next_exponent[index] <= saturate_exponent(ctx_target[index] + scan_gain);
+              ctx_shift[index]         <= scan_shift;
+              ctx_next_exponent[index] <= scan_exponent;
             end
             ctx_scan[index]  <= 1'b0;
             if (lane_grant && (lane_context == 3'(index)))
@@ -2163,23 +2188,21 @@ module irc_tile_engine (
 
   // ---------------------------------------------------------------------------------------
   // Result port: offers for relay ahead of the granted block. A column is offered as it
-  // leaves the lanes when the relay credit is here, else read back into the offer register.
+  // leaves the lanes when the relay credit is here, else read back and offered from the read
+  // buffer; such a read is chosen only when no direct offer can take the credit first.
 
   assign offer_direct   = result_valid && result_pair && result_final && (result_kind == OP_BTRI) && (tile_index != 3'd0)
-                          && relay_held && !offer_full && !offer_reading
+                          && relay_held && !offer_reading
                           && !(start_valid && start_send && (start_read_kind == READ_OFFER));
-  assign offer_capture  = offer_reading && pair_valid && (serving_ticket == offer_ticket);
-  assign offer_present  = offer_full && relay_held;
+  assign offer_present  = offer_reading && pair_valid && (serving_ticket == offer_ticket);
   assign output_present = output_reading && pair_valid && (serving_ticket == output_ticket) && !offer_direct && !offer_present;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      offer_full        <= 1'b0;
       offer_reading     <= 1'b0;
       offer_ticket      <= '0;
       offer_hold_slot   <= 1'b0;
       offer_hold_column <= '0;
-      offer_data        <= '0;
       output_reading    <= 1'b0;
       output_ticket     <= '0;
       output_hold_slot  <= 1'b0;
@@ -2190,13 +2213,8 @@ module irc_tile_engine (
         offer_hold_slot   <= start_slot;
         offer_hold_column <= start_column;
       end
-      if (offer_capture) begin
-        offer_reading <= 1'b0;
-        offer_full    <= 1'b1;
-        offer_data    <= pair_data;
-      end
       if (offer_present)
-        offer_full <= 1'b0;
+        offer_reading <= 1'b0;
       if (start_valid && start_send && (start_read_kind == READ_OUTPUT)) begin
         output_reading   <= 1'b1;
         output_ticket    <= next_ticket;
@@ -2210,7 +2228,7 @@ module irc_tile_engine (
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
       slot_finish[slot] = active[slot] && output_column[slot][3] && ((tile_index == 3'd0) || (offered[slot] == 8'hff))
-                          && !((offer_full || offer_reading) && (offer_hold_slot == slot[0])) && !feed_noise[slot];
+                          && !(offer_reading && (offer_hold_slot == slot[0])) && !feed_noise[slot];
     end
   end
 
@@ -2230,7 +2248,7 @@ module irc_tile_engine (
     end else if (offer_present) begin
       sol_slot     = offer_hold_slot;
       sol_column   = offer_hold_column;
-      sol_data     = offer_data;
+      sol_data     = pair_data;
       sol_exponent = solve_exponent[offer_hold_slot][offer_hold_column];
     end
     sol_clamp = clamp[sol_slot];
@@ -2283,7 +2301,7 @@ module irc_tile_engine (
   // Check that no send or offer register is loaded while it still holds a beat
   send_single: assert property (@(posedge clk) disable iff ((reset !== 1'b0) || !reset_seen)
     !((send_capture && send_full[send_capture_slot]) || (send_direct[0] && send_full[0]) || (send_direct[1] && send_full[1])));
-  offer_single: assert property (@(posedge clk) disable iff ((reset !== 1'b0) || !reset_seen) !(offer_capture && offer_full));
+  offer_credit: assert property (@(posedge clk) disable iff ((reset !== 1'b0) || !reset_seen) offer_present |-> relay_held);
 
   // Check that no two triangle steps take the measured gain in one cycle
   logic [7:0] triangle_gain;
