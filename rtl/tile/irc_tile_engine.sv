@@ -2301,7 +2301,7 @@ module irc_tile_engine (
   // Check that no send or offer register is loaded while it still holds a beat
   send_single: assert property (@(posedge clk) disable iff ((reset !== 1'b0) || !reset_seen)
     !((send_capture && send_full[send_capture_slot]) || (send_direct[0] && send_full[0]) || (send_direct[1] && send_full[1])));
-  offer_credit: assert property (@(posedge clk) disable iff ((reset !== 1'b0) || !reset_seen) offer_present |-> relay_held);
+  offer_credit: assert property (@(posedge clk) disable iff ((reset !== 1'b0) || !reset_seen) (offer_direct || offer_present) |-> relay_held);
 
   // Check that no two triangle steps take the measured gain in one cycle
   logic [7:0] triangle_gain;
