@@ -95,8 +95,8 @@ module irc_tile_bank_port (
 
   // Queue the writes of narrowed results
   irc_tile_fifo #(
-    .DEPTH         (8),
-    .POINTER_WIDTH (3),
+    .DEPTH         (4),
+    .POINTER_WIDTH (2),
     .WIDTH         (72)
   ) u_write_queue (
     .clk         (clk),

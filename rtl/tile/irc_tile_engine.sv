@@ -78,7 +78,7 @@ module irc_tile_engine (
   localparam logic [1:0] READ_OUTPUT = 2'd3;
 
   // Write queue depth, from the bank port
-  localparam logic [5:0] WRITE_DEPTH = 6'd8;
+  localparam logic [5:0] WRITE_DEPTH = 6'd4;
 
   typedef enum logic [3:0] {
     CTX_IDLE,
@@ -158,8 +158,8 @@ module irc_tile_engine (
   logic [1:0][63:0]           wblk_word;
   logic [1:0][3:0]            readers;
   logic [1:0][7:0][7:0]       solve_exponent;
-  logic [1:0][9:0][31:0]      lower;
-  logic [1:0][9:0]            lower_valid;
+  logic [1:0][5:0][31:0]      lower;
+  logic [1:0][5:0]            lower_valid;
   logic [1:0][3:0]            root_valid;
   logic [1:0][3:0][15:0]      root_mantissa;
   logic [1:0][3:0][2:0]       root_shift;
@@ -248,30 +248,18 @@ module irc_tile_engine (
     pair_entry = pair[position*32 +: 32];
   endfunction
 
-  // Read L(4J+r, 4J+c) of the slot, c <= r, kept as the ten entries of the lower triangle
-  function automatic logic [31:0] lower_entry(input logic slot, input logic [1:0] row, input logic [1:0] column);
-    case ({row, column})
-      4'b00_00: lower_entry = lower[slot][0];
-      4'b01_00: lower_entry = lower[slot][1];
-      4'b01_01: lower_entry = lower[slot][2];
-      4'b10_00: lower_entry = lower[slot][3];
-      4'b10_01: lower_entry = lower[slot][4];
-      4'b10_10: lower_entry = lower[slot][5];
-      4'b11_00: lower_entry = lower[slot][6];
-      4'b11_01: lower_entry = lower[slot][7];
-      4'b11_10: lower_entry = lower[slot][8];
-      default:  lower_entry = lower[slot][9];
+  // Read L(4J+r, 4J+c) of the slot, c < r. The six entries below the diagonal are kept; the
+  // diagonal itself is never an operand, since a row scale takes the reciprocal square root.
+  function automatic logic [2:0] lower_index(input logic [1:0] row, input logic [1:0] column);
+    case (row)
+      2'd2:    lower_index = 3'd1 + {1'b0, column};
+      2'd3:    lower_index = 3'd3 + {1'b0, column};
+      default: lower_index = 3'd0;
     endcase
   endfunction
 
-  // Position of L(4J+r, 4J+c) among the ten entries
-  function automatic logic [3:0] lower_index(input logic [1:0] row, input logic [1:0] column);
-    case (row)
-      2'd0:    lower_index = 4'd0;
-      2'd1:    lower_index = 4'd1 + {2'd0, column};
-      2'd2:    lower_index = 4'd3 + {2'd0, column};
-      default: lower_index = 4'd6 + {2'd0, column};
-    endcase
+  function automatic logic [31:0] lower_entry(input logic slot, input logic [1:0] row, input logic [1:0] column);
+    lower_entry = lower[slot][lower_index(row, column)];
   endfunction
 
   // Sign-extend an exponent to ten bits
@@ -2027,15 +2015,13 @@ module irc_tile_engine (
 
       // Keep each entry of L(J,J) as its diagonal row makes it
       if (result_valid && result_pair && (result_kind == OP_ELIM) && (result_offset < 5'd4)
-          && (ctx_phase[result_context] != STEP_UPDATE)) begin
+          && (ctx_phase[result_context] == STEP_SCALE)) begin
         for (int slot = 0; slot < 2; slot++) begin
-          for (int row = 0; row < 4; row++) begin
-            for (int column = 0; column <= row; column++) begin
-              if ((result_slot == slot[0]) && (result_offset == 5'(row))
-                  && (((ctx_phase[result_context] == STEP_SCALE) && (ctx_entry[result_context] == 2'(column)))
-                      || ((ctx_phase[result_context] == STEP_PIVOT) && (column == row)))) begin
-                lower[slot][row * (row + 1) / 2 + column]       <= result_values[column];
-                lower_valid[slot][row * (row + 1) / 2 + column] <= 1'b1;
+          for (int row = 1; row < 4; row++) begin
+            for (int column = 0; column < row; column++) begin
+              if ((result_slot == slot[0]) && (result_offset == 5'(row)) && (ctx_entry[result_context] == 2'(column))) begin
+                lower[slot][row * (row - 1) / 2 + column]       <= result_values[column];
+                lower_valid[slot][row * (row - 1) / 2 + column] <= 1'b1;
               end
             end
           end
