@@ -992,6 +992,8 @@ module irc_tile_engine (
     logic [3:0]  mask;
     logic [1:0]  row;
     logic [3:0]  power;
+    logic [15:0] gathered;
+    logic        negative;
     context_index = 3'd2;
     for (int index = 7; index >= 2; index--) begin
       if ((ctx_state[index] == CTX_DRAIN) && (ctx_timer[index] == 3'd0) && triangle_kind(ctx_kind[index]))
@@ -1002,17 +1004,20 @@ module irc_tile_engine (
     mask  = triangle_mask(kind, step);
     row   = triangle_row(kind, step);
     power = step[0] ? 4'd15 : (4'd14 - {1'b0, root_shift[ctx_slot[context_index]][row]});
-    shifted_magnitude = '0;
+    // Every shifted row of a step has the same k, so the rows' magnitudes are gathered first
+    gathered = '0;
+    negative = 1'b0;
     for (int entry = 0; entry < 4; entry++) begin
       for (int part = 0; part < 2; part++) begin
         logic [15:0] value;
-        logic [39:0] shifted;
-        value   = row_values[context_index][entry][16*part +: 16];
-        shifted = ({24'd0, value ^ {16{value[15]}}} << power) | (value[15] ? ((40'd1 << power) - 40'd1) : 40'd0);
-        if (!mask[entry])
-          shifted_magnitude = shifted_magnitude | shifted;
+        value = row_values[context_index][entry][16*part +: 16];
+        if (!mask[entry]) begin
+          gathered = gathered | (value ^ {16{value[15]}});
+          negative = negative | value[15];
+        end
       end
     end
+    shifted_magnitude = ({24'd0, gathered} << power) | (negative ? ((40'd1 << power) - 40'd1) : 40'd0);
   end
 
   always_ff @(posedge clk) begin
