@@ -110,7 +110,6 @@ module irc_tile_engine (
   logic [4:0]       ctx_row [8];
   logic [4:0]       ctx_offset [8];
   logic [2:0]       ctx_column [8];
-  logic [2:0]       ctx_block [8];
   logic [2:0]       ctx_step [8];
   logic [1:0]       ctx_entry [8];
   logic [1:0]       ctx_phase [8];
@@ -532,7 +531,6 @@ module irc_tile_engine (
     logic [1:0]  term;
     logic [1:0]  column;
     logic [1:0]  target;
-    logic [2:0]  layer;
     logic [2:0]  step;
     logic [3:0][31:0] values;
     logic [3:0][31:0] beat;
@@ -541,7 +539,6 @@ module irc_tile_engine (
     offset  = ctx_offset[held_context];
     product = held_product;
     column  = ctx_entry[held_context];
-    layer   = ctx_column[held_context];
     step    = held_step;
     values  = row_values[held_context];
     beat    = beat_values[held_context];
@@ -1404,7 +1401,7 @@ module irc_tile_engine (
         choice_read_first_address  = panel_address(slot, beat_row, base_row);
         choice_read_first_words    = 4'd2;
         choice_read_second_address = store_base(slot, block, tile_index);
-        choice_read_second_words   = (beat_row - base_row < 5'd4) ? {(beat_row[1:0] - base_row[1:0]), 1'b0} : 4'd8;
+        choice_read_second_words   = (beat_row - base_row < 5'd4) ? {1'b0, beat_row[1:0], 1'b0} : 4'd8;
         choice_store_address       = store_base(slot, block, tile_index) + {5'd0, beat_row[1:0], 1'b0};
       end
 
@@ -1614,7 +1611,6 @@ module irc_tile_engine (
         ctx_row[index]              <= '0;
         ctx_offset[index]           <= '0;
         ctx_column[index]           <= '0;
-        ctx_block[index]            <= '0;
         ctx_step[index]             <= '0;
         ctx_entry[index]            <= '0;
         ctx_phase[index]            <= '0;
@@ -1632,16 +1628,10 @@ module irc_tile_engine (
       end
     end else begin
       for (int index = 0; index < 8; index++) begin
-        logic        slot;
         logic [2:0]  kind;
         logic [4:0]  offset;
-        logic [2:0]  width;
-        logic [2:0]  layer;
-        slot     = ctx_slot[index];
         kind     = ctx_kind[index];
         offset   = ctx_offset[index];
-        width    = row_width(offset);
-        layer    = ctx_column[index];
 
         // Open a new operation
         if (start_valid && !start_send && (start_context == 3'(index))) begin
@@ -1650,7 +1640,6 @@ module irc_tile_engine (
           ctx_row[index]              <= start_row;
           ctx_offset[index]           <= start_row - base_row;
           ctx_column[index]           <= start_column;
-          ctx_block[index]            <= start_block;
           ctx_step[index]             <= '0;
           ctx_entry[index]            <= '0;
           ctx_phase[index]            <= ((start_row - base_row) == 5'd0) ? STEP_PIVOT : STEP_SCALE;
