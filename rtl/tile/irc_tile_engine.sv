@@ -140,7 +140,7 @@ module irc_tile_engine (
   logic [1:0][31:0]           covariance_done;
   logic [1:0][31:0]           row_busy;
   logic [1:0][31:0]           eliminated;
-  logic [1:0][31:0][2:0]      applied;
+  logic [1:0][31:0]           updated;
   logic [1:0][5:0]            next_elimination;
   logic [1:0][2:0]            diagonal_count;
   logic [1:0][7:0]            column_busy;
@@ -492,14 +492,15 @@ module irc_tile_engine (
   assign issue_pop_feed = context_pop_feed[issue_context];
 
   // Register the choice with the words it takes from the feed and read buffers; the operands
-  // are formed in the next cycle
+  // are formed in the next cycle. A product that reads a pair of words takes its entry at
+  // the product's two low bits, whatever the operation.
   logic        held_valid;
   logic [2:0]  held_context;
   logic [3:0]  held_product;
   logic [2:0]  held_step;
   logic        held_last;
   logic [63:0] held_head;
-  logic [127:0] held_pair;
+  logic [31:0] held_entry;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -509,7 +510,7 @@ module irc_tile_engine (
       held_step    <= '0;
       held_last    <= 1'b0;
       held_head    <= '0;
-      held_pair    <= '0;
+      held_entry   <= '0;
     end else begin
       held_valid   <= issue_valid;
       held_context <= issue_context;
@@ -517,7 +518,7 @@ module irc_tile_engine (
       held_step    <= ctx_step[issue_context];
       held_last    <= issue_last;
       held_head    <= feed_data[ctx_slot[issue_context]];
-      held_pair    <= pair_data;
+      held_entry   <= pair_entry(pair_data, ctx_product[issue_context][1:0]);
     end
   end
 
@@ -581,7 +582,7 @@ module irc_tile_engine (
         if ((offset < 5'd4) && (entry == offset[1:0]))
           mac_b = beat[term];
         else
-          mac_b = pair_entry(held_pair, term);
+          mac_b = held_entry;
         mac_base_operand = values[entry];
         mac_load         = (term == 2'd0);
         mac_base         = 1'b1;
@@ -624,7 +625,7 @@ module irc_tile_engine (
         entry    = product[3:2];
         term     = product[1:0];
         mac_a    = beat[term];
-        mac_b    = pair_entry(held_pair, term);
+        mac_b    = held_entry;
         mac_load = (term == 2'd0);
       end
       OP_BUPD: begin
@@ -632,7 +633,7 @@ module irc_tile_engine (
         term          = product[3:2];
         entry         = product[1:0];
         mac_a         = beat[term];
-        mac_b         = pair_entry(held_pair, entry);
+        mac_b         = held_entry;
         mac_conjugate = 1'b1;
         mac_load      = (term == 2'd0);
       end
@@ -1387,7 +1388,7 @@ module irc_tile_engine (
 
       // Row update from a row beat of the panel; a row of L(J,K) goes to its store first
       if (active[slot] && beat_available[slot] && !beat_tag[slot][15] && (beat_row >= base_row)
-          && covariance_done[slot][beat_row] && !row_busy[slot][beat_row] && (applied[slot][beat_row] == block)
+          && covariance_done[slot][beat_row] && !row_busy[slot][beat_row] && !updated[slot][beat_row]
           && shared_free && reader_ok[slot] && ((beat_row - base_row >= 5'd4) || (store_free && (chan_store == '0)))) begin
         choice_valid         = 1'b1;
         choice_send          = 1'b0;
@@ -1396,6 +1397,7 @@ module irc_tile_engine (
         choice_slot          = slot;
         choice_context       = shared_context;
         choice_row           = beat_row;
+        choice_column        = block;
         choice_block         = block;
         choice_pairs         = 3'd1 + ((beat_row - base_row < 5'd4) ? 3'(beat_row - base_row) : 3'd4);
         choice_read_first_address  = panel_address(slot, beat_row, base_row);
@@ -1407,7 +1409,7 @@ module irc_tile_engine (
 
       // Row elimination of the next row, the diagonal rows first
       if (active[slot] && !row[5] && covariance_done[slot][row[4:0]] && !row_busy[slot][row[4:0]]
-          && (applied[slot][row[4:0]] == tile_index)
+          && updated[slot][row[4:0]]
           && ((offset < 5'd4) || (diagonal_count[slot] == 3'd4))
           && shared_free && reader_ok[slot]) begin
         choice_valid         = 1'b1;
@@ -1857,7 +1859,7 @@ module irc_tile_engine (
       covariance_done     <= '0;
       row_busy            <= '0;
       eliminated          <= '0;
-      applied             <= '0;
+      updated             <= '0;
       next_elimination    <= '0;
       diagonal_count      <= '0;
       column_busy         <= '0;
@@ -1904,7 +1906,7 @@ module irc_tile_engine (
           covariance_done[slot]     <= '0;
           row_busy[slot]            <= '0;
           eliminated[slot]          <= '0;
-          applied[slot]             <= '0;
+          updated[slot]             <= (tile_index == 3'd0) ? '1 : '0;
           next_elimination[slot]    <= {1'b0, base_row};
           diagonal_count[slot]      <= '0;
           lower_valid[slot]         <= '0;
@@ -2073,8 +2075,9 @@ module irc_tile_engine (
                   if (result_kind == OP_COV)
                     covariance_done[slot][row] <= 1'b1;
                   if (result_kind == OP_RUPD) begin
-                    applied[slot][row]  <= applied[slot][row] + 3'd1;
                     row_busy[slot][row] <= 1'b0;
+                    if (ctx_column[result_context] == tile_index - 3'd1)
+                      updated[slot][row] <= 1'b1;
                   end
                   if ((result_kind == OP_ELIM) && result_final && (result_offset >= 5'd4)) begin
                     eliminated[slot][row] <= 1'b1;
@@ -2274,9 +2277,9 @@ module irc_tile_engine (
   relay_single: assert property (@(posedge clk) disable iff ((reset !== 1'b0) || !reset_seen) !(relay_credit && relay_held));
   grant_single: assert property (@(posedge clk) disable iff ((reset !== 1'b0) || !reset_seen) !(grant && grant_pending[grant_slot]));
 
-  // Check that row beats of the panel come in order of their block column
+  // Check that no row update comes after a row's update from block column J-1
   beat_in_order: assert property (@(posedge clk) disable iff ((reset !== 1'b0) || !reset_seen)
-    (start_valid && !start_send && (start_kind == OP_RUPD)) |-> (applied[start_slot][start_row] == start_block));
+    (start_valid && !start_send && (start_kind == OP_RUPD)) |-> !updated[start_slot][start_row]);
 
   // Check that no send or offer register is loaded while it still holds a beat
   send_single: assert property (@(posedge clk) disable iff ((reset !== 1'b0) || !reset_seen)
