@@ -14,20 +14,19 @@ module irc_tile_mac_cell #(
   input  logic        issue_conjugate,
   input  logic        issue_preset,
   input  logic        issue_base,
-  input  logic        issue_final,
+  input  logic        issue_measure,
+  input  logic        issue_restart,
   input  logic [31:0] operand_a,
   input  logic [31:0] operand_b,
   input  logic [31:0] operand_base,
-  input  logic [31:0] preset_value,
-  input  logic        clear_magnitude,
   input  logic [1:0][INDEX_WIDTH-1:0] read_index,
   output logic [1:0][79:0] read_value,
-  output logic [39:0] magnitude,
-  output logic        busy
+  output logic [7:0][39:0] magnitude
 );
 
   // Control travels beside the products: valid, index, load, subtract, conjugate,
-  // preset, base, final, and the base operand that a load adds times 2^15
+  // preset, base, measure, restart, and the base operand that a load adds times 2^15 or,
+  // with a preset, the noise term that it adds as it is
   typedef struct packed {
     logic        valid;
     logic [INDEX_WIDTH-1:0] index;
@@ -36,18 +35,20 @@ module irc_tile_mac_cell #(
     logic        conjugate;
     logic        preset;
     logic        base;
-    logic        final_value;
+    logic        measure;
+    logic        restart;
     logic [31:0] base_operand;
   } control_t;
 
-  // Control of the accumulate: valid, index, load, preset, base, final, base operand
+  // Control of the accumulate: valid, index, load, preset, base, measure, restart, base operand
   typedef struct packed {
     logic        valid;
     logic [INDEX_WIDTH-1:0] index;
     logic        load;
     logic        preset;
     logic        base;
-    logic        final_value;
+    logic        measure;
+    logic        restart;
     logic [31:0] base_operand;
   } accumulate_t;
 
@@ -75,8 +76,6 @@ module irc_tile_mac_cell #(
   logic [39:0]      base_imaginary;
   logic [79:0]      sum;
   logic [ENTRIES-1:0] write_enable;
-  logic             magnitude_enable;
-  logic [39:0]      magnitude_next;
 
   // Register the operands
   always_ff @(posedge clk) begin
@@ -92,7 +91,8 @@ module irc_tile_mac_cell #(
       operand_control.conjugate    <= issue_conjugate;
       operand_control.preset       <= issue_preset;
       operand_control.base         <= issue_base;
-      operand_control.final_value  <= issue_final;
+      operand_control.measure      <= issue_measure;
+      operand_control.restart      <= issue_restart;
       operand_control.base_operand <= operand_base;
       operand_a_register        <= operand_a;
       operand_b_register        <= operand_b;
@@ -163,7 +163,8 @@ module irc_tile_mac_cell #(
       combine_control.load         <= product_control.load;
       combine_control.preset       <= product_control.preset;
       combine_control.base         <= product_control.base;
-      combine_control.final_value  <= product_control.final_value;
+      combine_control.measure      <= product_control.measure;
+      combine_control.restart      <= product_control.restart;
       combine_control.base_operand <= product_control.base_operand;
       combined_real      <= term_ac + term_bd;
       combined_imaginary <= term_ad + term_bc;
@@ -175,7 +176,7 @@ module irc_tile_mac_cell #(
 
   always_comb begin
     if (combine_control.load && combine_control.preset) begin
-      base_real      = {8'b0, preset_value};
+      base_real      = {8'b0, combine_control.base_operand};
       base_imaginary = 40'b0;
     end else if (combine_control.load && combine_control.base) begin
       base_real      = {{9{combine_control.base_operand[15]}}, combine_control.base_operand[15:0], 15'b0};
@@ -210,26 +211,38 @@ module irc_tile_mac_cell #(
     .read_data    (accumulators)
   );
 
-  // Gather the magnitude of final values for the block shift
-  assign magnitude_enable = clear_magnitude || (combine_control.valid && combine_control.final_value);
-  assign magnitude_next   = clear_magnitude ? 40'b0
-                                            : (magnitude | (sum[39:0] ^ {40{sum[39]}}) | (sum[79:40] ^ {40{sum[79]}}));
+  // Gather the magnitude of each set's measured results, starting again at a step's first product
+  logic [39:0] sum_magnitude;
+  logic [7:0]  magnitude_enable;
+  logic [7:0][39:0] magnitude_next;
+
+  assign sum_magnitude = (sum[39:0] ^ {40{sum[39]}}) | (sum[79:40] ^ {40{sum[79]}});
+
+  always_comb begin
+    for (int set = 0; set < 8; set++) begin
+      magnitude_enable[set] = combine_control.valid && combine_control.measure
+                              && (combine_control.index[INDEX_WIDTH-1:2] == (INDEX_WIDTH-2)'(set));
+      magnitude_next[set]   = combine_control.restart ? sum_magnitude : (magnitude[set] | sum_magnitude);
+    end
+  end
 
   irc_tile_gated_array #(
-    .ENTRIES (1),
+    .ENTRIES (6),
     .WIDTH   (40)
   ) u_magnitude (
     .clk          (clk),
     .reset        (reset),
     .test_enable  (test_enable),
-    .write_enable (magnitude_enable),
-    .write_data   (magnitude_next),
-    .read_data    (magnitude)
+    .write_enable (magnitude_enable[7:2]),
+    .write_data   (magnitude_next[7:2]),
+    .read_data    (magnitude[7:2])
   );
+
+  assign magnitude[0] = 40'd0;
+  assign magnitude[1] = 40'd0;
 
   // Read one entry for each narrowing lane
   assign read_value[0] = accumulators[read_index[0]*80 +: 80];
   assign read_value[1] = accumulators[read_index[1]*80 +: 80];
-  assign busy       = operand_control.valid | partial_control.valid | product_control.valid | combine_control.valid;
 
 endmodule
