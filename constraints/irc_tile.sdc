@@ -42,6 +42,12 @@ if {$mode eq "shift"} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5.0 [all_outputs]
 
+# Hold every output's slew well inside a neighbour's input limit
+# An output drives the next tile's input pin straight across the channel, and that pin's limit in the
+# tile's timing view is 320 ps. An output buffer left far inside the tile reached 313 ps at the top
+# through its own wire.
+set_max_transition 160.0 [all_outputs]
+
 # Port budgets
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
