@@ -290,8 +290,14 @@ yet.
        are checked only at the addressed tiles.
      - Tile port check (``make checks-ports``), which holds the words of
        each tile and slot to 16 and its credits to its words, and in
-       ``test=workload`` fails unless CHAN words for other tiles pass while
-       tile 0's feed buffer is full.
+       ``test=workload`` fails unless a feed word passes a tile that it does
+       not address while that tile's buffer of the word's slot is full (97
+       words, CHAN words passing tiles 2 to 4 behind the last SNAP words).
+       Tile 0 cannot be full as the CHAN words for other tiles pass,
+       because it takes the first word of each CHAN column at once and so
+       holds at most 15 words of the slot once its own CHAN words are sent
+       (at most 11 in the check's runs). The check only reports how often
+       that case arises.
    * - T6
      - Beats of several columns interleave at a tile, each needing its own
        ``L(J,K)``, so one resident block is applied to the wrong beat.

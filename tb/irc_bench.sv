@@ -576,12 +576,14 @@ module irc_bench;
                        interval, cells, INTERVAL_TOLERANCE_PERCENT, figure));
     end
 
-    // Tile 0 must let CHAN words for other tiles pass while its feed buffer is full
+    // Words must pass a tile that they do not address while its feed buffer is full
     if (tile_ports_watched) begin
-      if (tile_busy_passes == 0)
-        fail("no CHAN word for another tile passed while tile 0's feed buffer was full");
+      note($sformatf("%0d CHAN words for other tiles passed while tile 0's feed buffer was full", tile_busy_passes));
+      if (tile_full_passes == 0)
+        fail("no feed word passed a tile that it does not address while that tile's feed buffer was full");
       else
-        note($sformatf("%0d CHAN words for other tiles passed while tile 0's feed buffer was full", tile_busy_passes));
+        note($sformatf("%0d feed words passed a tile that they do not address while its feed buffer was full",
+                       tile_full_passes));
     end
 
     // Count the back-to-back groups whose covariance shifts differ

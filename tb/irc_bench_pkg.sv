@@ -54,6 +54,7 @@ package irc_bench_pkg;
   int tile_full_buffers [2] = '{0, 0};
   int tile_admitted = 0;
   int tile_busy_passes = 0;
+  int tile_full_passes = 0;
   int tile_store_overlaps = 0;
   event tile_idle_check;
   event tile_report;

@@ -105,6 +105,7 @@ module irc_bench_tile_monitor (
 
   // Figures that the directed runs read
   int busy_passes = 0;
+  int full_passes = 0;
   int full_buffers [2];
   int store_overlaps = 0;
 
@@ -238,6 +239,8 @@ module irc_bench_tile_monitor (
         violation($sformatf("feed word of kind %0d for slot %0d, which holds no group", kind, slot));
 
       // Count other tiles' CHAN words that pass a full tile 0
+      // Tile 0 takes the first word of each CHAN column at once, so after its own CHAN words it holds at most
+      // 15 words of the slot. The count is reported, not required.
       if (kind == KIND_CHAN && index != 7'd0 && feed_held[0][slot] == FEED_BUFFER_WORDS)
         busy_passes++;
 
@@ -264,6 +267,11 @@ module irc_bench_tile_monitor (
         tiles = addressed(feed_tag[tile]);
         slot = feed_tag[tile][18];
         kind = feed_tag[tile][17:15];
+
+        // Count words that pass a tile they do not address while its buffer of their slot is full
+        if (!tiles[tile] && feed_held[tile][slot] == FEED_BUFFER_WORDS)
+          full_passes++;
+
         if (tiles[tile]) begin
 
           // Count the younger group's first SNAP words that reach a tile before the older group's covariance there is written
@@ -541,8 +549,8 @@ module irc_bench_tile_monitor (
 
   // Print what the directed runs reached
   function automatic void report();
-    note($sformatf("tile ports: %0d groups admitted, %0d CHAN words passed a full tile 0, %0d younger first ports met an open covariance, feed buffers full %0d and %0d times in slots 0 and 1",
-                   admitted, busy_passes, store_overlaps, full_buffers[0], full_buffers[1]));
+    note($sformatf("tile ports: %0d groups admitted, %0d CHAN words passed a full tile 0, %0d words passed a full tile that they do not address, %0d younger first ports met an open covariance, feed buffers full %0d and %0d times in slots 0 and 1",
+                   admitted, busy_passes, full_passes, store_overlaps, full_buffers[0], full_buffers[1]));
   endfunction
 
   // Check that nothing is left in flight once every group has left
@@ -584,6 +592,7 @@ module irc_bench_tile_monitor (
     tile_full_buffers = full_buffers;
     tile_admitted = admitted;
     tile_busy_passes = busy_passes;
+    tile_full_passes = full_passes;
     tile_store_overlaps = store_overlaps;
   endfunction
 
