@@ -1,10 +1,13 @@
 Mutants
 =======
 
-Run: ``signoff run signoff/irc_top.toml --only mutants -j 4 --out
-build/mutants/run2`` at commit 0c865cf (1,047 s on four cores), on the RTL
-with the second structure's tile interface. The testbench is the one of
-commit d604a48, unchanged since.
+Run: ``signoff run signoff/irc_top.toml --only lock,design,bench,mutants -j 4
+--out build/bench-mutants/irc_top`` at commit f6a8b4c, the first on the
+rebuilt tile engine of the second structure (1,093 s for the mutants on four
+cores). It was repeated at commit 25db821 (``--out
+build/bench-mutants/irc_top-2``, 1,147 s), whose bench change touches only
+the tile port check, which sign-off's bench does not compile. Both runs drew
+the same 50 mutants and left the same survivors.
 
 Result
 ------
@@ -12,111 +15,129 @@ Result
 ==========================  ============  =====  ========
 Draw                        Caught        Bar    Verdict
 ==========================  ============  =====  ========
-General, at 051f3f7         22 of 30      26     fail
-General, at 0c865cf         24 of 30      26     fail
-Control, at 0c865cf         14 of 20      14     pass
+General, at f6a8b4c         25 of 30      26     fail
+Control, at f6a8b4c         10 of 20      14     fail
+General, at 25db821         25 of 30      26     fail
+Control, at 25db821         10 of 20      14     fail
 ==========================  ============  =====  ========
 
-The draw follows each expression's text, so the RTL change moved it: the
-START word is gone, and with it the survivor that held the chain credits'
-allowance open on every feed word. The check's own proof that a survivor
-changes no output does not run on the flattened top ("the design is too
-large"), so each survivor below is answered by a test, by the project's own
-proof, or not at all.
+From the report of the run at f6a8b4c::
+
+   FAIL  mutants      0 of 2 items passed, 1093 s
+           fail control: 50 % (at least 70), 10 of 20 caught (0 others proved equivalent)
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+           note: survivors were not tried for differences that no output uses: the design is too large
+
+The rebuilt engine brought a new draw, so none of the old engine's survivors
+is left apart from two in the top (8 and 17 below, 10 and 17 before). The
+check's own proof that a survivor changes no output still does not run on
+the flattened top ("the design is too large"). Each survivor was read at its
+line and, where the reason was timing, run on the workload with
+``+signoff_mutant=N``. Every survivor of the general draw changes no output
+that any input can reach, so no test can catch it, and the general draw
+stays one short of its bar by tests alone.
 
 General survivors
 -----------------
 
-=====  =====================================  =============================================
-#      Mutation                               Answer
-=====  =====================================  =============================================
-4      ``!read_hold`` stuck at 0 in           Open. Changes no output by reasoning: with no
-       ``u_tile0.u_bank_port.issue_read``     hold the limit is the end of the row panel
-                                              (slot base plus 64 at tile 0), and tile 0
-                                              never reads above it. The proof in
-                                              ``irc_tile`` with ``tile_index`` tied to 0
-                                              was undecided after 25 minutes of ``pdr``
-                                              and 15 of ``dprove``.
-10     ``ce & ~we`` stuck at 1 for            Open. The data register reloads every cycle,
-       ``u_chbuf1.read_issued``               but a word is taken only in the cycle after
-                                              its read, when both registers hold it. The
-                                              proof of two copies of ``irc_top`` was
-                                              undecided (see below).
-17     ``send_active`` stuck at 1 in the      Proved equal to the RTL (see below), listed
-       channel feeder's ``send_issue``        in ``signoff/pending`` as ``tool:``.
-21     bit 4 of ``credit_out``'s reset        Open. A spare slot-0 feed credit for tile 4
-       value in ``u_feed_east``               after reset. It matters only if tile 4's
-                                              slot-0 feed buffer holds 16 words when the
-                                              sequencer sends it another one.
-27     ``count`` compare in ``RENORM_RUN``    Left: it only slows the workload, and the
-       of ``u_tile1``                         engine is about to be rebuilt.
-29     ``beat_exponent[4]`` inverted on       Open. Changes no output by reasoning: each
-       each row beat at ``u_tile4``           ``y`` beat rewrites the exponent before it is
-                                              used, and no row beat comes between the
-                                              ``y`` beats of one block. The order comes
-                                              from the chain input, so no proof in the
-                                              tile can hold.
-=====  =====================================  =============================================
+=====  ==============================  ==================================  ===============================
+#      Mutation                        Why no run sees it                  Answer
+=====  ==============================  ==================================  ===============================
+8      ``irc_channel_buffer.sv:30``,   The data register then reloads      None possible: equal at every
+       ``ce & ~we`` stuck at 1 for     every cycle, but the channel        output.
+       ``u_chbuf1.read_issued``        feeder takes a word only two
+                                       cycles after its read, when the
+                                       register holds that word either
+                                       way.
+17     ``irc_channel_feeder.sv:194``,  ``send_permit`` never rises while   Proved equal by
+       ``send_active`` stuck at 1 in   ``send_active`` and                 ``make mutant-equivalence``
+       ``send_issue``                  ``issue_finished`` are both low.    (proved again on this RTL).
+24     ``irc_tile_engine.sv:2080``,    Every row update at tile 1 comes    None possible: equal at
+       ``ctx_column == tile_index -    from block column 0, so the         tile 1.
+       1`` stuck at 1 at ``u_tile1``   compare is always true there.
+25     ``irc_tile_engine.sv:2074``,    The compare with row 26 then also   None possible: equal at
+       bit 0 of ``result_row`` stuck   matches row 27, and tile 7 holds    tile 7.
+       at 0 at ``u_tile7``             only rows 28 to 31.
+27     ``irc_tile_engine.sv:1558``,    Only the OR of ``ticket_finish``    None possible: equal at every
+       ``ctx_slot[index]`` read for    is used (it advances the serving    output.
+       the neighbouring context at     ticket), so the slot bit that is
+       ``u_tile4``                     set does not matter.
+=====  ==============================  ==================================  ===============================
 
-Survivor 21 was looked at for a stimulus. In an exploration copy of the
-bench (not committed) that watched the feed buffers, tile 4's buffers peak
-at 11 of 16 words in the smoke, random and inflight runs, and the
-sequencer's slot-0 count for tile 4 never reaches zero after reset. Only
-tile 0, which takes every port's SNAP words, fills its buffer. On the first
-structure (commit 051f3f7) the same mutant sat at tile 3; there even a bank 3
-that yielded in every cycle left tile 3 at most 3 cycles behind tiles 0 to 2,
-where an overflow needs about 6 (the credit's way back to the sequencer and
-the word's way out). No run of the bench reaches the state, so no test was
-added. The RTL's own assertion that no credit count passes 16 fails in the
-first cycle after reset on the mutated RTL, but the mutant check reads the
-RTL without assertions.
+Control survivors
+-----------------
 
-The control draw passes. Its survivors are 93, 95, 97, 102, 104 (``!feed_select``
-stuck at 1 in ``u_tile1.u_chain.group_start``) and 107, which only slows the
-workload.
+=====  ==============================  ==================================  ===============================
+#      Mutation                        Why no run sees it                  Answer
+=====  ==============================  ==================================  ===============================
+92     ``irc_tile_mac_cell.sv:223``,   Set 3's magnitude at tile 7 also    Not traced further.
+       ``valid && measure`` stuck at   loads in cycles without a
+       1 at ``u_tile7``                measured product. No run differs.
+93     ``irc_tile_engine.sv:2064``,    Tile 4 applies blocks 7 to 5, so    None possible: equal at
+       bit 2 of ``back_applied``       its count never passes 3.           tile 4.
+       stuck at 0 at ``u_tile4``
+96     ``irc_tile_engine.sv:1838``,    Tile 0 has no chain input and       None possible: equal at
+       ``start_kind == OP_RUPD``       never starts a row update.          tile 0.
+       stuck at 0 at ``u_tile0``
+97     ``irc_tile_engine.sv:1954``,    Slot 1's SNAP words count in slot   None possible: the next
+       ``ctx_slot[issue_context]``     0's counter. The two slots'         group's NOISE word, which
+       stuck at 0 in ``snap_word`` at  covariance words never interleave   clears the count, follows the
+       ``u_tile2``                     and each port has six, so the       CHAN words, and tile 2's own
+                                       count is 0 at every port's first    CHAN words fit in its buffer
+                                       word, and an open row already       only once it has taken every
+                                       stops a second one.                 SNAP word.
+101    ``irc_tile_engine.sv:1368``,    Timing only: the workload's         None: the bench holds the
+       back-triangle search at         interval becomes 3,362 cycles       interval to 5% of the schedule
+       ``u_tile0``                     (3,329 unmutated).                  model's 3,237, and the
+                                                                           specification gives no closer
+                                                                           figure.
+103    ``irc_tile_engine.sv:1803``,    At tile 5 the pivot is also         Not traced further.
+       entry compare stuck at 1 in     written into one more entry of a
+       ``row_values`` at ``u_tile5``   context's row values at the
+                                       reciprocal square root step. No
+                                       run differs.
+104    ``irc_tile_engine.sv:1617``,    ``ctx_entry`` of context 1 is       None possible, by reading:
+       reset of ``ctx_entry``          cleared in every cycle outside      context 1 takes only
+       inverted at ``u_tile2``         reset.                              covariance rows.
+105    ``irc_tile_engine.sv:2144``,    A beat read back from the bank no   None possible: the first row
+       read-back capture off for       longer sets ``send_is_row``. That   of a group leaves directly,
+       ``send_is_row`` at ``u_tile0``  matters only for a row read back    since no send waits ahead of
+                                       right after a ``y`` column, and     it. In an exploration copy of
+                                       a ``y`` column counted as a row     the bench (not committed)
+                                       only moves the count past 32.       tile 0 read back 2 to 8 beats
+                                                                           in every pair of groups.
+107    ``irc_tile_engine.sv:2105``,    Timing only: tile 2 reads every     None: same weights, and the
+       direct sends off at             send back from the bank, and the    interval moves by one cycle.
+       ``u_tile2``                     interval becomes 3,328.
+108    ``irc_residual_feeder.sv:293``  ``power_valid`` is high for one     None possible: equal at every
+       reset value of                  cycle after reset, which adds the   output.
+       ``power_valid`` inverted        reset product of zero to bank 0's
+                                       reset sum of zero.
+=====  ==============================  ==================================  ===============================
 
 Proofs
 ------
 
 ``make -f scripts/Makefile.checks mutant-equivalence`` runs
 ``scripts/mutant_equivalence/prove.py``. For each survivor it adds one signal
-to a copy of the mutated file in ``build/mutants/equivalence``: the condition
-under which the mutated signal differs from the original. Yosys reads the
-enclosing module, moves every flop behind a clock gate onto an enable (a
-gated flop loads when the gate's enable or test enable is high), writes an
-AIGER file with that signal as its only output, and ABC's ``pdr`` proves that
-no input sequence from a start of zeros ever raises it. Black boxes are cut
-out, so their outputs are free inputs. The mutant then takes the same steps as
-the original in every reachable state, and no output can differ. A witness,
-a condition that holds in the first cycle, must be reached first, so a signal
-left unwired cannot pass.
-
-========  ==========================  =================================  =======
-Survivor  Module                      Property                           Result
-========  ==========================  =================================  =======
-17        ``irc_top``, tiles and      ``send_permit`` never high while   proved
-          SRAMs free                  ``send_active`` and
-                                      ``issue_finished`` are both low
-========  ==========================  =================================  =======
-
-Survivor 17's proof takes about 4 s. On the draw at 051f3f7, survivor 28 (bit
-3 of ``14 - column_root_shift`` stuck at 1) was proved the same way in
-``irc_tile_engine`` at one MAC cell, in 41 s: the root shift never reaches 7.
-It is not in the present draw.
-
-Survivor 10 changes a register's value, not a signal that the rest reads, so
-it needs two copies of ``irc_top`` with the tiles and SRAMs turned into ports.
-ABC's ``dprove`` left that miter undecided after 369 s, and ``pdr`` on its
-reduced miter after 20 minutes. An undecided result is not a proof, so 10
-stays open, as does 4.
+to a copy of the mutated file: the condition under which the mutated signal
+differs from the original. Yosys reads the enclosing module, moves every flop
+behind a clock gate onto an enable, writes an AIGER file with that signal as
+its only output, and ABC's ``pdr`` proves that no input sequence from a start
+of zeros ever raises it. Black boxes are cut out, so their outputs are free
+inputs. A witness, a condition that holds in the first cycle, must be reached
+first, so a signal left unwired cannot pass. Survivor 17's proof holds on the
+rebuilt RTL (``--work build/bench-mutants/equivalence``, a few seconds).
 
 Left open
 ---------
 
-With 17 proved, 25 of the 30 general mutants are caught or proved, one short
-of the bar. The check stays open in ``signoff/pending``: the row for the
-general draw's item starts with ``tool:`` and names survivor 17's proof and
-the four open survivors, and the row for the whole check stays. A repeat of
-the run at commit d12f6e7 (``--out build/mutants/run3``, same RTL and bench,
-1,076 s) drew the same mutants, caught the same 24 and showed the ``tool:``
-row against the general item.
+With survivor 17 proved, 26 of the 30 general mutants are caught or proved,
+but the check counts only its own proofs, so the item fails at 25. The four
+other general survivors (8, 24, 25, 27) are equal to the RTL by reading. The
+project's proof does not settle them: 8 changes a register that only a later
+cycle reads, 24 and 25 hold only for the beats that reach the tile through
+the chain, and in 27 the mutated signal differs while its OR does not. The
+control draw is four short: six of its survivors are equal by reading, two
+change only timing, and two (92 and 103) were not traced. The rows in
+``signoff/pending`` still name the old engine's survivors.
