@@ -68,8 +68,7 @@ Weight stream
    Each beat has its own ``wgt_exponent``, and a weight is
    ``wgt_data * 2^(wgt_exponent - 15)``. Groups leave in the order in which
    they were received, whole, with no beat of one group between two beats
-   of another. (The RTL of the first structure gives the 8 beats of a block
-   one exponent, which this rule allows.) ``wgt_last`` marks the last beat of
+   of another. ``wgt_last`` marks the last beat of
    the group. Beats never drop.
 
 Register port

@@ -200,36 +200,29 @@ to 30 dB a worst-layer error of 0.0010 against 0.0050.
 Size
 ----
 
-The tile's number of MAC cells ``N`` is set in ``irc_config::MAC_CELLS`` and
-may be 1, 2 or 3. The 32 complex accumulators (40 bits for each part) that
-hold one whole 4x8 solve block during its renormalization are spread over the
-cells, entry ``e`` in cell ``e mod N``. Trial synthesis of the tile at the
-slow corner gave:
+The tile has one MAC cell (``N = 1``, ``irc_config::MAC_CELLS``). Trial
+synthesis of the tile at the slow corner gave:
 
-=====  ======  ======  =========================
-N      Cells   Flops   Cycles per group
-=====  ======  ======  =========================
-1      35,644  11,856  14,714
-2      40,700  12,518  10,558
-3      47,648  13,264  10,558
-=====  ======  ======  =========================
+===============  ======  ======  ===============================
+Structure        Cells   Flops   Cycles per group (workload)
+===============  ======  ======  ===============================
+First, N = 1     35,644  11,856  14,714
+First, N = 2     40,700  12,518  10,558
+First, N = 3     47,648  13,264  10,558
+Second, N = 1    60,931  17,603  3,329
+===============  ======  ======  ===============================
 
-``N = 1`` comes nearest the planned 28,000 cells and is the design's setting.
-Flops set the tile's size: the accumulators, the covariance column store, the
-feed and pivot buffers and the narrowing lanes hold about 12,000 of them
-whatever ``N`` is. The planned size is therefore corrected to 36,000 cells
-for a tile and 24,000 for the top's own logic (23,505 at synthesis), both
-within the specification's limits.
-
-These counts are those of the first structure. The second structure adds,
-per tile, a feed buffer of 16 words a slot, a second receive buffer,
-``L(J, J)`` with its reciprocal square roots, column exponents, pending
-grants and the send queue, about 3,000 to 4,000 flops, so the tile is
-expected at 45,000 to 48,000 cells at ``N = 1``, within the specification's
-ceiling of 56,000. The top adds an offer register for each tile and the
-per-slot credit counts, about 1,200 flops. ``N`` and the
-outline of both levels are set again from the new synthesis and a trial run
-through the clock tree.
+The second structure's engine is built for one MAC cell. The schedule model
+gives intervals of 2,523 and 2,517 cycles at ``N = 2`` and 3, against
+1,800 and 1,200, because the bank port sets the pace there (Figures), so only
+``N = 1`` meets the throughput and a wider engine was not built or counted.
+Flops set the tile's size: the eight operation contexts with their row and
+beat registers, the 32 complex accumulators, the covariance column store,
+two feed buffers of 16 words, two receive buffers of 8 beats, the narrowing
+lanes, ``L(J, J)`` with its roots for each slot and the send queue. The
+tile is therefore about twice the requirements' estimate of 28,000 cells
+and 9% over the planned 56,000, within the sign-off bar of 1.5 times the
+planned size (84,000). The top's own logic is 26,038 cells at synthesis.
 
 Tile interface
 --------------
@@ -582,11 +575,12 @@ the clock, reset, register and scan wiring, so these three take nearly the
 specification's widest channel of 12 um.
 
 The tile's core is sized from a trial run through the clock tree and its
-repair (``flow/irc_tile/outline.tcl``): the cells after that run, with 2% more
+repair (``flow/irc_tile/outline.tcl``): the cells after that run, with 4% more
 for routing repair and diodes, divided by the 58% target, plus the taps'
-fixed share. At ``N = 1`` the core is 121.662 x 110.7 um (13,468 um2) and the
-die 123.822 x 112.86 um (1.10:1, long edge facing the spine), and the routed
-tile lands at 57.5%. The top's die is then 542.916 x 339.12 um. The flow
+fixed share. For the second structure's tile the core is 153.846 x 139.86 um
+(21,517 um2) and the die 156.006 x 142.02 um (1.10:1, long edge facing the
+spine), and the routed tile lands at 56.9%. The top's die is then
+671.652 x 419.58 um (1.601:1), with its core 1.08 um inside. The flow
 derives both outlines again from every new tile.
 
 Clocking
@@ -659,124 +653,22 @@ tile's gate simulation from three random starts and from all ones, and both
 levels routed and run through sign-off. From then on an RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
 
-The freeze is reopened for the second throughput structure alone (Schedule),
-because the sustained workload measures 13,454 cycles per group at ``N = 1``
-against the specification's 3,600. Every RTL commit of that change says so,
-and the freeze is declared again with its commit once both levels are routed
-on the new tile.
+The freeze was reopened for the second throughput structure alone
+(Schedule), because the sustained workload measured 13,454 cycles per group
+at ``N = 1`` against the specification's 3,600. Every RTL commit of that
+change says so. The RTL is frozen again at commit 12fc72b, the last RTL
+change of the second structure's engine: the bench passes all 12 runs
+bit-exact against the model under the column rule, with 3,329 cycles a group
+on the sustained workload, and both levels are routed on the new tile.
 
 
 First structure
 ---------------
 
-The RTL still follows the first structure inside the tiles: one group at a
-time, one exponent per 4x8 solve block, and rows sent only after the whole
-diagonal block is factored. Its tile interface is the second structure's
-(Tile interface above) since commit a642fd9: words are addressed, credits
-are kept per slot, there is no START word (a tile starts its factorization
-at its sixteenth CHAN word), weight columns are relayed as they are offered
-and blocks leave on grants. Under the block rule the column exponents of a
-block are all equal. A tile takes words only from the feed buffer of the
-group that it is working on, so the next group's words wait in the other
-slot's buffer, and the sequencer admits the next group after the last
-relay word of the one before, once its slot has left the weight output.
-This section gives the first structure's schedule, against which the
-testbench checks the RTL until the second structure's engine replaces it.
-
-Schedule
-~~~~~~~~
-
-A tile leaves reset one cycle after the top, because it registers its reset
-input. The sequencer runs one group at a time in the tiles. It sends the
-group's NOISE word, the 192 SNAP words and the 128 CHAN words, and then
-relays each weight column as it is offered. The next group's NOISE follows
-the last relay word of the group before. While one group is in the tiles,
-the next one is received and staged in the banks' staging area and in the
-other channel buffer, and its slot bit selects the other bank region.
-
-Each tile works through a group in this order:
-
-#. Covariance. For every SNAP word of a port ``i >= 4J`` the tile's cells
-   take the word's two snapshots for the four columns in ``2 ceil(4/N)``
-   cycles (4 at ``N = 2``), and narrow the row into the bank after its sixth
-   word. Words of lower ports are dropped. The tile keeps the SNAP words of
-   its own ports in its column store.
-#. Channel rows. The 16 CHAN words of tile ``J`` are kept in the tile's
-   registers as the solve block ``(hn, 0)``, not in the bank.
-#. Pivot block updates and forward chain updates. For ``K = 0`` to ``J-1``
-   the tile takes the rows of block column ``K`` from the chain. Its own four
-   rows are kept resident, and every later row updates the bank row of the
-   same index. The 8 columns of ``y(K)`` follow and update the solve block.
-#. Diagonal block. Column by column, the tile scales every row from
-   ``4J+c`` to 31 and then updates the later columns of those rows, each pass
-   reading and writing the bank. Up to eight rows wait for narrowing at a
-   time, one for each row of accumulators. The next pivot is taken as its
-   row leaves the narrowing, so the reciprocal square root runs ahead of the
-   next pass. A pass starts while the last rows of the pass before it are
-   still being narrowed, which are always the rows just below 32. Until they
-   are written, the bank port reads no word of those rows, a new row waits
-   while it would share an accumulator row with one of them, and an update
-   pass also waits until the diagonal rows it reads are written. Only the
-   last scale pass waits for every row before the forward solve starts.
-#. Forward solve and send. The tile solves ``y(J)`` with its diagonal block
-   by seven block operations, each started while the one before is still
-   being narrowed. At the same time it streams rows ``4J+4`` to 31 from the
-   bank onto the chain, and then sends the 8 columns of ``y(J)``.
-#. Back solve. Tile 7 goes on to ``w(7)`` at once. Every other tile waits for
-   WBLK words: for each block ``I > J`` it loads ``L(I,J)`` from its bank at
-   the first word and applies the chain update word by word. After block
-   ``J+1`` it solves ``w(J)``, offers its columns for relay and sends it on
-   the result port once granted.
-
-Measured on the sustained workload at ``N = 2`` before the second
-structure's tile interface, one group took 9,497 cycles (13,454 at ``N = 1``,
-9,497 at ``N = 3``), and groups do not overlap in the tiles. With that
-interface the workload takes 13,326 cycles at ``N = 1``. The phases:
-
-==================================  ================================
-Phase                               Cycles
-==================================  ================================
-Covariance, first word to CHAN      about 910
-Forward chain, to ``y(7)``          about 5,670
-Diagonal block, tile 0 to tile 7    about 610 down to 180 per tile
-Forward solve                       about 230 for each tile
-Back solve                          about 380 for each tile
-==================================  ================================
-
-The diagonal block passes are limited by the bank: a scale pass reads and
-writes one word per row, and an update pass up to two of each. The forward
-chain is sequential from tile to tile, because a tile sends its rows only
-after its whole diagonal block is factored, and the back solve is
-sequential through the weight output and the feed bus.
-
-Work and bank accesses per group. The reference model's schedule
-(``model/schedule.py``) counts, for every tile, the complex MACs of each phase
-and the words that the tile reads and writes at its bank, and it confirms the
-plan's MAC table:
-
-=====  =====  =====  =====  =====  =====  =====  ==========
-Tile   Cov.   Pivot  Diag.  Fwd.   Back   MACs   Bank words
-=====  =====  =====  =====  =====  =====  =====  ==========
-0      1464   0      300    80     976    2820   481
-1      1272   424    260    208    848    3012   531
-2      1080   720    220    336    720    3076   549
-3      888    888    180    464    592    3012   535
-4      696    928    140    592    464    2820   489
-5      504    840    100    720    336    2500   411
-6      312    624    60     848    208    2052   301
-7      120    280    20     976    80     1476   159
-=====  =====  =====  =====  =====  =====  =====  ==========
-
-The bank words count one read and one write of every stored word that a
-phase changes, as in a design that keeps each solve block in its
-accumulators. The design as built also reads and writes each row of its block
-column in every diagonal pass, so its diagonal phase takes about 17 bank
-cycles a row. The residual feeder adds 24 staging writes and 24 staged reads
-at every bank for each group, in cycles that the tile leaves idle.
-
-Two groups are in flight in this sense: while group A is in the tiles, group
-B is received, its exponents are found, its residual samples are staged in
-the other staging region of the banks (words 208 to 231 or 232 to 255) and
-its channel columns fill the other channel buffer. B's feed words start after
-A's last relay word, and B's covariance overlaps only tile 0's last solve of
-A, for as long as tile 0's feed buffer of B's slot has room.
+Up to the commit that brought in the second structure's engine, the tiles
+held one group at a time, gave each 4x8 solve block one exponent and sent
+their rows only after the whole diagonal block was factored. The sustained
+workload then took 13,454 cycles a group at ``N = 1`` (13,326 with the
+second structure's tile interface), because a group's interval was its
+whole latency and the forward chain alone took about 5,670 cycles. The run
+record Throughput gives the attempts made within that structure.

@@ -62,3 +62,28 @@ result blocks. The engine still runs one group at a time, and the bench's
 sustained workload measures 13,326 cycles a group at N = 1 on it, against
 13,454 before, since each weight column is now relayed as soon as it is
 offered.
+
+The second structure's engine then replaced the first one's in the tiles,
+at N = 1 and under the column rule. Run: ``make function`` on the RTL of
+this change (bench run ``workload``, 8 groups back to back, the interval
+averaged over the last 4). The sustained workload measures 3,329 cycles a
+group, 2.8% over the schedule model's 3,237 and within the 5% that the bench
+holds it to, and within the specification's 3,600. All 12 bench runs are
+bit-exact against the model. The steps that took the engine from its first
+passing form to that figure, each on the same workload:
+
+=================================================  ========
+Step                                               Interval
+=================================================  ========
+Two slots, rows streamed, old sequencer            6,204
+Next group admitted once the last words are sent   3,801
+Younger group held only for unissued reads         3,576
+Diagonal rows side by side, last update chained    3,491
+Triangle step's magnitude from the MAC cell        3,304
+Write queue of 4, fewer registers (final)          3,329
+=================================================  ========
+
+The tile grew to 60,931 cells at synthesis (17,603 flops), against the
+45,000 to 48,000 that the specification expected, mostly in the eight
+operation contexts with their row and beat registers. That is within the
+sign-off bar of 84,000 (1.5 times the planned 56,000).
