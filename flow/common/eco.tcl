@@ -48,11 +48,12 @@ set slews [sta::max_slew_violation_count]
 set capacitances [sta::max_capacitance_violation_count]
 puts "eco: before setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, $slews slew and $capacitances capacitance violations"
 
-# Keep the routed design when it meets setup and keeps its hold margin
+# Keep the routed design when it keeps its setup and hold margins
 # Hold keeps ECO_HOLD_MARGIN in hand. On a tile that is the 6 ps which flat timing at the top takes
 # from its registers.
 set hold_margin $::env(ECO_HOLD_MARGIN)
-if {$setup >= 0 && $hold >= $hold_margin && !$slews && !$capacitances} {
+set setup_margin $::env(ECO_SETUP_MARGIN)
+if {$setup >= $setup_margin && $hold >= $hold_margin && !$slews && !$capacitances} {
   write_db $::env(ECO_RESULT)
   puts "eco: no violation, routed design kept"
   exit
@@ -83,8 +84,8 @@ global_route -start_incremental
 if {$slews || $capacitances} {
   repair_design
 }
-if {$setup < 0} {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+if {$setup < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin
 }
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

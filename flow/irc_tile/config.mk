@@ -26,8 +26,8 @@ export CORE_UTILIZATION = 50
 export CORE_ASPECT_RATIO = 0.9
 export CORE_MARGIN = 1.08
 else
-export DIE_AREA = 0 0 137.700 125.280
-export CORE_AREA = 1.080 1.080 136.620 124.200
+export DIE_AREA = 0 0 156.006 142.020
+export CORE_AREA = 1.080 1.080 154.926 140.940
 endif
 
 # Layers

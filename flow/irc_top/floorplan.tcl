@@ -60,12 +60,12 @@ leave_out_noise_cures
 # Swap in scan flops
 swap_scan_flops scan_en
 
-# Find the flops that drive a list of output ports
-# The walk goes back through up to three gates. A reset synchronizer, or a flop whose output
-# reaches more than 16 pins, serves the whole block and stays where its loads pull it.
-proc port_flops {names} {
+# Find the flops and gates that drive a list of output ports
+# The walk goes back through up to three gates. A reset synchronizer, or a cell whose output reaches
+# more than 16 pins, serves the whole block and stays where its loads pull it.
+proc port_cone {names} {
   set block [ord::get_db_block]
-  set flops {}
+  set cells {}
   foreach name $names {
     set nets [list [[$block findBTerm $name] getNet] 0]
     while {[llength $nets]} {
@@ -73,46 +73,42 @@ proc port_flops {names} {
       foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} continue
         set driver [$iterm getInst]
-        set master_name [[$driver getMaster] getName]
-        if {[regexp {^(SDFH|DFF)} $master_name]} {
-          if {[llength [$net getITerms]] <= 17 && ![string match *synchronizer* [$driver getName]]} {
-            lappend flops $driver
-          }
-        } elseif {$depth < 3 && ![[$driver getMaster] isBlock]} {
-          foreach input [$driver getITerms] {
-            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-              lappend nets [$input getNet] [expr {$depth + 1}]
-            }
+        if {[llength [$net getITerms]] > 17 || [string match *synchronizer* [$driver getName]]} continue
+        if {[[$driver getMaster] isBlock]} continue
+        lappend cells $driver
+        if {[regexp {^(SDFH|DFF)} [[$driver getMaster] getName]] || $depth >= 3} continue
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend nets [$input getNet] [expr {$depth + 1}]
           }
         }
       }
     }
   }
-  lsort -unique $flops
+  lsort -unique $cells
 }
 
-# Hold the stream output registers beside their pins
+# Hold the weight stream's output registers and their gates beside their pins
 # An output budget leaves the block under half the period from its clock. The weight output's
 # registers sit where their 128-bit fan-in pulls them, some 150 um from the east edge, and the wire
-# to the pins then takes most of that half. Each side's registers are kept in the edge channel's
-# stretch of the spine, where no bank stands; their fan-in has the whole period.
+# to the pins then takes most of that half. They are kept, with the gate that masks wgt_valid
+# during reset, in the east edge channel's stretch of the spine, where no bank stands; their fan-in
+# has the whole period. The ready registers of the input streams stay where they are placed: their
+# own inputs come from res_valid and chn_valid within a budget as tight as the output's, so near
+# the pins they gained on one side what they lost on the other.
 set unit [[ord::get_db_block] getDbUnitsPerMicron]
 set edge_width [expr {$outline::edge_channel - $outline::core_margin - 1.0}]
 foreach {side patterns x_low} [list \
-    west {res_ready chn_ready} [expr {$outline::core_margin + 0.5}] \
     east {wgt_*} [expr {[dict get $outline width] - $outline::edge_channel + 0.5}]] {
-  set flops [port_flops [concat {*}[lmap pattern $patterns { port_names $pattern }]]]
+  set cells [port_cone [concat {*}[lmap pattern $patterns { port_names $pattern }]]]
   set region [odb::dbRegion_create [ord::get_db_block] port_registers_$side]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region [expr {int($x_low * $unit)}] [expr {int($spine_low * $unit)}] \
     [expr {int(($x_low + $edge_width) * $unit)}] [expr {int($spine_high * $unit)}]
   set group [odb::dbGroup_create $region port_registers_$side]
-  foreach flop $flops {
-    $group addInst $flop
-    if {$side eq "west"} {
-      puts "ports: [$flop getName] kept by the west edge"
-    }
+  foreach cell $cells {
+    $group addInst $cell
   }
-  puts [format "ports: %d %s output registers kept within %.1f um of the %s edge" \
-    [llength $flops] $side [expr {$edge_width + 0.5 + $outline::core_margin}] $side]
+  puts [format "ports: %d %s output registers and gates kept within %.1f um of the %s edge" \
+    [llength $cells] $side [expr {$edge_width + 0.5 + $outline::core_margin}] $side]
 }
