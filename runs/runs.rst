@@ -26,6 +26,8 @@ top    8b5a136   1      detailed route      -         -        0         361    
 top    6c89c57   1      detailed route      -4.2 ps   +6.8 ps  0         0 (router)  -
 top    c25e5b3   1      ECO, Vt, GDS        +3.1 ps   +7.3 ps  0         0 (router)  -
 top    00293d4   1      ECO, Vt, GDS        +8.9 ps   +6.9 ps  0         0 (router)  -
+tile   278f3fa   1      ECO, Vt, GDS        +26.5 ps  +8.0 ps  0         0 (router)  -
+top    278f3fa   1      ECO, Vt, GDS        +26.0 ps  +6.9 ps  0         0 (router)  -
 =====  ========  =====  ==================  ========  =======  ========  ==========  ==========
 
 The tile's first placement missed by 72 ps on the multiplier's partial-product
@@ -121,6 +123,26 @@ the offset between the spine's mean arrival and the whole block's. Hold
 repair then put a buffer on ``wgt_valid`` for the short path from its
 register, and the same pin's long path from the reset synchronizer missed
 setup by 24.3 ps in the flow's own check, so that trial was dropped too.
+
+The rows of commit 278f3fa are the second structure's engine (frozen at
+12fc72b), laid out with ``make top-final``. The tile has 60,931 cells at
+synthesis and 75,274 after routing, on a core of 153.846 x 139.86 um sized
+from a trial through the clock tree, routed at 56.9%. The top's die is
+671.652 x 419.58 um, and its own logic 63,602 placed cells. With the timing
+ECO and the Vt stage closing at 10 ps of setup as before, the project's own
+checks passed everything but flat setup, at -13.8 ps (TNS -78.0 ps): tile 6's
+multiplier paths, which the tile's own timing gives +10 ps, and the
+reset-masked ``res_ready``, ``chn_ready`` and ``wgt_valid`` (-8.4 ps). Both
+stages now keep 30 ps of setup at each level. Holding the ready registers of
+the input streams by the west edge as well left their own paths from
+``res_valid`` 28 ps short at global route, so only the weight stream's
+output cone stays at the east edge, now with ``wgt_valid``'s reset gate.
+On the last layout the own checks pass but flat setup, at -5.3 ps (TNS
+-9.4 ps) on two endpoints of tile 0, whose worst path the tile's own timing
+gives +27.2 ps (one slow-corner session on the tile's final database and
+SPEF). Why flat timing reads that path 32.5 ps slower is not found; on an
+earlier layout two full adders of one path read 11 and 13 ps slower flat
+than in the tile alone, with the same cells and loads. Flat hold is +6.9 ps.
 
 Records of the decisions: ``numerics-accuracy.rst`` (covariance shift, noise
 term, and the block and column exponent rules), ``tile-size.rst`` (MAC cells
