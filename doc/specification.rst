@@ -600,7 +600,7 @@ branches at their placement-time sizes, and the spine's flops then spread
 over 60 ps at SS against 27 ps. The Vt recovery stage therefore moves every
 SLVT clock gate and clock tree cell back to LVT at its size before the final
 stage, judging each move on the whole design, and keeps SLVT only where the
-move would break setup or hold (2 of 79 on the top of the present layout).
+move would break setup or hold (6 of 72 on the top of the present layout).
 
 The weight stream's output registers, and those behind ``res_ready`` and
 ``chn_ready``, are kept in the stretch of the spine beside their pins, within

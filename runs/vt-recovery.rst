@@ -186,3 +186,27 @@ What was not checked
   tile idle. They serve only to compare before and after.
 * In the shared build, the tile's ECO runs once more, since its result now has the name
   ``5_4_eco.odb``.
+
+Second structure
+----------------
+
+Run: ``make vt-report`` at commit 38cfd8b, the second structure's tile and the top on its views,
+with the stage in the flow (``tile-vt``, ``top-vt``). Each level's stage now keeps 30 ps of setup
+at SS (the tile's ECO result read 26.5 ps filled and extracted, which then is the floor) and 6 ps of
+hold at FF. Leakage and power are at the typical corner, every input toggling 0.1 times a cycle;
+the SRAMs' 1,289 uW of leakage is left out of the top's cell figures.
+
+===============================  ===============  ===============  ===============  ===============
+Figure                           Tile, before     Tile, after      Top, before      Top, after
+===============================  ===============  ===============  ===============  ===============
+SLVT share of logic cells        10.9%            3.0%             13.1%            0.8%
+LVT share                        17.7%            14.0%            11.0%            7.1%
+RVT share                        71.4%            83.0%            76.0%            92.1%
+Cell leakage, TT                 114.1 uW         53.1 uW          80.3 uW          16.6 uW
+Total power, TT, activity 0.1    118.3 mW         116.6 mW         69.4 mW          68.1 mW
+Worst setup, SS                  +26.5 ps         +26.5 ps         +29.7 ps         +29.7 ps
+Worst hold, FF                   +8.2 ps          +8.0 ps          +10.2 ps         +6.9 ps
+===============================  ===============  ===============  ===============  ===============
+
+At the top, 66 SLVT clock gates went back to LVT and 6 stay SLVT for timing; the tile had none.
+The repeated whole sign-off of both levels on these layouts is recorded in ``runs/runs.rst``.
