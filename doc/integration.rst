@@ -45,10 +45,25 @@ and channel streams, 470 ps for the weight stream and 2.75 ns for the
 register port, each counted from the mean clock arrival at the block's port
 registers.
 
+On the routed block of commit 38cfd8b the project's flat clock check gives
+these figures over every flop, tiles included (skew is the spread of arrival
+at one corner without derates, as the specification's Clocking section
+defines it; insertion is the latest arrival with the 5% late derate):
+
+=========  ==========================  ==========================
+Clock      SS                          FF
+=========  ==========================  ==========================
+``clk``    564.8 ps insertion,         344.7 ps insertion,
+           73.8 ps skew                43.8 ps skew
+``reg_clk``  91.7 ps insertion,        49.5 ps insertion,
+           9.4 ps skew                 4.3 ps skew
+=========  ==========================  ==========================
+
 ``rst_n`` and ``reg_rst_n`` may be driven from any source. Each is
 synchronized inside the block on both edges, so the handshake outputs change
-only on a clock edge of their own domain. Hold each reset for the minimum
-length that the interface gives.
+only on a clock edge of their own domain. Hold ``rst_n`` for at least 32
+cycles of ``clk`` and ``reg_rst_n`` for at least 8 cycles of ``reg_clk``, as
+the interface document gives.
 
 Test
 ----
@@ -68,3 +83,16 @@ The block takes VDD and VSS from bumps of 16 um on a 40 um pitch per rail, the
 two arrays offset by 20 um in x and y, onto its M9 straps. M8 and M9 carry
 power only. The static drop is held to 1.7% for the top's grid and 0.3% for
 each tile's, 2% per rail in all, with 4 mW for every SRAM.
+
+The SRAMs have typical timing views only. Every path into or out of them is
+timed with a 10% derate on their delays at both corners, and their leakage
+(1.29 mW for the ten) and the 4 mW that the drop analysis takes for each are
+typical figures, so all of these are estimates.
+
+Open items
+----------
+
+The block is not signed off. The items that stand open, with their figures
+and causes, are listed in ``signoff/pending`` and in the README: the mutant
+check's two draws, and flat setup across the hierarchy on two paths of
+tile 0. Timing at each level on its own meets the specification.

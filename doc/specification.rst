@@ -222,7 +222,7 @@ two feed buffers of 16 words, two receive buffers of 8 beats, the narrowing
 lanes, ``L(J, J)`` with its roots for each slot and the send queue. The
 tile is therefore about twice the requirements' estimate of 28,000 cells
 and 9% over the planned 56,000, within the sign-off bar of 1.5 times the
-planned size (84,000). The top's own logic is 26,038 cells at synthesis.
+planned size (84,000). The top's own logic is 26,295 cells at synthesis.
 
 Tile interface
 --------------

@@ -141,3 +141,15 @@ the chain, and in 27 the mutated signal differs while its OR does not. The
 control draw is four short: six of its survivors are equal by reading, two
 change only timing, and two (92 and 103) were not traced. The rows in
 ``signoff/pending`` still name the old engine's survivors.
+
+The tile's own draw
+-------------------
+
+The whole sign-off run of ``irc_tile`` at commit 38cfd8b draws its own mutants in the tile, with
+the top's bench around it: 24 of 30 caught in the general draw and one more proved equal by the
+check itself (80% against 85%), and 15 of 20 in the control draw (met). The general survivors are
+1 (``irc_tile_bank_port.sv:250``, a bit of the drain offset constant), 5 (``irc_tile_rsqrt.sv:159``,
+bit 21 of ``low_product`` under reset), 8 (``irc_tile_gated_array.sv:30``, the reset value of a
+receive buffer entry), 14 and 23 (the scan and column fields that a context is given at its
+start) and 28 (``irc_tile_engine.sv:1689``, the case of ``CTX_DRAIN`` in ``ctx_fixup_shift``).
+They were not yet read at their lines nor answered with tests.

@@ -1,18 +1,18 @@
 name,figure,value
-irc_tile,bench_group_cycles,13454
+irc_tile,bench_group_cycles,3329
 irc_tile,bench_mac_cells,1
-irc_tile,cell_area_um2,7691.34
-irc_tile,core_area_um2,13468
-irc_tile,die_area_um2,13974.6
+irc_tile,cell_area_um2,12168.3
+irc_tile,core_area_um2,21516.9
+irc_tile,die_area_um2,22156
 irc_tile,excepted_endpoints,0
 irc_tile,exceptions,2
-irc_tile,hold_slack_ns,0.008509
+irc_tile,hold_slack_ns,0.008027
 irc_tile,period_ns,0.941
-irc_tile,power_mw,7.96148
-irc_tile,setup_slack_ns,0.042252
-irc_tile,synth_cells,35657
-irc_tile,timed_endpoints,48448
-irc_tile,wire_length_um,370936
+irc_tile,power_mw,22.2719
+irc_tile,setup_slack_ns,0.029799
+irc_tile,synth_cells,60931
+irc_tile,timed_endpoints,71330
+irc_tile,wire_length_um,619583
 irc_top,bench_group_cycles,13454
 irc_top,bench_mac_cells,1
 irc_top,cell_area_um2,5771.65
