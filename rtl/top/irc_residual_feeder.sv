@@ -621,11 +621,19 @@ module irc_residual_feeder (
     end
   end
 
-  // Judge nothing before the first reset, since the state is unknown until then
-  // The first reset is recorded in the action of a check that fails in every reset cycle, so that
-  // synthesis, which reads no assertion, builds nothing for it.
+  // Judge nothing before the first full reset, since the state is unknown until then
+  // Count a reset only after four cycles in a row. With the pin released at power-up, the unreset
+  // synchronizer and retime flops can give up to three reset cycles, which clear this block and
+  // not its neighbours. Reset cycles are counted in the actions of checks that fail in every cycle
+  // of one kind, so that synthesis, which reads no assertion, builds nothing for them.
+  int reset_cycles = 0;
   bit reset_seen = 1'b0;
-  reset_watch: assert property (@(posedge clk) reset !== 1'b1) else reset_seen = 1'b1;
+  reset_count: assert property (@(posedge clk) reset === 1'b1) else reset_cycles = 0;
+  reset_watch: assert property (@(posedge clk) reset !== 1'b1) else begin
+    reset_cycles++;
+    if (reset_cycles >= 4)
+      reset_seen = 1'b1;
+  end
 
   // Check that words return only from the bank being read
   assert property (@(posedge clk) disable iff ((reset !== 1'b0) || !reset_seen) (response_valid & ~(8'd1 << response_bank)) == 8'd0);
