@@ -28,6 +28,8 @@ top    c25e5b3   1      ECO, Vt, GDS        +3.1 ps   +7.3 ps  0         0 (rout
 top    00293d4   1      ECO, Vt, GDS        +8.9 ps   +6.9 ps  0         0 (router)  -
 tile   278f3fa   1      ECO, Vt, GDS        +26.5 ps  +8.0 ps  0         0 (router)  -
 top    278f3fa   1      ECO, Vt, GDS        +26.0 ps  +6.9 ps  0         0 (router)  -
+tile   38cfd8b   1      sign-off, whole     +29.8 ps  +8.0 ps  0         0           12,168 um2
+top    38cfd8b   1      sign-off, whole     +19.2 ps  +6.2 ps  0         0           6,817 um2
 =====  ========  =====  ==================  ========  =======  ========  ==========  ==========
 
 The tile's first placement missed by 72 ps on the multiplier's partial-product
@@ -143,6 +145,13 @@ gives +27.2 ps (one slow-corner session on the tile's final database and
 SPEF). Why flat timing reads that path 32.5 ps slower is not found; on an
 earlier layout two full adders of one path read 11 and 13 ps slower flat
 than in the tile alone, with the same cells and loads. Flat hold is +6.9 ps.
+
+The sign-off rows of commit 38cfd8b are the whole runs on those layouts
+(excerpts in ``signoff/reports``). The tile passed 24 checks and failed its
+mutants' general draw and one gate-level run of ``reset_both``; the top
+passed 27, with DRC, LVS, IR drop (0.907%) and the group interval goal
+(3,329 cycles), failed the same gate-level run and ``levels`` (the tile's run
+had been written to another folder), and left mutants open.
 
 Records of the decisions: ``numerics-accuracy.rst`` (covariance shift, noise
 term, and the block and column exponent rules), ``tile-size.rst`` (MAC cells

@@ -13,19 +13,19 @@ irc_tile,setup_slack_ns,0.029799
 irc_tile,synth_cells,60931
 irc_tile,timed_endpoints,71330
 irc_tile,wire_length_um,619583
-irc_top,bench_group_cycles,13454
+irc_top,bench_group_cycles,3329
 irc_top,bench_mac_cells,1
-irc_top,cell_area_um2,5771.65
-irc_top,core_area_um2,182213
-irc_top,die_area_um2,184114
+irc_top,cell_area_um2,6817.33
+irc_top,core_area_um2,279459
+irc_top,die_area_um2,281812
 irc_top,excepted_endpoints,498
 irc_top,exceptions,14
-irc_top,group_interval,13454
-irc_top,hold_slack_ns,0.005611
+irc_top,group_interval,3329
+irc_top,hold_slack_ns,0.006151
 irc_top,max_delays_ns,32.822
 irc_top,period_ns,0.941
-irc_top,power_mw,136.365
-irc_top,setup_slack_ns,0.043004
-irc_top,synth_cells,23653
-irc_top,timed_endpoints,38721
-irc_top,wire_length_um,899696
+irc_top,power_mw,76.3421
+irc_top,setup_slack_ns,0.019246
+irc_top,synth_cells,26295
+irc_top,timed_endpoints,43570
+irc_top,wire_length_um,1.1968e+06

@@ -9,86 +9,69 @@ equalizer. It is hardened on ASAP7 at 1.0625 GHz (941 ps, SS with 5% OCV) as one
 level, `irc_top`, with eight copies of the hardened tile `irc_tile`, eight
 `fakeram_256x64` banks and two `fakeram7_128x64` channel buffers.
 
-![The routed top level on the resized tile, commit c25e5b3, not signed off](doc/images/irc_top_small.png)
+![The routed top level on the second structure's tile, commit 38cfd8b, not signed off](doc/images/irc_top_small.png)
 
-**The design is not signed off.** The routed layouts and sign-off runs in the table below are
-those of the first structure's RTL (tile at commit c53821a, top at 9be0ab9). The RTL has since
-taken the second structure's tile interface (commit a642fd9), so those layouts no longer match
-it, and both levels must be laid out and signed off again once the second structure's engine
-is in. The open items are listed in `signoff/pending` and below.
+**The design is not signed off.** Both levels are routed on the tile of the second throughput
+structure (RTL frozen at commit 12fc72b, layouts of commit 38cfd8b) and ran the whole sign-off
+command once each (`runs/runs.rst`). The misses that remain are listed in `signoff/pending`
+and below.
 
 ## Targets and results
 
-Figures from the sign-off runs named in `runs/runs.rst` (tile at commit c53821a, top at
-9be0ab9), from the checks beyond sign-off (`make checks-routed`) and from the bench. The RTL
-was frozen at commit bb35ee9. The freeze is reopened for one change alone, the second
-throughput structure in the specification (two groups in the tiles, rows streamed down the
-chain, one exponent per solve column), because the group interval misses its goal by a factor
-of 3.7. The specification, its two reviews and a cycle-level schedule model of the second
-structure are done (3,237 cycles a group at N = 1 in the model, `runs/schedule.rst`), and the
-RTL has its tile interface; the tiles' engine still runs one group at a time.
+Figures from the whole sign-off runs at commit 38cfd8b (excerpts in `signoff/reports`),
+from the checks beyond sign-off (`make checks-routed` on the same layouts) and from the bench.
+The tiles hold two groups at once, stream their rows down the chain as each is finished and give
+each solve column its own exponent, as the specification's Schedule section describes.
 
 | Target | Specification | Tile | Top | Status |
 | --- | --- | --- | --- | --- |
-| Setup at SS, 5% OCV, 941 ps | slack >= 0 | +42.3 ps | +43.0 ps | met |
-| Hold at FF | slack >= 0 | +8.5 ps | +5.6 ps | met |
-| Flat setup and hold across the hierarchy | slack >= 0 | | +27.6 ps, +7.1 ps | met |
-| Clock insertion to any flop, tiles included | <= 600 ps | 206 ps inside the tile | 474.8 ps | met |
-| Clock skew over every flop of the block, spread at one corner | <= 100 ps | 26.5 ps | 40.3 ps at SS, 41.4 ps at FF, flat (rebuilt top) | met |
-| SLVT share of cells | <= 28% | 6.6% | 10.6% | met |
-| RVT share of cells | >= 30% | 78.2% | 79.6% | met |
-| Tile utilization, routed | 58% | 57.5% | | met |
-| Outline | 1.6:1 | 123.822 x 112.86 um | 542.916 x 339.12 um (1.601:1) | met |
-| Channels | <= 12 um | | 11.90 um widest | met |
-| Static IR drop per rail | 0.3% tile, 1.7% top | 0.104% | 0.961% | met |
-| Routing layers | tile M1-M6, top M1-M7 | M2-M6 | M2-M7, M8-M9 power | met |
+| Setup at SS, 5% OCV, 941 ps | slack >= 0 | +29.8 ps | +19.2 ps | met |
+| Hold at FF | slack >= 0 | +8.0 ps | +6.2 ps | met |
+| Flat setup and hold across the hierarchy | slack >= 0 | | -5.3 ps, +6.9 ps | open |
+| Clock insertion to any flop, tiles included | <= 600 ps | | 564.8 ps at SS | met |
+| Clock skew over every flop of the block, spread at one corner | <= 100 ps | | 73.8 ps at SS, 43.8 ps at FF | met |
+| SLVT share of cells | <= 28% | 3.0% | 0.8% | met |
+| RVT share of cells | >= 30% | 83.0% | 92.1% | met |
+| Tile utilization, routed | 58% | 56.9% | | met |
+| Outline | 1.6:1 | 156.006 x 142.02 um | 671.652 x 419.58 um (1.601:1) | met |
+| Static IR drop per rail | 0.3% tile, 1.7% top | 0.114% | 0.907% | met |
 | DRC, LVS, router violations | none | 0, pass, 0 | 0, pass, 0 | met |
-| Group interval x N (sustained workload) | <= 3,600 | | 13,454 x 1 | open |
-| Mutants caught, general draw | >= 26 of 30 | 27 of 30 | 22 of 30 | open |
-| Line and branch coverage | >= 90% | 99.3%, 98.7% | 99.4%, 98.9% | met |
-| Cells, synthesized | tile 56,000 limit, top 36,000 | 35,657 | 23,653 own | met |
+| Gate-level simulation, random starts | every run | 19 of 20 | 23 of 24 | open |
+| Line and branch coverage | >= 90% | 99.5%, 99.2% | 99.4%, 99.1% | met |
+| Group interval x N (sustained workload) | <= 3,600 | | 3,329 x 1 (model 3,237) | met |
+| Mutants caught, general draw | >= 26 of 30 | | 25 of 30 | open |
+| Mutants caught, control draw | >= 14 of 20 | | 10 of 20 | open |
+| Cells, synthesized | sign-off bar 84,000 for the tile | 60,931 | 26,295 own | met |
 | Scan chains | every flop | 4 chains | 36 chains, shift passes on all | met |
 
-Sign-off verdicts: `irc_tile` SIGNOFF PASS on its whole run. `irc_top` ran whole once (83
-minutes, DRC and LVS clean) and failed on crossings that were not yet listed and on the missing
-record row; a second run of every check but DRC on the same layout, with the crossings listed,
-passed 27 checks and left mutants and the group interval open, and it wrote the record. Its
-only failure was the pending record row that the run itself made stale, since removed. The
-open items, with their figures and causes, are in `signoff/pending`; the excerpts are in
-`signoff/reports`.
+Sign-off verdicts at commit 38cfd8b: `irc_tile` SIGNOFF FAIL, 24 checks passed, failed mutants
+(general draw 24 of 30 and one proved, against 85%) and one gate-level run of `reset_both` from a
+random start. `irc_top` SIGNOFF FAIL, 27 checks passed (DRC, LVS, timing, IR drop, power, bench,
+coverage, the group interval goal), failed the same gate-level run and `levels`, which found no
+run of the tile's own for its GDS because the tile's run was written to another folder, with
+mutants open. The gate-level failures came from the RTL's checks arming after any single reset
+cycle; commit 17b4482 arms them after four (assertions only, the netlists are unchanged), and the
+project's own gate-level runs then pass, but sign-off's has not run again.
 
 ## Open items
 
-- The group interval is 13,326 cycles against 3,600/N (bench, sustained workload, on the
-  second structure's tile interface). The tiles' engine still runs one group at a time and
-  sends its rows only after its whole diagonal block. The second structure's engine (two groups
-  in the tiles, rows streamed, one exponent per column, accumulator sets per kind) is specified
-  and modelled but not built. Earlier attempts are in `runs/throughput.rst`.
-- The tile grew to 40,913 cells at synthesis with the per-slot buffers, and its outline was
-  sized again (core 134.136 x 122.04 um); the top's outline follows. Neither level has been
-  routed on it.
-- A Vt recovery stage follows the timing ECO at both levels (`runs/vt-recovery.rst`). On the
-  first structure's layouts it took the tile's SLVT share from 6.6% to 1.0% and its typical
-  leakage from 43.8 to 18.2 uW, and the top's cells from 9.7% to 0.2% and 55.4 to 10.7 uW, at
-  about 10 ps of setup slack left at each level. Only sign-off's slack and power checks have
-  run on those layouts.
-- The top's repair adds about 12,500 cells to its 23,451 (`runs/top-added-cells.rst`); which
-  of the setup repair's 6,734 buffers setup needs is not yet known.
-- The mutant check catches 24 of 30 in its general draw against 26 on the present RTL. One
-  survivor is proved to change no output by the project's own proof
-  (`make -f scripts/Makefile.checks mutant-equivalence`), since the check's own proof does not
-  run at this size; four have neither a test nor a finished proof, and one only slows the
-  workload (`runs/mutants.rst`).
-- Flat setup across the hierarchy fails at -39.2 ps on the top routed on the resized tile, at
-  the output ports behind a spine branch whose delay cells were chosen for the first tile.
-- Clock skew is now judged as the specification's Clocking section defines it, the spread of
-  arrival over every flop at one corner: 40.3 ps at SS and 41.4 ps at FF on the rebuilt top
-  (`runs/clock-skew.rst`). The older figure of 103.0 ps took the latest late arrival less the
-  earliest early one with the 5% derates, which counts OCV a second time; the check still
-  prints it for information.
-- The sign-off command's mutant check reads a write to a part-select at a variable offset as a
-  shift that Verilator places wrongly, so the tile's engine writes its stores by element of
-  packed arrays (`runs/mutants.rst`).
+- The mutant check catches 25 of 30 in its general draw against 26, and 10 of 20 in its
+  control draw against 14, on the second structure's engine. Survivor 17 is proved to change
+  no output by the project's own proof (`make -f scripts/Makefile.checks mutant-equivalence`),
+  since the check's own proof does not run at this size. The other survivors of the general
+  draw (8, 24, 25, 27) change no output by reading of their lines, without a finished proof;
+  two of the control draw only move the interval within the bench's 5% band, and two were not
+  traced (`runs/mutants.rst`).
+- Flat setup across the hierarchy fails at -5.3 ps (TNS -9.4 ps) on two endpoints of tile 0,
+  whose worst path the tile's own timing gives +27.2 ps. Why flat timing reads that path
+  32.5 ps slower is not found (`runs/runs.rst`). Flat hold passes at +6.9 ps.
+- The tile has 60,931 cells at synthesis, about twice the requirements' estimate of 28,000
+  and 9% over the planned 56,000, within the sign-off bar of 84,000. The second structure's
+  engine is built for one MAC cell, so cell counts at N = 2 and 3 were not taken; the schedule
+  model shows that only N = 1 meets 3,600/N.
+- The top's repair adds cells beyond synthesis (`runs/top-added-cells.rst`, first structure);
+  which of them setup needs has not been tried on the second structure.
+- No `make signoff` has run from a clean checkout on this commit, and no release is made.
 
 ## Documents
 
