@@ -11,3 +11,6 @@ CHECKS_SIMULATE = poppy sim -nospecify --threads $(CHECKS_THREADS) -f {files} --
 # Layout tool session on one script
 PNR_EXE ?= laypnr
 CHECKS_LAYOUT = $(PNR_EXE) -no_init -threads $(CHECKS_THREADS) -exit {script}
+
+# Timer settings of the flat sessions
+CHECKS_FLAT_TIMER = tools/flat_timer.tcl
