@@ -26,6 +26,12 @@ if {[llength $blocks]} {
 }
 puts "flat: linked $::env(FLAT_TOP) with [llength [get_cells -hierarchical *]] cells and [llength $blocks] blocks"
 
+# Apply the timer's settings
+if {[info exists ::env(FLAT_TIMER)] && $::env(FLAT_TIMER) ne ""} {
+  puts "flat: timer settings from $::env(FLAT_TIMER)"
+  source $::env(FLAT_TIMER)
+}
+
 # Read the constraints
 # A built tree lets the port budgets follow the mean clock arrival.
 set ::clock_tree_built $::env(FLAT_CLOCK_TREE_BUILT)
