@@ -9,7 +9,7 @@ from check_common import Tally, run_main, run_planted, run_template, write_cell_
 
 SUMMARY = re.compile(r"\] tile ports: (\d+) groups admitted")
 FIGURES = {"workload": ("group_cycles", "mac_cells")}
-FAULT_RUNS = {"extra_credit": "edges", "hidden_row": "stall"}
+FAULT_RUNS = {"extra_credit": "edges", "hidden_row": "stall", "wrong_block": "gaps"}
 ECHOED_FAILURES = 3
 
 
@@ -54,7 +54,8 @@ def main():
     parser.add_argument("--timeout", type=int, default=600)
     parser.add_argument("--fault", choices=sorted(FAULT_RUNS),
                         help="extra_credit: tile 2's sampler reports one feed credit twice; "
-                             "hidden_row: tile 0's sampler hides the writes of row 31")
+                             "hidden_row: tile 0's sampler hides the writes of row 31; "
+                             "wrong_block: tile 3's sampler shows a y beat of column 1 applied with L(3,0)")
     parser.add_argument("--planted", default="", help="faults to plant first, each in a run of its own")
     args = parser.parse_args()
 

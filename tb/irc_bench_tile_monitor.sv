@@ -38,6 +38,19 @@ module irc_bench_tile_monitor (
   logic [7:0]        piv_out_valid;
   logic [7:0][15:0]  piv_out_tag;
   logic [7:0][1:0]   piv_out_credit;
+  logic [7:0][127:0] piv_in_data;
+
+  // Engine of each tile in the same cycle
+  logic [7:0][1:0]       beat_pop;
+  logic [7:0][1:0][15:0] beat_tag;
+  logic [7:0]            read_push;
+  logic [7:0]            read_slot;
+  logic [7:0][7:0]       read_first_address;
+  logic [7:0][3:0]       read_first_words;
+  logic [7:0][7:0]       read_second_address;
+  logic [7:0][3:0]       read_second_words;
+  logic [7:0]            pair_pop;
+  logic [7:0][127:0]     pair_data;
 
   // Bench signals of the same cycle
   logic armed_sample;
@@ -103,6 +116,14 @@ module irc_bench_tile_monitor (
   // Covariance rows of each tile and slot that have been written to the row panel
   logic [31:0] panel_rows [8][2];
 
+  // Rows of L(J,K) as each tile received them, by slot and column K, and the bank words that each tile's
+  // engine has asked for, in order: a store word as slot, column and word (64 s + 8 K + w), any other as -1
+  logic [127:0] block_rows [8][2][8][4];
+  logic [3:0] block_seen [8][2][8];
+  int read_words [8][$];
+  int beats_applied [8][2];
+  int block_words_checked = 0;
+
   // Figures that the directed runs read
   int busy_passes = 0;
   int full_passes = 0;
@@ -129,6 +150,9 @@ module irc_bench_tile_monitor (
       next_row[tile][slot] = 4 * tile + 4;
       y_columns[tile][slot] = 8'h00;
       panel_rows[tile][slot] = 32'h0;
+      beats_applied[tile][slot] = 0;
+      for (int column = 0; column < 8; column++)
+        block_seen[tile][slot][column] = 4'h0;
     end
     relayed[slot] = 64'h0;
     occupied[slot] = 1'b0;
@@ -145,6 +169,7 @@ module irc_bench_tile_monitor (
       offers_in_flight[tile] = 0;
       offer_pending[tile] = 1'b0;
       offer_late[tile] = 1'b0;
+      read_words[tile].delete();
     end
     clear_slot(0);
     clear_slot(1);
@@ -512,6 +537,131 @@ module irc_bench_tile_monitor (
     end
   endfunction
 
+  // Bank word of a row of the panel, of row r of L(J,K), and of a solve column, in a slot's region
+  function automatic int panel_word(bit slot, int tile, int row);
+    return int'(slot) * SLOT_REGION_WORDS + 2 * (row - 4 * tile);
+  endfunction
+
+  function automatic int store_word(bit slot, int tile, int column);
+    return int'(slot) * SLOT_REGION_WORDS + 2 * (32 - 4 * tile) + 8 * column;
+  endfunction
+
+  function automatic int solve_word(bit slot, int layer);
+    return int'(slot) * SLOT_REGION_WORDS + 64 + 2 * layer;
+  endfunction
+
+  // Hold a beat that the engine applies to the bank reads it starts with: first the row of the beat's own
+  // index or the solve column of its layer, then L(J,K) of the beat's own column K and slot, from the
+  // block's first word. A diagonal row 4J+r needs rows 0 to r-1 of the block, and its own row is the beat.
+  function automatic void apply_beat(int tile, logic [15:0] tag);
+    bit slot;
+    int column;
+    int row;
+    int first;
+    int needed;
+    int words;
+    string beat;
+    slot = tag[14];
+    column = int'(tag[13:11]);
+    row = int'(tag[4:0]);
+    beat = tag[15] ? $sformatf("y column %0d of block %0d, slot %0d", tag[10:8], column, slot)
+                   : $sformatf("row %0d of block %0d, slot %0d", row, column, slot);
+    first = tag[15] ? solve_word(slot, int'(tag[10:8])) : panel_word(slot, tile, row);
+    needed = (tag[15] || row >= 4 * tile + 4) ? 8 : 2 * (row - 4 * tile);
+    words = int'(read_second_words[tile]);
+    beats_applied[tile][slot]++;
+    if (read_slot[tile] != slot)
+      violation($sformatf("tile %0d applied %s with reads of slot %0d", tile, beat, read_slot[tile]));
+    if (int'(read_first_address[tile]) != first || read_first_words[tile] != 4'd2)
+      violation($sformatf("tile %0d applied %s to %0d words from word %0d, expected 2 from word %0d", tile, beat,
+                          read_first_words[tile], read_first_address[tile], first));
+    if (words % 2 != 0 || words < needed || words > 8
+        || (words > 0 && int'(read_second_address[tile]) != store_word(slot, tile, column)))
+      violation($sformatf("tile %0d applied %s with %0d words from word %0d, expected L(%0d,%0d) of the slot, %0d words from word %0d",
+                          tile, beat, words, read_second_address[tile], tile, column, needed,
+                          store_word(slot, tile, column)));
+
+    // Label the words that the engine will take, in the order it takes them
+    for (int word = 0; word < int'(read_first_words[tile]); word++)
+      read_words[tile].push_back(-1);
+    for (int word = 0; word < words; word++)
+      read_words[tile].push_back(64 * int'(slot) + 8 * column + word);
+  endfunction
+
+  // Compare each word of L(J,K) that an engine takes with the row that the tile received for it
+  function automatic void check_block_word(int tile, int label, logic [63:0] data);
+    bit slot;
+    int column;
+    int row;
+    bit half;
+    logic [63:0] expected;
+    slot = label / 64;
+    column = (label / 8) % 8;
+    row = (label % 8) / 2;
+    half = label % 2;
+    block_words_checked++;
+    if (!block_seen[tile][slot][column][row]) begin
+      violation($sformatf("tile %0d took word %0d of L(%0d,%0d) in slot %0d before row %0d of block %0d reached it",
+                          tile, label % 8, tile, column, slot, 4 * tile + row, column));
+      return;
+    end
+    expected = block_rows[tile][slot][column][row][64 * half +: 64];
+    if (data !== expected)
+      violation($sformatf("tile %0d took word %0d of L(%0d,%0d) in slot %0d as %h, row %0d of block %0d carried %h",
+                          tile, label % 8, tile, column, slot, data, 4 * tile + row, column, expected));
+  endfunction
+
+  // Every pivot beat must be applied with the stored block of its own column and slot
+  function automatic void watch_blocks();
+    logic [15:0] tag;
+    int label;
+    bit applied;
+    for (int tile = 0; tile < 8; tile++) begin
+
+      // Keep the rows of L(J,K) that reach the tile
+      tag = piv_in_tag[tile];
+      if (piv_in_valid[tile] && !tag[15] && int'(tag[4:2]) == tile) begin
+        block_rows[tile][tag[14]][tag[13:11]][tag[1:0]] = piv_in_data[tile];
+        block_seen[tile][tag[14]][tag[13:11]][tag[1:0]] = 1'b1;
+      end
+
+      // Words taken by the engine, two a pair
+      if (pair_pop[tile]) begin
+        for (int half = 0; half < 2; half++) begin
+          if (read_words[tile].size() == 0) begin
+            violation($sformatf("tile %0d took a pair of bank words with none requested", tile));
+            break;
+          end
+          label = read_words[tile].pop_front();
+          if (label >= 0)
+            check_block_word(tile, label, pair_data[tile][64 * half +: 64]);
+        end
+      end
+
+      // Beats taken from the receive buffers, where rows above the tile's panel are dropped
+      applied = 1'b0;
+      for (int s = 0; s < 2; s++) begin
+        if (!beat_pop[tile][s])
+          continue;
+        tag = beat_tag[tile][s];
+        if (!tag[15] && int'(tag[4:0]) < 4 * tile)
+          continue;
+        if (tag[14] != s[0])
+          violation($sformatf("tile %0d took beat %h from its receive buffer of slot %0d", tile, tag, s));
+        if (!read_push[tile] || applied) begin
+          violation($sformatf("tile %0d took beat %h from its receive buffer without the reads of its update", tile, tag));
+          continue;
+        end
+        apply_beat(tile, tag);
+        applied = 1'b1;
+      end
+      if (read_push[tile] && !applied) begin
+        for (int word = 0; word < int'(read_first_words[tile]) + int'(read_second_words[tile]); word++)
+          read_words[tile].push_back(-1);
+      end
+    end
+  endfunction
+
   // Tile 7 may already hold the grant of the next group's block, which waits for that group's NOISE word
   function automatic bit early_grant(int tile, int slot);
     return tile == 7 && grant_left[tile][slot] == WEIGHT_COLUMNS && next_grant_tile == 6;
@@ -540,6 +690,9 @@ module irc_bench_tile_monitor (
       if (grant_left[tile][slot] != 0 && !early_grant(tile, slot))
         violation($sformatf("grant to tile %0d slot %0d dropped with %0d beats left", tile, slot,
                             grant_left[tile][slot]));
+      if (beats_applied[tile][slot] != tile * (40 - 4 * tile))
+        violation($sformatf("tile %0d applied %0d pivot beats of slot %0d, expected %0d", tile,
+                            beats_applied[tile][slot], slot, tile * (40 - 4 * tile)));
     end
     if (relayed[slot] != RELAYED_COLUMNS)
       violation($sformatf("columns relayed for slot %0d: %h, expected every column of blocks 1 to 7",
@@ -549,8 +702,9 @@ module irc_bench_tile_monitor (
 
   // Print what the directed runs reached
   function automatic void report();
-    note($sformatf("tile ports: %0d groups admitted, %0d CHAN words passed a full tile 0, %0d words passed a full tile that they do not address, %0d younger first ports met an open covariance, feed buffers full %0d and %0d times in slots 0 and 1",
-                   admitted, busy_passes, full_passes, store_overlaps, full_buffers[0], full_buffers[1]));
+    note($sformatf("tile ports: %0d groups admitted, %0d CHAN words passed a full tile 0, %0d words passed a full tile that they do not address, %0d younger first ports met an open covariance, feed buffers full %0d and %0d times in slots 0 and 1, %0d words of L(J,K) compared",
+                   admitted, busy_passes, full_passes, store_overlaps, full_buffers[0], full_buffers[1],
+                   block_words_checked));
   endfunction
 
   // Check that nothing is left in flight once every group has left
@@ -634,6 +788,17 @@ module irc_bench_tile_monitor (
       piv_out_valid[tile] = tile_samples[tile].piv_out_valid;
       piv_out_tag[tile] = tile_samples[tile].piv_out_tag;
       piv_out_credit[tile] = tile_samples[tile].piv_out_credit;
+      piv_in_data[tile] = tile_samples[tile].piv_in_data;
+      beat_pop[tile] = tile_samples[tile].beat_pop;
+      beat_tag[tile] = tile_samples[tile].beat_tag;
+      read_push[tile] = tile_samples[tile].read_push;
+      read_slot[tile] = tile_samples[tile].read_slot;
+      read_first_address[tile] = tile_samples[tile].read_first_address;
+      read_first_words[tile] = tile_samples[tile].read_first_words;
+      read_second_address[tile] = tile_samples[tile].read_second_address;
+      read_second_words[tile] = tile_samples[tile].read_second_words;
+      pair_pop[tile] = tile_samples[tile].pair_pop;
+      pair_data[tile] = tile_samples[tile].pair_data;
     end
     tile_rst_n = tile_samples[0].rst_n;
   endfunction
@@ -652,6 +817,7 @@ module irc_bench_tile_monitor (
       watch_feed();
       watch_banks();
       watch_results();
+      watch_blocks();
       watch_chain();
       if (wgt_taken_last) begin
         if (leaving_slots.size() == 0)

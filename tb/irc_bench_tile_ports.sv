@@ -28,7 +28,20 @@ bind irc_tile irc_bench_tile_probe u_bench_probe (
   .piv_in_credit    (piv_in_credit),
   .piv_out_valid    (piv_out_valid),
   .piv_out_tag      (piv_out_tag),
-  .piv_out_credit   (piv_out_credit)
+  .piv_out_credit   (piv_out_credit),
+  .piv_in_data      (piv_in_data),
+
+  // Beats that the engine takes from the receive buffers, and the bank reads of the operations it starts
+  .beat_pop            (beat_pop),
+  .beat_tag            (beat_tag),
+  .read_push           (read_push),
+  .read_slot           (read_slot),
+  .read_first_address  (read_first_address),
+  .read_first_words    (read_first_words),
+  .read_second_address (read_second_address),
+  .read_second_words   (read_second_words),
+  .pair_pop            (pair_pop),
+  .pair_data           (pair_data)
 );
 
 // Check them beside the bench
