@@ -8,9 +8,15 @@ import re
 from check_common import Tally, run_main, run_planted, run_template, write_cell_models, write_file_list
 
 SUMMARY = re.compile(r"\] tile ports: (\d+) groups admitted")
-FIGURES = {"workload": ("group_cycles", "mac_cells")}
+TILES = 8
+OCCUPANCY = tuple(f"occupancy_tile{tile}" for tile in range(TILES))
+FIGURES = {"workload": ("group_cycles", "mac_cells") + OCCUPANCY}
 FAULT_RUNS = {"extra_credit": "edges", "hidden_row": "stall", "wrong_block": "gaps"}
 ECHOED_FAILURES = 3
+
+# Occupancy per group of tiles 0 to 7 at N = 1 on the sustained workload, from the schedule model
+# (python3 model/schedule.py --cells 1, relay credit on relay, at d642940)
+MODEL_OCCUPANCY = (3198, 3140, 3146, 3135, 3095, 2879, 2524, 2047)
 
 
 # Lines of one run's log
@@ -21,7 +27,7 @@ def read_run(log):
     port_failures = []
     errors = 0
     admitted = None
-    figures = set()
+    figures = {}
     with open(log, errors="replace") as handle:
         for line in handle:
             line = line.rstrip()
@@ -37,8 +43,26 @@ def read_run(log):
             if match:
                 admitted = int(match.group(1))
             if line.startswith("FIGURE "):
-                figures.add(line.split()[1])
+                fields = line.split()
+                figures[fields[1]] = int(fields[2]) if len(fields) > 2 and fields[2].lstrip("-").isdigit() else None
     return verdict, failures, port_failures, errors, admitted, figures
+
+
+# Compare each tile's occupancy with the schedule model's, and hold the busiest tile to the bar
+def compare_occupancy(tally, figures, limit):
+    measured = [figures.get(name) for name in OCCUPANCY]
+    if None in measured:
+        return
+    tally.expect("workload: occupancy measured at N = 1, where the schedule model's figures hold",
+                 figures.get("mac_cells") == 1, f"MAC cells {figures.get('mac_cells')}")
+    print("occupancy per group on the workload, cycles:", flush=True)
+    print(f"  {'tile':>4} {'model':>6} {'RTL':>6}  difference", flush=True)
+    for tile, (model, rtl) in enumerate(zip(MODEL_OCCUPANCY, measured)):
+        print(f"  {tile:>4} {model:>6} {rtl:>6} {rtl - model:>+6} ({100 * (rtl - model) / model:+.1f}%)", flush=True)
+    busiest = max(measured)
+    tile = measured.index(busiest)
+    tally.expect(f"workload: busiest tile occupied at most {limit} cycles a group",
+                 busiest <= limit, f"tile {tile} at {busiest}")
 
 
 def main():
@@ -56,6 +80,8 @@ def main():
                         help="extra_credit: tile 2's sampler reports one feed credit twice; "
                              "hidden_row: tile 0's sampler hides the writes of row 31; "
                              "wrong_block: tile 3's sampler shows a y beat of column 1 applied with L(3,0)")
+    parser.add_argument("--occupancy-limit", type=int, default=3400,
+                        help="cycles a group that the busiest tile may be occupied on the workload")
     parser.add_argument("--planted", default="", help="faults to plant first, each in a run of its own")
     args = parser.parse_args()
 
@@ -121,7 +147,9 @@ def main():
         tally.expect(f"{run}: tile port summary printed", admitted is not None and admitted > 0,
                      f"groups admitted {admitted}, see {log}")
         for figure in FIGURES.get(run, ()):
-            tally.expect(f"{run}: FIGURE {figure} printed", figure in figures, f"see {log}")
+            tally.expect(f"{run}: FIGURE {figure} printed", figures.get(figure) is not None, f"see {log}")
+        if run == "workload":
+            compare_occupancy(tally, figures, args.occupancy_limit)
 
     tally.close()
 

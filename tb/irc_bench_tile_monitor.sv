@@ -51,6 +51,11 @@ module irc_bench_tile_monitor (
   logic [7:0][3:0]       read_second_words;
   logic [7:0]            pair_pop;
   logic [7:0][127:0]     pair_data;
+  logic [7:0]            engine_issue;
+  logic [7:0]            engine_issue_slot;
+  logic [7:0][7:0]       engine_held;
+  logic [7:0][7:0]       engine_word_wait;
+  logic [7:0][7:0]       engine_slot;
 
   // Bench signals of the same cycle
   logic armed_sample;
@@ -124,6 +129,13 @@ module irc_bench_tile_monitor (
   int beats_applied [8][2];
   int block_words_checked = 0;
 
+  // Occupancy of each tile by group: cycles with a product issued, cycles in which a set is held by an
+  // operation that is not a covariance row waiting for its SNAP word, and cycles of such waits alone
+  localparam int COUNTED_GROUPS = 64;
+  real occupancy [8][COUNTED_GROUPS];
+  real waiting [8][COUNTED_GROUPS];
+  int issued [8][COUNTED_GROUPS];
+
   // Figures that the directed runs read
   int busy_passes = 0;
   int full_passes = 0;
@@ -170,6 +182,11 @@ module irc_bench_tile_monitor (
       offer_pending[tile] = 1'b0;
       offer_late[tile] = 1'b0;
       read_words[tile].delete();
+      for (int group = 0; group < COUNTED_GROUPS; group++) begin
+        occupancy[tile][group] = 0.0;
+        waiting[tile][group] = 0.0;
+        issued[tile][group] = 0;
+      end
     end
     clear_slot(0);
     clear_slot(1);
@@ -662,6 +679,44 @@ module irc_bench_tile_monitor (
     end
   endfunction
 
+  // Group that a slot holds, or -1
+  function automatic int slot_group(bit slot);
+    return occupied[slot] && admission[slot] < COUNTED_GROUPS ? admission[slot] : -1;
+  endfunction
+
+  // Share each cycle of a tile out as the schedule model does: to the group of an issued product, else
+  // among the operations holding sets, leaving out covariance rows waiting for a SNAP word, else to waits
+  function automatic void watch_occupancy();
+    logic [7:0] stalled;
+    logic [7:0] sharing;
+    int group;
+    real share;
+    for (int tile = 0; tile < 8; tile++) begin
+      if (engine_issue[tile]) begin
+        group = slot_group(engine_issue_slot[tile]);
+        if (group >= 0) begin
+          occupancy[tile][group] += 1.0;
+          issued[tile][group]++;
+        end
+        continue;
+      end
+      stalled = engine_held[tile] & ~engine_word_wait[tile];
+      sharing = stalled != 8'h00 ? stalled : engine_held[tile];
+      if (sharing == 8'h00)
+        continue;
+      share = 1.0 / real'($countones(sharing));
+      for (int set = 0; set < 8; set++) begin
+        group = slot_group(engine_slot[tile][set]);
+        if (!sharing[set] || group < 0)
+          continue;
+        if (stalled != 8'h00)
+          occupancy[tile][group] += share;
+        else
+          waiting[tile][group] += share;
+      end
+    end
+  endfunction
+
   // Tile 7 may already hold the grant of the next group's block, which waits for that group's NOISE word
   function automatic bit early_grant(int tile, int slot);
     return tile == 7 && grant_left[tile][slot] == WEIGHT_COLUMNS && next_grant_tile == 6;
@@ -705,6 +760,40 @@ module irc_bench_tile_monitor (
     note($sformatf("tile ports: %0d groups admitted, %0d CHAN words passed a full tile 0, %0d words passed a full tile that they do not address, %0d younger first ports met an open covariance, feed buffers full %0d and %0d times in slots 0 and 1, %0d words of L(J,K) compared",
                    admitted, busy_passes, full_passes, store_overlaps, full_buffers[0], full_buffers[1],
                    block_words_checked));
+    if (test_name == "workload")
+      report_occupancy();
+  endfunction
+
+  // Average each tile's occupancy over the steady groups, leaving out the first third, which fill the
+  // slots, and the last group, which runs alone, as the schedule model does
+  function automatic void report_occupancy();
+    int first;
+    int last;
+    real total;
+    real waits;
+    real products;
+    first = admitted / 3 > 1 ? admitted / 3 : 1;
+    last = admitted - 2;
+    if (last < first || last >= COUNTED_GROUPS) begin
+      violation($sformatf("no steady groups to measure occupancy over, %0d admitted", admitted));
+      return;
+    end
+    for (int tile = 0; tile < 8; tile++) begin
+      total = 0.0;
+      waits = 0.0;
+      products = 0.0;
+      for (int group = first; group <= last; group++) begin
+        total += occupancy[tile][group];
+        waits += waiting[tile][group];
+        products += real'(issued[tile][group]);
+      end
+      total /= real'(last - first + 1);
+      waits /= real'(last - first + 1);
+      products /= real'(last - first + 1);
+      note($sformatf("tile ports: tile %0d occupied %0.1f cycles a group over groups %0d to %0d: %0.1f issue, %0.1f held, %0.1f waits",
+                     tile, total, first, last, products, total - products, waits));
+      $display("FIGURE occupancy_tile%0d %0d", tile, int'(total));
+    end
   endfunction
 
   // Check that nothing is left in flight once every group has left
@@ -799,6 +888,11 @@ module irc_bench_tile_monitor (
       read_second_words[tile] = tile_samples[tile].read_second_words;
       pair_pop[tile] = tile_samples[tile].pair_pop;
       pair_data[tile] = tile_samples[tile].pair_data;
+      engine_issue[tile] = tile_samples[tile].engine_issue;
+      engine_issue_slot[tile] = tile_samples[tile].engine_issue_slot;
+      engine_held[tile] = tile_samples[tile].engine_held;
+      engine_word_wait[tile] = tile_samples[tile].engine_word_wait;
+      engine_slot[tile] = tile_samples[tile].engine_slot;
     end
     tile_rst_n = tile_samples[0].rst_n;
   endfunction
@@ -818,6 +912,7 @@ module irc_bench_tile_monitor (
       watch_banks();
       watch_results();
       watch_blocks();
+      watch_occupancy();
       watch_chain();
       if (wgt_taken_last) begin
         if (leaving_slots.size() == 0)

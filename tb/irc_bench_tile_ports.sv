@@ -41,7 +41,19 @@ bind irc_tile irc_bench_tile_probe u_bench_probe (
   .read_second_address (read_second_address),
   .read_second_words   (read_second_words),
   .pair_pop            (pair_pop),
-  .pair_data           (pair_data)
+  .pair_data           (pair_data),
+
+  // Products issued and accumulator sets held
+  // Sets 0 and 1 hold covariance rows only, which wait in the issue state for their next SNAP word.
+  .engine_issue      (u_engine.issue_valid),
+  .engine_issue_slot (u_engine.ctx_slot[u_engine.issue_context]),
+  .engine_held       ({u_engine.ctx_state[7] != u_engine.CTX_IDLE, u_engine.ctx_state[6] != u_engine.CTX_IDLE,
+                       u_engine.ctx_state[5] != u_engine.CTX_IDLE, u_engine.ctx_state[4] != u_engine.CTX_IDLE,
+                       u_engine.ctx_state[3] != u_engine.CTX_IDLE, u_engine.ctx_state[2] != u_engine.CTX_IDLE,
+                       u_engine.ctx_state[1] != u_engine.CTX_IDLE, u_engine.ctx_state[0] != u_engine.CTX_IDLE}),
+  .engine_word_wait  ({6'd0, u_engine.ctx_state[1] == u_engine.CTX_ISSUE, u_engine.ctx_state[0] == u_engine.CTX_ISSUE}),
+  .engine_slot       ({u_engine.ctx_slot[7], u_engine.ctx_slot[6], u_engine.ctx_slot[5], u_engine.ctx_slot[4],
+                       u_engine.ctx_slot[3], u_engine.ctx_slot[2], u_engine.ctx_slot[1], u_engine.ctx_slot[0]})
 );
 
 // Check them beside the bench

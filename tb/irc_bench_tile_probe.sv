@@ -40,6 +40,11 @@ package irc_bench_tile_pkg;
     logic [3:0]   read_second_words;
     logic         pair_pop;
     logic [127:0] pair_data;
+    logic         engine_issue;
+    logic         engine_issue_slot;
+    logic [7:0]   engine_held;
+    logic [7:0]   engine_word_wait;
+    logic [7:0]   engine_slot;
   } tile_sample_t;
 
   tile_sample_t tile_samples [8];
@@ -85,7 +90,12 @@ module irc_bench_tile_probe (
   input  logic [7:0]   read_second_address,
   input  logic [3:0]   read_second_words,
   input  logic         pair_pop,
-  input  logic [127:0] pair_data
+  input  logic [127:0] pair_data,
+  input  logic         engine_issue,
+  input  logic         engine_issue_slot,
+  input  logic [7:0]   engine_held,
+  input  logic [7:0]   engine_word_wait,
+  input  logic [7:0]   engine_slot
 );
 
   import irc_bench_tile_pkg::*;
@@ -199,7 +209,12 @@ module irc_bench_tile_probe (
       read_second_address: second_address,
       read_second_words: read_second_words,
       pair_pop: pair_pop,
-      pair_data: pair
+      pair_data: pair,
+      engine_issue: engine_issue,
+      engine_issue_slot: engine_issue_slot,
+      engine_held: engine_held,
+      engine_word_wait: engine_word_wait,
+      engine_slot: engine_slot
     };
     tile_sample_count[tile_index]++;
   end
