@@ -237,3 +237,48 @@ table of runs). With it, ``python3 model/schedule.py --check`` gives at
 N = 1 an interval of 3,237 cycles (single groups 3,100 to 3,477), a latency
 of 6,588 and a busiest tile of 3,198, and ``--robustness`` passes at
 N = 1, 2 and 3. At N = 2 and 3 the intervals are 2,523 and 2,517.
+
+Occupancy of the RTL
+--------------------
+
+The tile port check measures each tile's occupancy on the bench's sustained
+workload, counted as the model counts it. A cycle in which the MAC cell takes
+a product goes to the group of that product. Otherwise the cycle goes to the
+operations that hold an accumulator set, leaving out covariance rows that
+wait for their next SNAP word, and when only such rows hold sets it counts as
+a wait. Each tile's figure is the mean over groups 2 to 6 of the eight, since
+the first groups fill the slots and the last one runs alone. The check prints
+one ``FIGURE occupancy_tileJ`` line a tile and fails only when the busiest
+tile is above the specification's 3,400 cycles a group.
+
+You reproduce it with ``make checks-ports CHECKS_THREADS=4`` (run
+``workload``). The RTL figures below were measured at commit b1c500e, whose
+RTL is that of 17b4482. The model figures come from
+``python3 model/schedule.py --cells 1`` at d642940, sixteen groups with the
+relay credit returned on relay, as in the RTL. Held is occupancy less issue.
+
+====  =====  =====  ==========  =====  =====  ===========  ===========
+Tile  Model  RTL    Difference  Issue  Held   Held, model  Waits (RTL)
+====  =====  =====  ==========  =====  =====  ===========  ===========
+0     3,198  3,318  +120        2,820  498    378          4
+1     3,140  3,279  +139        3,012  267    128          13
+2     3,146  3,279  +133        3,076  203    70           18
+3     3,135  3,264  +129        3,012  252    123          48
+4     3,095  3,205  +110        2,820  386    275          80
+5     2,879  2,998  +119        2,500  498    379          221
+6     2,524  2,673  +149        2,052  621    472          349
+7     2,047  2,263  +216        1,476  787    571          391
+====  =====  =====  ==========  =====  =====  ===========  ===========
+
+The RTL issues exactly the model's products at every tile, the plan's MAC
+table, so the whole difference lies in cycles in which an operation holds
+its set without issuing. The RTL spends 110 to 216 cycles a group more there
+than the model (3.6 to 10.6%), in line with its interval of 3,329 cycles
+against the model's 3,237. The busiest tile is tile 0 in both, at 3,318
+against the model's 3,198, which leaves 82 cycles (2.4%) of the
+specification's 3,400 for lost arbitration instead of 202.
+
+The model run on the workload's eight groups gives 3,191 at tile 0 and stays
+within 35 cycles of the sixteen-group figures at every tile, so the shorter
+run does not explain the difference. The check does not split the RTL's
+occupancy by phase, and it has run on the one workload case and seed only.
