@@ -304,8 +304,13 @@ yet.
      - medium
      - Every ``L(J,K)`` is kept in the slot's bank region at a fixed word
        for as long as its column passes (up to seven blocks at tile 7).
-     - Planned: assertion that every pivot beat is applied with the block
-       of its own column and slot; bench runs bit-exact.
+     - Tile port check (``make checks-ports``). In each of its runs every
+       pivot beat that a tile applies must read the row of its own index,
+       or the solve column of its layer, and then ``L(J,K)`` of its own
+       column and slot from word ``2 (32 - 4J) + 8K`` of the slot's
+       region. Every word of ``L(J,K)`` taken must equal the row that
+       reached the tile on the chain (3,920 words a group). Bench runs
+       bit-exact.
    * - U1
      - The interface document gave one ``wgt_exponent`` per block, so a
        testbench written from it rejects per-column exponents.
