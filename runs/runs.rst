@@ -142,9 +142,10 @@ output cone stays at the east edge, now with ``wgt_valid``'s reset gate.
 On the last layout the own checks pass but flat setup, at -5.3 ps (TNS
 -9.4 ps) on two endpoints of tile 0, whose worst path the tile's own timing
 gives +27.2 ps (one slow-corner session on the tile's final database and
-SPEF). Why flat timing reads that path 32.5 ps slower is not found; on an
-earlier layout two full adders of one path read 11 and 13 ps slower flat
-than in the tile alone, with the same cells and loads. Flat hold is +6.9 ps.
+SPEF). The 32.5 ps were the layout tool's joint-input delay model, which
+slows gates whose inputs switch in overlapping windows and which sign-off's
+timer does not have. With it off in the flat sessions, flat setup is
++16.3 ps and the path +27.3 ps (``flat-timing.rst``). Flat hold is +6.9 ps.
 
 The sign-off rows of commit 38cfd8b are the whole runs on those layouts
 (excerpts in ``signoff/reports``). The tile passed 24 checks and failed its
@@ -157,7 +158,8 @@ Records of the decisions: ``numerics-accuracy.rst`` (covariance shift, noise
 term, and the block and column exponent rules), ``tile-size.rst`` (MAC cells
 per tile), ``throughput.rst`` (group interval), ``schedule.rst`` (the cycle
 schedule of the second structure), ``mutants.rst`` (mutant check),
-``clock-skew.rst`` (the skew measure at SS and FF), ``vt-recovery.rst`` (Vt
+``clock-skew.rst`` (the skew measure at SS and FF), ``flat-timing.rst``
+(flat against tile-alone timing), ``vt-recovery.rst`` (Vt
 recovery and leakage before and after) and ``top-added-cells.rst`` (what the
 top's repair adds). The sign-off excerpts are in
 ``signoff/reports``.
