@@ -72,7 +72,9 @@
       "+test=reset_reg",
       "+test=reset_both",
       "+test=regs",
-      "+test=workload"
+      "+test=workload",
+      "+test=stall",
+      "+test=gaps"
     ],
     "timescale": "1ns/1ps"
   },
