@@ -74,7 +74,8 @@
       "+test=regs",
       "+test=workload",
       "+test=stall",
-      "+test=gaps"
+      "+test=gaps",
+      "+test=pivots"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1,6 +1,7 @@
 # Bench case generator
 
 import argparse
+import math
 import os
 
 import numpy as np
@@ -118,6 +119,49 @@ def group_muted(rng):
     return quantize(real + 1j * imag), 1 << 8, random_channel(rng)
 
 
+def tie_pivots():
+    # Take every pivot of [2^14, 2^15) whose 28 bits below t lie within 2^21 above the rounding tie
+    # and whose rm moves when t does, so that a carry lost while t is formed shows in the weights
+    pivots = []
+    for d in range(1 << 14, 1 << 15):
+        rm, rs = irc_model.rsqrt(d)
+        y0 = irc_model.RSQRT_TABLE[d >> 9]
+        square = d * y0 * y0
+        above = square % (1 << 28) - (1 << 27)
+        t = irc_model.rshr(square, 28)
+        if rs == 0 and 0 <= above < (1 << 21) and irc_model.rshr(y0 * (3 * (1 << 15) - t + 1), 16) != rm:
+            pivots.append(d)
+    return pivots
+
+
+def group_pivots(rng, pivots):
+    # Put chosen pivots on a diagonal covariance: ports 0 to 11 each sound in one snapshot of their
+    # own, and a noise term of the lowest pivot times 2^16 sets er = 0 and cs = 16
+    lowest = min(pivots)
+    noise = lowest << 16
+    residuals = [[(0, 0)] * SNAPSHOTS for _ in range(PORTS)]
+    for port, pivot in enumerate(sorted(pivots)[1:]):
+        power = (pivot - lowest) << 16
+        real = math.isqrt(power)
+        imag = math.isqrt(power - real * real)
+        signs = rng.choice([-1, 1], 2)
+        residuals[port] = [(0, 0)] * SNAPSHOTS
+        residuals[port][port] = (int(signs[0]) * real, int(signs[1]) * imag)
+    return residuals, noise, random_channel(rng)
+
+
+def pivot_groups(count):
+    # Spread the tie pivots over groups of one noise pivot and 12 port pivots
+    pivots = tie_pivots()
+    chunks = [pivots[index:index + 13] for index in range(0, len(pivots), 13)]
+    kinds = []
+    for chunk in chunks[:count]:
+        def group_tie_pivots(rng, chunk=chunk):
+            return group_pivots(rng, chunk)
+        kinds.append(group_tie_pivots)
+    return kinds
+
+
 def group_layer_spread(rng):
     # Take the layers from 0 dB down to 30 dB, as the accuracy record does
     import accuracy
@@ -136,6 +180,7 @@ CASES = [
     ("muted", 505, [group_muted, group_muted]),
     ("workload", 606, [group_traffic] * 8),
     ("resets", 707, [group_traffic] * 6),
+    ("pivots", 808, pivot_groups(4)),
 ]
 
 
