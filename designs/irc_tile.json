@@ -74,8 +74,7 @@
       "+test=regs",
       "+test=workload",
       "+test=stall",
-      "+test=gaps",
-      "+test=pivots"
+      "+test=gaps"
     ],
     "timescale": "1ns/1ps"
   },

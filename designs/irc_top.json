@@ -81,8 +81,7 @@
       "+test=regs",
       "+test=workload",
       "+test=stall",
-      "+test=gaps",
-      "+test=pivots"
+      "+test=gaps"
     ],
     "timescale": "1ns/1ps"
   },

@@ -176,11 +176,10 @@ CASES = [
                      group_layer_spread]),
     ("inflight", 303, [group_traffic] * 4),
     ("edges", 404, [group_all_zero, group_zero_noise_term, group_full_noise_term, group_full_scale_interferer,
-                    group_saturating, group_strong]),
+                    group_saturating, group_strong] + pivot_groups(4)),
     ("muted", 505, [group_muted, group_muted]),
     ("workload", 606, [group_traffic] * 8),
     ("resets", 707, [group_traffic] * 6),
-    ("pivots", 808, pivot_groups(4)),
 ]
 
 

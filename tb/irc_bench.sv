@@ -1082,7 +1082,6 @@ module irc_bench;
       "reset_clk", "reset_reg", "reset_both": case_name = "resets";
       "stall": case_name = "inflight";
       "gaps": case_name = "random";
-      "pivots": case_name = "pivots";
       default: case_name = "";
     endcase
     $display("[%s] Landler-IRC bench, case %s", name, case_name);
@@ -1103,7 +1102,6 @@ module irc_bench;
         "reset_both": run_reset_both();
         "stall": run_stall();
         "gaps": run_gaps();
-        "pivots": run_stream(0, 0, 1, 0);
         default: ;
       endcase
     end
