@@ -40,6 +40,98 @@ PROOFS = [
         "boxes": ["irc_tile", "fakeram_256x64", "fakeram7_128x64"],
         "holds": "send_permit never rises while send_active and issue_finished are both low",
     },
+    {
+        "survivor": "tile 8",
+        "mutant": "rtl/tile/irc_tile_gated_array.sv:30: reset value 4, not 0, of entry 4 of slot 1's receive buffer",
+        "top": "irc_tile",
+        "parameters": [],
+        "sources": COMMON + TILE,
+        "probed": "rtl/tile/irc_tile_chain.sv",
+        "declarations": [
+            "logic [2:0] proof_write;",
+            "logic [2:0] proof_read;",
+            "logic [3:0] proof_count;",
+            "logic       proof_written;",
+            "always_ff @(posedge clk) begin",
+            "  if (reset) begin",
+            "    proof_write   <= '0;",
+            "    proof_read    <= '0;",
+            "    proof_count   <= '0;",
+            "    proof_written <= 1'b0;",
+            "  end else begin",
+            "    if (buffer_push[1])",
+            "      proof_write <= proof_write + 3'd1;",
+            "    if (buffer_pop[1])",
+            "      proof_read <= proof_read + 3'd1;",
+            "    proof_count <= proof_count + {3'd0, buffer_push[1]} - {3'd0, buffer_pop[1]};",
+            "    if (buffer_push[1] && (proof_write == 3'd4))",
+            "      proof_written <= 1'b1;",
+            "  end",
+            "end",
+        ],
+        "bad": "(proof_count != 4'd0) & (proof_read == 3'd4) & ~proof_written",
+        "witness": "~proof_written",
+        "boxes": ["irc_tile_mac_cell", "irc_tile_post_lane", "irc_tile_rsqrt"],
+        "holds": "entry 4 of slot 1's receive buffer heads a non-empty buffer only after its first write",
+    },
+    {
+        "survivor": "tile 14",
+        "mutant": "rtl/tile/irc_tile_engine.sv:1762: scan_kind stuck at 0 in the result write of ctx_scan[6]",
+        "top": "irc_tile_engine",
+        "parameters": [],
+        "sources": COMMON + TILE,
+        "probed": "rtl/tile/irc_tile_engine.sv",
+        "declarations": [
+            "logic proof_stale;",
+            "always_ff @(posedge clk) begin",
+            "  if (reset)",
+            "    proof_stale <= 1'b0;",
+            "  else if (result_valid && result_pair && (result_context == 3'd6))",
+            "    proof_stale <= scan_kind(result_chain ? result_chain_kind : ctx_kind[6]);",
+            "  else if ((ctx_state[6] == CTX_GAIN) || (start_valid && !start_send && (start_context == 3'd6)))",
+            "    proof_stale <= 1'b0;",
+            "end",
+        ],
+        "bad": "proof_stale & (ctx_state[6] != CTX_IDLE)",
+        "witness": "~proof_stale",
+        "boxes": ["irc_tile_mac_cell", "irc_tile_post_lane", "irc_tile_rsqrt"],
+        "holds": "the value that the mutant writes differently stays only while context 6 is idle, and its start overwrites it",
+    },
+    {
+        "survivor": "tile 23",
+        "mutant": "rtl/tile/irc_tile_engine.sv:1615: reset value 4, not 0, of ctx_column[3]",
+        "top": "irc_tile_engine",
+        "parameters": [],
+        "sources": COMMON + TILE,
+        "probed": "rtl/tile/irc_tile_engine.sv",
+        "declarations": [
+            "logic proof_stale;",
+            "always_ff @(posedge clk) begin",
+            "  if (reset)",
+            "    proof_stale <= 1'b1;",
+            "  else if (start_valid && !start_send && (start_context == 3'd3))",
+            "    proof_stale <= 1'b0;",
+            "end",
+        ],
+        "bad": "proof_stale & ((ctx_state[3] != CTX_IDLE) | (result_valid & (result_context == 3'd3))"
+               " | (held_valid & (held_context == 3'd3)))",
+        "witness": "~proof_stale",
+        "boxes": ["irc_tile_mac_cell", "irc_tile_post_lane", "irc_tile_rsqrt"],
+        "holds": "context 3 is idle, and neither a result nor a held product names it, until its first start rewrites ctx_column[3]",
+    },
+    {
+        "survivor": "tile 28",
+        "mutant": "rtl/tile/irc_tile_engine.sv:1689: CTX_DRAIN case match stuck at 1 for ctx_fixup_shift[7]",
+        "top": "irc_tile_engine",
+        "parameters": [],
+        "sources": COMMON + TILE,
+        "probed": "rtl/tile/irc_tile_engine.sv",
+        "declarations": [],
+        "bad": "held_valid & held_last & (held_context == 3'd7) & (ctx_state[7] != CTX_DRAIN)",
+        "witness": "ctx_state[7] != CTX_DRAIN",
+        "boxes": ["irc_tile_mac_cell", "irc_tile_post_lane", "irc_tile_rsqrt"],
+        "holds": "context 7's last product of a step is held only while the context is in CTX_DRAIN",
+    },
 ]
 
 
@@ -115,20 +207,20 @@ def check(aiger, log, timeout):
 def main():
     parser = argparse.ArgumentParser(description="Prove mutant survivors equal to the original RTL")
     parser.add_argument("--work", default="build/mutants/equivalence")
-    parser.add_argument("--survivors", default="", help="comma-separated survivor numbers, default all")
+    parser.add_argument("--survivors", default="", help="comma-separated survivors (17, or 'tile 8' for the tile's draw), default all")
     parser.add_argument("--timeout", type=int, default=1200, help="seconds for each proof")
     args = parser.parse_args()
 
-    chosen = [int(value) for value in args.survivors.split(",") if value]
+    chosen = [value.strip() for value in args.survivors.split(",") if value.strip()]
     passed = 0
     failed = 0
     for proof in PROOFS:
-        if chosen and proof["survivor"] not in chosen:
+        if chosen and str(proof["survivor"]) not in chosen:
             continue
-        folder = os.path.join(ROOT, args.work, "survivor_%d" % proof["survivor"])
+        folder = os.path.join(ROOT, args.work, "survivor_%s" % str(proof["survivor"]).replace(" ", "_"))
         shutil.rmtree(folder, ignore_errors=True)
         os.makedirs(folder)
-        print("survivor %d: %s" % (proof["survivor"], proof["mutant"]), flush=True)
+        print("survivor %s: %s" % (proof["survivor"], proof["mutant"]), flush=True)
 
         # Check that the proof signal is wired, then prove the property
         verdicts = {}
@@ -139,10 +231,10 @@ def main():
             print("  %s: %s (expected %s)" % (name, verdicts[name], expected), flush=True)
         if verdicts["witness"] == "reached" and verdicts["proof"] == "proved":
             passed += 1
-            print("survivor %d: EQUIVALENT, %s" % (proof["survivor"], proof["holds"]), flush=True)
+            print("survivor %s: EQUIVALENT, %s" % (proof["survivor"], proof["holds"]), flush=True)
         else:
             failed += 1
-            print("survivor %d: NOT PROVED, see %s" % (proof["survivor"], folder), flush=True)
+            print("survivor %s: NOT PROVED, see %s" % (proof["survivor"], folder), flush=True)
 
     print("%d passed, %d failed" % (passed, failed))
     return 0 if failed == 0 and passed > 0 else 1
