@@ -128,6 +128,8 @@ of zeros ever raises it. Black boxes are cut out, so their outputs are free
 inputs. A witness, a condition that holds in the first cycle, must be reached
 first, so a signal left unwired cannot pass. Survivor 17's proof holds on the
 rebuilt RTL (``--work build/bench-mutants/equivalence``, a few seconds).
+The tile's survivors 8, 14, 23 and 28 have proofs of their own in the same script (The tile's own
+draw), and ``--survivors "tile 8"`` runs one of them.
 
 Left open
 ---------
@@ -146,10 +148,89 @@ The tile's own draw
 -------------------
 
 The whole sign-off run of ``irc_tile`` at commit 38cfd8b draws its own mutants in the tile, with
-the top's bench around it: 24 of 30 caught in the general draw and one more proved equal by the
-check itself (80% against 85%), and 15 of 20 in the control draw (met). The general survivors are
-1 (``irc_tile_bank_port.sv:250``, a bit of the drain offset constant), 5 (``irc_tile_rsqrt.sv:159``,
-bit 21 of ``low_product`` under reset), 8 (``irc_tile_gated_array.sv:30``, the reset value of a
-receive buffer entry), 14 and 23 (the scan and column fields that a context is given at its
-start) and 28 (``irc_tile_engine.sv:1689``, the case of ``CTX_DRAIN`` in ``ctx_fixup_shift``).
-They were not yet read at their lines nor answered with tests.
+the top's bench around it and every tile instance mutated: 24 of 30 caught in the general draw and
+one more proved equal by the check itself (80% against 85%, since the check counts its proofs
+apart), and 15 of 20 in the control draw (met). The run's mutant folder was kept, and each survivor
+was read at its line in the mutated netlist. The bench was then compiled from that folder's
+``mutated.v`` with the same simulator command line and the present testbench, and run with
+``+signoff_mutant=N`` (``-1`` or no plusarg selects none).
+
+===  ===============================  ====================================  ===============================
+#    Mutation                         Stimulus that shows it                Test or reason
+===  ===============================  ====================================  ===============================
+1    ``irc_tile_bank_port.sv:250``,   None in the simulator. The index      None possible. Under the
+     bit 9 of the index of            becomes the signed 10-bit value       language's rules the read is
+     ``buffer[drain_next*64 +: 64]``  ``{1, drain_next, 6'b0}``, which      out of range, so no proof can
+     set                              lies below the 512-bit buffer, but    hold. A trial of the proof
+                                      the simulator keeps only the 9 bits   script on the bank port gave no
+                                      that the buffer needs and reads the   verdict.
+                                      same word.
+5    ``irc_tile_rsqrt.sv:159``, bit   A pivot whose 28 bits below t lie     ``edges``, groups 6 to 9 (the
+     21 of ``low_product`` held at 0  within 2^21 above the rounding tie,   41 pivots of [2^14, 2^15) with
+                                      with bit 21 of the low partial        t just above a tie and rm
+                                      product set. The lost carry lowers t  moving with t). It fails at
+                                      by one and raises rm by one, at 19    group 6, beat 0.
+                                      of 41 such pivots (16698 is one).
+8    ``irc_tile_gated_array.sv:30``,  None. The entry differs only until    Proved by ``prove.py``
+     reset value 4 of entry 4 of      its first write, and the buffer       (survivor ``tile 8``, pdr 177 s
+     slot 1's receive buffer          never shows it at its head before     on the tile with its MAC cell,
+                                      that.                                 lanes and root cut out).
+14   ``irc_tile_engine.sv:1762``,     None. The result write differs only   Proved (``tile 14``, 0.1 s on
+     ``scan_kind`` held at 0 in the   when a chain update of context 6      the engine).
+     result write of ``ctx_scan[6]``  ends without going on into its
+                                      triangle. The context is then idle,
+                                      and its next start writes
+                                      ``ctx_scan`` again.
+23   ``irc_tile_engine.sv:1615``,     None. ``ctx_column[3]`` is read only  Proved (``tile 23``, 0.8 s).
+     reset value 4 of                 for a job of context 3, and its
+     ``ctx_column[3]``                first start writes it.
+28   ``irc_tile_engine.sv:1689``,     None. The write condition, the last   Proved (``tile 28``, 67 s).
+     ``CTX_DRAIN`` case forced in     product of a step of context 7 held,
+     ``ctx_fixup_shift[7]``           holds only in ``CTX_DRAIN``.
+===  ===============================  ====================================  ===============================
+
+Every row was run on ``edges`` with its mutant, and 5 fails there from the first tie-pivot group::
+
+   BENCH FAIL edges cycle 24977: group 6 beat 0 (block 7 column 0): wgt_data 4570cf131184d807ada8dc8f1640eae3
+   expected 456ecf151184d807adaadc8f163eeae4, wgt_exponent ff expected ff, wgt_last 0 expected 0
+
+``edges`` passes without a mutant, and the bench runs of both levels pass (``signoff run
+signoff/irc_top.toml --only lock,design,bench -j 4``, and the same for ``irc_tile``). The pivot
+groups went into ``edges`` rather than a test of their own, because the design check allows at most
+12 bench runs. With survivor 5 caught, the general draw reaches 25 of 30 by tests (83%), still one
+short of its bar. The other five are equal at every output and four of them now have a proof, but
+the check counts only its own proofs (none of its proofs of these finished), and the simulator
+hides survivor 1 altogether. A false version of the proofs of 8, 23 and 28 (the entry, context or
+state changed) is reached; that of 14 gave no verdict in 600 s.
+
+Control survivors
+~~~~~~~~~~~~~~~~~
+
+The tile's design list now also runs ``stall`` and ``gaps``, as the top's does. ``stall`` catches
+control mutant 95 (``irc_tile_engine.sv:1276``) through the weight output's assertion at line 387.
+The other four change nothing that the bench can see:
+
+====  ==============================  ========================================================
+#     Mutation                        Reason
+====  ==============================  ========================================================
+96    ``irc_tile_bank_port.sv:67``,   Timing only. The yield count then runs 1, 3, 1, 3, so
+      bit 0 of ``slot_count``         the tile leaves every other cycle idle while
+      inverted                        ``bank_yield`` is high, which the specification allows.
+                                      The workload interval becomes 3,315 cycles (3,329
+                                      without the mutant).
+98    ``irc_tile_engine.sv:1828``,    A NOISE word of slot 0 is taken while the slot is still
+      ``active[0]`` held at 0 in      active. The sequencer admits a group only after the last
+      ``feed_noise``                  beat of the slot's group has left the weight output,
+                                      long after every tile closed the slot, so no input
+                                      sequence at the top reaches it.
+106   ``irc_tile_engine.sv:1955``,    ``snap_word`` of one slot stays 0. A covariance row
+      ``snap_word + 0``               opens only while no row of its slot is issuing, and the
+                                      word at the head after a row's sixth word is the next
+                                      port's first, so the count decides nothing.
+108   ``irc_tile_rsqrt.sv:111``,      ``partial_valid`` is not reset. It follows ``multiply``,
+      reset of ``partial_valid``      which is low from the first reset cycle on, and every
+      removed                         reset lasts many cycles.
+====  ==============================  ========================================================
+
+The proofs of 98 and 106 need the top, because a lone tile can be fed a NOISE word early or a port
+of fewer than six words, and were not tried.
