@@ -22,10 +22,12 @@ TOP = ["rtl/macros/fakeram_256x64.sv", "rtl/macros/fakeram7_128x64.sv", "rtl/top
        "rtl/top/irc_register_port.sv", "rtl/top/irc_residual_feeder.sv", "rtl/top/irc_top.sv",
        "rtl/top/irc_weight_output.sv"]
 
-# Each proof shows that a survivor's mutated signal equals the original one in every reachable state of
-# the enclosing module, under any inputs from a start of zeros. The mutant then takes the same steps as the
-# original, so no output can differ. The witness is a condition that holds in the first cycle, found only
-# if the property's signal is wired into the proof.
+# Each proof shows, in every reachable state of the enclosing module under any inputs from a start of zeros,
+# either that a survivor's mutated signal equals the original one, or that the cycles in which it differs
+# never reach what reads it. Added lines can model the mutant beside the original for that. The mutant then
+# gives the same outputs as the original. The witness is a condition that holds in the first cycle, found
+# only if the property's signal is wired into the proof. A survivor split into parts is equal only when every
+# part is proved. Proofs that hold only in the functional mode carry scan_seen, which rises once scan_en has.
 PROOFS = [
     {
         "survivor": 17,
@@ -39,6 +41,148 @@ PROOFS = [
         "witness": "~send_active",
         "boxes": ["irc_tile", "fakeram_256x64", "fakeram7_128x64"],
         "holds": "send_permit never rises while send_active and issue_finished are both low",
+    },
+    {
+        "survivor": 8,
+        "part": "buffer",
+        "mutant": "rtl/top/irc_channel_buffer.sv: ce & ~we stuck at 1 (u_chbuf1.read_issued)",
+        "top": "irc_channel_buffer",
+        "parameters": [],
+        "sources": COMMON + ["rtl/macros/fakeram7_128x64.sv", "rtl/top/irc_channel_buffer.sv"],
+        "probed": "rtl/top/irc_channel_buffer.sv",
+        "declarations": [
+            "logic [63:0] mutant_rdata;",
+            "logic read_loaded;",
+            "always_ff @(posedge clk) begin",
+            "  mutant_rdata <= reset ? 64'd0 : ram_rdata;",
+            "  read_loaded  <= ~reset & read_issued;",
+            "end",
+        ],
+        "bad": "read_loaded & (rdata != mutant_rdata)",
+        "witness": "read_loaded",
+        "boxes": ["fakeram7_128x64"],
+        "holds": "the data register that reloads every cycle holds the original's word in each cycle after a read",
+    },
+    {
+        "survivor": 8,
+        "part": "feeder",
+        "mutant": "rtl/top/irc_channel_buffer.sv: ce & ~we stuck at 1 (u_chbuf1.read_issued)",
+        "top": "irc_top",
+        "parameters": [],
+        "sources": COMMON + TILE + TOP,
+        "probed": "rtl/top/irc_channel_feeder.sv",
+        "declarations": [
+            "logic [1:0] read_one;",
+            "logic [1:0] read_two;",
+            "logic scan_seen;",
+            "always_ff @(posedge clk) begin",
+            "  read_one  <= reset ? 2'b00 : (buffer_ce & ~buffer_we);",
+            "  read_two  <= reset ? 2'b00 : read_one;",
+            "  scan_seen <= scan_seen | scan_en;",
+            "end",
+        ],
+        "bad": "~scan_seen & word_valid & ~read_two[send_slot]",
+        "witness": "~scan_seen & ~word_valid",
+        "boxes": ["irc_tile", "fakeram_256x64", "fakeram7_128x64"],
+        "holds": "the channel feeder takes a buffer's word only in a cycle after that buffer's data register loaded a read",
+    },
+    {
+        "survivor": 27,
+        "mutant": "rtl/tile/irc_tile_engine.sv: ctx_slot[7] read for context 6 in ticket_finish (u_tile4)",
+        "top": "irc_tile_engine",
+        "parameters": [],
+        "sources": COMMON + TILE,
+        "probed": "rtl/tile/irc_tile_engine.sv",
+        "declarations": [
+            "logic [1:0] mutant_ticket_finish;",
+            "always_comb begin",
+            "  mutant_ticket_finish = '0;",
+            "  if (issue_valid && issue_pop_pair && (ctx_pairs[issue_context] == 3'd1))",
+            "    mutant_ticket_finish[ctx_slot[issue_context]] = 1'b1;",
+            "  for (int index = 2; index < 8; index++) begin",
+            "    if ((ctx_state[index] == CTX_FETCH) && pair_valid && (serving_ticket == ctx_ticket[index]) && (ctx_pairs[index] == 3'd1))",
+            "      mutant_ticket_finish[ctx_slot[(index == 6) ? 7 : index]] = 1'b1;",
+            "  end",
+            "  if (send_capture)",
+            "    mutant_ticket_finish[send_capture_slot] = 1'b1;",
+            "  if (offer_present)",
+            "    mutant_ticket_finish[offer_hold_slot] = 1'b1;",
+            "  if (output_present && (output_column[output_hold_slot][2:0] == 3'd7))",
+            "    mutant_ticket_finish[output_hold_slot] = 1'b1;",
+            "end",
+        ],
+        "bad": "(|ticket_finish) != (|mutant_ticket_finish)",
+        "witness": "(|ticket_finish) == (|mutant_ticket_finish)",
+        "boxes": ["irc_tile_mac_cell", "irc_tile_rsqrt", "irc_tile_post_lane"],
+        "holds": "only the OR of ticket_finish is used, and it is the same whichever slot bit is set",
+    },
+    {
+        "survivor": 92,
+        "mutant": "rtl/tile/irc_tile_mac_cell.sv: valid && measure stuck at 1 in set 3's magnitude_enable (u_tile7)",
+        "top": "irc_tile_engine",
+        "parameters": [],
+        "sources": COMMON + TILE,
+        "probed": "rtl/tile/irc_tile_engine.sv",
+        "declarations": [
+            "logic [3:0] shadow_valid;",
+            "logic [3:0] shadow_set;",
+            "logic [3:0] shadow_measure;",
+            "logic [3:0] shadow_restart;",
+            "logic magnitude_stale;",
+            "logic scan_seen;",
+            "always_ff @(posedge clk) begin",
+            "  if (reset) begin",
+            "    shadow_valid    <= '0;",
+            "    shadow_set      <= '0;",
+            "    shadow_measure  <= '0;",
+            "    shadow_restart  <= '0;",
+            "    magnitude_stale <= 1'b0;",
+            "  end else begin",
+            "    shadow_valid   <= {shadow_valid[2:0], held_valid};",
+            "    shadow_set     <= {shadow_set[2:0], mac_index[4:2] == 3'd3};",
+            "    shadow_measure <= {shadow_measure[2:0], mac_measure};",
+            "    shadow_restart <= {shadow_restart[2:0], mac_restart};",
+            "    if (shadow_set[3] && shadow_valid[3] && shadow_measure[3] && shadow_restart[3])",
+            "      magnitude_stale <= 1'b0;",
+            "    else if (shadow_set[3] && !(shadow_valid[3] && shadow_measure[3]))",
+            "      magnitude_stale <= 1'b1;",
+            "  end",
+            "  scan_seen <= scan_seen | test_enable;",
+            "end",
+        ],
+        "bad": "~scan_seen & magnitude_stale & (ctx_state[3] == CTX_GAIN) & triangle_kind(ctx_kind[3])",
+        "witness": "~scan_seen & ~magnitude_stale",
+        "boxes": ["irc_tile_mac_cell", "irc_tile_rsqrt", "irc_tile_post_lane"],
+        "holds": "a write of set 3's magnitude that the mutant adds is always followed by a step's first product before context 3 takes its gain",
+    },
+    {
+        "survivor": 104,
+        "mutant": "rtl/tile/irc_tile_engine.sv: reset of ctx_entry[1] inverted (u_tile2)",
+        "top": "irc_tile_engine",
+        "parameters": [],
+        "sources": COMMON + TILE,
+        "probed": "rtl/tile/irc_tile_engine.sv",
+        "declarations": [],
+        "bad": "ctx_kind[1] == OP_ELIM",
+        "witness": "ctx_kind[1] == OP_COV",
+        "boxes": ["irc_tile_mac_cell", "irc_tile_rsqrt", "irc_tile_post_lane"],
+        "holds": "context 1 never holds a row elimination, the only operation that reads ctx_entry",
+    },
+    {
+        "survivor": 108,
+        "mutant": "rtl/top/irc_residual_feeder.sv: reset value of power_valid inverted",
+        "top": "irc_residual_feeder",
+        "parameters": [],
+        "sources": COMMON + ["rtl/top/irc_residual_feeder.sv"],
+        "probed": "rtl/top/irc_residual_feeder.sv",
+        "declarations": [
+            "logic after_reset;",
+            "always_ff @(posedge clk) after_reset <= reset;",
+        ],
+        "bad": "after_reset & ~reset & (power_first | power_last | (power != '0))",
+        "witness": "after_reset & ~reset",
+        "boxes": [],
+        "holds": "in the cycle after reset the extra power step adds zero to bank 0's sum and touches neither the peak nor the finish",
     },
 ]
 
@@ -122,13 +266,18 @@ def main():
     chosen = [int(value) for value in args.survivors.split(",") if value]
     passed = 0
     failed = 0
+    tried = set()
+    unproved = set()
     for proof in PROOFS:
         if chosen and proof["survivor"] not in chosen:
             continue
-        folder = os.path.join(ROOT, args.work, "survivor_%d" % proof["survivor"])
+        label = "survivor_%d" % proof["survivor"]
+        if "part" in proof:
+            label += "_" + proof["part"]
+        folder = os.path.join(ROOT, args.work, label)
         shutil.rmtree(folder, ignore_errors=True)
         os.makedirs(folder)
-        print("survivor %d: %s" % (proof["survivor"], proof["mutant"]), flush=True)
+        print("%s: %s" % (label, proof["mutant"]), flush=True)
 
         # Check that the proof signal is wired, then prove the property
         verdicts = {}
@@ -139,12 +288,18 @@ def main():
             print("  %s: %s (expected %s)" % (name, verdicts[name], expected), flush=True)
         if verdicts["witness"] == "reached" and verdicts["proof"] == "proved":
             passed += 1
-            print("survivor %d: EQUIVALENT, %s" % (proof["survivor"], proof["holds"]), flush=True)
+            print("%s: EQUIVALENT, %s" % (label, proof["holds"]), flush=True)
         else:
             failed += 1
-            print("survivor %d: NOT PROVED, see %s" % (proof["survivor"], folder), flush=True)
+            unproved.add(proof["survivor"])
+            print("%s: NOT PROVED, see %s" % (label, folder), flush=True)
+        tried.add(proof["survivor"])
 
+    # A survivor split into parts is equal only when every part holds
     print("%d passed, %d failed" % (passed, failed))
+    print("survivors proved: %s" % (", ".join(str(number) for number in sorted(tried - unproved)) or "none"))
+    if unproved:
+        print("survivors not proved: %s" % ", ".join(str(number) for number in sorted(unproved)))
     return 0 if failed == 0 and passed > 0 else 1
 
 
