@@ -40,79 +40,102 @@ stays one short of its bar by tests alone.
 General survivors
 -----------------
 
+The whole sign-off run at commit 38cfd8b drew the same 50 mutants and left the
+same survivors, with the same numbers in its ``mutants.csv``. Each survivor
+was read again at its line in that run's mutated netlist, to find an input
+sequence that changes a weight, an exponent, a status bit, a register read or
+the handshake timing at the ports. None was found, so no test was added. Where
+the argument stays inside one module, it was proved with
+``scripts/mutant_equivalence/prove.py`` (``--work build/equivalence-final``,
+4 min 26 s for all six survivors on one core).
+
 =====  ==============================  ==================================  ===============================
-#      Mutation                        Why no run sees it                  Answer
+#      Mutation                        Why no input shows it               Answer at 38cfd8b
 =====  ==============================  ==================================  ===============================
-8      ``irc_channel_buffer.sv:30``,   The data register then reloads      None possible: equal at every
-       ``ce & ~we`` stuck at 1 for     every cycle, but the channel        output.
-       ``u_chbuf1.read_issued``        feeder takes a word only two
-                                       cycles after its read, when the
-                                       register holds that word either
-                                       way.
-17     ``irc_channel_feeder.sv:194``,  ``send_permit`` never rises while   Proved equal by
-       ``send_active`` stuck at 1 in   ``send_active`` and                 ``make mutant-equivalence``
-       ``send_issue``                  ``issue_finished`` are both low.    (proved again on this RTL).
-24     ``irc_tile_engine.sv:2080``,    Every row update at tile 1 comes    None possible: equal at
-       ``ctx_column == tile_index -    from block column 0, so the         tile 1.
-       1`` stuck at 1 at ``u_tile1``   compare is always true there.
-25     ``irc_tile_engine.sv:2074``,    The compare with row 26 then also   None possible: equal at
-       bit 0 of ``result_row`` stuck   matches row 27, and tile 7 holds    tile 7.
-       at 0 at ``u_tile7``             only rows 28 to 31.
-27     ``irc_tile_engine.sv:1558``,    Only the OR of ``ticket_finish``    None possible: equal at every
-       ``ctx_slot[index]`` read for    is used (it advances the serving    output.
-       the neighbouring context at     ticket), so the slot bit that is
-       ``u_tile4``                     set does not matter.
+8      ``irc_channel_buffer.sv:30``,   The data register reloads the       Not caught. Proved for the data
+       ``ce & ~we`` stuck at 1 for     SRAM's read register every cycle.   register. Undecided for the
+       ``u_chbuf1.read_issued``        A write leaves that register as it  feeder after 600 s, so the
+                                       is, so a write between the read     survivor is not proved.
+                                       and the feeder's take cannot reach
+                                       the data register. The two differ
+                                       only before the first read after a
+                                       reset, and the feeder takes a word
+                                       only two cycles after its read.
+17     ``irc_channel_feeder.sv:194``,  ``send_permit`` never rises while   Proved equal.
+       ``send_active`` stuck at 1 in   ``send_active`` and
+       ``send_issue``                  ``issue_finished`` are both low.
+24     ``irc_tile_engine.sv:2080``,    Every row update at tile 1 comes    Not caught. Equal by reading,
+       ``ctx_column == tile_index -    from block column 0, so the         not proved: the fact rests on
+       1`` stuck at 1 at ``u_tile1``   compare is always true there.       tile 0's chain, which the proof
+                                                                           at the top cuts out.
+25     ``irc_tile_engine.sv:2074``,    The mutated compare is the one for  Not caught. Equal by reading,
+       bit 0 of ``result_row`` stuck   row 26 (``== 5'h1a`` in the         not proved.
+       at 0 at ``u_tile7``             netlist), so it also matches row
+                                       27, and tile 7 holds only rows 28
+                                       to 31.
+27     ``irc_tile_engine.sv:1558``,    Only the OR of                      Proved equal.
+       ``ctx_slot[6]`` read as         ``ticket_finish`` is used, and one
+       ``ctx_slot[7]`` at ``u_tile4``  of its bits is set either way.
 =====  ==============================  ==================================  ===============================
 
 Control survivors
 -----------------
 
 =====  ==============================  ==================================  ===============================
-#      Mutation                        Why no run sees it                  Answer
+#      Mutation                        Why no input shows it               Answer at 38cfd8b
 =====  ==============================  ==================================  ===============================
-92     ``irc_tile_mac_cell.sv:223``,   Set 3's magnitude at tile 7 also    Not traced further.
-       ``valid && measure`` stuck at   loads in cycles without a
-       1 at ``u_tile7``                measured product. No run differs.
-93     ``irc_tile_engine.sv:2064``,    Tile 4 applies blocks 7 to 5, so    None possible: equal at
-       bit 2 of ``back_applied``       its count never passes 3.           tile 4.
+92     ``irc_tile_mac_cell.sv:223``,   Only context 3 issues into set 3,   Proved equal.
+       ``valid && measure`` stuck at   because an idle cycle carries
+       1 for set 3 at ``u_tile7``      context 0. The extra writes come
+                                       from its chain updates, and every
+                                       triangle step starts again at its
+                                       first product before its gain is
+                                       taken.
+93     ``irc_tile_engine.sv:2064``,    Tile 4 applies blocks 7 to 5, so    Not caught. Equal by reading,
+       bit 2 of ``back_applied``       its count never passes 3.           not proved.
        stuck at 0 at ``u_tile4``
-96     ``irc_tile_engine.sv:1838``,    Tile 0 has no chain input and       None possible: equal at
-       ``start_kind == OP_RUPD``       never starts a row update.          tile 0.
+96     ``irc_tile_engine.sv:1838``,    Tile 0 has no chain input and       Not caught. Equal by reading,
+       ``start_kind == OP_RUPD``       never starts a row update.          not proved.
        stuck at 0 at ``u_tile0``
-97     ``irc_tile_engine.sv:1954``,    Slot 1's SNAP words count in slot   None possible: the next
-       ``ctx_slot[issue_context]``     0's counter. The two slots'         group's NOISE word, which
-       stuck at 0 in ``snap_word`` at  covariance words never interleave   clears the count, follows the
-       ``u_tile2``                     and each port has six, so the       CHAN words, and tile 2's own
-                                       count is 0 at every port's first    CHAN words fit in its buffer
-                                       word, and an open row already       only once it has taken every
-                                       stops a second one.                 SNAP word.
-101    ``irc_tile_engine.sv:1368``,    Timing only: the workload's         None: the bench holds the
-       back-triangle search at         interval becomes 3,362 cycles       interval to 5% of the schedule
-       ``u_tile0``                     (3,329 unmutated).                  model's 3,237, and the
-                                                                           specification gives no closer
-                                                                           figure.
-103    ``irc_tile_engine.sv:1803``,    At tile 5 the pivot is also         Not traced further.
-       entry compare stuck at 1 in     written into one more entry of a
-       ``row_values`` at ``u_tile5``   context's row values at the
-                                       reciprocal square root step. No
-                                       run differs.
-104    ``irc_tile_engine.sv:1617``,    ``ctx_entry`` of context 1 is       None possible, by reading:
-       reset of ``ctx_entry``          cleared in every cycle outside      context 1 takes only
-       inverted at ``u_tile2``         reset.                              covariance rows.
-105    ``irc_tile_engine.sv:2144``,    A beat read back from the bank no   None possible: the first row
-       read-back capture off for       longer sets ``send_is_row``. That   of a group leaves directly,
-       ``send_is_row`` at ``u_tile0``  matters only for a row read back    since no send waits ahead of
-                                       right after a ``y`` column, and     it. In an exploration copy of
-                                       a ``y`` column counted as a row     the bench (not committed)
-                                       only moves the count past 32.       tile 0 read back 2 to 8 beats
-                                                                           in every pair of groups.
-107    ``irc_tile_engine.sv:2105``,    Timing only: tile 2 reads every     None: same weights, and the
-       direct sends off at             send back from the bank, and the    interval moves by one cycle.
-       ``u_tile2``                     interval becomes 3,328.
-108    ``irc_residual_feeder.sv:293``  ``power_valid`` is high for one     None possible: equal at every
-       reset value of                  cycle after reset, which adds the   output.
-       ``power_valid`` inverted        reset product of zero to bank 0's
-                                       reset sum of zero.
+97     ``irc_tile_engine.sv:1954``,    Slot 1's SNAP words count in slot   Not caught. Equal by reading,
+       ``ctx_slot[issue_context]``     0's counter. A younger slot opens   not proved.
+       stuck at 0 in ``snap_word`` at  no covariance row until the older
+       ``u_tile2``                     one's rows are written, and the
+                                       next group's NOISE word reaches
+                                       tile 2 only after the sequencer
+                                       has sent tile 2 all 16 CHAN words.
+                                       With 16 places a slot, every SNAP
+                                       word before them has been taken,
+                                       six a port, so the count is 0.
+101    ``irc_tile_engine.sv:1368``,    Timing only: the workload's         Left open. The specification
+       back-triangle search at         interval becomes 3,362 cycles       gives no figure closer than the
+       ``u_tile0``                     (3,329 unmutated).                  bench's 5% of the schedule
+                                                                           model's 3,237.
+103    ``irc_tile_engine.sv:1803``,    At tile 5 the clamped pivot is      Not caught. Equal by reading,
+       entry compare stuck at 1 in     also written into the other three   not proved.
+       ``row_values`` at ``u_tile5``   entries of a diagonal row. Those
+                                       entries then reach only that row's
+                                       bank word, which is never read
+                                       again. ``L(J, J)`` is kept at each
+                                       row scale, before the pivot.
+104    ``irc_tile_engine.sv:1617``,    ``ctx_entry`` of context 1 is       Proved equal.
+       reset of ``ctx_entry[1]``       cleared in every cycle outside
+       inverted at ``u_tile2``         reset. Only a row elimination
+                                       reads it, and context 1 takes only
+                                       covariance rows.
+105    ``irc_tile_engine.sv:2144``,    A beat read back from the bank no   Not caught. Equal by reading,
+       read-back capture off for       longer sets ``send_is_row``. A      not proved.
+       ``send_is_row`` at              slot's send queue is empty when
+       ``u_tile0``                     its next group starts, so the
+                                       group's first row leaves directly
+                                       and sets it.
+107    ``irc_tile_engine.sv:2105``,    Timing only: tile 2 reads every     Left open. Same weights, and
+       direct sends off at             send back from the bank, and the    the specification gives no
+       ``u_tile2``                     interval becomes 3,328.             figure for the chain's latency.
+108    ``irc_residual_feeder.sv:293``  ``power_valid`` is high for one     Proved equal.
+       reset value of                  cycle after reset, when the power
+       ``power_valid`` inverted        registers hold their reset values,
+                                       so bank 0's sum gains zero.
 =====  ==============================  ==================================  ===============================
 
 Proofs
@@ -120,27 +143,62 @@ Proofs
 
 ``make -f scripts/Makefile.checks mutant-equivalence`` runs
 ``scripts/mutant_equivalence/prove.py``. For each survivor it adds one signal
-to a copy of the mutated file: the condition under which the mutated signal
-differs from the original. Yosys reads the enclosing module, moves every flop
-behind a clock gate onto an enable, writes an AIGER file with that signal as
-its only output, and ABC's ``pdr`` proves that no input sequence from a start
-of zeros ever raises it. Black boxes are cut out, so their outputs are free
-inputs. A witness, a condition that holds in the first cycle, must be reached
-first, so a signal left unwired cannot pass. Survivor 17's proof holds on the
-rebuilt RTL (``--work build/bench-mutants/equivalence``, a few seconds).
+to a copy of the enclosing file: the condition under which the mutated signal
+differs from the original, or under which a difference would reach what reads
+it. Added lines can model the mutant beside the original for that (survivors
+8, 27 and 92). Yosys reads the enclosing module, moves every flop behind a
+clock gate onto an enable, writes an AIGER file with that signal as its only
+output, and ABC's ``pdr`` proves that no input sequence from a start of zeros
+ever raises it. Black boxes are cut out, so their outputs are free inputs.
+Proofs that rest on the functional mode ignore every cycle after
+``scan_en`` has risen. A witness, a condition that holds in the first cycle,
+must be reached first, so a signal left unwired cannot pass.
+
+=========  ===================  ==================================  ============
+Survivor   Module               Property                            Result
+=========  ===================  ==================================  ============
+8          irc_channel_buffer   After a read, the register that     proved
+                                reloads every cycle holds the
+                                original's word
+8          irc_top              The channel feeder takes a word     undecided
+                                only in the cycle after its         (600 s)
+                                buffer's data register loaded
+17         irc_top              ``send_permit`` low while idle      proved
+27         irc_tile_engine      OR of ``ticket_finish`` unchanged   proved
+92         irc_tile_engine      No added write of set 3's           proved
+                                magnitude is left when context 3
+                                takes a triangle step's gain
+104        irc_tile_engine      Context 1 never holds a row         proved
+                                elimination
+108        irc_residual_feeder  The cycle after reset adds a zero   proved
+                                power to bank 0 and is no first
+                                or last snapshot
+=========  ===================  ==================================  ============
+
+Each property was also run once against a mutant that is not equal, and was
+reached there: 108 in any cycle but the one after reset, and the data
+register of 8 with a read flag stuck at 0 (``build/negative``). The same
+check for the three engine properties (27 modelled as the caught mutant 29,
+92 with the first product's restart lost, and 104 on context 4) did not reach
+its trace within a few minutes and was stopped, so it is not shown.
+
+The other survivors rest on facts that no single module holds. 24 and 96 need
+the chain from the tile before, 25 and 93 the feed words that a tile's input
+register keeps, 97 the sequencer's credits, and 103 and 105 what the engine
+later reads from the bank. At the top the tiles are cut out, and in a tile
+those inputs are free, so the project's proof cannot state them as it is.
 
 Left open
 ---------
 
-With survivor 17 proved, 26 of the 30 general mutants are caught or proved,
-but the check counts only its own proofs, so the item fails at 25. The four
-other general survivors (8, 24, 25, 27) are equal to the RTL by reading. The
-project's proof does not settle them: 8 changes a register that only a later
-cycle reads, 24 and 25 hold only for the beats that reach the tile through
-the chain, and in 27 the mutated signal differs while its OR does not. The
-control draw is four short: six of its survivors are equal by reading, two
-change only timing, and two (92 and 103) were not traced. The rows in
-``signoff/pending`` still name the old engine's survivors.
+With 17 and 27 proved, 27 of the 30 general mutants are caught or proved, but
+the check counts only its own proofs, so the item stays at 25 of 30 against
+26. The three other general survivors (8, 24 and 25) are equal by reading, and
+8 is proved for its data register alone. In the control draw 92, 104 and 108
+are proved, so 13 of 20 are caught or proved against 14, and the check still
+counts 10. Of the rest, 93, 96, 97, 103 and 105 are equal by reading, and 101
+and 107 change only timing that the specification gives no figure for. No
+survivor of the top could be caught by a test.
 
 The tile's own draw
 -------------------
