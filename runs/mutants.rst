@@ -46,8 +46,10 @@ was read again at its line in that run's mutated netlist, to find an input
 sequence that changes a weight, an exponent, a status bit, a register read or
 the handshake timing at the ports. None was found, so no test was added. Where
 the argument stays inside one module, it was proved with
-``scripts/mutant_equivalence/prove.py`` (``--work build/equivalence-final``,
-4 min 26 s for all six survivors on one core).
+``scripts/mutant_equivalence/prove.py`` (``--work build/equivalence-final
+--timeout 120``, 4 min 26 s for all six survivors on one core). The feeder
+part of 8 was also given 600 s (``--work build/equivalence``) and stayed
+undecided.
 
 =====  ==============================  ==================================  ===============================
 #      Mutation                        Why no input shows it               Answer at 38cfd8b
