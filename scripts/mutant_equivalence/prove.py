@@ -22,6 +22,11 @@ TOP = ["rtl/macros/fakeram_256x64.sv", "rtl/macros/fakeram7_128x64.sv", "rtl/top
        "rtl/top/irc_register_port.sv", "rtl/top/irc_residual_feeder.sv", "rtl/top/irc_top.sv",
        "rtl/top/irc_weight_output.sv"]
 
+# A proof whose "instances" names tile copies of irc_top reads a wrapper that prove.py writes from
+# irc_top.sv. It places each named copy as the top does, with the same constants on its tied ports, and
+# joins two named copies where the top joins them. Every other input of a copy is a free input of the
+# wrapper, so the proof sees each copy's own RTL under every input that the rest of the top could give.
+# With more than one copy, "probe" names the copy whose proof signal is the output.
 # Each proof shows, in every reachable state of the enclosing module under any inputs from a start of zeros,
 # either that a survivor's mutated signal equals the original one, or that the cycles in which it differs
 # never reach what reads it. Added lines can model the mutant beside the original for that. The mutant then
@@ -248,6 +253,69 @@ PROOFS = [
         "holds": "a write of set 3's magnitude that the mutant adds is always followed by a step's first product before context 3 takes its gain",
     },
     {
+        "survivor": 96,
+        "mutant": "rtl/tile/irc_tile_engine.sv:1838: start_kind == OP_RUPD stuck at 0 in beat_pop (u_tile0)",
+        "top": "irc_top.u_tile0",
+        "instances": ["u_tile0"],
+        "parameters": [],
+        "sources": COMMON + TILE,
+        "probed": "rtl/tile/irc_tile_engine.sv",
+        "declarations": [],
+        "bad": "start_valid & ~start_send & (start_kind == OP_RUPD)",
+        "witness": "~start_valid",
+        "boxes": ["irc_tile_mac_cell", "irc_tile_rsqrt", "irc_tile_post_lane"],
+        "holds": "with its chain input tied off, tile 0 never starts a row update, the only start whose beat_pop the mutant drops",
+    },
+    {
+        "survivor": 93,
+        "mutant": "rtl/tile/irc_tile_engine.sv:2064: bit 2 of back_applied[1][4] stuck at 0 in its increment (u_tile4)",
+        "top": "irc_top.u_tile4",
+        "instances": ["u_tile4"],
+        "parameters": [],
+        "sources": COMMON + TILE,
+        "probed": "rtl/tile/irc_tile_engine.sv",
+        "declarations": [
+            "logic scan_seen;",
+            "always_ff @(posedge clk) scan_seen <= scan_seen | test_enable;",
+        ],
+        "bad": "~scan_seen & back_applied[1][4][2]",
+        "witness": "~scan_seen & ~back_applied[1][4][2]",
+        "boxes": ["irc_tile_mac_cell", "irc_tile_rsqrt", "irc_tile_post_lane"],
+        "holds": "tile 4 takes WBLK words of blocks 5 to 7 only, so the back-update count of slot 1, column 4 never passes 3",
+    },
+    {
+        "survivor": 24,
+        "mutant": "rtl/tile/irc_tile_engine.sv:2080: ctx_column == tile_index - 1 stuck at 1 in the write of updated (u_tile1)",
+        "top": "irc_top.u_tile0,u_tile1",
+        "instances": ["u_tile0", "u_tile1"],
+        "probe": "u_tile1.",
+        "parameters": [],
+        "sources": COMMON + TILE,
+        "probed": "rtl/tile/irc_tile_engine.sv",
+        "declarations": [],
+        "bad": "result_valid & result_pair & (result_kind == OP_RUPD) & (ctx_column[result_context] != 3'd0)",
+        "witness": "~result_valid",
+        "boxes": ["irc_tile_mac_cell", "irc_tile_rsqrt", "irc_tile_post_lane"],
+        "holds": "tile 1 takes chain beats from tile 0 alone, so each of its row updates is of block column 0",
+    },
+    {
+        "survivor": 25,
+        "mutant": "rtl/tile/irc_tile_engine.sv:2074: bit 0 of result_row stuck at 0 in the compare with row 26 (u_tile7)",
+        "top": "irc_top.u_tile7",
+        "instances": ["u_tile7"],
+        "parameters": [],
+        "sources": COMMON + TILE,
+        "probed": "rtl/tile/irc_tile_engine.sv",
+        "declarations": [
+            "logic scan_seen;",
+            "always_ff @(posedge clk) scan_seen <= scan_seen | test_enable;",
+        ],
+        "bad": "~scan_seen & result_valid & result_pair & ~column_kind(result_kind) & (result_row == 5'd27)",
+        "witness": "~scan_seen & ~result_valid",
+        "boxes": ["irc_tile_mac_cell", "irc_tile_rsqrt", "irc_tile_post_lane"],
+        "holds": "tile 7 writes results of rows 28 to 31 only, so the compare with row 26 never sees row 27",
+    },
+    {
         "survivor": 104,
         "mutant": "rtl/tile/irc_tile_engine.sv: reset of ctx_entry[1] inverted (u_tile2)",
         "top": "irc_tile_engine",
@@ -279,6 +347,78 @@ PROOFS = [
 ]
 
 
+SIZED = re.compile(r"^\d+'[bdh][0-9a-fA-F_]+$")
+
+
+def tile_ports():
+    with open(os.path.join(ROOT, "rtl/tile/irc_tile.sv")) as handle:
+        text = handle.read()
+    header = text[text.index("module irc_tile"):text.index(");")]
+    return re.findall(r"(input|output)\s+logic\s*(\[[^\]]+\])?\s*(\w+)", header)
+
+
+def instance_wrapper(instances, folder):
+    with open(os.path.join(ROOT, "rtl/top/irc_top.sv")) as handle:
+        text = handle.read()
+
+    # Find the top's constant nets and the nets that one net drives
+    constants = {}
+    aliases = {}
+    for name, value in re.findall(r"^\s*assign\s+(\w+(?:\[\d+\])?)\s*=\s*([^;]+?)\s*;", text, re.M):
+        if SIZED.match(value):
+            constants[name] = value
+        elif re.match(r"^\w+(\[\d+\])?$", value):
+            aliases[name] = value
+
+    # Read each copy's connections, which must carry no parameters
+    connected = {}
+    for instance in instances:
+        match = re.search(r"\birc_tile\s+%s\s*\((.*?)\n\s*\);" % instance, text, re.S)
+        if not match:
+            raise SystemExit("no irc_tile %s in irc_top.sv" % instance)
+        connected[instance] = {port: net.strip() for port, net in re.findall(r"\.(\w+)\s*\(([^)]*)\)", match.group(1))}
+
+    # Nets that a named copy drives stay joined, the rest of its inputs become free
+    driven = {}
+    for instance in instances:
+        for direction, width, port in tile_ports():
+            if direction == "output":
+                driven[connected[instance][port]] = "%s_%s" % (instance, port)
+    ports = []
+    wires = []
+    bodies = []
+    for instance in instances:
+        lines = []
+        for direction, width, port in tile_ports():
+            net = connected[instance][port]
+            source = aliases.get(net, net)
+            if direction == "input" and SIZED.match(net):
+                value = net
+            elif direction == "input" and net in constants:
+                value = constants[net]
+            elif direction == "input" and source in driven:
+                value = driven[source]
+            elif direction == "input":
+                value = re.sub(r"\W+", "_", net).strip("_")
+                declaration = "input  logic %s %s" % (width or "", value)
+                if declaration not in ports:
+                    ports.append(declaration)
+            else:
+                value = "%s_%s" % (instance, port)
+                wires.append("logic %s %s;" % (width or "", value))
+            lines.append("    .%s (%s)" % (port, value))
+        bodies.append("  irc_tile %s (\n%s\n  );\n" % (instance, ",\n".join(lines)))
+
+    name = "proof_" + "_".join(instances)
+    source = "// Tile copies as placed in irc_top, written by prove.py\n\nmodule %s (\n" % name
+    source += ",\n".join("  %s" % port for port in ports) + "\n);\n\n"
+    source += "".join("  %s\n" % wire for wire in wires) + "\n" + "\n".join(bodies) + "\nendmodule\n"
+    path = os.path.join(folder, name + ".sv")
+    with open(path, "w") as handle:
+        handle.write(source)
+    return name, path
+
+
 def run(command, log, timeout=None):
     with open(log, "w") as handle:
         try:
@@ -305,6 +445,10 @@ def probe_source(proof, folder, expression):
 def build_aiger(proof, folder, name, expression):
     source = probe_source(proof, folder, expression)
     files = [source if path == proof["probed"] else os.path.join(ROOT, path) for path in proof["sources"]]
+    top = proof["top"]
+    if "instances" in proof:
+        top, wrapper = instance_wrapper(proof["instances"], folder)
+        files.append(wrapper)
     options = " ".join("-G %s" % value for value in proof["parameters"])
     options += " ".join(" --blackboxed-module %s" % box for box in proof["boxes"])
     cut = " ".join("t:%s" % box for box in proof["boxes"])
@@ -314,7 +458,7 @@ def build_aiger(proof, folder, name, expression):
 
     # Read the RTL, flatten it and cut out the black boxes, whose outputs become free inputs
     script = "read_verilog %s; read_slang --top %s %s --ignore-assertions %s; hierarchy -top %s; proc; flatten; " % (
-        os.path.join(HERE, "clock_gate_box.v"), proof["top"], options, " ".join(files), proof["top"])
+        os.path.join(HERE, "clock_gate_box.v"), top, options, " ".join(files), top)
     if cut:
         script += "delete %s; " % cut
     script += "memory -nomap; memory_map; opt_clean; write_rtlil %s" % raw
@@ -327,9 +471,9 @@ def build_aiger(proof, folder, name, expression):
 
     # Keep the proof signal as the only output and write the AIGER file
     script = ("read_rtlil %s; delete ICGx1_ASAP7_75t_R; hierarchy -top %s; select -module %s; delete -output o:*; "
-              "expose w:*proof_bad; select -clear; opt -fast; techmap; opt -fast; dffunmap; aigmap; "
+              "expose w:%s*proof_bad; select -clear; opt -fast; techmap; opt -fast; dffunmap; aigmap; "
               "setundef -undriven -expose; setundef -zero; setundef -init -zero; opt_clean; write_aiger -zinit %s"
-              % (ungated, proof["top"], proof["top"], aiger))
+              % (ungated, top, top, proof.get("probe", ""), aiger))
     if run(["yosys", "-q", "-p", script], os.path.join(folder, name + ".aiger.log")) != 0:
         return None
     return aiger
