@@ -66,13 +66,13 @@ undecided.
 17     ``irc_channel_feeder.sv:194``,  ``send_permit`` never rises while   Proved equal.
        ``send_active`` stuck at 1 in   ``send_active`` and
        ``send_issue``                  ``issue_finished`` are both low.
-24     ``irc_tile_engine.sv:2080``,    Every row update at tile 1 comes    Not caught. Equal by reading,
-       ``ctx_column == tile_index -    from block column 0, so the         not proved: the fact rests on
-       1`` stuck at 1 at ``u_tile1``   compare is always true there.       tile 0's chain, which the proof
-                                                                           at the top cuts out.
-25     ``irc_tile_engine.sv:2074``,    The mutated compare is the one for  Not caught. Equal by reading,
-       bit 0 of ``result_row`` stuck   row 26 (``== 5'h1a`` in the         not proved.
-       at 0 at ``u_tile7``             netlist), so it also matches row
+24     ``irc_tile_engine.sv:2080``,    Every row update at tile 1 comes    Not caught. Equal by reading.
+       ``ctx_column == tile_index -    from block column 0, so the         The proof on tiles 0 and 1 as
+       1`` stuck at 1 at ``u_tile1``   compare is always true there.       the top joins them is undecided
+                                                                           after 900 s.
+25     ``irc_tile_engine.sv:2074``,    The mutated compare is the one for  Not caught. Equal by reading.
+       bit 0 of ``result_row`` stuck   row 26 (``== 5'h1a`` in the         The proof on tile 7 as placed
+       at 0 at ``u_tile7``             netlist), so it also matches row    is undecided after 900 s.
                                        27, and tile 7 holds only rows 28
                                        to 31.
 27     ``irc_tile_engine.sv:1558``,    Only the OR of                      Proved equal.
@@ -93,11 +93,11 @@ Control survivors
                                        triangle step starts again at its
                                        first product before its gain is
                                        taken.
-93     ``irc_tile_engine.sv:2064``,    Tile 4 applies blocks 7 to 5, so    Not caught. Equal by reading,
-       bit 2 of ``back_applied``       its count never passes 3.           not proved.
-       stuck at 0 at ``u_tile4``
-96     ``irc_tile_engine.sv:1838``,    Tile 0 has no chain input and       Not caught. Equal by reading,
-       ``start_kind == OP_RUPD``       never starts a row update.          not proved.
+93     ``irc_tile_engine.sv:2064``,    Tile 4 applies blocks 7 to 5, so    Not caught. Equal by reading.
+       bit 2 of ``back_applied``       its count never passes 3.           The proof on tile 4 as placed
+       stuck at 0 at ``u_tile4``                                           is undecided after 900 s.
+96     ``irc_tile_engine.sv:1838``,    Tile 0 has no chain input and       Proved equal on tile 0 as
+       ``start_kind == OP_RUPD``       never starts a row update.          placed.
        stuck at 0 at ``u_tile0``
 97     ``irc_tile_engine.sv:1954``,    Slot 1's SNAP words count in slot   Not caught. Equal by reading,
        ``ctx_slot[issue_context]``     0's counter. A younger slot opens   not proved.
@@ -156,6 +156,14 @@ Proofs that rest on the functional mode ignore every cycle after
 ``scan_en`` has risen. A witness, a condition that holds in the first cycle,
 must be reached first, so a signal left unwired cannot pass.
 
+A survivor that holds only because of where a tile copy stands at the top is
+proved on a wrapper that the script writes from ``irc_top.sv``. The wrapper
+places the named copies exactly as the top does, with the same constants on
+their tied ports (``tile_index``, tile 0's incoming chain and tile 7's
+outgoing credits), and joins two named copies where the top joins them. Every
+other input stays free, so no behaviour of another module is assumed. The
+generated source is kept in the proof's work folder (``proof_u_tile0.sv``).
+
 =========  ===================  ==================================  ============
 Survivor   Module               Property                            Result
 =========  ===================  ==================================  ============
@@ -175,7 +183,23 @@ Survivor   Module               Property                            Result
 108        irc_residual_feeder  The cycle after reset adds a zero   proved
                                 power to bank 0 and is no first
                                 or last snapshot
+96         u_tile0 in irc_top   Tile 0 never starts a row update    proved
+                                                                    (0.4 s)
+93         u_tile4 in irc_top   Slot 1's back-update count of       undecided
+                                column 4 never reaches 4            (900 s)
+24         u_tile0 and u_tile1  Every row update that ends at tile  undecided
+                                1 is of block column 0              (900 s)
+25         u_tile7 in irc_top   No result of row 27 is written at   undecided
+                                tile 7                              (900 s)
 =========  ===================  ==================================  ============
+
+These four were run with ``--work build/equivalence-top-tiles --timeout
+900``, each in its own process and at most four at a time. The whole run of
+96 takes 83 s, most of it in Yosys. The properties of 93 and 25 rest on the
+functional mode, because ``scan_en`` opens the gates of the feed buffer's
+entries and loads them with words that address another tile. Without that
+restriction both were also undecided after 900 s. A trial of 24 with ABC's
+``scorr`` ahead of ``pdr`` did not get through ``scorr`` in 900 s.
 
 Each property was also run once against a mutant that is not equal, and was
 reached there: 108 in any cycle but the one after reset, and the data
@@ -184,11 +208,16 @@ check for the three engine properties (27 modelled as the caught mutant 29,
 92 with the first product's restart lost, and 104 on context 4) did not reach
 its trace within a few minutes and was stopped, so it is not shown.
 
-The other survivors rest on facts that no single module holds. 24 and 96 need
-the chain from the tile before, 25 and 93 the feed words that a tile's input
-register keeps, 97 the sequencer's credits, and 103 and 105 what the engine
-later reads from the bank. At the top the tiles are cut out, and in a tile
-those inputs are free, so the project's proof cannot state them as it is.
+The false version of 96 is the same property on tile 1 as placed, whose chain
+input is free at the wrapper. ``pdr`` gave no verdict on it in 900 s, and
+ABC's ``bmc3`` reached it at frame 32 in 20 s (``build/negative-top-tiles``).
+The proof of 96 therefore rests on tile 0's placement, its index and its tied
+chain input, which the bare tile module does not have.
+
+The other survivors rest on facts that no tile copy holds by itself. 97 needs
+the sequencer's credits, and 103 and 105 what the engine later reads from the
+bank. At the top the tiles are cut out, and in a tile those inputs are free,
+so the project's proof cannot state them as it is.
 
 The tile's survivors 8, 14, 23 and 28 have proofs of their own in the same script (The tile's own
 draw), and ``--survivors "tile 8"`` runs one of them.
@@ -199,10 +228,12 @@ Left open
 With 17 and 27 proved, 27 of the 30 general mutants are caught or proved, but
 the check counts only its own proofs, so the item stays at 25 of 30 against
 26. The three other general survivors (8, 24 and 25) are equal by reading, and
-8 is proved for its data register alone. In the control draw 92, 104 and 108
-are proved, so 13 of 20 are caught or proved against 14, and the check still
-counts 10. Of the rest, 93, 96, 97, 103 and 105 are equal by reading, and 101
-and 107 change only timing that the specification gives no figure for. No
+8 is proved for its data register alone. The proofs of 24 and 25 on their
+placed tiles are undecided after 900 s. In the control draw 92, 96, 104 and
+108 are proved, so 14 of 20 are caught or proved, which meets the bar of 14,
+though the check still counts 10. Of the rest, 93, 97, 103 and 105 are equal
+by reading, the proof of 93 is undecided after 900 s, and 101 and 107 change
+only timing that the specification gives no figure for. No
 survivor of the top could be caught by a test.
 
 The tile's own draw
