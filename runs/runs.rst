@@ -30,6 +30,8 @@ tile   278f3fa   1      ECO, Vt, GDS        +26.5 ps  +8.0 ps  0         0 (rout
 top    278f3fa   1      ECO, Vt, GDS        +26.0 ps  +6.9 ps  0         0 (router)  -
 tile   38cfd8b   1      sign-off, whole     +29.8 ps  +8.0 ps  0         0           12,168 um2
 top    38cfd8b   1      sign-off, whole     +19.2 ps  +6.2 ps  0         0           6,817 um2
+tile   7c49395   1      make signoff        +29.8 ps  +8.0 ps  0         0           12,168 um2
+top    7c49395   1      make signoff        +19.2 ps  +6.2 ps  0         0           6,817 um2
 =====  ========  =====  ==================  ========  =======  ========  ==========  ==========
 
 The tile's first placement missed by 72 ps on the multiplier's partial-product
@@ -153,6 +155,21 @@ mutants' general draw and one gate-level run of ``reset_both``; the top
 passed 27, with DRC, LVS, IR drop (0.907%) and the group interval goal
 (3,329 cycles), failed the same gate-level run and ``levels`` (the tile's run
 had been written to another folder), and left mutants open.
+
+The rows of commit 7c49395 are one ``make signoff`` from a clean checkout
+(196 minutes), whose flow rebuilt layouts equal to those of commit 38cfd8b
+(the same DEF and netlists). The RTL's checks now arm after four reset
+cycles, the tile's bench list runs ``stall`` and ``gaps`` as the top's does,
+and ``edges`` holds four more groups whose pivots lie just above a rounding
+tie of the reciprocal square root. Gate-level simulation passes every run at
+both levels. The tile ends SIGNOFF OPEN with 26 checks passed and only the
+mutants' general draw open (25 of 30, with four more proved by the own proof).
+The top ends SIGNOFF FAIL with 28 passed: mutants and ``levels`` open, and
+``record`` failed because the top's power now adds each tile copy's own
+power (254.52 mW against 76.342 mW recorded), which was renewed afterwards
+with ``--only power --record``. The own checks all pass, with flat setup
++16.3 ps, flat hold +6.9 ps, insertion 564.8 ps and skew 73.8 ps at SS, and the
+busiest tile's occupancy at 3,318 cycles a group.
 
 Records of the decisions: ``numerics-accuracy.rst`` (covariance shift, noise
 term, and the block and column exponent rules), ``tile-size.rst`` (MAC cells

@@ -9,25 +9,27 @@ equalizer. It is hardened on ASAP7 at 1.0625 GHz (941 ps, SS with 5% OCV) as one
 level, `irc_top`, with eight copies of the hardened tile `irc_tile`, eight
 `fakeram_256x64` banks and two `fakeram7_128x64` channel buffers.
 
-![The routed top level on the second structure's tile, commit 38cfd8b, not signed off](doc/images/irc_top_small.png)
+![The routed top level on the second structure's tile, layout of commit 38cfd8b, rebuilt unchanged at 7c49395, not signed off](doc/images/irc_top_small.png)
 
 **The design is not signed off.** Both levels are routed on the tile of the second throughput
-structure (RTL frozen at commit 12fc72b, layouts of commit 38cfd8b) and ran the whole sign-off
-command once each (`runs/runs.rst`). The misses that remain are listed in `signoff/pending`
-and below.
+structure (RTL frozen at commit 12fc72b) and were judged by one `make signoff` from a clean
+checkout at commit 7c49395, which rebuilt layouts equal to those of commit 38cfd8b. The tile
+ends SIGNOFF OPEN and the top SIGNOFF FAIL. What stays open is listed in `signoff/pending` and
+below.
 
 ## Targets and results
 
-Figures from the whole sign-off runs at commit 38cfd8b (excerpts in `signoff/reports`),
-from the checks beyond sign-off (`make checks-routed` on the same layouts) and from the bench.
-The tiles hold two groups at once, stream their rows down the chain as each is finished and give
-each solve column its own exponent, as the specification's Schedule section describes.
+Figures from that run of `make signoff` at commit 7c49395 (excerpts in `signoff/reports`): the
+sign-off command on each level, then the checks beyond sign-off (`make checks-routed`) on the
+same layouts, and the bench. The tiles hold two groups at once, stream their rows down the
+chain as each is finished and give each solve column its own exponent, as the specification's
+Schedule section describes.
 
 | Target | Specification | Tile | Top | Status |
 | --- | --- | --- | --- | --- |
 | Setup at SS, 5% OCV, 941 ps | slack >= 0 | +29.8 ps | +19.2 ps | met |
 | Hold at FF | slack >= 0 | +8.0 ps | +6.2 ps | met |
-| Flat setup and hold across the hierarchy | slack >= 0 | | -5.3 ps, +6.9 ps | open |
+| Flat setup and hold across the hierarchy | slack >= 0 | | +16.3 ps, +6.9 ps | met |
 | Clock insertion to any flop, tiles included | <= 600 ps | | 564.8 ps at SS | met |
 | Clock skew over every flop of the block, spread at one corner | <= 100 ps | | 73.8 ps at SS, 43.8 ps at FF | met |
 | SLVT share of cells | <= 28% | 3.0% | 0.8% | met |
@@ -36,42 +38,45 @@ each solve column its own exponent, as the specification's Schedule section desc
 | Outline | 1.6:1 | 156.006 x 142.02 um | 671.652 x 419.58 um (1.601:1) | met |
 | Static IR drop per rail | 0.3% tile, 1.7% top | 0.114% | 0.907% | met |
 | DRC, LVS, router violations | none | 0, pass, 0 | 0, pass, 0 | met |
-| Gate-level simulation, random starts | every run | 19 of 20 | 23 of 24 | open |
+| Gate-level simulation, random starts | every run | 24 of 24 | 24 of 24 | met |
 | Line and branch coverage | >= 90% | 99.5%, 99.2% | 99.4%, 99.1% | met |
 | Group interval x N (sustained workload) | <= 3,600 | | 3,329 x 1 (model 3,237) | met |
-| Mutants caught, general draw | >= 26 of 30 | | 25 of 30 | open |
-| Mutants caught, control draw | >= 14 of 20 | | 10 of 20 | open |
+| Busiest tile's occupancy per group | <= 3,400 | 3,318 (tile 0, model 3,198) | | met |
+| Mutants caught, general draw | >= 85% | 25 of 30 | 25 of 30 | open |
+| Mutants caught, control draw | >= 70% | 16 of 20 | 10 of 20 | open at the top |
+| Power, sustained workload, TT | | 22.3 mW | 254.5 mW with the tiles and SRAMs | |
 | Cells, synthesized | sign-off bar 84,000 for the tile | 60,931 | 26,295 own | met |
 | Scan chains | every flop | 4 chains | 36 chains, shift passes on all | met |
 
-Sign-off verdicts at commit 38cfd8b: `irc_tile` SIGNOFF FAIL, 24 checks passed, failed mutants
-(general draw 24 of 30 and one proved, against 85%) and one gate-level run of `reset_both` from a
-random start. `irc_top` SIGNOFF FAIL, 27 checks passed (DRC, LVS, timing, IR drop, power, bench,
-coverage, the group interval goal), failed the same gate-level run and `levels`, which found no
-run of the tile's own for its GDS because the tile's run was written to another folder, with
-mutants open. The gate-level failures came from the RTL's checks arming after any single reset
-cycle; commit 17b4482 arms them after four (assertions only, the netlists are unchanged), and the
-project's own gate-level runs then pass, but sign-off's has not run again.
+Sign-off verdicts at commit 7c49395: `irc_tile` SIGNOFF OPEN, 26 checks passed, with only the
+mutants' general draw open. `irc_top` SIGNOFF FAIL, 28 checks passed (DRC, LVS, timing, IR drop,
+power, bench, gate-level simulation, coverage, the group interval goal), with mutants and
+`levels` open (the tile's own run says OPEN) and `record` failed: the top's power now counts the
+eight tiles with their own run's power, 254.52 mW against the 76.342 mW recorded before the
+tile's run was found. The record was renewed afterwards with
+`signoff run signoff/irc_top.toml --only power --record`, and the top has not run whole again.
 
 ## Open items
 
-- The mutant check catches 25 of 30 in its general draw against 26, and 10 of 20 in its
-  control draw against 14, on the second structure's engine. Survivor 17 is proved to change
-  no output by the project's own proof (`make -f scripts/Makefile.checks mutant-equivalence`),
-  since the check's own proof does not run at this size. The other survivors of the general
-  draw (8, 24, 25, 27) change no output by reading of their lines, without a finished proof;
-  two of the control draw only move the interval within the bench's 5% band, and two were not
-  traced (`runs/mutants.rst`).
-- Flat setup across the hierarchy fails at -5.3 ps (TNS -9.4 ps) on two endpoints of tile 0,
-  whose worst path the tile's own timing gives +27.2 ps. Why flat timing reads that path
-  32.5 ps slower is not found (`runs/runs.rst`). Flat hold passes at +6.9 ps.
+- Mutants. The check counts only its own proofs, and these do not run on the flattened top.
+  At the tile 25 of 30 of the general draw are caught by tests; 8, 14, 23 and 28 are proved
+  equal by the project's own proof (`make -f scripts/Makefile.checks mutant-equivalence`), and
+  1 is equal only because the simulator drops an out-of-range index bit. At the top 25 of 30
+  general mutants are caught and 17 and 27 are proved (27 of 30), and 10 of 20 control mutants
+  are caught and 92, 96, 104 and 108 are proved (14 of 20). No input sequence was found for any
+  other survivor; 24, 25 and 93 have proofs that did not finish, and 101 and 107 change only
+  timing for which the specification gives no figure (`runs/mutants.rst`). These rows stand in
+  `signoff/pending` as tool items, with the own proof named.
 - The tile has 60,931 cells at synthesis, about twice the requirements' estimate of 28,000
   and 9% over the planned 56,000, within the sign-off bar of 84,000. The second structure's
   engine is built for one MAC cell, so cell counts at N = 2 and 3 were not taken; the schedule
   model shows that only N = 1 meets 3,600/N.
-- The top's repair adds cells beyond synthesis (`runs/top-added-cells.rst`, first structure);
-  which of them setup needs has not been tried on the second structure.
-- No `make signoff` has run from a clean checkout on this commit, and no release is made.
+- Flat timing is read with the joint-input delay model of the layout tool off, as sign-off's
+  timer reads delays. With that model on, one tile 0 path reads -5.3 ps flat against +27.3 ps
+  in the tile alone (`runs/flat-timing.rst`).
+- The top's repair adds 17,260 cells beyond synthesis (`runs/top-added-cells.rst`); a top laid
+  out with a smaller setup margin, to show which of them setup needs, was not run.
+- No release is made, since the design is not signed off.
 
 ## Documents
 
