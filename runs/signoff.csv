@@ -24,7 +24,7 @@ irc_top,group_interval,3329
 irc_top,hold_slack_ns,0.006151
 irc_top,max_delays_ns,32.822
 irc_top,period_ns,0.941
-irc_top,power_mw,76.3421
+irc_top,power_mw,254.517
 irc_top,setup_slack_ns,0.019246
 irc_top,synth_cells,26295
 irc_top,timed_endpoints,43570
