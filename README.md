@@ -54,7 +54,8 @@ power, bench, gate-level simulation, coverage, the group interval goal), with mu
 `levels` open (the tile's own run says OPEN) and `record` failed: the top's power now counts the
 eight tiles with their own run's power, 254.52 mW against the 76.342 mW recorded before the
 tile's run was found. The record was renewed afterwards with
-`signoff run signoff/irc_top.toml --only power --record`, and the top has not run whole again.
+`signoff run signoff/irc_top.toml --only power --record`. A whole run of the top at commit 4312ac1, on the
+same layouts with the renewed record (`--out build/signoff-top-2`), ended: SIGNOFF OPEN irc_top: 29 passed; open: mutants, levels.
 
 ## Open items
 
