@@ -282,3 +282,143 @@ The model run on the workload's eight groups gives 3,191 at tile 0 and stays
 within 35 cycles of the sixteen-group figures at every tile, so the shorter
 run does not explain the difference. The check does not split the RTL's
 occupancy by phase, and it has run on the one workload case and seed only.
+
+Where the RTL holds longer
+--------------------------
+
+These figures were measured at commit c5fd7b1, whose RTL is that of 17b4482
+and whose model is that of d642940. The RTL side is the tile port check's
+workload run (``python3 scripts/check_ports.py ... --runs workload`` with the
+simulator command of the checks at four threads, as ``make checks-ports
+CHECKS_THREADS=4`` runs it) with uncommitted copies of the sampler, the
+monitor and their wiring, and a bind module that samples each engine's set
+states, read tickets and bank port. In every cycle that the check counts as
+held, each held set's share goes to the kind of operation in the set and to
+the state it waits in. The run prints the same occupancy as the check
+(3,318 at tile 0, 2,263 at tile 7). The model side is an uncommitted copy of
+``model/schedule.py`` with counters for the step that each operation waits
+on, run with ``--cells 1 --groups 8``. Both average groups 2 to 6 of eight,
+so the model here holds 371 cycles a group at tile 0 and 538 at tile 7
+(occupancy 3,191 and 2,014), not the sixteen-group figures above. None of the
+instrumentation is committed, so the split cannot be rerun from the
+repository.
+
+Held cycles a group, by operation and by what it waits on:
+
+================  =============  ======  ======  ======  ======
+Operation         Waiting on     Tile 0  Tile 0  Tile 7  Tile 7
+                                 RTL     model   RTL     model
+================  =============  ======  ======  ======  ======
+Covariance rows   MAC and lanes  60      43      42      34
+Row updates       Bank words     0       0       109     72
+Row updates       MAC and lanes  0       0       126     63
+Diagonal block    Every step     4       0       34      26
+Row eliminations  Bank words     24      26      0       0
+Row eliminations  MAC and lanes  188     157     0       0
+Chain updates     Bank words     51      33      90      60
+Chain updates     MAC and lanes  68      43      114     119
+Column solves     Bank words     7       6       5       17
+Column solves     MAC and lanes  97      63      268     147
+Total                            498     371     787     538
+================  =============  ======  ======  ======  ======
+
+"Bank words" runs from an operation's start until it has the words of its
+next product. "MAC and lanes" runs from a step's last product until the
+narrowed result is back in the set, and includes waits for a free lane or
+room in the write queue, which come to under 5 cycles a group on either tile.
+The diagonal block's figure includes its reciprocal square roots (8 cycles
+at tile 7 in the RTL, 10 in the model). Every held cycle fell in one of these
+states, so no set waited for chain credits or the result port. Summed over
+the kinds, the RTL holds 110 cycles more than the model after the last
+product at tile 0 and 191 at tile 7, and 16 and 60 more for bank words.
+
+Smallest gaps measured, in cycles:
+
+========================================================  ===  =======
+Gap                                                       RTL  Model
+========================================================  ===  =======
+Last product of a row step to the next step or release    14   11, 12
+Last product of a column solve step to the next step      15   13
+Last product of a chain update to its release             20   17
+Start to first product, row elimination or column solve   8    6
+Start to first product, forward chain update              9    6
+Start to first product, row update or back chain update   9    9
+========================================================  ===  =======
+
+A start is counted from the first cycle in which the set is held. The
+model's row step takes 11 cycles with one or two entries and 12 with three or
+four. The RTL's extra cycles come from four places. The engine
+registers its choice of product before the MAC cell's operand register, so an
+accumulator is ready 6 cycles after the choice, where ``MAC_LATENCY`` counts
+the cell's 5. The lanes take a job's entries 0 and 1 and then 2 and 3, so a
+step of one or two entries also takes two lane cycles. A narrowed result is
+taken into the set's registers in the cycle after it leaves the lanes, and
+only then can the next step issue, where the model issues in the cycle it
+leaves. A chain update's scan takes one cycle more than ``SCAN_DEPTH`` and
+``SHIFT_PICK``. In the RTL, 73 held cycles a group at tile 0 and 97 at tile 7
+fall in these extra cycles themselves. The rest of the difference after the
+last product follows from steps that start later.
+
+On the bank side, a word passes the tile's input register into the bank
+port's pair buffer, one cycle more than the model's ``BANK_READ_LATENCY`` of
+4, and a row elimination or column solve takes its first pair into the set's
+registers before its first product. A forward chain update reads ``M`` before
+``L(J, K)``, where the model reads ``L(J, K)`` first. The bank port also
+serves queued writes and stored pivot rows ahead of every read, and one
+operation's reads at a time. In 7 of tile 0's held cycles a group a write or
+store went ahead of a waiting operation's reads (3 of them the other
+group's), and in 29 of tile 7's (the other group's under 1).
+
+The model therefore lacks latencies that the RTL has. It also lacks one
+rule of the RTL, which goes on from a column's last chain update into its
+solve in the same set, and at tile 7 from the forward into the back solve,
+with the column still in place. The model writes the column, releases the
+set and reads the column back.
+
+One RTL wait is not in the specification. Its section Operations and
+arbitration says that an operation's reads are made in cycles reserved when
+it starts, so the other group can no longer delay it, but the bank port lets
+the other group's queued writes go first. The RTL also starts an operation
+two cycles after choosing it and starts at most one every two cycles, which
+neither the specification nor the model has. In 49 held cycles a group at
+tile 0 and 25 at tile 7 a start had been chosen and was waiting for its turn,
+but the rule was not put into the model, so its cost is not known.
+
+The model copy with the RTL's rules added, occupancy a group at eight groups
+(sixteen in parentheses), and the interval as the bench measures it:
+
+==============================================  =============  =============  =============
+Model                                           Tile 0         Tile 7         Interval
+==============================================  =============  =============  =============
+As committed                                    3,191 (3,198)  2,014 (2,047)  3,196 (3,172)
+RTL latencies after the last product            3,305 (3,276)  2,150 (2,157)  3,352 (3,290)
+And the RTL's bank reads                        3,329 (3,296)  2,186 (2,209)  3,314 (3,334)
+And solves chained in the set                   3,239 (3,241)  2,239 (2,231)  3,261 (3,222)
+RTL                                             3,318          2,263          3,329
+==============================================  =============  =============  =============
+
+The fix belongs in the model. With ``MAC_LATENCY`` 6, ``NARROW_LATENCY`` 7,
+two lane cycles for every job, ``SCAN_DEPTH`` 4, a read latency of 5 with the
+pair taken into the set before the first product, and ``M`` read first, the
+model comes within 22 cycles of the RTL at tile 0 and 15 of its interval, and
+the specification's Figures would then be derived again from it. Tile 7 then
+stays 54 to 77 cycles short. Chaining the solves in the model brings tile 7
+within 32 cycles but takes tile 0 77 to 79 cycles below the RTL, so the
+chaining is not yet modelled as the RTL does it and is left open. Shortening
+the RTL instead gains little. A one-cycle lane job for steps of one or two
+entries is worth 11 to 26 cycles a group at tile 0 in the model, and the
+other extra cycles are pipeline registers whose removal was not tried
+against timing. For the bank order, the
+RTL can serve a started operation's reads ahead of the other group's queued
+writes, which go to the other slot's region and need no order against them,
+or the specification can state the wait. Neither fix was applied.
+
+The split rests on one workload case, seed 1 and N = 1 only. A held
+cycle is shared among the sets that hold it, so a kind's figure depends on
+what else was held, and the rows are not independent causes. The model
+variants move by up to 62 cycles between eight and sixteen groups, so they
+place the difference rather than predict it to the cycle. The two-cycle
+start, the write-first bank order, the diagonal block as four row
+operations, and the model's merging of a row's last update with its
+elimination were not put into the model, and tile 0's shortfall with chained
+solves is not explained.
