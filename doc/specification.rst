@@ -417,8 +417,12 @@ between two narrowings), and a column chain update (16 products). An
 operation starts only when all its operands are in the tile (the beat or word
 in its buffer, the bank words it reads, the results it depends on), so once
 started it finishes in a bounded number of cycles. Its bank reads are made
-in cycles reserved for it when it starts, so the other group can no longer
-delay it.
+in cycles reserved for it when it starts, so no later operation of the other
+group can delay them. The bank port serves queued writes and stored pivot
+rows of either group ahead of every read, so a started operation's reads can
+still wait for writes already queued, at most the write queue's depth. The
+engine starts at most one operation every two cycles, two cycles after
+choosing it.
 
 Only products take MAC cycles. The term ``M * 2^15`` or ``A * 2^15`` that an
 operation starts from is loaded into the accumulator with its first product,
@@ -501,9 +505,14 @@ Figures
 ~~~~~~~
 
 The schedule model (run record Schedule model of the second revision) runs
-this structure cycle by cycle, with the latencies of the present RTL's MAC
-cell (5 cycles), narrowing lanes (6), reciprocal square root (15), bank read
-(4), feed bus (3) and chain hop (1, and 2 from tile 3 to tile 4). On sixteen
+this structure cycle by cycle, with the latencies of the RTL's MAC cell
+(5 cycles), narrowing lanes (6), reciprocal square root (15), bank read (4),
+feed bus (3) and chain hop (1, and 2 from tile 3 to tile 4). The RTL adds a
+register before the MAC cell, a second lane cycle for short jobs, a register
+after the lanes and one cycle on the bank read path, and serves writes ahead
+of reads, so it holds its accumulator sets 110 to 250 cycles a group longer
+than the model and its interval is 2.8% longer (run record Schedule model of
+the second revision, Where the RTL holds longer). On sixteen
 groups back to back with ``wgt_ready`` high, with every bank access of
 the operations above, it gives:
 
