@@ -32,6 +32,7 @@ tile   38cfd8b   1      sign-off, whole     +29.8 ps  +8.0 ps  0         0      
 top    38cfd8b   1      sign-off, whole     +19.2 ps  +6.2 ps  0         0           6,817 um2
 tile   7c49395   1      make signoff        +29.8 ps  +8.0 ps  0         0           12,168 um2
 top    7c49395   1      make signoff        +19.2 ps  +6.2 ps  0         0           6,817 um2
+top    c5fd7b1   1      global route trial  +19.7 ps  +7.3 ps  0         -           6,855 um2
 =====  ========  =====  ==================  ========  =======  ========  ==========  ==========
 
 The tile's first placement missed by 72 ps on the multiplier's partial-product

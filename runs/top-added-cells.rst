@@ -4,33 +4,172 @@ Cells added at the top
 Second structure
 ----------------
 
-Synthesis gives the top 26,295 cells of its own logic, and the routed top of commit 38cfd8b
-(rebuilt unchanged at 4b24587) holds 43,555 cells of logic and repair, not counting fill, decap
-and tap cells, the eight tiles and the ten SRAMs. The count was made with
-``scripts/count_cells.py build/irc_top/irc_top_final.def``, which sorts each cell by the name
-that the step adding it gives it.
+Synthesis gives the top 26,295 cells of its own logic, and the routed top holds 43,555 cells of
+logic and repair, not counting fill, decap and tap cells, the eight tiles and the ten SRAMs. The
+figures below come from the tile and the top rebuilt at commit c5fd7b1 with ``make tile-final
+tile-views`` and ``make top-final``, both with ``FLOW_THREADS=4 TOP_THREADS=4``. That run gives
+every class exactly the count of the run at 38cfd8b. Each stage's database was written as DEF by
+the router (``read_db``, ``write_def``) and counted with ``scripts/count_cells.py``, which sorts
+each cell by the prefix that the step adding it gives its name.
 
-===============================================  ======  =====================================
-Origin                                           Cells   Needed by
-===============================================  ======  =====================================
-Synthesis, after repair resized and removed some 26,038  the function
-Setup repair buffers and inverters               9,408   setup at SS, in part (below)
-Hold repair buffers                              5,717   hold at FF, mostly into the SRAMs
-Slew, load and fanout repair buffers             1,098   the slew and capacitance limits
-Clock tree buffers                               534     the clock tree, with the trunk's root
-Setup repair, rebuilt logic                      325     setup at SS
-Input and output port buffers                    428     the port budgets
-Scan enable buffers                              7       the scan enable tree
-Tap cells and end caps                           20,047  the kit's well-tap rule
-===============================================  ======  =====================================
+Cells by stage
+~~~~~~~~~~~~~~
 
-The hold buffers follow from the SRAMs, as on the first structure: 2,173 were added after the
-clock tree and the rest after routing. The setup repair buffers are again the cells in doubt.
-The repair after placement removed 1,906 buffers and inserted 1,446, and the one after the
-clock tree removed 863 and inserted 1,095. Both keep 30 ps of setup at the top, which the
-sign-off run at 38cfd8b left at +19.2 ps, and flat timing at +16.3 ps, so few of them can go
-without a setup miss. A top laid out with a smaller setup margin, to show which of these cells
-setup at SS needs, was not run on this structure.
+Each column is the database at the end of a step. Detailed routing and the Vt recovery add and
+remove no cell, so the routed top equals the global route column and the final top the ECO
+column.
+
+================================  =========  =========  =========  ======  ======  ======  ======  ======
+Class (name prefix)               Synthesis  Floorplan  Global     Slew    Setup   Clock   Global  ECO
+                                                        placement  repair  repair  tree    route
+================================  =========  =========  =========  ======  ======  ======  ======  ======
+Synthesis logic                   26,295     26,295     26,179     26,364  26,117  26,038  26,038  26,038
+Buffers and inverters (rebuffer)  0          0          9,105      9,105   9,034   9,408   9,408   9,408
+Rebuilt logic (remap)             0          0          0          0       276     325     325     325
+Slew and load buffers (load)      0          0          0          1,525   1,156   1,056   1,098   1,098
+Hold buffers (hold)               0          0          0          0       0       2,174   5,259   5,717
+Clock tree (clkbuf, clock)        0          0          0          0       0       534     534     534
+Port buffers (input, output)      0          0          452        452     434     428     428     428
+Scan enable buffers (scan)        0          0          8          8       8       7       7       7
+Logic and repair, total           26,295     26,295     35,744     37,454  37,025  39,970  43,097  43,555
+Tap cells and end caps            0          20,047     20,047     20,047  20,047  20,047  20,047  20,047
+================================  =========  =========  =========  ======  ======  ======  ======  ======
+
+The slew repair adds 185 tie cells to the synthesis row, where one tie cell drove too many pins.
+The setup repairs replace some of the synthesis logic by rebuilt cones (remap), and remove some of
+its buffers.
+
+The rebuffer class is not the setup repair's alone. Timing-driven global placement
+(``GPL_TIMING_DRIVEN = 1``) buffers and sizes the netlist while it spreads the cells, and keeps
+what it adds, since the top sets no ``GPL_KEEP_OVERFLOW``. Its buffers carry the same prefix as
+the setup repair's, and no repair log counts them. The placed database holds 9,105 of them before
+any setup repair has run. Of the 9,408 in the routed top, 7,394 were placed by global placement,
+1,127 by the setup repair after placement and 887 by the repair after the clock tree. The repairs
+at global route and in the ECO add none. Three quarters of the class (7,060 cells) are inverters.
+
+The repair logs give what each repair inserted and removed, counting buffers of every origin.
+The layout stages write theirs to ``build/irc_top/orfs/logs/asap7/irc_top/base`` and the ECO to
+``build/irc_top/logs``::
+
+   3_3_place_gp.log  [INFO GPL-0107] Timing-driven: repair_design delta area: 720.179 um^2 (+14.01%)
+                     [INFO GPL-0107] Timing-driven: repair_design delta area: -58.407 um^2 (-1.00%)
+                     [INFO GPL-0100] Timing-driven iteration at 187, virtual: false.
+   3_5_place_dp.log  repair_timing -repair_tns 100 -setup -verbose
+                     [INFO RSZ-0094] Found 102 endpoints with setup violations.
+                     [INFO RSZ-0059] Removed 1906 buffers.
+                     [INFO RSZ-0040] Inserted 1446 buffers.
+   4_1_cts.log       repair_timing -setup_margin 0 -hold_margin 6 -repair_tns 100 -verbose
+                     [INFO RSZ-0094] Found 20 endpoints with setup violations.
+                     [INFO RSZ-0059] Removed 863 buffers.
+                     [INFO RSZ-0040] Inserted 1095 buffers.
+                     [INFO RSZ-0032] Inserted 2173 hold buffers.
+                     [INFO RSZ-0040] Inserted 14 buffers.
+   5_1_grt.log       [INFO RSZ-0038] Inserted 42 buffers in 42 nets.
+                     repair_timing -setup_margin 0 -hold_margin 6 -repair_tns 100 -verbose
+                     [INFO RSZ-0032] Inserted 3085 hold buffers.
+   eco.log           [INFO RSZ-0033] No hold violations found.
+                     [INFO RSZ-0032] Inserted 458 hold buffers.
+
+By name, the repair after placement took away 1,315 of the placer's rebuffer cells, 369 slew
+buffers and 18 port buffers, and 1,244 of its own buffers stand after it. The repair after the
+tree took away 513 rebuffer cells and 114 slew buffers and left 887 of its own. The 1,446 and
+1,095 of the logs are therefore mostly exchanges for buffers that were already there, and the
+rebuffer class changes by -71 and +374 across the two repairs.
+
+Setup margins
+~~~~~~~~~~~~~
+
+The repairs before routing keep no setup margin. The repair after placement
+(``flow/irc_top/repair.tcl``) runs ``repair_timing -repair_tns 100 -setup``, and the repairs after
+the tree and at global route run ``repair_timing -setup_margin 0 -hold_margin 6 -repair_tns 100``,
+because the top sets ``HOLD_SLACK_MARGIN = 6`` and no ``SETUP_SLACK_MARGIN``. The 30 ps of setup
+is kept only from the ECO on (``TOP_ECO_SETUP_MARGIN`` in ``flow/Makefile.top``), and the Vt
+recovery then holds what the ECO left. The earlier statement that the repairs after placement and
+after the tree keep 30 ps was wrong.
+
+The repair after placement still ends at +31.8 ps by its own count, having resized 22,671 cells,
+and the stage's check reads +37.8 ps. The tree takes that back. After it 20 endpoints miss by up
+to 143.3 ps, the worst at clock gate enables (``u_cell/ENA``), and the check reads +0.7 ps behind
+the repair. The routed top reads -24.6 ps, and the ECO brings it to +29.7 ps by resizing 15 cells.
+
+=============  =========  ========  ======================================================
+Stage          Setup      Hold      Setup repair and margin
+=============  =========  ========  ======================================================
+Placement      +37.8 ps   +1.7 ps   after detailed placement, no margin
+Clock tree     +0.7 ps    +6.1 ps   behind the tree, no margin, hold 6 ps
+Global route   +2.5 ps    +8.5 ps   on global route wires, no margin, hold 6 ps
+Route          -24.6 ps   +8.1 ps   none
+ECO            +29.7 ps   +10.2 ps  on extracted wires, 30 ps, hold 6 ps
+Vt recovery    +26.0 ps   +6.9 ps   none, keeps the ECO's setup up to 30 ps, hold 6 ps
+=============  =========  ========  ======================================================
+
+Setup is the worst at SS and hold the worst at FF, as the stage checks read them in the flow's
+mode.
+
+Trial without the placer's buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trial tests whether the 9,105 cells that global placement keeps are needed, since they are
+most of the class and no repair log counts them. Leaving out the repair after placement would have
+tested a step that takes away more rebuffer cells than it adds. The top was placed again with
+the placer's buffering discarded (``-keep_resize_below_overflow 0``) and carried through the
+clock tree and global route, with no committed change. The place stage's hash does not see the
+variable, so you have to remove its stamp first::
+
+   rm build/irc_top/stamps/place
+   make top-global-route FLOW_THREADS=4 TOP_THREADS=4 GPL_KEEP_OVERFLOW=0
+
+Without the placer's buffers, the slew repair found 3,533 slew and 555 capacitance violations
+(against 866 and 23) and inserted 6,655 buffers. Setup then missed by 680.6 ps at 4,181 endpoints
+before the repair after placement (against 60.2 ps at 102), which inserted 4,466 buffers and
+removed 2,088. The repair after the tree inserted 1,290 buffers and 3,319 hold buffers, and the
+repair at global route 232 buffers and 3,076 hold buffers.
+
+================================  ==========  ==========  ==========  ==========  ==========  ==========
+Class                             Placed,     Placed,     Tree,       Tree,       Global      Global
+                                  normal      trial       normal      trial       route,      route,
+                                                                                  normal      trial
+================================  ==========  ==========  ==========  ==========  ==========  ==========
+Synthesis logic                   26,117      26,375      26,038      26,309      26,038      26,285
+Buffers and inverters (rebuffer)  9,034       4,130       9,408       4,991       9,408       5,072
+Rebuilt logic (remap)             276         141         325         196         325         223
+Slew and load buffers (load)      1,156       4,989       1,056       4,561       1,098       4,579
+Hold buffers (hold)               0           0           2,174       3,319       5,259       6,395
+Clock tree (clkbuf, clock)        0           0           534         656         534         656
+Port and scan enable buffers      442         449         435         431         435         431
+Logic and repair, total           37,025      36,084      39,970      40,463      43,097      43,641
+Cell area (um2)                   6,034.9     5,996.4     6,542.1     6,591.7     6,782.9     6,855.0
+Setup, worst at SS                +37.8 ps    +18.2 ps    +0.7 ps     +3.6 ps     +2.5 ps     +19.7 ps
+Hold, worst at FF                 +1.7 ps     +2.4 ps     +6.1 ps     +6.0 ps     +8.5 ps     +7.3 ps
+Congested gcells                  -           -           -           -           285         221
+================================  ==========  ==========  ==========  ==========  ==========  ==========
+
+Setup is the worse of the flow and functional modes. The trial's global route reads +23.3 ps in
+the flow's mode and +19.7 ps in the functional one, and the normal run +2.5 ps in both. Cell area
+counts logic and repair cells alone. Both global routes have no edge short of tracks.
+
+Conclusion
+~~~~~~~~~~
+
+Judged at global route the trial is not better. It carries 544 more cells and 72 um2 more cell
+area for 17 ps more setup, so it was not taken further. The placer's buffers come back as slew
+and load buffers (3,481 more) and as the setup repairs' own buffers when they are left out, and
+the hold repairs then add 1,136 more. The rebuffer and slew classes together shrink by 855 cells
+(8%), which the extra hold buffers more than use up.
+
+No whole class is kept that no limit or check needs. Synthesis logic serves the function, the
+placer's and the repairs' buffers serve the slew, capacitance and fanout limits and setup at SS,
+and the hold buffers serve hold at FF with its 6 ps margin. The clock cells serve the clock tree,
+the port buffers the port budgets and the taps the kit's well-tap rule. Only part of the hold
+class was placed where no check had failed. The ECO found no hold violation (worst +8.1 ps against
+its 6 ps margin) and still padded endpoints that met hold narrowly with 458 hold buffers, which
+left +10.2 ps.
+
+What was not run: the trial's detailed route, ECO, Vt recovery and sign-off, a top with the
+repair after placement left out, an ECO without the hold padding, and any removal of single
+rebuffer cells or inverter pairs from the routed top. The normal run was rebuilt through
+``make top-final`` and checked by the flow's stage checks only. Its sign-off figures remain those
+of 38cfd8b (+19.2 ps setup, +6.2 ps hold), and flat timing was not rerun.
 
 First structure
 ---------------
