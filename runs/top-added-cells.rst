@@ -165,6 +165,31 @@ class was placed where no check had failed. The ECO found no hold violation (wor
 its 6 ps margin) and still padded endpoints that met hold narrowly with 458 hold buffers, which
 left +10.2 ps.
 
+Hold padding
+~~~~~~~~~~~~
+
+The router's hold repair does more than the margin asks. Beside the endpoints that miss the
+6 ps margin, it pads endpoints that meet it narrowly, against coupling and variation that the
+specification's timing does not model, for up to 0.6% of the cell area at each call. The
+tools' notes (``tools/README.rst``) give its message and the setting that ends it. The logs of
+the same run show how much of the hold class this is:
+
+=====  ============  ================================  ============
+Level  Step          Endpoints under the margin        Hold buffers
+=====  ============  ================================  ============
+Tile   Clock tree    1,227                             2,611
+Tile   Global route  118                               1,016
+Tile   ECO           5 (worst +3.4 ps, then +8.1)      968
+Top    Clock tree    730                               2,173
+Top    Global route  180                               3,085
+Top    ECO           none (worst +8.1 ps, then +10.2)  458
+=====  ============  ================================  ============
+
+At the ECOs nearly every buffer is padding. At the earlier steps the padding cannot be told
+apart from the repair in the logs. Leaving it out changes both layouts, so it needs a new
+closure run of both levels through sign-off. That was not done for this release, and the
+padding buffers stay in the layout as an open item.
+
 What was not run: the trial's detailed route, ECO, Vt recovery and sign-off, a top with the
 repair after placement left out, an ECO without the hold padding, and any removal of single
 rebuffer cells or inverter pairs from the routed top. The normal run was rebuilt through
@@ -182,19 +207,19 @@ rebuilt top of commit 9eb42a0, which sorts each cell by the name that the
 step adding it gives it. The repair steps' own lines are from that run's
 logs.
 
-===============================================  ======  =====================================
-Origin                                           Cells   Needed by
-===============================================  ======  =====================================
-Synthesis, after repair resized and removed some 23,216  the function
-Setup repair buffers and inverters               6,734   setup at SS, in part (below)
-Hold repair buffers                              4,026   hold at FF, mostly into the SRAMs
-Slew, load and fanout repair buffers             677     the slew and capacitance limits
-Clock tree buffers                               476     the clock tree
-Setup repair, rebuilt logic                      373     setup at SS
-Input and output port buffers                    426     the port budgets
-Scan enable buffers                              6       the scan enable tree
-Tap cells and end caps                           15,609  the kit's well-tap rule
-===============================================  ======  =====================================
+=================================================  ======  =====================================
+Origin                                             Cells   Needed by
+=================================================  ======  =====================================
+Synthesis, after repair resized and removed some   23,216  the function
+Setup repair buffers and inverters                 6,734   setup at SS, in part (below)
+Hold repair buffers                                4,026   hold at FF, mostly into the SRAMs
+Slew, load and fanout repair buffers               677     the slew and capacitance limits
+Clock tree buffers                                 476     the clock tree
+Setup repair, rebuilt logic                        373     setup at SS
+Input and output port buffers                      426     the port budgets
+Scan enable buffers                                6       the scan enable tree
+Tap cells and end caps                             15,609  the kit's well-tap rule
+=================================================  ======  =====================================
 
 The hold buffers follow from the SRAMs. Every fakeram pin needs about 50 ps of
 hold at every corner and the ten SRAMs have about 740 input pins, so the two
