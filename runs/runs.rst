@@ -7,33 +7,33 @@ derate and the uncertainty, hold the worst at FF; TNS was 0 in every row.
 Figures up to routing come from the flow's own timing, the sign-off rows from
 the sign-off command. Overflow counts global-route edges short of tracks.
 
-=====  ========  =====  ==================  ========  =======  ========  ==========  ==========
-Level  Commit    N      Stage               Setup     Hold     Overflow  DRC         Cell area
-=====  ========  =====  ==================  ========  =======  ========  ==========  ==========
-tile   167e391   2      placed              +30 ps    ideal    -         -           -
-tile   c53821a   1      sign-off, whole     +42.3 ps  +8.5 ps  0         0           7,691 um2
-top    c0d23b4   2      placed              +14.9 ps  +1.6 ps  -         -           -
-top    872b272   1      global route        +29.7 ps  +7.0 ps  0         -           -
-top    f7af17a   1      routed, GDS         +38.0 ps  +5.9 ps  0         0 (router)  -
-top    9be0ab9   1      sign-off, whole     +43.0 ps  +5.6 ps  0         0           5,772 um2
-top    de291b2   1      sign-off, no DRC    +43.0 ps  +5.6 ps  0         -           5,772 um2
-top    9eb42a0   1      rebuilt, timing     +61.0 ps  +7.8 ps  0         -           -
-tile   97c77bd   1      Vt recovery, slack  +15.9 ps  +8.7 ps  0         -           -
-top    97c77bd   1      Vt recovery, slack  +10.6 ps  +6.2 ps  0         -           -
-tile   8b5a136   1      routed, GDS         +18.8 ps  +6.3 ps  0         0 (router)  -
-top    8b5a136   1      global route        +9.8 ps   +10.5 ps 0         -           -
-top    8b5a136   1      detailed route      -         -        0         361         -
-top    6c89c57   1      detailed route      -4.2 ps   +6.8 ps  0         0 (router)  -
-top    c25e5b3   1      ECO, Vt, GDS        +3.1 ps   +7.3 ps  0         0 (router)  -
-top    00293d4   1      ECO, Vt, GDS        +8.9 ps   +6.9 ps  0         0 (router)  -
-tile   278f3fa   1      ECO, Vt, GDS        +26.5 ps  +8.0 ps  0         0 (router)  -
-top    278f3fa   1      ECO, Vt, GDS        +26.0 ps  +6.9 ps  0         0 (router)  -
-tile   38cfd8b   1      sign-off, whole     +29.8 ps  +8.0 ps  0         0           12,168 um2
-top    38cfd8b   1      sign-off, whole     +19.2 ps  +6.2 ps  0         0           6,817 um2
-tile   7c49395   1      make signoff        +29.8 ps  +8.0 ps  0         0           12,168 um2
-top    7c49395   1      make signoff        +19.2 ps  +6.2 ps  0         0           6,817 um2
-top    c5fd7b1   1      global route trial  +19.7 ps  +7.3 ps  0         -           6,855 um2
-=====  ========  =====  ==================  ========  =======  ========  ==========  ==========
+=====  ========  =====  ==================  ========  ========  ========  ==========  ==========
+Level  Commit    N      Stage               Setup     Hold      Overflow  DRC         Cell area
+=====  ========  =====  ==================  ========  ========  ========  ==========  ==========
+tile   167e391   2      placed              +30 ps    ideal     -         -           -
+tile   c53821a   1      sign-off, whole     +42.3 ps  +8.5 ps   0         0           7,691 um2
+top    c0d23b4   2      placed              +14.9 ps  +1.6 ps   -         -           -
+top    872b272   1      global route        +29.7 ps  +7.0 ps   0         -           -
+top    f7af17a   1      routed, GDS         +38.0 ps  +5.9 ps   0         0 (router)  -
+top    9be0ab9   1      sign-off, whole     +43.0 ps  +5.6 ps   0         0           5,772 um2
+top    de291b2   1      sign-off, no DRC    +43.0 ps  +5.6 ps   0         -           5,772 um2
+top    9eb42a0   1      rebuilt, timing     +61.0 ps  +7.8 ps   0         -           -
+tile   97c77bd   1      Vt recovery, slack  +15.9 ps  +8.7 ps   0         -           -
+top    97c77bd   1      Vt recovery, slack  +10.6 ps  +6.2 ps   0         -           -
+tile   8b5a136   1      routed, GDS         +18.8 ps  +6.3 ps   0         0 (router)  -
+top    8b5a136   1      global route        +9.8 ps   +10.5 ps  0         -           -
+top    8b5a136   1      detailed route      -         -         0         361         -
+top    6c89c57   1      detailed route      -4.2 ps   +6.8 ps   0         0 (router)  -
+top    c25e5b3   1      ECO, Vt, GDS        +3.1 ps   +7.3 ps   0         0 (router)  -
+top    00293d4   1      ECO, Vt, GDS        +8.9 ps   +6.9 ps   0         0 (router)  -
+tile   278f3fa   1      ECO, Vt, GDS        +26.5 ps  +8.0 ps   0         0 (router)  -
+top    278f3fa   1      ECO, Vt, GDS        +26.0 ps  +6.9 ps   0         0 (router)  -
+tile   38cfd8b   1      sign-off, whole     +29.8 ps  +8.0 ps   0         0           12,168 um2
+top    38cfd8b   1      sign-off, whole     +19.2 ps  +6.2 ps   0         0           6,817 um2
+tile   7c49395   1      make signoff        +29.8 ps  +8.0 ps   0         0           12,168 um2
+top    7c49395   1      make signoff        +19.2 ps  +6.2 ps   0         0           6,817 um2
+top    c5fd7b1   1      global route trial  +19.7 ps  +7.3 ps   0         -           6,855 um2
+=====  ========  =====  ==================  ========  ========  ========  ==========  ==========
 
 The tile's first placement missed by 72 ps on the multiplier's partial-product
 stage, whose operand register fans out to four multipliers. Setup repair after
