@@ -209,4 +209,24 @@ Worst hold, FF                   +8.2 ps          +8.0 ps          +10.2 ps     
 ===============================  ===============  ===============  ===============  ===============
 
 At the top, 66 SLVT clock gates went back to LVT and 6 stay SLVT for timing; the tile had none.
+
+Sign-off's power check gives the same comparison with the sustained workload's activity, at the
+typical corner. The figures after are those of the whole sign-off runs at commit 7c49395 (tile)
+and 4312ac1 (top, ``--out build/signoff-top-2``) on the layouts of 38cfd8b. The figures before
+come from the databases that each stage reads (``5_4_eco.odb`` of the tile, ``5_2_eco.odb`` of the
+top in the same build), written as DEF by the router, with ``signoff run CONFIG --only power``
+on a copy of each level's configuration whose ``def`` names that DEF. The top counts each tile
+copy at the 22.27 mW of the tile's own run in both columns, and its SRAMs at their typical view.
+
+===============================  ============  ============  ============  ============
+Workload, TT                     Tile, before  Tile, after   Top, before   Top, after
+===============================  ============  ============  ============  ============
+Leakage                          119.2 uW      55.8 uW       1,378.0 uW    1,307.4 uW
+Total power                      22.49 mW      22.27 mW      254.75 mW     254.52 mW
+Top's own cells, without macros                              6.62 mW       6.39 mW
+===============================  ============  ============  ============  ============
+
+The top's leakage includes the SRAMs' 1,289 uW, so its own cells leak about 89 uW before and
+18 uW after. Leakage is under 1% of the workload's power at either level, since the workload keeps
+the MAC cells and the banks busy.
 The repeated whole sign-off of both levels on these layouts is recorded in ``runs/runs.rst``.
