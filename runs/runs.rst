@@ -33,6 +33,8 @@ top    38cfd8b   1      sign-off, whole     +19.2 ps  +6.2 ps   0         0     
 tile   7c49395   1      make signoff        +29.8 ps  +8.0 ps   0         0           12,168 um2
 top    7c49395   1      make signoff        +19.2 ps  +6.2 ps   0         0           6,817 um2
 top    c5fd7b1   1      global route trial  +19.7 ps  +7.3 ps   0         -           6,855 um2
+tile   2302640   1      hold trial, slack   +35.1 ps  +4.1 ps   0         0 (router)  11,950 um2
+top    2302640   1      hold trial, slack   +15.1 ps  +3.9 ps   0         0 (router)  6,542 um2
 =====  ========  =====  ==================  ========  ========  ========  ==========  ==========
 
 The tile's first placement missed by 72 ps on the multiplier's partial-product
@@ -171,6 +173,10 @@ power (254.52 mW against 76.342 mW recorded), which was renewed afterwards
 with ``--only power --record``. The own checks all pass, with flat setup
 +16.3 ps, flat hold +6.9 ps, insertion 564.8 ps and skew 73.8 ps at SS, and the
 busiest tile's occupancy at 3,318 cycles a group.
+
+The hold trial rows are both levels built at commit 2302640 with uncommitted hook changes that
+let every hold repair add buffers only where an endpoint misses the 6 ps margin, and judged by
+sign-off's slack check alone (``top-added-cells.rst``, Hold padding).
 
 Records of the decisions: ``numerics-accuracy.rst`` (covariance shift, noise
 term, and the block and column exponent rules), ``tile-size.rst`` (MAC cells

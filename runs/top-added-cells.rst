@@ -186,15 +186,107 @@ Top    ECO           none (worst +8.1 ps, then +10.2)  458
 =====  ============  ================================  ============
 
 At the ECOs nearly every buffer is padding. At the earlier steps the padding cannot be told
-apart from the repair in the logs. Leaving it out changes both layouts, so it needs a new
-closure run of both levels through sign-off. That was not done for this release, and the
-padding buffers stay in the layout as an open item.
+apart from the repair in the logs, so both levels were built again without it.
 
-What was not run: the trial's detailed route, ECO, Vt recovery and sign-off, a top with the
-repair after placement left out, an ECO without the hold padding, and any removal of single
-rebuffer cells or inverter pairs from the routed top. The normal run was rebuilt through
-``make top-final`` and checked by the flow's stage checks only. Its sign-off figures remain those
-of 38cfd8b (+19.2 ps setup, +6.2 ps hold), and flat timing was not rerun.
+Trial without the padding
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The trial keeps the 6 ps hold margin and lets every hold repair add buffers only at endpoints
+that miss it: the repair after the clock tree, the one at global route and the one in the ECO, at
+both levels. The setting is an option of the router's own timing repair, which the tools' notes
+(``tools/README.rst``) name, and the trial was not committed. The repairs after the tree and at
+global route run through the stock flow's ``repair_timing_helper``. A trial hook redefined that
+helper to pass the option, sourced from the clock tree hook (``flow/common/post_cts.tcl``), from
+the top's global route hook and from a global route hook added to the tile's settings. The ECO
+script passed the option itself. The layouts were built at commit 2302640 with
+``FLOW_THREADS=4 TOP_THREADS=4``::
+
+   make tile-final tile-views
+   make tile-views TILE_VIEW_STAGE=
+   make top-final TOP_TILE_PREREQUISITE=
+
+The second and third commands go on past the tile's failed outline check (below). Each stage's
+database was written as DEF and counted as above, and each level was timed with
+``signoff run signoff/NAME.toml --only slack``. A hold buffer row counts the hold class standing
+at the end of that step, so it includes what earlier steps left. The normal figures are the run
+at c5fd7b1 above and the sign-off runs at 38cfd8b, whose layouts are the same.
+
+========================================  ==============  ==============
+Tile                                      Normal          Trial
+========================================  ==============  ==============
+Endpoints under the margin, clock tree    1,227           1,227
+Endpoints under the margin, global route  118             445
+Endpoints under the margin, ECO           5               59
+Hold buffers after the clock tree         2,611           1,336
+Hold buffers after global route           3,627           1,832
+Hold buffers after the ECO                4,596           1,895
+Logic and repair cells                    72,678          70,020
+Cell area (um2)                           12,168.3        11,950.3
+Routed utilization with taps              56.9%           55.9%
+Flow's final check, setup and hold        +26.5, +8.0 ps  +30.0, +6.0 ps
+Sign-off setup, worst at SS               +29.8 ps        +35.1 ps
+Sign-off hold, worst at FF                +8.0 ps         +4.1 ps
+========================================  ==============  ==============
+
+The top reads the tile's views, so the trial top built on the trial tile differs from the normal
+top from synthesis on (25,849 cells of its own logic against 26,295), and its clock tree took 1,050
+cells against 534. The third column is the top built with the trial's setting on the normal tile's
+views, which changes the top's hold repairs alone. The views were copied from the normal run and
+given to ``make top-final`` through ``TILE_ROUTED_VIEWS`` and ``TILE_FINAL_GDS``.
+
+========================================  ==============  ==============  ==============
+Top                                       Normal          Trial           Trial, normal
+                                                                          tile views
+========================================  ==============  ==============  ==============
+Endpoints under the margin, clock tree    730             947             730
+Endpoints under the margin, global route  180             518             404
+Endpoints under the margin, ECO           none            17              21
+Hold buffers after the clock tree         2,174           1,703           1,846
+Hold buffers after global route           5,259           2,568           2,654
+Hold buffers after the ECO                5,717           2,583           2,676
+Logic and repair cells                    43,555          40,246          40,633
+Cell area (um2)                           6,817.3         6,542.0         6,558.5
+Flow's final check, setup and hold        +26.0, +6.9 ps  +30.0, +5.8 ps  +29.9, +6.0 ps
+Sign-off setup, worst at SS               +19.2 ps        +15.1 ps        +23.1 ps
+Sign-off hold, worst at FF                +6.2 ps         +3.9 ps         +5.0 ps
+========================================  ==============  ==============  ==============
+
+Logic and repair cells and cell area leave out fill, decap and tap cells, the tiles and the SRAMs,
+as sign-off's own figures do. Sign-off's slack check passed every item at both levels (30 at the
+tile, 36 at the top), in both modes and at every corner. Its worst hold is at FF at every level,
+and it comes on top of the 8 ps hold uncertainty of the constraints.
+
+Without the padding the repair after the tree cures the same 1,227 endpoints of the tile with
+1,336 buffers instead of 2,611. Later steps then find more endpoints under the margin (445 against
+118 at global route), since nothing was kept in hand, but cure them with few buffers. The router
+ended with no violation at either level, and every global route with no edge short of tracks.
+
+The trial tile fails its own outline check. Its routed cells and taps fill 55.9% of the core,
+below the 56% that ``tile-final`` asks of a tile planned at 58%, because 218 um2 of cells are
+gone. The tile's hold also keeps 6 ps in hand for flat timing at the top, which takes that much
+from its registers, and the trial tile alone shows only +4.1 ps. On the same tile views the top
+gains 3.9 ps of setup at sign-off and loses 1.2 ps of hold.
+
+Conclusion
+^^^^^^^^^^
+
+The padding is more than half of the hold class. Without it the tile needs 1,895 hold buffers
+instead of 4,596 (218 um2 less cell area) and the top, on the same tile views, 2,676 instead of
+5,717 (259 um2 less), and both levels still pass sign-off's setup and hold at SS and FF. No check
+of sign-off needs the padding. What it buys is hold slack beyond the check, 3.9 ps at the tile and
+1.2 ps at the top, and at the tile that slack is part of the 6 ps that flat timing takes. The
+setting is not taken in this release, because the tile would have to be sized again to its
+utilization target (``make tile-outline``) and flat hold checked at the top. Until then the padding
+stays as an open item with these figures.
+
+What was not run: a whole sign-off of the trial layouts (so no DRC, LVS, IR drop, power,
+electrical or clock checks beyond the router's own count of violations), flat timing across the
+hierarchy, equivalence and gate-level simulation of the trial netlists, and a tile with its
+outline sized again. The normal run was rebuilt through ``make top-final`` and checked by the
+flow's stage checks only. Its sign-off figures remain those of 38cfd8b, and flat timing was not
+rerun. Also not run were the first trial's detailed route, ECO, Vt recovery and sign-off, a top
+with the repair after placement left out, and any removal of single rebuffer cells or inverter
+pairs from the routed top.
 
 First structure
 ---------------
