@@ -11,17 +11,17 @@ Views
 
 ``make handoff`` collects the views of both levels into ``build/handoff``:
 
-=================  ===========================  ============================
-View               Top                          Tile
-=================  ===========================  ============================
-GDS                ``irc_top.gds``              ``irc_tile.gds``
-LEF                ``irc_top.lef``              ``irc_tile.lef``
-Liberty            ``irc_top_{slow,typical,     ``irc_tile_{slow,typical,
-                   fast}.lib``                  fast}.lib``
-Netlist            ``irc_top.v``                ``irc_tile.v``
-Parasitics         ``irc_top.spef``             ``irc_tile.spef``
-Constraints        ``irc_top_{func,shift}.sdc`` ``irc_tile_{func,shift}.sdc``
-=================  ===========================  ============================
+=================  ==============================  ==============================
+View               Top                             Tile
+=================  ==============================  ==============================
+GDS                ``irc_top.gds``                 ``irc_tile.gds``
+LEF                ``irc_top.lef``                 ``irc_tile.lef``
+Liberty            ``irc_top_{slow,typical,        ``irc_tile_{slow,typical,
+                   fast}.lib``                     fast}.lib``
+Netlist            ``irc_top.v``                   ``irc_tile.v``
+Parasitics         ``irc_top.spef``                ``irc_tile.spef``
+Constraints        ``irc_top_{func,shift}.sdc``    ``irc_tile_{func,shift}.sdc``
+=================  ==============================  ==============================
 
 The top's netlist instantiates ``irc_tile`` by name, so a flat netlist needs
 both files. Each Liberty view is written in a session with its own corner
@@ -45,19 +45,20 @@ and channel streams, 470 ps for the weight stream and 2.75 ns for the
 register port, each counted from the mean clock arrival at the block's port
 registers.
 
-On the routed block of commit 38cfd8b (rebuilt unchanged at 7c49395) the project's flat clock check gives
-these figures over every flop, tiles included (skew is the spread of arrival
-at one corner without derates, as the specification's Clocking section
-defines it; insertion is the latest arrival with the 5% late derate):
+On the routed block of the release run (commit c5fd7b1, layouts equal to
+those of 38cfd8b) the project's flat clock check gives these figures over
+every flop, tiles included. Skew is the spread of arrival at one corner
+without derates, as the specification's Clocking section defines it, and
+insertion is the latest arrival with the 5% late derate.
 
-=========  ==========================  ==========================
-Clock      SS                          FF
-=========  ==========================  ==========================
-``clk``    564.8 ps insertion,         344.7 ps insertion,
-           73.8 ps skew                43.8 ps skew
-``reg_clk``  91.7 ps insertion,        49.5 ps insertion,
-           9.4 ps skew                 4.3 ps skew
-=========  ==========================  ==========================
+===========  ==========================  ==========================
+Clock        SS                          FF
+===========  ==========================  ==========================
+``clk``      564.8 ps insertion,         344.7 ps insertion,
+             73.8 ps skew                43.8 ps skew
+``reg_clk``  91.7 ps insertion,          49.5 ps insertion,
+             9.4 ps skew                 4.3 ps skew
+===========  ==========================  ==========================
 
 ``rst_n`` and ``reg_rst_n`` may be driven from any source. Each is
 synchronized inside the block on both edges, so the handshake outputs change
@@ -97,6 +98,11 @@ and causes, are listed in ``signoff/pending`` and in the README: the mutant
 check's draws at both levels, which the project's own proofs cover only in
 part. Timing at each level and flat across the hierarchy meets the
 specification.
+
+The layout keeps hold buffers that the router's repair added as padding at
+endpoints that already met the 6 ps hold margin, more than half of the hold
+buffers at each level. No sign-off check needs them, but they keep the tile's
+hold slack above the 6 ps that flat timing takes at the top.
 
 Flat timing is read as sign-off's timer reads it, with every input of a gate
 timed on its own. A timer that slows a gate whose inputs switch in

@@ -32,6 +32,8 @@ tile   38cfd8b   1      sign-off, whole     +29.8 ps  +8.0 ps   0         0     
 top    38cfd8b   1      sign-off, whole     +19.2 ps  +6.2 ps   0         0           6,817 um2
 tile   7c49395   1      make signoff        +29.8 ps  +8.0 ps   0         0           12,168 um2
 top    7c49395   1      make signoff        +19.2 ps  +6.2 ps   0         0           6,817 um2
+tile   c5fd7b1   1      make signoff        +29.8 ps  +8.0 ps   0         0           12,168 um2
+top    c5fd7b1   1      make signoff        +19.2 ps  +6.2 ps   0         0           6,817 um2
 top    c5fd7b1   1      global route trial  +19.7 ps  +7.3 ps   0         -           6,855 um2
 tile   2302640   1      hold trial, slack   +35.1 ps  +4.1 ps   0         0 (router)  11,950 um2
 top    2302640   1      hold trial, slack   +15.1 ps  +3.9 ps   0         0 (router)  6,542 um2
@@ -173,6 +175,15 @@ power (254.52 mW against 76.342 mW recorded), which was renewed afterwards
 with ``--only power --record``. The own checks all pass, with flat setup
 +16.3 ps, flat hold +6.9 ps, insertion 564.8 ps and skew 73.8 ps at SS, and the
 busiest tile's occupancy at 3,318 cycles a group.
+
+The rows of commit c5fd7b1 are the release run, one ``make signoff`` from a
+clean checkout (209 minutes). Its flow rebuilt the same DEF, netlists and
+tile GDS as at 38cfd8b, and a top GDS that differs only in its time stamps.
+The tile ends SIGNOFF OPEN with 26 checks passed and only the mutants'
+general draw open, and the top SIGNOFF OPEN with 29 passed and the mutants'
+draws and ``levels`` open, all listed in ``signoff/pending``. Every own check
+passes with the figures of 7c49395, and ``make handoff`` built every view from
+this build in 21 s.
 
 The hold trial rows are both levels built at commit 2302640 with uncommitted hook changes that
 let every hold repair add buffers only where an endpoint misses the 6 ps margin, and judged by

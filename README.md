@@ -9,21 +9,25 @@ equalizer. It is hardened on ASAP7 at 1.0625 GHz (941 ps, SS with 5% OCV) as one
 level, `irc_top`, with eight copies of the hardened tile `irc_tile`, eight
 `fakeram_256x64` banks and two `fakeram7_128x64` channel buffers.
 
-![The routed top level on the second structure's tile, layout of commit 38cfd8b, rebuilt unchanged at 7c49395, not signed off](doc/images/irc_top_small.png)
+![The routed top level, layout of the release run at commit c5fd7b1](doc/images/irc_top_small.png)
 
-**The design is not signed off.** Both levels are routed on the tile of the second throughput
-structure (RTL frozen at commit 12fc72b) and were judged by one `make signoff` from a clean
-checkout at commit 7c49395, which rebuilt layouts equal to those of commit 38cfd8b. The tile
-ends SIGNOFF OPEN and the top SIGNOFF FAIL. What stays open is listed in `signoff/pending` and
-below.
+## Release 1.0
+
+This is release 1.0 for chip integration. **The design is not signed off.** Both levels were
+built and judged by one `make signoff` from a clean checkout at commit c5fd7b1, which rebuilt
+layouts equal to those of commit 38cfd8b. `irc_tile` ends SIGNOFF OPEN and `irc_top` SIGNOFF
+OPEN: every check passes but the mutant check's draws at both levels and, at the top, `levels`,
+which reads the tile's OPEN verdict. These are listed in `signoff/pending` as items of the
+command, with the project's own proofs standing in. Every check of the project's own passes on
+the same layouts. The commits from c5fd7b1 to this release change documents and report
+excerpts only, and `make handoff` builds the views from that run's build.
 
 ## Targets and results
 
-Figures from that run of `make signoff` at commit 7c49395 (excerpts in `signoff/reports`): the
-sign-off command on each level, then the checks beyond sign-off (`make checks-routed`) on the
-same layouts, and the bench. The tiles hold two groups at once, stream their rows down the
-chain as each is finished and give each solve column its own exponent, as the specification's
-Schedule section describes.
+Figures from that run (excerpts in `signoff/reports`): the sign-off command on each level, then
+the checks beyond sign-off (`make checks-routed`) on the same layouts, and the bench. The tiles
+hold two groups at once, stream their rows down the chain as each is finished and give each
+solve column its own exponent, as the specification's Schedule section describes.
 
 | Target | Specification | Tile | Top | Status |
 | --- | --- | --- | --- | --- |
@@ -40,44 +44,66 @@ Schedule section describes.
 | DRC, LVS, router violations | none | 0, pass, 0 | 0, pass, 0 | met |
 | Gate-level simulation, random starts | every run | 24 of 24 | 24 of 24 | met |
 | Line and branch coverage | >= 90% | 99.5%, 99.2% | 99.4%, 99.1% | met |
-| Group interval x N (sustained workload) | <= 3,600 | | 3,329 x 1 (model 3,237) | met |
-| Busiest tile's occupancy per group | <= 3,400 | 3,318 (tile 0, model 3,198) | | met |
-| Mutants caught, general draw | >= 85% | 25 of 30 | 25 of 30 | open |
-| Mutants caught, control draw | >= 70% | 16 of 20 | 10 of 20 | open at the top |
+| Group interval x N (sustained workload) | <= 3,600 | | 3,329 x 1 | met |
+| Busiest tile's occupancy per group | <= 3,400 | 3,318 (tile 0) | | met |
+| Mutants caught, general draw | >= 85% | 25 of 30, 29 with own proofs | 25 of 30, 27 with own proofs | open, tool item |
+| Mutants caught, control draw | >= 70% | 16 of 20 | 10 of 20, 14 with own proofs | met at the tile, open at the top, tool item |
+| Leakage at TT, before and after Vt recovery (workload) | | 119.2 to 55.8 uW | 1,378 to 1,307 uW with the SRAMs | |
 | Power, sustained workload, TT | | 22.3 mW | 254.5 mW with the tiles and SRAMs | |
 | Cells, synthesized | sign-off bar 84,000 for the tile | 60,931 | 26,295 own | met |
 | Scan chains | every flop | 4 chains | 36 chains, shift passes on all | met |
 
-Sign-off verdicts at commit 7c49395: `irc_tile` SIGNOFF OPEN, 26 checks passed, with only the
-mutants' general draw open. `irc_top` SIGNOFF FAIL, 28 checks passed (DRC, LVS, timing, IR drop,
-power, bench, gate-level simulation, coverage, the group interval goal), with mutants and
-`levels` open (the tile's own run says OPEN) and `record` failed: the top's power now counts the
-eight tiles with their own run's power, 254.52 mW against the 76.342 mW recorded before the
-tile's run was found. The record was renewed afterwards with
-`signoff run signoff/irc_top.toml --only power --record`. A whole run of the top at commit 4312ac1, on the
-same layouts with the renewed record (`--out build/signoff-top-2`), ended: SIGNOFF OPEN irc_top: 29 passed; open: mutants, levels.
+Sign-off verdicts at commit c5fd7b1: `irc_tile` SIGNOFF OPEN, 26 checks passed, with only the
+mutants' general draw open. `irc_top` SIGNOFF OPEN, 29 checks passed (DRC, LVS, timing, IR drop,
+power, bench, gate-level simulation, coverage, the group interval goal and the record among
+them), with the mutants' draws and `levels` open. The power and IR figures rest on the SRAMs'
+typical-only views and are estimates.
+
+## What is closed
+
+- RTL freeze (commit 12fc72b): specification, reference and schedule models, RTL and bench. The
+  bench's sustained workload gives 3,329 cycles a group at N = 1, and every run is bit-exact
+  against the model.
+- Tile: routed on M1 to M6 at 56.9% utilization, with its abstract and its timing view of each
+  corner, each written in a session of its own.
+- Block: the top closed on the tile's views, with the insertion limit met across the hierarchy
+  and flat timing met.
+- Vt: the mix met at both levels by the Vt recovery stage, proved by this repeated sign-off, with
+  typical-corner leakage before and after in `runs/vt-recovery.rst`.
+- Hand-off: `make handoff` builds GDS, LEF, Liberty for each corner, netlists, SPEF for each corner
+  and the SDC of each mode from the release build; `doc/integration.rst` tells chip integration
+  how to use them.
 
 ## Open items
 
-- Mutants. The check counts only its own proofs, and these do not run on the flattened top.
-  At the tile 25 of 30 of the general draw are caught by tests; 8, 14, 23 and 28 are proved
-  equal by the project's own proof (`make -f scripts/Makefile.checks mutant-equivalence`), and
-  1 is equal only because the simulator drops an out-of-range index bit. At the top 25 of 30
-  general mutants are caught and 17 and 27 are proved (27 of 30), and 10 of 20 control mutants
-  are caught and 92, 96, 104 and 108 are proved (14 of 20). No input sequence was found for any
-  other survivor; 24, 25 and 93 have proofs that did not finish, and 101 and 107 change only
-  timing for which the specification gives no figure (`runs/mutants.rst`). These rows stand in
-  `signoff/pending` as tool items, with the own proof named.
+- Mutants. The check counts only its own proofs, and these do not finish on the flattened top
+  or, for four survivors, on the tile. At the tile 25 of 30 of the general draw are caught by
+  tests; 8, 14, 23 and 28 are proved equal by the project's own proof
+  (`make -f scripts/Makefile.checks mutant-equivalence`), and 1 is equal only because the
+  simulator drops an out-of-range index bit. At the top 25 of 30 general mutants are caught and
+  17 and 27 are proved (27 of 30), and 10 of 20 control mutants are caught and 92, 96, 104 and
+  108 are proved (14 of 20). No input sequence was found for any other survivor; 24, 25 and 93
+  have proofs that did not finish, and 101 and 107 change only timing for which the
+  specification gives no figure (`runs/mutants.rst`). These rows stand in `signoff/pending` as
+  tool items, with the own proof named.
 - The tile has 60,931 cells at synthesis, about twice the requirements' estimate of 28,000
   and 9% over the planned 56,000, within the sign-off bar of 84,000. The second structure's
   engine is built for one MAC cell, so cell counts at N = 2 and 3 were not taken; the schedule
   model shows that only N = 1 meets 3,600/N.
+- The router's hold repair pads endpoints that already meet the 6 ps hold margin, against
+  coupling that the specification's timing does not model. In a trial without it the tile
+  needed 1,895 hold buffers instead of 4,596 and the top 2,676 instead of 5,717, and sign-off's
+  slack check passed at both, but the tile fell to 55.9% utilization and kept only 4.1 ps of
+  hold, less than the 6 ps that flat timing takes from it (`runs/top-added-cells.rst`, Hold
+  padding). Leaving the padding out needs the tile sized again and a new closure run of both
+  levels. Every other class of added cells serves a limit or check.
+- The RTL holds its accumulator sets 110 to 250 cycles a group longer than the schedule model,
+  from pipeline registers and a write-first bank order that the model lacked
+  (`runs/schedule.rst`, Where the RTL holds longer). The busiest tile stays 82 cycles under
+  3,400.
 - Flat timing is read with the joint-input delay model of the layout tool off, as sign-off's
   timer reads delays. With that model on, one tile 0 path reads -5.3 ps flat against +27.3 ps
   in the tile alone (`runs/flat-timing.rst`).
-- The top's repair adds 17,260 cells beyond synthesis (`runs/top-added-cells.rst`); a top laid
-  out with a smaller setup margin, to show which of them setup needs, was not run.
-- No release is made, since the design is not signed off.
 
 ## Documents
 
