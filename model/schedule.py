@@ -14,16 +14,25 @@ PLAN = [2820, 3012, 3076, 3012, 2820, 2500, 2052, 1476]
 INTERVAL_LIMIT = 3600
 OCCUPANCY_LIMIT = 3400
 
-# MAC cell: operand register, two multiplier stages, combine, accumulate (irc_tile_mac_cell.sv)
-MAC_LATENCY = 5
+# Engine's choice register, then the MAC cell: operand register, two multiplier stages, combine,
+# accumulate (irc_tile_engine.sv held_, irc_tile_mac_cell.sv)
+MAC_LATENCY = 6
 # Post lane: shift, round, combine, narrow, round, saturate registers (irc_tile_post_lane.sv)
 NARROW_LATENCY = 6
-# Post lane: shift, round and combine registers ahead of the magnitude output (irc_tile_post_lane.sv)
-SCAN_DEPTH = 3
-# Engine: block shift register after the gathered magnitudes (irc_tile_engine.sv, POST_SCAN_WAIT)
+# Post lane: shift, round and combine registers ahead of the magnitude output, then the engine's
+# register of the gathered magnitudes (irc_tile_post_lane.sv, irc_tile_engine.sv scan_magnitude)
+SCAN_DEPTH = 4
+# Engine: the block shift is picked in the cycle that grants the lanes, and the job starts in the next
+# (irc_tile_engine.sv CTX_GAIN)
 SHIFT_PICK = 1
 # Engine: two narrowing lanes, one entry each per cycle (irc_tile_engine.sv)
 LANES = 2
+# A lane job takes entries 0 and 1, then 2 and 3, in two cycles in a row, even when it has one or two
+# entries (irc_tile_engine.sv job_pair)
+LANE_CYCLES = 2
+# A set takes its narrowed result into its registers a cycle after the result leaves the lanes, and its
+# next step issues only then (irc_tile_engine.sv, the narrowed results)
+RESULT_TAKE = 1
 # Reciprocal square root: lookup and four two-stage multiplies, start to done (irc_tile_rsqrt.sv)
 RSQRT_LATENCY = 15
 # Bank port: request to the tile's input register (irc_tile_bank_port.sv READ_LATENCY)
@@ -306,27 +315,27 @@ class Tile:
     # Lanes and the rsqrt unit
 
     def reserve_lanes(self, ready, entries):
-        cycles = -(-entries // LANES)
+        # Give each job of up to four entries the first free cycles in a row, and return the last cycle
         cycle = ready
-        last = ready
-        while cycles:
-            if cycle not in self.lane_busy:
-                self.lane_busy.add(cycle)
-                last = cycle
-                cycles -= 1
-            cycle += 1
-        return last
+        for _ in range(-(-entries // (LANES * LANE_CYCLES))):
+            while any(cycle + offset in self.lane_busy for offset in range(LANE_CYCLES)):
+                cycle += 1
+            for offset in range(LANE_CYCLES):
+                self.lane_busy.add(cycle + offset)
+            cycle += LANE_CYCLES
+        return cycle - 1
 
     def step_done_time(self, step, last_issue):
+        taken = NARROW_LATENCY + RESULT_TAKE
         if step.kind == "none":
             done = last_issue + 1
         elif step.kind == "row":
-            done = self.reserve_lanes(last_issue + MAC_LATENCY, step.narrow) + NARROW_LATENCY
+            done = self.reserve_lanes(last_issue + MAC_LATENCY, step.narrow) + taken
         elif step.kind == "column":
-            done = self.reserve_lanes(last_issue + MAC_LATENCY + SHIFT_PICK, step.narrow) + NARROW_LATENCY
+            done = self.reserve_lanes(last_issue + MAC_LATENCY + SHIFT_PICK, step.narrow) + taken
         else:
             scanned = self.reserve_lanes(last_issue + MAC_LATENCY, step.narrow) + SCAN_DEPTH + SHIFT_PICK
-            done = self.reserve_lanes(scanned, step.narrow) + NARROW_LATENCY
+            done = self.reserve_lanes(scanned, step.narrow) + taken
         return max(done, step.floor)
 
     # Opening and closing operations
