@@ -35,8 +35,11 @@ LANE_CYCLES = 2
 RESULT_TAKE = 1
 # Reciprocal square root: lookup and four two-stage multiplies, start to done (irc_tile_rsqrt.sv)
 RSQRT_LATENCY = 15
-# Bank port: request to the tile's input register (irc_tile_bank_port.sv READ_LATENCY)
-BANK_READ_LATENCY = 4
+# Bank port: request to the tile's input register, then the pair buffer (irc_tile_bank_port.sv)
+BANK_READ_LATENCY = 5
+# Engine: every operation but a covariance row takes its first pair of words into the set's registers
+# in a cycle of its own, before its first product (irc_tile_engine.sv CTX_FETCH)
+PAIR_FETCH = 1
 # Bank wrapper: SRAM and data register, then the sequencer's root register (irc_bank.sv, irc_group_sequencer.sv)
 FEEDER_READ_LATENCY = 3
 # Bank wrapper: feeder request queue depth (irc_bank.sv)
@@ -148,7 +151,7 @@ class Accumulators:
 
 class Step:
     __slots__ = ("counts", "entries", "remaining", "kind", "narrow", "deps", "events", "phase", "done", "publish",
-                 "word", "after", "ready", "floor")
+                 "word", "after", "ready", "by_term")
 
     def __init__(self, counts, kind, narrow, phase, deps=(), events=(), publish=None, word=None, entries=None):
         self.counts = list(counts)
@@ -164,7 +167,7 @@ class Step:
         self.word = word
         self.after = 0
         self.ready = None
-        self.floor = 0
+        self.by_term = False
 
 
 class Operation:
@@ -336,7 +339,7 @@ class Tile:
         else:
             scanned = self.reserve_lanes(last_issue + MAC_LATENCY, step.narrow) + SCAN_DEPTH + SHIFT_PICK
             done = self.reserve_lanes(scanned, step.narrow) + taken
-        return max(done, step.floor)
+        return done
 
     # Opening and closing operations
 
@@ -834,15 +837,14 @@ def returned_feed_credit(sim, j, slot):
 def receive_head(sim, tile, state, slot):
     buffer = tile.receive[slot]
     j = tile.index
+
+    # Drop rows above this tile's block column
+    while buffer and buffer[0][0] == "row" and buffer[0][3] < 4 * j:
+        pop_beat(tile, slot)
     if not buffer:
         return
     beat = buffer[0]
     kind, source, index = beat[0], beat[2], beat[3]
-
-    # Drop rows above this tile's block column
-    if kind == "row" and index < 4 * j:
-        pop_beat(tile, slot)
-        return
 
     # Write a row of L(J,K) to its store before applying it
     if kind == "row" and index < 4 * j + 4 and len(beat) == 4:
@@ -922,7 +924,7 @@ def candidate_operations(sim, tile, state, slot):
         kind, source, index = beat[0], beat[2], beat[3]
         if kind == "row" and index >= 4 * j:
             row = state.rows[index]
-            needed = min(index - 4 * j + 1, 4)
+            needed = min(index - 4 * j, 4)
             ready = row["cov"] and not row["busy"] and row["applied"] == source and row["bank"] is not None \
                 and row["bank"] <= now and state.stored(source, needed, now)
             if ready:
@@ -1004,6 +1006,7 @@ def build_update(sim, tile, state, slot, source, index):
     row = state.rows[index]
     cols = state.cols(index)
     later = index >= 4 * j + 4
+    offset = index - 4 * j
     last = source == j - 1
     merged = later and last and ("rm", 0) in state.events and state.events[("rm", 0)] <= sim.now
     update = Step([4] * cols, "row", cols, "pivot")
@@ -1029,12 +1032,23 @@ def build_update(sim, tile, state, slot, source, index):
         row["busy"] = True
         pop_beat(tile, slot)
 
-        # Reserve the row and L(J,K); entry c needs the row and row c of L(J,K)
-        times = tile.reserve_reads(state.group, ROW_WORDS + BLOCK_WORDS)
-        update.ready = [times[ROW_WORDS + 2 * c + 1] for c in range(cols)]
+        # Reserve the row and L(J,K); entry c needs the row and row c of L(J,K). A diagonal row takes
+        # its own row of L(J,K) from the beat, so it reads only the rows above it.
+        if later:
+            times = tile.reserve_reads(state.group, ROW_WORDS + BLOCK_WORDS)
+            update.ready = pair_times(times)
+        else:
+            times = tile.reserve_reads(state.group, ROW_WORDS + 2 * offset)
+            update.ready = pair_times(times) + [times[1] + PAIR_FETCH]
 
     operation = Operation("upd", state.group, steps, finish)
     return operation, commit
+
+
+def pair_times(times):
+    # Times at which each pair after the first can be used, once the first pair is in the set
+    fetched = times[1] + PAIR_FETCH
+    return [max(times[index + 1], fetched) for index in range(2, len(times), 2)]
 
 
 def build_diagonal(sim, tile, state):
@@ -1047,10 +1061,10 @@ def build_diagonal(sim, tile, state):
     def commit():
         state.diag_open = True
 
-        # Reserve the four rows: the first pivot needs row 0's first word, the scales all of them
+        # Reserve the four rows: the first pivot needs row 0, the scales all of them
         times = tile.reserve_reads(state.group, 4 * ROW_WORDS)
-        steps[0].after = times[0]
-        steps[1].after = times[-1]
+        steps[0].after = times[1] + PAIR_FETCH
+        steps[1].after = times[-1] + PAIR_FETCH
 
     return Operation("diag", state.group, steps, finish), commit
 
@@ -1066,7 +1080,7 @@ def build_elimination(sim, tile, state, index):
     def commit():
         row["busy"] = True
         times = tile.reserve_reads(state.group, ROW_WORDS)
-        steps[0].after = times[-1]
+        steps[0].after = times[-1] + PAIR_FETCH
 
     return Operation("elim", state.group, steps, finish), commit
 
@@ -1111,10 +1125,9 @@ def build_forward_update(sim, tile, state, slot, source, column):
         state.column_bank[column] = None
         pop_beat(tile, slot)
 
-        # Reserve L(J,K), row r's two words for entry r, then M for the narrowing
-        times = tile.reserve_reads(state.group, BLOCK_WORDS + COLUMN_WORDS)
-        step.ready = [times[2 * r + 1] for r in range(4)]
-        step.floor = times[-1] + NARROW_LATENCY
+        # Reserve M, then L(J,K), row r's two words for entry r
+        times = tile.reserve_reads(state.group, COLUMN_WORDS + BLOCK_WORDS)
+        step.ready = pair_times(times)
 
     return Operation("fupd", state.group, [step], finish), commit
 
@@ -1133,10 +1146,11 @@ def build_back_update(sim, tile, state, block, column, first, second):
         first[4] = True
         second[4] = True
 
-        # Reserve L(I,J) from the row panel, first words of its rows for entries 0 and 1, then M
-        times = tile.reserve_reads(state.group, BLOCK_WORDS + COLUMN_WORDS)
-        step.ready = [times[3], times[3], times[7], times[7]]
-        step.floor = times[-1] + NARROW_LATENCY
+        # Reserve M, then L(I,J) from the row panel. Row m of L(I,J) gives every entry its product m,
+        # so each entry's next product waits for the next row.
+        times = tile.reserve_reads(state.group, COLUMN_WORDS + BLOCK_WORDS)
+        step.ready = pair_times(times)
+        step.by_term = True
 
     return Operation("bupd", state.group, [step], finish), commit
 
@@ -1171,7 +1185,7 @@ def build_triangle(sim, tile, state, column, back):
         busy[column] = True
         state.column_bank[column] = None
         times = tile.reserve_reads(state.group, COLUMN_WORDS)
-        steps[0].after = times[-1]
+        steps[0].after = times[-1] + PAIR_FETCH
 
     return Operation("btri" if back else "ftri", state.group, steps, finish), commit
 
@@ -1221,8 +1235,10 @@ def issue(sim, tile):
             for position, count in enumerate(step.counts):
                 if slots == 0:
                     break
-                if step.ready is not None and step.ready[position] > now:
-                    continue
+                if step.ready is not None and count:
+                    pair = len(step.ready) - count if step.by_term else position
+                    if step.ready[pair] > now:
+                        continue
                 cell = (operation.serial + step.entries[position]) % sim.cells
                 if count and cell not in busy_cells:
                     busy_cells.add(cell)
