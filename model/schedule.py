@@ -165,7 +165,7 @@ class Step:
         self.done = None
         self.publish = publish
         self.word = word
-        self.after = 0
+        self.after = None
         self.ready = None
         self.by_term = False
 
@@ -189,6 +189,20 @@ class Operation:
             if step.done is None:
                 return step.phase
         return self.steps[-1].phase
+
+
+class Reads:
+    # Reserved reads of one operation; a queued write can still push them back
+    def __init__(self, group):
+        self.group = group
+        self.times = []
+
+    def fetched(self, pair):
+        return self.times[2 * pair + 1] + PAIR_FETCH
+
+    def usable(self, pair):
+        # A later pair is used from the pair buffer, once the first is in the set
+        return max(self.times[2 * pair + 1], self.fetched(0))
 
 
 # Operation shapes
@@ -363,7 +377,7 @@ class Tile:
     def reserve_reads(self, group, words):
         # Find where the reads would end if the younger group had reserved nothing
         now = self.sim.now
-        count = sum(1 for cycle, owner in self.reserved.items() if cycle > now and owner <= group) + words
+        count = sum(1 for cycle, (owner, _) in self.reserved.items() if cycle > now and owner.group <= group) + words
         cycle = now
         while count:
             cycle += 1
@@ -372,15 +386,25 @@ class Tile:
         alone = cycle
 
         # Take the earliest free cycles but never the fourth of four, which a waiting feeder request may need
-        times = []
+        reads = Reads(group)
         cycle = now + 1
-        while len(times) < words:
+        while len(reads.times) < words:
             if cycle % 4 != 3 and cycle not in self.reserved:
-                self.reserved[cycle] = group
-                times.append(cycle + BANK_READ_LATENCY)
+                self.reserved[cycle] = (reads, len(reads.times))
+                reads.times.append(cycle + BANK_READ_LATENCY)
             cycle += 1
-        self.sim.note_wait("reserved", times[-1] - BANK_READ_LATENCY - alone)
-        return times
+        self.sim.note_wait("reserved", reads.times[-1] - BANK_READ_LATENCY - alone)
+        return reads
+
+    def push_back(self, displaced, now):
+        # Move a displaced read and the reserved reads right behind it on by one free cycle each
+        cycle = now + 1
+        while displaced is not None:
+            if cycle % 4 != 3:
+                displaced, self.reserved[cycle] = self.reserved.get(cycle), displaced
+                reads, index = self.reserved[cycle]
+                reads.times[index] = cycle + BANK_READ_LATENCY
+            cycle += 1
 
     def access(self, group, kind, words, callback=None):
         # Queue an access that takes free cycles, the older group's first
@@ -389,15 +413,26 @@ class Tile:
                            "callback": callback, "wait": 0})
 
     def bank_cycle(self, now):
-        owner = self.reserved.pop(now, None)
+        reserved = self.reserved.pop(now, None)
         blocked = self.yield_seen and now % 4 == 3
-        used = owner is not None
+
+        # Queued writes of either group go ahead of every read, in the order queued, as in the bank port
+        writes = [entry for entry in self.queue if entry["kind"] == "write"]
+        if writes and not blocked:
+            entry = min(writes, key=lambda item: item["serial"])
+            if reserved is not None:
+                self.push_back(reserved, now)
+                reserved = None
+        else:
+            entry = None
+        used = reserved is not None
         if used:
-            for entry in self.queue:
-                if entry["group"] < owner:
-                    entry["wait"] += 1
-        elif not blocked and self.queue:
+            for other in self.queue:
+                if other["group"] < reserved[0].group:
+                    other["wait"] += 1
+        elif entry is None and not blocked and self.queue:
             entry = min(self.queue, key=lambda item: (item["group"], item["serial"]))
+        if entry is not None:
             for other in self.queue:
                 if other["group"] < entry["group"]:
                     other["wait"] += 1
@@ -877,7 +912,7 @@ def open_operations(sim, tile):
 
         # Hold the younger group to one operation's reads at a time, so the older one waits for at most those
         if sim.one_younger and rank != RANKS["cov"] and younger(sim, tile, group) \
-                and group in tile.reserved.values():
+                and any(reads.group == group for reads, _ in tile.reserved.values()):
             continue
         operation, commit = build()
         if tile.open(operation, pool, count):
@@ -1035,20 +1070,14 @@ def build_update(sim, tile, state, slot, source, index):
         # Reserve the row and L(J,K); entry c needs the row and row c of L(J,K). A diagonal row takes
         # its own row of L(J,K) from the beat, so it reads only the rows above it.
         if later:
-            times = tile.reserve_reads(state.group, ROW_WORDS + BLOCK_WORDS)
-            update.ready = pair_times(times)
+            reads = tile.reserve_reads(state.group, ROW_WORDS + BLOCK_WORDS)
+            update.ready = lambda c: reads.usable(c + 1)
         else:
-            times = tile.reserve_reads(state.group, ROW_WORDS + 2 * offset)
-            update.ready = pair_times(times) + [times[1] + PAIR_FETCH]
+            reads = tile.reserve_reads(state.group, ROW_WORDS + 2 * offset)
+            update.ready = lambda c: reads.usable(c + 1) if c < offset else reads.fetched(0)
 
     operation = Operation("upd", state.group, steps, finish)
     return operation, commit
-
-
-def pair_times(times):
-    # Times at which each pair after the first can be used, once the first pair is in the set
-    fetched = times[1] + PAIR_FETCH
-    return [max(times[index + 1], fetched) for index in range(2, len(times), 2)]
 
 
 def build_diagonal(sim, tile, state):
@@ -1062,9 +1091,9 @@ def build_diagonal(sim, tile, state):
         state.diag_open = True
 
         # Reserve the four rows: the first pivot needs row 0, the scales all of them
-        times = tile.reserve_reads(state.group, 4 * ROW_WORDS)
-        steps[0].after = times[1] + PAIR_FETCH
-        steps[1].after = times[-1] + PAIR_FETCH
+        reads = tile.reserve_reads(state.group, 4 * ROW_WORDS)
+        steps[0].after = lambda: reads.fetched(0)
+        steps[1].after = lambda: reads.fetched(3)
 
     return Operation("diag", state.group, steps, finish), commit
 
@@ -1079,8 +1108,8 @@ def build_elimination(sim, tile, state, index):
 
     def commit():
         row["busy"] = True
-        times = tile.reserve_reads(state.group, ROW_WORDS)
-        steps[0].after = times[-1] + PAIR_FETCH
+        reads = tile.reserve_reads(state.group, ROW_WORDS)
+        steps[0].after = lambda: reads.fetched(0)
 
     return Operation("elim", state.group, steps, finish), commit
 
@@ -1126,8 +1155,8 @@ def build_forward_update(sim, tile, state, slot, source, column):
         pop_beat(tile, slot)
 
         # Reserve M, then L(J,K), row r's two words for entry r
-        times = tile.reserve_reads(state.group, COLUMN_WORDS + BLOCK_WORDS)
-        step.ready = pair_times(times)
+        reads = tile.reserve_reads(state.group, COLUMN_WORDS + BLOCK_WORDS)
+        step.ready = lambda r: reads.usable(r + 1)
 
     return Operation("fupd", state.group, [step], finish), commit
 
@@ -1148,8 +1177,8 @@ def build_back_update(sim, tile, state, block, column, first, second):
 
         # Reserve M, then L(I,J) from the row panel. Row m of L(I,J) gives every entry its product m,
         # so each entry's next product waits for the next row.
-        times = tile.reserve_reads(state.group, COLUMN_WORDS + BLOCK_WORDS)
-        step.ready = pair_times(times)
+        reads = tile.reserve_reads(state.group, COLUMN_WORDS + BLOCK_WORDS)
+        step.ready = lambda r: reads.usable(r + 1)
         step.by_term = True
 
     return Operation("bupd", state.group, [step], finish), commit
@@ -1184,8 +1213,8 @@ def build_triangle(sim, tile, state, column, back):
     def commit():
         busy[column] = True
         state.column_bank[column] = None
-        times = tile.reserve_reads(state.group, COLUMN_WORDS)
-        steps[0].after = times[-1] + PAIR_FETCH
+        reads = tile.reserve_reads(state.group, COLUMN_WORDS)
+        steps[0].after = lambda: reads.fetched(0)
 
     return Operation("btri" if back else "ftri", state.group, steps, finish), commit
 
@@ -1195,7 +1224,7 @@ def build_triangle(sim, tile, state, column, back):
 def step_ready(tile, operation, step, now):
     if step.done is not None or step.remaining == 0 and step.kind != "rsqrt":
         return False
-    if step.after > now:
+    if step.after is not None and step.after() > now:
         return False
     for dep in step.deps:
         if dep.done is None or dep.done > now:
@@ -1236,8 +1265,8 @@ def issue(sim, tile):
                 if slots == 0:
                     break
                 if step.ready is not None and count:
-                    pair = len(step.ready) - count if step.by_term else position
-                    if step.ready[pair] > now:
+                    pair = len(step.counts) - count if step.by_term else position
+                    if step.ready(pair) > now:
                         continue
                 cell = (operation.serial + step.entries[position]) % sim.cells
                 if count and cell not in busy_cells:
