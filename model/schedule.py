@@ -33,6 +33,12 @@ LANE_CYCLES = 2
 # A set takes its narrowed result into its registers a cycle after the result leaves the lanes, and its
 # next step issues only then (irc_tile_engine.sv, the narrowed results)
 RESULT_TAKE = 1
+# Engine: an operation is chosen in one cycle, started in the next, and holds its set from the one after
+# (irc_tile_engine.sv start_valid)
+START_DELAY = 2
+# Engine: a choice is made only every other cycle, so that it sees the state that the last start has set
+# (irc_tile_engine.sv start_turn)
+START_INTERVAL = 2
 # Reciprocal square root: lookup and four two-stage multiplies, start to done (irc_tile_rsqrt.sv)
 RSQRT_LATENCY = 15
 # Bank port: request to the tile's input register, then the pair buffer (irc_tile_bank_port.sv)
@@ -85,7 +91,7 @@ NO_PROGRESS_CYCLES = 3000
 STALL_DELAY = 500
 
 # Operation ranks within a group, the most urgent first
-RANKS = {"diag": 0, "elim": 1, "upd": 2, "ftri": 3, "btri": 3, "fupd": 4, "bupd": 4, "cov": 5}
+RANKS = {"diag": 0, "elim": 1, "upd": 2, "ftri": 3, "btri": 3, "fupd": 4, "bupd": 4, "cov": 5, "read": 6}
 PHASES = ["covariance", "pivot", "diagonal", "forward", "back"]
 
 
@@ -325,6 +331,8 @@ class Tile:
         self.bank_tile_cycles = 0
         self.bank_feeder_cycles = 0
         self.in_register = {}
+        self.read_backs = []
+        self.next_choice = 0
 
     def live_groups(self):
         return sorted(group for group in self.slot_group if group is not None and group in self.states)
@@ -357,15 +365,11 @@ class Tile:
 
     # Opening and closing operations
 
-    def open(self, operation, pool, count):
-        parts = self.accumulators.take(pool, count)
-        if parts is None:
-            return False
+    def open(self, operation, parts):
         operation.parts = parts
         self.serial += 1
         operation.serial = self.serial
         self.ops.append(operation)
-        return True
 
     def close(self, operation):
         self.accumulators.give(operation.parts)
@@ -405,6 +409,10 @@ class Tile:
                 reads, index = self.reserved[cycle]
                 reads.times[index] = cycle + BANK_READ_LATENCY
             cycle += 1
+
+    def read_back(self, group, words, callback):
+        # A read-back of a finished row or column is chosen and started as an operation is, without a set
+        self.read_backs.append((group, words, callback))
 
     def access(self, group, kind, words, callback=None):
         # Queue an access that takes free cycles, the older group's first
@@ -901,22 +909,39 @@ def pop_beat(tile, slot):
 # Candidate operations
 
 def open_operations(sim, tile):
+    now = sim.now
+    if now < tile.next_choice:
+        return
     candidates = []
     for group in tile.live_groups():
         state = tile.states[group]
         candidates.extend(candidate_operations(sim, tile, state, group % 2))
+    for request in tile.read_backs:
+        candidates.append((request[0], RANKS["read"], None, 0, request))
     candidates.sort(key=lambda item: (item[0], item[1]))
     for group, rank, pool, count, build in candidates:
-        if not tile.accumulators.can_take(pool, count):
+        if pool is not None and not tile.accumulators.can_take(pool, count):
             continue
 
         # Hold the younger group to one operation's reads at a time, so the older one waits for at most those
         if sim.one_younger and rank != RANKS["cov"] and younger(sim, tile, group) \
                 and any(reads.group == group for reads, _ in tile.reserved.values()):
             continue
+
+        # Take the set now and start the operation, or queue the read-back, once the start is applied
+        tile.next_choice = now + START_INTERVAL
+        if pool is None:
+            tile.read_backs.remove(build)
+            sim.at(now + START_DELAY, lambda request=build: tile.access(request[0], "read", *request[1:]))
+            return
         operation, commit = build()
-        if tile.open(operation, pool, count):
+        parts = tile.accumulators.take(pool, count)
+
+        def start(operation=operation, parts=parts, commit=commit):
+            tile.open(operation, parts)
             commit()
+        sim.at(now + START_DELAY, start)
+        return
 
 
 def younger(sim, tile, group):
@@ -1363,7 +1388,7 @@ def send_own(sim, tile, forwarded):
                 item["data"] = now
             elif item["written"] is not None and item["written"] <= now:
                 item["credit"] = True
-                tile.access(group, "read", ROW_WORDS, lambda time, item=item: item.__setitem__("data", time))
+                tile.read_back(group, ROW_WORDS, lambda time, item=item: item.__setitem__("data", time))
             else:
                 break
             tile.down[slot] -= 1
@@ -1413,7 +1438,7 @@ def column_data(tile, state, column, kind, now):
     bank = state.column_bank[column]
     if key not in state.fetched and bank is not None and bank <= now:
         state.fetched[key] = None
-        tile.access(state.group, "read", COLUMN_WORDS, lambda t: state.fetched.__setitem__(key, t))
+        tile.read_back(state.group, COLUMN_WORDS, lambda t: state.fetched.__setitem__(key, t))
     return False
 
 
