@@ -154,6 +154,10 @@ class Accumulators:
         for pool, count in parts:
             self.free[pool] += count
 
+    def retake(self, parts):
+        for pool, count in parts:
+            self.free[pool] -= count
+
 
 class Step:
     __slots__ = ("counts", "entries", "remaining", "kind", "narrow", "deps", "events", "phase", "done", "publish",
@@ -955,14 +959,13 @@ def candidate_operations(sim, tile, state, slot):
     found = []
     feed = [entry for entry in tile.feed[slot] if not entry[4]][:2]
 
-    # Covariance row when its port's first word is near the head
-    for entry in feed:
-        if entry[0] == "SNAP" and entry[3] == 0:
-            port = entry[2]
-            if not any(op.name == "cov" and op.group == group and op.port == port for op in tile.ops):
-                found.append((group, RANKS["cov"], "covariance", 4,
-                              lambda port=port: build_covariance(sim, tile, state, port)))
-            break
+    # Covariance row when its port's first word is at the head and no row of the group is still issuing.
+    # The column store is shared, so the younger group's rows wait until the older group's last row is narrowed.
+    issuing = any(op.name == "cov" and op.group == group and op.steps[-1].remaining for op in tile.ops)
+    store_free = all(tile.states[other].rows[PORTS - 1]["cov"] for other in tile.live_groups() if other < group)
+    if feed and feed[0][0] == "SNAP" and feed[0][3] == 0 and not issuing and store_free:
+        port = feed[0][2]
+        found.append((group, RANKS["cov"], "covariance", 4, lambda: build_covariance(sim, tile, state, port)))
 
     # Back chain update when both words of a column are at the head
     if len(feed) == 2 and feed[0][0] == "WCOL" and feed[0][3] % 2 == 0 and feed[1][0] == "WCOL":
@@ -1173,6 +1176,9 @@ def build_forward_update(sim, tile, state, slot, source, column):
         state.forward_busy[column] = False
         state.forward_applied[column] += 1
         write_column(tile, state, column)
+        if state.forward_applied[column] == tile.index and ("done",) in state.events \
+                and state.events[("done",)] <= sim.now:
+            chain_triangle(sim, tile, state, column, False, operation.parts)
 
     def commit():
         state.forward_busy[column] = True
@@ -1183,7 +1189,8 @@ def build_forward_update(sim, tile, state, slot, source, column):
         reads = tile.reserve_reads(state.group, COLUMN_WORDS + BLOCK_WORDS)
         step.ready = lambda r: reads.usable(r + 1)
 
-    return Operation("fupd", state.group, [step], finish), commit
+    operation = Operation("fupd", state.group, [step], finish)
+    return operation, commit
 
 
 def build_back_update(sim, tile, state, block, column, first, second):
@@ -1193,6 +1200,8 @@ def build_back_update(sim, tile, state, block, column, first, second):
         state.back_busy[column] = False
         state.back_applied[column] += 1
         write_column(tile, state, column)
+        if state.back_applied[column] == BLOCKS - 1 - tile.index:
+            chain_triangle(sim, tile, state, column, True, operation.parts)
 
     def commit():
         state.back_busy[column] = True
@@ -1206,10 +1215,11 @@ def build_back_update(sim, tile, state, block, column, first, second):
         step.ready = lambda r: reads.usable(r + 1)
         step.by_term = True
 
-    return Operation("bupd", state.group, [step], finish), commit
+    operation = Operation("bupd", state.group, [step], finish)
+    return operation, commit
 
 
-def build_triangle(sim, tile, state, column, back):
+def build_triangle(sim, tile, state, column, back, chained=False):
     steps = triangle_steps("back" if back else "forward", back)
     busy = state.back_busy if back else state.forward_busy
 
@@ -1229,6 +1239,7 @@ def build_triangle(sim, tile, state, column, back):
             sim.mark(state.group, f"y{tile.index} solved")
         if tile.index == BLOCKS - 1:
             write_column(tile, state, column)
+            chain_triangle(sim, tile, state, column, True, operation.parts)
             return
         item = {"beat": ["y", state.group, tile.index, column], "finish": sim.now, "written": None,
                 "credit": False, "data": None}
@@ -1237,11 +1248,22 @@ def build_triangle(sim, tile, state, column, back):
 
     def commit():
         busy[column] = True
+        if chained:
+            return
         state.column_bank[column] = None
         reads = tile.reserve_reads(state.group, COLUMN_WORDS)
         steps[0].after = lambda: reads.fetched(0)
 
-    return Operation("btri" if back else "ftri", state.group, steps, finish), commit
+    operation = Operation("btri" if back else "ftri", state.group, steps, finish)
+    return operation, commit
+
+
+def chain_triangle(sim, tile, state, column, back, parts):
+    # Go on into the column's triangle in the same set, with the column still in place and no reads
+    operation, commit = build_triangle(sim, tile, state, column, back, chained=True)
+    tile.accumulators.retake(parts)
+    tile.open(operation, parts)
+    commit()
 
 
 # Issue of products
