@@ -15,8 +15,8 @@ FAULT_RUNS = {"extra_credit": "edges", "hidden_row": "stall", "wrong_block": "ga
 ECHOED_FAILURES = 3
 
 # Occupancy per group of tiles 0 to 7 at N = 1 on the sustained workload, from the schedule model
-# (python3 model/schedule.py --cells 1, relay credit on relay, at d642940)
-MODEL_OCCUPANCY = (3198, 3140, 3146, 3135, 3095, 2879, 2524, 2047)
+# (python3 model/schedule.py --cells 1, sixteen groups, at a86bee5, copied in by hand)
+MODEL_OCCUPANCY = (3367, 3321, 3286, 3276, 3203, 2974, 2700, 2258)
 
 
 # Lines of one run's log
