@@ -213,8 +213,9 @@ Second, N = 1    60,931  17,603  3,329
 ===============  ======  ======  ===============================
 
 The second structure's engine is built for one MAC cell. The schedule model
-gives intervals of 2,523 and 2,517 cycles at ``N = 2`` and 3, against
-1,800 and 1,200, because the bank port sets the pace there (Figures), so only
+gives intervals of 2,965 and 2,778 cycles at ``N = 2`` and 3, against
+1,800 and 1,200, because bank reads and step latencies hold the sets there
+(Figures), so only
 ``N = 1`` meets the throughput and a wider engine was not built or counted.
 Flops set the tile's size: the eight operation contexts with their row and
 beat registers, the 32 complex accumulators, the covariance column store,
@@ -505,37 +506,43 @@ Figures
 ~~~~~~~
 
 The schedule model (run record Schedule model of the second revision) runs
-this structure cycle by cycle, with the latencies of the RTL's MAC cell
-(5 cycles), narrowing lanes (6), reciprocal square root (15), bank read (4),
-feed bus (3) and chain hop (1, and 2 from tile 3 to tile 4). The RTL adds a
-register before the MAC cell, a second lane cycle for short jobs, a register
-after the lanes and one cycle on the bank read path, and serves writes ahead
-of reads, so it holds its accumulator sets 110 to 250 cycles a group longer
-than the model and its interval is 2.8% longer (run record Schedule model of
-the second revision, Where the RTL holds longer). On sixteen
-groups back to back with ``wgt_ready`` high, with every bank access of
-the operations above, it gives:
+this structure cycle by cycle, with the latencies and rules of the RTL. A
+product reaches its accumulator 6 cycles after the engine chooses it. A
+narrowing job takes the two lanes for two cycles, even with one or two
+entries, and its result is back in the set 7 cycles after the job's last
+lane cycle, and only then can the next step issue. A chain update's second
+lane job starts 5 cycles after the last cycle of its first, which finds the
+block shift. A bank word is in the pair buffer 5
+cycles after its read, and an operation takes its first pair into its set
+before its first product. The reciprocal square root takes 15 cycles, the
+feed bus 3 and a chain hop 1 (2 from tile 3 to tile 4). The model also
+starts operations, serves writes ahead of reads and chains a column's last
+chain update into its solve as in Operations and arbitration. The RTL's sets
+are held within 50 cycles a group of the model's at every tile, and its
+interval is 1.4% shorter (run record Schedule model of the second revision,
+Model with the RTL's latencies). On sixteen groups back to back with
+``wgt_ready`` high, with every bank access of the operations above, it gives:
 
 =====  ========  =============  ========================  ==========
 N      Interval  Group latency  Busiest tile occupancy    Bank busy
 =====  ========  =============  ========================  ==========
-1      3,237     6,588          3,198 (tile 0)            up to 48%
-2      2,523     5,145          2,435                     up to 61%
-3      2,517     5,316          2,346                     up to 61%
+1      3,376     7,024          3,367 (tile 0)            up to 43%
+2      2,965     6,488          2,753                     up to 49%
+3      2,778     6,310          2,708                     up to 51%
 =====  ========  =============  ========================  ==========
 
 At ``N = 1`` the interval, the occupancy and the latency are within the
 specification's 3,600, 3,400 and two intervals, and single groups lie
-between 3,100 and 3,477 cycles. At ``N = 2`` and 3 the bank port sets the
-pace, since a row update's ten reads take longer than its products, so
+between 2,819 and 3,915 cycles. At ``N = 2`` and 3 the tiles hold their sets
+far longer than they issue, waiting on bank reads and step latencies, so
 those settings miss 3,600/N. The same model runs groups with idle gaps of 0
 to 10,000 cycles and a weight output stalled for 20,000 cycles, and every
-group leaves, in order. Tiles 0 to 3 are
-nearly saturated at ``N = 1``: issue, dependency stalls and waits leave
-under 110 idle cycles a group. The same model with a whole block held at the
-weight output before its relay, and 8 feed words a slot, gives 3,793 cycles
-and a latency of 7,686, which is why columns are relayed as they finish and
-the feed buffer holds 16 words a slot.
+group leaves, in order. Tiles 0 to 3 are nearly saturated at ``N = 1``:
+issue, dependency stalls and waits leave under 80 idle cycles a group. An
+earlier form of the model, with a whole block held at the weight output
+before its relay and 8 feed words a slot, gave 3,793 cycles and a latency of
+7,686, which is why columns are relayed as they finish and the feed buffer
+holds 16 words a slot.
 
 Within a group a tile's cells take the diagonal block first, then row
 eliminations, row updates, column solves, chain updates and covariance
