@@ -67,8 +67,10 @@ specification's sections Tile interface and Schedule as they stand:
 Latencies
 ---------
 
-The figures are those of the present RTL. A step's result is usable as an
-operand when it leaves the narrowing lanes.
+These are the figures that the model used up to commit d642940, read from
+the RTL of that time. A step's result was usable as an operand when it left
+the narrowing lanes. The model's present figures are under Model with the
+RTL's latencies.
 
 ============================  =====  =============================================
 Constant                      Value  Taken from
@@ -422,3 +424,119 @@ start, the write-first bank order, the diagonal block as four row
 operations, and the model's merging of a row's last update with its
 elimination were not put into the model, and tile 0's shortfall with chained
 solves is not explained.
+
+Model with the RTL's latencies
+------------------------------
+
+The model now carries the latencies and rules that the split above found in
+the RTL, each checked against the tile's RTL source. Run:
+``python3 model/schedule.py`` (sixteen groups at N = 1, 2 and 3),
+``python3 model/schedule.py --cells 1 --groups 8``, ``--check`` and
+``--robustness`` at commit a86bee5, against the model of d642940 before.
+The RTL figures are those of the tile port check above (commit b1c500e,
+eight groups, the means of groups 2 to 6).
+
+=======================  ======  =====  ==============================================
+Constant or rule         Before  Now    Taken from
+=======================  ======  =====  ==============================================
+``MAC_LATENCY``          5       6      engine's choice register, then the MAC cell
+``LANE_CYCLES``          1 or 2  2      lane job of entries 0 and 1, then 2 and 3
+``RESULT_TAKE``          0       1      set takes the narrowed result a cycle later
+``SCAN_DEPTH``           3       4      post lane stages and the gathered magnitude
+``BANK_READ_LATENCY``    4       5      bank port's input register and pair buffer
+``PAIR_FETCH``           0       1      first pair taken into the set (``CTX_FETCH``)
+``START_DELAY``          0       2      choice register, then ``start_valid``
+``START_INTERVAL``       none    2      ``start_turn``
+Chain update reads       L, M    M, L   ``M`` first, then ``L(J, K)`` or ``L(I, J)``
+Writes and stored rows   after   ahead  of reserved reads, either group, in order
+Last chain update        ends    goes   on into the column's solve in the same set
+=======================  ======  =====  ==============================================
+
+A write that meets a reserved read takes its cycle and pushes that read and
+the reads right behind it back one free cycle each. Read-backs of finished
+rows and columns take a start turn, after every operation of their group. A
+back chain update's product ``m`` of every entry waits for row ``m`` of
+``L(I, J)``, and a diagonal row update reads only the rows of ``L(J, K)``
+above it, as in the RTL.
+
+One further rule of the RTL had to come in before the chaining matched it.
+With the chaining alone, tile 0 fell to 3,283 cycles a group (3,274 on
+sixteen groups), 35 to 44 below the RTL, where without it the model was 15
+to 38 above. The cause was the covariance rows. The model opened a row while
+its port's first word was one of the first two words of the feed buffer, so
+a row started while the row before it was still issuing. The engine chooses
+a row only once that word is at the head and no row of its group is issuing,
+so with the two-cycle start every row leaves a gap of two cycles, which tile
+0 with its 32 rows cannot fill. The model now does the same, and also holds
+the younger group's rows until the older group's last row is narrowed,
+which changed no figure in these runs.
+
+Occupancy a group at N = 1, at eight groups (sixteen in parentheses), and
+the interval as the bench measures it, over the later half of the groups.
+Each row adds to the one above. The first four additions are commits
+0040561, d6a245e, fe83689 and 2b6c752, and the chaining was not committed
+without the covariance rule:
+
+=================================  =============  =============  =============
+Model                              Tile 0         Tile 7         Interval
+=================================  =============  =============  =============
+d642940                            3,191 (3,198)  2,014 (2,047)  3,196 (3,172)
+Latencies after the last product   3,288 (3,276)  2,166 (2,152)  3,315 (3,271)
+And the bank reads                 3,274 (3,295)  2,193 (2,161)  3,321 (3,263)
+And writes ahead of reads          3,398 (3,324)  2,259 (2,244)  3,390 (3,413)
+And the two-cycle start            3,356 (3,333)  2,246 (2,267)  3,362 (3,374)
+And the chaining                   3,283 (3,274)  2,252 (2,254)  3,333 (3,273)
+And the covariance rule, a86bee5   3,308 (3,367)  2,262 (2,258)  3,268 (3,438)
+RTL                                3,318          2,263          3,329
+=================================  =============  =============  =============
+
+Each tile on sixteen groups, as the tile port check compares it:
+
+====  ======  =====  =====  ==========
+Tile  Before  Now    RTL    Difference
+====  ======  =====  =====  ==========
+0     3,198   3,367  3,318  -49
+1     3,140   3,321  3,279  -42
+2     3,146   3,286  3,279  -7
+3     3,135   3,276  3,264  -12
+4     3,095   3,203  3,205  +2
+5     2,879   2,974  2,998  +24
+6     2,524   2,700  2,673  -27
+7     2,047   2,258  2,263  +5
+====  ======  =====  =====  ==========
+
+The model now comes within 49 cycles of the RTL at every tile, and within 46
+at eight groups. The schedule figures are then, against the earlier ones:
+
+=====  ================  ================  ================
+N      Interval          Latency           Busiest tile
+=====  ================  ================  ================
+1      3,237 to 3,376    6,588 to 7,024    3,198 to 3,367
+2      2,523 to 2,965    5,145 to 6,488    2,365 to 2,753
+3      2,517 to 2,778    5,316 to 6,310    2,303 to 2,708
+=====  ================  ================  ================
+
+``--check`` passes at N = 1: interval 3,376 against 3,600, busiest tile
+3,367 against 3,400, latency 7,024 against 7,200. The margin on the
+occupancy is 33 cycles, and single intervals now range from 2,819 to 3,915,
+so single groups go past 3,600. ``--robustness`` passes at N = 1, 2 and 3.
+Without the rule that holds the younger group to one operation's reads
+(``--any-younger``), N = 1 gives 3,328 cycles and a worst wait of 47, so the
+rule now costs 48 cycles of interval at N = 1.
+
+The model's interval moves by up to 170 cycles between eight and sixteen
+groups (3,268 against 3,438 as the bench measures it), so it places the RTL
+rather than predicts it to the cycle. The RTL side was not rerun, the split
+by operation was not repeated, and the interval figures that the bench and
+the throughput record hold (3,237, 2,523 and 2,517) are those of d642940.
+
+Left as they were: the diagonal block as one operation on two sets, where
+the RTL runs four row eliminations, the model's merging of a row's last
+update with its elimination, reads that skip every fourth cycle whether or
+not the feeder waits, lane jobs that wait for room in the write queue, and
+the output block read back column by column. Taking the merge out, as the
+RTL does, took tile 0 to 3,467 cycles (3,453) and the interval to 3,508
+(3,538), further from the RTL, and the cause was not found, so the merge
+stays. Eliminations strictly in index order were tried only in a form that
+also kept two eliminations from overlapping, which the RTL allows, so no
+figure is given for them.
