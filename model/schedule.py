@@ -128,7 +128,8 @@ def plan_mismatches():
 
 class Accumulators:
     def __init__(self, covariance, column, shared):
-        self.free = {"covariance": covariance, "column": column, "shared": shared}
+        self.size = {"covariance": covariance, "column": column, "shared": shared}
+        self.free = dict(self.size)
 
     def take(self, pool, count):
         # Take covariance only from its own sets, columns from theirs and then the shared sets
@@ -151,8 +152,11 @@ class Accumulators:
         return self.free["shared"] >= count or pool == "column" and self.free["column"] >= count
 
     def give(self, parts):
+        # A chained solve keeps its set, so check that no set is given back twice
         for pool, count in parts:
             self.free[pool] += count
+            if self.free[pool] > self.size[pool]:
+                raise RuntimeError(f"{pool} accumulators given back twice")
 
     def retake(self, parts):
         for pool, count in parts:
