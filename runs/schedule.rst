@@ -526,9 +526,11 @@ rule now costs 48 cycles of interval at N = 1.
 
 The model's interval moves by up to 170 cycles between eight and sixteen
 groups (3,268 against 3,438 as the bench measures it), so it places the RTL
-rather than predicts it to the cycle. The RTL side was not rerun, the split
-by operation was not repeated, and the interval figures that the bench and
-the throughput record hold (3,237, 2,523 and 2,517) are those of d642940.
+rather than predicts it to the cycle. ``make checks-ports CHECKS_THREADS=4``
+at commit 1b7fae8 measures the same RTL figures and prints these
+differences, and passes. The split by operation was not repeated, and the
+interval figures that the bench and the throughput record hold (3,237, 2,523
+and 2,517) are those of d642940.
 
 Left as they were: the diagonal block as one operation on two sets, where
 the RTL runs four row eliminations, the model's merging of a row's last
