@@ -34,7 +34,13 @@ set_design_rules -same_polarity
 foreach macro $::env(SYNTH_BLACKBOXES) {
   read_rtl -blackbox $macro
 }
-read_rtl -ignore_assertions -top $top {*}$sources
+set parameters {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+  foreach parameter $::env(SYNTH_PARAMETERS) {
+    lappend parameters -parameter $parameter
+  }
+}
+read_rtl -ignore_assertions {*}$parameters -top $top {*}$sources
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Keep the clock gates
