@@ -215,8 +215,11 @@ Second, N = 1    60,931  17,603  3,329
 The second structure's engine is built for one MAC cell. The schedule model
 gives intervals of 2,965 and 2,778 cycles at ``N = 2`` and 3, against
 1,800 and 1,200, because bank reads and step latencies hold the sets there
-(Figures), so only
-``N = 1`` meets the throughput and a wider engine was not built or counted.
+(Figures), so only ``N = 1`` meets the throughput and a wider engine was not
+built. The MAC cell synthesized alone has 12,135 cells (3,434 flops), so the
+tile would have at least 73,066 cells at ``N = 2`` and 85,201 at ``N = 3``,
+the latter over the sign-off bar (run record MAC cells per tile, Second
+structure).
 Flops set the tile's size: the eight operation contexts with their row and
 beat registers, the 32 complex accumulators, the covariance column store,
 two feed buffers of 16 words, two receive buffers of 8 beats, the narrowing
