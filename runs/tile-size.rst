@@ -48,7 +48,7 @@ Tile, ``N = 3``, estimate       85,201 or     24,471  2,778 in the schedule mode
 The estimates add one or two MAC cells to the tile as built. They are lower
 bounds, since a wider engine also needs its issue logic, operand registers
 and narrowing lanes for each cell, which were not built. Even so, ``N = 3``
-would pass the sign-off bar of 84,000 cells, and neither setting meets
+would exceed the sign-off bar of 84,000 cells, and neither setting meets
 3,600/N in the schedule model, where bank reads and step latencies hold the sets (the
 specification, Figures). ``N = 1`` is both the nearest to the requirements'
 estimate of 28,000 cells and the only setting that meets the throughput, so
