@@ -88,8 +88,10 @@ typical-only views and are estimates.
   tool items, with the own proof named.
 - The tile has 60,931 cells at synthesis, about twice the requirements' estimate of 28,000
   and 9% over the planned 56,000, within the sign-off bar of 84,000. The second structure's
-  engine is built for one MAC cell, so cell counts at N = 2 and 3 were not taken; the schedule
-  model shows that only N = 1 meets 3,600/N.
+  engine is built for one MAC cell, so the tile was not synthesized at N = 2 and 3. Since the
+  release, its size there is estimated from the MAC cell alone (`make mac-cell-count`, 12,135
+  cells) at 73,066 and 85,201 cells or more, and the schedule model shows that only N = 1
+  meets 3,600/N (`runs/tile-size.rst`).
 - The router's hold repair pads endpoints that already meet the 6 ps hold margin, against
   coupling that the specification's timing does not model. In a trial without it the tile
   needed 1,895 hold buffers instead of 4,596 and the top 2,676 instead of 5,717, and sign-off's
@@ -97,10 +99,11 @@ typical-only views and are estimates.
   hold, less than the 6 ps that flat timing takes from it (`runs/top-added-cells.rst`, Hold
   padding). Leaving the padding out needs the tile sized again and a new closure run of both
   levels. Every other class of added cells serves a limit or check.
-- The RTL holds its accumulator sets 110 to 250 cycles a group longer than the schedule model,
-  from pipeline registers and a write-first bank order that the model lacked
-  (`runs/schedule.rst`, Where the RTL holds longer). The busiest tile stays 82 cycles under
-  3,400.
+- At the release the RTL held its accumulator sets 110 to 250 cycles a group longer than the
+  schedule model, from pipeline registers and a write-first bank order that the model lacked
+  (`runs/schedule.rst`, Where the RTL holds longer). Since the release the model carries them
+  and comes within 49 cycles a group of the RTL at every tile, with 3,376 cycles a group at
+  N = 1, but the bench still holds the measured 3,329 to within 5% of the earlier 3,237.
 - Flat timing is read with the joint-input delay model of the layout tool off, as sign-off's
   timer reads delays. With that model on, one tile 0 path reads -5.3 ps flat against +27.3 ps
   in the tile alone (`runs/flat-timing.rst`).
@@ -129,6 +132,7 @@ Yosys, KLayout), OpenROAD-flow-scripts with the ASAP7 platform, and the sign-off
 | `make tile-final`, `make top-final` | Each level from RTL to GDS. Stages rerun only when their inputs' content changes. |
 | `make signoff` | Every level from a clean checkout to GDS, then the sign-off command on each level and the checks beyond it. |
 | `make checks` | The checks beyond sign-off: four-state reset, scan shift through every chain, Vt mix, insertion and skew over every flop, flat timing across the hierarchy, and the tile ports in five bench runs (`make checks-ports`). |
+| `make mac-cell-count` | Synthesis of one MAC cell alone, for the tile's estimated size at more cells. |
 | `make handoff` | The hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/handoff`. |
 
 `build/` should be a link to a folder outside the checkout, so that a release run starts
