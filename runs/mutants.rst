@@ -236,6 +236,28 @@ by reading, the proof of 93 is undecided after 900 s, and 101 and 107 change
 only timing that the specification gives no figure for. No
 survivor of the top could be caught by a test.
 
+Repeated with sign-off 1.6d
+---------------------------
+
+The tool items were tried again at commit 1820d7a, whose RTL and bench are
+those of the release, with ``signoff run signoff/irc_tile.toml --only mutants
+-j 4`` (612 s) and ``signoff run signoff/irc_top.toml --only mutants -j 3``
+(1,200 s), each to a folder of its own. The version is the one that judged the
+release, and both levels drew the same mutants and left the same survivors:
+
+=========================  =========================================
+Level and draw             Caught (proved by the check)
+=========================  =========================================
+Tile, general              25 of 30 (1, mutant 11)
+Tile, control              16 of 20
+Top, general               25 of 30 (0)
+Top, control               10 of 20 (0)
+=========================  =========================================
+
+The top's report still gives no proof of any survivor, and the tile's proofs
+of 8, 14, 23 and 28 still do not finish, so the rows in ``signoff/pending``
+stand as they are.
+
 The tile's own draw
 -------------------
 
