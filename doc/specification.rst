@@ -210,16 +210,21 @@ First, N = 1     35,644  11,856  14,714
 First, N = 2     40,700  12,518  10,558
 First, N = 3     47,648  13,264  10,558
 Second, N = 1    60,931  17,603  3,329
+Second, N = 2    68,821  18,354  2,990
+Second, N = 3    76,021  19,073  2,941
 ===============  ======  ======  ===============================
 
-The second structure's engine is built for one MAC cell. The schedule model
-gives intervals of 2,965 and 2,778 cycles at ``N = 2`` and 3, against
-1,800 and 1,200, because bank reads and step latencies hold the sets there
-(Figures), so only ``N = 1`` meets the throughput and a wider engine was not
-built. The MAC cell synthesized alone has 12,135 cells (3,434 flops), so the
-tile would have at least 73,066 cells at ``N = 2`` and 85,201 at ``N = 3``,
-the latter over the sign-off bar (run record MAC cells per tile, Second
-structure).
+The product's engine is built for one MAC cell. The second structure's rows
+at ``N = 2`` and 3 come from a trial engine that gives each of N cells a
+fixed share of the eight operation contexts, so that an operation's products
+all go to one cell and the weights stay bit-exact. At ``N = 1`` it
+synthesizes to the same 60,931 cells and runs every bench run cycle for
+cycle as the product (run record MAC cells per tile, Trial engine with N MAC
+cells). Neither wider setting comes near 3,600/N, because bank reads and
+step latencies hold the sets (Figures), and a second cell shortens the
+interval by 10%. ``N = 1`` is nearest the requirements' estimate of 28,000
+cells and the only setting that meets the throughput, so it stays.
+
 Flops set the tile's size: the eight operation contexts with their row and
 beat registers, the 32 complex accumulators, the covariance column store,
 two feed buffers of 16 words, two receive buffers of 8 beats, the narrowing

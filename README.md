@@ -87,11 +87,11 @@ typical-only views and are estimates.
   specification gives no figure (`runs/mutants.rst`). These rows stand in `signoff/pending` as
   tool items, with the own proof named.
 - The tile has 60,931 cells at synthesis, about twice the requirements' estimate of 28,000
-  and 9% over the planned 56,000, within the sign-off bar of 84,000. The second structure's
-  engine is built for one MAC cell, so the tile was not synthesized at N = 2 and 3. Since the
-  release, its size there is estimated from the MAC cell alone (`make mac-cell-count`, 12,135
-  cells) at 73,066 and 85,201 cells or more, and the schedule model shows that only N = 1
-  meets 3,600/N (`runs/tile-size.rst`).
+  and 9% over the planned 56,000, within the sign-off bar of 84,000. The product's engine is
+  built for one MAC cell. A trial engine with N cells, kept on the branch `trial/mac-cells`,
+  runs every bench run bit-exact at N = 1, 2 and 3 and counts the tile at 60,931, 68,821 and
+  76,021 cells, with 3,329, 2,990 and 2,941 cycles a group. Only N = 1 meets 3,600/N, so N
+  stays 1 (`runs/tile-size.rst`, Trial engine with N MAC cells).
 - The router's hold repair pads endpoints that already meet the 6 ps hold margin, against
   coupling that the specification's timing does not model. In a trial without it the tile
   needed 1,895 hold buffers instead of 4,596 and the top 2,676 instead of 5,717, and sign-off's
@@ -132,7 +132,7 @@ Yosys, KLayout), OpenROAD-flow-scripts with the ASAP7 platform, and the sign-off
 | `make tile-final`, `make top-final` | Each level from RTL to GDS. Stages rerun only when their inputs' content changes. |
 | `make signoff` | Every level from a clean checkout to GDS, then the sign-off command on each level and the checks beyond it. |
 | `make checks` | The checks beyond sign-off: four-state reset, scan shift through every chain, Vt mix, insertion and skew over every flop, flat timing across the hierarchy, and the tile ports in five bench runs (`make checks-ports`). |
-| `make mac-cell-count` | Synthesis of one MAC cell alone, for the tile's estimated size at more cells. |
+| `make mac-cell-count` | Synthesis of one MAC cell alone. |
 | `make handoff` | The hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/handoff`. |
 
 `build/` should be a link to a folder outside the checkout, so that a release run starts
