@@ -141,9 +141,10 @@ package irc_bench_pkg;
     return {11'h0, group_info[group][28:24], 4'h0, group_info[group][11:8], 4'h0, group_info[group][3:0]};
   endfunction
 
-  // Sustained-workload interval of the schedule model at N = 1, 2 and 3 (run record Schedule model,
-  // Relay credit on relay), and the measured interval's allowed departure from it in percent
-  localparam int SCHEDULE_INTERVAL [1:3] = '{3237, 2523, 2517};
+  // Sustained-workload interval of the schedule model at N = 1, 2 and 3 (run record Schedule model
+  // of the second revision, Model with the RTL's latencies), and the measured interval's allowed
+  // departure from it in percent
+  localparam int SCHEDULE_INTERVAL [1:3] = '{3376, 2965, 2778};
   localparam int INTERVAL_TOLERANCE_PERCENT = 5;
 
   // Relayed columns of a group, bit 8I + l for column l of block I (blocks 1 to 7)
