@@ -528,9 +528,10 @@ The model's interval moves by up to 170 cycles between eight and sixteen
 groups (3,268 against 3,438 as the bench measures it), so it places the RTL
 rather than predicts it to the cycle. ``make checks-ports CHECKS_THREADS=4``
 at commit 1b7fae8 measures the same RTL figures and prints these
-differences, and passes. The split by operation was not repeated, and the
-interval figures that the bench and the throughput record hold (3,237, 2,523
-and 2,517) are those of d642940.
+differences, and passes. The split by operation was not repeated. Since
+commit 441fbff the bench holds the measured interval to within 5% of these
+figures (3,376, 2,965 and 2,778) instead of those of d642940 (3,237, 2,523
+and 2,517). It measures 3,329 at N = 1, 1.4% below the model, and passes.
 
 Left as they were: the diagonal block as one operation on two sets, where
 the RTL runs four row eliminations, the model's merging of a row's last

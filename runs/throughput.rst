@@ -70,8 +70,8 @@ averaged over the last 4). The sustained workload measures 3,329 cycles a
 group, 2.8% over the schedule model's 3,237 of that time and within the 5%
 that the bench holds it to, and within the specification's 3,600. The model
 with the RTL's latencies gives 3,376 (``runs/schedule.rst``, Model with the
-RTL's latencies), 1.4% above the measured figure, while the bench still holds
-the measurement to 3,237. All 12 bench runs are
+RTL's latencies), 1.4% above the measured figure, and since commit 441fbff
+the bench holds the measurement to within 5% of it. All 12 bench runs are
 bit-exact against the model. The steps that took the engine from its first
 passing form to that figure, each on the same workload:
 

@@ -106,14 +106,17 @@ N      Bench runs   Group cycles  Schedule model (group cycles)
 At ``N = 1`` every run's log equals that of the engine before the change,
 cycle for cycle. At ``N = 2`` and 3 every weight beat of every run matches
 the case bit for bit and no assertion fires. The workload run fails its
-interval check, since the bench holds the interval to the schedule model's
-earlier figures of 2,523 and 2,517 cycles within 5%::
+interval check, since the bench of that commit holds the interval to the
+schedule model's earlier figures of 2,523 and 2,517 cycles within 5%::
 
    BENCH FAIL workload cycle 26734: interval 2990 cycles at N = 2 is not within 5% of the schedule model's 2523
    BENCH FAIL workload cycle 26442: interval 2941 cycles at N = 3 is not within 5% of the schedule model's 2517
 
 The run stops there, so its last check, that back-to-back groups change the
-covariance shift, was not reached at ``N = 2`` and 3.
+covariance shift, was not reached at ``N = 2`` and 3. The main line's bench
+now holds the interval to the model's current 2,965 and 2,778 (commit
+441fbff). Against these, 2,990 cycles is within 5% and 2,941 is not, so only
+``N = 3`` would still fail the check. The branch was not run again with them.
 
 The model puts entry ``e`` of an operation in cell ``(s + e) mod N``, with
 ``s`` the operation's serial number, so one operation issues up to N

@@ -103,7 +103,7 @@ typical-only views and are estimates.
   schedule model, from pipeline registers and a write-first bank order that the model lacked
   (`runs/schedule.rst`, Where the RTL holds longer). Since the release the model carries them
   and comes within 49 cycles a group of the RTL at every tile, with 3,376 cycles a group at
-  N = 1, but the bench still holds the measured 3,329 to within 5% of the earlier 3,237.
+  N = 1, and the bench now holds the measured 3,329 to within 5% of that figure.
 - Flat timing is read with the joint-input delay model of the layout tool off, as sign-off's
   timer reads delays. With that model on, one tile 0 path reads -5.3 ps flat against +27.3 ps
   in the tile alone (`runs/flat-timing.rst`).
