@@ -115,8 +115,11 @@ schedule model's earlier figures of 2,523 and 2,517 cycles within 5%::
 The run stops there, so its last check, that back-to-back groups change the
 covariance shift, was not reached at ``N = 2`` and 3. The main line's bench
 now holds the interval to the model's current 2,965 and 2,778 (commit
-441fbff). Against these, 2,990 cycles is within 5% and 2,941 is not, so only
-``N = 3`` would still fail the check. The branch was not run again with them.
+441fbff). With that bench on the branch (commit 7b98943, the same command),
+all 12 runs pass at ``N = 2``, and at ``N = 3`` only the workload's interval
+check still fails::
+
+   BENCH FAIL workload cycle 26442: interval 2941 cycles at N = 3 is not within 5% of the schedule model's 2778
 
 The model puts entry ``e`` of an operation in cell ``(s + e) mod N``, with
 ``s`` the operation's serial number, so one operation issues up to N
