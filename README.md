@@ -22,6 +22,20 @@ command, with the project's own proofs standing in. Every check of the project's
 the same layouts. The commits from c5fd7b1 to this release change documents and report
 excerpts only, and `make handoff` builds the views from that run's build.
 
+## Since the release
+
+The RTL and the layouts are those of the release. The changes since then:
+
+- The schedule model carries the RTL's latencies (3,376 cycles a group at N = 1, against 3,329
+  measured), and the bench holds the measured interval to within 5% of the model's current
+  figures (commit 441fbff) instead of the earlier 3,237.
+- The tile was counted at two and three MAC cells with a trial engine kept on the branch
+  `trial/mac-cells` (`runs/tile-size.rst`, Trial engine with N MAC cells). N stays 1.
+- At commit 4235a52, with that bench, `signoff run ... --only
+  lock,design,bench,gatesim,coverage,mutants` at both levels (and `goals` at the top) on the
+  release build gave the same results as the release run: every check passes but the mutant
+  draws, which caught and left the same mutants (`signoff/reports/since-release.txt`).
+
 ## Targets and results
 
 Figures from that run (excerpts in `signoff/reports`): the sign-off command on each level, then
