@@ -26,9 +26,12 @@ excerpts only, and `make handoff` builds the views from that run's build.
 
 The RTL and the layouts are those of the release. The changes since then:
 
-- The schedule model carries the RTL's latencies (3,376 cycles a group at N = 1, against 3,329
-  measured), and the bench holds the measured interval to within 5% of the model's current
-  figures (commit 441fbff) instead of the earlier 3,237.
+- At the release the RTL held its accumulator sets 110 to 250 cycles a group longer than the
+  schedule model, from pipeline registers and a write-first bank order that the model lacked
+  (`runs/schedule.rst`, Where the RTL holds longer). The model now carries them and comes
+  within 49 cycles a group of the RTL at every tile, with 3,376 cycles a group at N = 1
+  against 3,329 measured. The bench holds the measured interval to within 5% of the model's
+  current figures (commit 441fbff) instead of the earlier 3,237.
 - The tile was counted at two and three MAC cells with a trial engine kept on the branch
   `trial/mac-cells` (`runs/tile-size.rst`, Trial engine with N MAC cells). N stays 1.
 - At commit 4235a52, with that bench, `signoff run ... --only
@@ -99,7 +102,8 @@ typical-only views and are estimates.
   108 are proved (14 of 20). No input sequence was found for any other survivor; 24, 25 and 93
   have proofs that did not finish, and 101 and 107 change only timing for which the
   specification gives no figure (`runs/mutants.rst`). These rows stand in `signoff/pending` as
-  tool items, with the own proof named.
+  tool items, with the own proof named. Run again at commit 1820d7a, both levels' mutant
+  checks drew and left the same mutants (`runs/mutants.rst`, Repeated with sign-off 1.6d).
 - The tile has 60,931 cells at synthesis, about twice the requirements' estimate of 28,000
   and 9% over the planned 56,000, within the sign-off bar of 84,000. The product's engine is
   built for one MAC cell. A trial engine with N cells, kept on the branch `trial/mac-cells`,
@@ -113,11 +117,6 @@ typical-only views and are estimates.
   hold, less than the 6 ps that flat timing takes from it (`runs/top-added-cells.rst`, Hold
   padding). Leaving the padding out needs the tile sized again and a new closure run of both
   levels. Every other class of added cells serves a limit or check.
-- At the release the RTL held its accumulator sets 110 to 250 cycles a group longer than the
-  schedule model, from pipeline registers and a write-first bank order that the model lacked
-  (`runs/schedule.rst`, Where the RTL holds longer). Since the release the model carries them
-  and comes within 49 cycles a group of the RTL at every tile, with 3,376 cycles a group at
-  N = 1, and the bench now holds the measured 3,329 to within 5% of that figure.
 - Flat timing is read with the joint-input delay model of the layout tool off, as sign-off's
   timer reads delays. With that model on, one tile 0 path reads -5.3 ps flat against +27.3 ps
   in the tile alone (`runs/flat-timing.rst`).
