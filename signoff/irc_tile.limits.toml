@@ -24,3 +24,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.150]
+
+# the tile's outline at RTL freeze: core sized for 58% routed utilization
+[[goal]]
+figure = "die_area_um2"
+max = 22200

@@ -86,3 +86,8 @@ load_ff = 5
 figure = "group_interval"
 value = "bench_group_cycles * bench_mac_cells"
 max = 3600
+
+# the top's outline at RTL freeze: a 1.6:1 rectangle around eight tiles with channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 282000
