@@ -237,7 +237,10 @@ Tile interface
 --------------
 
 Every tile input and output is registered at the tile boundary, except
-``scan_en``. ``tile_index[2:0]`` is tied at the top to ``J``. Two groups can
+``scan_en``. Feed words are registered in the feed buffer and, for the SNAP
+words of ports ``4J`` to ``4J+3``, in the column store, straight from the
+ports behind the address filter: the tile has no separate feed input
+register (Latency fixes). ``tile_index[2:0]`` is tied at the top to ``J``. Two groups can
 be in the tiles at once, one in each slot, and every feed word, pivot beat and
 result beat carries the slot bit of its group.
 
@@ -452,7 +455,15 @@ column store is shared: a SNAP word of one slot opens a covariance row only
 once every covariance row of the other slot is written (at once when the
 other slot holds no group), which costs a few cycles at the end of each
 group's covariance instead of 1,536 flops. A SNAP word of ports ``4J`` to
-``4J+3`` enters the column store when its row opens.
+``4J+3`` enters the column store as it arrives at the tile, at the word
+index that a counter of the slot's SNAP words gives. The other slot's
+covariance rows never read the store by then: the sequencer sends the next
+group's first word only after the last word of this group, so the last 16
+words that reach tile ``J`` before it are its own CHAN words, and the feed
+buffer, which holds 16 words a slot, has given up every SNAP word of the
+group, each after its last product was chosen. An assertion in the tile
+checks that no covariance row of the other slot is issuing when the store is
+written.
 
 The 32 complex accumulators are divided into eight sets of four. Sets 0
 and 1 take covariance rows, sets 2 and 3 solve columns, and sets 4 to 7 any
@@ -514,8 +525,12 @@ Figures
 ~~~~~~~
 
 The schedule model (run record Schedule model of the second revision) runs
-this structure cycle by cycle, with the latencies and rules of the RTL. A
-product reaches its accumulator 6 cycles after the engine chooses it. A
+this structure cycle by cycle, with the latencies and rules of the RTL. The
+engine forms a product's operands in the cycle in which it chooses the
+product, from the feed buffer's head, the pair buffer's head and the
+context's registers, straight into the MAC cell's operand registers, so a
+product reaches its accumulator 5 cycles after the engine chooses it (6 at
+release 1.0, with a choice register between). A
 narrowing job takes the two lanes for two cycles, even with one or two
 entries, and its result is back in the set 7 cycles after the job's last
 lane cycle, and only then can the next step issue. A chain update's second
@@ -555,6 +570,106 @@ holds 16 words a slot.
 Within a group a tile's cells take the diagonal block first, then row
 eliminations, row updates, column solves, chain updates and covariance
 words, which shortens the chain that the next tile waits on.
+
+Latency fixes
+~~~~~~~~~~~~~
+
+The requirements fix three latencies, because the factorization's column
+dependencies set the throughput: each tile's accumulate closes in one cycle,
+an operand takes at most 5 cycles from the SRAM read to the MAC input, and a
+pivot column takes at most 3 cycles per hop between neighbours. Each has a
+measure here, and the bench measures and asserts each one on every run (see
+Bench figures below).
+
+Accumulate
+   The adder and the accumulator register form a loop with no register inside
+   it: the accumulator entry that a product names is read, added to the
+   product in the combine register and written back at the next edge. A
+   product can therefore be added in every cycle into the same accumulator.
+   The measure is the number of cycles from one product's write into an
+   accumulator to the first cycle in which the next product into that
+   accumulator can be added to the written value: 1.
+
+Operand latency
+   Counted in register stages from the SRAM's read data output up to and
+   including the register at the multiplier's input, the MAC cell's operand
+   register (for the base that a load adds, the base register beside it): a
+   read taken at edge 0 is at the multiplier at edge 5 at most. A buffer in
+   which a word waits for its product to be chosen counts as one stage
+   however long the word waits, since the word was read ahead of its need:
+   the stages are what a word pays when its product is ready for it. The
+   measure covers every path on which an SRAM's word reaches a MAC input
+   without passing through another unit's arithmetic:
+
+   ===================  ===========================================================  ======  =====
+   Path                 Stages                                                       Before  Now
+   ===================  ===========================================================  ======  =====
+   Bank, pair words     bank SRAM, wrapper's read register, tile's input register,   5       4
+                        pair buffer, (choice register), operand register
+   Bank, row words      bank SRAM, wrapper's read register, input register, pair     5       5
+                        buffer, context's row registers, operand register
+   Staged residuals     bank SRAM (addresses 208 to 255), wrapper's read register,   7       5
+                        sequencer's feed register, feed repeater, (tile's feed
+                        input register), feed buffer, (choice register), operand
+                        register
+   Column words         as the staged residuals up to the feed repeater, then        8       5
+                        (feed input register, feed buffer, choice register), the
+                        column store, operand register
+   ===================  ===========================================================  ======  =====
+
+   Stages in parentheses were in the path at release 1.0 and are gone. The
+   pair words are the second operand of row updates and chain updates
+   (``L(J, K)``, ``L(I, J)`` and panel rows); the row words are a row's
+   entries taken into its context when the operation starts, used as the
+   first operand and as the base. The column words are the SNAP words of ports
+   ``4J`` to ``4J+3``, which the covariance rows of the later ports multiply.
+
+   The channel buffers' words do not reach a MAC input from the feed bus: a
+   CHAN word is written into the tile's bank as a solve column and reaches the
+   MAC as a bank word, on the two bank paths above. Words that come over the
+   pivot chain or the weight output's relay come from another tile's bank and
+   cross tiles by the hop; in the receiving tile a chain beat takes the input
+   register, the receive buffer and the context's beat registers before the
+   operand register, and a relayed WBLK word the feed buffer and the beat
+   registers.
+
+Hop latency
+   The cycles from a beat in tile ``J``'s output register to the same beat in
+   tile ``J+1``'s output register: the input register, then the output
+   register in the next cycle, 2 cycles; from tile 3 to tile 4 the spine
+   register adds one, 3 cycles. Credits stop only the source: a tile spends a
+   downstream credit for every beat it forwards when it returns the upstream
+   credit for it (Tile interface, Pivot chain), so a forwarded beat never
+   waits, and a tile's own beat waits for a cycle without a forwarded beat.
+
+Sends of finished rows and columns
+   The plan's second revision writes a finished row once and sends it on at
+   once. The RTL does so: a row of ``L`` (offset 4 or more) or a column of
+   ``y`` that leaves the narrowing lanes finished goes straight into its
+   slot's send register at the next edge when it is the slot's next send in
+   index order, the send register is empty, no read-back of the slot is in
+   progress and no read-back of the slot is being started in that cycle; it
+   is written to the bank as well. From the send register it takes the
+   output register in the first cycle with a downstream credit and without a
+   forwarded beat. A finished row or column that misses those conditions is
+   read back from the bank when its turn comes. Tile 7 sends nothing.
+
+Start of operations
+   The start logic never idles while an operation is due: in a cycle in which
+   a column's back triangle is due (its last back chain update applied, its
+   forward triangle done, the column not busy, the lanes' column free and the
+   reader free) the engine starts some operation, which is this one unless a
+   send, an offer, an output or an earlier class of the same arbitration
+   takes the cycle.
+
+Bench figures
+   Every bench run prints the worst figure of each measure as a ``FIGURE``
+   line and fails when one is over its limit: ``accumulate_cycles`` (at most
+   1), ``operand_stages_bank_pair``, ``operand_stages_bank_row``,
+   ``operand_stages_residual`` and ``operand_stages_column`` (at most 5 each),
+   ``hop_cycles`` and ``hop_cycles_spine`` (at most 3), and the sends and
+   starts above as assertions. Each limit can be given on make's command
+   line, so that a limit one lower shows the assertion failing.
 
 Reset
 ~~~~~
