@@ -655,12 +655,14 @@ Sends of finished rows and columns
    read back from the bank when its turn comes. Tile 7 sends nothing.
 
 Start of operations
-   The start logic never idles while an operation is due: in a cycle in which
-   a column's back triangle is due (its last back chain update applied, its
-   forward triangle done, the column not busy, the lanes' column free and the
-   reader free) the engine starts some operation, which is this one unless a
-   send, an offer, an output or an earlier class of the same arbitration
-   takes the cycle.
+   When the start logic starts a column triangle, it takes the
+   lowest-numbered column of the slot whose forward or back triangle is due,
+   and the triangle that is due on it. A triangle is due when the column is
+   not busy, every CHAN word and the diagonal block are in, and either the
+   forward triangle is not done and every forward chain update before it is
+   applied, or the forward triangle is done, the back triangle is not, and
+   every back chain update before it is applied. A due triangle is therefore
+   never passed over for another column.
 
 Bench figures
    Every bench run prints the worst figure of each measure as a ``FIGURE``
