@@ -451,3 +451,117 @@ column rule.
      - A relay's first word waits for two credits at every addressed tile.
      - Tile port check (``make checks-ports``), in which word 1 of every
        relay follows its word 0 in the next cycle.
+
+Latency review
+--------------
+
+The three latency fixes of the requirements (specification, Schedule,
+Latency fixes) were reviewed before their RTL by a reviewer with no part in
+the specification or the RTL, who read the requirements, the revised
+sections and the RTL that the first form of the change would touch. That
+form removed the tile's feed input register, formed the operands in the
+choice cycle and wrote the column store from the feed ports. Rows L1 to L10
+are the findings. A trial synthesis and placement of that form, on commit 96bb2d0 with the change left uncommitted, confirmed L2
+(the choice and the operand selection in one cycle missed the clock by
+239 ps at synthesis) and L1 (the feed buffers' clock-gate enables missed by
+111 ps at placement), so the change that was built keeps both registers and
+takes the stages out elsewhere.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Without the feed input register, the address filter, the write
+       pointer and 32 clock-gate enables of the feed buffers sit behind the
+       feed ports, with 40% of the period inside the tile, and every feed
+       bit drives 56 register inputs.
+     - high
+     - The input register stays. Its word is the head of an empty feed
+       buffer at once, and the column store takes its words from it. The
+       stage comes out of the top instead: the root register drives every
+       tile's feed inputs, and the repeaters keep only the credits.
+     - Tile placement at the slow corner (worst setup +16.5 ps after
+       repair); the signed-off timing of both levels.
+   * - L2
+     - The choice logic and the operand selection in one cycle: the choice
+       already takes most of the cycle, and the operand register fans out to
+       four multipliers.
+     - high
+     - The choice register stays, and the residual and column paths lose
+       the feed buffer stage instead (L1). Each path meets 5 stages.
+     - Tile synthesis and placement; the bench's operand figures.
+   * - L3
+     - The drain bookkeeping (target exponent and fix-up) is keyed to the
+       choice register and would never fire without it.
+     - medium
+     - The choice register stays, so the bookkeeping is unchanged.
+     - Every bench run, bit-exact against the model.
+   * - L4
+     - The step timers, the schedule model and the Figures assume a 6-cycle
+       product latency and a 3-cycle feed bus.
+     - medium
+     - The product latency stays 6. The feed bus is 1 cycle in the model
+       and the Figures, and the model's figures are given again.
+     - Schedule model against the bench's interval and occupancy (tile port
+       check, within 50 cycles a group at every tile).
+   * - L5
+     - The mutant equivalence proofs name the choice register's signals.
+     - medium
+     - Those signals are unchanged. The proofs are run again.
+     - Mutant equivalence (``make -f scripts/Makefile.checks
+       mutant-equivalence``).
+   * - L6
+     - Words that cross the chain or the relay come from another tile's
+       bank with no arithmetic between, so the operand measure's scope
+       covers them, and neither measure bounds the sending or receiving
+       tile's stages.
+     - medium
+     - The specification states that the requirements bound these words by
+       the hop latency between tiles and gives their stages in the sending
+       and the receiving tile. They are not held to 5 stages end to end.
+     - The hop figures in the tile port check. The stages of the sending
+       and receiving tiles are stated, not measured.
+   * - L7
+     - A measure in stages that counts any buffer wait as one stage cannot
+       be held by a bench without naming registers, and the base operand's
+       convention is unstated.
+     - medium
+     - The measure is stated in cycles from the read's edge to the operand
+       register's edge, leaving out the cycles a word waits for its
+       operation, and the base is counted to its register beside the
+       operands.
+     - The tile port check's operand figures, which follow each word through
+       named registers and print the waiting cycles apart.
+   * - L8
+     - The column store's word counter and its reset are unstated; words of
+       the next group arriving before its NOISE word is taken would go to
+       the wrong index.
+     - low
+     - The counter counts the diagonal ports' arrivals, six a port, and only
+       reset clears it. Arrivals are taken from the input register, which
+       reset clears.
+     - Bench runs ``reset_clk``, ``reset_reg`` and ``reset_both`` and the
+       first group after each reset, bit-exact.
+   * - L9
+     - The column store written at arrival is safe against the other slot
+       only because the last 16 words of a group at a tile are its CHAN
+       words and the feed buffer holds 16.
+     - low
+     - The specification gives the reason, and an assertion in the tile
+       fails if a covariance row of the other slot is issuing when the store
+       is written. The rule that opens a slot's covariance rows only after
+       the other slot's are written stays.
+     - Assertion ``column_free_at_arrival`` in every bench run.
+   * - L10
+     - The Feed bus entry, the Figures' chain hop and the start rule
+       disagreed with the new section, and the start rule gave neither the
+       slot order, the chained solves nor liveness.
+     - low
+     - The specification is made consistent and the start rule completed.
+     - The tile port check's start assertion.

@@ -237,10 +237,7 @@ Tile interface
 --------------
 
 Every tile input and output is registered at the tile boundary, except
-``scan_en``. Feed words are registered in the feed buffer and, for the SNAP
-words of ports ``4J`` to ``4J+3``, in the column store, straight from the
-ports behind the address filter: the tile has no separate feed input
-register (Latency fixes). ``tile_index[2:0]`` is tied at the top to ``J``. Two groups can
+``scan_en``. ``tile_index[2:0]`` is tied at the top to ``J``. Two groups can
 be in the tiles at once, one in each slot, and every feed word, pivot beat and
 result beat carries the slot bit of its group.
 
@@ -249,8 +246,10 @@ Feed bus (top to every tile)
    ``feed_credit[1:0]`` out. The tag is
    ``{slot, kind[2:0], index[6:0], exponent[7:0]}``, the exponent field zero
    except in WBLK words. A tile's input register drops every word that does
-   not address it, so only addressed words enter its feed buffer. The buffer
-   has 16 words for each slot, and ``feed_credit[s]`` pulses for one cycle
+   not address it, so only addressed words enter its feed buffer. A word in
+   the input register is the head of its slot's buffer at once when the
+   buffer is empty, and enters the buffer only if the engine does not take it
+   in that cycle. The buffer has 16 words for each slot, and ``feed_credit[s]`` pulses for one cycle
    for each word of slot ``s`` that the tile removes. The sequencer starts
    with 16 credits for each tile and slot, and sends a word once every tile
    that the word addresses has a credit in the word's slot. The words of one
@@ -455,8 +454,10 @@ column store is shared: a SNAP word of one slot opens a covariance row only
 once every covariance row of the other slot is written (at once when the
 other slot holds no group), which costs a few cycles at the end of each
 group's covariance instead of 1,536 flops. A SNAP word of ports ``4J`` to
-``4J+3`` enters the column store as it arrives at the tile, at the word
-index that a counter of the slot's SNAP words gives. The other slot's
+``4J+3`` enters the column store from the tile's input register as it
+arrives, at the word index of a counter of those words, six a port, which
+only reset clears (``rst_n`` discards both groups, and the next group starts
+with port 0). The other slot's
 covariance rows never read the store by then: the sequencer sends the next
 group's first word only after the last word of this group, so the last 16
 words that reach tile ``J`` before it are its own CHAN words, and the feed
@@ -525,12 +526,8 @@ Figures
 ~~~~~~~
 
 The schedule model (run record Schedule model of the second revision) runs
-this structure cycle by cycle, with the latencies and rules of the RTL. The
-engine forms a product's operands in the cycle in which it chooses the
-product, from the feed buffer's head, the pair buffer's head and the
-context's registers, straight into the MAC cell's operand registers, so a
-product reaches its accumulator 5 cycles after the engine chooses it (6 at
-release 1.0, with a choice register between). A
+this structure cycle by cycle, with the latencies and rules of the RTL. A
+product reaches its accumulator 6 cycles after the engine chooses it. A
 narrowing job takes the two lanes for two cycles, even with one or two
 entries, and its result is back in the set 7 cycles after the job's last
 lane cycle, and only then can the next step issue. A chain update's second
@@ -538,7 +535,9 @@ lane job starts 5 cycles after the last cycle of its first, which finds the
 block shift. A bank word is in the pair buffer 5
 cycles after its read, and an operation takes its first pair into its set
 before its first product. The reciprocal square root takes 15 cycles, the
-feed bus 3 and a chain hop 1 (2 from tile 3 to tile 4). The model also
+feed bus 1 (the root register to the tile's input register, whose word is
+the head of an empty feed buffer; 3 at release 1.0, through a repeater and
+the buffer) and a chain hop 1 (2 from tile 3 to tile 4). The model also
 starts operations, serves writes ahead of reads and chains a column's last
 chain update into its solve as in Operations and arbitration. The RTL's sets
 are held within 50 cycles a group of the model's at every tile, and its
@@ -593,45 +592,57 @@ Accumulate
 Operand latency
    Counted in register stages from the SRAM's read data output up to and
    including the register at the multiplier's input, the MAC cell's operand
-   register (for the base that a load adds, the base register beside it): a
-   read taken at edge 0 is at the multiplier at edge 5 at most. A buffer in
-   which a word waits for its product to be chosen counts as one stage
-   however long the word waits, since the word was read ahead of its need:
-   the stages are what a word pays when its product is ready for it. The
-   measure covers every path on which an SRAM's word reaches a MAC input
-   without passing through another unit's arithmetic:
+   register: a read taken at edge 0 is at the multiplier at edge 5 at most.
+   The base that a load adds is counted to the base register beside the
+   operand register, which moves with the operands. In cycles, the measure
+   is the edge of the operand register less the edge of the read, leaving
+   out the cycles in which the word waits in a buffer for its operation
+   (not yet ready, or another product chosen): the word was read ahead of
+   its need, and a word whose product is ready pays only the stages. The
+   measure covers every path on which an SRAM's word reaches a MAC input of
+   the same tile:
 
-   ===================  ===========================================================  ======  =====
-   Path                 Stages                                                       Before  Now
-   ===================  ===========================================================  ======  =====
-   Bank, pair words     bank SRAM, wrapper's read register, tile's input register,   5       4
-                        pair buffer, (choice register), operand register
-   Bank, row words      bank SRAM, wrapper's read register, input register, pair     5       5
-                        buffer, context's row registers, operand register
-   Staged residuals     bank SRAM (addresses 208 to 255), wrapper's read register,   7       5
-                        sequencer's feed register, feed repeater, (tile's feed
-                        input register), feed buffer, (choice register), operand
+   ===================  ==========================================================  ======  =====
+   Path                 Stages                                                      Before  Now
+   ===================  ==========================================================  ======  =====
+   Bank, pair words     wrapper's read register, tile's input register, pair        5       5
+                        buffer, choice register, operand register
+   Bank, row words      wrapper's read register, input register, pair buffer,       5       5
+                        context's row registers, operand register
+   Staged residuals     wrapper's read register (bank addresses 208 to 255),        7       5
+                        sequencer's root register, (feed repeater), tile's feed
+                        input register, (feed buffer), choice register, operand
                         register
-   Column words         as the staged residuals up to the feed repeater, then        8       5
-                        (feed input register, feed buffer, choice register), the
-                        column store, operand register
-   ===================  ===========================================================  ======  =====
+   Column words         as the staged residuals up to the feed input register,      8       5
+                        then (feed buffer, choice register) the column store,
+                        operand register
+   ===================  ==========================================================  ======  =====
 
-   Stages in parentheses were in the path at release 1.0 and are gone. The
-   pair words are the second operand of row updates and chain updates
-   (``L(J, K)``, ``L(I, J)`` and panel rows); the row words are a row's
-   entries taken into its context when the operation starts, used as the
-   first operand and as the base. The column words are the SNAP words of ports
-   ``4J`` to ``4J+3``, which the covariance rows of the later ports multiply.
+   Stages in parentheses were in the path at release 1.0 and are gone: the
+   root register drives the tiles' feed inputs itself, an empty feed buffer
+   passes the input register's word as its head, and the column store takes
+   its words from the input register. A residual that arrives behind other
+   words of its slot waits in the feed buffer, which the measure counts as its
+   wait. The pair words are the second operand of row updates and chain
+   updates (``L(J, K)``, ``L(I, J)`` and panel rows). The row words are a
+   row's entries taken into its context when the operation starts, used as
+   the first operand and as the base. The column words are the SNAP words of
+   ports ``4J`` to ``4J+3``, which the covariance rows of the later ports
+   multiply. The two words of a pair leave the SRAM a cycle apart, and the
+   first waits for the second, since its operation needs both.
 
    The channel buffers' words do not reach a MAC input from the feed bus: a
    CHAN word is written into the tile's bank as a solve column and reaches the
    MAC as a bank word, on the two bank paths above. Words that come over the
-   pivot chain or the weight output's relay come from another tile's bank and
-   cross tiles by the hop; in the receiving tile a chain beat takes the input
+   pivot chain or the weight output's relay were read from another tile's
+   bank, and the requirements bound their way between tiles by the hop
+   latency. They are not held to 5 stages end to end. In the sending tile a
+   row read back from the bank takes the wrapper's register, the input
+   register, the pair buffer, the send register and the output register (a
+   row sent at once skips the bank), and in the receiving tile the input
    register, the receive buffer and the context's beat registers before the
-   operand register, and a relayed WBLK word the feed buffer and the beat
-   registers.
+   operand register. A relayed column takes the result and offer registers,
+   the root register, the feed input register and the beat registers.
 
 Hop latency
    The cycles from a beat in tile ``J``'s output register to the same beat in
@@ -641,6 +652,8 @@ Hop latency
    downstream credit for every beat it forwards when it returns the upstream
    credit for it (Tile interface, Pivot chain), so a forwarded beat never
    waits, and a tile's own beat waits for a cycle without a forwarded beat.
+   The schedule model's chain hop of 1 (Figures) is the wire between the
+   output register and the next tile's input register alone.
 
 Sends of finished rows and columns
    The plan's second revision writes a finished row once and sends it on at
@@ -662,7 +675,11 @@ Start of operations
    forward triangle is not done and every forward chain update before it is
    applied, or the forward triangle is done, the back triangle is not, and
    every back chain update before it is applied. A due triangle is therefore
-   never passed over for another column.
+   never passed over for another column, and in a start turn in which one is
+   due the engine starts an operation. The slots are searched in the order of
+   Operations and arbitration, the older group first. A solve that follows a
+   column's last chain update at once (chained) is started by that update,
+   not by this search, and the rule does not apply to it.
 
 Bench figures
    Every bench run prints the worst figure of each measure as a ``FIGURE``
