@@ -63,6 +63,8 @@ module irc_tile (
   logic [2:0]   feed_kind;
   logic [6:0]   feed_index;
   logic         feed_addressed;
+  logic         column_arrive;
+  logic [1:0]   feed_waiting;
   logic [1:0]   feed_push;
   logic [1:0]   feed_empty;
   logic [1:0][81:0] feed_head;
@@ -172,11 +174,23 @@ module irc_tile (
     endcase
   end
 
+  // Pass the diagonal ports' SNAP words to the column store
+  assign column_arrive = feed_valid_register && (feed_kind == KIND_SNAP) && (feed_index[4:2] == index_register);
+
   // Feed buffer of each slot
+  // A word in the input register is the head at once when its slot's buffer is empty, and enters the
+  // buffer only if the engine does not take it in that cycle, so that a staged residual is at the
+  // multiplier five stages after its read.
   for (genvar slot = 0; slot < 2; slot++) begin : g_feed
-    assign feed_push[slot]    = feed_valid_register && feed_addressed && (feed_tag_register[18] == slot[0]);
-    assign feed_head_tag[slot]  = feed_head[slot][81:64];
-    assign feed_head_data[slot] = feed_head[slot][63:0];
+    logic arriving;
+    logic bypass;
+
+    assign arriving             = feed_valid_register && feed_addressed && (feed_tag_register[18] == slot[0]);
+    assign bypass               = feed_empty[slot];
+    assign feed_waiting[slot]   = !feed_empty[slot] || arriving;
+    assign feed_push[slot]      = arriving && !(bypass && feed_removed[slot]);
+    assign feed_head_tag[slot]  = bypass ? feed_tag_register[17:0] : feed_head[slot][81:64];
+    assign feed_head_data[slot] = bypass ? feed_data_register : feed_head[slot][63:0];
 
     irc_tile_fifo #(
       .DEPTH         (16),
@@ -188,7 +202,7 @@ module irc_tile (
       .test_enable (scan_en),
       .push        (feed_push[slot]),
       .push_data   ({feed_tag_register[17:0], feed_data_register}),
-      .pop         (feed_removed[slot]),
+      .pop         (feed_removed[slot] && !bypass),
       .empty       (feed_empty[slot]),
       .head        (feed_head[slot])
     );
@@ -258,7 +272,11 @@ module irc_tile (
     .reset               (reset),
     .test_enable         (scan_en),
     .tile_index          (index_register),
-    .feed_waiting        (~feed_empty),
+    .feed_waiting        (feed_waiting),
+    .column_arrive       (column_arrive),
+    .column_arrive_slot  (feed_tag_register[18]),
+    .column_arrive_port  (feed_index[1:0]),
+    .column_arrive_data  (feed_data_register),
     .feed_tag            (feed_head_tag),
     .feed_data           (feed_head_data),
     .feed_pop            (feed_removed),

@@ -6,6 +6,10 @@ module irc_tile_engine (
   input  logic               test_enable,
   input  logic [2:0]         tile_index,
   input  logic [1:0]         feed_waiting,
+  input  logic               column_arrive,
+  input  logic               column_arrive_slot,
+  input  logic [1:0]         column_arrive_port,
+  input  logic [63:0]        column_arrive_data,
   input  logic [1:0][17:0]   feed_tag,
   input  logic [1:0][63:0]   feed_data,
   output logic [1:0]         feed_pop,
@@ -163,6 +167,7 @@ module irc_tile_engine (
   logic [1:0][3:0][15:0]      root_mantissa;
   logic [1:0][3:0][2:0]       root_shift;
   logic [3:0][5:0][63:0]      column_store;
+  logic [2:0]                 column_word;
 
   // Sends on the chain
   logic [1:0]        send_full;
@@ -372,7 +377,6 @@ module irc_tile_engine (
   logic       issue_last;
   logic       issue_pop_pair;
   logic       issue_pop_feed;
-  logic       store_write;
   logic       mac_load;
   logic       mac_subtract;
   logic       mac_conjugate;
@@ -491,6 +495,14 @@ module irc_tile_engine (
   assign issue_pop_pair = context_pop_pair[issue_context];
   assign issue_pop_feed = context_pop_feed[issue_context];
 
+  // Count the diagonal ports' SNAP words as they arrive, six a port
+  always_ff @(posedge clk) begin
+    if (reset)
+      column_word <= '0;
+    else if (column_arrive)
+      column_word <= (column_word == 3'd5) ? 3'd0 : column_word + 3'd1;
+  end
+
   // Register the choice with the words it takes from the feed and read buffers; the operands
   // are formed in the next cycle. A product that reads a pair of words takes its entry at
   // the product's two low bits, whatever the operation.
@@ -547,7 +559,6 @@ module irc_tile_engine (
     term    = 2'd0;
     target  = 2'd0;
 
-    store_write      = 1'b0;
     mac_load         = 1'b0;
     mac_subtract     = 1'b0;
     mac_conjugate    = 1'b0;
@@ -572,7 +583,6 @@ module irc_tile_engine (
         mac_preset       = mac_load && (offset == {3'd0, entry});
         mac_conjugate    = 1'b1;
         mac_base_operand = noise[slot];
-        store_write      = held_valid && (offset < 5'd4) && held_last;
       end
       OP_RUPD: begin
         // A(i,c) 2^15 - L(i,m) conj(L(c,m)), row c of L(J,K) from the bank or the beat itself
@@ -2037,12 +2047,12 @@ module irc_tile_engine (
         end
       end
 
-      // Keep the SNAP words of the diagonal ports for the later rows
-      if (store_write) begin
+      // Keep the SNAP words of the diagonal ports for the later rows, as they arrive
+      if (column_arrive) begin
         for (int port = 0; port < 4; port++) begin
           for (int word = 0; word < 6; word++) begin
-            if ((ctx_offset[held_context] == 5'(port)) && (held_step == 3'(word)))
-              column_store[port][word] <= held_head;
+            if ((column_arrive_port == 2'(port)) && (column_word == 3'(word)))
+              column_store[port][word] <= column_arrive_data;
           end
         end
       end
@@ -2301,6 +2311,20 @@ module irc_tile_engine (
     for (int index = 0; index < 8; index++)
       triangle_gain[index] = (ctx_state[index] == CTX_GAIN) && triangle_kind(ctx_kind[index]);
   end
+
+  // Check that no covariance row of the other slot still reads the column store when a word arrives
+  logic column_in_use;
+
+  always_comb begin
+    column_in_use = 1'b0;
+    for (int index = 0; index < 8; index++) begin
+      if ((ctx_state[index] == CTX_ISSUE) && (ctx_kind[index] == OP_COV) && (ctx_slot[index] != column_arrive_slot))
+        column_in_use = 1'b1;
+    end
+  end
+
+  column_free_at_arrival: assert property (@(posedge clk) disable iff ((reset !== 1'b0) || !reset_seen)
+    !(column_arrive && column_in_use));
 
   gain_single: assert property (@(posedge clk) disable iff ((reset !== 1'b0) || !reset_seen) $onehot0(triangle_gain));
 
