@@ -47,12 +47,6 @@ module irc_top (
   logic              root_valid;
   logic [18:0]       root_tag;
   logic [63:0]       root_data;
-  logic              west_valid;
-  logic [18:0]       west_tag;
-  logic [63:0]       west_data;
-  logic              east_valid;
-  logic [18:0]       east_tag;
-  logic [63:0]       east_data;
   logic [7:0]        west_credit;
   logic [7:0]        east_credit;
   logic [7:0][1:0]   returned_credit;
@@ -301,18 +295,12 @@ module irc_top (
     .feed_data                  (root_data)
   );
 
-  // Repeat the feed bus into each half of the spine
-  // The west half serves tiles 0, 1, 6 and 7, the east half tiles 2 to 5.
+  // Repeat the credits of each half of the spine
+  // The root register drives every tile's feed input itself, so that a staged residual is at the
+  // multiplier five stages after its read. The credits keep their repeater register.
   irc_feed_repeater u_feed_west (
     .clk        (clk),
     .reset      (clk_reset),
-    .scan_en    (scan_en),
-    .in_valid   (root_valid),
-    .in_tag     (root_tag),
-    .in_data    (root_data),
-    .out_valid  (west_valid),
-    .out_tag    (west_tag),
-    .out_data   (west_data),
     .credit_in  ({feed_credit[7], feed_credit[6], feed_credit[1], feed_credit[0]}),
     .credit_out (west_credit)
   );
@@ -320,23 +308,16 @@ module irc_top (
   irc_feed_repeater u_feed_east (
     .clk        (clk),
     .reset      (clk_reset),
-    .scan_en    (scan_en),
-    .in_valid   (root_valid),
-    .in_tag     (root_tag),
-    .in_data    (root_data),
-    .out_valid  (east_valid),
-    .out_tag    (east_tag),
-    .out_data   (east_data),
     .credit_in  (feed_credit[5:2]),
     .credit_out (east_credit)
   );
 
   assign returned_credit = {west_credit[7:4], east_credit, west_credit[3:0]};
 
-  // Fan the halves out to the tiles
-  assign feed_valid = {west_valid, west_valid, east_valid, east_valid, east_valid, east_valid, west_valid, west_valid};
-  assign feed_tag   = {west_tag, west_tag, east_tag, east_tag, east_tag, east_tag, west_tag, west_tag};
-  assign feed_data  = {west_data, west_data, east_data, east_data, east_data, east_data, west_data, west_data};
+  // Fan the root out to the tiles
+  assign feed_valid = {8{root_valid}};
+  assign feed_tag   = {8{root_tag}};
+  assign feed_data  = {8{root_data}};
 
   // Collect weight blocks
   irc_weight_output u_weight_output (
