@@ -52,8 +52,8 @@ FEEDER_READ_LATENCY = 3
 FEEDER_QUEUE = 2
 # Residual feeder: returned words held ahead of the root
 FEEDER_BUFFER = 4
-# Root register to the tile's buffer: repeater, tile input register, buffer (irc_feed_repeater.sv, irc_tile.sv)
-FEED_LATENCY = 3
+# Root register to the tile's input register, whose word is the head of an empty feed buffer (irc_tile.sv)
+FEED_LATENCY = 1
 # Tile credit register, repeater credit register, sequencer count (irc_tile.sv, irc_feed_repeater.sv)
 FEED_CREDIT_LATENCY = 3
 # Out register to the next tile's in register; the hop from tile 3 to 4 adds the spine register (irc_pivot_register.sv)
