@@ -541,21 +541,21 @@ the buffer) and a chain hop 1 (2 from tile 3 to tile 4). The model also
 starts operations, serves writes ahead of reads and chains a column's last
 chain update into its solve as in Operations and arbitration. The RTL's sets
 are held within 50 cycles a group of the model's at every tile, and its
-interval is 1.4% shorter (run record Schedule model of the second revision,
+interval is 1.2% shorter (run record Schedule model of the second revision,
 Model with the RTL's latencies). On sixteen groups back to back with
 ``wgt_ready`` high, with every bank access of the operations above, it gives:
 
 =====  ========  =============  ========================  ==========
 N      Interval  Group latency  Busiest tile occupancy    Bank busy
 =====  ========  =============  ========================  ==========
-1      3,376     7,024          3,367 (tile 0)            up to 43%
-2      2,965     6,488          2,753                     up to 49%
-3      2,778     6,310          2,708                     up to 51%
+1      3,336     6,898          3,330 (tile 0)            up to 43%
+2      2,840     6,569          2,728                     up to 51%
+3      2,792     5,855          2,707                     up to 51%
 =====  ========  =============  ========================  ==========
 
 At ``N = 1`` the interval, the occupancy and the latency are within the
 specification's 3,600, 3,400 and two intervals, and single groups lie
-between 2,819 and 3,915 cycles. At ``N = 2`` and 3 the tiles hold their sets
+between 2,825 and 3,965 cycles. At ``N = 2`` and 3 the tiles hold their sets
 far longer than they issue, waiting on bank reads and step latencies, so
 those settings miss 3,600/N. The same model runs groups with idle gaps of 0
 to 10,000 cycles and a weight output stalled for 20,000 cycles, and every

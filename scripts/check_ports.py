@@ -15,8 +15,8 @@ FAULT_RUNS = {"extra_credit": "edges", "hidden_row": "stall", "wrong_block": "ga
 ECHOED_FAILURES = 3
 
 # Occupancy per group of tiles 0 to 7 at N = 1 on the sustained workload, from the schedule model
-# (python3 model/schedule.py --cells 1, sixteen groups, at a86bee5, copied in by hand)
-MODEL_OCCUPANCY = (3367, 3321, 3286, 3276, 3203, 2974, 2700, 2258)
+# (python3 model/schedule.py --cells 1, sixteen groups, at 2032f63, copied in by hand)
+MODEL_OCCUPANCY = (3330, 3271, 3264, 3237, 3202, 2977, 2668, 2245)
 
 
 # Lines of one run's log

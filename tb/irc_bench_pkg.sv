@@ -144,7 +144,7 @@ package irc_bench_pkg;
   // Sustained-workload interval of the schedule model at N = 1, 2 and 3 (run record Schedule model
   // of the second revision, Model with the RTL's latencies), and the measured interval's allowed
   // departure from it in percent
-  localparam int SCHEDULE_INTERVAL [1:3] = '{3376, 2965, 2778};
+  localparam int SCHEDULE_INTERVAL [1:3] = '{3336, 2840, 2792};
   localparam int INTERVAL_TOLERANCE_PERCENT = 5;
 
   // Relayed columns of a group, bit 8I + l for column l of block I (blocks 1 to 7)
