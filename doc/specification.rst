@@ -819,6 +819,15 @@ change of the second structure's engine: the bench passes all 12 runs
 bit-exact against the model under the column rule, with 3,329 cycles a group
 on the sustained workload, and both levels are routed on the new tile.
 
+The freeze was reopened a second time, for the operand latency of the
+requirements alone (Latency fixes): the staged residuals took 7 stages and
+the column words 8 from the SRAM to the multiplier, against 5. Every RTL
+commit of that change says so. The change keeps every register of the
+engine and the MAC cell, takes the feed repeater's word register out of the
+top, passes an empty feed buffer's input word as its head and writes the
+column store from the input register. The bench passes every run bit-exact
+with 3,296 cycles a group on the sustained workload.
+
 
 First structure
 ---------------
