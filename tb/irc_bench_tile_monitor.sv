@@ -39,6 +39,7 @@ module irc_bench_tile_monitor (
   logic [7:0][15:0]  piv_out_tag;
   logic [7:0][1:0]   piv_out_credit;
   logic [7:0][127:0] piv_in_data;
+  logic [7:0][127:0] piv_out_data;
 
   // Engine of each tile in the same cycle
   logic [7:0][1:0]       beat_pop;
@@ -142,6 +143,16 @@ module irc_bench_tile_monitor (
   int full_buffers [2];
   int store_overlaps = 0;
 
+  // Beats in each tile's output register, waiting to reach the next tile's, and the worst hop
+  typedef struct {
+    logic [15:0]  tag;
+    logic [127:0] data;
+    longint       cycle;
+  } hop_beat_t;
+  hop_beat_t hop_beats [7][$];
+  longint hop_worst [7] = '{default: 0};
+  int hop_count [7] = '{default: 0};
+
   bit reset_seen = 1'b0;
   bit tile_reset_before = 1'b1;
 
@@ -182,6 +193,8 @@ module irc_bench_tile_monitor (
       offer_pending[tile] = 1'b0;
       offer_late[tile] = 1'b0;
       read_words[tile].delete();
+      if (tile < 7)
+        hop_beats[tile].delete();
       for (int group = 0; group < COUNTED_GROUPS; group++) begin
         occupancy[tile][group] = 0.0;
         waiting[tile][group] = 0.0;
@@ -679,6 +692,80 @@ module irc_bench_tile_monitor (
     end
   endfunction
 
+  // Match each beat in tile J+1's output register with the same beat in tile J's, by tag and data
+  // Tile J+1's own beats match none, and tile 7's output register is not read.
+  function automatic void watch_hops();
+    hop_beat_t beat;
+    for (int tile = 1; tile < 8; tile++) begin
+      if (!piv_out_valid[tile])
+        continue;
+      for (int index = 0; index < hop_beats[tile - 1].size(); index++) begin
+        beat = hop_beats[tile - 1][index];
+        if (beat.tag == piv_out_tag[tile] && beat.data == piv_out_data[tile]) begin
+          hop_count[tile - 1]++;
+          if (clk_cycles - beat.cycle > hop_worst[tile - 1])
+            hop_worst[tile - 1] = clk_cycles - beat.cycle;
+          hop_beats[tile - 1].delete(index);
+          break;
+        end
+      end
+    end
+    for (int tile = 0; tile < 7; tile++) begin
+      if (hop_beats[tile].size() > 0 && clk_cycles - hop_beats[tile][0].cycle > 64) begin
+        violation($sformatf("beat %h of tile %0d's output register did not reach tile %0d's within 64 cycles",
+                            hop_beats[tile][0].tag, tile, tile + 1));
+        hop_beats[tile].delete(0);
+      end
+      if (piv_out_valid[tile])
+        hop_beats[tile].push_back('{tag: piv_out_tag[tile], data: piv_out_data[tile], cycle: clk_cycles});
+    end
+  endfunction
+
+  // Print the latency figures: the worst hop, the closest spacing of products into one accumulator,
+  // and the counts of sends and starts held to their rules
+  function automatic void report_latency();
+    longint hops;
+    int spacing;
+    int accumulates;
+    int sends;
+    int starts;
+    hops = 0;
+    for (int tile = 0; tile < 7; tile++) begin
+      note($sformatf("tile ports: hop from tile %0d to tile %0d: %0d beats, at most %0d cycles", tile, tile + 1,
+                     hop_count[tile], hop_worst[tile]));
+      if (tile != 3 && hop_worst[tile] > hops)
+        hops = hop_worst[tile];
+    end
+    if (hop_count[3] == 0)
+      $display("FIGURE hop_cycles_spine unmeasured");
+    else
+      $display("FIGURE hop_cycles_spine %0d", hop_worst[3]);
+    if (hops == 0)
+      $display("FIGURE hop_cycles unmeasured");
+    else
+      $display("FIGURE hop_cycles %0d", hops);
+    spacing = 0;
+    accumulates = 0;
+    sends = 0;
+    starts = 0;
+    for (int tile = 0; tile < 8; tile++) begin
+      note($sformatf("tile ports: tile %0d: %0d accumulates checked, closest spacing %0d; %0d direct sends, %0d triangle starts checked",
+                     tile, accumulate_checked[tile], accumulate_spacing[tile], send_direct_checked[tile],
+                     triangle_starts_checked[tile]));
+      accumulates += accumulate_checked[tile];
+      sends += send_direct_checked[tile];
+      starts += triangle_starts_checked[tile];
+      if (accumulate_spacing[tile] > 0 && (spacing == 0 || accumulate_spacing[tile] < spacing))
+        spacing = accumulate_spacing[tile];
+    end
+    if (spacing == 0)
+      $display("FIGURE accumulate_cycles unmeasured");
+    else
+      $display("FIGURE accumulate_cycles %0d", spacing);
+    $display("FIGURE send_direct_count %0d", sends);
+    $display("FIGURE triangle_starts_checked %0d", starts);
+  endfunction
+
   // Group that a slot holds, or -1
   function automatic int slot_group(bit slot);
     return occupied[slot] && admission[slot] < COUNTED_GROUPS ? admission[slot] : -1;
@@ -760,6 +847,7 @@ module irc_bench_tile_monitor (
     note($sformatf("tile ports: %0d groups admitted, %0d CHAN words passed a full tile 0, %0d words passed a full tile that they do not address, %0d younger first ports met an open covariance, feed buffers full %0d and %0d times in slots 0 and 1, %0d words of L(J,K) compared",
                    admitted, busy_passes, full_passes, store_overlaps, full_buffers[0], full_buffers[1],
                    block_words_checked));
+    report_latency();
     if (test_name == "workload")
       report_occupancy();
   endfunction
@@ -878,6 +966,7 @@ module irc_bench_tile_monitor (
       piv_out_tag[tile] = tile_samples[tile].piv_out_tag;
       piv_out_credit[tile] = tile_samples[tile].piv_out_credit;
       piv_in_data[tile] = tile_samples[tile].piv_in_data;
+      piv_out_data[tile] = tile_samples[tile].piv_out_data;
       beat_pop[tile] = tile_samples[tile].beat_pop;
       beat_tag[tile] = tile_samples[tile].beat_tag;
       read_push[tile] = tile_samples[tile].read_push;
@@ -914,6 +1003,7 @@ module irc_bench_tile_monitor (
       watch_blocks();
       watch_occupancy();
       watch_chain();
+      watch_hops();
       if (wgt_taken_last) begin
         if (leaving_slots.size() == 0)
           violation("last weight beat of a group that was never admitted");

@@ -30,6 +30,7 @@ bind irc_tile irc_bench_tile_probe u_bench_probe (
   .piv_out_tag      (piv_out_tag),
   .piv_out_credit   (piv_out_credit),
   .piv_in_data      (piv_in_data),
+  .piv_out_data     (piv_out_data),
 
   // Beats that the engine takes from the receive buffers, and the bank reads of the operations it starts
   .beat_pop            (beat_pop),
@@ -64,4 +65,9 @@ bind irc_bench irc_bench_tile_monitor u_tiles (
   .wgt_valid    (wgt_valid),
   .wgt_ready    (wgt_ready),
   .wgt_last     (wgt_last)
+);
+
+// Track operand words from the banks to every tile's MAC cell
+bind irc_top irc_bench_operand_probe u_operand_paths (
+  .clk (clk)
 );
