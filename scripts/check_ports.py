@@ -11,7 +11,15 @@ SUMMARY = re.compile(r"\] tile ports: (\d+) groups admitted")
 TILES = 8
 OCCUPANCY = tuple(f"occupancy_tile{tile}" for tile in range(TILES))
 FIGURES = {"workload": ("group_cycles", "mac_cells") + OCCUPANCY}
-FAULT_RUNS = {"extra_credit": "edges", "hidden_row": "stall", "wrong_block": "gaps"}
+FAULT_RUNS = {"extra_credit": "edges", "hidden_row": "stall", "wrong_block": "gaps", "late_send": "edges",
+              "wrong_triangle": "edges"}
+
+# Latency figures of every run, each with the option that gives its limit
+LATENCY_LIMITS = {"accumulate_cycles": "accumulate_limit",
+                  "operand_stages_bank_pair": "operand_stage_limit", "operand_stages_bank_row": "operand_stage_limit",
+                  "operand_stages_residual": "operand_stage_limit", "operand_stages_column": "operand_stage_limit",
+                  "hop_cycles": "hop_limit", "hop_cycles_spine": "hop_limit"}
+LATENCY_COUNTS = ("send_direct_count", "triangle_starts_checked")
 ECHOED_FAILURES = 3
 
 # Occupancy per group of tiles 0 to 7 at N = 1 on the sustained workload, from the schedule model
@@ -65,6 +73,20 @@ def compare_occupancy(tally, figures, limit):
                  busiest <= limit, f"tile {tile} at {busiest}")
 
 
+# Hold each latency figure to its limit; a figure that is missing or unparsed fails
+def check_latency(tally, run, figures, args, log):
+    for figure, option in LATENCY_LIMITS.items():
+        limit = getattr(args, option)
+        value = figures.get(figure)
+        tally.expect(f"{run}: FIGURE {figure} at most {limit}", value is not None and value <= limit,
+                     f"measured {value if value is not None else 'nothing'}, see {log}")
+    for figure in LATENCY_COUNTS:
+        value = figures.get(figure)
+        tally.expect(f"{run}: FIGURE {figure} printed", value is not None, f"see {log}")
+    tally.expect(f"{run}: operand words tracked without a loss", figures.get("operand_tracking_errors") == 0,
+                 f"errors {figures.get('operand_tracking_errors')}, see {log}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Run the bench with the tile port monitor bound into every tile")
     parser.add_argument("--design", required=True, help="the design's JSON, which names the RTL and the bench")
@@ -79,9 +101,16 @@ def main():
     parser.add_argument("--fault", choices=sorted(FAULT_RUNS),
                         help="extra_credit: tile 2's sampler reports one feed credit twice; "
                              "hidden_row: tile 0's sampler hides the writes of row 31; "
-                             "wrong_block: tile 3's sampler shows a y beat of column 1 applied with L(3,0)")
+                             "wrong_block: tile 3's sampler shows a y beat of column 1 applied with L(3,0); "
+                             "late_send: tile 2's sampler shows its first direct send a cycle late; "
+                             "wrong_triangle: tile 0's sampler shows its first column triangle on the next column up")
     parser.add_argument("--occupancy-limit", type=int, default=3400,
                         help="cycles a group that the busiest tile may be occupied on the workload")
+    parser.add_argument("--accumulate-limit", type=int, default=1,
+                        help="cycles from a product's write to the next product into that accumulator")
+    parser.add_argument("--operand-stage-limit", type=int, default=5,
+                        help="register stages from an SRAM read to the MAC cell's operand register, on each path")
+    parser.add_argument("--hop-limit", type=int, default=3, help="cycles of a pivot beat between neighbouring tiles")
     parser.add_argument("--planted", default="", help="faults to plant first, each in a run of its own")
     args = parser.parse_args()
 
@@ -148,6 +177,7 @@ def main():
                      f"groups admitted {admitted}, see {log}")
         for figure in FIGURES.get(run, ()):
             tally.expect(f"{run}: FIGURE {figure} printed", figures.get(figure) is not None, f"see {log}")
+        check_latency(tally, run, figures, args, log)
         if run == "workload":
             compare_occupancy(tally, figures, args.occupancy_limit)
 
