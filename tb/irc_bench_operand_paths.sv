@@ -4,15 +4,18 @@
 // Every RTL signal that the paths are tracked through is named here and nowhere else. J is the
 // tile and its bank, and the paths run from irc_top. Each register a word enters is one stage:
 // fixed-delay hops count their measured cycles, and the register that takes a word from a buffer
-// where it waited counts one.
+// where it waited counts one. The feed input register's word heads an empty feed buffer, so a
+// residual that the engine does not take at once has begun its wait there. Its push into the
+// buffer adds no stage, and the choice register that ends the wait counts one.
 //
 //   Path       Waypoints, in order
 //   all bank   macro read, wrapper's read register
 //   bank pair  tile input register, pair buffer (waits), choice register, operand register
 //   bank row   tile input register, pair buffer (waits), row registers (wait), operand register
-//   residual   sequencer's feed register, feed repeater, tile feed input register,
-//              feed buffer (waits), choice register, operand register
-//   column     as the residual to the choice register, then column store (waits), operand register
+//   residual   sequencer's root register, tile feed input register, choice register (at once,
+//              or after a wait in the feed buffer), operand register
+//   column     as the residual to the feed input register, then column store (waits),
+//              operand register
 
 // Bank wrapper J: a tile read is bank_ce & !bank_we into u_ram, a feeder read a served request
 `define WAY_MACRO_READ(J)      (u_bank``J.ram_ce && !u_bank``J.ram_we)
@@ -40,34 +43,33 @@
 `define WAY_ROW_CLEAR(J, C)    (`WAY_ENGINE(J).result_valid && `WAY_ENGINE(J).result_context == 3'(C) \
                                 && `WAY_ENGINE(J).ctx_kind[C] != `WAY_ENGINE(J).OP_RUPD)
 
-// Residual words: the sequencer's feed register, the repeater of the tile's half, the tile's feed
-// input register and its feed buffers
+// Residual words: the sequencer's root register, which drives every tile's feed inputs, the
+// tile's feed input register and its feed buffers
 `define WAY_SEQUENCER_LOAD     (u_sequencer.residual_word_valid && !u_sequencer.noise_issue)
 `define WAY_SEQUENCER_BANK     u_residual_feeder.response_bank
 `define WAY_SEQUENCER_PORT     u_sequencer.residual_word_port
 `define WAY_SEQUENCER_WORD     u_sequencer.word_data
-`define WAY_WEST(J)            ((J) == 0 || (J) == 1 || (J) == 6 || (J) == 7)
-`define WAY_REPEATER_LOAD(J)   (`WAY_WEST(J) ? u_feed_west.in_valid : u_feed_east.in_valid)
-`define WAY_REPEATER_TAG(J)    (`WAY_WEST(J) ? u_feed_west.in_tag : u_feed_east.in_tag)
-`define WAY_REPEATER_WORD(J)   (`WAY_WEST(J) ? u_feed_west.in_data : u_feed_east.in_data)
 `define WAY_FEED_INPUT_LOAD(J) u_tile``J.feed_valid
 `define WAY_FEED_INPUT_TAG(J)  u_tile``J.feed_tag
 `define WAY_FEED_INPUT_WORD(J) u_tile``J.feed_data
+`define WAY_FEED_HELD(J)       (u_tile``J.feed_valid_register && u_tile``J.feed_addressed)
+`define WAY_FEED_HELD_TAG(J)   u_tile``J.feed_tag_register
+`define WAY_FEED_HELD_WORD(J)  u_tile``J.feed_data_register
+`define WAY_FEED_EMPTY(J)      u_tile``J.feed_empty
 `define WAY_FEED_PUSH(J)       u_tile``J.feed_push
-`define WAY_FEED_PUSH_TAG(J)   u_tile``J.feed_tag_register
-`define WAY_FEED_PUSH_WORD(J)  u_tile``J.feed_data_register
 `define WAY_FEED_POP(J)        u_tile``J.feed_removed
 
-// The choice register takes the feed head of a covariance product's slot
+// The choice register takes the feed head of a covariance product's slot, the feed input
+// register's word when the slot's buffer is empty
 `define WAY_HEAD_TAKE(J)       (`WAY_ENGINE(J).issue_valid && `WAY_ENGINE(J).ctx_kind[`WAY_ENGINE(J).issue_context] == `WAY_ENGINE(J).OP_COV)
 `define WAY_HEAD_SLOT(J)       `WAY_ENGINE(J).ctx_slot[`WAY_ENGINE(J).issue_context]
 `define WAY_HEAD_WORD(J)       `WAY_ENGINE(J).feed_data[`WAY_HEAD_SLOT(J)]
 
-// Column words: the column store takes the choice register's word of a diagonal port
-`define WAY_STORE_WRITE(J)     `WAY_ENGINE(J).store_write
-`define WAY_STORE_PORT(J)      `WAY_ENGINE(J).ctx_offset[`WAY_ENGINE(J).held_context][1:0]
-`define WAY_STORE_INDEX(J)     `WAY_ENGINE(J).held_step
-`define WAY_STORE_WORD(J)      `WAY_ENGINE(J).held_head
+// Column words: the column store takes a diagonal port's SNAP word from the feed input register
+`define WAY_STORE_WRITE(J)     `WAY_ENGINE(J).column_arrive
+`define WAY_STORE_PORT(J)      `WAY_ENGINE(J).column_arrive_port
+`define WAY_STORE_INDEX(J)     `WAY_ENGINE(J).column_word
+`define WAY_STORE_WORD(J)      `WAY_ENGINE(J).column_arrive_data
 
 // The MAC cell's operand registers, and the context whose row registers feed them
 `define WAY_OPERAND_LOAD(J)    `WAY_ENGINE(J).u_cell.issue_valid
@@ -120,15 +122,14 @@ module irc_bench_operand_probe (
     bit          row_fetch;
     logic [2:0]  row_context;
     logic [7:0]  row_clear;
-    bit          repeater_load;
-    logic [18:0] repeater_tag;
-    logic [63:0] repeater_word;
     bit          feed_input_load;
     logic [18:0] feed_input_tag;
     logic [63:0] feed_input_word;
+    bit          feed_held;
+    logic [18:0] feed_held_tag;
+    logic [63:0] feed_held_word;
+    logic [1:0]  feed_empty;
     logic [1:0]  feed_push;
-    logic [17:0] feed_push_tag;
-    logic [63:0] feed_push_word;
     logic [1:0]  feed_pop;
     bit          head_take;
     bit          head_slot;
@@ -155,10 +156,8 @@ module irc_bench_operand_probe (
   word_t choice_pair [8][$];
   word_t row_words [8][8][$];
   word_t sequencer_words [8][$];
-  word_t repeater_words [8][$];
   word_t feed_input_words [8][$];
   word_t feed_buffer [8][2][$];
-  word_t choice_head [8];
   word_t choice_residual [8][$];
   word_t column_store [8][4][6];
 
@@ -166,6 +165,8 @@ module irc_bench_operand_probe (
   int worst_stages [4][8];
   longint worst_cycles [4][8];
   int measured [4][8];
+  int residual_at_once [8];
+  int residual_waited [8];
   int tracking_errors = 0;
   longint edge_count = 0;
   bit reset_seen = 1'b0;
@@ -203,6 +204,12 @@ module irc_bench_operand_probe (
     return word;
   endfunction
 
+  // Move a word that the engine left at a buffer's head into the buffer, with no stage
+  function automatic word_t wait_hop(word_t word);
+    word.last_edge = edge_count;
+    return word;
+  endfunction
+
   function automatic void finish(int path, int tile, word_t word);
     longint cycles;
     cycles = edge_count - word.read_edge;
@@ -231,10 +238,8 @@ module irc_bench_operand_probe (
       pair_buffer[tile].delete();
       choice_pair[tile].delete();
       sequencer_words[tile].delete();
-      repeater_words[tile].delete();
       feed_input_words[tile].delete();
       choice_residual[tile].delete();
-      choice_head[tile].tracked = 1'b0;
       for (int context_index = 0; context_index < 8; context_index++)
         row_words[tile][context_index].delete();
       for (int slot = 0; slot < 2; slot++)
@@ -252,6 +257,10 @@ module irc_bench_operand_probe (
         worst_cycles[path][tile] = 0;
         measured[path][tile] = 0;
       end
+    for (int tile = 0; tile < 8; tile++) begin
+      residual_at_once[tile] = 0;
+      residual_waited[tile] = 0;
+    end
     clear_all();
   end
 
@@ -278,15 +287,14 @@ module irc_bench_operand_probe (
       events[J].row_clear[c]  = `WAY_ROW_CLEAR(J, c); \
     end \
     events[J].row_clear[1:0]  = 2'b00; \
-    events[J].repeater_load   = `WAY_REPEATER_LOAD(J); \
-    events[J].repeater_tag    = `WAY_REPEATER_TAG(J); \
-    events[J].repeater_word   = `WAY_REPEATER_WORD(J); \
     events[J].feed_input_load = `WAY_FEED_INPUT_LOAD(J); \
     events[J].feed_input_tag  = `WAY_FEED_INPUT_TAG(J); \
     events[J].feed_input_word = `WAY_FEED_INPUT_WORD(J); \
+    events[J].feed_held       = `WAY_FEED_HELD(J); \
+    events[J].feed_held_tag   = `WAY_FEED_HELD_TAG(J); \
+    events[J].feed_held_word  = `WAY_FEED_HELD_WORD(J); \
+    events[J].feed_empty      = `WAY_FEED_EMPTY(J); \
     events[J].feed_push       = `WAY_FEED_PUSH(J); \
-    events[J].feed_push_tag   = `WAY_FEED_PUSH_TAG(J); \
-    events[J].feed_push_word  = `WAY_FEED_PUSH_WORD(J); \
     events[J].feed_pop        = `WAY_FEED_POP(J); \
     events[J].head_take       = `WAY_HEAD_TAKE(J); \
     events[J].head_slot       = `WAY_HEAD_SLOT(J); \
@@ -356,24 +364,43 @@ module irc_bench_operand_probe (
       if (e.row_clear[c])
         row_words[tile][c].delete();
 
-    // Column store, from the word that the choice register took at the edge before
-    if (e.store_write && choice_head[tile].tracked) begin
-      if (choice_head[tile].data !== e.store_word)
-        lose(tile, $sformatf("column store took %h, the choice register held %h", e.store_word, choice_head[tile].data));
-      else
-        column_store[tile][e.store_port][e.store_index] = fixed_hop(choice_head[tile]);
+    // Column store, from the feed input register as a diagonal port's word arrives
+    if (e.store_write) begin
+      if (feed_input_words[tile].size() == 0 || feed_input_words[tile][0].data !== e.store_word)
+        lose(tile, $sformatf("column store took %h, not the tracked word of the feed input register", e.store_word));
+      else begin
+        word = fixed_hop(feed_input_words[tile][0]);
+        word.taken = 1'b0;
+        column_store[tile][e.store_port][e.store_index] = word;
+      end
     end
 
     // Choice register: the feed head of a covariance product, and pair entries
-    choice_head[tile].tracked = 1'b0;
-    if (e.head_take && feed_buffer[tile][e.head_slot].size() > 0 && feed_buffer[tile][e.head_slot][0].tracked) begin
+    if (e.head_take && e.feed_empty[e.head_slot]) begin
+      if (feed_buffer[tile][e.head_slot].size() > 0)
+        lose(tile, $sformatf("feed buffer %0d passed its input register with %0d tracked words in it", e.head_slot,
+                             feed_buffer[tile][e.head_slot].size()));
+      else if (feed_input_words[tile].size() > 0 && e.feed_held && e.feed_held_tag[18] == e.head_slot) begin
+        word = feed_input_words[tile][0];
+        if (word.data !== e.head_word)
+          lose(tile, $sformatf("feed head %h from the input register, tracked word %h", e.head_word, word.data));
+        else begin
+          if (!word.taken) begin
+            choice_residual[tile].push_back(fixed_hop(word));
+            residual_at_once[tile]++;
+          end
+          feed_input_words[tile][0].taken = 1'b1;
+        end
+      end
+    end else if (e.head_take && feed_buffer[tile][e.head_slot].size() > 0 && feed_buffer[tile][e.head_slot][0].tracked) begin
       word = feed_buffer[tile][e.head_slot][0];
       if (word.data !== e.head_word)
         lose(tile, $sformatf("feed head %h, tracked word %h", e.head_word, word.data));
       else begin
-        choice_head[tile] = taken_hop(word);
-        if (!word.taken)
-          choice_residual[tile].push_back(choice_head[tile]);
+        if (!word.taken) begin
+          choice_residual[tile].push_back(taken_hop(word));
+          residual_waited[tile]++;
+        end
         feed_buffer[tile][e.head_slot][0].taken = 1'b1;
       end
     end
@@ -401,7 +428,7 @@ module irc_bench_operand_probe (
           void'(pair_buffer[tile].pop_front());
     end
     for (int slot = 0; slot < 2; slot++)
-      if (e.feed_pop[slot] && feed_buffer[tile][slot].size() > 0)
+      if (e.feed_pop[slot] && !e.feed_empty[slot] && feed_buffer[tile][slot].size() > 0)
         void'(feed_buffer[tile][slot].pop_front());
     if (e.pair_push) begin
       if (input_words[tile].size() == 0 || input_words[tile][0].data !== e.pair_word)
@@ -409,19 +436,26 @@ module irc_bench_operand_probe (
       else
         pair_buffer[tile].push_back(fixed_hop(input_words[tile].pop_front()));
     end
+
+    // Feed input register: its word enters the slot's buffer unless the engine took it at once
     for (int slot = 0; slot < 2; slot++) begin
       if (!e.feed_push[slot])
         continue;
       word.tracked = 1'b0;
       word.taken = 1'b0;
-      word.data = e.feed_push_word;
-      if (e.feed_push_tag[17:15] == 3'd2) begin
-        if (feed_input_words[tile].size() == 0 || feed_input_words[tile][0].data !== e.feed_push_word)
-          lose(tile, $sformatf("feed buffer took SNAP word %h, not a tracked residual", e.feed_push_word));
+      word.data = e.feed_held_word;
+      if (e.feed_held_tag[17:15] == 3'd2) begin
+        if (feed_input_words[tile].size() == 0 || feed_input_words[tile][0].data !== e.feed_held_word)
+          lose(tile, $sformatf("feed buffer took SNAP word %h, not a tracked residual", e.feed_held_word));
         else
-          word = fixed_hop(feed_input_words[tile].pop_front());
+          word = wait_hop(feed_input_words[tile].pop_front());
       end
       feed_buffer[tile][slot].push_back(word);
+    end
+    if (feed_input_words[tile].size() > 0) begin
+      if (!e.feed_held || e.feed_held_word !== feed_input_words[tile][0].data)
+        lose(tile, $sformatf("tracked residual %h left the feed input register unseen", feed_input_words[tile][0].data));
+      void'(feed_input_words[tile].pop_front());
     end
 
     // Registers ahead of the buffers
@@ -429,22 +463,14 @@ module irc_bench_operand_probe (
         && wrapper_tile[tile][0].data === e.input_word)
       input_words[tile].push_back(fixed_hop(wrapper_tile[tile].pop_front()));
     if (e.feed_input_load && residual_for(tile, e.feed_input_tag)) begin
-      if (repeater_words[tile].size() == 0 || repeater_words[tile][0].data !== e.feed_input_word)
+      if (sequencer_words[tile].size() == 0 || sequencer_words[tile][0].data !== e.feed_input_word)
         lose(tile, $sformatf("feed input register took SNAP word %h, not a tracked residual", e.feed_input_word));
       else
-        feed_input_words[tile].push_back(fixed_hop(repeater_words[tile].pop_front()));
-    end
-    if (e.repeater_load && residual_for(tile, e.repeater_tag)) begin
-      if (sequencer_words[tile].size() == 0 || sequencer_words[tile][0].data !== e.repeater_word)
-        lose(tile, $sformatf("repeater took SNAP word %h, not a tracked residual", e.repeater_word));
-      else
-        repeater_words[tile].push_back(fixed_hop(sequencer_words[tile].pop_front()));
+        feed_input_words[tile].push_back(fixed_hop(sequencer_words[tile].pop_front()));
     end
     check_stale(tile, input_words[tile], "tile input register");
     check_stale(tile, wrapper_tile[tile], "wrapper register");
-    check_stale(tile, feed_input_words[tile], "feed input register");
-    check_stale(tile, repeater_words[tile], "repeater");
-    check_stale(tile, sequencer_words[tile], "sequencer feed register");
+    check_stale(tile, sequencer_words[tile], "root register");
   endfunction
 
   // Move the words at the top: the sequencer, the wrappers and the macros
@@ -534,6 +560,9 @@ module irc_bench_operand_probe (
         if (measured[path][tile] > 0)
           note($sformatf("operand paths: tile %0d %s: %0d words, %0d stages, %0d cycles with waiting", tile,
                          PATH_NAMES[path], measured[path][tile], worst_stages[path][tile], worst_cycles[path][tile]));
+        if (path == RESIDUAL && measured[path][tile] > 0)
+          note($sformatf("operand paths: tile %0d residual: %0d taken from the feed input register, %0d after a wait in the feed buffer",
+                         tile, residual_at_once[tile], residual_waited[tile]));
       end
       if (words == 0)
         $display("FIGURE operand_stages_%s unmeasured", PATH_NAMES[path]);
