@@ -6,7 +6,7 @@ CHECKS_THREADS ?= 3
 # Simulator run from a file list
 # The kit's cell models run in zero delay, with their specify blocks off. The checks fill in the
 # fields in braces.
-CHECKS_SIMULATE = poppy sim -nospecify --threads $(CHECKS_THREADS) -f {files} --top {top} --seed {seed} {plusargs}
+CHECKS_SIMULATE = poppy sim -nospecify --threads $(CHECKS_THREADS) --build-threads 1 -f {files} --top {top} --seed {seed} {plusargs}
 
 # Layout tool session on one script
 PNR_EXE ?= laypnr
