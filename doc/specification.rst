@@ -682,13 +682,21 @@ Start of operations
    not by this search, and the rule does not apply to it.
 
 Bench figures
-   Every bench run prints the worst figure of each measure as a ``FIGURE``
-   line and fails when one is over its limit: ``accumulate_cycles`` (at most
-   1), ``operand_stages_bank_pair``, ``operand_stages_bank_row``,
-   ``operand_stages_residual`` and ``operand_stages_column`` (at most 5 each),
-   ``hop_cycles`` and ``hop_cycles_spine`` (at most 3), and the sends and
-   starts above as assertions. Each limit can be given on make's command
-   line, so that a limit one lower shows the assertion failing.
+   Every run of the tile port check (``make -f scripts/Makefile.checks
+   checks-ports``), which binds its samplers into the bench's RTL, prints the
+   worst figure of each measure as a ``FIGURE`` line and fails when one is
+   over its limit: ``accumulate_cycles`` (at most 1, with every accumulate
+   checked against its base plus the combined product),
+   ``operand_stages_bank_pair``, ``operand_stages_bank_row``,
+   ``operand_stages_residual`` and ``operand_stages_column`` (at most 5
+   each, with the cycles including waits printed beside them), and
+   ``hop_cycles`` and ``hop_cycles_spine`` (at most 3). It also holds the
+   send and start rules above on every send and triangle start, and counts
+   them (``send_direct_count``, ``triangle_starts_checked``). The limits are
+   ``CHECK_ACCUMULATE_LIMIT``, ``CHECK_OPERAND_STAGE_LIMIT`` and
+   ``CHECK_HOP_LIMIT`` on make's command line, so that a limit one lower
+   shows the check failing, and the planted faults ``late_send`` and
+   ``wrong_triangle`` show the two rules failing.
 
 Reset
 ~~~~~
