@@ -167,9 +167,10 @@ proc tile_tree {liberty slew} {
 # Measure the tile flops and the spine's own flops
 # A tile flop is clocked the tile's own tree after its clock pin. Its arrivals spread over about
 # 40 ps below that latest one, so the middle of the tile's flops lies 20 ps before it. The spine's
-# middle aims TRUNK_SPINE_LAG later still: extracted, the first routed top's spine flops came 25 ps
-# before the tiles' against the even estimate here, since its trees' estimated wires run slower, and
-# 16 ps more puts the spine's earliest flops past the tiles' earliest, by the flat arrivals.
+# middle aims TRUNK_SPINE_LAG later still, which sets where the spine's flops fall against the tiles'
+# in the flat design. At 41 ps the reset-masked outputs, which start at the spine's reset synchronizer
+# and run to both edges, fell 24 ps short of setup in the flat timing. At 11 ps they keep 28 ps, and
+# the weight outputs' hold, which an earlier spine shortens, is kept by the flow's constraints.
 proc clock_figures {} {
   set tile_late 0.0
   set tile_slew 0.0
