@@ -169,8 +169,10 @@ proc tile_tree {liberty slew} {
 # 40 ps below that latest one, so the middle of the tile's flops lies 20 ps before it. The spine's
 # middle aims TRUNK_SPINE_LAG later still, which sets where the spine's flops fall against the tiles'
 # in the flat design. At 41 ps the reset-masked outputs, which start at the spine's reset synchronizer
-# and run to both edges, fell 24 ps short of setup in the flat timing. At 11 ps they keep 28 ps, and
-# the weight outputs' hold, which an earlier spine shortens, is kept by the flow's constraints.
+# and run to both edges, fell 24 ps short of setup in the flat timing. At 11 ps they kept 28 ps, but
+# the tiles' result beats into the weight output, which the earlier spine captures sooner, kept 0.4 ps
+# at the top. At 21 ps the flat timing keeps 11.4 ps and the top 5.6 ps. The weight outputs' hold,
+# which an earlier spine shortens, is kept by the flow's constraints.
 proc clock_figures {} {
   set tile_late 0.0
   set tile_slew 0.0
