@@ -32,6 +32,19 @@ the port budgets name the register clock pin whose arrival is nearest the
 mean, as the committed constraints find it, and need nothing beside the
 file.
 
+Latency
+-------
+
+On the sustained workload (groups back to back, ``wgt_ready`` high) a group
+leaves every 3,296 cycles of ``clk`` on the bench, against 3,336 in the
+schedule model. The model gives a group latency, from the sequencer's NOISE
+word of the group to the group's last weight beat, of at most 6,898 cycles
+(mean 6,597, and 7,024 at release 1.0).
+Inside the block a staged residual reaches the multiplier five register stages
+after its read, a bank word four or five, a chain beat crosses a hop in two
+cycles (three between tiles 3 and 4), and an accumulator takes a product in
+every cycle (specification, Latency fixes).
+
 Clocks and resets
 -----------------
 

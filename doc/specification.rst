@@ -212,6 +212,7 @@ First, N = 3     47,648  13,264  10,558
 Second, N = 1    60,931  17,603  3,329
 Second, N = 2    68,821  18,354  2,990
 Second, N = 3    76,021  19,073  2,941
+Latency fixes    61,919  17,606  3,296
 ===============  ======  ======  ===============================
 
 The product's engine is built for one MAC cell. The second structure's rows
@@ -220,7 +221,8 @@ fixed share of the eight operation contexts, so that an operation's products
 all go to one cell and the weights stay bit-exact. At ``N = 1`` it
 synthesizes to the same 60,931 cells and runs every bench run cycle for
 cycle as the product (run record MAC cells per tile, Trial engine with N MAC
-cells). Neither wider setting comes near 3,600/N, because bank reads and
+cells). Those rows predate the latency fixes (Latency fixes), whose tile
+is the last row at ``N = 1``. Neither wider setting comes near 3,600/N, because bank reads and
 step latencies hold the sets (Figures), and a second cell shortens the
 interval by 10%. ``N = 1`` is nearest the requirements' estimate of 28,000
 cells and the only setting that meets the throughput, so it stays.
@@ -230,8 +232,8 @@ beat registers, the 32 complex accumulators, the covariance column store,
 two feed buffers of 16 words, two receive buffers of 8 beats, the narrowing
 lanes, ``L(J, J)`` with its roots for each slot and the send queue. The
 tile is therefore about twice the requirements' estimate of 28,000 cells
-and 9% over the planned 56,000, within the sign-off bar of 1.5 times the
-planned size (84,000). The top's own logic is 26,295 cells at synthesis.
+and 11% over the planned 56,000, within the sign-off bar of 1.5 times the
+planned size (84,000). The top's own logic is 25,782 cells at synthesis.
 
 Tile interface
 --------------
