@@ -34,6 +34,23 @@ workload are 29 (bank pair), 38 (bank row), 907 (residual) and 194 (column): wor
 well ahead of their products. The sends of finished rows (1,338 checked on ``edges``) and the
 column triangle starts (139) kept their rules in every run.
 
+The check was seen to fail on bad inputs. With ``CHECK_ACCUMULATE_LIMIT=0
+CHECK_OPERAND_STAGE_LIMIT=4 CHECK_HOP_LIMIT=2`` on make's command line (run ``edges`` alone) it
+failed every figure but ``hop_cycles``, which failed alone at ``CHECK_HOP_LIMIT=1``::
+
+  FAIL edges: FIGURE accumulate_cycles at most 0 measured 1
+  FAIL edges: FIGURE operand_stages_bank_pair at most 4 measured 5
+  FAIL edges: FIGURE operand_stages_residual at most 4 measured 5
+  FAIL edges: FIGURE hop_cycles_spine at most 2 measured 3
+
+The planted faults ``late_send`` and ``wrong_triangle`` failed the two rules. On the release RTL
+the residual and column figures failed at the limit of 5. A copy of the RTL with tile 2's direct
+sends held off, as the release's control mutant 107 does, failed the send rule in every run
+(``tile 2: finished send 100c of slot 0 not in the send register at the next edge``). A copy with
+mutant 101's change at tile 0 passed every run with 3,296 cycles a group: on this RTL tile 0's
+back triangles all start chained from their last chain update, so the search that the mutant
+changes is not reached.
+
 Cause
 -----
 
