@@ -47,9 +47,9 @@ The planted faults ``late_send`` and ``wrong_triangle`` failed the two rules. On
 the residual and column figures failed at the limit of 5. A copy of the RTL with tile 2's direct
 sends held off, as the release's control mutant 107 does, failed the send rule in every run
 (``tile 2: finished send 100c of slot 0 not in the send register at the next edge``). A copy with
-mutant 101's change at tile 0 passed every run with 3,296 cycles a group: on this RTL tile 0's
-back triangles all start chained from their last chain update, so the search that the mutant
-changes is not reached.
+mutant 101's change at tile 0 passed every run with the same 3,296 cycles a group, so the
+changed branch decided no start at tile 0 in these runs. Why it did at the release was not
+looked into.
 
 Cause
 -----
