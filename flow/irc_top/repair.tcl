@@ -8,12 +8,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Every port must meet a buffer, not logic. The repairs' buffer removal once took the input buffers
 # of res_data[50] and res_data[95] away, and after a hold of this stage alone a later repair took
 # res_data[18]'s, each leaving an XOR gate on the pin. The nets between the ports and their buffers
-# therefore stay as they are in every later stage. The clock ports are left free for their trees, and
-# the scan ports for the chains' stitching and the views without scan.
+# therefore stay as they are in every later stage. The supply nets take every new cell, the clock ports
+# their trees and the scan ports the chains' stitching and the views without scan, so those stay free.
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
   set name [$bterm getName]
-  if {$net ne "NULL" && $name ni {clk reg_clk} && ![string match scan_* $name]} {
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && $name ni {clk reg_clk} && ![string match scan_* $name]} {
     $net setDoNotTouch 1
   }
 }
