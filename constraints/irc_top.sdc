@@ -96,12 +96,13 @@ if {$mode eq "shift"} {
 port_budget $outside_clk $weight_delay [get_ports wgt_ready] \
   [get_ports {wgt_valid wgt_data[*] wgt_last wgt_exponent[*]}]
 
-# Hold the weight stream's outputs 20 ps longer in the flow
-# The flat design's mean clock arrival, which its 150,000 tile flops set, lies some 20 ps later than
-# the spine's flops that drive these ports, while the top alone takes its mean among those flops. The
-# flow adds the gap to the hold budget so that the flat design keeps its hold margin.
+# Hold the weight stream's outputs 35 ps longer in the flow
+# The flat design's mean clock arrival, which its 150,000 tile flops set, lies later than the spine's
+# flops that drive these ports, while the top alone takes its mean among those flops. The flow adds
+# the gap to the hold budget so that the flat design keeps its hold margin. With 20 ps the flat hold
+# fell to -2.7 ps once the port nets were held, since the repair then delays ahead of the buffers.
 if {$mode eq "flow"} {
-  set_output_delay {*}$outside_clk -min 20.0 [get_ports {wgt_valid wgt_data[*] wgt_last wgt_exponent[*]}]
+  set_output_delay {*}$outside_clk -min 35.0 [get_ports {wgt_valid wgt_data[*] wgt_last wgt_exponent[*]}]
 }
 
 # Register port
