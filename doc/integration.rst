@@ -58,19 +58,19 @@ and channel streams, 470 ps for the weight stream and 2.75 ns for the
 register port, each counted from the mean clock arrival at the block's port
 registers.
 
-On the routed block of the release run (commit c5fd7b1, layouts equal to
-those of 38cfd8b) the project's flat clock check gives these figures over
-every flop, tiles included. Skew is the spread of arrival at one corner
-without derates, as the specification's Clocking section defines it, and
-insertion is the latest arrival with the 5% late derate.
+On the routed block of the release 1.1 run (commit 9ef8558) the project's
+flat clock check gives these figures over every flop, tiles included. Skew is
+the spread of arrival at one corner without derates, as the specification's
+Clocking section defines it, and insertion is the latest arrival with the 5%
+late derate.
 
 ===========  ==========================  ==========================
 Clock        SS                          FF
 ===========  ==========================  ==========================
-``clk``      564.8 ps insertion,         344.7 ps insertion,
-             73.8 ps skew                43.8 ps skew
-``reg_clk``  91.7 ps insertion,          49.5 ps insertion,
-             9.4 ps skew                 4.3 ps skew
+``clk``      524.4 ps insertion,         328.0 ps insertion,
+             55.3 ps skew                46.1 ps skew
+``reg_clk``  106.9 ps insertion,         55.7 ps insertion,
+             6.2 ps skew                 3.4 ps skew
 ===========  ==========================  ==========================
 
 ``rst_n`` and ``reg_rst_n`` may be driven from any source. Each is

@@ -835,8 +835,9 @@ the column words 8 from the SRAM to the multiplier, against 5. Every RTL
 commit of that change says so. The change keeps every register of the
 engine and the MAC cell, takes the feed repeater's word register out of the
 top, passes an empty feed buffer's input word as its head and writes the
-column store from the input register. The bench passes every run bit-exact
-with 3,296 cycles a group on the sustained workload.
+column store from the input register. The RTL is frozen again at commit
+406ade3, whose bench passes every run bit-exact with 3,296 cycles a group on
+the sustained workload.
 
 
 First structure

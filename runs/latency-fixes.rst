@@ -117,6 +117,49 @@ Lag        Flat setup        Flat hold        Top setup        Top hold
 The top's figures are sign-off's slack check (``signoff run signoff/irc_top.toml --only slack``
 or the record runs) on each layout, and the flat figures the flat timing check.
 
+Port buffers
+------------
+
+The first whole sign-off of these layouts (commit ca45fa7, stopped in the top's run) failed
+``electrical:port_buffers``: ``res_data[50]`` and ``res_data[95]`` met XOR gates with no buffer,
+because the placement repair's buffer removal had taken their input buffers away. Holding the
+port nets through that repair alone moved the fault to ``res_data[18]`` in a later stage, so the
+placement repair now holds every signal port net but the clocks and the scan ports for all later
+stages (commits 6690910 to 91db595; the first two forms broke the views without scan and the
+supply connection of the clock trunk's cells, and were seen to fail in the flow). With the port
+nets held the hold repair delays ahead of the output buffers, and the flat hold of the weight
+outputs fell to -2.7 ps, so the flow's hold margin on them went from 20 to 35 ps (commit
+9ef8558):
+
+=================================  ===========  ===========  ===========  ===========
+Layout                             Flat setup   Flat hold    Top setup    Top hold
+=================================  ===========  ===========  ===========  ===========
+Lag 21, port nets free             +11.4 ps     +7.1 ps      +5.6 ps      +9.0 ps
+Port nets held, 20 ps hold margin  +24.5 ps     -2.7 ps      +8.9 ps      +12.0 ps
+Port nets held, 35 ps hold margin  +14.9 ps     +9.3 ps      +15.1 ps     +10.8 ps
+=================================  ===========  ===========  ===========  ===========
+
+Every port then meets a buffer (``electrical`` 13 of 13), and the flat clock skew is 55.3 ps at
+SS and 46.1 ps at FF.
+
+Sign-off
+--------
+
+Both levels were judged by one ``make signoff`` from a clean checkout (110 minutes), started at
+commit 91db595 and fast-forwarded to 9ef8558 while the tile's sign-off ran; the commits between
+change only the top's constraints, which no tile step reads. ``irc_tile`` ends SIGNOFF OPEN with
+27 checks passed (setup +32.4 ps, hold +9.1 ps, IR drop 0.123%). ``irc_top`` ends SIGNOFF FAIL
+with 28 passed (setup +15.1 ps, hold +10.8 ps, IR drop 0.905%, group interval 3,296), the mutant
+draws and ``levels`` open, and ``record`` failed on two figures that the port-net fix had moved
+after they were recorded::
+
+  fail cell_area_um2: 6793.9, recorded as 7113.2 (within 142)
+  fail power_mw: 249.15, recorded as 254.52 (within 5.09)
+
+Every own check passes on the same layouts (``make checks-routed``): flat setup +14.9 ps, flat
+hold +9.3 ps, insertion 524.4 ps and skew 55.3 ps at SS, the Vt mix (tile SLVT 2.9%, RVT 83.7%;
+top SLVT 0.3%, RVT 92.6%) and the tile port check (82 items).
+
 Not checked here
 ----------------
 

@@ -348,3 +348,42 @@ The other four change nothing that the bench can see:
 
 The proofs of 98 and 106 need the top, because a lone tile can be fed a NOISE word early or a port
 of fewer than six words, and were not tried.
+
+Latency-fix RTL
+---------------
+
+Run: ``make signoff`` from a clean checkout, started at commit 91db595 and fast-forwarded to
+9ef8558 during the tile's run; the top's draws were also run by CI at commit ca45fa7, whose RTL
+is the same. The checks drew the same changes as before, most under new numbers at the tile,
+because the RTL's line numbers moved.
+
+At the tile, 25 of 30 of the general draw are caught and 11 is proved equal by the check. Of the
+survivors, 8, 14 and 27 make the changes of 8, 14 and 28 above, and
+``make -f scripts/Makefile.checks mutant-equivalence`` proves them equal again on this RTL; 1 is
+the simulator's dropped index bit as before. The reset value of ``ctx_column[3]``, 23 before, is
+now set aside by the check's rule as 22. Survivor 30 is new:
+
+====  ==============================  ========================================================
+#     Mutation                        Reason
+====  ==============================  ========================================================
+30    ``irc_tile_engine.sv:2013``,    When a diagonal row's context finishes, the busy bit of
+      bit 0 of the row compare's      the row next to it is cleared instead of its own. Not
+      constant inverted in            proved, and no test yet catches it; it was not read in
+      ``row_busy``                    full.
+====  ==============================  ========================================================
+
+The control draw passes at 15 of 20 (bar 14). Its survivors are 96, 98, 106 and 108 above, now
+97, 99, 107 and 109, and 95: ``start_valid`` held at 0 in the term of ``send_direct`` that keeps
+a finished row from the send register while a read-back of the same slot starts. It survives
+every bench run and the tile port check, and was not read in full.
+
+At the top both draws are unchanged: 25 of 30 and 10 of 20 caught, with the same survivors.
+Control mutant 107 (direct sends off at tile 2) breaks the send rule of the specification's
+Latency fixes section, and a copy of the RTL with its change fails the tile port check in every
+run (``latency-fixes.rst``), but sign-off's bench may not reach inside the tiles, so the
+draw still counts it as a survivor. A copy with mutant 101's change at tile 0 passes every run
+with the same 3,296 cycles a group, so it stays uncaught. The own proofs were run again at commit
+4810a25 (118 minutes): 17, 27, 96, 104 and 108 at the top and the tile's 8, 14, 23 and 28 hold,
+and the data register of 8. The proof of 92 (the magnitude enable of set 3 at tile 7), which held
+before, is undecided after 1,200 s on this RTL, so 13 of the top's 20 control mutants are caught
+or proved. The feeder part of 8 and the proofs of 24, 25 and 93 are undecided as before.

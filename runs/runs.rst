@@ -37,6 +37,13 @@ top    c5fd7b1   1      make signoff        +19.2 ps  +6.2 ps   0         0     
 top    c5fd7b1   1      global route trial  +19.7 ps  +7.3 ps   0         -           6,855 um2
 tile   2302640   1      hold trial, slack   +35.1 ps  +4.1 ps   0         0 (router)  11,950 um2
 top    2302640   1      hold trial, slack   +15.1 ps  +3.9 ps   0         0 (router)  6,542 um2
+tile   96bb2d0   1      placed, trial       -111 ps   -         -         -           -
+tile   afb0630   1      ECO, Vt, GDS        +29.7 ps  +9.3 ps   0         0 (router)  -
+top    27855bd   1      record, slack       +11.9 ps  +9.1 ps   0         -           7,000 um2
+top    0e199ef   1      record, slack       +0.4 ps   +8.5 ps   0         -           7,045 um2
+top    8b9dd5e   1      record, slack       +5.6 ps   +9.0 ps   0         -           7,113 um2
+tile   9ef8558   1      make signoff        +32.4 ps  +9.1 ps   0         0           12,284 um2
+top    9ef8558   1      make signoff        +15.1 ps  +10.8 ps  0         0           6,794 um2
 =====  ========  =====  ==================  ========  ========  ========  ==========  ==========
 
 The tile's first placement missed by 72 ps on the multiplier's partial-product
@@ -184,6 +191,18 @@ general draw open, and the top SIGNOFF OPEN with 29 passed and the mutants'
 draws and ``levels`` open, all listed in ``signoff/pending``. Every own check
 passes with the figures of 7c49395, and ``make handoff`` built every view from
 this build in 21 s.
+
+The rows from commit 96bb2d0 on are the latency fixes (``latency-fixes.rst``). The tile trial at
+96bb2d0 is the first form of the change, left uncommitted, whose feed buffers' clock-gate enables
+missed by 111 ps at placement. The top's record rows are ``signoff run --only ... --record`` on
+each layout of the spine's clock lag. The rows of commit 9ef8558 are one ``make signoff`` from a
+clean checkout (110 minutes), started at 91db595 and fast-forwarded to 9ef8558 while the tile's
+sign-off ran; the commits between change only the top's constraints, which no tile step reads.
+The tile ends SIGNOFF OPEN with 27 checks passed and only the mutants' general draw open. The
+top ends SIGNOFF FAIL with 28 passed: ``record`` failed on the cell area and the power, which the
+port-net fix had moved after the record was taken, and the mutants' draws and ``levels`` are open.
+Every own check passes, with flat setup +14.9 ps, flat hold +9.3 ps, insertion 524.4 ps and skew
+55.3 ps at SS.
 
 The hold trial rows are both levels built at commit 2302640 with uncommitted hook changes that
 let every hold repair add buffers only where an endpoint misses the 6 ps margin, and judged by
