@@ -15,7 +15,7 @@ irc_tile,timed_endpoints,71342
 irc_tile,wire_length_um,618879
 irc_top,bench_group_cycles,3296
 irc_top,bench_mac_cells,1
-irc_top,cell_area_um2,7113.16
+irc_top,cell_area_um2,6793.87
 irc_top,core_area_um2,279459
 irc_top,die_area_um2,281812
 irc_top,excepted_endpoints,498
@@ -24,7 +24,7 @@ irc_top,group_interval,3296
 irc_top,hold_slack_ns,0.00897
 irc_top,max_delays_ns,32.822
 irc_top,period_ns,0.941
-irc_top,power_mw,254.517
+irc_top,power_mw,249.152
 irc_top,setup_slack_ns,0.005638
 irc_top,synth_cells,25782
 irc_top,timed_endpoints,42894
