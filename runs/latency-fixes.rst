@@ -160,6 +160,11 @@ Every own check passes on the same layouts (``make checks-routed``): flat setup 
 hold +9.3 ps, insertion 524.4 ps and skew 55.3 ps at SS, the Vt mix (tile SLVT 2.9%, RVT 83.7%;
 top SLVT 0.3%, RVT 92.6%) and the tile port check (82 items).
 
+After the record was renewed from the judged run (commit 5a5d1f8), ``signoff run
+signoff/irc_top.toml --only placement,power,levels,record`` on the same build passed ``record``
+(5 of 5). A whole rerun of the top's sign-off was killed by the machine's memory limit while CI ran
+beside it, and was not repeated.
+
 Not checked here
 ----------------
 
