@@ -2335,36 +2335,35 @@ module irc_tile_engine (
   // Check the send rule of the specification's Latency fixes section in both directions. A finished
   // row of L (offset 4 or more) or column of y that is its slot's next send, with the send register
   // empty and no read-back of the slot in progress or starting, is in the send register at the next
-  // edge. The register is loaded from the lanes at no other time.
-  function automatic logic send_finished(input logic slot);
-    return result_valid && result_pair && result_final && (result_slot == slot) && (tile_index != 3'd7)
-           && (((result_kind == OP_ELIM) && (result_offset >= 5'd4)) || (result_kind == OP_FTRI));
-  endfunction
-
-  function automatic logic send_turn(input logic slot);
-    return (result_kind == OP_FTRI) ? next_send[slot][5] : (next_send[slot] == {1'b0, result_row});
-  endfunction
-
-  function automatic logic send_read_back(input logic slot);
-    return send_reading[slot] || (start_valid && start_send && (start_slot == slot)
-                                  && ((start_read_kind == READ_ROW) || (start_read_kind == READ_Y)));
-  endfunction
-
-  function automatic logic send_due(input logic slot);
-    return send_finished(slot) && send_turn(slot) && !send_full[slot] && !send_read_back(slot);
-  endfunction
-
-  function automatic logic [15:0] send_tag_of_result(input logic slot);
-    return (result_kind == OP_FTRI) ? {1'b1, slot, tile_index, ctx_column[result_context], ctx_next_exponent[result_context]}
-                                    : {1'b0, slot, tile_index, 3'd0, 3'd0, result_row};
+  // edge. The register is loaded from the lanes at no other time. Assertion functions take every
+  // value as an argument, since a function reads the current value of a signal that it names.
+  function automatic logic send_due(input logic valid, input logic [2:0] kind, input logic [4:0] offset,
+                                    input logic [4:0] row, input logic [5:0] next, input logic full,
+                                    input logic reading, input logic read_start);
+    logic row_due;
+    logic column_due;
+    row_due    = (kind == OP_ELIM) && (offset >= 5'd4) && (next == {1'b0, row});
+    column_due = (kind == OP_FTRI) && next[5];
+    return valid && (row_due || column_due) && !full && !reading && !read_start;
   endfunction
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_send_rule
     send_at_once: assert property (@(posedge clk) disable iff ((reset !== 1'b0) || !reset_seen)
-      send_due(slot) |=> (send_full[slot] && (send_data[slot] == $past(result_values))
-                          && (send_tag[slot] == $past(send_tag_of_result(slot)))));
+      send_due(result_valid && result_pair && result_final && (result_slot == 1'(slot)) && (tile_index != 3'd7),
+               result_kind, result_offset, result_row, next_send[slot], send_full[slot], send_reading[slot],
+               start_valid && start_send && (start_slot == 1'(slot))
+               && ((start_read_kind == READ_ROW) || (start_read_kind == READ_Y)))
+      |=> (send_full[slot] && (send_data[slot] == $past(result_values))
+           && (send_tag[slot] == $past((result_kind == OP_FTRI)
+                                       ? {1'b1, 1'(slot), tile_index, ctx_column[result_context], ctx_next_exponent[result_context]}
+                                       : {1'b0, 1'(slot), tile_index, 3'd0, 3'd0, result_row}))));
+
     send_only_when_due: assert property (@(posedge clk) disable iff ((reset !== 1'b0) || !reset_seen)
-      (send_full[slot] && !$past(send_full[slot]) && !$past(send_reading[slot])) |-> $past(send_due(slot)));
+      (send_full[slot] && !$past(send_full[slot]) && !$past(send_reading[slot]))
+      |-> $past(send_due(result_valid && result_pair && result_final && (result_slot == 1'(slot)) && (tile_index != 3'd7),
+                         result_kind, result_offset, result_row, next_send[slot], send_full[slot], send_reading[slot],
+                         start_valid && start_send && (start_slot == 1'(slot))
+                         && ((start_read_kind == READ_ROW) || (start_read_kind == READ_Y)))));
   end
 
   // Check the start rule of the specification's Latency fixes section. A triangle is due on a column
@@ -2372,50 +2371,53 @@ module irc_tile_engine (
   // before it is applied. A start turn with a due triangle, a free column context and room for the
   // slot's reads starts an operation, and a triangle start takes its slot's lowest-numbered due
   // column and the triangle due on it.
-  function automatic logic [7:0] forward_due(input logic slot);
+  function automatic logic [7:0] forward_triangles(input logic open, input logic [4:0] chan, input logic [2:0] diagonal,
+                                                   input logic [7:0] busy, input logic [7:0] forward_done,
+                                                   input logic [7:0][2:0] applied, input logic [2:0] tile);
     logic [7:0] due;
     for (int column = 0; column < 8; column++)
-      due[column] = active[slot] && (chan_count[slot] == 5'd16) && (diagonal_count[slot] == 3'd4)
-                    && !column_busy[slot][column] && !y_done[slot][column] && (forward_applied[slot][column] == tile_index);
+      due[column] = open && (chan == 5'd16) && (diagonal == 3'd4) && !busy[column] && !forward_done[column]
+                    && (applied[column] == tile);
     return due;
   endfunction
 
-  function automatic logic [7:0] back_due(input logic slot);
+  function automatic logic [7:0] back_triangles(input logic open, input logic [4:0] chan, input logic [2:0] diagonal,
+                                                input logic [7:0] busy, input logic [7:0] forward_done,
+                                                input logic [7:0] back_done, input logic [7:0][2:0] applied,
+                                                input logic [2:0] tile);
     logic [7:0] due;
     for (int column = 0; column < 8; column++)
-      due[column] = active[slot] && (chan_count[slot] == 5'd16) && (diagonal_count[slot] == 3'd4)
-                    && !column_busy[slot][column] && y_done[slot][column] && !w_done[slot][column]
-                    && (back_applied[slot][column] == 3'd7 - tile_index);
+      due[column] = open && (chan == 5'd16) && (diagonal == 3'd4) && !busy[column] && forward_done[column]
+                    && !back_done[column] && (applied[column] == 3'd7 - tile);
     return due;
   endfunction
 
-  function automatic logic triangle_start;
-    return start_valid && !start_send && triangle_kind(start_kind);
-  endfunction
-
-  function automatic logic triangle_as_due(input logic [1:0][7:0] forward, input logic [1:0][7:0] back);
-    logic [7:0] due;
+  function automatic logic triangle_as_due(input logic [7:0] forward, input logic [7:0] back, input logic [2:0] column,
+                                           input logic back_started);
     logic [3:0] lowest;
-    due    = forward[start_slot] | back[start_slot];
     lowest = 4'd8;
-    for (int column = 7; column >= 0; column--)
-      if (due[column])
-        lowest = 4'(column);
-    return (lowest == {1'b0, start_column}) && ((start_kind == OP_BTRI) == back[start_slot][start_column]);
+    for (int index = 7; index >= 0; index--)
+      if (forward[index] || back[index])
+        lowest = 4'(index);
+    return (lowest == {1'b0, column}) && (back_started == back[column]);
   endfunction
 
-  function automatic logic triangle_startable;
-    logic startable;
-    startable = 1'b0;
-    for (int slot = 0; slot < 2; slot++)
-      if (((forward_due(slot[0]) | back_due(slot[0])) != '0) && reader_ok[slot])
-        startable = 1'b1;
-    return startable && column_free;
-  endfunction
+  for (genvar slot = 0; slot < 2; slot++) begin : g_start_rule
+    triangle_due_served: assert property (@(posedge clk) disable iff ((reset !== 1'b0) || !reset_seen)
+      (start_turn && column_free && reader_ok[slot]
+       && ((forward_triangles(active[slot], chan_count[slot], diagonal_count[slot], column_busy[slot], y_done[slot],
+                              forward_applied[slot], tile_index)
+            | back_triangles(active[slot], chan_count[slot], diagonal_count[slot], column_busy[slot], y_done[slot],
+                             w_done[slot], back_applied[slot], tile_index)) != '0))
+      |=> start_valid);
 
-  triangle_due_served: assert property (@(posedge clk) disable iff ((reset !== 1'b0) || !reset_seen)
-    (start_turn && triangle_startable()) |=> start_valid);
-  triangle_lowest_due: assert property (@(posedge clk) disable iff ((reset !== 1'b0) || !reset_seen)
-    triangle_start() |-> triangle_as_due($past({forward_due(1'b1), forward_due(1'b0)}), $past({back_due(1'b1), back_due(1'b0)})));
+    triangle_lowest_due: assert property (@(posedge clk) disable iff ((reset !== 1'b0) || !reset_seen)
+      (start_valid && !start_send && triangle_kind(start_kind) && (start_slot == 1'(slot)))
+      |-> triangle_as_due($past(forward_triangles(active[slot], chan_count[slot], diagonal_count[slot], column_busy[slot],
+                                                  y_done[slot], forward_applied[slot], tile_index)),
+                          $past(back_triangles(active[slot], chan_count[slot], diagonal_count[slot], column_busy[slot],
+                                               y_done[slot], w_done[slot], back_applied[slot], tile_index)),
+                          start_column, start_kind == OP_BTRI));
+  end
 
 endmodule
