@@ -48,3 +48,20 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# Send and start rules of the specification's Latency fixes section, each broken in a copy of the RTL
+[[fault]]
+patch = "tests/faults/direct_send_off.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/send_out_of_order.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/triangle_highest_due.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/triangle_waits_for_reads.patch"
+fails = "bench"
