@@ -678,7 +678,9 @@ Start of operations
    applied, or the forward triangle is done, the back triangle is not, and
    every back chain update before it is applied. A due triangle is therefore
    never passed over for another column, and in a start turn in which one is
-   due the engine starts an operation. The slots are searched in the order of
+   due the engine starts an operation, provided that one of the six contexts
+   that take column operations is free and the slot may start a reading
+   operation (Operations and arbitration). The slots are searched in the order of
    Operations and arbitration, the older group first. A solve that follows a
    column's last chain update at once (chained) is started by that update,
    not by this search, and the rule does not apply to it.
@@ -699,6 +701,24 @@ Bench figures
    ``CHECK_HOP_LIMIT`` on make's command line, so that a limit one lower
    shows the check failing, and the planted faults ``late_send`` and
    ``wrong_triangle`` show the two rules failing.
+
+Rule assertions
+   The tile's RTL asserts the send and start rules in every run of the
+   bench, at both levels. ``send_at_once`` holds a finished row or column
+   that meets the send rule to the send register at the next edge, with its
+   values and tag, and ``send_only_when_due`` fails when the send register
+   is loaded from the lanes at any other time. ``triangle_due_served`` fails
+   when a start turn with a due triangle, a free column context and room for
+   the slot's reads starts no operation, and ``triangle_lowest_due`` when a
+   triangle starts on any column but the slot's lowest due one, or with the
+   triangle that is not due. Sign-off plants four faults in copies of the
+   RTL, each of which breaks one rule, and each must fail the bench:
+   ``direct_send_off`` (tile 2 reads every send back), ``send_out_of_order``
+   (a row goes to the send register before the rows above it),
+   ``triangle_highest_due`` and ``triangle_waits_for_reads`` (a due
+   triangle waits until every read of its slot has finished). The mutant
+   check reads the RTL without its assertions, so these catch no drawn
+   mutant there (run record Mutants).
 
 Reset
 ~~~~~
@@ -838,6 +858,11 @@ top, passes an empty feed buffer's input word as its head and writes the
 column store from the input register. The RTL is frozen again at commit
 406ade3, whose bench passes every run bit-exact with 3,296 cycles a group on
 the sustained workload.
+
+The rule assertions of release 1.2 (Rule assertions) leave the freeze in
+place, since they change no logic: synthesis of the tile from the RTL with
+them (commit 6d800cc) gives a netlist equal, byte for byte, to that of commit 406ade3's RTL
+(61,919 cells).
 
 
 First structure
