@@ -21,11 +21,11 @@ irc_top,die_area_um2,281812
 irc_top,excepted_endpoints,498
 irc_top,exceptions,14
 irc_top,group_interval,3296
-irc_top,hold_slack_ns,0.00897
+irc_top,hold_slack_ns,0.010793
 irc_top,max_delays_ns,32.822
 irc_top,period_ns,0.941
 irc_top,power_mw,249.152
-irc_top,setup_slack_ns,0.005638
+irc_top,setup_slack_ns,0.015106
 irc_top,synth_cells,25782
 irc_top,timed_endpoints,42894
-irc_top,wire_length_um,1.17694e+06
+irc_top,wire_length_um,1.17346e+06
