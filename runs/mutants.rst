@@ -387,3 +387,144 @@ with the same 3,296 cycles a group, so it stays uncaught. The own proofs were ru
 and the data register of 8. The proof of 92 (the magnitude enable of set 3 at tile 7), which held
 before, is undecided after 1,200 s on this RTL, so 13 of the top's 20 control mutants are caught
 or proved. The feeder part of 8 and the proofs of 24, 25 and 93 are undecided as before.
+
+Release 1.2
+-----------
+
+Release 1.2 changes tests and records only. The tile's RTL gains four assertions of the
+specification's send and start rules (Latency fixes, Rule assertions), which every bench run at
+both levels holds, and the tile's sign-off plants four faults that break them. Synthesis of the
+tile gives the same netlist as before, byte for byte, so the draws are those of release 1.1: a
+run of ``signoff run signoff/irc_tile.toml --only mutants -j 3`` at commit 4bfb55e drew the same
+50 mutants and left the same survivors (1, 8, 14, 27 and 30 in the general draw, 95, 97, 99, 107
+and 109 in the control draw).
+
+Rule assertions
+~~~~~~~~~~~~~~~
+
+Each planted fault is run by sign-off's ``faults`` check and fails all 12 bench runs on the
+assertion of its rule (``signoff run signoff/irc_tile.toml --only faults -j 4`` at commit
+c2d8a78, 168 s):
+
+=============================  ====================================  ================================
+Fault                          Rule broken                           Assertion that fails
+=============================  ====================================  ================================
+``direct_send_off``            Tile 2 reads every send back          ``send_at_once``, tile 2
+``send_out_of_order``          A row enters the send register        ``send_only_when_due``, tile 2
+                               before the rows above it are sent
+``triangle_highest_due``       The highest due column's triangle     ``triangle_lowest_due``, tile 0
+                               starts
+``triangle_waits_for_reads``   A due triangle waits for every read   ``triangle_due_served``, tile 0
+                               of its slot
+=============================  ====================================  ================================
+
+The mutant check reads the RTL without its assertions and flattens the level that it mutates
+(``signoff help function``, mutants). A drawn mutant inside a tile therefore runs with no tile
+assertion at either level, and only the bench and, at the tile's level, the top's own
+assertions can catch it. The assertions were run against copies of the RTL with the changes of
+the send and start survivors instead (throw-away copies, bench check only):
+
+=====  ==============================================  =========================================
+#      Change copied into the RTL                      Result
+=====  ==============================================  =========================================
+107    Direct sends off at tile 2 (top's draw)         ``send_at_once`` fails in all 12 runs. At
+                                                       the ports it changes only the interval.
+95     ``start_valid`` dropped from the term of        All 12 runs pass. The case that it
+       ``send_direct`` that holds a finished row or    changes, a column of y that finishes in
+       column while a read-back of its slot starts     the cycle in which a read-back of its
+       (tile's control draw)                           slot starts, arises in no run.
+101    Tile 0's back-triangle search keeps the column  All 12 runs pass, with every rule
+       found above (top's control draw, as copied at   assertion.
+       release 1.1)
+=====  ==============================================  =========================================
+
+Survivor 30
+~~~~~~~~~~~
+
+When a diagonal row's context finishes, the mutant clears the busy bit of the row next to it
+instead of its own. A stuck busy bit is harmless, since that row is already updated and
+eliminated. The neighbour's early clear matters only if that row's update from block ``J-2`` is
+still in flight and block ``J-1``'s beat of the same row is waiting at the head of the beat
+stream, so that a second update starts before the first writes back. A copy of the RTL with
+the mutant and probes on both conditions showed the early clear catching an operation in flight
+15 to 153 times a run, mostly the neighbour's own elimination and otherwise the row's last
+update. In 4 cases (``edges``, ``gaps`` and ``muted``, all at tile 5) it caught block ``J-2``'s
+update, and block ``J-1``'s beat then came at least 125 cycles after the write-back. No second
+update ever started. Three searches for an input sequence that opens the window followed, each
+on the mutant with the same probes:
+
+===  ============================================================  =====  ==========================
+#    Search                                                        Runs   Closest approach
+===  ============================================================  =====  ==========================
+1    Second group admitted 2,000 to 6,200 cycles after the first,  421    next beat 99 cycles after
+     in 10-cycle steps                                                    the write-back
+2    Random case data, two group spacings, input gaps of 0 to      2,100  71 cycles
+     90%, random ``wgt_ready`` stalls and holds of up to 8,000
+     cycles, 2 to 6 groups
+3    Guided search from the best settings of 2                     1,256  110 cycles
+===  ============================================================  =====  ==========================
+
+No run failed. The window stays shut because block ``J-1``'s beat of a row is made by tile
+``J-1`` from block ``J-2``'s beat of that row, which reaches tile ``J-1`` two cycles before tile
+``J``. Tile ``J-1`` then updates the row and runs four elimination steps, at least 158 cycles in
+every case measured, while tile ``J``'s update of the same row lasts 31 to 122 cycles and starts
+within 2 cycles of the beat's arrival in nearly every case. A group is admitted only once its
+data is staged and a low ``wgt_ready`` never holds the relay, so the ports move only admission
+times and output stalls, and the engine's timing does not depend on the data. A lone tile with
+free inputs can order its beats as the chain never does, so no proof on the tile can hold. The
+survivor stays listed (``signoff/pending``). An assertion that a row's busy bit is set while a
+context holds an operation of that row fails on the mutant in every run, but the check would not
+see it, for the reason above, so none was added.
+
+The top's survivors read again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each survivor of the top that no proof covers was read again in full, at its line in the RTL
+and in the judged run's mutated netlist. The judged run's mutant bench was run with
+``+signoff_mutant=N`` on all 12 bench runs for each (84 runs, all pass), and a throw-away copy of
+the RTL and bench with a bound checker asserted the fact that each reason rests on, over the
+same 12 runs, with no failure. Each checker was run once in a wrong form and fired. No input
+sequence at the ports changes an output for any of them, with ``scan_en`` low, so no test was
+added:
+
+=====  ====================================  ==================================================
+#      Mutation                              Why no input shows it
+=====  ====================================  ==================================================
+8      ``irc_channel_buffer.sv:30``,         The data register reloads the SRAM's read
+       ``read_issued`` stuck at 1 in         register in every cycle. That register changes
+       ``u_chbuf1``                          only on a read, so the two differ only between a
+                                             reset and the first read after it. The feeder
+                                             takes a word only two cycles after a read made
+                                             since that reset.
+24     ``irc_tile_engine.sv:2090``,          Tile 0's chain input is tied idle and its beats
+       ``ctx_column == tile_index - 1``      carry block column 0, so every row update at tile
+       stuck at 1 at ``u_tile1``             1 is of block column 0.
+25     ``irc_tile_engine.sv:2084``, bit 0    The mutated compare is that of row 26, which now
+       of ``result_row`` stuck at 0 at       also matches row 27. Covariance rows, row updates
+       ``u_tile7``                           and eliminations at tile 7 all lie in rows 28 to
+                                             31.
+93     ``irc_tile_engine.sv:2074``, bit 2    Tile 4 takes back updates of blocks 5 to 7 only,
+       of ``back_applied`` stuck at 0 at     and an update starts only at a count of 7 less
+       ``u_tile4``                           its block, so the count never passes 3.
+97     ``irc_tile_engine.sv:1964``,          Slot 0's SNAP counter also counts slot 1's words.
+       ``ctx_slot[issue_context]`` stuck     Slot 1's count matters only while its covariance
+       at 0 at ``u_tile2``                   row issues, which already blocks a new one, and
+                                             slot 1's words never arrive while slot 0 needs
+                                             its count, because the feed buffer is in order
+                                             and the sequencer waits for a credit per word.
+103    ``irc_tile_engine.sv:1813``, entry    The mutated write is that of context 2, which
+       compare stuck at 1 in ``row_values``  takes column operations only. A pivot request
+       at ``u_tile5``                        names contexts 4 to 7 alone, so the write never
+                                             happens. (The reason given above for 103 at
+                                             38cfd8b was that of an earlier draw's mutant.)
+105    ``irc_tile_engine.sv:2154``,          A read-back no longer sets ``send_is_row``. Each
+       read-back capture off for             group's first row leaves directly and sets it,
+       ``send_is_row`` at ``u_tile0``        and no y send starts before every row is sent.
+                                             In the y phase ``next_send`` may count up to 40,
+                                             and only its bit 5 is read there.
+=====  ====================================  ==================================================
+
+The reasons for 8, 93 and 97 do not hold once scan can load the flops. The bench never makes
+tile 0 read a row back, so the row half of the reason for 105 rests on reading alone. None of
+these was given to the project's proof script again, since the proofs of 8's feeder part, 24,
+25 and 93 stayed undecided at release 1.1, and the check counts all seven as survivors.
