@@ -58,11 +58,11 @@ and channel streams, 470 ps for the weight stream and 2.75 ns for the
 register port, each counted from the mean clock arrival at the block's port
 registers.
 
-On the routed block of the release 1.1 run (commit 9ef8558) the project's
-flat clock check gives these figures over every flop, tiles included. Skew is
-the spread of arrival at one corner without derates, as the specification's
-Clocking section defines it, and insertion is the latest arrival with the 5%
-late derate.
+On the routed block of the release 1.2 run (commit 621ebfd, the layout of
+release 1.1) the project's flat clock check gives these figures over every
+flop, tiles included. Skew is the spread of arrival at one corner without
+derates, as the specification's Clocking section defines it, and insertion
+is the latest arrival with the 5% late derate.
 
 ===========  ==========================  ==========================
 Clock        SS                          FF

@@ -397,7 +397,10 @@ both levels holds, and the tile's sign-off plants four faults that break them. S
 tile gives the same netlist as before, byte for byte, so the draws are those of release 1.1: a
 run of ``signoff run signoff/irc_tile.toml --only mutants -j 3`` at commit 4bfb55e drew the same
 50 mutants and left the same survivors (1, 8, 14, 27 and 30 in the general draw, 95, 97, 99, 107
-and 109 in the control draw).
+and 109 in the control draw). Release 1.2's ``make signoff`` at commit 621ebfd then drew, at both
+levels, the same mutants with the same verdicts as release 1.1's judged run, line for line in
+``mutants.csv``: at the tile 25 of 30 (11 proved by the check, 22 set aside) and 15 of 20, at the
+top 25 of 30 and 10 of 20.
 
 Rule assertions
 ~~~~~~~~~~~~~~~

@@ -44,6 +44,8 @@ top    0e199ef   1      record, slack       +0.4 ps   +8.5 ps   0         -     
 top    8b9dd5e   1      record, slack       +5.6 ps   +9.0 ps   0         -           7,113 um2
 tile   9ef8558   1      make signoff        +32.4 ps  +9.1 ps   0         0           12,284 um2
 top    9ef8558   1      make signoff        +15.1 ps  +10.8 ps  0         0           6,794 um2
+tile   621ebfd   1      make signoff        +32.4 ps  +9.1 ps   0         0           12,284 um2
+top    621ebfd   1      make signoff        +15.1 ps  +10.8 ps  0         0           6,794 um2
 =====  ========  =====  ==================  ========  ========  ========  ==========  ==========
 
 The tile's first placement missed by 72 ps on the multiplier's partial-product
@@ -203,6 +205,18 @@ top ends SIGNOFF FAIL with 28 passed: ``record`` failed on the cell area and the
 port-net fix had moved after the record was taken, and the mutants' draws and ``levels`` are open.
 Every own check passes, with flat setup +14.9 ps, flat hold +9.3 ps, insertion 524.4 ps and skew
 55.3 ps at SS.
+
+The rows of commit 621ebfd are release 1.2's run: one ``make signoff`` from a clean checkout at
+that commit, with nothing changed in the checkout while it ran (104 minutes, ``SIGNOFF_JOBS=8``).
+Nothing else ran on the machine beside it, no CI and no other flow or sign-off. The machine has
+47 GB of memory and no swap, and the used memory, sampled every 20 s, peaked at 43.6 GB during the
+top's sign-off at 8 jobs (29 GB during the tile's), so 8 jobs is the most that fits. The flow
+rebuilt the same synthesized netlists, DEF files and routed netlists as release 1.1, and its
+pictures are equal. The tile ends SIGNOFF OPEN with 28 checks passed and only the mutants'
+general draw open, and the top SIGNOFF OPEN with 29 passed and the mutants' draws and ``levels``
+open (``levels`` reads the tile's OPEN). ``record`` passes at both levels, 16 of 16 and 18 of 18,
+on the record renewed from release 1.1's layouts at commit 52fd444. Every own check passes, with
+the same flat and clock figures as release 1.1.
 
 The hold trial rows are both levels built at commit 2302640 with uncommitted hook changes that
 let every hold repair add buffers only where an endpoint misses the 6 ps margin, and judged by
