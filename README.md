@@ -9,31 +9,28 @@ equalizer. It is hardened on ASAP7 at 1.0625 GHz (941 ps, SS with 5% OCV) as one
 level, `irc_top`, with eight copies of the hardened tile `irc_tile`, eight
 `fakeram_256x64` banks and two `fakeram7_128x64` channel buffers.
 
-![The routed top level, layout of the release 1.1 run at commit 9ef8558](doc/images/irc_top_small.png)
+![The routed top level, layout of the release 1.2 run at commit 621ebfd](doc/images/irc_top_small.png)
 
-## Release 1.1
+## Release 1.2
 
-This is release 1.1 for chip integration. It adds the three latency fixes of the requirements
-(an accumulate that closes in one cycle, operands at most 5 register stages from their SRAM
-read, and at most 3 cycles a hop on the pivot chain), states them in the specification's
-Latency fixes section and measures them on every run of the tile port check. The RTL freeze was
-reopened for the operand latency alone: the staged residuals took 7 stages and the column words
-8 (`runs/latency-fixes.rst`). **The design is not signed off.** Both levels were re-closed on
-the changed RTL and judged by one `make signoff` from a clean checkout, started at commit
-91db595 and fast-forwarded to 9ef8558 during the tile's sign-off (that commit changes only the
-top's constraints, which no tile step reads). `irc_tile` ends SIGNOFF OPEN, with only the
-mutant check's general draw open. `irc_top` ends SIGNOFF FAIL on `record` alone: the port-net
-fix of the top's flow (commit 6690910 on) moved the top's cell area and power after they were
-recorded, and `levels` and the mutant draws are open as at release 1.0. After the record was
-renewed from that run (commit 5a5d1f8), `signoff run signoff/irc_top.toml --only
-placement,power,levels,record` on the same build passed `record` (5 of 5) with `levels` open, a
-partial run. A whole rerun of the top's sign-off was started and killed by the machine's memory
-limit while CI ran beside it, and there was no time to repeat it. Every check of the project's
-own passes on the same layouts.
+This is release 1.2 for chip integration. It changes tests and records, not the layouts. The
+tile's RTL now asserts the specification's send and start rules (Latency fixes, Rule assertions)
+in every bench run at both levels, and the tile's sign-off plants four faults that break them,
+each of which fails every bench run on its assertion. The assertions change no logic: synthesis
+gives the same tile netlist, byte for byte, and the RTL freeze of commit 406ade3 stands. The
+surviving mutants were answered where a test could answer them, and each that stays is listed
+with its reason (`runs/mutants.rst`, Release 1.2). **The design is not signed off.** Both levels
+were judged by one `make signoff` from a clean checkout at commit 621ebfd, with nothing changed
+in the checkout and nothing else running on the machine (104 minutes, 8 sign-off jobs,
+`runs/runs.rst`). Its flow rebuilt the layouts of release 1.1. `irc_tile` ends SIGNOFF OPEN,
+28 checks passed, with only the mutant check's general draw open. `irc_top` ends SIGNOFF OPEN,
+29 checks passed, with both mutant draws and `levels` open, since `levels` reads the tile's
+OPEN verdict. `record` passes at both levels. Every check of the project's own passes on the
+same layouts.
 
 ## Latency fixes
 
-| Fix | Measure | Limit | Release 1.0 | Release 1.1 | Status |
+| Fix | Measure | Limit | Release 1.0 | Releases 1.1 and 1.2 | Status |
 | --- | --- | --- | --- | --- | --- |
 | Accumulate | cycles from a product's write into an accumulator to the next product that adds to it | 1 | 1 | 1 | met |
 | Operand latency | register stages from the SRAM's read data to the MAC cell's operand register, waits left out: bank pair words, bank row words, staged residuals, column words | 5 | 5, 5, 7, 8 | 5, 5, 5, 5 | met |
@@ -42,7 +39,7 @@ own passes on the same layouts.
 The tile port check (`make -f scripts/Makefile.checks checks-ports`) prints each figure as a
 `FIGURE` line in all five of its bench runs and fails above the limit given on make's command
 line. It also holds the specification's rules for sending finished rows and columns at once and
-for which column triangle starts. A row or column from another tile's bank crosses the chain or
+for which column triangle starts, which the tile's RTL asserts in every bench run as well. A row or column from another tile's bank crosses the chain or
 the weight relay, and is bounded by the hop, not held to 5 stages end to end.
 
 The staged residuals lost two stages: the sequencer's root register now drives every tile's feed
@@ -55,7 +52,7 @@ sustained workload (3,329 at release 1.0), and the schedule model 3,336 with a g
 
 ## Targets and results
 
-Figures from the release 1.1 run (excerpts in `signoff/reports`): the sign-off command on each
+Figures from the release 1.2 run at commit 621ebfd (excerpts in `signoff/reports`): the sign-off command on each
 level, then the checks beyond sign-off (`make checks-routed`) on the same layouts, and the bench.
 
 | Target | Specification | Tile | Top | Status |
@@ -78,21 +75,16 @@ level, then the checks beyond sign-off (`make checks-routed`) on the same layout
 | Accumulate, cycles | <= 1 | 1 | | met |
 | Operand, register stages (bank pair, bank row, residual, column) | <= 5 | 5, 5, 5, 5 | | met |
 | Hop, cycles (tile to tile, 3 to 4) | <= 3 | 2, 3 | | met |
-| Mutants caught, general draw | >= 85% | 25 of 30, 29 with proofs | 25 of 30, 27 with own proofs | open, tool item |
-| Mutants caught, control draw | >= 70% | 15 of 20 | 10 of 20, 12 with own proofs | met at the tile, open at the top, tool item |
+| Mutants caught, general draw | >= 85% | 25 of 30, 28 with own proofs | 25 of 30, 27 with own proofs | open, tool item |
+| Mutants caught, control draw | >= 70% | 15 of 20 | 10 of 20, 13 with own proofs | met at the tile, open at the top, tool item |
 | Power, sustained workload, TT | | 21.6 mW | 249.2 mW with the tiles and SRAMs | |
 | Cells, synthesized | sign-off bar 84,000 for the tile | 61,919 | 25,782 own | met |
 
-Sign-off verdicts of the release 1.1 run: `irc_tile` SIGNOFF OPEN, 27 checks passed, with only
-the mutants' general draw open. `irc_top` SIGNOFF FAIL, 28 checks passed (DRC, LVS, timing, IR
-drop, power, bench, gate-level simulation, coverage and the group interval goal among them),
-`record` failed on the cell area (6,793.9 against 7,113.2 um2) and power (249.15 against 254.52
-mW), and the mutants' draws and `levels` open. After the record was renewed from that run
-(commit 5a5d1f8), `signoff run signoff/irc_top.toml --only placement,power,levels,record` on
-the same build passed `record` (5 of 5) with `levels` open, a partial run. A whole rerun of the
-top's sign-off was started and killed by the machine's memory limit while CI ran beside it, and
-there was no time to repeat it. The power and IR figures rest on the SRAMs' typical-only views
-and are estimates.
+Sign-off verdicts of the release 1.2 run at commit 621ebfd: `irc_tile` SIGNOFF OPEN, 28 checks
+passed (the four planted faults among them), with only the mutants' general draw open. `irc_top`
+SIGNOFF OPEN, 29 checks passed (DRC, LVS, timing, IR drop, power, bench, gate-level simulation,
+coverage, `record` and the group interval goal among them), with the mutants' draws and `levels`
+open. The power and IR figures rest on the SRAMs' typical-only views and are estimates.
 
 ## What is closed
 
@@ -100,7 +92,9 @@ and are estimates.
   specification, reference and schedule models, RTL and bench. Every bench run is bit-exact
   against the model, and the sustained workload gives 3,296 cycles a group at N = 1.
 - Latency fixes: each of the three is stated with its measure in the specification and held on
-  every run of the tile port check, and every path meets its limit.
+  every run of the tile port check, and every path meets its limit. The send and start rules are
+  asserted in the tile's RTL in every bench run, and four planted faults show each assertion
+  failing.
 - Tile: routed on M1 to M6 at 57.4% utilization in the outline of release 1.0, with its abstract
   and its timing view of each corner, each written in a session of its own.
 - Block: the top closed on the tile's views, with the insertion limit met across the hierarchy
@@ -115,13 +109,21 @@ and are estimates.
 - Mutants. The check counts only its own proofs, and these do not finish on the flattened top
   or, for three survivors, on the tile. At the tile 25 of 30 of the general draw are caught by
   tests, 11 is proved by the check, and 8, 14 and 27 are proved equal by the project's own
-  proof (`make -f scripts/Makefile.checks mutant-equivalence`); 1 is equal only because the
-  simulator drops an out-of-range index bit, and 30, drawn for the first time on this RTL, is
-  neither proved nor caught. At the top 25 of 30 general mutants are caught and 17 and 27 are proved (27 of 30), and 10 of 20 control mutants are caught and 96, 104 and 108 are proved (13 of 20); the proof of 92, which held at release 1.0, is undecided after 1,200 s on this RTL, and 24, 25 and 93 are undecided as before. These rows stand in `signoff/pending` as tool
-  items, with the own proofs named (`runs/mutants.rst`, Latency-fix RTL).
-- Control mutant 107 at the top breaks the specification's send rule and fails the tile port
-  check, which binds into the tiles, but sign-off's bench may not reach inside them, so the draw
-  counts it as a survivor.
+  proof (`make -f scripts/Makefile.checks mutant-equivalence`), 28 of 30 in all against 26. Survivor
+  1 is equal only because the simulator drops an out-of-range index bit. Survivor 30 (a diagonal
+  row's finish clears the next row's busy bit) changed no output in three searches of about
+  3,800 bench runs, because the chain's timing keeps the window that it needs at least 71
+  cycles shut, and a lone tile with free inputs can open it, so no proof on the tile can hold.
+  At the top 25 of 30 general mutants are caught and 17 and 27 are proved (27 of 30), and 10 of
+  20 control mutants are caught and 96, 104 and 108 are proved (13 of 20). The proof of 92 is
+  undecided after 1,200 s on this RTL, and 24, 25 and 93 are undecided as before. The other
+  survivors were read again in full, and no input sequence at the ports reaches an output.
+  These rows stand in `signoff/pending` as tool items (`runs/mutants.rst`, Release 1.2).
+- The mutant check simulates the design read without its assertions, so the rule assertions
+  catch no drawn mutant. Control mutant 107 at the top (direct sends off at tile 2) fails the
+  send-rule assertion and the tile port check in a copy of the RTL, but at the ports it changes
+  only the interval, and the draw counts it as a survivor. Tile control mutant 95 changes a case
+  that no bench run reaches.
 - Rows and columns that cross the pivot chain or the weight relay come from another tile's bank.
   They are bounded by the hop latency between tiles and are not held to 5 stages end to end; their
   stages in the sending and the receiving tile are stated in the specification, not measured.
@@ -131,7 +133,12 @@ and are estimates.
 - Flat timing is read with the joint-input delay model of the layout tool off, as sign-off's
   timer reads delays (`runs/flat-timing.rst`).
 
-## Release 1.0
+## Earlier releases
+
+Release 1.1 (commit de7dc14) added the latency fixes. It was judged by one `make signoff` started
+at commit 91db595 and fast-forwarded to 9ef8558 during the tile's sign-off: `irc_tile` SIGNOFF
+OPEN and `irc_top` SIGNOFF FAIL on `record` alone, whose figures were then renewed, with the same
+layouts as release 1.2.
 
 Release 1.0 (commit 92e6826) was judged by one `make signoff` at commit c5fd7b1: `irc_tile` and
 `irc_top` SIGNOFF OPEN, with the mutant draws and, at the top, `levels` open. Its excerpts are in
