@@ -614,6 +614,8 @@ def run(arguments):
     for flop, gate in gate_of.items():
         gate_groups[gate_group(gate)]["flops"] += 1
     gated = len(gate_of)
+    gated_power = sum(instance_power[name][3] for name in gate_of)
+    ungated_power = sum(instance_power[name][3] for name in registers if name not in gate_of)
 
     # Sum by group, unit and origin
     def area(name):
@@ -733,7 +735,8 @@ def run(arguments):
         f"{gated:,} of the {flops:,} flip-flops ({100 * share:.1f}%) are clocked from a clock gate through "
         f"buffers and inverters only. The enable duty is the share of the workload for which the gate's "
         f"enable pin (ENA) is high, averaged over the group's gates, and numbered instances share a group. "
-        f"Weighted by their flops, the enables are high for {100 * duty:.2f}% of the workload.\n")
+        f"Weighted by their flops, the enables are high for {100 * duty:.2f}% of the workload. The gated "
+        f"flops draw {gated_power:.3f} mW, and the {flops - gated:,} others {ungated_power:.3f} mW.\n")
 
     # Cells by origin and area
     rows = []
