@@ -637,6 +637,8 @@ def run(arguments):
         row[6] += added
         cells = by_unit[unit[name]]
         cells["cells"] += group[name] not in (SRAMS, BLOCKS)
+        cells["flops"] += group[name] == REGISTERS
+        cells["gated"] += name in gate_of
         cells[group[name]] += total
         cells["total"] += total
         if group[name] not in (SRAMS, BLOCKS):
@@ -693,18 +695,18 @@ def run(arguments):
         if name not in by_unit:
             continue
         cells = by_unit[name]
-        rows.append([name, f"{cells['cells']:,}"] + [milliwatts(cells[column]) if cells[column] else "-"
-                                                     for column in columns]
+        rows.append([name, f"{cells['cells']:,}", f"{cells['flops']:,}", f"{cells['gated']:,}"]
+                    + [milliwatts(cells[column]) if cells[column] else "-" for column in columns]
                     + [milliwatts(cells["total"]), f"{100 * cells['total'] / level_total:.1f}%"])
-    rows.append(["Total", f"{sum(c['cells'] for c in by_unit.values()):,}"]
+    rows.append(["Total"] + [f"{sum(c[key] for c in by_unit.values()):,}" for key in ("cells", "flops", "gated")]
                 + [milliwatts(sum(c[column] for c in by_unit.values())) for column in columns]
                 + [milliwatts(level_total), "100.0%"])
     short = {CLOCK: "Clock (mW)", REGISTERS: "Registers (mW)", LOGIC: "Logic (mW)", SRAMS: "SRAMs (mW)",
              BLOCKS: "Tiles (mW)"}
-    text.append(table(["Unit", "Cells"] + [short[column] for column in columns] + ["Total (mW)", "Share"],
+    text.append(table(["Unit", "Cells", "Flops", "Gated"] + [short[column] for column in columns] + ["Total (mW)", "Share"],
                       rows, "Power by unit"))
     paragraph = (
-        f"The cell counts are of standard cells. A cell whose name carries its hierarchy belongs to that unit. The "
+        f"The cell counts are of standard cells, and Gated counts the flops behind a clock gate. A cell whose name carries its hierarchy belongs to that unit. The "
         f"other {sum(how.values()):,} cells are synthesis cells named without hierarchy and the cells that "
         f"the flow added. Of these, {how['by the cells they drive']:,} take the unit of the cells they drive, "
         f"following the nets through any chain of such cells to the nearest cells with a unit, and the unit "
