@@ -49,8 +49,6 @@ set capacitances [sta::max_capacitance_violation_count]
 puts "eco: before setup [format %.1f $setup] ps, hold [format %.1f $hold] ps, $slews slew and $capacitances capacitance violations"
 
 # Keep the routed design when it keeps its setup and hold margins
-# Hold keeps ECO_HOLD_MARGIN in hand. On a tile that is the 6 ps which flat timing at the top takes
-# from its registers.
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set setup_margin $::env(ECO_SETUP_MARGIN)
 if {$setup >= $setup_margin && $hold >= $hold_margin && !$slews && !$capacitances} {
@@ -87,7 +85,8 @@ if {$slews || $capacitances} {
 if {$setup < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin
 }
-repair_timing -hold -hold_margin $hold_margin
+source [file join [file dirname [info script]] .. .. tools layout_hold.tcl]
+repair_hold_missed $hold_margin
 detailed_placement
 global_route -end_incremental
 

@@ -7,6 +7,7 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
 # Repair setup and hold, then legalize
+source $::env(IRC_ROOT)/tools/layout_hold.tcl
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement

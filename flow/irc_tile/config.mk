@@ -53,8 +53,12 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export PRE_CTS_TCL = $(IRC_ROOT)/flow/irc_tile/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(IRC_ROOT)/flow/common/post_cts.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(IRC_ROOT)/flow/irc_tile/global_route.tcl
 export FLOW_SDC = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 6
+# Hold margin
+# Sign-off's extraction reads hold up to 2 ps below the router's own at the fast corner, and flat
+# timing across the hierarchy about 1 ps below the tile alone, so every repair keeps 4 ps.
+export HOLD_SLACK_MARGIN = 4
 
 # Scan chains
 export SCAN_CHAIN_COUNT = 4

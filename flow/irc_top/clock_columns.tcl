@@ -1,5 +1,8 @@
 # Tile column balance on global routes
 
+# Repair hold at missed endpoints alone in the global route's repair
+source $::env(IRC_ROOT)/tools/layout_hold.tcl
+
 # Route once to price the trunk's real runs
 # The estimates at the tree gave every column the same arrival, but the routed root reached the
 # west branch about 12 ps after the east one in the first routed top. This route is thrown away by

@@ -72,7 +72,10 @@ export TRUNK_TREE_SKEW = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(IRC_ROOT)/flow/irc_top/clock_leaves.tcl
 export FLOW_SDC = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 6
+# Hold margin
+# Sign-off's extraction reads hold up to 2 ps below the router's own at the fast corner, and flat
+# timing across the hierarchy about 1 ps below the tile alone, so every repair keeps 4 ps.
+export HOLD_SLACK_MARGIN = 4
 
 # Scan chains
 # Chains 32 to 34 take the top's clk flops and chain 35 its reg_clk flops.

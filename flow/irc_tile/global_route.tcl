@@ -1,0 +1,4 @@
+# Tile global route hook
+
+# Repair hold at missed endpoints alone
+source $::env(IRC_ROOT)/tools/layout_hold.tcl
