@@ -16,14 +16,23 @@ set_wire_rc -clock -layer M5
 
 # Take the SRAM and tile clock pins off the tree
 # The tree builder would put them on a macro tree of their own. The tiles get the trunk's own
-# branches below, and clock_leaves.tcl hangs each SRAM on the register tree once it is built.
+# branches below, and clock_leaves.tcl hangs each SRAM on the register tree once it is built. An
+# SRAM behind its own clock gate stays on it, since the gate is a sink of the register tree.
 set ::sram_clock_pins {}
 set tile_pins [dict create]
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {[string match fakeram* $master_name]} {
-    [$inst findITerm clk] disconnect
-    lappend ::sram_clock_pins [$inst getName]
+    set gated 0
+    foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set gated 1
+      }
+    }
+    if {!$gated} {
+      [$inst findITerm clk] disconnect
+      lappend ::sram_clock_pins [$inst getName]
+    }
   } elseif {$master_name eq "irc_tile"} {
     if {![regexp {^u_tile([0-7])$} [$inst getName] -> index]} {
       error "trunk: tile [$inst getName] has no index"

@@ -37,6 +37,7 @@ module irc_bank (
   logic        feeder_read_issued;
   logic        feeder_read_done;
   logic        rdata_clock;
+  logic        ram_clock;
 
   // Accept feeder requests into the queue
   assign request_ready = (queue_count != 2'd2);
@@ -99,12 +100,22 @@ module irc_bank (
     assign queue_wdata[entry] = entry_wdata;
   end
 
+  // Clock the macro only in cycles that use it
+  // The macro draws its clock energy on every edge, enabled or not.
+  irc_clock_gate u_ram_gate (
+    .clk         (clk),
+    .enable      (ram_ce),
+    .test_enable (scan_en),
+    .reset       (reset),
+    .gated_clk   (ram_clock)
+  );
+
   fakeram_256x64 u_ram (
     .rd_out  (ram_rdata),
     .addr_in (ram_addr),
     .we_in   (ram_we),
     .wd_in   (ram_wdata),
-    .clk     (clk),
+    .clk     (ram_clock),
     .ce_in   (ram_ce)
   );
 

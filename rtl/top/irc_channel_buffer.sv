@@ -14,13 +14,24 @@ module irc_channel_buffer (
   logic [63:0] ram_rdata;
   logic        read_issued;
   logic        rdata_clock;
+  logic        ram_clock;
+
+  // Clock the macro only in cycles that use it
+  // The macro draws its clock energy on every edge, enabled or not.
+  irc_clock_gate u_ram_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (scan_en),
+    .reset       (reset),
+    .gated_clk   (ram_clock)
+  );
 
   fakeram7_128x64 u_ram (
     .rd_out  (ram_rdata),
     .addr_in (addr),
     .we_in   (we),
     .wd_in   (wdata),
-    .clk     (clk),
+    .clk     (ram_clock),
     .ce_in   (ce)
   );
 
