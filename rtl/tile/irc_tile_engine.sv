@@ -1798,30 +1798,60 @@ module irc_tile_engine (
     end
   end
 
-  // Rows of the row operations, and the beats or words of the chain updates
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      for (int index = 2; index < 8; index++)
+  // Rows of the row operations, and the beats or words of the chain updates, one gate each a context
+  for (genvar index = 2; index < 8; index++) begin : g_context_values
+    logic row_fetch;
+    logic row_root;
+    logic row_result;
+    logic row_clock;
+    logic beat_write;
+    logic beat_clock;
+
+    // Find the writes of the row and the beat
+    assign row_fetch  = (ctx_state[index] == CTX_FETCH) && pair_valid && (serving_ticket == ctx_ticket[index]);
+    assign row_root   = (ctx_state[index] == CTX_ROOT) && root_request && (root_context == 3'(index));
+    assign row_result = result_valid && (result_context == 3'(index)) && (ctx_kind[index] != OP_RUPD);
+    assign beat_write = start_valid && !start_send && (start_context == 3'(index));
+
+    // Gate the row on its writes
+    irc_clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (row_fetch || row_root || row_result),
+      .test_enable (test_enable),
+      .reset       (reset),
+      .gated_clk   (row_clock)
+    );
+
+    // Take the fetched row, the clamped pivot or the narrowed result, the result last
+    always_ff @(posedge row_clock) begin
+      if (reset) begin
         row_values[index] <= '0;
-      for (int index = 2; index < 8; index++)
-        beat_values[index] <= '0;
-    end else begin
-      for (int index = 2; index < 8; index++) begin
-        if ((ctx_state[index] == CTX_FETCH) && pair_valid && (serving_ticket == ctx_ticket[index]))
-          row_values[index] <= pair_data;
-        if ((ctx_state[index] == CTX_ROOT) && root_request && (root_context == 3'(index))) begin
-          for (int entry = 0; entry < 4; entry++) begin
-            if (ctx_offset[index][1:0] == 2'(entry))
-              row_values[index][entry] <= {17'd0, root_pivot};
-          end
+      end else if (row_result) begin
+        row_values[index] <= result_values;
+      end else if (row_root) begin
+        for (int entry = 0; entry < 4; entry++) begin
+          if (ctx_offset[index][1:0] == 2'(entry))
+            row_values[index][entry] <= {17'd0, root_pivot};
         end
-        if (result_valid && (result_context == 3'(index)) && (ctx_kind[index] != OP_RUPD))
-          row_values[index] <= result_values;
+      end else begin
+        row_values[index] <= pair_data;
       end
-      for (int index = 2; index < 8; index++) begin
-        if (start_valid && !start_send && (start_context == 3'(index)))
-          beat_values[index] <= start_beat;
-      end
+    end
+
+    // Gate the beat on the start of the context's operation
+    irc_clock_gate u_beat_gate (
+      .clk         (clk),
+      .enable      (beat_write),
+      .test_enable (test_enable),
+      .reset       (reset),
+      .gated_clk   (beat_clock)
+    );
+
+    always_ff @(posedge beat_clock) begin
+      if (reset)
+        beat_values[index] <= '0;
+      else
+        beat_values[index] <= start_beat;
     end
   end
 
@@ -1882,15 +1912,9 @@ module irc_tile_engine (
       output_column       <= '0;
       next_send           <= '0;
       wblk_held           <= '0;
-      wblk_word           <= '0;
       readers             <= '0;
-      solve_exponent      <= '0;
-      lower               <= '0;
       lower_valid         <= '0;
       root_valid          <= '0;
-      root_mantissa       <= '0;
-      root_shift          <= '0;
-      column_store        <= '0;
       root_busy           <= 1'b0;
       root_owner          <= '0;
     end else begin
@@ -1941,22 +1965,13 @@ module irc_tile_engine (
         if (slot_finish[slot])
           active[slot] <= 1'b0;
 
-        // Channel rows, with -128 for a column whose four rows are zero
-        if (feed_chan[slot]) begin
+        // Count the channel rows
+        if (feed_chan[slot])
           chan_count[slot] <= chan_count[slot] + 5'd1;
-          if (!chan_count[slot][0])
-            wblk_word[slot] <= feed_data[slot];
-          for (int layer = 0; layer < 8; layer++) begin
-            if ((chan_count[slot][3:1] == 3'(layer)) && chan_count[slot][0])
-              solve_exponent[slot][layer] <= ((feed_data[slot] == 64'd0) && (wblk_word[slot] == 64'd0)) ? 8'h80 : 8'h00;
-          end
-        end
 
-        // Hold the first word of a WBLK column; a CHAN column's first word is held in the same place
-        if (feed_hold[slot]) begin
+        // Hold a WBLK column until its second word
+        if (feed_hold[slot])
           wblk_held[slot] <= 1'b1;
-          wblk_word[slot] <= feed_data[slot];
-        end
         if (start_valid && !start_send && (start_kind == OP_BUPD) && (start_slot == slot[0]))
           wblk_held[slot] <= 1'b0;
 
@@ -2019,14 +2034,13 @@ module irc_tile_engine (
         end
       end
 
-      // Keep each entry of L(J,J) as its diagonal row makes it
+      // Mark each entry of L(J,J) as its diagonal row makes it
       if (result_valid && result_pair && (result_kind == OP_ELIM) && (result_offset < 5'd4)
           && (ctx_phase[result_context] == STEP_SCALE)) begin
         for (int slot = 0; slot < 2; slot++) begin
           for (int row = 1; row < 4; row++) begin
             for (int column = 0; column < row; column++) begin
               if ((result_slot == slot[0]) && (result_offset == 5'(row)) && (ctx_entry[result_context] == 2'(column))) begin
-                lower[slot][row * (row - 1) / 2 + column]       <= result_values[column];
                 lower_valid[slot][row * (row - 1) / 2 + column] <= 1'b1;
               end
             end
@@ -2034,25 +2048,13 @@ module irc_tile_engine (
         end
       end
 
-      // Keep the reciprocal square roots of each pivot
+      // Mark the reciprocal square roots of each pivot
       if (root_done) begin
         for (int slot = 0; slot < 2; slot++) begin
           for (int row = 0; row < 4; row++) begin
             if ((ctx_slot[root_owner] == slot[0]) && ((ctx_offset[root_owner]) == 5'(row))) begin
-              root_mantissa[slot][row] <= root_result_mantissa;
-              root_shift[slot][row]    <= root_result_shift;
-              root_valid[slot][row]    <= 1'b1;
+              root_valid[slot][row] <= 1'b1;
             end
-          end
-        end
-      end
-
-      // Keep the SNAP words of the diagonal ports for the later rows, as they arrive
-      if (column_arrive) begin
-        for (int port = 0; port < 4; port++) begin
-          for (int word = 0; word < 6; word++) begin
-            if ((column_arrive_port == 2'(port)) && (column_word == 3'(word)))
-              column_store[port][word] <= column_arrive_data;
           end
         end
       end
@@ -2065,7 +2067,6 @@ module irc_tile_engine (
               for (int layer = 0; layer < 8; layer++) begin
                 if (ctx_column[result_context] == 3'(layer)) begin
                   if (result_pair) begin
-                    solve_exponent[slot][layer] <= ctx_next_exponent[result_context];
                     if (result_final && !result_chain)
                       column_busy[slot][layer] <= 1'b0;
                     if (result_kind == OP_FUPD)
@@ -2104,6 +2105,134 @@ module irc_tile_engine (
     end
   end
 
+  // Keep the SNAP words of the diagonal ports for the later rows, as they arrive, one gate a word
+  for (genvar port = 0; port < 4; port++) begin : g_store_port
+    for (genvar word = 0; word < 6; word++) begin : g_store_word
+      logic store_clock;
+
+      irc_clock_gate u_store_gate (
+        .clk         (clk),
+        .enable      (column_arrive && (column_arrive_port == 2'(port)) && (column_word == 3'(word))),
+        .test_enable (test_enable),
+        .reset       (reset),
+        .gated_clk   (store_clock)
+      );
+
+      always_ff @(posedge store_clock) begin
+        if (reset)
+          column_store[port][word] <= '0;
+        else
+          column_store[port][word] <= column_arrive_data;
+      end
+    end
+  end
+
+  // Keep each entry of L(J,J) as its diagonal row makes it, one gate an entry
+  logic lower_write;
+
+  assign lower_write = result_valid && result_pair && (result_kind == OP_ELIM) && (result_offset < 5'd4)
+                       && (ctx_phase[result_context] == STEP_SCALE);
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_lower_slot
+    for (genvar row = 1; row < 4; row++) begin : g_lower_row
+      for (genvar column = 0; column < row; column++) begin : g_lower_column
+        logic lower_clock;
+
+        irc_clock_gate u_lower_gate (
+          .clk         (clk),
+          .enable      (lower_write && (result_slot == slot[0]) && (result_offset == 5'(row))
+                        && (ctx_entry[result_context] == 2'(column))),
+          .test_enable (test_enable),
+          .reset       (reset),
+          .gated_clk   (lower_clock)
+        );
+
+        always_ff @(posedge lower_clock) begin
+          if (reset)
+            lower[slot][row * (row - 1) / 2 + column] <= '0;
+          else
+            lower[slot][row * (row - 1) / 2 + column] <= result_values[column];
+        end
+      end
+    end
+  end
+
+  // Keep the reciprocal square root of each pivot, one gate a pivot
+  for (genvar slot = 0; slot < 2; slot++) begin : g_root_slot
+    for (genvar row = 0; row < 4; row++) begin : g_root_row
+      logic root_clock;
+
+      irc_clock_gate u_root_gate (
+        .clk         (clk),
+        .enable      (root_done && (ctx_slot[root_owner] == slot[0]) && (ctx_offset[root_owner] == 5'(row))),
+        .test_enable (test_enable),
+        .reset       (reset),
+        .gated_clk   (root_clock)
+      );
+
+      always_ff @(posedge root_clock) begin
+        if (reset) begin
+          root_mantissa[slot][row] <= '0;
+          root_shift[slot][row]    <= '0;
+        end else begin
+          root_mantissa[slot][row] <= root_result_mantissa;
+          root_shift[slot][row]    <= root_result_shift;
+        end
+      end
+    end
+  end
+
+  // Hold the first word of a CHAN or WBLK column, one gate a slot
+  for (genvar slot = 0; slot < 2; slot++) begin : g_column_slot
+    logic wblk_clock;
+    logic chan_zero;
+
+    irc_clock_gate u_wblk_gate (
+      .clk         (clk),
+      .enable      ((feed_chan[slot] && !chan_count[slot][0]) || feed_hold[slot]),
+      .test_enable (test_enable),
+      .reset       (reset),
+      .gated_clk   (wblk_clock)
+    );
+
+    always_ff @(posedge wblk_clock) begin
+      if (reset)
+        wblk_word[slot] <= '0;
+      else
+        wblk_word[slot] <= feed_data[slot];
+    end
+
+    // Set the exponent of each solve column, -128 for a CHAN column whose four rows are zero
+    assign chan_zero = (feed_data[slot] == 64'd0) && (wblk_word[slot] == 64'd0);
+
+    for (genvar layer = 0; layer < 8; layer++) begin : g_exponent_layer
+      logic exponent_chan;
+      logic exponent_result;
+      logic exponent_clock;
+
+      assign exponent_chan   = feed_chan[slot] && chan_count[slot][0] && (chan_count[slot][3:1] == 3'(layer));
+      assign exponent_result = result_valid && result_pair && (result_slot == slot[0]) && column_kind(result_kind)
+                               && (ctx_column[result_context] == 3'(layer));
+
+      irc_clock_gate u_exponent_gate (
+        .clk         (clk),
+        .enable      (exponent_chan || exponent_result),
+        .test_enable (test_enable),
+        .reset       (reset),
+        .gated_clk   (exponent_clock)
+      );
+
+      always_ff @(posedge exponent_clock) begin
+        if (reset)
+          solve_exponent[slot][layer] <= '0;
+        else if (exponent_result)
+          solve_exponent[slot][layer] <= ctx_next_exponent[result_context];
+        else
+          solve_exponent[slot][layer] <= chan_zero ? 8'h80 : 8'h00;
+      end
+    end
+  end
+
   // ---------------------------------------------------------------------------------------
   // Chain sends: rows in index order, then the columns of y. A row or column that is not
   // sent as it leaves the lanes is read back from the bank.
@@ -2138,7 +2267,6 @@ module irc_tile_engine (
       send_reading     <= '0;
       send_ticket      <= '0;
       send_tag         <= '0;
-      send_data        <= '0;
       send_is_row      <= '0;
       send_read_y      <= '0;
       send_read_column <= '0;
@@ -2155,7 +2283,6 @@ module irc_tile_engine (
           send_reading[slot] <= 1'b0;
           send_full[slot]    <= 1'b1;
           send_is_row[slot]  <= !send_read_y[slot];
-          send_data[slot]    <= pair_data;
           if (send_read_y[slot])
             send_tag[slot] <= {1'b1, slot[0], tile_index, send_read_column[slot],
                                solve_exponent[slot][send_read_column[slot]]};
@@ -2164,7 +2291,6 @@ module irc_tile_engine (
         end
         if (send_direct[slot]) begin
           send_full[slot] <= 1'b1;
-          send_data[slot] <= result_values;
           if (result_kind == OP_FTRI) begin
             send_is_row[slot] <= 1'b0;
             send_tag[slot]    <= {1'b1, slot[0], tile_index, ctx_column[result_context], ctx_next_exponent[result_context]};
@@ -2176,6 +2302,28 @@ module irc_tile_engine (
         if (send_taken[slot])
           send_full[slot] <= 1'b0;
       end
+    end
+  end
+
+  // Take a send's values from the read-back or straight from the lanes, one gate a slot
+  for (genvar slot = 0; slot < 2; slot++) begin : g_send_slot
+    logic send_clock;
+
+    irc_clock_gate u_send_gate (
+      .clk         (clk),
+      .enable      ((send_capture && (send_capture_slot == slot[0])) || send_direct[slot]),
+      .test_enable (test_enable),
+      .reset       (reset),
+      .gated_clk   (send_clock)
+    );
+
+    always_ff @(posedge send_clock) begin
+      if (reset)
+        send_data[slot] <= '0;
+      else if (send_direct[slot])
+        send_data[slot] <= result_values;
+      else
+        send_data[slot] <= pair_data;
     end
   end
 
