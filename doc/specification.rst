@@ -864,6 +864,39 @@ place, since they change no logic: synthesis of the tile from the RTL with
 them (commit 6d800cc) gives a netlist equal, byte for byte, to that of commit 406ade3's RTL
 (61,919 cells).
 
+The freeze was reopened a third time, for the clock gating of the engine's
+storage registers alone. The sign-off power check of release 1.2 gave the tile
+21.61 mW at the typical corner on the sustained workload, of which the
+engine's registers took 11.3 mW, because most of them were clocked in every
+cycle while they held their value. The column store alone took 1.82 mW, or
+1.18 uW a flop, against 0.24 uW a flop for the MAC cell's gated accumulators.
+Every RTL commit of that change says so. The change puts 4,120 of the
+engine's flops behind 76 clock gates (``irc_clock_gate``), one for each unit
+that is written as a whole. A gate's enable is the OR of its unit's write
+conditions, and every register keeps its name and width.
+
+=================================  =====  =====  ====================================
+Registers                          Flops  Gates  Unit behind one gate
+=================================  =====  =====  ====================================
+``column_store``                   1,536     24  one SNAP word of a diagonal port
+``beat_values``                      768      6  the beat or words of one context
+``row_values``                       768      6  the row of one context
+``lower``                            384     12  one entry of ``L(J, J)`` of a slot
+``send_data``                        256      2  the send register of a slot
+``root_mantissa``, ``root_shift``    152      8  the root of one pivot of a slot
+``solve_exponent``                   128     16  the exponent of one solve column
+``wblk_word``                        128      2  the held first word of a slot
+=================================  =====  =====  ====================================
+
+``held_head`` and ``held_entry`` load in every cycle, so they stay on the
+free-running clock. The function, every latency and the throughput are
+unchanged. The bench passes all 12 runs bit-exact against the model at both
+levels with 3,296 cycles a group on the sustained workload, as at release
+1.2, and the four planted faults of Rule assertions still fail. Synthesis of
+the tile gives 55,283 cells with the same 17,606 flops and 182 clock gates,
+against 61,919 cells and 106 gates, since the gated registers need no hold
+multiplexers. The RTL is frozen again at commit b7804a1.
+
 
 First structure
 ---------------
