@@ -776,8 +776,10 @@ Clocking
 
 ``clk`` enters at the middle of the south edge and runs up the middle channel
 to the spine centre, from where the tree taps each tile's clock pin and the
-spine's own registers. The SRAM clock pins hang on the register tree, so that
-they arrive with the flops that launch and capture their data. Clock tree
+spine's own registers. Each SRAM is clocked through its own gate, enabled by
+the macro's chip enable, because the macro draws its clock energy on every
+edge. The gate is a sink of the register tree, so that the SRAM clock arrives
+with the flops that launch and capture its data. Clock tree
 cells and clock gates are LVT. ``reg_clk`` has its own small tree beside the
 register port.
 
@@ -895,7 +897,16 @@ levels with 3,296 cycles a group on the sustained workload, as at release
 1.2, and the four planted faults of Rule assertions still fail. Synthesis of
 the tile gives 55,283 cells with the same 17,606 flops and 182 clock gates,
 against 61,919 cells and 106 gates, since the gated registers need no hold
-multiplexers. The RTL is frozen again at commit b7804a1.
+multiplexers.
+
+The same reopening gates the clock of every SRAM. The power check of release
+1.2 gave each SRAM 2.86 mW at its clock pin, since the macro's view draws
+1.345 pJ on every clock edge whether it is enabled or not, while the tiles
+enable their banks in 26 to 42% of cycles. The bank and channel buffer
+wrappers (commit fe7e880) now clock the macro through an ``irc_clock_gate``
+whose enable is the macro's chip enable. A macro that is not enabled does
+nothing at an edge, so the function is unchanged. The RTL is frozen again at
+commit 223df9b.
 
 
 First structure
