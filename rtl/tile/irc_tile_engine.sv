@@ -128,8 +128,8 @@ module irc_tile_engine (
   logic [9:0]       ctx_target [8];
   logic             ctx_accumulator [8];
   logic [5:0]       ctx_fixup_shift [8];
-  logic [3:0][31:0] row_values [2:7];
-  logic [3:0][31:0] beat_values [2:7];
+  logic [2:7][3:0][31:0] row_values;
+  logic [2:7][3:0][31:0] beat_values;
   logic [3:0]       context_last [8];
 
   // Group state of each slot
