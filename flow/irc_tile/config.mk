@@ -16,18 +16,18 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # Outline
 # make tile-outline sizes the core from a trial at 50% through the clock tree and its repair, and
-# writes the two lines below. The trial reached 7,610 um2 of cells; with 2% more for routing repair
-# and the taps' share, the routed tile holds 7,763 um2 of cells, which is 58% of a 13,468 um2 core:
-# 410 rows (110.7 um) by 2,253 sites (121.662 um), 1.10 to 1. The die adds 1.08 um on each side,
-# which keeps the M5 straps clear of the pins on the edges. TILE_TRIAL=1 places the tile at 50%
-# for that trial.
+# writes the two lines below. The trial of the gated engine without hold padding reached 11,364 um2
+# of cells; with 1% more for routing repair and the taps' share, the routed tile holds 11,478 um2 of
+# cells, which is 58% of a 19,902 um2 core: 498 rows (134.46 um) by 2,741 sites (148.014 um), 1.10
+# to 1. The die adds 1.08 um on each side, which keeps the M5 straps clear of the pins on the edges.
+# TILE_TRIAL=1 places the tile at 50% for that trial.
 ifeq ($(TILE_TRIAL),1)
 export CORE_UTILIZATION = 50
 export CORE_ASPECT_RATIO = 0.9
 export CORE_MARGIN = 1.08
 else
-export DIE_AREA = 0 0 156.006 142.020
-export CORE_AREA = 1.080 1.080 154.926 140.940
+export DIE_AREA = 0 0 150.174 136.620
+export CORE_AREA = 1.080 1.080 149.094 135.540
 endif
 
 # Layers

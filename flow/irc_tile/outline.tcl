@@ -26,10 +26,10 @@ set tap_share [expr {$tap_area / $trial_core}]
 puts [format "outline: trial of %.1f um2 cells and %.1f um2 taps in a core of %.1f um2" $cell_area $tap_area $trial_core]
 
 # Size the core for the routed utilization
-# Routing repair, diodes and the Vt stage added 2 to 3.3% to the cells after the clock tree, and taps
-# take a fixed share of the core, so the core holds cells x 1.04 at the target less that share.
+# Routing repair and the Vt stage add OUTLINE_GROWTH to the cells after the clock tree, and taps
+# take a fixed share of the core, so the core holds the grown cells at the target less that share.
 set target [expr {$::env(OUTLINE_UTILIZATION) / 100.0}]
-set routed_cells [expr {$cell_area * 1.04}]
+set routed_cells [expr {$cell_area * $::env(OUTLINE_GROWTH)}]
 set core_area [expr {$routed_cells / ($target - $tap_share)}]
 
 # Shape it at the aspect ratio in whole rows and sites
