@@ -763,12 +763,14 @@ the clock, reset, register and scan wiring, so these three take nearly the
 specification's widest channel of 12 um.
 
 The tile's core is sized from a trial run through the clock tree and its
-repair (``flow/irc_tile/outline.tcl``): the cells after that run, with 4% more
-for routing repair and diodes, divided by the 58% target, plus the taps'
-fixed share. For the second structure's tile the core is 153.846 x 139.86 um
-(21,517 um2) and the die 156.006 x 142.02 um (1.10:1, long edge facing the
-spine), and the routed tile lands at 56.9%. The top's die is then
-671.652 x 419.58 um (1.601:1), with its core 1.08 um inside. The flow
+repair (``flow/irc_tile/outline.tcl``): the cells after that run, with 1% more
+for routing repair, divided by the 58% target, plus the taps' fixed share.
+With hold repair only at endpoints that miss the margin, the gated engine's
+tile grows by less than 1% after the tree, against 2 to 3.3% with the router's
+padding. For release 1.3 the core is 148.014 x 134.46 um (19,902 um2) and the
+die 150.174 x 136.62 um (20,517 um2, 1.10:1, long edge facing the spine), and
+the routed tile lands at 57.6%. The top's die is then 648.324 x 405.0 um
+(262,571 um2, 1.601:1), with its core 1.08 um inside. The flow
 derives both outlines again from every new tile.
 
 Clocking
@@ -906,7 +908,9 @@ enable their banks in 26 to 42% of cycles. The bank and channel buffer
 wrappers (commit fe7e880) now clock the macro through an ``irc_clock_gate``
 whose enable is the macro's chip enable. A macro that is not enabled does
 nothing at an edge, so the function is unchanged. The RTL is frozen again at
-commit 223df9b.
+commit e6d6590, which holds the engine's rows and beats of each context as
+packed arrays, so that the equivalence check reads their gated writes as
+registers rather than as a memory with six write clocks.
 
 
 First structure
