@@ -531,3 +531,63 @@ The reasons for 8, 93 and 97 do not hold once scan can load the flops. The bench
 tile 0 read a row back, so the row half of the reason for 105 rests on reading alone. None of
 these was given to the project's proof script again, since the proofs of 8's feeder part, 24,
 25 and 93 stayed undecided at release 1.1, and the check counts all seven as survivors.
+
+Release 1.3
+-----------
+
+Release 1.3 gates the clocks of the engine's storage registers and of every SRAM (specification,
+RTL freeze), which moves lines and adds gate enables, so both levels draw again. The bench is
+locked, so no test was added. Runs: ``signoff run signoff/irc_tile.toml --only lock,design,mutants
+-j 3`` (741 s) and ``signoff run signoff/irc_top.toml --only lock,design,mutants -j 3`` (1,161 s)
+at commit e6d6590, and the own proofs with ``python3 scripts/mutant_equivalence/prove.py``.
+
+===========  ===========  ============  ==============================  =====
+Level        Draw         Caught        With the own proofs             Bar
+===========  ===========  ============  ==============================  =====
+Tile         General      25 of 30      29 of 30                        26
+Tile         Control      16 of 20                                      14
+Top          General      25 of 30      27 of 30                        26
+Top          Control      11 of 20      14 of 20                        14
+===========  ===========  ============  ==============================  =====
+
+Most survivors are release 1.2's mutants under new numbers. Each was matched to release 1.2's
+``mutants.csv`` by its change, with line numbers left out:
+
+=======  ===================  ===========================================================
+Level    Now (release 1.2)    Change
+=======  ===================  ===========================================================
+Tile     1 (1)                bit 9 of the pair buffer's index constant, which the
+                              simulator drops
+Tile     8 (8)                reset value of entry 4 of slot 1's receive buffer
+Tile     14 (14)              ``scan_kind`` held at 0 in the result write of ``ctx_scan``
+Tile     24 (22, set aside)   reset value 4 of ``ctx_column[3]``
+Tile     29 (27)              ``CTX_DRAIN`` case match forced for ``ctx_fixup_shift[7]``
+Tile     94 (95)              ``start_valid`` held at 0 in ``send_direct``
+Tile     96 (97)              ``slot_count[0]`` of the bank port inverted
+Tile     98 (99)              ``active[0]`` held at 0 in ``feed_noise``
+Tile     107 (107)            SNAP word count step
+Top      8, 17 (8, 17)        channel buffer read flag, channel feeder ``send_active``
+Top      25, 26, 28           tile 1's ``updated`` column compare, tile 7's row 26
+         (24, 25, 27)         compare, tile 4's ``ctx_slot`` read in ``ticket_finish``
+Top      92, 93, 96, 97, 101  as in release 1.2
+Top      103, 104, 106, 107   reset of ``ctx_entry[1]`` at tile 2, ``send_is_row``
+         (104, 105, 107, 108) capture at tile 0, direct sends off at tile 2,
+                              ``power_valid`` reset of the residual feeder
+=======  ===================  ===========================================================
+
+Release 1.2's survivor 30 of the tile (the row compare of ``row_busy``) and 109 (the rsqrt's
+``partial_valid`` reset) and the top's 103 (``ctx_offset`` compare at tile 0) are no longer
+drawn. The tile's 24 was set aside by the check's rule in release 1.2 and now survives.
+
+The own proofs ran again on this RTL and hold: ``tile 8``, ``tile 14``, ``tile 24`` and
+``tile 29`` (the tile's draw), and 17, 28, 96, 103 and 107 (the top's). The proofs of the top's
+8, 25, 26 and 92, undecided on release 1.2's RTL, were not run again. The gating leaves the logic
+around every top survivor as it was, apart from survivor 8's channel buffer, whose macro is now
+clocked only when enabled. A macro that is not enabled keeps its read word, as the ungated one
+did, so 8 still differs only before the first read after a reset. The reasons of release 1.2
+below stand for the others under their new numbers.
+
+The check proves one more general mutant of the tile equal (11), which it draws beside the 30.
+The tile's general draw stays one short of its bar of 26 by tests, and only survivor 1 is left
+once the own proofs are counted. Survivor 1 is equal only because the simulator drops the index
+bit, so a test cannot catch it and no proof of the RTL holds.

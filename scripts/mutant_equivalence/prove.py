@@ -83,7 +83,7 @@ PROOFS = [
     },
     {
         "survivor": "tile 14",
-        "mutant": "rtl/tile/irc_tile_engine.sv:1762: scan_kind stuck at 0 in the result write of ctx_scan[6]",
+        "mutant": "rtl/tile/irc_tile_engine.sv: scan_kind stuck at 0 in the result write of ctx_scan[6]",
         "top": "irc_tile_engine",
         "parameters": [],
         "sources": COMMON + TILE,
@@ -105,8 +105,8 @@ PROOFS = [
         "holds": "the value that the mutant writes differently stays only while context 6 is idle, and its start overwrites it",
     },
     {
-        "survivor": "tile 23",
-        "mutant": "rtl/tile/irc_tile_engine.sv:1615: reset value 4, not 0, of ctx_column[3]",
+        "survivor": "tile 24",
+        "mutant": "rtl/tile/irc_tile_engine.sv: reset value 4, not 0, of ctx_column[3]",
         "top": "irc_tile_engine",
         "parameters": [],
         "sources": COMMON + TILE,
@@ -127,8 +127,8 @@ PROOFS = [
         "holds": "context 3 is idle, and neither a result nor a held product names it, until its first start rewrites ctx_column[3]",
     },
     {
-        "survivor": "tile 28",
-        "mutant": "rtl/tile/irc_tile_engine.sv:1689: CTX_DRAIN case match stuck at 1 for ctx_fixup_shift[7]",
+        "survivor": "tile 29",
+        "mutant": "rtl/tile/irc_tile_engine.sv:1699: CTX_DRAIN case match stuck at 1 for ctx_fixup_shift[7]",
         "top": "irc_tile_engine",
         "parameters": [],
         "sources": COMMON + TILE,
@@ -184,7 +184,7 @@ PROOFS = [
         "holds": "the channel feeder takes a buffer's word only in a cycle after that buffer's data register loaded a read",
     },
     {
-        "survivor": 27,
+        "survivor": 28,
         "mutant": "rtl/tile/irc_tile_engine.sv: ctx_slot[7] read for context 6 in ticket_finish (u_tile4)",
         "top": "irc_tile_engine",
         "parameters": [],
@@ -254,7 +254,7 @@ PROOFS = [
     },
     {
         "survivor": 96,
-        "mutant": "rtl/tile/irc_tile_engine.sv:1838: start_kind == OP_RUPD stuck at 0 in beat_pop (u_tile0)",
+        "mutant": "rtl/tile/irc_tile_engine.sv:1878: start_kind == OP_RUPD stuck at 0 in beat_pop (u_tile0)",
         "top": "irc_top.u_tile0",
         "instances": ["u_tile0"],
         "parameters": [],
@@ -268,7 +268,7 @@ PROOFS = [
     },
     {
         "survivor": 93,
-        "mutant": "rtl/tile/irc_tile_engine.sv:2064: bit 2 of back_applied[1][4] stuck at 0 in its increment (u_tile4)",
+        "mutant": "rtl/tile/irc_tile_engine.sv:2075: bit 2 of back_applied[1][4] stuck at 0 in its increment (u_tile4)",
         "top": "irc_top.u_tile4",
         "instances": ["u_tile4"],
         "parameters": [],
@@ -284,8 +284,8 @@ PROOFS = [
         "holds": "tile 4 takes WBLK words of blocks 5 to 7 only, so the back-update count of slot 1, column 4 never passes 3",
     },
     {
-        "survivor": 24,
-        "mutant": "rtl/tile/irc_tile_engine.sv:2080: ctx_column == tile_index - 1 stuck at 1 in the write of updated (u_tile1)",
+        "survivor": 25,
+        "mutant": "rtl/tile/irc_tile_engine.sv:2091: ctx_column == tile_index - 1 stuck at 1 in the write of updated (u_tile1)",
         "top": "irc_top.u_tile0,u_tile1",
         "instances": ["u_tile0", "u_tile1"],
         "probe": "u_tile1.",
@@ -299,8 +299,8 @@ PROOFS = [
         "holds": "tile 1 takes chain beats from tile 0 alone, so each of its row updates is of block column 0",
     },
     {
-        "survivor": 25,
-        "mutant": "rtl/tile/irc_tile_engine.sv:2074: bit 0 of result_row stuck at 0 in the compare with row 26 (u_tile7)",
+        "survivor": 26,
+        "mutant": "rtl/tile/irc_tile_engine.sv:2085: bit 0 of result_row stuck at 0 in the compare with row 26 (u_tile7)",
         "top": "irc_top.u_tile7",
         "instances": ["u_tile7"],
         "parameters": [],
@@ -316,7 +316,7 @@ PROOFS = [
         "holds": "tile 7 writes results of rows 28 to 31 only, so the compare with row 26 never sees row 27",
     },
     {
-        "survivor": 104,
+        "survivor": 103,
         "mutant": "rtl/tile/irc_tile_engine.sv: reset of ctx_entry[1] inverted (u_tile2)",
         "top": "irc_tile_engine",
         "parameters": [],
@@ -329,7 +329,7 @@ PROOFS = [
         "holds": "context 1 never holds a row elimination, the only operation that reads ctx_entry",
     },
     {
-        "survivor": 108,
+        "survivor": 107,
         "mutant": "rtl/top/irc_residual_feeder.sv: reset value of power_valid inverted",
         "top": "irc_residual_feeder",
         "parameters": [],
