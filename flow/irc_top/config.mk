@@ -52,6 +52,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_TCL = $(IRC_ROOT)/flow/irc_top/place.tcl
+export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
 export PRE_DETAIL_PLACE_TCL = $(IRC_ROOT)/flow/irc_top/repair.tcl
 
 # Clock tree

@@ -25,3 +25,36 @@ close $report
 puts "scan: [scan_remove_idle_ties] idle tie cells removed"
 global_connect
 estimate_parasitics -placement
+
+# Buffer every signal port that the placer's repairs left on logic
+# Timing-driven placement may take a port's buffer away (the input buffer of res_valid in the first
+# top of release 1.3), and every port must meet a buffer. repair.tcl then holds these nets.
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $name in {clk reg_clk} || [string match scan_* $name]} continue
+  set buffered 1
+  foreach iterm [$net getITerms] {
+    set master_name [[[$iterm getInst] getMaster] getName]
+    if {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal] && ![string match BUF* $master_name]} {
+      set buffered 0
+    }
+    if {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal] && ![string match BUF* $master_name]} {
+      set buffered 0
+    }
+  }
+  if {$buffered} continue
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]
+  set buffer_name "[string tolower [$bterm getIoType]]_port_[regsub -all {[^A-Za-z0-9]} $name _]"
+  insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -net [$net getName] -location [list $x $y] \
+    -buffer_name $buffer_name -net_name ${buffer_name}_port
+  puts "place: $name buffered again by $buffer_name"
+  incr port_buffers
+}
+puts "place: $port_buffers ports buffered again"
+estimate_parasitics -placement
