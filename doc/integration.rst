@@ -112,10 +112,11 @@ check's draws at both levels, which the project's own proofs cover only in
 part. Timing at each level and flat across the hierarchy meets the
 specification.
 
-The layout keeps hold buffers that the router's repair added as padding at
-endpoints that already met the 6 ps hold margin, more than half of the hold
-buffers at each level. No sign-off check needs them, but they keep the tile's
-hold slack above the 6 ps that flat timing takes at the top.
+Every hold repair of both levels adds buffers only at endpoints that miss its
+4 ps margin, so hold slack at the fast corner is small everywhere, on top of
+the constraints' 8 ps hold uncertainty. The tile alone and the flat block
+both keep it non-negative. If your flow times the block with less
+uncertainty than 8 ps, check hold with your own figure.
 
 Flat timing is read as sign-off's timer reads it, with every input of a gate
 timed on its own. A timer that slows a gate whose inputs switch in

@@ -288,6 +288,35 @@ rerun. Also not run were the first trial's detailed route, ECO, Vt recovery and 
 with the repair after placement left out, and any removal of single rebuffer cells or inverter
 pairs from the routed top.
 
+Release 1.3: padding taken out
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every hold repair of both levels now adds buffers only at endpoints that miss the margin: the
+repair after the clock tree (``flow/common/post_cts.tcl``), the one at global route (the top's
+``flow/irc_top/clock_columns.tcl`` and the tile's new ``flow/irc_tile/global_route.tcl``) and the
+ECO's (``flow/common/eco.tcl``), through the hook in ``tools/layout_hold.tcl``. The margin of
+every repair, and the floor that the Vt recovery keeps, is 4 ps instead of 6. Sign-off's
+extraction reads hold up to 2 ps below the router's own, and flat timing about 1 ps below the
+tile alone, so 4 ps keeps both non-negative. The tile no longer keeps 6 ps for flat timing on
+every endpoint. Its port registers are held by the port budgets and the boundary paths, which
+the flat check times.
+
+The counts below are from the release 1.3 layouts (``make tile-final top-final`` with the flow of
+commit 1094283, the router's own messages and ``scripts/count_cells.py`` on the final DEF), against
+release 1.2's judged layouts:
+
+======================================  ==========  ==========  ==========  ==========
+Hold buffers                            Tile 1.2    Tile 1.3    Top 1.2     Top 1.3
+======================================  ==========  ==========  ==========  ==========
+Added after the clock tree                          675                     712
+Added at global route                               216                     758
+Added in the ECO                                    29                      29
+In the final layout                     4,122       920         6,010       1,499
+======================================  ==========  ==========  ==========  ==========
+
+The tile was sized again for 58% with the hold buffers gone (specification, Floorplan), so the
+padding's area is now out of the outline as well as out of the cell count.
+
 First structure
 ---------------
 
