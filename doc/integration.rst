@@ -58,19 +58,19 @@ and channel streams, 470 ps for the weight stream and 2.75 ns for the
 register port, each counted from the mean clock arrival at the block's port
 registers.
 
-On the routed block of the release 1.2 run (commit 621ebfd, the layout of
-release 1.1) the project's flat clock check gives these figures over every
-flop, tiles included. Skew is the spread of arrival at one corner without
-derates, as the specification's Clocking section defines it, and insertion
-is the latest arrival with the 5% late derate.
+On the routed block of the release 1.3 run (commit 50bceaa) the project's
+flat clock check gives these figures over every flop, tiles included. Skew is
+the spread of arrival at one corner without derates, as the specification's
+Clocking section defines it, and insertion is the latest arrival with the 5%
+late derate.
 
 ===========  ==========================  ==========================
 Clock        SS                          FF
 ===========  ==========================  ==========================
-``clk``      524.4 ps insertion,         328.0 ps insertion,
-             55.3 ps skew                46.1 ps skew
-``reg_clk``  106.9 ps insertion,         55.7 ps insertion,
-             6.2 ps skew                 3.4 ps skew
+``clk``      523.3 ps insertion,         332.2 ps insertion,
+             47.9 ps skew                51.1 ps skew
+``reg_clk``  100.7 ps insertion,         54.0 ps insertion,
+             10.5 ps skew                5.2 ps skew
 ===========  ==========================  ==========================
 
 ``rst_n`` and ``reg_rst_n`` may be driven from any source. Each is

@@ -46,6 +46,10 @@ tile   9ef8558   1      make signoff        +32.4 ps  +9.1 ps   0         0     
 top    9ef8558   1      make signoff        +15.1 ps  +10.8 ps  0         0           6,794 um2
 tile   621ebfd   1      make signoff        +32.4 ps  +9.1 ps   0         0           12,284 um2
 top    621ebfd   1      make signoff        +15.1 ps  +10.8 ps  0         0           6,794 um2
+tile   1094283   1      sign-off, record    +9.2 ps   +3.0 ps   0         0           11,405 um2
+top    1094283   1      sign-off, record    +9.0 ps   +1.3 ps   0         0           6,313 um2
+tile   50bceaa   1      make signoff        +9.2 ps   +3.0 ps   0         0           11,405 um2
+top    50bceaa   1      make signoff        +9.0 ps   +1.3 ps   0         0           6,313 um2
 =====  ========  =====  ==================  ========  ========  ========  ==========  ==========
 
 The tile's first placement missed by 72 ps on the multiplier's partial-product
@@ -217,6 +221,25 @@ general draw open, and the top SIGNOFF OPEN with 29 passed and the mutants' draw
 open (``levels`` reads the tile's OPEN). ``record`` passes at both levels, 16 of 16 and 18 of 18,
 on the record renewed from release 1.1's layouts at commit 52fd444. Every own check passes, with
 the same flat and clock figures as release 1.1.
+
+The rows of commit 1094283 are release 1.3's layouts (the tile's engine and every SRAM clock
+gated, no hold padding, the tile sized again for 58%), built with ``FLOW_THREADS=8
+TOP_THREADS=8`` and judged by ``signoff run ... --record`` on every check but the mutants and
+the planted faults. They renewed the record at commit 50bceaa. The top's port buffer item failed
+on the first top of that flow, whose timing-driven placement had left ``res_valid`` on logic, and
+passed after the placement hook buffered such ports again. The top's power counts the tiles only
+with a tile run that judged the same GDS, so the tile's LVS, DRC and power and the top's power
+were run again after the tile's GDS was rewritten.
+
+The rows of commit 50bceaa are release 1.3's run: one ``make signoff SIGNOFF_JOBS=8
+FLOW_THREADS=8 TOP_THREADS=8`` from a clean checkout at that commit, with nothing changed in the
+checkout and nothing else running on the machine (90 minutes: the tile's sign-off 27, the top's
+50). The used memory, sampled every 20 s, peaked at 36.8 GB of 47 GB. The flow rebuilt the same
+DEF files and routed netlists as the record's layouts of commit 1094283. The tile ends SIGNOFF
+OPEN with 28 checks passed and only the mutants' general draw open, and the top SIGNOFF OPEN with
+29 passed and the mutants' draws and ``levels`` open. ``record`` passes at both levels, 16 of 16
+and 18 of 18. Every own check passes, with flat setup and hold +4.1 ps, insertion 523.3 ps at SS
+and skew 47.9 ps at SS and 51.1 ps at FF.
 
 The hold trial rows are both levels built at commit 2302640 with uncommitted hook changes that
 let every hold repair add buffers only where an endpoint misses the 6 ps margin, and judged by
