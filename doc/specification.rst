@@ -213,6 +213,7 @@ Second, N = 1    60,931  17,603  3,329
 Second, N = 2    68,821  18,354  2,990
 Second, N = 3    76,021  19,073  2,941
 Latency fixes    61,919  17,606  3,296
+Clock gating     55,283  17,606  3,296
 ===============  ======  ======  ===============================
 
 The product's engine is built for one MAC cell. The second structure's rows
@@ -232,8 +233,9 @@ beat registers, the 32 complex accumulators, the covariance column store,
 two feed buffers of 16 words, two receive buffers of 8 beats, the narrowing
 lanes, ``L(J, J)`` with its roots for each slot and the send queue. The
 tile is therefore about twice the requirements' estimate of 28,000 cells
-and 11% over the planned 56,000, within the sign-off bar of 1.5 times the
-planned size (84,000). The top's own logic is 25,782 cells at synthesis.
+and, with the clock gating of release 1.3, 1% under the planned 56,000, within
+the sign-off bar of 1.5 times the planned size (84,000). The top's own logic
+is 26,023 cells at synthesis.
 
 Tile interface
 --------------
