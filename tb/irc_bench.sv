@@ -499,6 +499,52 @@ module irc_bench;
     note($sformatf("sweep of %s done", kind_name));
   endtask
 
+  // Cut an access with reg_rst_n while the master, reset by the same pin, lets go of reg_req at once and
+  // already drives the fields of a write that it has not started
+  task automatic cut_by_reg_reset();
+    logic [31:0] previous;
+    logic [31:0] in_flight;
+    logic [31:0] control;
+    logic [31:0] data;
+    logic [5:0] next_address;
+    logic [31:0] next_value;
+    bit cut_write;
+    int cut_ps;
+
+    note("cutting accesses with reg_rst_n while the master drives its next fields");
+    for (int point = 0; point < 12; point++) begin
+      previous = random_nonzero();
+      in_flight = random_nonzero();
+      cut_write = point % 2 == 1;
+      next_address = point % 4 < 2 ? ADDRESS_CONTROL : ADDRESS_SCRATCH;
+      next_value = point % 4 < 2 ? 32'h1 : 32'hDEAD_0000 + 32'(point);
+      write_register(ADDRESS_SCRATCH, previous);
+
+      // Request, then pull reg_rst_n low between reg_clk edges in the first cycles after the request
+      cut_ps = point * 1000 + random_range(100, 900);
+      u_master.raise(cut_write, cut_write ? ADDRESS_SCRATCH : ADDRESS_ID, in_flight);
+      #(cut_ps * 1ps);
+      fork
+        u_clocks.hold_reg_reset(REG_RESET_CYCLES);
+        u_master.let_go(1'b1, next_address, next_value);
+      join
+      wait_out_of_reset();
+
+      // Check that only the cut access's own write can have landed
+      read_register(ADDRESS_SCRATCH, data);
+      if (data != previous && !(cut_write && data == in_flight))
+        fail($sformatf("SCRATCH read %h after an access cut by reg_rst_n %0d ps after its request, expected %h%s",
+                       data, cut_ps, previous, cut_write ? $sformatf(" or %h", in_flight) : ""));
+      read_register(ADDRESS_CONTROL, control);
+      if (control != 32'h0) begin
+        fail($sformatf("CONTROL read %h after an access cut by reg_rst_n %0d ps after its request, expected zero",
+                       control, cut_ps));
+        write_register(ADDRESS_CONTROL, 32'h0);
+      end
+    end
+    note("cut accesses done");
+  endtask
+
   // Runs
 
   // Send every group of the case back to back
@@ -1007,6 +1053,7 @@ module irc_bench;
     fork
       begin
         sweep_access(SWEEP_REG);
+        cut_by_reg_reset();
         sweep_done = 1'b1;
       end
       while (!sweep_done) begin

@@ -93,6 +93,28 @@ module irc_bench_register_master (
     access_now(write, address, value, read_data, completed);
   endtask
 
+  // Raise a request at the next reg_clk edge and return while it waits
+  task automatic raise(input bit write, input logic [5:0] address, input logic [31:0] value);
+    @(posedge reg_clk);
+    #(REG_DRIVE_DELAY_PS * 1ps);
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = value;
+    reg_req = 1'b1;
+    requesting = 1'b1;
+    request_cycle = clk_cycles;
+  endtask
+
+  // Let go of the request at once, as a master reset with reg_rst_n does, and drive the next access's fields
+  task automatic let_go(input bit write, input logic [5:0] address, input logic [31:0] value);
+    reg_req = 1'b0;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = value;
+    requesting = 1'b0;
+    finish_cycle = clk_cycles;
+  endtask
+
   // Read that must complete
   task automatic read(input logic [5:0] address, output logic [31:0] read_data);
     bit completed;
