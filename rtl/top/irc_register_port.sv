@@ -76,7 +76,9 @@ module irc_register_port (
   );
 
   // Decide how a new access completes
-  assign start        = (state == STATE_IDLE) & request & ~acknowledge;
+  // An access starts only while reg_req is still high, so that its fields are those of the request that was
+  // registered: a master reset with reg_rst_n lets go of reg_req and may already drive its next access's fields.
+  assign start        = (state == STATE_IDLE) & request & reg_req & ~acknowledge;
   assign local_access = start & (reg_addr == ADDRESS_PORT_STATUS);
   assign drop_access  = start & ~local_access & clk_in_reset;
   assign cross_done   = (state == STATE_WAIT) & acknowledge;
