@@ -914,6 +914,15 @@ commit e6d6590, which holds the engine's rows and beats of each context as
 packed arrays, so that the equivalence check reads their gated writes as
 registers rather than as a memory with six write clocks.
 
+The freeze was reopened a fourth time, for the register port alone. A
+master reset with ``reg_rst_n`` lets go of ``reg_req`` and may already drive
+its next access's fields (Interface, Resets at the ports); the port started
+an access one ``reg_clk`` edge after it registered ``reg_req`` and took the
+fields as they stood at that edge, so an access cut in that cycle performed
+fields that no access carried. ``irc_register_port`` now starts an access
+only while ``reg_req`` is still high, so every field it captures or decodes
+is that of the registered request. The RTL is frozen again at commit 509e3a4.
+
 
 First structure
 ---------------
