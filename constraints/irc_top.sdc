@@ -38,9 +38,13 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # SRAM views
-# The SRAMs have only a typical view, so their cell delays carry 10% either way.
+# The SRAMs have only a typical view, so their cell delays carry 10% either way, and their setup and hold
+# checks 10% more. The timer scales timing checks only by -cell_check: -late scales the setup check at the
+# slow corner, -early the hold check at the fast one.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
+set_timing_derate -cell_check -early 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
+set_timing_derate -cell_check -late 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
 
 # Test mode
 if {$mode eq "func"} {
