@@ -13,7 +13,9 @@ Port               Dir    Width  Use
 =================  =====  =====  ===========================================
 ``clk``            in     1      compute clock, 1.0625 GHz
 ``rst_n``          in     1      reset of the ``clk`` domain, active low
-``reg_clk``        in     1      register port clock, 200 MHz, asynchronous
+``reg_clk``        in     1      register port clock, 200 MHz, asynchronous;
+                                  may stop between accesses; the streams do
+                                  not need it
 ``reg_rst_n``      in     1      reset of the ``reg_clk`` domain, active low
 ``res_valid``      in     1      residual beat valid
 ``res_ready``      out    1      residual beat accepted
@@ -79,12 +81,14 @@ An access is a four-phase handshake on ``reg_clk``. The master raises
 block raises ``reg_ack`` with ``reg_rdata`` valid, the master drops
 ``reg_req``, and the block drops ``reg_ack``. The master holds its outputs
 until it sees ``reg_ack`` and starts the next access only after ``reg_ack``
-has fallen. ``reg_rdata`` is zero after a write.
+has fallen. ``reg_rdata`` is zero after a write. ``reg_rdata`` holds its
+value while ``reg_ack`` is high.
 
 Every register except ``PORT_STATUS`` lives in the ``clk`` domain, and the
 access crosses to it as one handshake. While the ``clk`` domain is in reset,
-an access completes at once without crossing: a write is dropped, a read
-returns zero, and both set ``PORT_STATUS.reset_error``. An access whose
+an access completes at once (``reg_ack`` at the second ``reg_clk`` edge after
+``reg_req`` rises) without crossing: a write is dropped, a read returns zero,
+and both set ``PORT_STATUS.reset_error``. An access whose
 handshake had already crossed when ``rst_n`` was asserted returns the value
 held for it, which is never cleared by reset.
 
@@ -94,17 +98,19 @@ Address  Name              Access  Fields
 0x00     ``ID``            RO      [31:16] 0x4952, [15:8] tiles (8), [7:0] MAC cells per tile (1)
 0x01     ``CONTROL``       RW      [0] ``pause``: no new group is admitted while set (reset 0)
 0x02     ``STATUS``        RW1C    [0] ``clamp``: a pivot was clamped, [1] ``res_framing``,
-                                   [2] ``chn_framing``; sticky, write 1 to clear
-0x03     ``GROUPS``        RO      [15:0] groups whose last weight beat was taken, wraps
-0x04     ``CLAMPS``        RO      [15:0] groups with a clamped pivot, wraps
-0x05     ``EXPONENTS``     RO      [3:0] ``er``, [11:8] ``eh`` and [20:16] ``cs`` of the last admitted group
+                                   [2] ``chn_framing``; sticky, write 1 to clear (reset 0)
+0x03     ``GROUPS``        RO      [15:0] groups whose last weight beat was taken, wraps (reset 0)
+0x04     ``CLAMPS``        RO      [15:0] groups with a clamped pivot, wraps (reset 0)
+0x05     ``EXPONENTS``     RO      [3:0] ``er``, [11:8] ``eh`` and [20:16] ``cs`` of the last admitted group (reset 0)
 0x06     ``SCRATCH``       RW      [31:0] no function, reset 0
 0x07     ``PORT_STATUS``   RW1C    [0] ``reset_error``; lives in the ``reg_clk`` domain
 =======  ================  ======  ====================================================
 
-Other addresses read zero and ignore writes. A write to a read-only register
-is ignored. A write and a later read of one register return the written value,
-since accesses never overlap.
+Bits that the table does not list read zero and ignore writes. Other
+addresses read zero and ignore writes, and accesses to them cross like those
+of the ``clk`` registers. A write to a read-only register is ignored. A write
+and a later read of one register return the written value, since accesses
+never overlap.
 
 Resets
 ------
@@ -128,7 +134,10 @@ Reset          Minimum length                     Clears
                                                   register handshake
 =============  =================================  =============================
 
-``scan_mode`` holds both synchronized resets released.
+``scan_mode`` holds both synchronized resets released. The minimum lengths
+and the ``reg_clk`` cycle counts of this section hold at the rated
+frequencies of ``clk`` and ``reg_clk``. ``res_ready`` and ``chn_ready`` rise
+one cycle after the domain leaves reset.
 
 Resets at the ports
 ~~~~~~~~~~~~~~~~~~~
@@ -153,8 +162,8 @@ Port                   ``rst_n`` alone                     ``reg_rst_n`` alone  
                        completes at once with zero read    abandoned. A write in it may or     alone.
                        data and sets ``reset_error``.      may not take effect. Start a new
                        ``PORT_STATUS`` works as usual.     access after the reset ends.
-``reg_rdata``          Zero after an access dropped in     Zero.                               Zero.
-                       reset.
+``reg_rdata``          Zero after an access dropped in     Zero from the second cycle of the   Zero from the second
+                       reset.                              reset.                              cycle of the reset.
 Registers              ``CONTROL``, ``STATUS``,            ``PORT_STATUS`` is cleared.         Every register returns
                        ``GROUPS``, ``CLAMPS``,                                                 to its reset value.
                        ``EXPONENTS`` and ``SCRATCH``
@@ -182,13 +191,11 @@ While ``wgt_ready`` is low the beat on ``wgt_data`` is held unchanged and no
 beat is dropped. The two groups in the tiles still finish their solves, and
 up to 128 finished beats wait inside the block. Once both groups in the tiles
 are finished and both staging regions hold groups, ``res_ready`` and
-``chn_ready`` go low until weights leave again. In the first structure, which
-the RTL at the freeze implements, a low ``wgt_ready`` stalls the back solve
-instead, and at most one block of 8 beats waits inside the block.
+``chn_ready`` go low until weights leave again.
 
 ``res_ready`` is low while both staging regions hold groups that have not yet
-been sent to the tiles, and for a few cycles while the beat's row buffer entry
-waits for its bank. The channel stream takes at most one beat
+been sent to the tiles, and for at most 11 cycles while the beat's row buffer
+entry waits for its bank. The channel stream takes at most one beat
 every other cycle, because a channel beat is written as two words, so
 ``chn_ready`` is low in the cycle after a beat is taken. It is also low while
 both channel buffers hold groups not yet sent. ``CONTROL.pause`` stops admission only, so
@@ -196,7 +203,10 @@ the streams go on until both regions or both buffers are full.
 
 A status event in the same cycle as a write of 1 to its ``STATUS`` bit leaves
 the bit set. ``STATUS.clamp`` is set when a block with a clamped pivot reaches
-the weight output. ``GROUPS`` and ``CLAMPS`` count when the last beat of a
-group is taken, and ``EXPONENTS`` changes when a group is admitted. A
-``res_last`` or ``chn_last`` in the wrong place sets its framing bit and does
-not change how beats are grouped.
+the weight output, at the latest in the cycle in which the block's first beat
+is offered on ``wgt_data``. ``GROUPS`` and ``CLAMPS`` count when the last beat
+of a group is taken, and ``EXPONENTS`` changes when a group is admitted. A group
+is admitted once its residual and its channel group are both in, a slot is
+free and ``CONTROL.pause`` is clear. A ``res_last`` or ``chn_last`` in the
+wrong place sets its framing bit within two cycles of the beat being taken
+and does not change how beats are grouped.

@@ -170,16 +170,16 @@ Forward solve. Tile ``J`` starts each column with its channel rows,
 whose four rows are all zero. For ``K = 0`` to ``J-1`` it applies a chain update
 with column ``l`` of ``y(K)`` and ``P = L(J, K)`` (rows ``4J..4J+3``, columns
 ``4K..4K+3``). It then solves with its diagonal block: for ``c = 0`` to 3, a
-row scale of row ``c`` by the reciprocal square root of column ``4J+c``, then
-a row elimination of rows ``r > c`` with ``f(r) = L(4J+r, 4J+c)``. The result
-is column ``l`` of ``y(J)``.
+row scale of row ``c`` by the reciprocal square root of column ``4J+c``, then,
+for ``c < 3``, a row elimination of rows ``r > c`` with
+``f(r) = L(4J+r, 4J+c)``. The result is column ``l`` of ``y(J)``.
 
 Back solve. Tile ``J`` starts each column from ``y(J)``. For ``I = 7`` down
 to ``J+1`` it applies a chain update with column ``l`` of ``w(I)`` and
 ``P = L(I, J)^H``, that is ``P(r, m) = conj(L(4I+m, 4J+r))``. It then solves
 with the conjugate transpose of its diagonal block: for ``c = 3`` down to 0, a
-row scale of row ``c``, then a row elimination of rows ``r < c`` with
-``f(r) = conj(L(4J+c, 4J+r))``. The result is column ``l`` of ``w(J)``.
+row scale of row ``c``, then, for ``c > 0``, a row elimination of rows
+``r < c`` with ``f(r) = conj(L(4J+c, 4J+r))``. The result is column ``l`` of ``w(J)``.
 
 Output exponent. The weights of the group are ``W = R^-1 H``, where ``R`` is
 the sum of the 12 snapshot outer products plus ``noise * 2^-30`` on the
