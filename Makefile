@@ -136,12 +136,34 @@ signoff:
 	            "signoff run signoff/irc_tile.toml -j $(SIGNOFF_JOBS)" \
 	            "$(MAKE) top-final" \
 	            "signoff run signoff/irc_top.toml -j $(SIGNOFF_JOBS)" \
+	            "$(MAKE) sram-paths" \
 	            "$(MAKE) checks-routed"; do \
 	  echo "signoff: $$step"; \
 	  $$step || { failed=$$((failed + 1)); echo "signoff: FAILED $$step"; }; \
 	done; \
 	echo "signoff: $$failed steps failed"; \
 	test $$failed -eq 0
+
+# Worst slack of the paths into and out of the SRAMs, on the routed top with its sign-off parasitics
+# The SRAMs have only a typical view, so these figures are estimates.
+SRAM_PATHS_SIGNOFF ?= build/signoff/irc_top
+SRAM_PATHS_REPORT := $(TOP_BUILD)/sram_paths.txt
+
+.PHONY: sram-paths
+sram-paths:
+	@set -o pipefail; rm -f $(SRAM_PATHS_REPORT); \
+	for corner in SS FF; do \
+	  if [ $$corner = SS ]; then libs="$(FLOW_SLOW_LIBERTY) $(TOP_SRAM_LIBERTY) $(TOP_TILE_SLOW_LIBERTY)"; \
+	  else libs="$(FLOW_FAST_LIBERTY) $(TOP_SRAM_LIBERTY) $(TOP_TILE_FAST_LIBERTY)"; fi; \
+	  SRAM_LEFS="$(FLOW_LEF) $(TOP_SRAM_LEF) $(TOP_TILE_LEF)" SRAM_DEF=$(TOP_FINAL_DEF) \
+	  SRAM_SPEF=$(SRAM_PATHS_SIGNOFF)/parasitics/$$corner.spef SRAM_LIBS="$$libs" SRAM_SDC=$(TOP_SDC) \
+	  SRAM_CORNER=$$corner SIGNOFF_MODE=func \
+	  $(subst {script},scripts/report_sram_paths.tcl,$(CHECKS_LAYOUT)) > $(TOP_BUILD)/sram_paths_$$corner.log 2>&1 \
+	    || { echo "sram-paths: the run at $$corner failed, log in $(TOP_BUILD)/sram_paths_$$corner.log"; exit 1; }; \
+	  grep '^sram: ' $(TOP_BUILD)/sram_paths_$$corner.log >> $(SRAM_PATHS_REPORT); \
+	done; \
+	test $$(grep -c '^sram: ' $(SRAM_PATHS_REPORT)) -eq 4 || { echo "sram-paths: expected 4 figures"; exit 1; }; \
+	cat $(SRAM_PATHS_REPORT)
 
 # Shrink the routed top's picture for the README
 .PHONY: readme-picture
