@@ -100,13 +100,19 @@ if {$mode eq "shift"} {
 port_budget $outside_clk $weight_delay [get_ports wgt_ready] \
   [get_ports {wgt_valid wgt_data[*] wgt_last wgt_exponent[*]}]
 
-# Hold the weight stream's outputs 35 ps longer in the flow
-# The flat design's mean clock arrival, which its 150,000 tile flops set, lies later than the spine's
-# flops that drive these ports, while the top alone takes its mean among those flops. The flow adds
-# the gap to the hold budget so that the flat design keeps its hold margin. With 20 ps the flat hold
-# fell to -2.7 ps once the port nets were held, since the repair then delays ahead of the buffers.
-if {$mode eq "flow"} {
-  set_output_delay {*}$outside_clk -min 35.0 [get_ports {wgt_valid wgt_data[*] wgt_last wgt_exponent[*]}]
+# Tighten the stream outputs in the flow
+# The flat design takes its mean clock arrival among the tiles' 150,000 flops, the top alone among its
+# own flops. At the slow corner the flat design reads the setup of the stream outputs about 47 ps
+# below the top's own, and at the fast corner the hold of the weight outputs about 32 ps below. The
+# flow asks its repair for 50 ps more setup and 35 ps more hold at these ports (a negative minimum
+# output delay), so that the flat design keeps its margins. The Vt recovery stage, which judges its
+# swaps in the functional mode, asks for the same with FLOW_PORT_MARGINS set.
+set flow_port_margins [expr {$mode eq "flow" || ($mode eq "func" && [info exists ::env(FLOW_PORT_MARGINS)])}]
+if {$flow_port_margins} {
+  set_output_delay {*}$outside_clk -max [expr {$stream_delay + 50.0}] [get_ports {res_ready chn_ready}]
+  set_output_delay {*}$outside_clk -max [expr {$weight_delay + 50.0}] \
+    [get_ports {wgt_valid wgt_data[*] wgt_last wgt_exponent[*]}]
+  set_output_delay {*}$outside_clk -min -35.0 [get_ports {wgt_valid wgt_data[*] wgt_last wgt_exponent[*]}]
 }
 
 # Register port
