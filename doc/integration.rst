@@ -56,9 +56,12 @@ estimator and the equalizer. Budget your side of every stream port with the
 figures of the interface document: 376 ps outside the block for the residual
 and channel streams, 470 ps for the weight stream and 2.75 ns for the
 register port, each counted from the mean clock arrival at the block's port
-registers.
+registers. Timed flat, the constraints find that mean among the tiles' flops,
+which reads the stream outputs' setup about 47 ps tighter at SS and the weight
+outputs' hold about 32 ps tighter at FF than the top alone; the block meets
+its budgets both ways.
 
-On the routed block of the release 1.3 run (commit 50bceaa) the project's
+On the routed block of the release 1.4 run (commit 005329a) the project's
 flat clock check gives these figures over every flop, tiles included. Skew is
 the spread of arrival at one corner without derates, as the specification's
 Clocking section defines it, and insertion is the latest arrival with the 5%
@@ -67,10 +70,10 @@ late derate.
 ===========  ==========================  ==========================
 Clock        SS                          FF
 ===========  ==========================  ==========================
-``clk``      523.3 ps insertion,         332.2 ps insertion,
-             47.9 ps skew                51.1 ps skew
-``reg_clk``  100.7 ps insertion,         54.0 ps insertion,
-             10.5 ps skew                5.2 ps skew
+``clk``      527.2 ps insertion,         337.2 ps insertion,
+             56.9 ps skew                38.7 ps skew
+``reg_clk``  99.9 ps insertion,          52.8 ps insertion,
+             12.6 ps skew                5.7 ps skew
 ===========  ==========================  ==========================
 
 ``rst_n`` and ``reg_rst_n`` may be driven from any source. Each is
@@ -99,9 +102,14 @@ power only. The static drop is held to 1.7% for the top's grid and 0.3% for
 each tile's, 2% per rail in all, with 4 mW for every SRAM.
 
 The SRAMs have typical timing views only. Every path into or out of them is
-timed with a 10% derate on their delays at both corners, and their leakage
-(1.29 mW for the ten) and the 4 mW that the drop analysis takes for each are
-typical figures, so all of these are estimates.
+timed with 10% on their delays at both corners and 10% more on their setup
+and hold checks (their 50 ps checks are timed as 55 ps). On the routed block
+of the release 1.4 run (commit 005329a) sign-off's timer reads the worst path
+into an SRAM at +23.5 ps of setup at SS and +4.0 ps of hold at FF; the
+project's ``make sram-paths`` reads +22.7 ps and +2.5 ps into them, and
++540.3 ps and +180.8 ps out of them. These figures, the SRAMs' leakage (1.29 mW for
+the ten) and the 4 mW that the drop analysis takes for each are typical
+figures, so all of these are estimates.
 
 Open items
 ----------
@@ -110,7 +118,8 @@ The block is not signed off. The items that stand open, with their figures
 and causes, are listed in ``signoff/pending`` and in the README: the mutant
 check's draws at both levels, which the project's own proofs cover only in
 part. Timing at each level and flat across the hierarchy meets the
-specification.
+specification; where a worst figure is a path into or out of an SRAM, it is
+an estimate, as above.
 
 Every hold repair of both levels adds buffers only at endpoints that miss its
 4 ps margin, so hold slack at the fast corner is small everywhere, on top of

@@ -235,7 +235,7 @@ lanes, ``L(J, J)`` with its roots for each slot and the send queue. The
 tile is therefore about twice the requirements' estimate of 28,000 cells
 and, with the clock gating of release 1.3, 1% under the planned 56,000, within
 the sign-off bar of 1.5 times the planned size (84,000). The top's own logic
-is 26,023 cells at synthesis.
+is 25,766 cells at synthesis.
 
 Tile interface
 --------------

@@ -571,8 +571,8 @@ Top      25, 26, 28           tile 1's ``updated`` column compare, tile 7's row 
          (24, 25, 27)         compare, tile 4's ``ctx_slot`` read in ``ticket_finish``
 Top      92, 93, 96, 97, 101  as in release 1.2
 Top      103, 104, 106, 107   reset of ``ctx_entry[1]`` at tile 2, ``send_is_row``
-         (104, 105, 107, 108) capture at tile 0, direct sends off at tile 2,
-                              ``power_valid`` reset of the residual feeder
+         (104, 105, 107,      capture at tile 0, direct sends off at tile 2,
+         108)                 ``power_valid`` reset of the residual feeder
 =======  ===================  ===========================================================
 
 Release 1.2's survivor 30 of the tile (the row compare of ``row_busy``) and 109 (the rsqrt's
@@ -591,3 +591,17 @@ The check proves one more general mutant of the tile equal (11), which it draws 
 The tile's general draw stays one short of its bar of 26 by tests, and only survivor 1 is left
 once the own proofs are counted. Survivor 1 is equal only because the simulator drops the index
 bit, so a test cannot catch it and no proof of the RTL holds.
+
+Release 1.4
+-----------
+
+Release 1.4 changes the register port's start condition (specification, RTL freeze) and the
+locked bench's ``reset_reg`` run. The judged run at commit 005329a drew the same mutants at both
+levels and left the same survivors under the same numbers: tile 25 of 30 (survivors 1, 8, 14, 24
+and 29, 11 proved by the check) and 16 of 20 (94, 96, 98 and 107); top 25 of 30 (8, 17, 25, 26
+and 28) and 11 of 20 (92, 93, 96, 97, 101, 103, 104, 106 and 107). No survivor lies in the
+register port. Of the own proofs that hold, only that of the top's 17 reads the register port's
+source; it ran again on this RTL (``python3 scripts/mutant_equivalence/prove.py --survivors 17``)
+and holds. The part of 8's proof that reads the whole top, undecided on release 1.2's RTL, was not
+run again. The other proofs read sources that release 1.4 leaves unchanged and were not run
+again.

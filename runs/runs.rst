@@ -50,6 +50,12 @@ tile   1094283   1      sign-off, record    +9.2 ps   +3.0 ps   0         0     
 top    1094283   1      sign-off, record    +9.0 ps   +1.3 ps   0         0           6,313 um2
 tile   50bceaa   1      make signoff        +9.2 ps   +3.0 ps   0         0           11,405 um2
 top    50bceaa   1      make signoff        +9.0 ps   +1.3 ps   0         0           6,313 um2
+top    1f96723   1      sign-off, slack     +19.9 ps  +1.1 ps   0         -           -
+top    1f96723   1      sign-off, trial     +17.1 ps  +1.8 ps   0         -           -
+top    97391f8   1      Vt, trial           -10.1 ps  +4.2 ps   0         -           -
+top    876923c   1      sign-off, record    +15.1 ps  +3.7 ps   0         -           6,272 um2
+tile   005329a   1      make signoff        +9.2 ps   +3.0 ps   0         0           11,405 um2
+top    005329a   1      make signoff        +15.1 ps  +3.7 ps   0         0           6,272 um2
 =====  ========  =====  ==================  ========  ========  ========  ==========  ==========
 
 The tile's first placement missed by 72 ps on the multiplier's partial-product
@@ -240,6 +246,38 @@ OPEN with 28 checks passed and only the mutants' general draw open, and the top 
 29 passed and the mutants' draws and ``levels`` open. ``record`` passes at both levels, 16 of 16
 and 18 of 18. Every own check passes, with flat setup and hold +4.1 ps, insertion 523.3 ps at SS
 and skew 47.9 ps at SS and 51.1 ps at FF.
+
+The rows from commit 1f96723 on are the top laid out again with the register port's start condition
+and with the SRAMs' setup and hold checks derated by 10% (``set_timing_derate -cell_check``, -late
+1.10 for setup and -early 1.10 for hold, so their 50 ps checks are timed as 55 ps); the tile is
+unchanged. Each was judged by sign-off's slack check and the project's flat timing check. The first
+top (commit 1f96723) met sign-off's slack, with +2.8 ps of hold left at the worst SRAM input
+(``make sram-paths``), but the flat hold of ``wgt_data[87]`` read -2.5 ps: the flow-only minimum
+output delay of +35 ps on the weight outputs loosened their hold in the flow by 35 ps (the flow
+read ``wgt_data[87]`` at +74.4 ps, the functional mode at +29.4 ps) rather than tightening it. With
+-35 ps (a trial on 1f96723) the flat hold read +4.1 ps, and the flat setup of ``res_ready``,
+``wgt_valid`` and ``chn_ready`` -14.1, -13.1 and -0.4 ps against +34.3, +33.3 and +47.0 ps for the
+top alone: at the slow corner the flat design's mean clock arrival reads the stream outputs about
+47 ps below the top's own. The second trial (on 97391f8) asked the flow for 50 ps more setup at the
+stream outputs, and the Vt recovery stage, which judges its swaps in the functional mode, gave it
+back (the flow's check read -10.1 ps after the swaps). With that stage reading the same margins
+(commit 876923c) sign-off reads +15.1 ps setup and +3.7 ps hold, and the flat check +8.6 ps and
++4.1 ps. That layout renewed the record's top figures (commit 005329a: wire length 3.1% shorter,
+beyond the record's 2%); the top's power figure stayed release 1.3's.
+
+The rows of commit 005329a are release 1.4's run: one ``make signoff SIGNOFF_JOBS=8 FLOW_THREADS=8
+TOP_THREADS=8`` from a clean checkout at that commit, with nothing changed in the checkout and
+nothing else running on the machine (131 minutes: the tile's flow 7, its sign-off 44, the top's
+flow 6, its sign-off 67, the SRAM path report and the checks beyond sign-off 7; the longer
+``reset_reg`` run lengthens every bench, gate simulation and mutant run). The used memory, sampled
+every 20 s, peaked at 41.3 GB of 47 GB. The flow rebuilt the tile of release 1.3 (the same figures
+in every sign-off item) and the top of commit 876923c (the same figures). The tile ends SIGNOFF
+OPEN with 28 checks passed and only the mutants' general draw open, and the top SIGNOFF OPEN with
+29 passed and the mutants' draws and ``levels`` open; ``record`` passes at both levels, 16 of 16
+and 18 of 18, the top's power (176.69 mW) against release 1.3's 177.08 mW. In sign-off's timing
+table the worst path into an SRAM leaves +23.5 ps of setup at SS and +4.0 ps of hold at FF with the
+55 ps checks (``make sram-paths`` reads +22.7 and +2.5 ps). Every own check passes: flat setup +8.6
+ps and hold +4.1 ps, clk insertion 527.2 ps at SS, skew 56.9 ps at SS and 38.7 ps at FF.
 
 The hold trial rows are both levels built at commit 2302640 with uncommitted hook changes that
 let every hold repair add buffers only where an endpoint misses the 6 ps margin, and judged by
