@@ -263,7 +263,9 @@ stream outputs, and the Vt recovery stage, which judges its swaps in the functio
 back (the flow's check read -10.1 ps after the swaps). With that stage reading the same margins
 (commit 876923c) sign-off reads +15.1 ps setup and +3.7 ps hold, and the flat check +8.6 ps and
 +4.1 ps. That layout renewed the record's top figures (commit 005329a: wire length 3.1% shorter,
-beyond the record's 2%); the top's power figure stayed release 1.3's.
+beyond the record's 2%); the top's power figure stayed release 1.3's until the judged run, and was
+then renewed from its build (``signoff run signoff/irc_top.toml --only power --record``, 176.69
+mW).
 
 The rows of commit 005329a are release 1.4's run: one ``make signoff SIGNOFF_JOBS=8 FLOW_THREADS=8
 TOP_THREADS=8`` from a clean checkout at that commit, with nothing changed in the checkout and

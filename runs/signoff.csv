@@ -24,7 +24,7 @@ irc_top,group_interval,3296
 irc_top,hold_slack_ns,0.003671
 irc_top,max_delays_ns,32.822
 irc_top,period_ns,0.941
-irc_top,power_mw,177.081
+irc_top,power_mw,176.691
 irc_top,setup_slack_ns,0.015108
 irc_top,synth_cells,25766
 irc_top,timed_endpoints,42914
